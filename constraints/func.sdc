@@ -32,7 +32,7 @@ set_input_delay {*}$line_clock -max 6.2 [get_ports trig_cmd*]
 # Readout links
 set_input_delay {*}$line_clock -min 0.0 [get_ports ro_ready*]
 set_input_delay {*}$line_clock -max 5.6 [get_ports ro_ready*]
-set readout_outputs [get_ports {ro_data* ro_tag* ro_last* ro_valid*}]
+set readout_outputs [get_ports {ro_data* ro_tag* ro_last* ro_half* ro_valid*}]
 set_output_delay {*}$line_clock -min 0.0 $readout_outputs
 set_output_delay {*}$line_clock -max 5.6 $readout_outputs
 

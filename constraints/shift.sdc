@@ -21,7 +21,7 @@ set register_clock [at_mean_arrival clk_reg]
 # Tester timing on the line clock
 set line_inputs [get_ports {phy_rx_samples* trig_cmd* ro_ready* scan_en test_mode
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set line_outputs [get_ports {phy_tx_word* ro_data* ro_tag* ro_last* ro_valid*
+set line_outputs [get_ports {phy_tx_word* ro_data* ro_tag* ro_last* ro_half* ro_valid*
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$line_clock -min 0.0 $line_inputs
 set_input_delay {*}$line_clock -max 20.0 $line_inputs

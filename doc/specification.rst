@@ -217,8 +217,8 @@ Pins
      - ``clk_line`` and ``rst_line_n`` just east of the keep-out, then ``phy_rx_samples`` and ``phy_tx_word`` of channels 0 to 3 from west to east, each channel's 112 pins within its slice
      - 450
    * - north
-     - ``ro_data``, ``ro_tag``, ``ro_last``, ``ro_valid`` and ``ro_ready`` of channels 0 to 3 from west to east: channel 0 over its payload SRAM, channels 1 and 2 over node-state SRAM 3, whose read data come up the channel west of payload SRAM 3, and channel 3 over its payload SRAM
-     - 164
+     - ``ro_data``, ``ro_tag``, ``ro_last``, ``ro_half``, ``ro_valid`` and ``ro_ready`` of channels 0 to 3 from west to east: channel 0 over its payload SRAM, channels 1 and 2 over node-state SRAM 3, whose read data come up the channel west of payload SRAM 3, and channel 3 over its payload SRAM
+     - 168
    * - west, above the keep-out
      - ``trig_cmd`` and the register port along the strip, ``clk_reg``, ``rst_reg_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` in the gap under payload SRAM 0
      - 115

@@ -218,7 +218,7 @@ olt_ranging
      output logic        reg_gnt,
      output logic [31:0] ram_rdata);
 
-``clk`` is the free ``clk_line``. The ranging unit keeps the line time counter (0 at line time 0), the 16-entry grant record (``E = push_time + rtt``, of which the low 12 bits are enough), and the node state RAM with its port arbiter. A client raises its request with its address and holds it until its grant. The grant is given in the cycle whose closing edge samples the access, and read data is on ``ram_rdata`` in the cycle after the next edge (a grant in the cycle closing at edge ``a`` gives data to be sampled at edge ``a + 2``). ``reg_gnt`` stays low while the addressed node has an open update. ``burst_fail`` is the OR of the aligner's failed lock and missed delimiter. A ``delim_found`` pulse seen in the cycle closing at edge ``c + 7`` belongs to the cycle sampled at edge ``c``, so the unit stamps it with line time ``t(c)`` = its counter minus 6. ``tag_valid`` and ``tag_node`` give the grant taken at the last detection and hold until the next, so the payload unit latches them at pair 1.
+``clk`` is the free ``clk_line``. The ranging unit keeps the line time counter (0 at line time 0), the 16-entry grant record (an entry leaves at its burst's detection or when it expires) (``E = push_time + rtt``, of which the low 12 bits are enough), and the node state RAM with its port arbiter. A client raises its request with its address and holds it until its grant. The grant is given in the cycle whose closing edge samples the access, and read data is on ``ram_rdata`` in the cycle after the next edge (a grant in the cycle closing at edge ``a`` gives data to be sampled at edge ``a + 2``). ``reg_gnt`` stays low while the addressed node has an open update. ``burst_fail`` is the OR of the aligner's failed lock and missed delimiter. A ``delim_found`` pulse seen in the cycle closing at edge ``c + 7`` belongs to the cycle sampled at edge ``c``, so the unit stamps it with line time ``t(c)`` = its counter minus 6. ``tag_valid`` and ``tag_node`` give the grant taken at the last detection and hold until the next, so the payload unit latches them at pair 1.
 
 olt_payload
 -----------
@@ -240,10 +240,11 @@ olt_payload
      output logic [31:0] ro_data,
      output logic [5:0]  ro_tag,
      output logic        ro_last,
+     output logic        ro_half,
      output logic        ro_valid,
      input  logic        ro_ready);
 
-The write side (``clk_upstream``) packs two pairs into a word and writes the buffer. The read side and the link (``clk``) present words as the interface describes. When the decoded pair that completes a burst's first word arrives after edge ``z`` and the link is idle with ``ro_ready`` high, that word is in the ``ro_data`` output register after edge ``z + 5``. A burst without a grant (``tag_valid`` low at pair 1) is dropped.
+The write side (``clk_upstream``) packs two pairs into a word and writes the buffer. The read side and the link (``clk``) present words as the interface describes. When the decoded pair that completes a burst's first word arrives after edge ``z`` and the link is idle with ``ro_ready`` high, that word is in the ``ro_data`` output register after edge ``z + 5``. A burst without a grant (``tag_valid`` low at pair 1) is dropped. Each burst's entry in the descriptor queue holds its tag, the address of its last word and whether that word was closed on a lone pair, which becomes ``ro_half``.
 
 olt_regs
 --------

@@ -90,6 +90,12 @@ set quadratic_c [expr {3 * $core_margin_x * $core_margin_y - $placeable_target -
 set raw_width [expr {(-$quadratic_b + sqrt($quadratic_b ** 2 - 4 * $quadratic_a * $quadratic_c)) / (2 * $quadratic_a)}]
 set site_count [expr {round(($raw_width - 2 * $core_margin_x) / $site_width)}]
 set row_count [expr {round(($raw_width * $ratio - 2 * $core_margin_y) / $row_height)}]
+puts [format "solved %d sites by %d rows, frozen outline %d by %d" $site_count $row_count $frozen_site_count $frozen_row_count]
+
+# Keep the frozen outline
+# The solution above is only reported, so that a change of cell area shows against the outline.
+set site_count $frozen_site_count
+set row_count $frozen_row_count
 
 # Round a macro top down onto the routing grid
 proc grid_top {limit} {
@@ -145,82 +151,63 @@ proc placeable_area {} {
 }
 
 # Size the die, place the macros and measure
-# Rows and sites round the solved outline, so the first pass can miss the target by up
-# to half a row across the die, and a second pass corrects the width.
-foreach pass {sized corrected} {
-    set die_width [expr {$site_count * $site_width + 2 * $core_margin_x}]
-    set die_height [expr {$row_count * $row_height + 2 * $core_margin_y}]
-    set core_left $core_margin_x
-    set core_bottom $core_margin_y
-    set core_right [expr {$die_width - $core_margin_x}]
-    set core_top [expr {$die_height - $core_margin_y}]
-    initialize_floorplan -site $site_name \
-        -die_area [list 0 0 $die_width $die_height] \
-        -core_area [list $core_left $core_bottom $core_right $core_top]
-    source $platform_dir/make_tracks.tcl
-    set keepout [expr {ceil(sqrt($die_width * $die_height * $keepout_share) * 100.0) / 100.0}]
-    puts [format "%s die %.2f x %.2f um, aspect %.4f, keep-out %.2f um square" \
-        $pass $die_width $die_height [expr {$die_width / $die_height}] $keepout]
+set die_width [expr {$site_count * $site_width + 2 * $core_margin_x}]
+set die_height [expr {$row_count * $row_height + 2 * $core_margin_y}]
+set core_left $core_margin_x
+set core_bottom $core_margin_y
+set core_right [expr {$die_width - $core_margin_x}]
+set core_top [expr {$die_height - $core_margin_y}]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/make_tracks.tcl
+set keepout [expr {ceil(sqrt($die_width * $die_height * $keepout_share) * 100.0) / 100.0}]
+puts [format "die %.2f x %.2f um, aspect %.4f, keep-out %.2f um square" \
+    $die_width $die_height [expr {$die_width / $die_height}] $keepout]
 
-    # Rows of payload SRAMs from the north edge down
-    set row3_top [grid_top [expr {$core_top - $macro_halo}]]
-    set row2_top [grid_top [expr {$row3_top - $payload_height - $macro_channel}]]
-    set row1_top [grid_top [expr {$row2_top - $payload_height - $macro_channel}]]
+# Rows of payload SRAMs from the north edge down
+set row3_top [grid_top [expr {$core_top - $macro_halo}]]
+set row2_top [grid_top [expr {$row3_top - $payload_height - $macro_channel}]]
+set row1_top [grid_top [expr {$row2_top - $payload_height - $macro_channel}]]
 
-    # East column: payload SRAMs of channels 1 to 3
-    # A halo is left to the east edge, because their read address pins face it. The top one is
-    # mirrored, so that its read data pins face the channel below, where their capture register
-    # can stand. The gap along the north edge holds no rows, and the SRAM outputs cannot drive
-    # a wire round the macro.
-    set east_x [site_floor [expr {$core_right - $macro_halo - $payload_width}]]
-    put_macro $payload(1) $east_x [expr {$row1_top - $payload_height}] R0
-    put_macro $payload(2) $east_x [expr {$row2_top - $payload_height}] R0
-    put_macro $payload(3) $east_x [expr {$row3_top - $payload_height}] MX
+# East column: payload SRAMs of channels 1 to 3
+# A halo is left to the east edge, because their read address pins face it. The top one is
+# mirrored, so that its read data pins face the channel below, where their capture register
+# can stand. The gap along the north edge holds no rows, and the SRAM outputs cannot drive
+# a wire round the macro.
+set east_x [site_floor [expr {$core_right - $macro_halo - $payload_width}]]
+put_macro $payload(1) $east_x [expr {$row1_top - $payload_height}] R0
+put_macro $payload(2) $east_x [expr {$row2_top - $payload_height}] R0
+put_macro $payload(3) $east_x [expr {$row3_top - $payload_height}] MX
 
-    # Row 1: node SRAM of channel 1 level with the top of payload 1, a routing channel apart
-    # The rows under it then join the corridor to the band slices east of it.
-    set node_x(1) [site_floor [expr {$east_x - $routing_channel - $node_width}]]
-    put_macro $node(1) $node_x(1) [expr {$row1_top - $node_height}] R0
+# Row 1: node SRAM of channel 1 level with the top of payload 1, a routing channel apart
+# The rows under it then join the corridor to the band slices east of it.
+set node_x(1) [site_floor [expr {$east_x - $routing_channel - $node_width}]]
+put_macro $node(1) $node_x(1) [expr {$row1_top - $node_height}] R0
 
-    # Row 2: node SRAM of channel 0 by the west edge, node SRAM of channel 2 a channel from payload 2
-    # Node SRAM 0 is turned upside down, so that its port faces the hub and the channel under
-    # payload 0 and leaves the strip over the keep-out to the register unit and scheduler. Node
-    # SRAM 2 stands a channel under node SRAM 3, higher than payload 2, which makes the channel
-    # over node SRAM 1 taller.
-    set node_x(0) [expr {$core_left + $macro_halo}]
-    set node_x(2) [site_floor [expr {$east_x - $macro_channel - $node_width}]]
-    set node0_top [grid_top [expr {$row3_top - $payload_height - $macro_channel}]]
-    set node2_top [grid_top [expr {$row3_top - $node_height - $macro_channel}]]
-    put_macro $node(0) $node_x(0) [expr {$node0_top - $node_height}] R180
-    put_macro $node(2) $node_x(2) [expr {$node2_top - $node_height}] R0
+# Row 2: node SRAM of channel 0 by the west edge, node SRAM of channel 2 a channel from payload 2
+# Node SRAM 0 is turned upside down, so that its port faces the hub and the channel under
+# payload 0 and leaves the strip over the keep-out to the register unit and scheduler. Node
+# SRAM 2 stands a channel under node SRAM 3, higher than payload 2, which makes the channel
+# over node SRAM 1 taller.
+set node_x(0) [expr {$core_left + $macro_halo}]
+set node_x(2) [site_floor [expr {$east_x - $macro_channel - $node_width}]]
+set node0_top [grid_top [expr {$row3_top - $payload_height - $macro_channel}]]
+set node2_top [grid_top [expr {$row3_top - $node_height - $macro_channel}]]
+put_macro $node(0) $node_x(0) [expr {$node0_top - $node_height}] R180
+put_macro $node(2) $node_x(2) [expr {$node2_top - $node_height}] R0
 
-    # Row 3: payload SRAM of channel 0 by the west edge, node SRAM of channel 3 halfway to payload 3
-    # Payload 0 is turned upside down for the same reason as payload 3.
-    set payload0_x [expr {$core_left + $macro_halo}]
-    set node_x(3) [site_floor [expr {($payload0_x + $payload_width + $east_x - $node_width) / 2.0}]]
-    put_macro $payload(0) $payload0_x [expr {$row3_top - $payload_height}] R180
-    put_macro $node(3) $node_x(3) [expr {$row3_top - $node_height}] R0
+# Row 3: payload SRAM of channel 0 by the west edge, node SRAM of channel 3 halfway to payload 3
+# Payload 0 is turned upside down for the same reason as payload 3.
+set payload0_x [expr {$core_left + $macro_halo}]
+set node_x(3) [site_floor [expr {($payload0_x + $payload_width + $east_x - $node_width) / 2.0}]]
+put_macro $payload(0) $payload0_x [expr {$row3_top - $payload_height}] R180
+put_macro $node(3) $node_x(3) [expr {$row3_top - $node_height}] R0
 
-    # Measure the start utilization
-    set placeable [placeable_area]
-    set start_measured [expr {$cell_area / $placeable}]
-    puts [format "%s start utilization %.2f%% of %.0f um2 placeable" $pass [expr {100 * $start_measured}] $placeable]
-
-    # Move the east edge by the missing placeable area, once
-    # The keep-out grows with the die and takes back part of each added column.
-    set keepout_slope [expr {$keepout / (2 * $die_width) * (2 * $keepout - $core_margin_x - $core_margin_y)}]
-    set width_step [expr {($placeable_target - $placeable) / ($core_top - $core_bottom - $keepout_slope)}]
-    set corrected_count [expr {round(($die_width + $width_step - 2 * $core_margin_x) / $site_width)}]
-    if {$pass eq "corrected" || $corrected_count == $site_count} {
-        break
-    }
-    set site_count $corrected_count
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-}
+# Measure the start utilization
+set placeable [placeable_area]
+set start_measured [expr {$cell_area / $placeable}]
+puts [format "start utilization %.2f%% of %.0f um2 placeable" [expr {100 * $start_measured}] $placeable]
 if {abs($start_measured - $start_utilization) > $start_utilization_tolerance} {
     error [format "start utilization %.2f%% misses %.0f%%" [expr {100 * $start_measured}] [expr {100 * $start_utilization}]]
 }

@@ -44,7 +44,11 @@ set routing_channel 40.0
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set tap_distance 14
-set start_utilization_tolerance 0.002
+# The outline is fixed at RTL freeze (2,048.38 x 1,640.16 um, solved from 326,760 um2 of
+# cells), so later RTL changes move the start utilization. Half a point is about 3,600 um2.
+set start_utilization_tolerance 0.005
+set frozen_site_count 4405
+set frozen_row_count 595
 set placed_utilization_limit 0.55
 
 # Regions, by instance name
@@ -56,7 +60,7 @@ set shelf_height 30.0
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_edge_clearance 20.0
-set readout_fields {ro_data ro_tag ro_last ro_valid ro_ready}
+set readout_fields {ro_data ro_tag ro_last ro_half ro_valid ro_ready}
 set register_port_pins {
     trig_cmd reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata clk_reg rst_reg_n
 }

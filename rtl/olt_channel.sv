@@ -28,6 +28,7 @@ module olt_channel (
   output logic [31:0] ro_data,
   output logic [5:0]  ro_tag,
   output logic        ro_last,
+  output logic        ro_half,
   output logic        ro_valid,
   input  logic        ro_ready,
   output logic        lock_valid,
@@ -182,6 +183,7 @@ module olt_channel (
     .ro_data      (ro_data),
     .ro_tag       (ro_tag),
     .ro_last      (ro_last),
+    .ro_half      (ro_half),
     .ro_valid     (ro_valid),
     .ro_ready     (ro_ready)
   );

@@ -15,6 +15,7 @@ module olt_payload (
   output logic [31:0] ro_data,
   output logic [5:0]  ro_tag,
   output logic        ro_last,
+  output logic        ro_half,
   output logic        ro_valid,
   input  logic        ro_ready
 );
@@ -34,6 +35,7 @@ module olt_payload (
   logic [QUEUE_BITS:0]   queue_close;
   logic [5:0]            queue_tag [QUEUE_DEPTH];
   logic [8:0]            queue_end [QUEUE_DEPTH];
+  logic                  queue_half [QUEUE_DEPTH];
   logic                  buffer_full;
   logic                  queue_full;
   logic                  burst_start;
@@ -53,9 +55,11 @@ module olt_payload (
   logic                  head_last;
   logic                  fetch_valid;
   logic                  fetch_last;
+  logic                  fetch_half;
   logic [5:0]            fetch_tag;
   logic                  held_valid;
   logic                  held_last;
+  logic                  held_half;
   logic [5:0]            held_tag;
   logic                  transfer;
   logic                  load_output;
@@ -146,13 +150,15 @@ module olt_payload (
     end
   end
 
-  // Queue each burst's tag and last address
+  // Queue each burst's tag, last address and last word size
+  // Only a burst that ends on a lone pair closes with pending_last set, and its last word holds 16 bits.
   always_ff @(posedge clk_upstream) begin
     if (burst_start & start_accepted) begin
       queue_tag[queue_fill[QUEUE_BITS-1:0]] <= tag_node;
     end
     if (burst_close) begin
       queue_end[queue_close[QUEUE_BITS-1:0]] <= commit_pointer[8:0];
+      queue_half[queue_close[QUEUE_BITS-1:0]] <= write_pending & pending_last;
     end
   end
 
@@ -198,6 +204,7 @@ module olt_payload (
   always_ff @(posedge clk) begin
     if (fetch) begin
       fetch_last <= head_last;
+      fetch_half <= head_last & queue_half[queue_head[QUEUE_BITS-1:0]];
       fetch_tag <= queue_tag[queue_head[QUEUE_BITS-1:0]];
     end
   end
@@ -217,6 +224,7 @@ module olt_payload (
   always_ff @(posedge clk) begin
     if (fetch_valid) begin
       held_last <= fetch_last;
+      held_half <= fetch_half;
       held_tag <= fetch_tag;
     end
   end
@@ -226,10 +234,12 @@ module olt_payload (
     if (!rst_n) begin
       ro_valid <= 1'b0;
       ro_last <= 1'b0;
+      ro_half <= 1'b0;
     end else begin
       if (load_output) begin
         ro_valid <= 1'b1;
         ro_last <= held_last;
+        ro_half <= held_half;
       end else if (transfer) begin
         ro_valid <= 1'b0;
       end

@@ -327,7 +327,7 @@ foreach bterm [$block getBTerms] {
         incr pin_faults
     }
 }
-foreach {edge fields} {south {phy_rx_samples phy_tx_word} north {ro_data ro_tag ro_last ro_valid ro_ready}} {
+foreach {edge fields} {south {phy_rx_samples phy_tx_word} north {ro_data ro_tag ro_last ro_half ro_valid ro_ready}} {
     set previous_east -1
     for {set channel 0} {$channel < 4} {incr channel} {
         set xs {}

@@ -14,7 +14,7 @@ import traceback
 SUMMARY = re.compile(r"^reset_x: (ok|FAIL) +(\S+) (.*)$", re.M)
 WINDOW = re.compile(r"^reset_x: checked (clk_\w+) edges .*$", re.M)
 DATA = re.compile(r"^reset_x: data .*$", re.M)
-CONTROL_OUTPUTS = 6
+CONTROL_OUTPUTS = 7
 TIMEOUT_S = 600
 
 

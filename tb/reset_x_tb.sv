@@ -12,7 +12,7 @@ module reset_x_tb;
   localparam int REG_RESET_EDGES = 6;
   localparam int LINE_RUN_EDGES = 256;
   localparam int FIRST_CHECKED_EDGE = 2;
-  localparam int LINE_OUTPUTS = 4;
+  localparam int LINE_OUTPUTS = 5;
   localparam int REG_OUTPUTS = 2;
   localparam int NEVER = -1000000;
 
@@ -26,6 +26,7 @@ module reset_x_tb;
   logic [32*CHANNELS-1:0]  ro_data;
   logic [6*CHANNELS-1:0]   ro_tag;
   logic [CHANNELS-1:0]     ro_last;
+  logic [CHANNELS-1:0]     ro_half;
   logic [CHANNELS-1:0]     ro_valid;
   logic [CHANNELS-1:0]     ro_ready;
   logic                    reg_req;
@@ -50,6 +51,7 @@ module reset_x_tb;
     .ro_data        (ro_data),
     .ro_tag         (ro_tag),
     .ro_last        (ro_last),
+    .ro_half        (ro_half),
     .ro_valid       (ro_valid),
     .ro_ready       (ro_ready),
     .reg_req        (reg_req),
@@ -123,14 +125,14 @@ module reset_x_tb;
 
   // Sample the outputs as a receiver sees them at each rising edge
   clocking line_sample @(posedge clk_line);
-    input phy_tx_word, ro_valid, ro_last, scan_out, ro_data, ro_tag;
+    input phy_tx_word, ro_valid, ro_last, ro_half, scan_out, ro_data, ro_tag;
   endclocking
 
   clocking reg_sample @(posedge clk_reg);
     input reg_ack, scan_out, reg_rdata;
   endclocking
 
-  string line_names [LINE_OUTPUTS] = '{"phy_tx_word", "ro_valid", "ro_last", "scan_out[6:0]"};
+  string line_names [LINE_OUTPUTS] = '{"phy_tx_word", "ro_valid", "ro_last", "ro_half", "scan_out[6:0]"};
   string reg_names [REG_OUTPUTS] = '{"reg_ack", "scan_out[7]"};
   logic [127:0] line_bits [LINE_OUTPUTS];
   logic [127:0] reg_bits [REG_OUTPUTS];
@@ -165,7 +167,8 @@ module reset_x_tb;
     unknown[0] = unknown_bits(line_sample.phy_tx_word);
     unknown[1] = unknown_bits(line_sample.ro_valid);
     unknown[2] = unknown_bits(line_sample.ro_last);
-    unknown[3] = unknown_bits(line_sample.scan_out[6:0]);
+    unknown[3] = unknown_bits(line_sample.ro_half);
+    unknown[4] = unknown_bits(line_sample.scan_out[6:0]);
     if (edge_number >= FIRST_CHECKED_EDGE && !check_done) begin
       line_checked++;
       foreach (unknown[index]) begin

@@ -20,6 +20,7 @@ module scan_shift_tb;
   logic [32*CHANNELS-1:0]  ro_data;
   logic [6*CHANNELS-1:0]   ro_tag;
   logic [CHANNELS-1:0]     ro_last;
+  logic [CHANNELS-1:0]     ro_half;
   logic [CHANNELS-1:0]     ro_valid;
   logic [CHANNELS-1:0]     ro_ready;
   logic                    reg_req;
@@ -44,6 +45,7 @@ module scan_shift_tb;
     .ro_data        (ro_data),
     .ro_tag         (ro_tag),
     .ro_last        (ro_last),
+    .ro_half        (ro_half),
     .ro_valid       (ro_valid),
     .ro_ready       (ro_ready),
     .reg_req        (reg_req),
