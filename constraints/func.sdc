@@ -37,7 +37,7 @@ set_output_delay {*}$line_clock -min 0.0 $readout_outputs
 set_output_delay {*}$line_clock -max 5.6 $readout_outputs
 
 # Register port handshake
-set register_inputs [get_ports {reg_req reg_write}]
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$register_clock -min 0.0 $register_inputs
 set_input_delay {*}$register_clock -max 16.0 $register_inputs
@@ -64,20 +64,11 @@ set_max_delay $line_period -ignore_clock_latency -from [get_ports {rst_line_n rs
 set_false_path -hold -from [get_ports {rst_line_n rst_reg_n}]
 
 # Register port crossings
-# The request and the acknowledge cross through two-stage synchronizers, and the read
-# data cross while the line side holds them. A line period bounds each crossing, and
-# hold is not checked across the asynchronous boundary.
+# The request and the acknowledge cross through two-stage synchronizers. Direction,
+# address and write data cross from their clk_reg holding flops, and the read data from
+# the line side, each while held stable. A line period bounds each crossing, and hold is
+# not checked across the asynchronous boundary.
 set_max_delay $line_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_line]
 set_max_delay $line_period -ignore_clock_latency -from [get_clocks clk_line] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_line]
 set_false_path -hold -from [get_clocks clk_line] -to [get_clocks clk_reg]
-
-# The write flag also enters the line domain beside the request, so its 16 ns budget
-# comes on top of the line period there.
-set_max_delay [expr {$line_period + 16.0}] -ignore_clock_latency -from [get_ports reg_write] -to [get_clocks clk_line]
-
-# Address and write data are read only in the line domain, while they are held from
-# the request until the acknowledge, so a line period bounds them in place of a budget.
-set held_inputs [get_ports {reg_addr* reg_wdata*}]
-set_max_delay $line_period -ignore_clock_latency -from $held_inputs
-set_false_path -hold -from $held_inputs

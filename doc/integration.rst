@@ -34,7 +34,7 @@ The constraints are written flat from the routed block, with propagated clocks. 
 
 Each timing model is written in a session of its own, with only that corner's cells loaded, from the functional constraints without their port driving cells and on the extracted parasitics. The SPEF is one extraction, and all three models are timed on it. The clock insertion delay is in the models as clock tree arcs, so you time them with propagated clocks. The clock-to-output arcs carry no on-chip variation, while the checks do, so apply to the block's cell the 5% on-chip variation that the Specification gives under Timing, Corners, as to your own cells. ``scan_en`` and ``test_mode`` have no arcs, because the functional mode holds them low.
 
-Note that the models leave out the exceptions that name an endpoint. ``reg_write``, ``reg_addr`` and ``reg_wdata`` are read in the line domain as well, so the models check them against ``clk_line`` besides ``clk_reg``. These are crossings. Constrain them at chip level with the maximum delays of ``euraquilo_olt_func.sdc`` and with no hold check across the clocks.
+Every register port input is captured on ``clk_reg``, so the models check the register port against ``clk_reg`` only, and no exception of the block reaches its ports.
 
 The target ends by reading the abstract and the three models back in OpenROAD and comparing them with the final layout. It checks the outline, and the direction and shapes of every pin. In each model it checks that every port is present, that every input which the functional mode does not hold has a check and that every output has a clock-to-output arc.
 
@@ -58,7 +58,7 @@ Both resets are active low, asserted asynchronously and released inside the bloc
 Register port
 -------------
 
-The register port uses the four-phase handshake that the Interface gives under Register port. Hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` until ``reg_ack`` has risen. The block registers ``reg_req`` on ``clk_reg`` and carries it into the line domain through a synchronizer, and the acknowledge returns the same way. Your master therefore sees only ``clk_reg`` timing, and the crossing is the block's own.
+The register port uses the four-phase handshake that the Interface gives under Register port. Hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` until ``reg_ack`` has risen. The block loads them into ``clk_reg`` flops at the edge that takes the request, so only that edge's setup and hold matter to it. The block registers ``reg_req`` on ``clk_reg`` and carries it into the line domain through a synchronizer, and the acknowledge returns the same way. Your master therefore sees only ``clk_reg`` timing, and the crossing is the block's own.
 
 Power
 -----

@@ -45,8 +45,8 @@ set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set tap_distance 14
 # The outline is fixed at RTL freeze (2,048.38 x 1,640.16 um, solved from 326,760 um2 of
-# cells), so later RTL changes move the start utilization. Half a point is about 3,600 um2.
-set start_utilization_tolerance 0.005
+# cells), so later RTL changes move the start utilization. One point is about 7,300 um2.
+set start_utilization_tolerance 0.01
 set frozen_site_count 4405
 set frozen_row_count 595
 set placed_utilization_limit 0.55

@@ -55,6 +55,10 @@ module olt_regs #(
   } access_state_t;
 
   logic          request;
+  logic          request_load;
+  logic          held_write;
+  logic [11:0]   held_address;
+  logic [31:0]   held_data;
   logic          acknowledge_sync;
   logic          read_capture;
 
@@ -88,11 +92,25 @@ module olt_regs #(
   // Register clock side
 
   // Take a new request only once the last handshake has closed
+  assign request_load = reg_req & ~request & ~acknowledge_sync & ~reg_ack;
+
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       request <= 1'b0;
     end else begin
-      request <= reg_req & (request | (~acknowledge_sync & ~reg_ack));
+      request <= request_load | (reg_req & request);
+    end
+  end
+
+  // Hold direction, address and write data for the line side
+  // These flops have no reset and load only with a new request. An access that a register
+  // reset leaves in flight therefore keeps its own address and data, whatever the master
+  // drives after the reset.
+  always_ff @(posedge clk_reg) begin
+    if (request_load) begin
+      held_write <= reg_write;
+      held_address <= reg_addr;
+      held_data <= reg_wdata;
     end
   end
 
@@ -119,7 +137,7 @@ module olt_regs #(
 
   // Capture read data as the acknowledge rises
   // The line side holds access_data stable while its acknowledge is high.
-  assign read_capture = request & acknowledge_sync & ~reg_ack & ~reg_write;
+  assign read_capture = request & acknowledge_sync & ~reg_ack & ~held_write;
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
@@ -146,14 +164,15 @@ module olt_regs #(
   assign access_start = (state == IDLE) & ~line_ack & request_sync;
 
   // Capture address, direction and write data
-  // These come from the register clock and are stable while request_sync is high.
+  // The held flops change only when a request is loaded, and that needs the synchronized
+  // acknowledge low, so they are stable whenever the synchronized request starts an access.
   always_ff @(posedge clk_line or negedge rst_line_n) begin
     if (!rst_line_n) begin
       access_write <= 1'b0;
       access_address <= '0;
     end else if (access_start) begin
-      access_write <= reg_write;
-      access_address <= reg_addr;
+      access_write <= held_write;
+      access_address <= held_address;
     end
   end
 
@@ -254,7 +273,7 @@ module olt_regs #(
   // access_data has no reset because it is only seen with a strobe or an acknowledge.
   always_ff @(posedge clk_line) begin
     if (access_start) begin
-      access_data <= reg_wdata;
+      access_data <= held_data;
     end else if ((state == DECODE) & ~access_write) begin
       access_data <= read_value;
     end else if (state == NODE_DATA) begin

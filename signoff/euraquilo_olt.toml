@@ -252,13 +252,11 @@ from = ["u_regs.access_data"]
 to = ["u_regs.reg_rdata"]
 reason = "read data are held in the line domain while the line acknowledge is high, and clk_reg loads them on the synchronized acknowledge"
 
-# The line side loads these on an enable that the synchronized request raises, and that
-# request comes from the clk_reg domain, not from the pins, so the crossing is not of the
-# qualified scheme. The register port runs in the bench hold them stable as the handshake requires.
 [[crossing]]
-scheme = "other"
-from = ["reg_addr", "reg_wdata", "reg_write"]
-reason = "the master holds address, direction and write data from its request until the acknowledge, and the line side loads them only on the synchronized request"
+scheme = "qualified"
+from = ["u_regs.held_write", "u_regs.held_address", "u_regs.held_data"]
+to = ["u_regs.access_write", "u_regs.access_address", "u_regs.access_data"]
+reason = "direction, address and write data are loaded into clk_reg flops with each request and stay until the next, and the line side loads them only when the synchronized request starts an access"
 
 # Resets
 [[crossing]]

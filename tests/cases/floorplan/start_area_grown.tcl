@@ -1,4 +1,4 @@
-# Scan-inserted netlist two percent larger than the frozen outline was sized for
+# Scan-inserted netlist 11,000 um2 larger, a point and a half of start utilization
 
 if {$check_stage ne "start"} {
     return
@@ -6,7 +6,7 @@ if {$check_stage ne "start"} {
 
 set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set added 0.0
-for {set index 0} {$added < 6600.0} {incr index} {
+for {set index 0} {$added < 11000.0} {incr index} {
     odb::dbInst_create $block $master "case_added_$index"
     set added [expr {$added + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
