@@ -116,3 +116,108 @@ The plan changed after the first synthesis and the first placements: the channel
      - ir check at sign-off
 
 The change re-opened R9: with the framers in the band, the fenced slices measured 56.5 to 57.3% at placement (place-2). With the outline sized for 45% measured start utilization the band measured 49.8% at placement (route-1). The fences are removed before the clock tree, so the band's density after repair is not measured as a region.
+
+Second review of the plan
+-------------------------
+
+A second review read the plan and the requirements again and worked six cases through them. Each held for the plan as written, which left the behaviour open. The Interface now settles each one, and a directed test runs it on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - Nodes 5, 6 and 7 have consecutive 32-cycle slots, and node 5 sends nothing. If each detected burst takes the oldest grant and no rule retires a grant whose burst never came, node 6's burst is tagged and stamped as node 5's, and every later burst stays one grant off. Bursts ignored while a channel is disabled leave grants behind in the same way.
+     - A grant is dropped and counted in MISSED_GRANTS once its ``E + 16`` has passed, and the record keeps running while the channel is disabled. A burst arriving no more than 3 cycles early is detected after the missed grant has gone.
+     - ``test=errors`` (silent node between answering nodes), ``test=disable``
+   * - S2
+     - high
+     - A preamble is detected and the update opens, but the light fails or the delimiter is corrupted. With no rule that closes the update, a register write to that node waits for ever, and the one-request port stops for all four channels.
+     - The update also closes when the burst fails to lock or misses its delimiter, and in every case within 31 cycles of the detection. ``reg_ack`` comes within a stated bound.
+     - ``test=errors`` (writes during failing bursts), the acknowledge bound on every access of every run
+   * - S3
+     - medium
+     - ``ro_ready`` held low while long bursts arrive fills the 512-word buffer in about 1,024 payload cycles. The plan did not say whether words wrap, are dropped or whole bursts are dropped, so the design, the model and the reader could each choose differently.
+     - A full buffer cuts the burst at its last stored word, which carries ``ro_last``, and a burst that finds no room for its first word, or 8 bursts held, is dropped whole. OVERFLOWS counts both. Stored words are never overwritten and bursts never joined.
+     - ``test=overflow``
+   * - S4
+     - medium
+     - A node write waits in the line domain for an open update when ``rst_reg_n`` is pulsed alone. The master then raises a write to another node. The old access could write with the new address and data, or raise an acknowledge that the new request takes as its own.
+     - Address, direction and write data are loaded into ``clk_reg`` flops without reset with each request and captured by the line side when it takes the request. An access whose request fell before its acknowledge completes without acknowledging, and the next request starts only after it.
+     - ``test=reg_reset`` (node write waiting in an open update)
+   * - S5
+     - medium
+     - At an RTT of 512 cycles and 32-cycle slots, 16 grants are outstanding when the next is due. If an entry stayed until its delimiter was stamped, 17 places would be needed, and the next grant would be held back or overwrite a live entry.
+     - An entry leaves the record when its burst is detected, 8 to 12 cycles before the delimiter, so 16 places hold grants at the slot length up to RTT 512 while bursts arrive within 5 cycles of their expected times. A grant whose burst never comes still holds its place until it expires, and above RTT 495 the next grant can then be up to 19 cycles late. That remains open, because a 17th entry on each channel needs 76 line flops, and the seven line chains have 64 places left.
+     - ``test=one_node`` (no grant held back at RTT 512, and the wait after a silent node)
+   * - S6
+     - medium
+     - A burst of 15 payload cycles leaves a last word with one pair. The link could not show this, so a reader could not tell 15 payload cycles from 16 with two zero bytes.
+     - ``ro_half`` marks a last word that holds one pair, and ``payload_bits_per_cycle`` counts only valid payload bits.
+     - every run compares ``ro_half`` with the model
+
+Review of the readout and register port change
+----------------------------------------------
+
+The answers to the second review changed the readout link, the register port and the rules for the grant record and the updates, and the changed plan was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - high
+     - Burst n of a node has an 8-cycle preamble and a late delimiter, burst n+1 a 12-cycle preamble and an early one, and burst n carries 4 payload cycles. Burst n+1 is detected before burst n has written back, so one update is lost.
+     - The burst format now requires at least 8 payload cycles, with which the next burst is detected only after the write-back. The Interface states what a shorter burst does to the next update.
+     - ``test=one_node``, ``test=workload`` (shortest bursts with node state read back)
+   * - V2
+     - medium
+     - If every update stayed open for the full 31 cycles, a register access could wait for two updates of one node and miss the 20-cycle acknowledge bound.
+     - A failing burst closes its update at the failure, not at the 31-cycle limit, so a waiting access gets the port between two updates of a node whose bursts keep to the format and their slots. The bound states those conditions.
+     - the acknowledge bound on every access
+   * - V3
+     - medium
+     - The first request after ``rst_reg_n`` can wait for the access that the reset left open and then for its own update, beyond 20 cycles.
+     - That request has its own bound of 36 ``clk_reg`` cycles.
+     - ``test=reg_reset``
+   * - V4
+     - medium
+     - The request reaches the line side's second synchronizer stage just after ``rst_reg_n`` falls, and the master changes address and data at once. The line side captured the pins, so it could take a mix.
+     - Address, direction and write data are held in ``clk_reg`` flops loaded with each request, and the line side reads those flops.
+     - ``test=reg_reset``, crossings check
+   * - V5
+     - medium
+     - The model could not be written from the text for a burst whose words meet the 512-word limit, the count of bursts in the read stage, a word that completes as a transfer frees a place, or a burst without payload.
+     - The Interface states when a word and a burst take and free a place, and that a burst without payload sends nothing.
+     - ``test=overflow``
+   * - V6
+     - low
+     - The stability rule did not name ``ro_half``, and a cut burst can never end on a half word.
+     - Both are stated.
+     - ``test=overflow``
+   * - V7
+     - low
+     - With the missed grant's place freed at ``E + 16``, the grant due next may fall on word 31 or 0 and go out up to 19 cycles late, not 17.
+     - The Interface gives 19.
+     - ``test=one_node``
+   * - V8
+     - low
+     - RTT lowered between two grants brings the second grant's ``E`` within 22 cycles of the first, and a missed first burst then lets the second take the wrong grant.
+     - The claim holds with RTT unchanged, and the Interface tells you to change RTT only with no grant outstanding.
+     - none, a rule for the user
+   * - V9
+     - low
+     - The Outline section still described solving the width, and gave no tolerance once the outline is frozen.
+     - The section now describes the frozen outline and the one-point tolerance that the floorplan stage and check apply.
+     - floorplan check in CI

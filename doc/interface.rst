@@ -114,7 +114,7 @@ Resets
 
 ``rst_line_n`` resets the whole line domain: framers, aligners, ranging units, buffers, the scheduler, and every configuration and status register. While it is low, ``phy_tx_word`` is the idle pattern (all zeros), ``ro_valid`` is low, ``ro_ready`` is ignored and register requests are held without an acknowledge. A request made during a line reset is carried out, and acknowledged, after the line reset ends. An access that the line domain finished just before the reset may still be acknowledged: ``reg_ack`` can rise at one of the first two ``clk_reg`` edges after ``rst_line_n`` falls, because the acknowledge crosses through a two-stage synchronizer, and it is low again by the fourth. A register write acknowledged so is undone by the reset, while a node state write has already landed in the RAM, which the reset leaves alone. If the reset takes away an acknowledge before the register side has seen it, the held request is carried out again after the reset, which repeats a write harmlessly. Node state RAM contents are not reset. Everything in the buffers is lost.
 
-``rst_reg_n`` resets only the register port's ``clk_reg`` flops. While it is low, ``reg_ack`` is low and ``reg_req`` is ignored. The line domain keeps running. A transfer in flight when ``rst_reg_n`` falls is never acknowledged. If its request had already reached the line domain, the line domain completes it (a write takes effect), otherwise it is dropped, so the bench must accept either outcome for that one transfer, and the register must hold either the old or the new value, never a mix. The line domain captures address, direction and write data when it takes a request, so such an access, a node state write waiting for an open update included, completes with its own address and data even when you change them after the reset. After ``rst_reg_n`` rises, a request raised in the first ``clk_reg`` cycle is accepted once the line side has finished any access that was open, and completes normally. The old access never acknowledges the new request.
+``rst_reg_n`` resets only the register port's ``clk_reg`` flops. While it is low, ``reg_ack`` is low and ``reg_req`` is ignored. The line domain keeps running. A transfer in flight when ``rst_reg_n`` falls is never acknowledged. If its request had already reached the line domain, the line domain completes it (a write takes effect), otherwise it is dropped, so the bench must accept either outcome for that one transfer, and the register must hold either the old or the new value, never a mix. The block loads address, direction and write data into ``clk_reg`` flops without reset at the edge that takes each request, and the line domain captures them from there. Such an access, a node state write waiting for an open update included, therefore completes with its own address and data even when you change them as the reset begins. After ``rst_reg_n`` rises, a request raised in the first ``clk_reg`` cycle is accepted once the line side has finished any access that was open, and completes normally. The old access never acknowledges the new request.
 
 In ``test_mode`` both reset synchronizers are bypassed so that the tester drives reset directly.
 
@@ -177,7 +177,7 @@ A burst is sent as:
 
 1. a preamble of alternating bits starting with 1, 8 to 12 cycles long (160 to 240 bits);
 2. a delimiter of two symbols, K28.5 with negative running disparity then K28.5 with positive, which is the 20-bit sequence ``0011111010 1100000101`` in order of transmission;
-3. payload of 8b10b data symbols, two per cycle, starting with negative running disparity;
+3. payload of 8b10b data symbols, two per cycle, starting with negative running disparity, at least 8 cycles (16 symbols);
 4. an end pair, whose first symbol is K29.7 (either disparity) and whose second symbol is ignored;
 5. at least 4 cycles (80 bits) of zeros before the next burst.
 
@@ -206,11 +206,11 @@ The ranging unit stamps each delimiter in quarter UI (samples). A delimiter foun
 
 Each channel keeps a record of up to 16 outstanding grants (node, kind and ``E``). A grant whose ``E + 16`` lies before the current line time is dropped and counted in MISSED_GRANTS. When the aligner detects a burst (preamble cycle 1), the oldest outstanding grant is taken for it. If there is none, UNSOLICITED counts the burst, and the burst is neither stamped nor delivered. The record runs while the channel is disabled, so grants whose bursts are ignored then are dropped in the same way.
 
-A grant whose burst never comes therefore affects no other burst, as long as the next granted burst is detected after that grant's ``E + 16``. With slots of 32 cycles or more and preambles of up to 12 cycles, a burst that arrives no more than 3 cycles early is detected after ``E + 16`` of the grant before it.
+A grant whose burst never comes therefore affects no other burst, as long as the next granted burst is detected after that grant's ``E + 16``. With slots of 32 cycles or more, RTT unchanged and preambles of up to 12 cycles, a burst that arrives no more than 3 cycles early is detected after ``E + 16`` of the grant before it. Lowering RTT while grants are outstanding can bring a grant's ``E`` closer to the one before than the slot length, and a burst can then take the wrong grant, so write RTT only with no grant outstanding (for example with the scheduler enables clear).
 
-A grant leaves the record when its burst is detected, 8 to 12 cycles before its delimiter, not when the delimiter is stamped. With 32-cycle slots and an RTT of up to 512 cycles, 16 places are enough for grants to follow at the slot length while every burst's delimiter arrives within 5 cycles of its ``E``. A grant whose burst never comes keeps its place until ``E + 16``, so at an RTT above 495 cycles with 32-cycle slots the next grant can wait up to 17 cycles for a place.
+A grant leaves the record when its burst is detected, 8 to 12 cycles before its delimiter, not when the delimiter is stamped. With 32-cycle slots and an RTT of up to 512 cycles, 16 places are enough for grants to follow at the slot length while every burst's delimiter arrives within 5 cycles of its ``E``. A grant whose burst never comes keeps its place until it is dropped after ``E + 16``. At an RTT above 495 cycles with 32-cycle slots, the grant due next can then be held back for a place, and it goes out in the next word that may carry a grant, up to 19 cycles late. The grants after it follow at the slot length from there.
 
-The grant's node state is read when the burst is detected, and written back within 12 cycles of the delimiter. The update closes at that write-back, or without any write when the burst fails to lock or misses its delimiter, and in every case within 31 cycles of the detection. With a data grant:
+The grant's node state is read when the burst is detected, and written back within 12 cycles of the delimiter. The update closes at that write-back, or without any write when the burst fails to lock or misses its delimiter, and in every case within 31 cycles of the detection. Because every burst carries at least 8 payload cycles, an end pair and a 4-cycle guard, the next burst on the channel is detected only after the write-back of the burst before, so consecutive updates of one node never overlap and no forwarding is needed. After a burst shorter than the format allows, the next burst can be detected while the update is still open, and one of the two bursts then writes no node state. With a data grant:
 
 .. list-table::
    :header-rows: 1
@@ -236,11 +236,11 @@ DRIFT is in sixteenths of a quarter UI per burst. Arithmetic is 32-bit two's com
 Readout link
 ~~~~~~~~~~~~
 
-Each channel stores the payload of each burst in a 512-word buffer and sends it on its readout link in arrival order. Bytes are packed in arrival order from ``ro_data[7:0]`` up to ``ro_data[31:24]``. ``ro_tag`` holds the node of the grant taken for the burst, and ``ro_last`` marks its last word. A burst with an odd number of symbol pairs ends with a word that holds one pair in ``ro_data[15:0]``, and its upper half is zero. That word has ``ro_half`` high with ``ro_last``. On every other word ``ro_half`` is low, so a word of two pairs whose bytes are zero is never mistaken for a half word.
+Each channel stores the payload of each burst in a 512-word buffer and sends it on its readout link in arrival order. A burst whose end pair comes right after its delimiter has no payload and sends no word. Bytes are packed in arrival order from ``ro_data[7:0]`` up to ``ro_data[31:24]``. ``ro_tag`` holds the node of the grant taken for the burst, and ``ro_last`` marks its last word. A burst with an odd number of symbol pairs ends with a word that holds one pair in ``ro_data[15:0]``, and its upper half is zero. That word has ``ro_half`` high with ``ro_last``. On every other word ``ro_half`` is low, so a word of two pairs whose bytes are zero is never mistaken for a half word.
 
-A word transfers at a rising edge where ``ro_valid`` and ``ro_ready`` are both high. While ``ro_valid`` is low, ``ro_data``, ``ro_tag`` and ``ro_last`` carry no meaning. Once ``ro_valid`` is high, it stays high and ``ro_data``, ``ro_tag`` and ``ro_last`` stay stable until the word transfers. A word is offered once the next word of its burst has been decoded or the burst has ended.
+A word transfers at a rising edge where ``ro_valid`` and ``ro_ready`` are both high. While ``ro_valid`` is low, ``ro_data``, ``ro_tag``, ``ro_last`` and ``ro_half`` carry no meaning. Once ``ro_valid`` is high, it stays high and ``ro_data``, ``ro_tag``, ``ro_last`` and ``ro_half`` stay stable until the word transfers. A word is offered once the next word of its burst has been decoded or the burst has ended.
 
-With the buffer empty and ``ro_ready`` high, the first word of a burst whose delimiter ends in the cycle sampled at edge ``c`` is seen with ``ro_valid`` high at edge ``c + 16``. This upstream latency is the same for every burst, channel and kit. The buffer holds up to 512 words and up to 8 bursts, and the link's read stage holds up to two more words. The PHY cannot be stalled, and the scheduler grants without regard to buffer space, so the buffer fills only while the readout holds ``ro_ready`` low. When the buffer is full, the rest of the arriving burst is dropped, the burst ends at its last stored word, which carries ``ro_last`` (and ``ro_half`` if that word holds one pair), and OVERFLOWS counts it. A burst whose first word finds the buffer full, or that finds 8 bursts already held, is dropped whole and also counted. Stored words are never overwritten, and two bursts are never joined.
+With the buffer empty and ``ro_ready`` high, the first word of a burst whose delimiter ends in the cycle sampled at edge ``c`` is seen with ``ro_valid`` high at edge ``c + 16``. This upstream latency is the same for every burst, channel and kit. The buffer holds up to 512 words and up to 8 bursts, and the link's read stage holds up to two more words. A word takes its place in the buffer when its first pair arrives and frees it when the read stage fetches it, and a place freed at an edge serves pairs from the next cycle on. A burst takes one of the 8 burst places from its first pair until its last word is fetched. The PHY cannot be stalled, and the scheduler grants without regard to buffer space, so the buffer fills only while the readout holds ``ro_ready`` low. When the buffer is full, the rest of the arriving burst is dropped, the burst ends at its last stored word, which carries ``ro_last`` (and ``ro_half`` if that word holds one pair), and OVERFLOWS counts it. A burst whose first word finds the buffer full, or that finds 8 bursts already held, is dropped whole and also counted. Stored words are never overwritten, and two bursts are never joined. Because words are stored whole, a cut burst ends on a word of two pairs, with ``ro_half`` low. The cut can lose only the burst's last, lone pair.
 
 Channel enable
 ~~~~~~~~~~~~~~
@@ -255,7 +255,7 @@ Handshake
 
 The register port uses a four-phase handshake on ``clk_reg``. You set ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raise ``reg_req``, holding all four stable. The block raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid for a read. You then lower ``reg_req``, and the block lowers ``reg_ack``. Raise the next request only after ``reg_ack`` has fallen. ``reg_req`` is registered on ``clk_reg`` and crosses into the line domain through a synchronizer, the acknowledge crosses back the same way, and a round trip takes about 4 ``clk_reg`` cycles plus any wait for the node state RAM. Unmapped addresses read 0, ignore writes and are acknowledged.
 
-The wait for the node state RAM is bounded, because an update closes within 31 line cycles of its detection even when its burst fails. Outside a line reset, ``reg_ack`` therefore rises within 20 ``clk_reg`` cycles of the first ``clk_reg`` edge that samples ``reg_req`` high.
+The wait for the node state RAM is bounded, because an update closes within 31 line cycles of its detection even when its burst fails, and the next update of the node cannot open before the register access has had the port. Outside a line reset, and while the channel's bursts keep to the format under Samples and bursts and arrive within 3 cycles of their expected times, ``reg_ack`` therefore rises within 20 ``clk_reg`` cycles of the first ``clk_reg`` edge that samples ``reg_req`` high. The first request after ``rst_reg_n`` rises can also wait for the access that the reset left open, and its ``reg_ack`` rises within 36 ``clk_reg`` cycles.
 
 Registers
 ~~~~~~~~~

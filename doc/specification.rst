@@ -133,9 +133,9 @@ The outline is a 5:4 rectangle with a square keep-out for the line PLL in its so
 
    A = (cell area / 0.45 + halo-grown macro area) / 0.9
 
-That estimate takes the core as the whole outline. The floorplan stage instead solves for the die width with the core margins and the keep-out's overlap with the core included, places the macros, measures the utilization and corrects the width once, so that the measured start utilization is 45%. The formula at the planned cell area of 0.43 mm2 gave 2,104 x 1,683 um with a 595 um keep-out, and the macros alone (1.90 mm2) took 54% of it. At the measured 0.327 mm2 of scan-inserted cells (synth-1) the formula would give 2,026 x 1,621 um with a 573 um keep-out, which measured 48.8% full. The measured sizing gives 2,048.38 x 1,640.16 um with a 579.63 um keep-out, a placeable area of 0.726 mm2 and a start utilization of 45.02% (run route-1). The eight macros take 57% of that outline.
+That estimate takes the core as the whole outline. Up to RTL freeze the floorplan stage instead solved for the die width with the core margins and the keep-out's overlap with the core included, placed the macros, measured the utilization and corrected the width once, so that the measured start utilization was 45%. The formula at the planned cell area of 0.43 mm2 gave 2,104 x 1,683 um with a 595 um keep-out, and the macros alone (1.90 mm2) took 54% of it. At the measured 0.327 mm2 of scan-inserted cells (synth-1) the formula would give 2,026 x 1,621 um with a 573 um keep-out, which measured 48.8% full. The measured sizing gives 2,048.38 x 1,640.16 um with a 579.63 um keep-out, a placeable area of 0.726 mm2 and a start utilization of 45.02% (run route-1). The eight macros take 57% of that outline.
 
-The outline is fixed at RTL freeze from the measured cell area and then joins the specification's limits. At RTL freeze the scan-inserted cell area is 326,760 um2 and the outline 2,048.38 x 1,640.16 um with a 579.63 um keep-out. Where a region overfills after that, logic moves to another region and the outline does not grow.
+The outline is fixed at RTL freeze from the measured cell area and then joins the specification's limits. At RTL freeze the scan-inserted cell area was 326,760 um2, the start utilization 45.02%, and the outline 2,048.38 x 1,640.16 um with a 579.63 um keep-out. Since then the floorplan stage keeps that outline and only reports the die its solution would give for the present cell area. The start utilization therefore moves with later RTL changes, and the floorplan stage and the floorplan check hold it within one point of 45% (about 7,300 um2 of cells), beyond which the outline would have to be revisited. Where a region overfills after that, logic moves to another region and the outline does not grow.
 
 Arrangement
 ~~~~~~~~~~~
