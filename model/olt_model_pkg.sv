@@ -675,6 +675,7 @@ package olt_model_pkg;
     bit half_pending;
     logic [15:0] half;
     logic [31:0] words[$];
+    bit halves[$];
 
     function new(int node, int time_value);
       tag = node;
@@ -688,13 +689,21 @@ package olt_model_pkg;
     // Pack a pair's two bytes; the first byte goes lowest.
     function void add_pair(logic [7:0] first, logic [7:0] second);
       payload_bytes += 2;
-      if (half_pending) words.push_back({second, first, half});
-      else half = {second, first};
+      if (half_pending) begin
+        words.push_back({second, first, half});
+        halves.push_back(1'b0);
+      end else begin
+        half = {second, first};
+      end
       half_pending = !half_pending;
     endfunction
 
+    // Close the burst, padding a lone last pair to a half word.
     function void finish();
-      if (half_pending) words.push_back({16'h0, half});
+      if (half_pending) begin
+        words.push_back({16'h0, half});
+        halves.push_back(1'b1);
+      end
       half_pending = 1'b0;
       ended = 1'b1;
     endfunction

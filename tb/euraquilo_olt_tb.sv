@@ -11,6 +11,8 @@ module euraquilo_olt_tb;
   localparam int ERROR_LIMIT = 12;
   localparam int ACCESS_WINDOW = 12;
   localparam int ACCESS_LIMIT = 400;
+  localparam int ACK_BOUND = 20;
+  localparam int ACK_BOUND_AFTER_RESET = 36;
   localparam int MODEL_LAG = TRIGGER_LATENCY;
   localparam int NEVER = 32'h3FFF_FFFF;
   localparam int LONG_AGO = -1000000;
@@ -27,6 +29,12 @@ module euraquilo_olt_tb;
   localparam int FAULT_NO_END = 6;
   localparam int FAULT_LATE_DELIMITER = 7;
   localparam int FAULT_ALL_CODES = 8;
+  localparam int FAULT_BAD_DELIMITER = 9;
+
+  // register wait tracking
+  localparam int WAIT_IDLE = 0;
+  localparam int WAIT_OPEN = 1;
+  localparam int WAIT_DONE = 2;
 
   // readout ready policy
   localparam int READY_HIGH = 0;
@@ -44,6 +52,7 @@ module euraquilo_olt_tb;
   logic [32*CHANNELS-1:0] ro_data;
   logic [6*CHANNELS-1:0] ro_tag;
   logic [CHANNELS-1:0] ro_last;
+  logic [CHANNELS-1:0] ro_half;
   logic [CHANNELS-1:0] ro_valid;
   logic [CHANNELS-1:0] ro_ready;
   logic reg_req;
@@ -68,6 +77,7 @@ module euraquilo_olt_tb;
     .ro_data(ro_data),
     .ro_tag(ro_tag),
     .ro_last(ro_last),
+    .ro_half(ro_half),
     .ro_valid(ro_valid),
     .ro_ready(ro_ready),
     .reg_req(reg_req),
@@ -167,6 +177,8 @@ module euraquilo_olt_tb;
   int node_jitter [CHANNELS][NODES];
   int node_skew [CHANNELS][NODES];
   int node_fault [CHANNELS][NODES];
+  bit node_zero_end [CHANNELS][NODES];
+  int node_grants [CHANNELS][NODES];
 
   // configuration as applied by the model and as last written
   logic [CHANNELS-1:0] model_channel_enable;
@@ -196,6 +208,8 @@ module euraquilo_olt_tb;
   node_history histories [CHANNELS][NODES];
   bit node_open [CHANNELS][NODES];
   int node_detect_time [CHANNELS][NODES];
+  int node_close_time [CHANNELS][NODES];
+  int model_now;
   node_write_t pending_writes[$];
   node_write_t held_writes[$];
   node_read_t pending_reads[$];
@@ -231,6 +245,9 @@ module euraquilo_olt_tb;
   int grant_deadline [CHANNELS];
   int overfull_deadline [CHANNELS];
   bit grant_due [CHANNELS];
+  bit never_hold [CHANNELS];
+  int held_grants [CHANNELS];
+  int longest_hold [CHANNELS];
   int grants_seen [CHANNELS];
   int transition_open [CHANNELS];
   bit pending_sched [CHANNELS];
@@ -252,6 +269,7 @@ module euraquilo_olt_tb;
   logic [31:0] held_data [CHANNELS];
   logic [5:0] held_tag [CHANNELS];
   logic held_last [CHANNELS];
+  logic held_half [CHANNELS];
   int previous_done_time [CHANNELS];
   int ready_low_time [CHANNELS];
   int ready_mode [CHANNELS];
@@ -259,11 +277,15 @@ module euraquilo_olt_tb;
   int drop_before [CHANNELS];
   int fill_words [CHANNELS];
   int cut_bursts [CHANNELS];
+  int cut_tag [CHANNELS];
+  int cut_words [CHANNELS];
+  int cut_size [CHANNELS];
   int dropped_bursts [CHANNELS];
   int latency_checked [CHANNELS];
   int latency_worst;
   int bursts_delivered [CHANNELS];
   longint payload_bits_out [CHANNELS];
+  int burst_bits_seen [CHANNELS];
   longint payload_cycles_in [CHANNELS];
 
   // register port
@@ -279,6 +301,19 @@ module euraquilo_olt_tb;
   logic [31:0] last_node_read;
   int access_state;
   int access_cycles;
+
+  // register wait bound
+  int reg_edge;
+  int wait_state;
+  int wait_start;
+  int wait_start_time;
+  int wait_bound;
+  bit wait_exempt;
+  bit reg_reset_released;
+  int wait_worst;
+  int waits_checked;
+  int irregular_from [CHANNELS][$];
+  int irregular_to [CHANNELS][$];
 
   // reporting
 
@@ -311,6 +346,7 @@ module euraquilo_olt_tb;
     edge_count = 0;
     line_zero = NEVER;
     now = LONG_AGO;
+    model_now = LONG_AGO;
     line_active = 1'b0;
     reset_cycles = 0;
     line_reset_request = 0;
@@ -336,6 +372,15 @@ module euraquilo_olt_tb;
     intended_checked = 0;
     access_state = 0;
     access_cycles = 0;
+    reg_edge = 0;
+    wait_state = WAIT_IDLE;
+    wait_start = 0;
+    wait_start_time = LONG_AGO;
+    wait_bound = ACK_BOUND;
+    wait_exempt = 1'b0;
+    reg_reset_released = 1'b0;
+    wait_worst = 0;
+    waits_checked = 0;
     request_time = LONG_AGO;
     ack_time = LONG_AGO;
 
@@ -359,10 +404,13 @@ module euraquilo_olt_tb;
       burst_end_sample[ch] = LONG_AGO;
       late_toggle[ch] = 1'b0;
       schedule[ch].delete();
+      irregular_from[ch].delete();
+      irregular_to[ch].delete();
       aligners[ch] = new();
       records[ch] = new();
       ready_mode[ch] = READY_HIGH;
       payload_bits_out[ch] = 0;
+      burst_bits_seen[ch] = 0;
       payload_cycles_in[ch] = 0;
       latency_checked[ch] = 0;
       bursts_delivered[ch] = 0;
@@ -370,6 +418,9 @@ module euraquilo_olt_tb;
       drop_before[ch] = LONG_AGO;
       fill_words[ch] = 0;
       cut_bursts[ch] = 0;
+      cut_tag[ch] = -1;
+      cut_words[ch] = 0;
+      cut_size[ch] = 0;
       dropped_bursts[ch] = 0;
       for (int node = 0; node < NODES; node++) begin
         node_mode[ch][node] = NODE_SILENT;
@@ -382,8 +433,11 @@ module euraquilo_olt_tb;
         node_jitter[ch][node] = 0;
         node_skew[ch][node] = 0;
         node_fault[ch][node] = FAULT_NONE;
+        node_zero_end[ch][node] = 1'b0;
+        node_grants[ch][node] = 0;
         node_open[ch][node] = 1'b0;
         node_detect_time[ch][node] = LONG_AGO;
+        node_close_time[ch][node] = LONG_AGO;
         histories[ch][node] = new();
         for (int word = 0; word < 4; word++) begin
           node_value[ch][node][word] = '0;
@@ -451,6 +505,9 @@ module euraquilo_olt_tb;
       grant_deadline[ch] = -1;
       overfull_deadline[ch] = -1;
       grant_due[ch] = 1'b0;
+      never_hold[ch] = 1'b0;
+      held_grants[ch] = 0;
+      longest_hold[ch] = 0;
       grants_seen[ch] = 0;
       transition_open[ch] = 0;
       pending_sched[ch] = 1'b0;
@@ -462,11 +519,13 @@ module euraquilo_olt_tb;
       frame_crc[ch] = 16'hFFFF;
       expected_bursts[ch].delete();
       word_index[ch] = 0;
+      burst_bits_seen[ch] = 0;
       visible[ch] = 1'b0;
       holding[ch] = 1'b0;
       held_data[ch] = '0;
       held_tag[ch] = '0;
       held_last[ch] = 1'b0;
+      held_half[ch] = 1'b0;
       previous_done_time[ch] = LONG_AGO;
       ready_low_time[ch] = LONG_AGO;
       for (int node = 0; node < NODES; node++) begin
@@ -507,6 +566,28 @@ module euraquilo_olt_tb;
     if (rst_line_n) reg_edges_in_line_reset = 0;
     else reg_edges_in_line_reset++;
   end
+
+  // Note the first clk_reg edge that samples each request. The bench changes reg_req only between edges, so the
+  // value read here is the one sampled.
+  always @(posedge clk_reg) begin
+    reg_edge++;
+    if (!rst_reg_n) begin
+      wait_state = WAIT_IDLE;
+    end else if (wait_state == WAIT_IDLE && reg_req === 1'b1) begin
+      wait_state = WAIT_OPEN;
+      wait_start = reg_edge;
+      wait_start_time = line_time_now();
+      wait_bound = reg_reset_released ? ACK_BOUND_AFTER_RESET : ACK_BOUND;
+      reg_reset_released = 1'b0;
+      wait_exempt = !rst_line_n;
+    end else if (wait_state == WAIT_DONE && reg_req !== 1'b1) begin
+      wait_state = WAIT_IDLE;
+    end
+  end
+
+  always @(negedge rst_line_n) if (wait_state == WAIT_OPEN) wait_exempt = 1'b1;
+
+  always @(posedge rst_reg_n) reg_reset_released = 1'b1;
 
   // line cycle: observe outputs, drive inputs, step the model
 
@@ -621,6 +702,7 @@ module euraquilo_olt_tb;
   // model step for line time tau
 
   function automatic void model_step(int tau);
+    model_now = tau;
     apply_config(tau);
     for (int ch = 0; ch < CHANNELS; ch++) begin
       status_add(ch, MISSED_GRANTS, records[ch].drop(tau));
@@ -709,8 +791,15 @@ module euraquilo_olt_tb;
     slot = int'(control[7:0]);
     last_grant_time[ch] = tau;
     grants_seen[ch]++;
+    node_grants[ch][node]++;
 
     // spacing and record
+    if (grant_previous[ch] && grant_deadline[ch] < 0 && transition_open[ch] == 0 &&
+        tau > next_grant_word(grant_previous_time[ch] + grant_previous_slot[ch])) begin
+      held_grants[ch]++;
+      if (tau - (grant_previous_time[ch] + grant_previous_slot[ch]) > longest_hold[ch])
+        longest_hold[ch] = tau - (grant_previous_time[ch] + grant_previous_slot[ch]);
+    end
     if (grant_previous[ch] && tau < grant_previous_time[ch] + grant_previous_slot[ch])
       fail($sformatf("channel %0d grant at %0d inside the slot of the grant at %0d (%0d cycles)", ch, tau,
                      grant_previous_time[ch], grant_previous_slot[ch]));
@@ -777,25 +866,33 @@ module euraquilo_olt_tb;
   endfunction
 
   // The record is counted when the word is built, so a detection in the word's own cycle frees a place.
+  // A full record may hold a grant back, except on a channel where the run says the record keeps up.
   function automatic void check_due_grant(int ch, int tau);
+    int due;
     if (!grant_due[ch]) return;
     grant_due[ch] = 1'b0;
+    due = grant_previous_time[ch] + grant_previous_slot[ch];
+    if (never_hold[ch]) begin
+      fail($sformatf("channel %0d grant due at %0d held back at %0d with %0d outstanding, RTT %0d", ch,
+                     next_grant_word(due), tau, records[ch].count(), model_rtt));
+      grant_previous[ch] = 1'b0;
+      return;
+    end
     if (records[ch].count() >= RECORD_DEPTH) return;
     fail($sformatf("channel %0d no grant at %0d with %0d outstanding, due at %0d after the grant at %0d", ch, tau,
-                   records[ch].count(), next_grant_word(grant_previous_time[ch] + grant_previous_slot[ch]),
-                   grant_previous_time[ch]));
+                   records[ch].count(), next_grant_word(due), grant_previous_time[ch]));
     grant_previous[ch] = 1'b0;
   endfunction
 
   // bench nodes
 
-  function automatic code_queue_t payload_codes(int pairs, int fault, output bit positive);
+  function automatic code_queue_t payload_codes(int pairs, int fault, output bit positive, input bit zero_end = 1'b0);
     code_queue_t codes;
     logic [9:0] code;
     logic [7:0] value;
     positive = 1'b0;
     for (int index = 0; index < 2 * pairs; index++) begin
-      value = 8'(random.next());
+      value = zero_end && index >= 2 * pairs - 2 ? 8'h00 : 8'(random.next());
       code = encode_symbol(value, 1'b0, positive);
       if (fault == FAULT_ALL_CODES) begin
         do code = 10'(random.next());
@@ -935,8 +1032,12 @@ module euraquilo_olt_tb;
         preamble_bits = (last_sample - start) / 4;
       end
       FAULT_SLOW_PREAMBLE, FAULT_SHORT: with_delimiter = 1'b0;
+      FAULT_BAD_DELIMITER: begin
+        codes = payload_codes(pairs, FAULT_NONE, positive);
+        append_end(codes, positive);
+      end
       default: begin
-        codes = payload_codes(pairs, fault, positive);
+        codes = payload_codes(pairs, fault, positive, node_zero_end[ch][node]);
         if (fault != FAULT_NO_END) append_end(codes, positive);
         payload_cycles_in[ch] += pairs;
       end
@@ -950,6 +1051,10 @@ module euraquilo_olt_tb;
     end else begin
       bits = burst_bits(preamble_bits, codes, with_delimiter);
     end
+
+    // corrupt the delimiter's last bit
+    if (fault == FAULT_BAD_DELIMITER) bits[preamble_bits + 19] = !bits[preamble_bits + 19];
+
     // draw the jitter again until every vote stays inside the bound, except for the deliberate tie
     ideal = burst_runs(bits, 0, random);
     runs = ideal;
@@ -972,6 +1077,17 @@ module euraquilo_olt_tb;
       late = random.below(node_skew[ch][node] - early + 1);
       runs = skew_runs(ideal, preamble_bits, early, late, random);
       skewed_bursts++;
+    end
+
+    // note short payloads, late delimiters and arrivals more than 3 cycles off E
+    if (fault inside {FAULT_LONG_PREAMBLE, FAULT_LATE_DELIMITER} || error_value > 240 || error_value < -240 ||
+        fault inside {FAULT_NONE, FAULT_CODES, FAULT_NO_END, FAULT_ALL_CODES} && pairs < 8) begin
+      while (irregular_to[ch].size() > 0 && irregular_to[ch][0] < tau - 2000) begin
+        void'(irregular_from[ch].pop_front());
+        void'(irregular_to[ch].pop_front());
+      end
+      irregular_from[ch].push_back(start / 80 - line_zero);
+      irregular_to[ch].push_back((start + runs[$]) / 80 - line_zero + 40);
     end
 
     // the vote picks the ideal phase inside the bound, so the arrival error is the one sent
@@ -1087,6 +1203,7 @@ module euraquilo_olt_tb;
   function automatic void close_update(int ch);
     if (burst_granted[ch]) begin
       node_open[ch][burst_node[ch]] = 1'b0;
+      node_close_time[ch][burst_node[ch]] = model_now;
       release_held(ch, burst_node[ch]);
     end
     burst_granted[ch] = 1'b0;
@@ -1423,11 +1540,13 @@ module euraquilo_olt_tb;
     logic [31:0] data;
     logic [5:0] tag;
     logic last;
+    logic half;
     bit ready;
     valid = ro_valid[ch];
     data = ro_data[32*ch +: 32];
     tag = ro_tag[6*ch +: 6];
     last = ro_last[ch];
+    half = ro_half[ch];
     ready = choose_ready(ch);
     ro_ready[ch] = ready;
     if (!ready) ready_low_time[ch] = now;
@@ -1439,20 +1558,22 @@ module euraquilo_olt_tb;
       fail($sformatf("channel %0d ro_valid unknown", ch));
       return;
     end
-    if (holding[ch] && (valid !== 1'b1 || data !== held_data[ch] || tag !== held_tag[ch] || last !== held_last[ch]))
+    if (holding[ch] && (valid !== 1'b1 || data !== held_data[ch] || tag !== held_tag[ch] || last !== held_last[ch] ||
+                        half !== held_half[ch]))
       fail($sformatf("channel %0d readout word changed before it was taken", ch));
     holding[ch] = 1'b0;
     if (valid === 1'b1) begin
       if (!visible[ch]) word_appeared(ch);
       visible[ch] = 1'b1;
       if (ready) begin
-        transfer(ch, data, tag, last);
+        transfer(ch, data, tag, last, half);
         visible[ch] = 1'b0;
       end else begin
         holding[ch] = 1'b1;
         held_data[ch] = data;
         held_tag[ch] = tag;
         held_last[ch] = last;
+        held_half[ch] = half;
       end
     end else begin
       visible[ch] = 1'b0;
@@ -1485,9 +1606,11 @@ module euraquilo_olt_tb;
     return burst.delimiter_time < drop_before[ch] && (cut_bursts[ch] > 0 || fill_words[ch] >= BUFFER_WORDS);
   endfunction
 
-  function automatic void transfer(int ch, logic [31:0] data, logic [5:0] tag, logic last);
+  function automatic void transfer(int ch, logic [31:0] data, logic [5:0] tag, logic last, logic half);
     readout_burst burst;
     bit expected_last;
+    bit fill;
+    bit cut;
     while (droppable(ch)) begin
       void'(expected_bursts[ch].pop_front());
       dropped_bursts[ch]++;
@@ -1505,18 +1628,33 @@ module euraquilo_olt_tb;
     if (!burst.ended && word_index[ch] == burst.words.size() - 1)
       fail($sformatf("channel %0d word %0d of node %0d offered before the next word or the end", ch, word_index[ch],
                      burst.tag));
+
+    // A full buffer may end a burst early, always on a whole word of two pairs.
+    fill = overflow_mode[ch] && burst.delimiter_time < drop_before[ch];
+    cut = fill && last === 1'b1 && !expected_last;
     if (data !== burst.words[word_index[ch]] || tag !== 6'(burst.tag))
       fail($sformatf("channel %0d word %0d: data %h tag %0d, expected %h tag %0d", ch, word_index[ch], data, tag,
                      burst.words[word_index[ch]], burst.tag));
-    if (overflow_mode[ch] && burst.delimiter_time < drop_before[ch]) fill_words[ch]++;
-    if (last !== expected_last) begin
-      if (overflow_mode[ch] && last === 1'b1 && burst.delimiter_time < drop_before[ch]) begin
-        cut_bursts[ch]++;
-        expected_last = 1'b1;
-      end else begin
-        fail($sformatf("channel %0d word %0d of node %0d: ro_last %b, expected %b", ch, word_index[ch], burst.tag, last,
-                       expected_last));
-      end
+    if (half !== burst.halves[word_index[ch]])
+      fail($sformatf("channel %0d word %0d of node %0d (%0d words, last %b): ro_half %b, expected %b", ch,
+                     word_index[ch], burst.tag, burst.words.size(), last, half, burst.halves[word_index[ch]]));
+    burst_bits_seen[ch] += half === 1'b1 ? 16 : 32;
+    if (fill) fill_words[ch]++;
+
+    if (cut) begin
+      cut_bursts[ch]++;
+      cut_tag[ch] = burst.tag;
+      cut_words[ch] = word_index[ch] + 1;
+      cut_size[ch] = burst.words.size();
+      expected_last = 1'b1;
+      $display("overflow: channel %0d node %0d cut after word %0d of %0d, %0d words held, ro_half %b", ch, burst.tag,
+               word_index[ch] + 1, burst.words.size(), fill_words[ch], half);
+      if (cut_bursts[ch] > 1) fail($sformatf("channel %0d cut a second burst while its buffer stayed full", ch));
+      if (fill_words[ch] < BUFFER_WORDS || fill_words[ch] > BUFFER_WORDS + READ_STAGE_WORDS)
+        fail($sformatf("channel %0d burst cut after %0d words were held", ch, fill_words[ch]));
+    end else if (last !== expected_last) begin
+      fail($sformatf("channel %0d word %0d of node %0d: ro_last %b, expected %b", ch, word_index[ch], burst.tag, last,
+                     expected_last));
     end
     word_index[ch]++;
     if (expected_last) begin
@@ -1524,7 +1662,13 @@ module euraquilo_olt_tb;
       word_index[ch] = 0;
       previous_done_time[ch] = now;
       bursts_delivered[ch]++;
-      payload_bits_out[ch] += 8 * burst.payload_bytes;
+
+      // check delivered payload bits against the pairs sent
+      if (!cut && burst_bits_seen[ch] != 8 * burst.payload_bytes)
+        fail($sformatf("channel %0d node %0d delivered %0d payload bits, sent %0d", ch, burst.tag, burst_bits_seen[ch],
+                       8 * burst.payload_bytes));
+      payload_bits_out[ch] += burst_bits_seen[ch];
+      burst_bits_seen[ch] = 0;
     end
   endfunction
 
@@ -1540,6 +1684,42 @@ module euraquilo_olt_tb;
     if (!rst_line_n && reg_edges_in_line_reset >= 4 && reg_ack !== 1'b0)
       fail($sformatf("reg_ack still high %0d clk_reg edges into a line reset", reg_edges_in_line_reset));
     ack_seen_high = reg_ack === 1'b1;
+    check_wait_bound();
+  endfunction
+
+  // Hold every acknowledge outside a line reset to its bound in clk_reg cycles from the request's first edge.
+  function automatic void check_wait_bound();
+    int cycles;
+    if (!rst_reg_n) wait_state = WAIT_IDLE;
+    if (wait_state != WAIT_OPEN) return;
+    cycles = reg_edge - wait_start;
+    if (reg_ack === 1'b1) begin
+      wait_state = WAIT_DONE;
+      if (wait_exempt || wait_unbounded()) return;
+      waits_checked++;
+      if (cycles > wait_worst) wait_worst = cycles;
+      if (cycles > wait_bound)
+        fail($sformatf("reg_ack for address %h rose %0d clk_reg cycles after the request, bound %0d", reg_addr, cycles,
+                       wait_bound));
+    end else if (cycles >= wait_bound && !wait_exempt && !wait_unbounded()) begin
+      fail($sformatf("no reg_ack for address %h %0d clk_reg cycles after the request", reg_addr, cycles));
+      wait_exempt = 1'b1;
+    end
+  endfunction
+
+  // The bound holds only while bursts keep their timing, so a node state access on a channel with an irregular
+  // burst near the wait goes unchecked. The first access after a register reset may wait on any channel.
+  function automatic bit wait_unbounded();
+    int kind;
+    int channel;
+    int index;
+    kind = register_kind(reg_addr, channel, index);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (!(wait_bound == ACK_BOUND_AFTER_RESET || kind == KIND_NODE && ch == channel)) continue;
+      foreach (irregular_from[ch][entry])
+        if (irregular_from[ch][entry] <= line_time_now() && irregular_to[ch][entry] >= wait_start_time) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic int line_time_now();
@@ -1800,6 +1980,7 @@ module euraquilo_olt_tb;
     for (int ch = 0; ch < CHANNELS; ch++)
       $display("channel %0d: grants %0d, detections %0d, delimiters %0d, bursts read %0d, latency checked %0d", ch,
                grants_seen[ch], detections[ch], delimiters[ch], bursts_delivered[ch], latency_checked[ch]);
+    $display("register accesses timed %0d, longest wait %0d clk_reg cycles", waits_checked, wait_worst);
     $display("FIGURE cycles %0d", edge_count);
     finish_run();
   endtask
@@ -1822,11 +2003,18 @@ module euraquilo_olt_tb;
       for (int node = 0; node < NODES; node++) begin
         if (!nodes[ch][node]) continue;
         configure_node(ch, node, 32, NODE_ANSWER);
-        play_node(ch, node, 12, 14, ch == 1 ? 37 : (ch == 2 ? -53 : ch * 3), ch % 2 == 1 ? 8 : 0);
+
+        // Odd bursts on channels 1 and 3 get an 11-cycle preamble to keep the 4-cycle guard.
+        play_node(ch, node, ch % 2 == 1 ? 11 : 12, ch % 2 == 1 ? 15 : 14, ch == 1 ? 37 : (ch == 2 ? -53 : ch * 3),
+                  ch % 2 == 1 ? 8 : 0);
       end
       set_map(ch, nodes[ch]);
     end
-    $display("workload: traffic on all channels");
+
+    // zero last pairs
+    node_zero_end[0][2] = 1'b1;
+    node_zero_end[3][6] = 1'b1;
+    $display("workload: traffic on all channels, odd bursts on channels 1 and 3");
     set_control('1, '1);
     wait_line(1800);
     drain();
@@ -1845,6 +2033,9 @@ module euraquilo_olt_tb;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       rate = payload_cycles_in[ch] == 0 ? 0.0 : real'(payload_bits_out[ch]) / real'(payload_cycles_in[ch]);
       if (rate < lowest) lowest = rate;
+      if (payload_bits_out[ch] != 16 * payload_cycles_in[ch])
+        fail($sformatf("channel %0d delivered %0d payload bits for %0d payload cycles", ch, payload_bits_out[ch],
+                       payload_cycles_in[ch]));
       if (latency_checked[ch] != bursts_delivered[ch] || bursts_delivered[ch] < 40)
         fail($sformatf("channel %0d: %0d bursts read, %0d timed", ch, bursts_delivered[ch], latency_checked[ch]));
     end
@@ -2017,6 +2208,9 @@ module euraquilo_olt_tb;
     logic [31:0] data;
     logic [31:0] old_value;
     logic [31:0] new_value;
+    int target;
+    int old_request;
+    string outcome;
     write_register(REG_RTT, 80);
     configure_node(0, 2, 32, NODE_ANSWER);
     play_node(0, 2, 12, 14, 5, 0);
@@ -2073,9 +2267,61 @@ module euraquilo_olt_tb;
       read_node(3, 50 + round, OFFSET);
       wait_line(60);
     end
+
+    // Give node 20 a late delimiter and a long slot. Its update then stays open for most of the handshake, and no
+    // later update comes before the reads.
+    configure_node(1, 20, 96, NODE_ANSWER);
+    play_node(1, 20, 12, 14, 0, 0);
+    node_fault[1][20] = FAULT_LATE_DELIMITER;
+    configure_node(1, 21, 32, NODE_SILENT);
+    set_map(1, 64'h10_0000);
+    set_control('1, 4'b0111);
+    for (int round = 0; round < 4; round++) begin
+      old_value = 32'(random.next());
+      new_value = ~old_value ^ 32'h00FF_0000;
+      $display("reg_reset: round %0d, register reset while a write waits for node 20's update", round);
+
+      // cut a write that waits for the update
+      wait_into_burst(1, 20, 1, target);
+      reg_write = 1'b1;
+      reg_addr = node_address(1, 20, DRIFT);
+      reg_wdata = old_value;
+      reg_req = 1'b1;
+      access_state = 1;
+      old_request = line_time_now();
+      register_requested(reg_addr, old_value, old_request, 1'b1);
+      @(posedge clk_reg);
+      #(26.0 + 3.0 * round);
+      rst_reg_n = 1'b0;
+      reg_req = 1'b0;
+      access_state = 0;
+
+      // write node 21 in the first cycle after release
+      @(negedge clk_reg);
+      rst_reg_n = 1'b1;
+      register_access(1'b1, node_address(1, 21, DRIFT), new_value, data, 1'b1);
+      wait_line(MODEL_LAG + 4);
+      $display("reg_reset: old write at %0d, update from %0d to %0d, new write at %0d, acknowledged at %0d",
+               old_request, target, node_close_time[1][20], request_time, ack_time);
+      if (node_close_time[1][20] < target)
+        fail($sformatf("write to node 21 acknowledged at %0d while node 20's update is open", ack_time));
+      else if (ack_time <= node_close_time[1][20])
+        fail($sformatf("write to node 21 acknowledged at %0d, before node 20's update closed at %0d", ack_time,
+                       node_close_time[1][20]));
+
+      // read both nodes back
+      read_node(1, 21, DRIFT);
+      read_node(1, 20, DRIFT);
+      outcome = "the value of its update";
+      if (last_node_read == old_value) outcome = "the cut write's data";
+      if (last_node_read == new_value) outcome = "the new write's data";
+      $display("reg_reset: node 20 read %s", outcome);
+      wait_reads();
+    end
     drain();
     check_all_status();
     check_nodes(0, 64'h4);
+    check_nodes(1, 64'h30_0000);
     check_nodes(2, 64'hC000_0000);
     end_run();
   endtask
@@ -2084,6 +2330,10 @@ module euraquilo_olt_tb;
   task automatic test_overflow();
     int first_grant [CHANNELS];
     int stored;
+    int capacity;
+    int pairs;
+    logic [CHANNELS-1:0] running;
+    logic [CHANNELS-1:0] still;
     write_register(REG_RTT, 64);
     configure_node(0, 1, 200, NODE_ANSWER);
     play_node(0, 1, 12, 180, 7, 0);
@@ -2116,6 +2366,7 @@ module euraquilo_olt_tb;
     status_add(0, OVERFLOWS, cut_bursts[0] + dropped_bursts[0]);
     overflow_mode[0] = 1'b0;
     $display("overflow: %0d words held, %0d bursts cut, %0d dropped", fill_words[0], cut_bursts[0], dropped_bursts[0]);
+    capacity = fill_words[0];
     set_control('1, '1);
     wait_line(500);
     drain();
@@ -2148,8 +2399,86 @@ module euraquilo_olt_tb;
     drain();
     check_all_status();
     for (int ch = 0; ch < CHANNELS; ch++) check_node(ch, ch + 1);
+
+    // size bursts from the first fill
+    $display("overflow: odd bursts around a full buffer of %0d words", capacity);
+    for (int ch = 1; ch < 3; ch++) begin
+      for (int index = 0; index < 6; index++) begin
+        pairs = fill_pairs(ch, index, capacity);
+        write_node(ch, 8 + index, SLOT, pairs + 18);
+        play_node(ch, 8 + index, 12, pairs, 5 * index - 9, 0);
+      end
+      set_map(ch, 64'h3F00);
+    end
+
+    // one long node on channel 3
+    write_node(3, 8, SLOT, 219);
+    play_node(3, 8, 12, 201, 6, 0);
+    set_map(3, 64'h100);
+    for (int ch = 1; ch < CHANNELS; ch++) begin
+      ready_mode[ch] = READY_LOW;
+      first_grant[ch] = grants_seen[ch];
+    end
+    running = 4'b1110;
+    set_control('1, running);
+    while (running != '0) begin
+      wait_line(8);
+      still = running;
+      for (int ch = 1; ch < CHANNELS; ch++)
+        if (grants_seen[ch] >= first_grant[ch] + (ch == 3 ? 7 : 6)) still[ch] = 1'b0;
+      if (still != running) begin
+        running = still;
+        set_control('1, running);
+      end
+
+      // Resume channel 3's readout inside its cut burst. Space then frees while the rest of that burst arrives.
+      if (ready_mode[3] == READY_LOW && expected_bursts[3].size() >= 6 &&
+          now >= expected_bursts[3][5].delimiter_time + 60) begin
+        $display("overflow: channel 3 readout resumed inside the burst of node %0d", expected_bursts[3][5].tag);
+        overflow_mode[3] = 1'b1;
+        drop_before[3] = now;
+        ready_mode[3] = READY_HIGH;
+      end
+    end
+    for (int ch = 1; ch < CHANNELS; ch++) while (!channel_idle_but_words(ch)) wait_line(8);
+    wait_line(40);
+    for (int ch = 1; ch < 3; ch++) begin
+      overflow_mode[ch] = 1'b1;
+      drop_before[ch] = now;
+      ready_mode[ch] = READY_HIGH;
+    end
+    for (int ch = 1; ch < CHANNELS; ch++) while (fill_phase_open(ch)) wait_line(8);
+
+    // check each channel's outcome
+    for (int ch = 1; ch < CHANNELS; ch++) begin
+      $display("overflow: channel %0d, %0d words held, %0d bursts cut, %0d dropped", ch, fill_words[ch], cut_bursts[ch],
+               dropped_bursts[ch]);
+      status_add(ch, OVERFLOWS, cut_bursts[ch] + dropped_bursts[ch]);
+      overflow_mode[ch] = 1'b0;
+    end
+    if (cut_bursts[1] != 1 || cut_tag[1] != 12 || cut_words[1] != cut_size[1] - 1 || dropped_bursts[1] == 0)
+      fail($sformatf("channel 1 cut node %0d after %0d of %0d words, %0d bursts dropped", cut_tag[1], cut_words[1],
+                     cut_size[1], dropped_bursts[1]));
+    if (cut_bursts[2] != 0 || fill_words[2] != capacity || dropped_bursts[2] == 0)
+      fail($sformatf("channel 2 held %0d words with %0d cut and %0d dropped", fill_words[2], cut_bursts[2],
+                     dropped_bursts[2]));
+    if (cut_bursts[3] != 1 || cut_tag[3] != 8 || dropped_bursts[3] != 0)
+      fail($sformatf("channel 3 cut node %0d with %0d cut and %0d dropped", cut_tag[3], cut_bursts[3],
+                     dropped_bursts[3]));
+    drain();
+    for (int ch = 1; ch < CHANNELS; ch++) check_status(ch);
     end_run();
   endtask
+
+  // Size the bursts of the last overflow phase in pairs. Four even bursts come first. On channel 1 they leave
+  // room for all but the lone last pair of the fifth, and on channel 2 for exactly all of it.
+  function automatic int fill_pairs(int ch, int index, int capacity);
+    int filler;
+    if (index == 4) return 201;
+    if (index == 5) return 37;
+    filler = ch == 1 ? capacity + 1 - 101 : capacity - 101;
+    return 2 * (filler / 4 + (index < filler % 4 ? 1 : 0));
+  endfunction
 
   // Drop what a full buffer dropped, and say whether words of the fill phase are still to come.
   function automatic bit fill_phase_open(int ch);
@@ -2171,6 +2500,9 @@ module euraquilo_olt_tb;
   // Code errors, missing delimiters, failed locks, missed grants and unsolicited bursts, each on every channel.
   task automatic test_errors();
     int target;
+    int silent;
+    int missed_before [2];
+    int silent_before [2];
     logic [63:0] nodes [CHANNELS];
     write_register(REG_RTT, 96);
     for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -2218,6 +2550,65 @@ module euraquilo_olt_tb;
     drain();
     check_all_status();
 
+    // chain of three on channels 0 and 1, the first silent
+    $display("errors: silent node in a chain of 32-cycle slots");
+    for (int ch = 0; ch < 2; ch++) begin
+      silent = chain_node(ch);
+      write_node(ch, silent, SLOT, 32);
+      node_mode[ch][silent] = NODE_SILENT;
+      configure_node(ch, silent + 1, 32, NODE_ANSWER);
+      configure_node(ch, silent + 2, 32, NODE_ANSWER);
+      missed_before[ch] = status_count[ch][MISSED_GRANTS];
+      silent_before[ch] = node_grants[ch][silent];
+      set_map(ch, 64'h7 << silent);
+    end
+
+    // Node 45 comes just under 3 cycles early, the earliest arrival that still finds the silent grant dropped.
+    play_node(0, chain_node(0) + 1, 12, 14, -236, 0);
+    play_node(0, chain_node(0) + 2, 12, 14, 150, 0);
+    play_node(1, chain_node(1) + 1, 12, 13, -120, 0);
+    node_spread[1][chain_node(1) + 1] = 110;
+    play_node(1, chain_node(1) + 2, 9, 14, -200, 0);
+
+    // Bursts without a delimiter on channels 2 and 3 get long slots, so that no later detection ends a wait early.
+    for (int ch = 2; ch < CHANNELS; ch++) begin
+      write_node(ch, chain_node(ch), SLOT, 72);
+      play_node(ch, chain_node(ch), 12, 14, 30 * ch, 0);
+      node_fault[ch][chain_node(ch)] = FAULT_NO_DELIMITER;
+      write_node(ch, chain_node(ch) + 1, SLOT, 72);
+      play_node(ch, chain_node(ch) + 1, 12, 14, -30 * ch, 0);
+      node_fault[ch][chain_node(ch) + 1] = FAULT_BAD_DELIMITER;
+      set_map(ch, 64'h3 << chain_node(ch));
+    end
+    set_control('1, '1);
+
+    // write each failing node's state inside its update
+    $display("errors: node state writes inside updates that find no delimiter");
+    for (int ch = 2; ch < CHANNELS; ch++) begin
+      wait_into_burst(ch, chain_node(ch), 3 * ch - 5, target);
+      write_node(ch, chain_node(ch), DRIFT, 32'h0D0E_0000 + ch);
+      wait_into_burst(ch, chain_node(ch) + 1, 4 * ch - 7, target);
+      write_node(ch, chain_node(ch) + 1, DRIFT, 32'h0BAD_0000 + ch);
+    end
+    for (int round = 0; round < 4; round++) begin
+      wait_line(40);
+      read_node(round % 2, chain_node(round % 2) + 1 + round / 2, OFFSET);
+    end
+    drain();
+    for (int ch = 0; ch < 2; ch++) begin
+      silent = chain_node(ch);
+      $display("errors: channel %0d, %0d grants to the silent node, %0d missed", ch,
+               node_grants[ch][silent] - silent_before[ch], status_count[ch][MISSED_GRANTS] - missed_before[ch]);
+      if (status_count[ch][MISSED_GRANTS] - missed_before[ch] != node_grants[ch][silent] - silent_before[ch])
+        stimulus_error($sformatf("channel %0d model misses grants other than the silent node's", ch));
+      for (int node = silent + 1; node <= silent + 2; node++)
+        for (int word = OFFSET; word <= DRIFT; word++) read_node(ch, node, word);
+    end
+    for (int ch = 2; ch < CHANNELS; ch++) begin
+      read_node(ch, chain_node(ch), DRIFT);
+      read_node(ch, chain_node(ch) + 1, DRIFT);
+    end
+
     // unsolicited bursts with no grant outstanding
     $display("errors: unsolicited bursts");
     for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -2239,6 +2630,10 @@ module euraquilo_olt_tb;
   // Number the nodes of the error run so that each channel uses its own.
   function automatic int error_node(int ch, int index);
     return 10 * ch + index + 1;
+  endfunction
+
+  function automatic int chain_node(int ch);
+    return 44 + 4 * ch;
   endfunction
 
   // The shortest preamble on every channel at four lock thresholds.
@@ -2309,6 +2704,8 @@ module euraquilo_olt_tb;
     int burst_count;
     int target;
     int rotation;
+    int first_delimiter [CHANNELS];
+    int waited;
     write_register(REG_RTT, 512);
     configure_node(2, 5, 32, NODE_ANSWER);
     play_node(2, 5, 12, 14, 40, 4);
@@ -2338,6 +2735,61 @@ module euraquilo_olt_tb;
     check_node(2, 5);
     check_node(0, 9);
     check_all_status();
+
+    // bursts within 5 cycles of E on channels 1 to 3
+    $display("one_node: late and early bursts at RTT 512, no grant held back");
+    configure_node(1, 13, 32, NODE_ANSWER);
+    play_node(1, 13, 12, 12, 396, 0);
+
+    // shortest bursts, so that a late burst and an early one meet at the 4-cycle guard
+    configure_node(2, 14, 32, NODE_ANSWER);
+    play_node(2, 14, 8, 8, 0, 0);
+    node_spread[2][14] = 390;
+    configure_node(2, 15, 32, NODE_ANSWER);
+    play_node(2, 15, 12, 8, 0, 0);
+    node_spread[2][15] = 390;
+    configure_node(3, 16, 32, NODE_ANSWER);
+    play_node(3, 16, 8, 14, 396, 0);
+    set_map(1, 64'h1 << 13);
+    set_map(2, 64'h3 << 14);
+    set_map(3, 64'h1 << 16);
+
+    // Silence the middle node of a chain on channel 0 so that grants wait for a place. At RTT 512 the model drops
+    // the silent grant 17 cycles after the slot of the waiting grant, and a grant still missing then fails.
+    configure_node(0, 20, 32, NODE_ANSWER);
+    play_node(0, 20, 12, 14, 0, 0);
+    configure_node(0, 21, 32, NODE_SILENT);
+    configure_node(0, 22, 32, NODE_ANSWER);
+    play_node(0, 22, 12, 14, 30, 0);
+    set_map(0, 64'h7 << 20);
+    $display("one_node: silent node in a chain at RTT 512, later grants wait for its place");
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      never_hold[ch] = ch != 0;
+      held_grants[ch] = 0;
+      longest_hold[ch] = 0;
+      first_delimiter[ch] = delimiters[ch];
+    end
+    set_control('1, '1);
+    waited = 0;
+    while ((delimiters[1] < first_delimiter[1] + 20 || delimiters[2] < first_delimiter[2] + 20 ||
+            delimiters[3] < first_delimiter[3] + 20 || held_grants[0] < 3) && waited < 2400) begin
+      wait_line(16);
+      waited += 16;
+    end
+    if (held_grants[0] < 3)
+      stimulus_error($sformatf("only %0d grants of channel 0 waited for a place", held_grants[0]));
+    drain();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      $display("one_node: channel %0d, %0d grants held back, longest %0d cycles past the slot", ch, held_grants[ch],
+               longest_hold[ch]);
+      never_hold[ch] = 1'b0;
+    end
+    check_all_status();
+    check_nodes(0, 64'h5 << 20);
+    check_node(1, 13);
+    check_nodes(2, 64'h3 << 14);
+    check_node(3, 16);
+    set_map(2, 64'h20);
 
     // a round trip longer than 16 slots fills the grant record
     $display("one_node: full grant record at RTT 1000");
