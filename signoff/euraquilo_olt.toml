@@ -283,3 +283,28 @@ name = [
   "g_channel*.u_channel.u_payload.u_buffer.u_macro/wmask0*",
 ]
 reason = "the SRAM views set a 0.04 ns transition limit on address and mask pins, below what any sky130_fd_sc_hd cell can drive into the pin alone at ss, so these pins are held to the constraints' transition limit instead"
+
+# Faults that the testbench's checks of the review cases must catch
+[[fault]]
+patch = "tests/cases/bench_faults/half_low.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/bench_faults/age_limit.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/cases/bench_faults/drop_late.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/cases/bench_faults/cut_joins.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "tests/cases/bench_faults/no_withdrawn.patch"
+fails = "bench:run/test=reg_reset"
+
+[[fault]]
+patch = "tests/cases/bench_faults/late_full.patch"
+fails = "bench:run/test=one_node"
