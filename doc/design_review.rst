@@ -134,7 +134,7 @@ A second review read the plan and the requirements again and worked six cases th
    * - S1
      - high
      - Nodes 5, 6 and 7 have consecutive 32-cycle slots, and node 5 sends nothing. If each detected burst takes the oldest grant and no rule retires a grant whose burst never came, node 6's burst is tagged and stamped as node 5's, and every later burst stays one grant off. Bursts ignored while a channel is disabled leave grants behind in the same way.
-     - A grant is dropped and counted in MISSED_GRANTS once its ``E + 16`` has passed, and the record keeps running while the channel is disabled. A burst arriving no more than 3 cycles early is detected after the missed grant has gone.
+     - A grant is dropped and counted in MISSED_GRANTS once its ``E + 16`` has passed, and the record keeps running while the channel is disabled. A burst arriving up to 238 samples (just under 3 cycles) early is detected after the missed grant has gone.
      - ``test=errors`` (silent node between answering nodes), ``test=disable``
    * - S2
      - high
@@ -180,7 +180,7 @@ The answers to the second review changed the readout link, the register port and
      - high
      - Burst n of a node has an 8-cycle preamble and a late delimiter, burst n+1 a 12-cycle preamble and an early one, and burst n carries 4 payload cycles. Burst n+1 is detected before burst n has written back, so one update is lost.
      - The burst format now requires at least 8 payload cycles, with which the next burst is detected only after the write-back. The Interface states what a shorter burst does to the next update.
-     - ``test=one_node``, ``test=workload`` (shortest bursts with node state read back)
+     - ``test=one_node`` (8-pair bursts, a late one and an early one meeting at the 4-cycle guard, node state read back)
    * - V2
      - medium
      - If every update stayed open for the full 31 cycles, a register access could wait for two updates of one node and miss the 20-cycle acknowledge bound.

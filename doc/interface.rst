@@ -206,7 +206,7 @@ The ranging unit stamps each delimiter in quarter UI (samples). A delimiter foun
 
 Each channel keeps a record of up to 16 outstanding grants (node, kind and ``E``). A grant whose ``E + 16`` lies before the current line time is dropped and counted in MISSED_GRANTS. When the aligner detects a burst (preamble cycle 1), the oldest outstanding grant is taken for it. If there is none, UNSOLICITED counts the burst, and the burst is neither stamped nor delivered. The record runs while the channel is disabled, so grants whose bursts are ignored then are dropped in the same way.
 
-A grant whose burst never comes therefore affects no other burst, as long as the next granted burst is detected after that grant's ``E + 16``. With slots of 32 cycles or more, RTT unchanged and preambles of up to 12 cycles, a burst that arrives no more than 3 cycles early is detected after ``E + 16`` of the grant before it. Lowering RTT while grants are outstanding can bring a grant's ``E`` closer to the one before than the slot length, and a burst can then take the wrong grant, so write RTT only with no grant outstanding (for example with the scheduler enables clear).
+A grant whose burst never comes therefore affects no other burst, as long as the next granted burst is detected after that grant's ``E + 16``. With slots of 32 cycles or more, RTT unchanged and preambles of up to 12 cycles, a burst whose arrival error ``e`` is -238 or more (just under 3 cycles early) is detected after ``E + 16`` of the grant before it. Lowering RTT while grants are outstanding can bring a grant's ``E`` closer to the one before than the slot length, and a burst can then take the wrong grant, so write RTT only with no grant outstanding (for example with the scheduler enables clear).
 
 A grant leaves the record when its burst is detected, 8 to 12 cycles before its delimiter, not when the delimiter is stamped. With 32-cycle slots and an RTT of up to 512 cycles, 16 places are enough for grants to follow at the slot length while every burst's delimiter arrives within 5 cycles of its ``E``. A grant whose burst never comes keeps its place until it is dropped after ``E + 16``. At an RTT above 495 cycles with 32-cycle slots, the grant due next can then be held back for a place, and it goes out in the next word that may carry a grant, up to 19 cycles late. The grants after it follow at the slot length from there.
 
@@ -240,7 +240,7 @@ Each channel stores the payload of each burst in a 512-word buffer and sends it 
 
 A word transfers at a rising edge where ``ro_valid`` and ``ro_ready`` are both high. While ``ro_valid`` is low, ``ro_data``, ``ro_tag``, ``ro_last`` and ``ro_half`` carry no meaning. Once ``ro_valid`` is high, it stays high and ``ro_data``, ``ro_tag``, ``ro_last`` and ``ro_half`` stay stable until the word transfers. A word is offered once the next word of its burst has been decoded or the burst has ended.
 
-With the buffer empty and ``ro_ready`` high, the first word of a burst whose delimiter ends in the cycle sampled at edge ``c`` is seen with ``ro_valid`` high at edge ``c + 16``. This upstream latency is the same for every burst, channel and kit. The buffer holds up to 512 words and up to 8 bursts, and the link's read stage holds up to two more words. A word takes its place in the buffer when its first pair arrives and frees it when the read stage fetches it, and a place freed at an edge serves pairs from the next cycle on. A burst takes one of the 8 burst places from its first pair until its last word is fetched. The PHY cannot be stalled, and the scheduler grants without regard to buffer space, so the buffer fills only while the readout holds ``ro_ready`` low. When the buffer is full, the rest of the arriving burst is dropped, the burst ends at its last stored word, which carries ``ro_last`` (and ``ro_half`` if that word holds one pair), and OVERFLOWS counts it. A burst whose first word finds the buffer full, or that finds 8 bursts already held, is dropped whole and also counted. Stored words are never overwritten, and two bursts are never joined. Because words are stored whole, a cut burst ends on a word of two pairs, with ``ro_half`` low. The cut can lose only the burst's last, lone pair.
+With the buffer empty and ``ro_ready`` high, the first word of a burst whose delimiter ends in the cycle sampled at edge ``c`` is seen with ``ro_valid`` high at edge ``c + 16``. This upstream latency is the same for every burst, channel and kit. The buffer holds up to 512 words and up to 8 bursts, and the link's read stage holds up to two more words. A word takes its place in the buffer when its first pair arrives and frees it when the read stage fetches it, and a place freed at an edge serves pairs from the next cycle on. A burst takes one of the 8 burst places from its first pair until its last word is fetched. With ``ro_ready`` held low, a channel therefore cuts a burst once 512 to 514 of its words are held, depending on how many the read stage has taken. The PHY cannot be stalled, and the scheduler grants without regard to buffer space, so the buffer fills only while the readout holds ``ro_ready`` low. When the buffer is full, the rest of the arriving burst is dropped, the burst ends at its last stored word, which carries ``ro_last`` (and ``ro_half`` if that word holds one pair), and OVERFLOWS counts it. A burst whose first word finds the buffer full, or that finds 8 bursts already held, is dropped whole and also counted. Stored words are never overwritten, and two bursts are never joined. Because words are stored whole, a cut burst ends on a word of two pairs, with ``ro_half`` low. The cut can lose only the burst's last, lone pair.
 
 Channel enable
 ~~~~~~~~~~~~~~
@@ -255,7 +255,7 @@ Handshake
 
 The register port uses a four-phase handshake on ``clk_reg``. You set ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raise ``reg_req``, holding all four stable. The block raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid for a read. You then lower ``reg_req``, and the block lowers ``reg_ack``. Raise the next request only after ``reg_ack`` has fallen. ``reg_req`` is registered on ``clk_reg`` and crosses into the line domain through a synchronizer, the acknowledge crosses back the same way, and a round trip takes about 4 ``clk_reg`` cycles plus any wait for the node state RAM. Unmapped addresses read 0, ignore writes and are acknowledged.
 
-The wait for the node state RAM is bounded, because an update closes within 31 line cycles of its detection even when its burst fails, and the next update of the node cannot open before the register access has had the port. Outside a line reset, and while the channel's bursts keep to the format under Samples and bursts and arrive within 3 cycles of their expected times, ``reg_ack`` therefore rises within 20 ``clk_reg`` cycles of the first ``clk_reg`` edge that samples ``reg_req`` high. The first request after ``rst_reg_n`` rises can also wait for the access that the reset left open, and its ``reg_ack`` rises within 36 ``clk_reg`` cycles.
+The wait for the node state RAM is bounded, because an update closes within 31 line cycles of its detection even when its burst fails, and the next update of the node cannot open before the register access has had the port. Outside a line reset, and while the channel's bursts keep the lengths of the format under Samples and bursts and arrive within 3 cycles of their expected times, ``reg_ack`` therefore rises within 20 ``clk_reg`` cycles of the first ``clk_reg`` edge that samples ``reg_req`` high. This holds for a burst whose delimiter is missing or corrupted as well, as long as the burst keeps those lengths. The first request after ``rst_reg_n`` rises can also wait for the access that the reset left open, and its ``reg_ack`` rises within 36 ``clk_reg`` cycles.
 
 Registers
 ~~~~~~~~~

@@ -392,29 +392,31 @@ The reference model predicts every line word, readout word, node state update an
      - stimulus
      - checked
    * - ``test=workload``
-     - back-to-back bursts with 4-cycle guards on every channel, ``ro_ready`` high, a trigger every cycle
-     - every output against the model, the four figures below, and the activity for power
+     - back-to-back bursts with 4-cycle guards on every channel, ``ro_ready`` high, a trigger every cycle, odd bursts and zero last pairs among them
+     - every output against the model, ``ro_half`` included, the payload bits delivered against those sent, the four figures below, and the activity for power
    * - ``test=one_node``
-     - one registered node, minimum slots, back-to-back bursts at the longest round trip the grant record holds, and a register write landing inside an open update
-     - every node state update, and that the register write wins
+     - one registered node, minimum slots, back-to-back bursts at the longest round trip the grant record holds, and a register write landing inside an open update; at RTT 512, bursts up to 5 cycles late or early with 8- and 12-cycle preambles, and a silent node in a chain
+     - every node state update, that the register write wins, that no grant is held back while every node answers, and the wait after a silent node's grant
    * - ``test=disable``
      - a channel disabled and enabled again mid-burst
      - the burst completes, the next one is ignored, and the restart is clean
    * - ``test=reg_reset``
-     - ``rst_reg_n`` alone in mid-access and mid-traffic, then an access in the first ``clk_reg`` cycle after it
-     - the outcomes the Interface allows under Resets
+     - ``rst_reg_n`` alone in mid-access and mid-traffic, then an access in the first ``clk_reg`` cycle after it, also while a node state write waits for an open update
+     - the outcomes the Interface allows under Resets, and that the new write lands at its own address with its own data
    * - ``test=line_reset``
      - ``rst_line_n`` alone in mid-traffic, then an access in the first cycle after it
      - idle outputs during reset and a clean restart
    * - ``test=overflow``
-     - ``ro_ready`` held low until the buffer fills
-     - cut and dropped bursts and OVERFLOWS
+     - ``ro_ready`` held low until the buffer fills, with even and odd bursts round the cut and the readout resumed inside a cut burst
+     - cut and dropped bursts, that a cut ends on a whole word, that no burst joins another, and OVERFLOWS
    * - ``test=errors``
-     - code and disparity errors, failed locks, missed delimiters, unsolicited bursts and missed grants
-     - each outcome and its counter
+     - code and disparity errors, failed locks, missed delimiters, unsolicited bursts and missed grants, a silent node in a chain of 32-cycle slots, and node state writes inside updates whose bursts lose their light or their delimiter
+     - each outcome and its counter, the tags and node state of the bursts after a silent node
    * - ``test=short_preamble``
      - bursts with the shortest preamble
      - lock and delimiter found on every burst
+
+In every run, each register access outside a line reset is held to the acknowledge bound of the Interface (Register port, Handshake). Six deliberate RTL faults, one for each rule of the second review's cases, are planted in a copy of the project at sign-off, and each must make its run fail. The testbench cannot tell a design that drops a node write cut by a register reset from one that completes it, because the Interface allows both outcomes for that one transfer.
 
 The workload run prints these figures:
 
