@@ -14,6 +14,8 @@ SIGNOFF ?= signoff
 MAIN_CONFIG := signoff/euraquilo_olt.toml
 REFERENCE_CONFIG := signoff/euraquilo_olt_ihp.toml
 SIGNOFF_OUT := build/signoff
+# Add --record to renew runs/signoff.csv from a sign-off run
+SIGNOFF_RUN_FLAGS ?=
 
 help:
 	@echo "make ci             the checks of every landing"
@@ -78,7 +80,7 @@ signoff: synth layout-final
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "signoff: $$step FAILED"; }; \
 	done; \
-	$(SIGNOFF) run $(MAIN_CONFIG) || failed=1; \
+	$(SIGNOFF) run $(MAIN_CONFIG) $(SIGNOFF_RUN_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(REFERENCE_CONFIG) --only lock,design,bench,size --out $(SIGNOFF_OUT)/reference || failed=1; \
 	test $$failed -eq 0
 
