@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off run, written by the sign-off command's ``--record`` option. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
+Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off run (route-4), written by the sign-off command's ``--record`` option. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +69,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - 2,790 global route (adjusted capacity)
      - 0
      - 0.371
+   * - `route-4 <route-4.rst>`_
+     - 35ef58f
+     - SIGNOFF PASS, clean checkout, recorded
+     - +0.685 (sign-off)
+     - 0
+     - +0.118 (sign-off)
+     - 2,622 global route (adjusted capacity)
+     - 0
+     - 0.376
