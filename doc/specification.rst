@@ -311,7 +311,7 @@ The table gives the planned cells and those of the sky130 synthesis recorded in 
      - 22,931
      - 6,938
 
-A channel measures 4,709 cells and the shared units 4,095. Three channels would give about 18,200 cells, four give 22,931 and five about 27,600, so five would come nearest to 34,000. Five channels would also need about 8,400 flops on ``clk_line``, and the seven line chains hold at most 7,000. ``CHANNELS`` therefore stays 4, with about 6,900 line flops, and the planned size of the block is corrected to the measured 23,000 cells. The aligners came in at less than half their planned size, because the vote needs only transition counts and four sums, and the search only a 40-bit window.
+A channel measures 4,709 cells and the shared units 4,095. Three channels would give about 18,200 cells, four give 22,931 and five about 27,600, so five would come nearest to 34,000. Five channels would also need about 8,400 flops on ``clk_line``, and the seven line chains hold at most 7,000. ``CHANNELS`` therefore stays 4, with about 6,900 line flops, and the planned size of the block is corrected to the measured 23,000 cells. After the readout's half-word flag and the register port's holding flops were added, run route-4 measured 23,081 logic cells and 7,019 registers, of which 6,936 are line flops in the seven line chains and 83 register clock flops in the eighth. The aligners came in at less than half their planned size, because the vote needs only transition counts and four sums, and the search only a 40-bit window.
 
 Timing
 ------
