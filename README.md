@@ -20,7 +20,7 @@ Open:
 - Two of 30 random mutants and two of 20 control mutants survive. The bars are met (93% and 90%).
 - The hand-off views (`make handoff`) are built and read back, but the abstract blocks the PLL keep-out on every layer.
 - Every figure that passes through an SRAM rests on the macros' typical-only views and is an estimate.
-- signoff/pending lists the channel count, the grant record's wait after a missed grant and the cut-write outcome as the project's own open items, with their figures.
+- signoff/pending lists the channel count, the grant record's wait after a missed grant, the cut-write outcome and the abstract's keep-out as the project's own open items, with their figures and causes.
 
 ## Targets and results
 
