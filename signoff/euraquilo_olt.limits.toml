@@ -105,3 +105,9 @@ max = 5
 [[goal]]
 figure = "bench_lock_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: 2,048.38 x 1,640.16 um (3,359,671 um2), 5:4 with the
+# south-west keep-out, from 45% start utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 3359700
