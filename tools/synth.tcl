@@ -103,6 +103,12 @@ foreach dir $includes {
 foreach define $defines {
   lappend rtl_options -define $define
 }
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    puts "synth: top parameter $parameter"
+    lappend rtl_options -parameter $parameter
+  }
+}
 read_rtl {*}$rtl_options $files
 
 # Read constraints

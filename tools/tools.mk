@@ -36,7 +36,7 @@ EQUIV_RUN = $(EQUIVALENCE) --config
 # Synthesize one kit
 # Use as the recipe of FOLDER/TOP.v with the kit as stem. The kit's files come from
 # SYNTH_FILE_LISTS_KIT, SYNTH_LIBERTY_KIT, SYNTH_LEF_KIT, SYNTH_SDC_KIT, SYNTH_DONT_USE_KIT
-# and SYNTH_CLOCK_GATE_KIT, and the constraints may read in SYNTH_SDC_DIR. A failed run leaves no netlist.
+# SYNTH_CLOCK_GATE_KIT and SYNTH_PARAMETERS_KIT (NAME=VALUE words for the top), and the constraints may read in SYNTH_SDC_DIR. A failed run leaves no netlist.
 define synthesize
 @echo "synthesis: $* into $(@D)"
 @rm -rf $(@D)/hints $@
@@ -50,6 +50,7 @@ SYNTH_SDC='$(SYNTH_SDC_$*)' \
 SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' \
 SYNTH_DONT_USE='$(SYNTH_DONT_USE_$*)' \
 SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE_$*)' \
+SYNTH_PARAMETERS='$(SYNTH_PARAMETERS_$*)' \
 $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
 @grep -E '^synth:|^Warning|^ERROR|FLOW-04[0-2]|PROOF-001' $(@D)/synth.log || true
 endef
