@@ -44,17 +44,23 @@ set_input_delay {*}$register_clock -max 16.0 $register_inputs
 set_output_delay {*}$register_clock -min 0.0 $register_outputs
 set_output_delay {*}$register_clock -max 16.0 $register_outputs
 
-# Test ports
-set line_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set line_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$line_clock -min 0.0 $line_scan_inputs
-set_input_delay {*}$line_clock -max 6.2 $line_scan_inputs
-set_output_delay {*}$line_clock -min 0.0 $line_scan_outputs
-set_output_delay {*}$line_clock -max 5.6 $line_scan_outputs
-set_input_delay {*}$register_clock -min 0.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$register_clock -max 6.2 [get_ports {scan_in[7]}]
-set_output_delay {*}$register_clock -min 0.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$register_clock -max 5.6 [get_ports {scan_out[7]}]
+# Test controls
+set_input_delay {*}$line_clock -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$line_clock -max 6.2 [get_ports {scan_en test_mode}]
+
+# Scan chains
+# Each scan port takes the budgets of its chain's clock, which the netlist shows.
+set chain_clocks [dict create clk_line $line_clock clk_reg $register_clock]
+foreach {port clock} [scan_port_clocks [dict keys $chain_clocks] clk_line] {
+    set outside [dict get $chain_clocks $clock]
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay {*}$outside -min 0.0 $port
+        set_input_delay {*}$outside -max 6.2 $port
+    } else {
+        set_output_delay {*}$outside -min 0.0 $port
+        set_output_delay {*}$outside -max 5.6 $port
+    }
+}
 
 # Resets
 # Each reset asserts asynchronously and, with the bypass off, reaches only its own

@@ -19,18 +19,16 @@ set line_clock [at_mean_arrival clk_line]
 set register_clock [at_mean_arrival clk_reg]
 
 # Tester timing on the line clock
-set line_inputs [get_ports {phy_rx_samples* trig_cmd* ro_ready* scan_en test_mode
-    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set line_outputs [get_ports {phy_tx_word* ro_data* ro_tag* ro_last* ro_half* ro_valid*
-    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set line_inputs [get_ports {phy_rx_samples* trig_cmd* ro_ready* scan_en test_mode}]
+set line_outputs [get_ports {phy_tx_word* ro_data* ro_tag* ro_last* ro_half* ro_valid*}]
 set_input_delay {*}$line_clock -min 0.0 $line_inputs
 set_input_delay {*}$line_clock -max 20.0 $line_inputs
 set_output_delay {*}$line_clock -min 0.0 $line_outputs
 set_output_delay {*}$line_clock -max 20.0 $line_outputs
 
 # Tester timing on the register clock
-set register_clock_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[7]}]
-set register_clock_outputs [get_ports {reg_ack reg_rdata* scan_out[7]}]
+set register_clock_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_clock_outputs [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$register_clock -min 0.0 $register_clock_inputs
 set_input_delay {*}$register_clock -max 20.0 $register_clock_inputs
 set_output_delay {*}$register_clock -min 0.0 $register_clock_outputs
@@ -39,6 +37,20 @@ set_output_delay {*}$register_clock -max 20.0 $register_clock_outputs
 # The scan enable and test mode reach both domains.
 set_input_delay {*}$register_clock -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$register_clock -max 20.0 -add_delay [get_ports {scan_en test_mode}]
+
+# Scan chains
+# Each chain shifts on the clock of its flops, which the netlist shows.
+set chain_clocks [dict create clk_line $line_clock clk_reg $register_clock]
+foreach {port clock} [scan_port_clocks [dict keys $chain_clocks] clk_line] {
+    set outside [dict get $chain_clocks $clock]
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay {*}$outside -min 0.0 $port
+        set_input_delay {*}$outside -max 20.0 $port
+    } else {
+        set_output_delay {*}$outside -min 0.0 $port
+        set_output_delay {*}$outside -max 20.0 $port
+    }
+}
 
 # Domain crossings
 # In shift every flop loads its scan input and no chain joins the two domains, so the

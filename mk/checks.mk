@@ -69,7 +69,29 @@ check-scan-shift-cases: $(LAYOUT_BUILD)/5_scan_stitch.def
 	  test $$status -eq 1 || { echo "scan_shift: case $$name gave exit $$status, not a failed check"; exit 1; }; \
 	done
 
-check-cases: check-reset-x-cases check-scan-shift-cases
+# Scan port constraints on the scan-stitched layout
+# Each mode's constraints must give every scan port the clock of its chain.
+SCAN_PORTS_DEF := $(LAYOUT_BUILD)/5_scan_stitch.def
+SCAN_PORTS_CASES := $(wildcard tests/cases/scan_ports/*.tcl)
+SCAN_PORTS_CHECK := $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) scripts/check_scan_ports.tcl
+
+check-scan-ports: $(SCAN_PORTS_DEF) scripts/check_scan_ports.tcl
+	@mkdir -p $(CHECKS_BUILD)
+	@SCAN_PORTS_DEF=$< $(SCAN_PORTS_CHECK) > $(CHECKS_BUILD)/scan_ports.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|check:)' $(CHECKS_BUILD)/scan_ports.log; \
+	  test $$status -eq 0 && grep -q '^check: PASS' $(CHECKS_BUILD)/scan_ports.log
+
+# Show the scan port check failing on each bad input
+check-scan-ports-cases: check-scan-ports
+	@test -n "$(SCAN_PORTS_CASES)" || { echo "scan_ports: no cases in tests/cases/scan_ports"; exit 1; }
+	@for case in $(SCAN_PORTS_CASES); do \
+	  echo "scan_ports: case $$case"; \
+	  SCAN_PORTS_DEF=$(SCAN_PORTS_DEF) SCAN_PORTS_CASE=$$case $(SCAN_PORTS_CHECK) > $(CHECKS_BUILD)/scan_ports_case.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|check:)' $(CHECKS_BUILD)/scan_ports_case.log; \
+	  test $$status -eq 1 || { echo "scan_ports: case $$case gave exit $$status, not a failed check"; exit 1; }; \
+	done
+
+check-cases: check-reset-x-cases check-scan-shift-cases check-scan-ports-cases power-sources-cases
 
 .PHONY: check-reset-x check-reset-x-rtl check-reset-x-sky130 check-reset-x-cases check-reset-x-layout \
-  check-scan-shift check-scan-shift-cases check-cases
+  check-scan-shift check-scan-shift-cases check-scan-ports check-scan-ports-cases check-cases

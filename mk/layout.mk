@@ -136,6 +136,48 @@ layout-check-cases: $(LAYOUT_BUILD)/$(LAYOUT_CHECK_STAGE).def $(LAYOUT_START_DEF
 	  grep -E '^FAIL' $(LAYOUT_BUILD)/case.log || { tail -5 $(LAYOUT_BUILD)/case.log; exit 1; }; \
 	done
 
+# Supply feed points of the sign-off configuration
+# The committed file is generated from the grid stage's database. The check writes it again
+# and fails when the committed one differs, so that a change of the grid cannot leave stale points.
+POWER_SOURCES := signoff/euraquilo_olt.power.toml
+POWER_SOURCES_BUILT := $(LAYOUT_BUILD)/reports/power_sources.toml
+POWER_SOURCES_CASES := $(wildcard tests/cases/power_sources/*)
+power_sources = LAYOUT_BUILD=$(LAYOUT_BUILD) SOURCES_FILE=$(1) SOURCES_CASE=$(2) $(LAYOUT_RUN) flow/supply_sources.tcl \
+  > $(1).log 2>&1 || { tail -20 $(1).log; rm -f $(1); exit 1; }
+
+$(POWER_SOURCES_BUILT): $(LAYOUT_BUILD)/2_power.odb flow/supply_sources.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call power_sources,$@)
+	@grep '^sources:' $@.log
+
+power-sources: $(POWER_SOURCES_BUILT)
+	@cp $< $(POWER_SOURCES)
+	@echo "sources: wrote $(POWER_SOURCES)"
+
+power-sources-check: $(POWER_SOURCES_BUILT)
+	@diff $(POWER_SOURCES) $< > $(LAYOUT_BUILD)/power_sources.diff \
+	  || { head -20 $(LAYOUT_BUILD)/power_sources.diff; echo "sources: FAIL $(POWER_SOURCES) differs from the grid"; exit 1; }
+	@echo "sources: $(POWER_SOURCES) matches the grid"
+
+# Show the check failing on each bad input
+# A Tcl case changes the grid before the points are found, and a TOML case stands for an edited file.
+power-sources-cases: power-sources-check
+	@test -n "$(POWER_SOURCES_CASES)" || { echo "sources: no cases in tests/cases/power_sources"; exit 1; }
+	@for case in $(POWER_SOURCES_CASES); do \
+	  echo "sources: case $$case"; \
+	  committed=$(POWER_SOURCES); \
+	  built=$(POWER_SOURCES_BUILT); \
+	  if [ "$${case##*.}" = tcl ]; then \
+	    built=$(LAYOUT_BUILD)/case_power_sources.toml; \
+	    $(call power_sources,$$built,$$case); \
+	  else \
+	    committed=$$case; \
+	  fi; \
+	  ! diff $$committed $$built > $(LAYOUT_BUILD)/power_sources.diff || { echo "sources: check passed a bad input: $$case"; exit 1; }; \
+	  head -4 $(LAYOUT_BUILD)/power_sources.diff; \
+	done
+
 layout-floorplan: $(LAYOUT_BUILD)/1_floorplan.odb
 layout-power: $(LAYOUT_BUILD)/2_power.odb
 layout-global: $(LAYOUT_BUILD)/5_scan_stitch.def
@@ -149,6 +191,7 @@ layout-report: $(LAYOUT_BUILD)/reports/placement.rpt $(LAYOUT_BUILD)/reports/rou
   $(LAYOUT_BUILD)/reports/placed.png
 layout-check: $(LAYOUT_BUILD)/check_floorplan.txt
 
-.PHONY: layout-floorplan layout-power layout-global layout-place layout-cts layout-route-global layout-route layout-finish layout-final layout-report layout-check layout-check-cases FORCE
+.PHONY: layout-floorplan layout-power layout-global layout-place layout-cts layout-route-global layout-route layout-finish layout-final layout-report layout-check layout-check-cases \
+  power-sources power-sources-check power-sources-cases FORCE
 FORCE:
 .PRECIOUS: $(LAYOUT_BUILD)/%.inputs $(LAYOUT_BUILD)/%.odb
