@@ -22,13 +22,13 @@ Hand-off views
    * - ``euraquilo_olt.v``
      - the sky130 final netlist with scan stitched, without fill cells
    * - ``euraquilo_olt.spef``
-     - parasitics extracted from the final layout
+     - parasitics of the final layout, extracted with the kit's nominal rules
    * - ``euraquilo_olt_func.sdc``, ``euraquilo_olt_shift.sdc``
      - the constraints of each mode
    * - ``euraquilo_olt_ihp.v``
      - the IHP SG13G2 reference netlist
 
-The abstract obstructs every layer that the block uses over its whole outline, so you connect to the block only at its pins. The outline is the full rectangle, and the PLL keep-out is obstructed like the rest, because the layout holds it as a blockage on every layer.
+The abstract obstructs every layer that the block uses over its whole outline except the PLL keep-out, so you connect to the block only at its pins. The outline is the full rectangle.
 
 The constraints are written flat from the routed block, with propagated clocks. Each port delay refers to the clock pin of one port register, the one nearest the mean clock arrival at the slow corner, so the files apply to the final netlist and SPEF only. They name no library and can be read at any corner.
 
@@ -36,14 +36,14 @@ Each timing model is written in a session of its own, with only that corner's ce
 
 Every register port input is captured on ``clk_reg``, so the models check the register port against ``clk_reg`` only, and no exception of the block reaches its ports.
 
-The target ends by reading the abstract and the three models back in OpenROAD and comparing them with the final layout. It checks the outline, and the direction and shapes of every pin. In each model it checks that every port is present, that every input which the functional mode does not hold has a check and that every output has a clock-to-output arc.
+The target ends by reading the abstract and the three models back in OpenROAD and comparing them with the final layout. It checks the outline, and the direction and shapes of every pin. It fails if any obstruction of the abstract overlaps the keep-out, or if the obstructions of a layer do not cover the rest of the outline. In each model it checks that every port is present, that every input which the functional mode does not hold has a check and that every output has a clock-to-output arc.
 
 Every arc of the Liberty models that passes through an SRAM rests on the macros' typical-only view, so its figures are estimates. The IHP netlist is synthesized only, without scan, and is meant for comparison. It is not a layout view. What changed between the kits is set out in Kit changes.
 
 Pins and placement
 ------------------
 
-The pins and their edges are listed in the Specification under Floorplan, Pins, and the outline there. The east edge has no pins, and no pin sits beside the keep-out. The PHY buses of each channel lie within that channel's slice of the south edge, so you should place each PHY directly below its slice.
+The pins and their edges are listed in the Specification under Floorplan, Pins, and the outline there. The east edge has no pins, and no pin lies on the keep-out's stretch of the south or west edge. The PHY buses of each channel lie within that channel's slice of the south edge, so you should place each PHY directly below its slice.
 
 Clocks
 ------
@@ -73,4 +73,4 @@ The block is full scan. The chains and their clocks are given in the Specificati
 PLL keep-out
 ------------
 
-The south-west keep-out is a hard placement and routing blockage on every layer, and the block's power grid does not enter it. It is kept for the line PLL. Its size follows from the outline and is given in the Specification under Floorplan, Outline.
+The south-west keep-out is kept for the line PLL, which you place there. Inside the block it is a hard placement and routing blockage on every layer, and the block's power grid does not enter it. The abstract leaves it free of obstruction on every layer, while the rest of the outline stays obstructed, so your PLL and its wiring can use any layer there. The ``clk_line`` pin is on the south edge just east of the keep-out, so the PLL output reaches the block with a short wire. The size of the keep-out follows from the outline and is given in the Specification under Floorplan, Outline.

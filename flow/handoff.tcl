@@ -8,20 +8,93 @@ set step $::env(HANDOFF_STEP)
 set argument [expr {[info exists ::env(HANDOFF_ARGUMENT)] ? $::env(HANDOFF_ARGUMENT) : ""}]
 puts [string trimright "handoff: $step $argument"]
 
+# Hard blockage at the die's south-west corner, the PLL keep-out
+proc find_keepout {block} {
+    set die [$block getDieArea]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMin] == [$die xMin] && [$box yMin] == [$die yMin] && ![$blockage isSoft]} {
+            return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    error "no keep-out blockage at the die's south-west corner"
+}
+
+# Parts of a rectangle that lie outside a box, as rectangles that do not overlap
+proc outside_of {rectangle box} {
+    lassign $rectangle x1 y1 x2 y2
+    lassign $box bx1 by1 bx2 by2
+    if {$x2 <= $bx1 || $x1 >= $bx2 || $y2 <= $by1 || $y1 >= $by2} {
+        return [list $rectangle]
+    }
+    set parts {}
+    if {$y1 < $by1} {
+        lappend parts [list $x1 $y1 $x2 $by1]
+    }
+    if {$y2 > $by2} {
+        lappend parts [list $x1 $by2 $x2 $y2]
+    }
+    set low [expr {max($y1, $by1)}]
+    set high [expr {min($y2, $by2)}]
+    if {$x1 < $bx1} {
+        lappend parts [list $x1 $low $bx1 $high]
+    }
+    if {$x2 > $bx2} {
+        lappend parts [list $bx2 $low $x2 $high]
+    }
+    return $parts
+}
+
 switch $step {
     abstract {
         read_db $layout_dir/10_finish.odb
         set block [ord::get_db_block]
 
         # Write the abstract
-        # Every layer that the block uses is closed over the whole outline, so the chip
-        # reaches the block only at its pins.
+        # Every layer that the block uses is closed over the whole outline but the keep-out,
+        # so the chip reaches the block only at its pins.
         set lef $handoff_dir/$design_name.lef
         write_abstract_lef -bloat_occupied_layers $lef.part
+
+        # Cut the PLL keep-out out of every obstruction
+        # The layout holds the keep-out as a blockage on every layer, so the written
+        # obstructions cover it. The chip places the PLL there, so the abstract must leave
+        # it free. Only rectangles in the OBS section are cut, never pin shapes.
+        set keepout [find_keepout $block]
+        set source [open $lef.part]
+        set lines [split [read $source] "\n"]
+        close $source
+        set text {}
+        set in_obstructions 0
+        set cut 0
+        foreach line $lines {
+            if {[regexp {^\s*OBS\s*$} $line]} {
+                set in_obstructions 1
+            } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+                set in_obstructions 0
+            } elseif {$in_obstructions && ![regexp {^\s*LAYER \S+ ;$} $line]} {
+                if {![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $line -> indent x1 y1 x2 y2]} {
+                    error "unexpected obstruction line in the abstract: $line"
+                }
+                set parts [outside_of [lmap value [list $x1 $y1 $x2 $y2] {dbu $value}] $keepout]
+                if {[llength $parts] != 1} {
+                    incr cut
+                }
+                foreach part $parts {
+                    lappend text [format "%sRECT  %s ;" $indent [join [lmap value $part {format %.3f [microns $value]}]]]
+                }
+                continue
+            }
+            lappend text $line
+        }
+        set target [open $lef.part w]
+        puts -nonewline $target [join $text "\n"]
+        close $target
         file rename -force $lef.part $lef
         set die [$block getDieArea]
-        puts [format "handoff: abstract %.2f x %.2f um, %d pins" \
-            [microns [$die dx]] [microns [$die dy]] [llength [$block getBTerms]]]
+        puts [format "handoff: abstract %.2f x %.2f um, %d pins, %d obstructions cut round the %.2f um keep-out" \
+            [microns [$die dx]] [microns [$die dy]] [llength [$block getBTerms]] $cut \
+            [microns [expr {[lindex $keepout 2] - [lindex $keepout 0]}]]]
     }
 
     constraints {
@@ -48,7 +121,7 @@ switch $step {
         dict set cell_libs $corner $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
         read_libraries $corner
         read_db $layout_dir/10_finish.odb
-        read_spef $layout_dir/final.spef
+        read_spef $layout_dir/[dict get {ss_100C_1v60 final_slow.spef tt_025C_1v80 final.spef ff_n40C_1v95 final_fast.spef} $corner]
 
         # Read the functional constraints without port drivers
         # The model would count the clock port's driving cell into every arc.
@@ -86,7 +159,13 @@ switch $step {
         puts "check: final layout has [dict size $ports] ports"
 
         # Compare the abstract's outline and pins with the layout
-        read_lef $handoff_dir/$design_name.lef
+        # A test case names a bad abstract to read in place of the written one.
+        set abstract $handoff_dir/$design_name.lef
+        if {[info exists ::env(HANDOFF_CASE)] && $::env(HANDOFF_CASE) ne ""} {
+            set abstract $::env(HANDOFF_CASE)
+            puts "check: reading $abstract in place of the abstract"
+        }
+        read_lef $abstract
         set master [[ord::get_db] findMaster $design_name]
         if {$master eq "NULL"} {
             fail "the abstract holds no macro $design_name"
@@ -139,6 +218,44 @@ switch $step {
             }
             puts [format "check: abstract %.2f x %.2f um, %d pins" \
                 [microns [$master getWidth]] [microns [$master getHeight]] [dict size $pins]]
+
+            # Check that the obstructions leave the keep-out free and close the rest of the outline
+            lassign [find_keepout $block] x1 y1 x2 y2
+            set keepout [list [expr {$x1 - [$die xMin]}] [expr {$y1 - [$die yMin]}] \
+                [expr {$x2 - [$die xMin]}] [expr {$y2 - [$die yMin]}]]
+            set free_area [expr {double([$die dx]) * [$die dy] - double($x2 - $x1) * ($y2 - $y1)}]
+            set layers [dict create]
+            foreach box [$master getObstructions] {
+                set layer [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]
+                set rectangle [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[outside_of $rectangle $keepout] ne [list $rectangle]} {
+                    fail "abstract obstruction on $layer at [lmap value $rectangle {microns $value}] um reaches into the keep-out"
+                }
+                dict lappend layers $layer $rectangle
+            }
+            if {![dict size $layers]} {
+                fail "the abstract has no obstruction"
+            }
+            dict for {layer rectangles} $layers {
+                set area 0.0
+                set others $rectangles
+                foreach rectangle $rectangles {
+                    lassign $rectangle left bottom right top
+                    set area [expr {$area + double($right - $left) * ($top - $bottom)}]
+                    set others [lrange $others 1 end]
+                    foreach other $others {
+                        if {[outside_of $rectangle $other] ne [list $rectangle]} {
+                            fail "abstract obstructions on $layer overlap, so their area does not show what they cover"
+                        }
+                    }
+                }
+                if {$area != $free_area} {
+                    fail [format "abstract obstructions on %s cover %.1f um2, the outline less the keep-out %.1f um2" \
+                        $layer [expr {$area / 1e6}] [expr {$free_area / 1e6}]]
+                }
+            }
+            puts [format "check: keep-out %.2f um square, obstructions on %d layers" \
+                [microns [expr {$x2 - $x1}]] [dict size $layers]]
         }
 
         # Find the inputs that the functional mode holds constant

@@ -81,8 +81,10 @@ set horizontal_strap_offset 13.6
 set supply_pin_length 4.0
 
 # Scan
+# Seven line chains and one register chain. The line chains were lengthened from 1,000 to
+# 1,020 flops when the grant record grew to 17 entries, which keeps the scan ports as they are.
 set scan_chain_count 8
-set scan_chain_limit 1000
+set scan_chain_limit 1020
 set register_chain 7
 set line_clock_port clk_line
 set register_clock_port clk_reg
@@ -115,12 +117,18 @@ set antenna_ratio_margin 30
 
 # Finish
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set extraction_rules $platform_dir/rcx_patterns.rules
 set layout_technology $platform_dir/sky130hd.lyt
 set cell_gds $platform_dir/gds/sky130_fd_sc_hd.gds
 set macro_gds [list \
     $kit_dir/sky130_sram_macros/gds/$payload_macro.gds \
     $kit_dir/sky130_sram_macros/gds/$node_macro.gds]
+
+set rule_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set extraction_rules [dict create \
+    slow $rule_dir/rules.openrcx.sky130A.max.calibre \
+    fast $rule_dir/rules.openrcx.sky130A.min.calibre \
+    typical $rule_dir/rules.openrcx.sky130A.nom.calibre]
+set via_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # Report
 set report_unit_paths 5

@@ -46,10 +46,10 @@ compare-netlists-cases: $(SYNTH_BUILD)/ihp/check.txt $(LAYOUT_BUILD)/final.v
 	done
 
 # Clock insertion delay and skew of the routed layout at both corners
-# The final report writes the parasitics that the measurement reads.
+# The final report writes the parasitics that the measurement reads, one file for each corner.
+clock_spef = $(LAYOUT_BUILD)/final_$$(case $(1) in ss_*) echo slow;; ff_*) echo fast;; *) echo unknown;; esac).spef
 CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
-MEASURE_CLOCKS = MEASURE_DEF=$(LAYOUT_BUILD)/final.def MEASURE_SPEF=$(LAYOUT_BUILD)/final.spef \
-  MEASURE_SDC=constraints/func.sdc $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) scripts/measure_clocks.tcl
+MEASURE_CLOCKS = MEASURE_DEF=$(LAYOUT_BUILD)/final.def MEASURE_SDC=constraints/func.sdc $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) scripts/measure_clocks.tcl
 MEASURE_CLOCKS_CASES = $(wildcard tests/cases/measure_clocks/*.tcl)
 
 measure-clocks: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/reports/final.rpt
@@ -58,7 +58,7 @@ measure-clocks: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/reports/final.rpt
 	for corner in $(CLOCK_CORNERS); do \
 	  echo "clocks: $$corner"; \
 	  rm -f $(COMPARE_BUILD)/clocks/$$corner.txt; \
-	  MEASURE_CORNER=$$corner MEASURE_RESULT=$(COMPARE_BUILD)/clocks/$$corner.txt $(MEASURE_CLOCKS) \
+	  MEASURE_CORNER=$$corner MEASURE_SPEF=$(call clock_spef,$$corner) MEASURE_RESULT=$(COMPARE_BUILD)/clocks/$$corner.txt $(MEASURE_CLOCKS) \
 	    > $(COMPARE_BUILD)/clocks/$$corner.log 2>&1; \
 	  status=$$?; \
 	  grep '^clocks:' $(COMPARE_BUILD)/clocks/$$corner.log; \
@@ -77,7 +77,7 @@ measure-clocks-cases: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/reports/final.rp
 	@for case in $(MEASURE_CLOCKS_CASES); do \
 	  name=$$(basename $$case .tcl); \
 	  echo "clocks: case $$name"; \
-	  MEASURE_CORNER=$(firstword $(CLOCK_CORNERS)) MEASURE_CASE=$$case \
+	  MEASURE_CORNER=$(firstword $(CLOCK_CORNERS)) MEASURE_SPEF=$(call clock_spef,$(firstword $(CLOCK_CORNERS))) MEASURE_CASE=$$case \
 	    MEASURE_RESULT=$(COMPARE_BUILD)/clocks/case_$$name.txt $(MEASURE_CLOCKS) \
 	    > $(COMPARE_BUILD)/clocks/case_$$name.log 2>&1; \
 	  status=$$?; \

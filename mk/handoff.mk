@@ -78,6 +78,16 @@ $(HANDOFF_WORK)/check.txt: $(HANDOFF_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_NAME
 	  status=$$?; grep -E '^(check|FAIL)' $@.log; test $$status -eq 0 && grep -q '^check: PASS' $@.log
 	@grep -E '^(check|FAIL)' $@.log > $@
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt
+# Show the check failing on each bad abstract
+handoff-check-cases: $(HANDOFF_LIBERTY) $(HANDOFF_NAME)_func.sdc $(LAYOUT_BUILD)/final.def $(HANDOFF_SCRIPTS)
+	@mkdir -p $(HANDOFF_WORK)/case
+	@for case in tests/cases/handoff/*.lef; do \
+	  echo "handoff case $$case"; \
+	  $(call handoff_environment,case) HANDOFF_STEP=check HANDOFF_CASE=$$case $(OPENROAD) -exit -no_init flow/handoff.tcl \
+	    > $(HANDOFF_WORK)/case.log 2>&1 && { echo "check passed a bad input: $$case"; exit 1; }; \
+	  grep -E '^FAIL .*keep-out' $(HANDOFF_WORK)/case.log || { tail -5 $(HANDOFF_WORK)/case.log; exit 1; }; \
+	done
 
-.PHONY: handoff
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt handoff-check-cases
+
+.PHONY: handoff handoff-check-cases

@@ -39,9 +39,10 @@ layout_reads_report_placement := $(LAYOUT_BUILD)/6_place_detail.odb $(LAYOUT_CON
 layout_reads_report_route_trial := $(LAYOUT_BUILD)/6_place_detail.odb $(LAYOUT_CONSTRAINTS)
 
 # Print the settings sections of one stage
+# A section starts at a comment line after a blank line, so comments inside a section stay in it.
 layout_settings = awk -v wanted='$(layout_sections_$(1))' \
   'BEGIN { n = split(wanted, names, "|"); for (i = 1; i <= n; i++) keep["\# " names[i]] = 1 } \
-   /^\# / { on = ($$0 in keep) } on' flow/settings.tcl
+   /^\# / && previous == "" { on = ($$0 in keep) } { if (on) print; previous = $$0 }' flow/settings.tcl
 
 # Hash the inputs of one stage
 # The hash file is rewritten only when a content, a setting or the tool's version changes,
@@ -93,10 +94,11 @@ $(LAYOUT_BUILD)/reports/route_trial.rpt: $(LAYOUT_BUILD)/report_route_trial.inpu
 	@grep '^violations' $@
 
 # Time the final layout at both corners on extracted wires
+# Each corner is extracted by OpenROAD with the kit's rules for it, as sign-off extracts.
 $(LAYOUT_BUILD)/reports/final.rpt: $(LAYOUT_BUILD)/report_final.inputs
 	@rm -f $@
 	@echo "layout: final report"
-	@LAYOUT_BUILD=$(LAYOUT_BUILD) $(LAYOUT_RUN) flow/report_final.tcl > $(LAYOUT_BUILD)/report_final.log 2>&1 \
+	@LAYOUT_BUILD=$(LAYOUT_BUILD) EXTRACTOR='$(OPENROAD)' $(LAYOUT_RUN) flow/report_final.tcl > $(LAYOUT_BUILD)/report_final.log 2>&1 \
 	  || { tail -20 $(LAYOUT_BUILD)/report_final.log; rm -f $@; exit 1; }
 	@grep '^final' $@
 
