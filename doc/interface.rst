@@ -114,7 +114,7 @@ Resets
 
 ``rst_line_n`` resets the whole line domain: framers, aligners, ranging units, buffers, the scheduler, and every configuration and status register. While it is low, ``phy_tx_word`` is the idle pattern (all zeros), ``ro_valid`` is low, ``ro_ready`` is ignored and register requests are held without an acknowledge. A request made during a line reset is carried out, and acknowledged, after the line reset ends. An access that the line domain finished just before the reset may still be acknowledged: ``reg_ack`` can rise at one of the first two ``clk_reg`` edges after ``rst_line_n`` falls, because the acknowledge crosses through a two-stage synchronizer, and it is low again by the fourth. A register write acknowledged so is undone by the reset, while a node state write has already landed in the RAM, which the reset leaves alone. If the reset takes away an acknowledge before the register side has seen it, the held request is carried out again after the reset, which repeats a write harmlessly. Node state RAM contents are not reset. Everything in the buffers is lost.
 
-``rst_reg_n`` resets only the register port's ``clk_reg`` flops. While it is low, ``reg_ack`` is low and ``reg_req`` is ignored. The line domain keeps running. A transfer in flight when ``rst_reg_n`` falls is never acknowledged. If its request had already reached the line domain, the line domain completes it (a write takes effect), otherwise it is dropped, so the bench must accept either outcome for that one transfer, and the register must hold either the old or the new value, never a mix. The block loads address, direction and write data into ``clk_reg`` flops without reset at the edge that takes each request, and the line domain captures them from there. Such an access, a node state write waiting for an open update included, therefore completes with its own address and data even when you change them as the reset begins. After ``rst_reg_n`` rises, a request raised in the first ``clk_reg`` cycle is accepted once the line side has finished any access that was open, and completes normally. The old access never acknowledges the new request.
+``rst_reg_n`` resets only the register port's ``clk_reg`` flops. While it is low, ``reg_ack`` is low and ``reg_req`` is ignored. The line domain keeps running. A transfer in flight when ``rst_reg_n`` falls is never acknowledged. It is either completed by the line domain (a write takes effect) or dropped, and a register holds the old or the new value, never a mix. The request is loaded at the first ``clk_reg`` edge that samples ``reg_req`` high, provided that edge comes three or more ``clk_reg`` edges after the one at which ``reg_ack`` fell and the request is not the first after ``rst_reg_n`` rises, and it crosses into the line domain through a two-stage synchronizer on ``clk_line``. The transfer is dropped if ``rst_reg_n`` falls before the first ``clk_line`` edge after that ``clk_reg`` edge and completed if it falls after the second, and between those two edges either outcome can stand. The block loads address, direction and write data into ``clk_reg`` flops without reset at the edge that takes each request, and the line domain captures them from there. Such an access, a node state write waiting for an open update included, therefore completes with its own address and data even when you change them as the reset begins. After ``rst_reg_n`` rises, a request raised in the first ``clk_reg`` cycle is accepted once the line side has finished any access that was open, and completes normally. The old access never acknowledges the new request.
 
 In ``test_mode`` both reset synchronizers are bypassed so that the tester drives reset directly.
 
@@ -161,7 +161,7 @@ Grants and slots
 
 Grants for a channel are sent only while that channel's scheduler enable is set and at least one node is registered for it (or a ranging request is pending). The scheduler picks the next node round-robin: the lowest registered node number above the node of the last data grant on that channel, wrapping from 63 to 0. After reset the search starts at node 0. A pending ranging request takes the next grant instead, as a ranging grant, and does not move the round-robin position. The scheduler chooses each grant's node ahead of its slot, so one grant chosen before a change of the scheduler enable, the node map or the ranging request may still be sent as chosen.
 
-A grant is sent in the first word, at or after the end of the previous grant's slot (the previous grant's line time plus its slot length), that lies in words 1 to 30 and finds fewer than 16 grants outstanding on the channel. The outstanding grants are counted when that word is built, at edge ``g + 3``, so a burst detected at ``g`` already counts. The first grant after the scheduler enable is set goes out within 40 cycles. With slots of 32 cycles or more, consecutive grants follow each other by exactly the slot length unless a grant would fall on word 0 or 31, in which case it moves to the next word 1.
+A grant is sent in the first word, at or after the end of the previous grant's slot (the previous grant's line time plus its slot length), that lies in words 1 to 30 and finds fewer than 17 grants outstanding on the channel. The outstanding grants are counted when that word is built, at edge ``g + 3``, so a burst detected at ``g`` already counts. The first grant after the scheduler enable is set goes out within 40 cycles. With slots of 32 cycles or more, consecutive grants follow each other by exactly the slot length unless a grant would fall on word 0 or 31, in which case it moves to the next word 1.
 
 The grant's line time ``g`` is the line time of the trigger in its word. The node's burst is expected with its delimiter at line time ``E = g + RTT``, where RTT is the equalized round trip from the RTT register, read when the grant is sent.
 
@@ -204,11 +204,11 @@ Time stamp and node state
 
 The ranging unit stamps each delimiter in quarter UI (samples). A delimiter found in the cycle sampled at line time ``t`` at position ``j`` with phase ``p`` has the arrival time ``A = 80 * (t - 1) + 4 * j + p``, which is the sampling instant of its first bit. The arrival error against the grant is ``e = A - 80 * E``, where the cycle difference ``t - 1 - E`` is taken modulo 2^12 as a signed 12-bit number and ``e`` is a signed 32-bit number. Errors of 2,048 cycles or more therefore alias, which no equalized round trip of up to 1,023 cycles comes near.
 
-Each channel keeps a record of up to 16 outstanding grants (node, kind and ``E``). A grant whose ``E + 16`` lies before the current line time is dropped and counted in MISSED_GRANTS. When the aligner detects a burst (preamble cycle 1), the oldest outstanding grant is taken for it. If there is none, UNSOLICITED counts the burst, and the burst is neither stamped nor delivered. The record runs while the channel is disabled, so grants whose bursts are ignored then are dropped in the same way.
+Each channel keeps a record of up to 17 outstanding grants (node, kind and ``E``). A grant whose ``E + 16`` lies before the current line time is dropped and counted in MISSED_GRANTS. When the aligner detects a burst (preamble cycle 1), the oldest outstanding grant is taken for it. If there is none, UNSOLICITED counts the burst, and the burst is neither stamped nor delivered. The record runs while the channel is disabled, so grants whose bursts are ignored then are dropped in the same way.
 
 A grant whose burst never comes therefore affects no other burst, as long as the next granted burst is detected after that grant's ``E + 16``. With slots of 32 cycles or more, RTT unchanged and preambles of up to 12 cycles, a burst whose arrival error ``e`` is -238 or more (just under 3 cycles early) is detected after ``E + 16`` of the grant before it. Lowering RTT while grants are outstanding can bring a grant's ``E`` closer to the one before than the slot length, and a burst can then take the wrong grant, so write RTT only with no grant outstanding (for example with the scheduler enables clear).
 
-A grant leaves the record when its burst is detected, 8 to 12 cycles before its delimiter, not when the delimiter is stamped. With 32-cycle slots and an RTT of up to 512 cycles, 16 places are enough for grants to follow at the slot length while every burst's delimiter arrives within 5 cycles of its ``E``. A grant whose burst never comes keeps its place until it is dropped after ``E + 16``. At an RTT above 495 cycles with 32-cycle slots, the grant due next can then be held back for a place, and it goes out in the next word that may carry a grant, up to 19 cycles late. The grants after it follow at the slot length from there.
+A grant leaves the record when its burst is detected, 8 to 12 cycles before its delimiter, not when the delimiter is stamped. A grant whose burst never comes keeps its place until it is dropped, at the point where a burst detected at ``E + 16`` would take it, so its place is free for a grant at line time ``E + 16`` or later. A grant sent at line time ``g`` therefore still counts against the grants due up to ``g + RTT + 15``, and with 32-cycle slots at most ``floor((RTT + 15) / 32)`` older grants are outstanding when the next one is due. Up to an RTT of 528 cycles that is 16, so 17 places let every grant follow at the slot length, whether or not the nodes answer. The framer puts no grant in a word while the record is full, and the grant waits for the next word that may carry one. With 32-cycle slots and silent nodes, that happens from an RTT of 529 cycles on.
 
 The grant's node state is read when the burst is detected, and written back within 12 cycles of the delimiter. The update closes at that write-back, or without any write when the burst fails to lock or misses its delimiter, and in every case within 31 cycles of the detection. Because every burst carries at least 8 payload cycles, an end pair and a 4-cycle guard, the next burst on the channel is detected only after the write-back of the burst before, so consecutive updates of one node never overlap and no forwarding is needed. After a burst shorter than the format allows, the next burst can be detected while the update is still open, and one of the two bursts then writes no node state. With a data grant:
 

@@ -218,7 +218,7 @@ olt_ranging
      output logic        reg_gnt,
      output logic [31:0] ram_rdata);
 
-``clk`` is the free ``clk_line``. The ranging unit keeps the line time counter (0 at line time 0), the 16-entry grant record (an entry leaves at its burst's detection or when it expires) (``E = push_time + rtt``, of which the low 12 bits are enough), and the node state RAM with its port arbiter. A client raises its request with its address and holds it until its grant. The grant is given in the cycle whose closing edge samples the access, and read data is on ``ram_rdata`` in the cycle after the next edge (a grant in the cycle closing at edge ``a`` gives data to be sampled at edge ``a + 2``). ``reg_gnt`` stays low while the addressed node has an open update. ``burst_fail`` is the OR of the aligner's failed lock and missed delimiter. A ``delim_found`` pulse seen in the cycle closing at edge ``c + 7`` belongs to the cycle sampled at edge ``c``, so the unit stamps it with line time ``t(c)`` = its counter minus 6. ``tag_valid`` and ``tag_node`` give the grant taken at the last detection and hold until the next, so the payload unit latches them at pair 1.
+``clk`` is the free ``clk_line``. The ranging unit keeps the line time counter (0 at line time 0), the 17-entry grant record (an entry leaves at its burst's detection or when it expires) (``E = push_time + rtt``, of which the low 12 bits are enough), and the node state RAM with its port arbiter. A client raises its request with its address and holds it until its grant. The grant is given in the cycle whose closing edge samples the access, and read data is on ``ram_rdata`` in the cycle after the next edge (a grant in the cycle closing at edge ``a`` gives data to be sampled at edge ``a + 2``). ``reg_gnt`` stays low while the addressed node has an open update. ``burst_fail`` is the OR of the aligner's failed lock and missed delimiter. A ``delim_found`` pulse seen in the cycle closing at edge ``c + 7`` belongs to the cycle sampled at edge ``c``, so the unit stamps it with line time ``t(c)`` = its counter minus 6. ``tag_valid`` and ``tag_node`` give the grant taken at the last detection and hold until the next, so the payload unit latches them at pair 1.
 
 olt_payload
 -----------
@@ -357,4 +357,4 @@ Downstream pipeline
 Register budget
 ---------------
 
-Scan stitches at most 1,000 flops a chain and puts seven chains on ``clk_line``, so the line domain must stay under 7,000 flops. The plan gives each channel at most 1,400 flops and the shared units at most 1,000. Per-channel status counters live in ``olt_regs``.
+Scan stitches at most 1,020 flops a chain and puts seven chains on ``clk_line``, so the line domain must stay under 7,140 flops. The plan gives each channel at most 1,400 flops and the shared units at most 1,000. Per-channel status counters live in ``olt_regs``.

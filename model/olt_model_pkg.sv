@@ -5,7 +5,7 @@ package olt_model_pkg;
   // sizes and fixed latencies
   localparam int CHANNELS = 4;
   localparam int NODES = 64;
-  localparam int RECORD_DEPTH = 16;
+  localparam int RECORD_DEPTH = 17;
   localparam int BUFFER_WORDS = 512;
   localparam int BUFFER_BURSTS = 8;
   localparam int READ_STAGE_WORDS = 2;

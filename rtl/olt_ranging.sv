@@ -38,11 +38,16 @@ module olt_ranging (
 
   logic [11:0] line_time;
 
-  logic [5:0]  record_node [0:15];
-  logic        record_kind [0:15];
-  logic [11:0] record_expected [0:15];
+  localparam int RECORD_DEPTH = 17;
+  localparam logic [4:0] LAST_PLACE = 5'(RECORD_DEPTH - 1);
+
+  logic [5:0]  record_node [0:RECORD_DEPTH-1];
+  logic        record_kind [0:RECORD_DEPTH-1];
+  logic [11:0] record_expected [0:RECORD_DEPTH-1];
   logic [4:0]  write_pointer;
   logic [4:0]  read_pointer;
+  logic [4:0]  write_next;
+  logic [4:0]  read_next;
   logic        record_empty;
   logic [5:0]  head_node;
   logic        head_kind;
@@ -105,11 +110,23 @@ module olt_ranging (
   end
 
   // Read the oldest grant
-  assign record_empty = write_pointer == read_pointer;
-  assign record_full = (write_pointer[4] != read_pointer[4]) && (write_pointer[3:0] == read_pointer[3:0]);
-  assign head_node = record_node[read_pointer[3:0]];
-  assign head_kind = record_kind[read_pointer[3:0]];
-  assign head_expected = record_expected[read_pointer[3:0]];
+  assign record_empty = (write_pointer == read_pointer) && !record_full;
+
+  // Select the head entry
+  // The pointers never pass the last place, and the unused pointer values select place 0,
+  // so the read is defined for every pointer value.
+  always_comb begin
+    head_node = record_node[0];
+    head_kind = record_kind[0];
+    head_expected = record_expected[0];
+    for (int place = 1; place < RECORD_DEPTH; place++) begin
+      if (read_pointer == 5'(place)) begin
+        head_node = record_node[place];
+        head_kind = record_kind[place];
+        head_expected = record_expected[place];
+      end
+    end
+  end
 
   // Check the oldest grant against its last cycle
   // A burst detected in the cycle after its first cycle x may take a grant with E + 16 >= x.
@@ -123,23 +140,30 @@ module olt_ranging (
   // Store a grant
   always_ff @(posedge clk) begin
     if (push) begin
-      record_node[write_pointer[3:0]] <= push_node;
-      record_kind[write_pointer[3:0]] <= push_kind;
-      record_expected[write_pointer[3:0]] <= push_time[11:0] + {2'd0, rtt};
+      record_node[write_pointer] <= push_node;
+      record_kind[write_pointer] <= push_kind;
+      record_expected[write_pointer] <= push_time[11:0] + {2'd0, rtt};
     end
   end
 
   // Move the record pointers
+  assign write_next = (write_pointer == LAST_PLACE) ? 5'd0 : write_pointer + 5'd1;
+  assign read_next = (read_pointer == LAST_PLACE) ? 5'd0 : read_pointer + 5'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 5'd0;
       read_pointer <= 5'd0;
+      record_full <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 5'd1;
+        write_pointer <= write_next;
       end
       if (take || drop) begin
-        read_pointer <= read_pointer + 5'd1;
+        read_pointer <= read_next;
+        record_full <= 1'b0;
+      end else if (push) begin
+        record_full <= write_next == read_pointer;
       end
     end
   end

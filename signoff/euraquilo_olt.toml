@@ -107,3 +107,11 @@ fails = "bench:run/test=reg_reset"
 [[fault]]
 patch = "tests/cases/bench_faults/late_full.patch"
 fails = "bench:run/test=one_node"
+
+[[fault]]
+patch = "tests/cases/bench_faults/record_shallow.patch"
+fails = "bench:run/test=one_node"
+
+[[fault]]
+patch = "tests/cases/bench_faults/cut_drop.patch"
+fails = "bench:run/test=reg_reset"

@@ -36,6 +36,13 @@ module euraquilo_olt_tb;
   localparam int WAIT_OPEN = 1;
   localparam int WAIT_DONE = 2;
 
+  // outcome of a transfer cut by rst_reg_n
+  localparam int CUT_DROPPED = 0;
+  localparam int CUT_EITHER = 1;
+  localparam int CUT_COMPLETED = 2;
+  localparam int LINE_EDGES_KEPT = 16;
+  localparam real REG_PERIOD = 40.0;
+
   // readout ready policy
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -315,6 +322,18 @@ module euraquilo_olt_tb;
   int irregular_from [CHANNELS][$];
   int irregular_to [CHANNELS][$];
 
+  // register reset cuts
+  real line_edge_time [LINE_EDGES_KEPT];
+  int line_edges;
+  real request_rise_time;
+  real take_time;
+  int take_edge;
+  bit take_after_reset;
+  int ack_fall_edge;
+  int ack_rises;
+  int cut_outcomes [3];
+  real cut_gap;
+
   // reporting
 
   function automatic void finish_run();
@@ -383,6 +402,15 @@ module euraquilo_olt_tb;
     waits_checked = 0;
     request_time = LONG_AGO;
     ack_time = LONG_AGO;
+    for (int index = 0; index < LINE_EDGES_KEPT; index++) line_edge_time[index] = -1.0;
+    line_edges = 0;
+    request_rise_time = 0.0;
+    take_time = -1.0;
+    take_edge = 0;
+    take_after_reset = 1'b0;
+    ack_fall_edge = 0;
+    ack_rises = 0;
+    for (int outcome = 0; outcome < 3; outcome++) cut_outcomes[outcome] = 0;
 
     // drive pins
     rst_line_n = 1'b0;
@@ -551,7 +579,7 @@ module euraquilo_olt_tb;
   initial begin
     clk_reg = 1'b0;
     #7.3;
-    forever #20 clk_reg = ~clk_reg;
+    forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
   end
 
   always @(posedge clk_line) edge_count <= edge_count + 1;
@@ -574,6 +602,9 @@ module euraquilo_olt_tb;
     if (!rst_reg_n) begin
       wait_state = WAIT_IDLE;
     end else if (wait_state == WAIT_IDLE && reg_req === 1'b1) begin
+      take_time = $realtime;
+      take_edge = reg_edge;
+      take_after_reset = reg_reset_released;
       wait_state = WAIT_OPEN;
       wait_start = reg_edge;
       wait_start_time = line_time_now();
@@ -588,6 +619,18 @@ module euraquilo_olt_tb;
   always @(negedge rst_line_n) if (wait_state == WAIT_OPEN) wait_exempt = 1'b1;
 
   always @(posedge rst_reg_n) reg_reset_released = 1'b1;
+
+  // Keep the recent clk_line edges and the register port's handshake edges, to judge a transfer cut by rst_reg_n.
+  always @(posedge clk_line) begin
+    line_edge_time[line_edges % LINE_EDGES_KEPT] = $realtime;
+    line_edges++;
+  end
+
+  always @(posedge reg_req) request_rise_time = $realtime;
+
+  always @(negedge reg_ack) ack_fall_edge = reg_edge;
+
+  always @(posedge reg_ack) ack_rises++;
 
   // line cycle: observe outputs, drive inputs, step the model
 
@@ -873,6 +916,7 @@ module euraquilo_olt_tb;
     grant_due[ch] = 1'b0;
     due = grant_previous_time[ch] + grant_previous_slot[ch];
     if (never_hold[ch]) begin
+      held_grants[ch]++;
       fail($sformatf("channel %0d grant due at %0d held back at %0d with %0d outstanding, RTT %0d", ch,
                      next_grant_word(due), tau, records[ch].count(), model_rtt));
       grant_previous[ch] = 1'b0;
@@ -1726,6 +1770,69 @@ module euraquilo_olt_tb;
     return line_active && now > LONG_AGO ? now : -1000;
   endfunction
 
+  // Judge a transfer that rst_reg_n cuts now. The clk_reg edge that took the request loads it, and the line side's
+  // two-stage synchronizer samples it at the clk_line edges that follow.
+  function automatic int cut_outcome();
+    int passed;
+    int reached;
+    real edge_time;
+    if (take_time <= request_rise_time) return CUT_DROPPED;
+    if (take_after_reset || take_edge - ack_fall_edge < 3)
+      stimulus_error("cut request taken too soon after the last handshake or a register reset");
+    passed = 0;
+    reached = 0;
+    cut_gap = REG_PERIOD;
+    for (int index = 0; index < LINE_EDGES_KEPT; index++) begin
+      edge_time = line_edge_time[index];
+      if (edge_time > take_time && edge_time - take_time < cut_gap) cut_gap = edge_time - take_time;
+      if (edge_time > take_time && edge_time < $realtime) passed++;
+      if (edge_time > take_time && edge_time <= $realtime) reached++;
+    end
+    if (reached == 0) return CUT_DROPPED;
+    if (passed >= 2) return CUT_COMPLETED;
+    return CUT_EITHER;
+  endfunction
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      CUT_DROPPED: return "dropped";
+      CUT_COMPLETED: return "completed";
+      default: return "either";
+    endcase
+  endfunction
+
+  // Cut the node state write in flight with rst_reg_n and settle it in the model as the timing decides.
+  function automatic int cut_by_register_reset();
+    int outcome;
+    int index;
+    outcome = cut_outcome();
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    access_state = 0;
+    cut_outcomes[outcome]++;
+    index = -1;
+    foreach (pending_writes[entry]) if (pending_writes[entry].uncertain) index = entry;
+    if (index < 0) stimulus_error("the cut write is no longer pending in the model");
+    else if (outcome == CUT_DROPPED) pending_writes.delete(index);
+    else if (outcome == CUT_COMPLETED) pending_writes[index].uncertain = 1'b0;
+    return outcome;
+  endfunction
+
+  // Wait for a falling clk_reg edge whose next rising edge comes the given time before a clk_line edge.
+  task automatic wait_reg_phase(real shortest, real longest, output real gap);
+    real rising;
+    real last;
+    real period;
+    do begin
+      @(negedge clk_reg);
+      rising = $realtime + REG_PERIOD / 2.0;
+      last = line_edge_time[(line_edges - 1) % LINE_EDGES_KEPT];
+      period = last - line_edge_time[(line_edges - 2) % LINE_EDGES_KEPT];
+      gap = last + period * $ceil((rising - last) / period) - rising;
+      if (gap < 0.001) gap += period;
+    end while (gap < shortest || gap > longest);
+  endtask
+
   // Run one four-phase transfer; the request goes up at the next negative clk_reg edge.
   initial begin : register_master
     int waited;
@@ -1797,10 +1904,10 @@ module euraquilo_olt_tb;
   endtask
 
   // Read a node state word; the check waits for the model to pass the access window.
-  task automatic read_node(int ch, int node, int word);
+  task automatic read_node(int ch, int node, int word, bit at_once = 1'b0);
     logic [31:0] data;
     node_read_t read;
-    read_register(node_address(ch, node, word), data);
+    register_access(1'b0, node_address(ch, node, word), '0, data, at_once);
     last_node_read = data;
     read.channel = ch;
     read.node = node;
@@ -2210,7 +2317,14 @@ module euraquilo_olt_tb;
     logic [31:0] new_value;
     int target;
     int old_request;
-    string outcome;
+    int node;
+    int outcome;
+    int expected;
+    int rises;
+    bit read_after;
+    real gap;
+    real delay;
+    string source;
     write_register(REG_RTT, 80);
     configure_node(0, 2, 32, NODE_ANSWER);
     play_node(0, 2, 12, 14, 5, 0);
@@ -2218,33 +2332,59 @@ module euraquilo_olt_tb;
     configure_node(2, 31, 40, NODE_ANSWER);
     play_node(2, 30, 10, 18, -20, 0);
     play_node(2, 31, 11, 18, 20, 8);
-    for (int node = 50; node < 54; node++) configure_node(3, node, 32, NODE_SILENT);
+    for (int index = 50; index < 54; index++) configure_node(3, index, 32, NODE_SILENT);
     configure_node(3, 60, 32, NODE_SILENT);
     set_map(0, 64'h4);
     set_map(2, 64'hC000_0000);
     set_control('1, 4'b0101);
     wait_line(200);
 
-    for (int round = 0; round < 4; round++) begin
+    // Rounds 0 to 3 cut a write clearly before or clearly after the synchronizer window, the rest step across it.
+    for (int round = 0; round < 12; round++) begin
+      node = 50 + round % 4;
       old_value = 32'(random.next());
       new_value = ~old_value;
-      write_node(3, 50 + round, DRIFT, old_value);
-      $display("reg_reset: round %0d, reset %0d cycles into a write", round, round);
+      write_node(3, node, DRIFT, old_value);
 
-      // cut a write with the register reset
-      @(negedge clk_reg);
+      // raise the write at least three clk_reg edges after the last handshake
+      repeat (2) @(negedge clk_reg);
+      gap = 0.0;
+      if (round == 1) wait_reg_phase(7.0, 13.0, gap);
+      else if (round == 2) wait_reg_phase(0.0, 13.0, gap);
       reg_write = 1'b1;
-      reg_addr = node_address(3, 50 + round, DRIFT);
+      reg_addr = node_address(3, node, DRIFT);
       reg_wdata = new_value;
       reg_req = 1'b1;
       access_state = 1;
       request_time = line_time_now();
       register_requested(reg_addr, new_value, request_time, 1'b1);
-      repeat (round) @(negedge clk_reg);
-      #(3.0 + 4.0 * round);
-      rst_reg_n = 1'b0;
-      reg_req = 1'b0;
-      access_state = 0;
+
+      // cut it with the register reset
+      case (round)
+        0: delay = 3.0 - REG_PERIOD / 2.0;
+        1: delay = 2.0;
+        2: delay = gap + line_period + 5.0;
+        3: delay = 60.0;
+        default: delay = 1.0 + 3.3 * (round - 4);
+      endcase
+      #(REG_PERIOD / 2.0 + delay);
+      outcome = cut_by_register_reset();
+      if (round < 4) begin
+        expected = round < 2 ? CUT_DROPPED : CUT_COMPLETED;
+        if (outcome != expected)
+          stimulus_error($sformatf("round %0d cut lands %0s, meant %0s", round, outcome_name(outcome),
+                                   outcome_name(expected)));
+      end
+      if (delay < 0.0)
+        $display("reg_reset: round %0d, rst_reg_n falls %0.1f ns before the clk_reg edge that would take the write",
+                 round, -delay);
+      else if (cut_gap > delay)
+        $display("reg_reset: round %0d, rst_reg_n falls %0.1f ns after the write's clk_reg edge, before any clk_line edge",
+                 round, delay);
+      else
+        $display("reg_reset: round %0d, clk_line edge %0.1f ns and rst_reg_n %0.1f ns after the write's clk_reg edge, %0s",
+                 round, cut_gap, delay, outcome == CUT_EITHER ? "either outcome" :
+                 (outcome == CUT_DROPPED ? "write dropped" : "write completes"));
 
       // a request during the reset is ignored
       repeat (2) @(negedge clk_reg);
@@ -2259,14 +2399,22 @@ module euraquilo_olt_tb;
       rst_reg_n = 1'b1;
       register_access(1'b0, REG_ID, '0, data, 1'b1);
       if (data !== ID_VALUE) fail($sformatf("first read after the register reset gave %h", data));
-      read_node(3, 50 + round, DRIFT);
+      read_node(3, node, DRIFT);
       $display("reg_reset: the cut write %0s", last_node_read == new_value ? "took effect" :
                (last_node_read == old_value ? "was dropped" : "left neither value"));
+      if (outcome == CUT_DROPPED && last_node_read !== old_value)
+        fail($sformatf("node write cut %0.1f ns after its clk_reg edge, before the first clk_line edge, took effect",
+                       delay));
+      if (outcome == CUT_COMPLETED && last_node_read !== new_value)
+        fail($sformatf("node write cut %0.1f ns after its clk_reg edge, past the second clk_line edge, was dropped",
+                       delay));
       read_node(3, 60, SLOT);
-      write_node(3, 50 + round, OFFSET, 32'(round));
-      read_node(3, 50 + round, OFFSET);
-      wait_line(60);
+      write_node(3, node, OFFSET, 32'(round));
+      read_node(3, node, OFFSET);
+      wait_line(40);
     end
+    $display("reg_reset: cut writes dropped %0d, completed %0d, either outcome allowed %0d", cut_outcomes[CUT_DROPPED],
+             cut_outcomes[CUT_COMPLETED], cut_outcomes[CUT_EITHER]);
 
     // Give node 20 a late delimiter and a long slot. Its update then stays open for most of the handshake, and no
     // later update comes before the reads.
@@ -2276,10 +2424,14 @@ module euraquilo_olt_tb;
     configure_node(1, 21, 32, NODE_SILENT);
     set_map(1, 64'h10_0000);
     set_control('1, 4'b0111);
-    for (int round = 0; round < 4; round++) begin
+
+    // Rounds 4 to 6 raise a read after the release, which must return node 21's data and not the cut write's.
+    for (int round = 0; round < 7; round++) begin
+      read_after = round >= 4;
       old_value = 32'(random.next());
       new_value = ~old_value ^ 32'h00FF_0000;
-      $display("reg_reset: round %0d, register reset while a write waits for node 20's update", round);
+      $display("reg_reset: round %0d, register reset while a write waits for node 20's update, then a %0s", round,
+               read_after ? "read" : "write");
 
       // cut a write that waits for the update
       wait_into_burst(1, 20, 1, target);
@@ -2291,31 +2443,35 @@ module euraquilo_olt_tb;
       old_request = line_time_now();
       register_requested(reg_addr, old_value, old_request, 1'b1);
       @(posedge clk_reg);
-      #(26.0 + 3.0 * round);
-      rst_reg_n = 1'b0;
-      reg_req = 1'b0;
-      access_state = 0;
+      #(26.0 + 3.0 * (round % 4));
+      if (cut_by_register_reset() != CUT_COMPLETED) stimulus_error("the held write is cut before the line side has it");
 
-      // write node 21 in the first cycle after release
+      // access node 21 in the first cycle after release
       @(negedge clk_reg);
       rst_reg_n = 1'b1;
-      register_access(1'b1, node_address(1, 21, DRIFT), new_value, data, 1'b1);
+      rises = ack_rises;
+      if (read_after) read_node(1, 21, DRIFT, 1'b1);
+      else register_access(1'b1, node_address(1, 21, DRIFT), new_value, data, 1'b1);
       wait_line(MODEL_LAG + 4);
-      $display("reg_reset: old write at %0d, update from %0d to %0d, new write at %0d, acknowledged at %0d",
+      $display("reg_reset: old write at %0d, update from %0d to %0d, new access at %0d, acknowledged at %0d",
                old_request, target, node_close_time[1][20], request_time, ack_time);
+      if (ack_rises != rises + 1)
+        fail($sformatf("%0d acknowledges for the first access after the register reset", ack_rises - rises));
       if (node_close_time[1][20] < target)
-        fail($sformatf("write to node 21 acknowledged at %0d while node 20's update is open", ack_time));
+        fail($sformatf("access to node 21 acknowledged at %0d while node 20's update is open", ack_time));
       else if (ack_time <= node_close_time[1][20])
-        fail($sformatf("write to node 21 acknowledged at %0d, before node 20's update closed at %0d", ack_time,
+        fail($sformatf("access to node 21 acknowledged at %0d, before node 20's update closed at %0d", ack_time,
                        node_close_time[1][20]));
+      if (read_after && last_node_read === old_value)
+        fail($sformatf("read of node 21 returned %h, the data of the cut write to node 20", last_node_read));
 
       // read both nodes back
-      read_node(1, 21, DRIFT);
+      if (!read_after) read_node(1, 21, DRIFT);
       read_node(1, 20, DRIFT);
-      outcome = "the value of its update";
-      if (last_node_read == old_value) outcome = "the cut write's data";
-      if (last_node_read == new_value) outcome = "the new write's data";
-      $display("reg_reset: node 20 read %s", outcome);
+      source = "the value of its update";
+      if (last_node_read == old_value) source = "the cut write's data";
+      if (last_node_read == new_value) source = "the new write's data";
+      $display("reg_reset: node 20 read %s", source);
       wait_reads();
     end
     drain();
@@ -2706,6 +2862,10 @@ module euraquilo_olt_tb;
     int rotation;
     int first_delimiter [CHANNELS];
     int waited;
+    int missed_before;
+    int silent_before;
+    int silent_grants;
+    logic [31:0] data;
     write_register(REG_RTT, 512);
     configure_node(2, 5, 32, NODE_ANSWER);
     play_node(2, 5, 12, 14, 40, 4);
@@ -2754,36 +2914,48 @@ module euraquilo_olt_tb;
     set_map(2, 64'h3 << 14);
     set_map(3, 64'h1 << 16);
 
-    // Silence the middle node of a chain on channel 0 so that grants wait for a place. At RTT 512 the model drops
-    // the silent grant 17 cycles after the slot of the waiting grant, and a grant still missing then fails.
+    // Silence the middle node of a chain on channel 0. Each of its grants keeps a place until E + 16, and at RTT 512
+    // the record must still take every grant at the slot length.
     configure_node(0, 20, 32, NODE_ANSWER);
     play_node(0, 20, 12, 14, 0, 0);
     configure_node(0, 21, 32, NODE_SILENT);
     configure_node(0, 22, 32, NODE_ANSWER);
     play_node(0, 22, 12, 14, 30, 0);
     set_map(0, 64'h7 << 20);
-    $display("one_node: silent node in a chain at RTT 512, later grants wait for its place");
+    read_register(channel_address(0, MISSED_GRANTS), data);
+    missed_before = int'(data[11:0]);
+    silent_before = node_grants[0][21];
+    $display("one_node: silent node in a chain at RTT 512, every grant at the slot length");
     for (int ch = 0; ch < CHANNELS; ch++) begin
-      never_hold[ch] = ch != 0;
+      never_hold[ch] = 1'b1;
       held_grants[ch] = 0;
       longest_hold[ch] = 0;
       first_delimiter[ch] = delimiters[ch];
     end
     set_control('1, '1);
     waited = 0;
-    while ((delimiters[1] < first_delimiter[1] + 20 || delimiters[2] < first_delimiter[2] + 20 ||
-            delimiters[3] < first_delimiter[3] + 20 || held_grants[0] < 3) && waited < 2400) begin
+    while ((delimiters[0] < first_delimiter[0] + 24 || delimiters[1] < first_delimiter[1] + 20 ||
+            delimiters[2] < first_delimiter[2] + 20 || delimiters[3] < first_delimiter[3] + 20) && waited < 2400) begin
       wait_line(16);
       waited += 16;
     end
-    if (held_grants[0] < 3)
-      stimulus_error($sformatf("only %0d grants of channel 0 waited for a place", held_grants[0]));
+    silent_grants = node_grants[0][21] - silent_before;
+    if (silent_grants < 10) stimulus_error($sformatf("only %0d grants to the silent node", silent_grants));
     drain();
     for (int ch = 0; ch < CHANNELS; ch++) begin
       $display("one_node: channel %0d, %0d grants held back, longest %0d cycles past the slot", ch, held_grants[ch],
                longest_hold[ch]);
       never_hold[ch] = 1'b0;
     end
+
+    // every grant of the silent node is missed
+    silent_grants = node_grants[0][21] - silent_before;
+    read_register(channel_address(0, MISSED_GRANTS), data);
+    $display("one_node: %0d grants to the silent node, MISSED_GRANTS up by %0d", silent_grants,
+             int'(data[11:0]) - missed_before);
+    if (int'(data[11:0]) - missed_before != silent_grants)
+      fail($sformatf("channel 0 MISSED_GRANTS rose by %0d for %0d grants to the silent node",
+                     int'(data[11:0]) - missed_before, silent_grants));
     check_all_status();
     check_nodes(0, 64'h5 << 20);
     check_node(1, 13);
@@ -2791,11 +2963,12 @@ module euraquilo_olt_tb;
     check_node(3, 16);
     set_map(2, 64'h20);
 
-    // a round trip longer than 16 slots fills the grant record
+    // a round trip of 31 slots fills the grant record, and each detection then frees a place
     $display("one_node: full grant record at RTT 1000");
     write_register(REG_RTT, 1000);
+    first_delimiter[2] = delimiters[2];
     set_control('1, 4'b0100);
-    while (delimiters[2] < 64) wait_line(16);
+    while (delimiters[2] < first_delimiter[2] + 24) wait_line(16);
     drain();
     check_node(2, 5);
     check_all_status();
@@ -2904,6 +3077,9 @@ module euraquilo_olt_tb;
     configure_node(3, 21, 36, NODE_ANSWER);
     play_node(3, 21, 11, 14, -200, 0);
     set_map(0, 64'h8);
+
+    // stall every readout link at random, so that words wait beside the next one fetched
+    for (int ch = 0; ch < CHANNELS; ch++) ready_mode[ch] = READY_RANDOM;
     set_control('1, 4'b0101);
     wait_line(200);
 
