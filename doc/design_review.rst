@@ -154,8 +154,8 @@ A second review read the plan and the requirements again and worked six cases th
    * - S5
      - medium
      - At an RTT of 512 cycles and 32-cycle slots, 16 grants are outstanding when the next is due. If an entry stayed until its delimiter was stamped, 17 places would be needed, and the next grant would be held back or overwrite a live entry.
-     - An entry leaves the record when its burst is detected, 8 to 12 cycles before the delimiter, so 16 places hold grants at the slot length up to RTT 512 while bursts arrive within 5 cycles of their expected times. A grant whose burst never comes still holds its place until it expires, and above RTT 495 the next grant can then be up to 19 cycles late. That remains open, because a 17th entry on each channel needs 76 line flops, and the seven line chains have 64 places left.
-     - ``test=one_node`` (no grant held back at RTT 512, and the wait after a silent node)
+     - An entry leaves the record when its burst is detected, 8 to 12 cycles before the delimiter. A grant whose burst never comes holds its place until it expires after ``E + 16``, so at RTT 512 with 32-cycle slots 16 older grants can still be held when the next is due. The record now has 17 places on each channel, enough up to RTT 528, and the line scan chains were lengthened to 1,020 flops to take the 76 more flops, rather than the depth being cut to fit them.
+     - ``test=one_node`` (no grant held back at RTT 512, with every node answering and with a silent node), planted fault with 16 places
    * - S6
      - medium
      - A burst of 15 payload cycles leaves a last word with one pair. The link could not show this, so a reader could not tell 15 payload cycles from 16 with two zero bytes.
@@ -209,7 +209,7 @@ The answers to the second review changed the readout link, the register port and
    * - V7
      - low
      - With the missed grant's place freed at ``E + 16``, the grant due next may fall on word 31 or 0 and go out up to 19 cycles late, not 17.
-     - The Interface gives 19.
+     - The Interface gave 19. With 17 places (S5) no grant waits at RTT 512, and the case no longer arises below RTT 529.
      - ``test=one_node``
    * - V8
      - low
@@ -221,3 +221,30 @@ The answers to the second review changed the readout link, the register port and
      - The Outline section still described solving the width, and gave no tolerance once the outline is frozen.
      - The section now describes the frozen outline and the one-point tolerance that the floorplan stage and check apply.
      - floorplan check in CI
+
+Review of the channel count
+---------------------------
+
+A section of the plan that raised the channel count to five after the first synthesis was reviewed in the same way. The plan keeps four channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - Five channels at 45% start utilization give a 5:4 outline of about 2,260 x 1,810 um with a keep-out of about 640 um. With N, FN, S or FS orientation, at most three macros stack east of the keep-out above the south band and two over it, so ten macros with 40 um between neighbours need more stacking width than the outline offers, and no row arrangement holds five payload and five node-state macros.
+     - ``CHANNELS`` stays 4, the planned size is corrected to the measured count, and the Specification states the stacking bound with the sizing rule (Size).
+     - synthesis run ``synth-2`` at four and five channels and ``make size-channels``: 6,214 um needed against 6,174 um at five channels, 557 um spare at four
+   * - C2
+     - high
+     - A write waits behind an open ranging update, ``rst_reg_n`` pulses, and a read is raised in the first ``clk_reg`` cycle after release. If the old write completed and its acknowledge were taken for the read, the read would return the wrong data and never be performed.
+     - The line side completes or drops an access whose request fell before its acknowledge without acknowledging it, and takes the next request only after that (Interface, Resets).
+     - ``test=reg_reset``: a node write held behind an open update is cut by an ``rst_reg_n`` pulse, a read of another node is raised in the first ``clk_reg`` cycle after release, and the read must be acknowledged once, after the update closed, with its own data. Planted fault ``no_withdrawn`` fails it.
+
+At five channels the review found the cell and macro arithmetic, the pin pitch on every edge, the scan chains, the register map, the scheduler's revisit rate and the trigger path's slack sound. At four channels these no longer apply.

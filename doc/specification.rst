@@ -117,7 +117,7 @@ The sky130 macros drive read data after the falling edge of their clock. Every w
 Test and clock gating
 ---------------------
 
-The block is full scan. Every flip-flop becomes a scan flip-flop, and the flops are stitched by placement into 8 chains of at most 1,000 flops each. Seven chains hold the ``clk_line`` flops and one holds the ``clk_reg`` flops, so no chain crosses a clock domain. No chain ends on a synchronizer's first stage, so that no output pin is driven from a flop that can go metastable. The SRAM macros are outside the chains, and their wrapper registers are scanned like any other flop.
+The block is full scan. Every flip-flop becomes a scan flip-flop, and the flops are stitched by placement into 8 chains of at most 1,020 flops each. Seven chains hold the ``clk_line`` flops and one holds the ``clk_reg`` flops, so no chain crosses a clock domain. The chain length was 1,000 until the grant record grew to 17 entries after RTL freeze, and the line chains were lengthened rather than the record cut. No chain ends on a synchronizer's first stage, so that no output pin is driven from a flop that can go metastable. The SRAM macros are outside the chains, and their wrapper registers are scanned like any other flop.
 
 Each channel has two clock gates, ``u_upstream_gate`` and ``u_ranging_gate``, both instances of ``olt_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``). What each gate covers, what enables it and which registers stay on the free clock is given in Units under Clocks inside a channel. The gates' test enable is ``scan_en``, so every gated flop shifts. In ``test_mode`` the two reset synchronizers pass their reset input straight through, and the tester controls reset directly. The scan ports stand in the RTL with ``scan_out`` tied low and are connected to the chains at layout.
 
@@ -243,7 +243,7 @@ Static IR drop is at most 3% of the 1.8 V supply (54 mV) on each rail, supply an
 Size
 ----
 
-``CHANNELS`` is the sizing parameter. It is 4 by plan, and 3 to 5 are allowed (six to ten SRAMs). The plan sets it after the first synthesis to the count whose cell total comes nearest to 34,000, provided the flops still fit the scan chains.
+``CHANNELS`` is the sizing parameter. It is 4 by plan, and 3 to 5 are allowed (six to ten SRAMs). The plan sets it after the first synthesis to the count whose cell total comes nearest to 34,000, provided that count meets the outline targets. The scan chains do not bound it, because chains are added or lengthened rather than a width or depth cut.
 
 The table gives the planned cells and those of the sky130 synthesis recorded in runs/ as ``synth-1`` (slow corner, registers kept, 4 channels). Wrapper rows include the read data registers and the logic that synthesis moved into them across module borders.
 
@@ -311,7 +311,41 @@ The table gives the planned cells and those of the sky130 synthesis recorded in 
      - 22,931
      - 6,938
 
-A channel measures 4,709 cells and the shared units 4,095. Three channels would give about 18,200 cells, four give 22,931 and five about 27,600, so five would come nearest to 34,000. Five channels would also need about 8,400 flops on ``clk_line``, and the seven line chains hold at most 7,000. ``CHANNELS`` therefore stays 4, with about 6,900 line flops, and the planned size of the block is corrected to the measured 23,000 cells. After the readout's half-word flag and the register port's holding flops were added, run route-4 measured 23,081 logic cells and 7,019 registers, of which 6,936 are line flops in the seven line chains and 83 register clock flops in the eighth. The aligners came in at less than half their planned size, because the vote needs only transition counts and four sums, and the search only a 40-bit window.
+A channel measured 4,709 cells and the shared units 4,095 in synth-1, so three channels would give about 18,200 cells, four 22,931 and five about 27,600, and five would come nearest to 34,000. Five channels cannot meet the outline targets, however, so ``CHANNELS`` stays 4 and the planned size of the block is corrected to the measured count. Nothing is added to reach 34,000. The aligners came in at less than half their planned size, because the vote needs only transition counts and four sums, and the search only a 40-bit window.
+
+The trial synthesis ``synth-2`` measured both counts on the present RTL, with the 17-entry grant record. The outline is solved as under Outline, at 45% start utilization.
+
+.. list-table:: Four and five channels, synthesis run synth-2
+   :header-rows: 1
+
+   * - channels
+     - cells
+     - flops
+     - scan-inserted cell area
+     - outline at 45%
+     - keep-out
+     - stacking width needed
+     - stacking width available
+   * - 4
+     - 23,303
+     - 7,107
+     - 333,880 um2
+     - 2,054.82 x 1,642.88 um
+     - 581.02 um
+     - 4,972 um
+     - 5,528 um
+   * - 5
+     - 28,947
+     - 8,834
+     - 414,729 um2
+     - 2,292.64 x 1,833.28 um
+     - 648.31 um
+     - 6,214 um
+     - 6,174 um
+
+The stacking bound follows from the macros' orientation and heights. Macros keep N, FN, S or FS orientation, because a turned SRAM's met3 and met4 pins and ring would run against each layer's routing direction, and its met4 ring would lie parallel to the met5 straps. East of the keep-out a column of macros stands on the south band, taken here at the plan's 180 um (the floorplan's band is 195 um), and over the keep-out a column stands on the keep-out. With 40 um between neighbours, a column of space ``S`` holds ``floor((S + 40) / (h + 40))`` macros of height ``h``, counted with the lower node-state macro (397.5 um). At five channels the 1,632 um above the band hold three macros, and the 1,174 um over the keep-out hold two. Each macro needs its width and one 40 um channel of stacking width, 6,214 um for five payload macros (683.1 um wide) and five node-state macros (479.78 um). A column offers its width once for each macro it holds, so the five-channel outline offers at most (2,292.64 - 11.04 - 648.31) x 3 + (648.31 - 11.04) x 2 = 6,174 um. That is 40 um short before any corridor or pin channel is left for the data flow, so no arrangement of ten macros fits the outline. At four channels the same count leaves 557 um spare, and the arrangement under Floorplan placed and routed. ``make size-channels`` repeats both syntheses and this count.
+
+ROUTE_FIGURES_PLACEHOLDER
 
 Timing
 ------
@@ -395,14 +429,14 @@ The reference model predicts every line word, readout word, node state update an
      - back-to-back bursts with 4-cycle guards on every channel, ``ro_ready`` high, a trigger every cycle, odd bursts and zero last pairs among them
      - every output against the model, ``ro_half`` included, the payload bits delivered against those sent, the four figures below, and the activity for power
    * - ``test=one_node``
-     - one registered node, minimum slots, back-to-back bursts at the longest round trip the grant record holds, and a register write landing inside an open update; at RTT 512, bursts up to 5 cycles late or early with 8- and 12-cycle preambles, and a silent node in a chain
-     - every node state update, that the register write wins, that no grant is held back while every node answers, and the wait after a silent node's grant
+     - one registered node, minimum slots, back-to-back bursts at the longest round trip, and a register write landing inside an open update; at RTT 512, bursts up to 5 cycles late or early with 8- and 12-cycle preambles, and a silent node in a chain of 32-cycle slots; at RTT 1,000, a full grant record
+     - every node state update, that the register write wins, that every grant follows the one before at the slot length at RTT 512 with or without a silent node, MISSED_GRANTS for the silent node, and the grant after a place frees in a full record
    * - ``test=disable``
      - a channel disabled and enabled again mid-burst
      - the burst completes, the next one is ignored, and the restart is clean
    * - ``test=reg_reset``
-     - ``rst_reg_n`` alone in mid-access and mid-traffic, then an access in the first ``clk_reg`` cycle after it, also while a node state write waits for an open update
-     - the outcomes the Interface allows under Resets, and that the new write lands at its own address with its own data
+     - ``rst_reg_n`` alone in mid-access and mid-traffic at steps across the synchronizer window, then an access in the first ``clk_reg`` cycle after it, also while a node state write waits for an open update and with a read after that cut write
+     - the outcome of each cut transfer that the Interface gives under Resets for the reset's edge, that the new access lands at its own address with its own data, and that a read after a cut write is acknowledged once with its own data
    * - ``test=line_reset``
      - ``rst_line_n`` alone in mid-traffic, then an access in the first cycle after it
      - idle outputs during reset and a clean restart

@@ -65,7 +65,7 @@ EQUIV_BUDGET_S ?= 1800
 # Files of the lists, the lists, constraints, libraries, the tool scripts and this file.
 synth_list_files = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(1) | tr -s ' \t' '\n\n' | grep -v -e '^[-+]' -e '^$$')
 synth_inputs = $(SYNTH_FILE_LISTS_$(1)) $(call synth_list_files,$(SYNTH_FILE_LISTS_$(1))) \
-  $(SYNTH_SDC_$(1)) $(SYNTH_LIBERTY_$(1)) $(SYNTH_LEF_$(1)) \
+  $(SYNTH_SDC_$(1)) constraints/common.tcl $(SYNTH_LIBERTY_$(1)) $(SYNTH_LEF_$(1)) \
   $(SYNTH_SCRIPT) tools/tools.mk mk/synth.mk
 
 # Hash the inputs of one kit
@@ -74,7 +74,7 @@ synth_inputs = $(SYNTH_FILE_LISTS_$(1)) $(call synth_list_files,$(SYNTH_FILE_LIS
 $(SYNTH_BUILD)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ $(SYNTH_VERSION) 2>&1; \
-	   echo '$(SYNTH_DONT_USE_$*) $(SYNTH_CLOCK_GATE_$*) $(TOOL_THREADS) $(SYNTH_SDC_DIR)'; \
+	   echo '$(SYNTH_DONT_USE_$*) $(SYNTH_CLOCK_GATE_$*) $(SYNTH_PARAMETERS_$*) $(TOOL_THREADS) $(SYNTH_SDC_DIR)'; \
 	   sha256sum $(call synth_inputs,$*); } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs of $* changed"; fi
 
@@ -99,6 +99,31 @@ $(SYNTH_BUILD)/%/equiv/job.yaml: $(SYNTH_BUILD)/%/$(SYNTH_TOP).v tools/equiv_job
 equiv-synth-sky130: $(SYNTH_BUILD)/sky130/equiv/equiv.pass
 equiv-synth-ihp: $(SYNTH_BUILD)/ihp/equiv/equiv.pass
 
-.PHONY: synth synth-sky130 synth-ihp equiv-synth-sky130 equiv-synth-ihp FORCE
+.PHONY: synth synth-sky130 synth-ihp synth-channels5 equiv-synth-sky130 equiv-synth-ihp FORCE
 FORCE:
 .PRECIOUS: $(SYNTH_BUILD)/%/inputs.sha256 $(SYNTH_BUILD)/%/$(SYNTH_TOP).v $(SYNTH_BUILD)/%/equiv/job.yaml
+
+# Five-channel trial on sky130
+# The same RTL and settings at CHANNELS = 5, kept for the channel count decision in the specification.
+CHANNEL_TRIAL := sky130_channels5
+SYNTH_FILE_LISTS_$(CHANNEL_TRIAL) := $(SYNTH_FILE_LISTS_sky130)
+SYNTH_LIBERTY_$(CHANNEL_TRIAL) := $(SYNTH_LIBERTY_sky130)
+SYNTH_LEF_$(CHANNEL_TRIAL) := $(SYNTH_LEF_sky130)
+SYNTH_SDC_$(CHANNEL_TRIAL) := $(SYNTH_SDC_sky130)
+SYNTH_CLOCK_GATE_$(CHANNEL_TRIAL) := $(SYNTH_CLOCK_GATE_sky130)
+SYNTH_DONT_USE_$(CHANNEL_TRIAL) := $(SYNTH_DONT_USE_sky130)
+SYNTH_PARAMETERS_$(CHANNEL_TRIAL) := CHANNELS=5
+
+synth-channels5: $(SYNTH_BUILD)/$(CHANNEL_TRIAL)/check.txt
+
+# Outline at 45% and the macro stacking bound, at four and five channels
+# The band height is the plan's, a little below the floorplan's, so the bound is the most generous one.
+SIZE_BAND_HEIGHT ?= 180
+$(SYNTH_BUILD)/%/size.txt: $(SYNTH_BUILD)/%/check.txt scripts/size_channels.tcl flow/settings.tcl flow/common.tcl
+	@rm -f $@
+	@LAYOUT_BUILD=$(@D)/size SIZE_NETLIST=$(@D)/$(SYNTH_TOP).v SIZE_REPORT=$@ SIZE_BAND_HEIGHT=$(SIZE_BAND_HEIGHT) \
+	  $(LAYOUT_RUN) scripts/size_channels.tcl > $(@D)/size.log 2>&1 || { tail -20 $(@D)/size.log; rm -f $@; exit 1; }
+	@grep '^size:' $(@D)/size.log
+
+size-channels: $(SYNTH_BUILD)/sky130/size.txt $(SYNTH_BUILD)/$(CHANNEL_TRIAL)/size.txt
+.PHONY: size-channels
