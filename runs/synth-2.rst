@@ -1,7 +1,7 @@
 synth-2: four and five channels
 ===============================
 
-``make size-channels`` synthesized the RTL with the 17-entry grant record for sky130 at ss_100C_1v60, once at ``CHANNELS = 4`` and once at ``CHANNELS = 5``, with the same script and settings (registers kept, technology LEF). It then solved each netlist's outline at 45% start utilization as the floorplan stage does, and counted the macro stacking width. The RTL is that of commit COMMIT_PLACEHOLDER.
+``make size-channels`` synthesized the RTL with the 17-entry grant record for sky130 at ss_100C_1v60, once at ``CHANNELS = 4`` and once at ``CHANNELS = 5``, with the same script and settings (registers kept, technology LEF). It then solved each netlist's outline at 45% start utilization as the floorplan stage does, and counted the macro stacking width. The RTL is that of commit 1fe04c7.
 
 Cells by module, summed over all copies:
 
