@@ -240,7 +240,7 @@ A section of the plan that raised the channel count to five after the first synt
      - high
      - Five channels at 45% start utilization give a 5:4 outline of about 2,260 x 1,810 um with a keep-out of about 640 um. With N, FN, S or FS orientation, at most three macros stack east of the keep-out above the south band and two over it, so ten macros with 40 um between neighbours need more stacking width than the outline offers, and no row arrangement holds five payload and five node-state macros.
      - ``CHANNELS`` stays 4, the planned size is corrected to the measured count, and the Specification states the stacking bound with the sizing rule (Size).
-     - synthesis run ``synth-2`` at four and five channels and ``make size-channels``: 6,214 um needed against 6,174 um at five channels, 557 um spare at four
+     - synthesis run ``synth-2`` at four and five channels and ``make size-channels``: at five channels the macro rows are 135 um short once the corridor is left, at four 462 um spare
    * - C2
      - high
      - A write waits behind an open ranging update, ``rst_reg_n`` pulses, and a read is raised in the first ``clk_reg`` cycle after release. If the old write completed and its acknowledge were taken for the read, the read would return the wrong data and never be performed.
@@ -248,3 +248,65 @@ A section of the plan that raised the channel count to five after the first synt
      - ``test=reg_reset``: a node write held behind an open update is cut by an ``rst_reg_n`` pulse, a read of another node is raised in the first ``clk_reg`` cycle after release, and the read must be acknowledged once, after the update closed, with its own data. Planted fault ``no_withdrawn`` fails it.
 
 At five channels the review found the cell and macro arithmetic, the pin pitch on every edge, the scan chains, the register map, the scheduler's revisit rate and the trigger path's slack sound. At four channels these no longer apply.
+
+Review of the grant record, chain length and cut transfer change
+----------------------------------------------------------------
+
+The answers to S5 and C2 grew the grant record to 17 entries, lengthened the line scan chains and gave the clock edges that decide a transfer cut by ``rst_reg_n``. The changed plan and the channel count decision were reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - high
+     - The Interface had the address, direction and write data held in ``clk_reg`` flops, while the Units and the Specification's Crossings still had the line side sample the pins. Under the latter a write cut by ``rst_reg_n`` could complete with an address that the master drives after its own reset.
+     - Units and Crossings name the 45 holding flops, and the crossing runs from them.
+     - ``test=reg_reset``, crossings check
+   * - W2
+     - high
+     - As the Units described it, a node write waiting for an open update, a short ``rst_reg_n`` pulse and a read raised at once could let the old write's acknowledge answer the read.
+     - The Units now describe what the design does. The line side marks an access withdrawn when its synchronized request falls, completes it without an acknowledge and starts the next only after it. The synchronized release of ``rst_reg_n`` keeps the request low for at least one ``clk_reg`` cycle, which the line side always sees.
+     - ``test=reg_reset`` (read after a cut write held behind an update), planted fault ``no_withdrawn``
+   * - W3
+     - medium
+     - A reset falling 0.3 ns before the first ``clk_line`` edge after the load edge was said to drop the transfer, although the request flop takes that long to clear and the synchronizer can still take the request.
+     - The Interface drops the transfer only for a reset 2 ns or more before that edge, and the testbench accepts either outcome inside the 2 ns.
+     - ``test=reg_reset``
+   * - W4
+     - medium
+     - The load edge, and so the cut outcome, was not given for a request raised within three ``clk_reg`` edges of the fall of ``reg_ack`` or for the first request after ``rst_reg_n`` rises.
+     - The Interface gives a bound for those requests (dropped only for a reset 2 ns or more before the first ``clk_line`` edge after the first edge that samples the request, either outcome after that). The testbench raises no cut request of that kind.
+     - none, stated for the user
+   * - W5
+     - medium
+     - With a full record the first grant after an enable can wait hundreds of cycles and grants do not keep the slot length, which the Grants section did not say, and the record also fills with every node answering above RTT 553 to 557.
+     - The Grants section states the slot-length and 40-cycle rules only while the record has a place, and the record paragraph gives the RTT at which it fills with answering nodes. The one_node run's back-to-back bursts run at RTT 512.
+     - ``test=one_node`` (full record at RTT 1,000)
+   * - W6
+     - medium
+     - The Units' flop budget (1,400 a channel, 1,000 shared) was stale against the measured counts.
+     - The Units give the synth-2 counts (1,506 a channel, 1,083 shared, 7,024 line flops against 7,140 places).
+     - synthesis run ``synth-2``, scan chain check
+   * - W7
+     - medium
+     - With the 17-entry record the start utilization on the frozen outline is 46.00%, at the edge of the one-point tolerance, and the Specification did not say so.
+     - The Specification states the figure and the room left.
+     - floorplan check
+   * - W8
+     - low
+     - The stacking bound charged a channel at the east core edge, where a macro may stand flush, and with that channel freed the ten macros would fit.
+     - The bound counts ``n - 1`` channels a row and keeps the corridor that joins the band to the logic over the keep-out. Five channels are then 135 um short.
+     - synthesis run ``synth-2``, ``make size-channels``
+   * - W9
+     - low
+     - The five-channel estimate from synth-1 held the shared units fixed, so 27,600 cells was low.
+     - The Size section gives the measured 28,947 cells of synth-2. The decision is unchanged.
+     - synthesis run ``synth-2``
+
+The review found the RTT bound of 528 cycles, the early-burst limit, the aliasing of the 12-bit arrival times, the outline and stacking arithmetic, the chain capacity and the pin counts sound. The 20- and 36-cycle bounds on ``reg_ack`` could not be recomputed from the plan, because the Units give no handshake latencies.

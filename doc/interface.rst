@@ -114,7 +114,7 @@ Resets
 
 ``rst_line_n`` resets the whole line domain: framers, aligners, ranging units, buffers, the scheduler, and every configuration and status register. While it is low, ``phy_tx_word`` is the idle pattern (all zeros), ``ro_valid`` is low, ``ro_ready`` is ignored and register requests are held without an acknowledge. A request made during a line reset is carried out, and acknowledged, after the line reset ends. An access that the line domain finished just before the reset may still be acknowledged: ``reg_ack`` can rise at one of the first two ``clk_reg`` edges after ``rst_line_n`` falls, because the acknowledge crosses through a two-stage synchronizer, and it is low again by the fourth. A register write acknowledged so is undone by the reset, while a node state write has already landed in the RAM, which the reset leaves alone. If the reset takes away an acknowledge before the register side has seen it, the held request is carried out again after the reset, which repeats a write harmlessly. Node state RAM contents are not reset. Everything in the buffers is lost.
 
-``rst_reg_n`` resets only the register port's ``clk_reg`` flops. While it is low, ``reg_ack`` is low and ``reg_req`` is ignored. The line domain keeps running. A transfer in flight when ``rst_reg_n`` falls is never acknowledged. It is either completed by the line domain (a write takes effect) or dropped, and a register holds the old or the new value, never a mix. The request is loaded at the first ``clk_reg`` edge that samples ``reg_req`` high, provided that edge comes three or more ``clk_reg`` edges after the one at which ``reg_ack`` fell and the request is not the first after ``rst_reg_n`` rises, and it crosses into the line domain through a two-stage synchronizer on ``clk_line``. The transfer is dropped if ``rst_reg_n`` falls before the first ``clk_line`` edge after that ``clk_reg`` edge and completed if it falls after the second, and between those two edges either outcome can stand. The block loads address, direction and write data into ``clk_reg`` flops without reset at the edge that takes each request, and the line domain captures them from there. Such an access, a node state write waiting for an open update included, therefore completes with its own address and data even when you change them as the reset begins. After ``rst_reg_n`` rises, a request raised in the first ``clk_reg`` cycle is accepted once the line side has finished any access that was open, and completes normally. The old access never acknowledges the new request.
+``rst_reg_n`` resets only the register port's ``clk_reg`` flops. While it is low, ``reg_ack`` is low and ``reg_req`` is ignored. The line domain keeps running. A transfer in flight when ``rst_reg_n`` falls is never acknowledged. It is either completed by the line domain (a write takes effect) or dropped, and a register holds the old or the new value, never a mix. The request is loaded into a ``clk_reg`` flop at its load edge and crosses into the line domain through a two-stage synchronizer on ``clk_line``. The load edge is the first ``clk_reg`` edge that samples ``reg_req`` high, if that edge comes three or more ``clk_reg`` edges after the one at which ``reg_ack`` fell and the request is not the first after ``rst_reg_n`` rises. The transfer is then dropped if ``rst_reg_n`` falls 2 ns or more before the first ``clk_line`` edge after the load edge, and completed if it falls after the second, and between those two points either outcome can stand. The 2 ns allow for the time the request flop takes to clear. A request raised sooner after ``reg_ack`` fell, or the first after ``rst_reg_n`` rises, is loaded once the port has seen the line side idle, at an edge that you cannot see at the ports (within the bounds on ``reg_ack`` under Register port, Handshake). Such a transfer is dropped if ``rst_reg_n`` falls 2 ns or more before the first ``clk_line`` edge after the first ``clk_reg`` edge that samples its request, and either outcome can stand after that. The block loads address, direction and write data into ``clk_reg`` flops without reset at the edge that takes each request, and the line domain captures them from there. Such an access, a node state write waiting for an open update included, therefore completes with its own address and data even when you change them as the reset begins. After ``rst_reg_n`` rises, a request raised in the first ``clk_reg`` cycle is accepted once the line side has finished any access that was open, and completes normally. The old access never acknowledges the new request.
 
 In ``test_mode`` both reset synchronizers are bypassed so that the tester drives reset directly.
 
@@ -161,7 +161,7 @@ Grants and slots
 
 Grants for a channel are sent only while that channel's scheduler enable is set and at least one node is registered for it (or a ranging request is pending). The scheduler picks the next node round-robin: the lowest registered node number above the node of the last data grant on that channel, wrapping from 63 to 0. After reset the search starts at node 0. A pending ranging request takes the next grant instead, as a ranging grant, and does not move the round-robin position. The scheduler chooses each grant's node ahead of its slot, so one grant chosen before a change of the scheduler enable, the node map or the ranging request may still be sent as chosen.
 
-A grant is sent in the first word, at or after the end of the previous grant's slot (the previous grant's line time plus its slot length), that lies in words 1 to 30 and finds fewer than 17 grants outstanding on the channel. The outstanding grants are counted when that word is built, at edge ``g + 3``, so a burst detected at ``g`` already counts. The first grant after the scheduler enable is set goes out within 40 cycles. With slots of 32 cycles or more, consecutive grants follow each other by exactly the slot length unless a grant would fall on word 0 or 31, in which case it moves to the next word 1.
+A grant is sent in the first word, at or after the end of the previous grant's slot (the previous grant's line time plus its slot length), that lies in words 1 to 30 and finds fewer than 17 grants outstanding on the channel. The outstanding grants are counted when that word is built, at edge ``g + 3``, so a burst detected at ``g`` already counts. While the record has a place, the first grant after the scheduler enable is set goes out within 40 cycles, and with slots of 32 cycles or more consecutive grants follow each other by exactly the slot length unless a grant would fall on word 0 or 31, in which case it moves to the next word 1. When the record has no place, the grant waits as described under Time stamp and node state.
 
 The grant's line time ``g`` is the line time of the trigger in its word. The node's burst is expected with its delimiter at line time ``E = g + RTT``, where RTT is the equalized round trip from the RTT register, read when the grant is sent.
 
@@ -208,7 +208,7 @@ Each channel keeps a record of up to 17 outstanding grants (node, kind and ``E``
 
 A grant whose burst never comes therefore affects no other burst, as long as the next granted burst is detected after that grant's ``E + 16``. With slots of 32 cycles or more, RTT unchanged and preambles of up to 12 cycles, a burst whose arrival error ``e`` is -238 or more (just under 3 cycles early) is detected after ``E + 16`` of the grant before it. Lowering RTT while grants are outstanding can bring a grant's ``E`` closer to the one before than the slot length, and a burst can then take the wrong grant, so write RTT only with no grant outstanding (for example with the scheduler enables clear).
 
-A grant leaves the record when its burst is detected, 8 to 12 cycles before its delimiter, not when the delimiter is stamped. A grant whose burst never comes keeps its place until it is dropped, at the point where a burst detected at ``E + 16`` would take it, so its place is free for a grant at line time ``E + 16`` or later. A grant sent at line time ``g`` therefore still counts against the grants due up to ``g + RTT + 15``, and with 32-cycle slots at most ``floor((RTT + 15) / 32)`` older grants are outstanding when the next one is due. Up to an RTT of 528 cycles that is 16, so 17 places let every grant follow at the slot length, whether or not the nodes answer. The framer puts no grant in a word while the record is full, and the grant waits for the next word that may carry one. With 32-cycle slots and silent nodes, that happens from an RTT of 529 cycles on.
+A grant leaves the record when its burst is detected, 8 to 12 cycles before its delimiter, not when the delimiter is stamped. A grant whose burst never comes keeps its place until it is dropped, at the point where a burst detected at ``E + 16`` would take it, so its place is free for a grant at line time ``E + 16`` or later. A grant sent at line time ``g`` therefore still counts against the grants due up to ``g + RTT + 15``, and with 32-cycle slots at most ``floor((RTT + 15) / 32)`` older grants are outstanding when the next one is due. Up to an RTT of 528 cycles that is 16, so 17 places let every grant follow at the slot length, whether or not the nodes answer. The framer puts no grant in a word while the record is full, and the grant waits for the next word that may carry one. With 32-cycle slots and silent nodes, that happens from an RTT of 529 cycles on. When every node answers, a grant leaves at its burst's detection, about ``P`` cycles before ``E`` for a preamble of ``P`` cycles, and the record fills from an RTT of ``545 + P`` cycles on (553 to 557 for bursts on time with 8- to 12-cycle preambles, a few cycles less for late bursts). At longer round trips, up to the largest RTT of 1,023 cycles, grants then follow one another as places free, further apart than the slot length.
 
 The grant's node state is read when the burst is detected, and written back within 12 cycles of the delimiter. The update closes at that write-back, or without any write when the burst fails to lock or misses its delimiter, and in every case within 31 cycles of the detection. Because every burst carries at least 8 payload cycles, an end pair and a 4-cycle guard, the next burst on the channel is detected only after the write-back of the burst before, so consecutive updates of one node never overlap and no forwarding is needed. After a burst shorter than the format allows, the next burst can be detected while the update is still open, and one of the two bursts then writes no node state. With a data grant:
 

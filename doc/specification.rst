@@ -324,26 +324,29 @@ The trial synthesis ``synth-2`` measured both counts on the present RTL, with th
      - scan-inserted cell area
      - outline at 45%
      - keep-out
-     - stacking width needed
-     - stacking width available
+     - row length
+     - macros need
+     - spare after the corridor
    * - 4
      - 23,303
      - 7,107
      - 333,880 um2
      - 2,054.82 x 1,642.88 um
      - 581.02 um
-     - 4,972 um
      - 5,528 um
+     - 4,852 um
+     - 462 um
    * - 5
      - 28,947
      - 8,834
      - 414,729 um2
      - 2,292.64 x 1,833.28 um
      - 648.31 um
-     - 6,214 um
      - 6,174 um
+     - 6,094 um
+     - -135 um
 
-The stacking bound follows from the macros' orientation and heights. Macros keep N, FN, S or FS orientation, because a turned SRAM's met3 and met4 pins and ring would run against each layer's routing direction, and its met4 ring would lie parallel to the met5 straps. East of the keep-out a column of macros stands on the south band, taken here at the plan's 180 um (the floorplan's band is 195 um), and over the keep-out a column stands on the keep-out. With 40 um between neighbours, a column of space ``S`` holds ``floor((S + 40) / (h + 40))`` macros of height ``h``, counted with the lower node-state macro (397.5 um). At five channels the 1,632 um above the band hold three macros, and the 1,174 um over the keep-out hold two. Each macro needs its width and one 40 um channel of stacking width, 6,214 um for five payload macros (683.1 um wide) and five node-state macros (479.78 um). A column offers its width once for each macro it holds, so the five-channel outline offers at most (2,292.64 - 11.04 - 648.31) x 3 + (648.31 - 11.04) x 2 = 6,174 um. That is 40 um short before any corridor or pin channel is left for the data flow, so no arrangement of ten macros fits the outline. At four channels the same count leaves 557 um spare, and the arrangement under Floorplan placed and routed. ``make size-channels`` repeats both syntheses and this count.
+The stacking bound follows from the macros' orientation and heights. Macros keep N, FN, S or FS orientation, because a turned SRAM's met3 and met4 pins and ring would run against each layer's routing direction, and its met4 ring would lie parallel to the met5 straps. East of the keep-out a column of macros stands on the south band, taken here at the plan's 180 um (the floorplan's band is 195 um), and over the keep-out a column stands on the keep-out. With 40 um between neighbours, a column of space ``S`` holds ``floor((S + 40) / (h + 40))`` macros of height ``h``, counted with the lower node-state macro (397.5 um). At five channels the 1,632 um above the band hold three macros, and the 1,174 um over the keep-out hold two. The macros therefore stand in three rows, two across the core (2,270.56 um each) and one east of the keep-out (1,633.29 um), 6,174 um in all. A row of ``n`` macros flush with both core edges needs their widths and ``n - 1`` channels, so the five payload macros (683.1 um wide) and five node-state macros (479.78 um) need 5,814 um plus seven channels, 6,094 um. The lowest row must also leave the corridor that joins the band to the logic over the keep-out, 214.57 um wide in the four-channel floorplan. That leaves the five-channel outline 135 um short, before any pin channel, so no arrangement of ten macros fits it. At four channels the same count leaves 462 um spare, and the arrangement under Floorplan placed and routed. ``make size-channels`` repeats both syntheses and this count.
 
 ROUTE_FIGURES_PLACEHOLDER
 
@@ -412,7 +415,7 @@ The SRAM macros have a single typical Liberty view (25 C, 1.8 V), which is used 
 Crossings
 ~~~~~~~~~
 
-The only paths between ``clk_reg`` and ``clk_line`` belong to the register port. The request flop, not the ``reg_req`` pin, crosses into the line domain through a synchronizer, and the acknowledge crosses back through another. Address, direction and write data are held stable by the master and sampled in the line domain only once the synchronized request qualifies them. Read data travel the other way to the ``clk_reg`` capture register, held stable and qualified by the synchronized acknowledge. The constraints list these paths as crossings, and every timing exception in them carries its written reason. No blanket false path is set between the clocks.
+The only paths between ``clk_reg`` and ``clk_line`` belong to the register port. The request flop, not the ``reg_req`` pin, crosses into the line domain through a synchronizer, and the acknowledge crosses back through another. Address, direction and write data are loaded into ``clk_reg`` holding flops with the request and sampled in the line domain only once the synchronized request qualifies them, so they cross from those flops and never from the pins. Read data travel the other way to the ``clk_reg`` capture register, held stable and qualified by the synchronized acknowledge. The constraints list these paths as crossings, and every timing exception in them carries its written reason. No blanket false path is set between the clocks.
 
 Verification
 ------------
@@ -429,7 +432,7 @@ The reference model predicts every line word, readout word, node state update an
      - back-to-back bursts with 4-cycle guards on every channel, ``ro_ready`` high, a trigger every cycle, odd bursts and zero last pairs among them
      - every output against the model, ``ro_half`` included, the payload bits delivered against those sent, the four figures below, and the activity for power
    * - ``test=one_node``
-     - one registered node, minimum slots, back-to-back bursts at the longest round trip, and a register write landing inside an open update; at RTT 512, bursts up to 5 cycles late or early with 8- and 12-cycle preambles, and a silent node in a chain of 32-cycle slots; at RTT 1,000, a full grant record
+     - one registered node, minimum slots, back-to-back bursts at RTT 512, and a register write landing inside an open update; at RTT 512, bursts up to 5 cycles late or early with 8- and 12-cycle preambles, and a silent node in a chain of 32-cycle slots; at RTT 1,000, a full grant record
      - every node state update, that the register write wins, that every grant follows the one before at the slot length at RTT 512 with or without a silent node, MISSED_GRANTS for the silent node, and the grant after a place frees in a full record
    * - ``test=disable``
      - a channel disabled and enabled again mid-burst

@@ -291,7 +291,7 @@ olt_regs
      input  logic [CHANNELS-1:0]     missed_grant,
      input  logic [CHANNELS-1:0]     unsolicited);
 
-On ``clk_reg`` the unit holds only the request flop (cleared by ``rst_reg_n``, and loaded only while the synchronized acknowledge is low), the acknowledge synchronizer (reset to 1, so that a stale acknowledge is never taken for a new one after a register reset), the read data capture register and ``reg_ack``. The request flop, not the pin, crosses into the line domain, and qualifies address, direction and write data, which the master holds stable. Configuration, status counters and the access sequencer live in the line domain. Status inputs are one-cycle pulses from the channels, ``code_errors`` a count of 0 to 2.
+On ``clk_reg`` the unit holds the request flop, the holding flops of direction, address and write data (45 flops without reset), the acknowledge synchronizer, the read data capture register and ``reg_ack``. The request flop is cleared by ``rst_reg_n`` and by a low ``reg_req``, and it is set from ``reg_req`` only while it, ``reg_ack`` and the synchronized acknowledge are all low. The holding flops load at that same edge, so they change only while the line side is idle. The acknowledge synchronizer resets to 1, so after a register reset no request is taken until the line side has shown its acknowledge low. The request flop, not the pin, crosses into the line domain. The line side starts an access when the synchronized request is high, its sequencer is idle and its acknowledge is low, and it then captures direction, address and write data from the holding flops. If the synchronized request falls during an access, which a register reset causes, the access is marked withdrawn. It still completes, but it raises no acknowledge, and the next access starts only after it, so an old access never acknowledges a new request. Because ``rst_reg_n`` is released through a synchronizer, the request flop stays low for at least one ``clk_reg`` cycle after any reset pulse, long enough for the line side to see it fall. Configuration, status counters and the access sequencer live in the line domain. Status inputs are one-cycle pulses from the channels, ``code_errors`` a count of 0 to 2.
 
 olt_channel and euraquilo_olt
 -----------------------------
@@ -357,4 +357,4 @@ Downstream pipeline
 Register budget
 ---------------
 
-Scan stitches at most 1,020 flops a chain and puts seven chains on ``clk_line``, so the line domain must stay under 7,140 flops. The plan gives each channel at most 1,400 flops and the shared units at most 1,000. Per-channel status counters live in ``olt_regs``.
+Scan stitches at most 1,020 flops a chain and puts seven chains on ``clk_line``, so the line domain can hold at most 7,140 flops. The synthesis run synth-2 measured 1,506 flops a channel and 1,083 in the shared units, of which 83 are the ``clk_reg`` flops of the eighth chain, so the line domain holds 7,024. Per-channel status counters live in ``olt_regs``.

@@ -117,11 +117,13 @@ SYNTH_PARAMETERS_$(CHANNEL_TRIAL) := CHANNELS=5
 synth-channels5: $(SYNTH_BUILD)/$(CHANNEL_TRIAL)/check.txt
 
 # Outline at 45% and the macro stacking bound, at four and five channels
-# The band height is the plan's, a little below the floorplan's, so the bound is the most generous one.
+# The band height is the plan's, a little below the floorplan's, and the corridor is the one that
+# the four-channel floorplan keeps east of the keep-out, so the bound is a generous one.
 SIZE_BAND_HEIGHT ?= 180
+SIZE_CORRIDOR_WIDTH ?= 214.57
 $(SYNTH_BUILD)/%/size.txt: $(SYNTH_BUILD)/%/check.txt scripts/size_channels.tcl flow/settings.tcl flow/common.tcl
 	@rm -f $@
-	@LAYOUT_BUILD=$(@D)/size SIZE_NETLIST=$(@D)/$(SYNTH_TOP).v SIZE_REPORT=$@ SIZE_BAND_HEIGHT=$(SIZE_BAND_HEIGHT) \
+	@LAYOUT_BUILD=$(@D)/size SIZE_NETLIST=$(@D)/$(SYNTH_TOP).v SIZE_REPORT=$@ SIZE_BAND_HEIGHT=$(SIZE_BAND_HEIGHT) SIZE_CORRIDOR_WIDTH=$(SIZE_CORRIDOR_WIDTH) \
 	  $(LAYOUT_RUN) scripts/size_channels.tcl > $(@D)/size.log 2>&1 || { tail -20 $(@D)/size.log; rm -f $@; exit 1; }
 	@grep '^size:' $(@D)/size.log
 

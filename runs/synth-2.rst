@@ -71,20 +71,22 @@ Cells by module, summed over all copies:
 
 A fifth channel adds 5,644 cells, of which about 4,760 are the channel itself and the rest the wider register map, scheduler and trigger fan-out.
 
-Outline and stacking, from ``size.txt`` of each run:
+Outline and stacking, from ``size.log`` of each run:
 
 .. code-block:: text
 
    size: 8 macros, cell area 333880 um2 with scan, macros with halo 2230111 um2
    size: die 2054.82 x 1642.88 um, keep-out 581.02 um square
    size: 1441 um above the band east of the keep-out holds 3 macros, 1051 um over the keep-out holds 2
-   size: stacking width needed 4972 um, available 5528 um at best, 557 um spare
+   size: 3 rows of 5528 um in all, 215 um corridor, macros need 4852 um, 462 um spare
 
    size: 10 macros, cell area 414729 um2 with scan, macros with halo 2787639 um2
    size: die 2292.64 x 1833.28 um, keep-out 648.31 um square
    size: 1632 um above the band east of the keep-out holds 3 macros, 1174 um over the keep-out holds 2
-   size: stacking width needed 6214 um, available 6174 um at best, -40 um spare
+   size: 3 rows of 6174 um in all, 215 um corridor, macros need 6094 um, -135 um spare
 
-Five channels come nearer the planned 34,000 cells, but their ten macros need 40 um more stacking width than the best arrangement of their outline offers, before any corridor or pin channel. ``CHANNELS`` therefore stays 4, and the planned size is corrected to the measured count. The Specification gives the arithmetic under Size.
+Five channels come nearer the planned 34,000 cells, but their ten macros need 135 um more row length than the best arrangement of their outline offers once the corridor between the band and the logic over the keep-out is left, before any pin channel. ``CHANNELS`` therefore stays 4, and the planned size is corrected to the measured count. The Specification gives the arithmetic under Size.
+
+A first version of the count charged every macro one channel and left no corridor, which gave 6,214 um needed against 6,174 um. A review of the changed plan showed that a row's end macros may stand flush with the core edges, which alone would let the ten macros fit with 80 um to spare. The count now charges ``n - 1`` channels a row and keeps the corridor that the four-channel floorplan needs.
 
 Not run: a floorplan or placement at five channels, since the floorplan stage is drawn for four channels and the count above already excludes five. The five-channel netlist's timing estimate (0.15 ns short at ``clk_line`` before layout) was not pursued.

@@ -88,15 +88,23 @@ puts [format "size: %.0f um above the band east of the keep-out holds %d macros,
     $east_space $east_count $keepout_space $keepout_count]
 
 # Compare the stacking width needed and available
-# Each macro needs its width and one channel. A column east of the keep-out offers its
-# width once for each macro it holds, and a column over the keep-out likewise.
-set needed 0.0
+# Macros stand in rows. The rows over the keep-out span the core, the rows above them only
+# east of the keep-out, and a row's end macros stand flush with the core edges, so a row of
+# n macros needs their widths and n - 1 channels. The lowest row east of the keep-out also
+# leaves the corridor that joins the band to the logic over the keep-out.
+set rows [expr {max($east_count, $keepout_count)}]
+set full_row [expr {$die_width - 2 * $core_margin_x}]
+set east_row [expr {$die_width - $core_margin_x - $keepout}]
+set available [expr {$keepout_count * $full_row + ($rows - $keepout_count) * $east_row}]
+set corridor [expr {$::env(SIZE_CORRIDOR_WIDTH) + 0.0}]
+set widths 0.0
 foreach macro $macros {
-    set needed [expr {$needed + [lindex $macro 1] + $routing_channel}]
+    set widths [expr {$widths + [lindex $macro 1]}]
 }
-set available [expr {($die_width - $core_margin_x - $keepout) * $east_count + ($keepout - $core_margin_x) * $keepout_count}]
-puts [format "size: stacking width needed %.0f um, available %.0f um at best, %.0f um spare" \
-    $needed $available [expr {$available - $needed}]]
+set needed [expr {$widths + $routing_channel * ([llength $macros] - $rows)}]
+set spare [expr {$available - $corridor - $needed}]
+puts [format "size: %d rows of %.0f um in all, %.0f um corridor, macros need %.0f um, %.0f um spare" \
+    $rows $available $corridor $needed $spare]
 
 # Write the report
 set report [open $::env(SIZE_REPORT) w]
@@ -109,7 +117,9 @@ puts $report [format "keepout_um %.2f" $keepout]
 puts $report [format "band_height_um %.2f" $band_height]
 puts $report [format "stack_east %d of %.0f um" $east_count $east_space]
 puts $report [format "stack_keepout %d of %.0f um" $keepout_count $keepout_space]
+puts $report [format "rows %d" $rows]
+puts $report [format "row_length_um %.0f" $available]
+puts $report [format "corridor_um %.2f" $corridor]
 puts $report [format "stacking_needed_um %.0f" $needed]
-puts $report [format "stacking_available_um %.0f" $available]
-puts $report [format "stacking_spare_um %.0f" [expr {$available - $needed}]]
+puts $report [format "stacking_spare_um %.0f" $spare]
 close $report

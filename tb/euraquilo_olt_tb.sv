@@ -42,6 +42,8 @@ module euraquilo_olt_tb;
   localparam int CUT_COMPLETED = 2;
   localparam int LINE_EDGES_KEPT = 16;
   localparam real REG_PERIOD = 40.0;
+  // A reset this close before the first clk_line edge after the load may still let the request through.
+  localparam real CUT_MARGIN = 2.0;
 
   // readout ready policy
   localparam int READY_HIGH = 0;
@@ -1776,6 +1778,8 @@ module euraquilo_olt_tb;
     int passed;
     int reached;
     real edge_time;
+    real last_edge;
+    real line_period;
     if (take_time <= request_rise_time) return CUT_DROPPED;
     if (take_after_reset || take_edge - ack_fall_edge < 3)
       stimulus_error("cut request taken too soon after the last handshake or a register reset");
@@ -1788,7 +1792,12 @@ module euraquilo_olt_tb;
       if (edge_time > take_time && edge_time < $realtime) passed++;
       if (edge_time > take_time && edge_time <= $realtime) reached++;
     end
-    if (reached == 0) return CUT_DROPPED;
+    if (reached == 0) begin
+      last_edge = line_edge_time[(line_edges - 1) % LINE_EDGES_KEPT];
+      line_period = last_edge - line_edge_time[(line_edges - 2) % LINE_EDGES_KEPT];
+      if (last_edge + line_period - $realtime < CUT_MARGIN) return CUT_EITHER;
+      return CUT_DROPPED;
+    end
     if (passed >= 2) return CUT_COMPLETED;
     return CUT_EITHER;
   endfunction
