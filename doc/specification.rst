@@ -238,7 +238,7 @@ Power
 
 The grid has met1 rails along the cell rows, vertical met4 straps and horizontal met5 straps, with a macro grid over each SRAM, and nothing in the keep-out. The supply enters at the ends of the met5 straps on the block edges, not along whole straps. Straps south of the keep-out's top edge end at the keep-out, so they are fed from the east edge only. Strap width and pitch are chosen in the power grid stage and recorded with its IR run.
 
-Static IR drop is at most 3% of the 1.8 V supply (54 mV) on each rail, supply and ground alike. Each SRAM is counted at 5 mA, 40 mA for the eight, and the logic at the activity of the workload run. The chip's own drop up to the strap ends adds to the block's, and it is not part of this 3%.
+Static IR drop is at most 3% of the 1.8 V supply (54 mV) on each rail, supply and ground alike. Each SRAM is counted at 5 mA, 40 mA for the eight, and the logic at the activity of the workload run. The limit holds for the block and the chip together, because the chip's drop up to the strap ends adds to the block's. The block's own drop is measured with ideal supplies at its strap ends, and what remains of the 3% is the chip grid's share, which the Integration notes give.
 
 Size
 ----

@@ -93,5 +93,50 @@ check-scan-ports-cases: check-scan-ports
 
 check-cases: check-reset-x-cases check-scan-shift-cases check-scan-ports-cases power-sources-cases
 
+# Pin table of the Integration notes
+# The committed table is generated from the routed layout. The check writes it again and
+# fails when the committed one differs, so that a moved pin cannot leave the notes stale.
+PIN_TABLE := doc/pins.rst
+PIN_TABLE_DEF ?= $(LAYOUT_BUILD)/final.def
+PIN_TABLE_BUILT := $(CHECKS_BUILD)/pin_table/pins.rst
+PIN_TABLE_CASES := $(wildcard tests/cases/pin_table/*)
+pin_table = PIN_TABLE_DEF=$(PIN_TABLE_DEF) PIN_TABLE_FILE=$(1) PIN_TABLE_CASE=$(2) \
+  $(OPENROAD) -exit -no_init -threads 1 scripts/pin_table.tcl > $(1).log 2>&1 \
+  || { tail -20 $(1).log; rm -f $(1); exit 1; }
+
+$(PIN_TABLE_BUILT): $(PIN_TABLE_DEF) scripts/pin_table.tcl flow/settings.tcl FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call pin_table,$@)
+	@grep '^pins:' $@.log
+
+pin-table: $(PIN_TABLE_BUILT)
+	@cp $< $(PIN_TABLE)
+	@echo "pins: wrote $(PIN_TABLE)"
+
+pin-table-check: $(PIN_TABLE_BUILT)
+	@diff $(PIN_TABLE) $< > $(CHECKS_BUILD)/pin_table/pins.diff \
+	  || { head -20 $(CHECKS_BUILD)/pin_table/pins.diff; echo "pins: FAIL $(PIN_TABLE) differs from the layout"; exit 1; }
+	@echo "pins: $(PIN_TABLE) matches the layout"
+
+# Show the check failing on each bad input
+# A Tcl case moves a pin before the table is written, and an RST case stands for an edited table.
+pin-table-cases: pin-table-check
+	@test -n "$(PIN_TABLE_CASES)" || { echo "pins: no cases in tests/cases/pin_table"; exit 1; }
+	@for case in $(PIN_TABLE_CASES); do \
+	  echo "pins: case $$case"; \
+	  committed=$(PIN_TABLE); \
+	  built=$(PIN_TABLE_BUILT); \
+	  if [ "$${case##*.}" = tcl ]; then \
+	    built=$(CHECKS_BUILD)/pin_table/case_pins.rst; \
+	    $(call pin_table,$$built,$$case); \
+	  else \
+	    committed=$$case; \
+	  fi; \
+	  ! diff $$committed $$built > $(CHECKS_BUILD)/pin_table/case.diff || { echo "pins: check passed a bad input: $$case"; exit 1; }; \
+	  head -4 $(CHECKS_BUILD)/pin_table/case.diff; \
+	done
+
 .PHONY: check-reset-x check-reset-x-rtl check-reset-x-sky130 check-reset-x-cases check-reset-x-layout \
-  check-scan-shift check-scan-shift-cases check-scan-ports check-scan-ports-cases check-cases
+  check-scan-shift check-scan-shift-cases check-scan-ports check-scan-ports-cases check-cases \
+  pin-table pin-table-check pin-table-cases
