@@ -24,7 +24,7 @@ help:
 	@echo "make layout-place   floorplan to detailed placement"
 	@echo "make layout-report  placed timing, density by region, trial global and detailed route"
 	@echo "make layout-final   clock tree, routing, finish: final DEF, netlist, SPEF and GDS"
-	@echo "make handoff        GDS, LEF, Liberty per corner, netlists, SPEF and SDC by mode in build/handoff"
+	@echo "make handoff        GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode and a manifest in build/handoff"
 	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks"
 
 # Function checks on the RTL
@@ -74,7 +74,7 @@ ci:
 
 # Sign-off of the block and the reference, and the project's own checks
 SIGNOFF_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-cases layout-check layout-check-cases \
-  compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-cases size-channels
+  compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-cases size-channels handoff
 signoff: synth layout-final
 	@failed=0; \
 	for step in $(SIGNOFF_CHECKS); do \

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-euraquilo-olt is delivered as one hard block on sky130_fd_sc_hd, with an IHP SG13G2 netlist synthesized from the same RTL as a reference. You place it with its south-west keep-out around the line PLL, its PHYs along the south edge and the readout sinks to the north.
+euraquilo-olt is delivered as one hard block on sky130_fd_sc_hd, with an IHP SG13G2 netlist synthesized from the same RTL as a reference. The block is 2,048.38 x 1,640.16 um, with a 579.63 um square keep-out at its south-west corner for the line PLL. You place the PLL in the keep-out, the four PHYs along the south edge and the readout sinks to the north, and you feed the supply at the west and east edges.
 
 Hand-off views
 --------------
@@ -21,56 +21,214 @@ Hand-off views
      - a timing model of the block at each corner
    * - ``euraquilo_olt.v``
      - the sky130 final netlist with scan stitched, without fill cells
-   * - ``euraquilo_olt.spef``
-     - parasitics of the final layout, extracted with the kit's nominal rules
+   * - ``euraquilo_olt_ss_100C_1v60.spef``, ``euraquilo_olt_tt_025C_1v80.spef``, ``euraquilo_olt_ff_n40C_1v95.spef``
+     - parasitics of the final layout at each corner, extracted in OpenROAD with the kit's maximum, nominal and minimum rules
    * - ``euraquilo_olt_func.sdc``, ``euraquilo_olt_shift.sdc``
      - the constraints of each mode
    * - ``euraquilo_olt_ihp.v``
      - the IHP SG13G2 reference netlist
+   * - ``MANIFEST.txt``
+     - the size and SHA-256 of every view, the commit and work-tree state they were built from, and the run their figures come from
 
 The abstract obstructs every layer that the block uses over its whole outline except the PLL keep-out, so you connect to the block only at its pins. The outline is the full rectangle.
 
-The constraints are written flat from the routed block, with propagated clocks. Each port delay refers to the clock pin of one port register, the one nearest the mean clock arrival at the slow corner, so the files apply to the final netlist and SPEF only. They name no library and can be read at any corner.
+The constraints are written flat from the routed block, with propagated clocks. Each port delay refers to the clock pin of one port register, the one nearest the mean clock arrival at the slow corner on the slow extraction, so the files apply to the final netlist and SPEF only. They name no library and can be read at any corner.
 
-Each timing model is written in a session of its own, with only that corner's cells loaded, from the functional constraints without their port driving cells and on the extracted parasitics. The SPEF is one extraction, and all three models are timed on it. The clock insertion delay is in the models as clock tree arcs, so you time them with propagated clocks. The clock-to-output arcs carry no on-chip variation, while the checks do, so apply to the block's cell the 5% on-chip variation that the Specification gives under Timing, Corners, as to your own cells. ``scan_en`` and ``test_mode`` have no arcs, because the functional mode holds them low.
+Each timing model is written in a session of its own, with only that corner's cells loaded, from the functional constraints without their port driving cells and on the extracted parasitics. Each model is timed on the SPEF of its own corner, which is handed off with it. The clock insertion delay is in the models as clock tree arcs, so you time them with propagated clocks. The clock-to-output arcs carry no on-chip variation, while the checks do, so apply to the block's cell the 5% on-chip variation that the Specification gives under Timing, Corners, as to your own cells. ``scan_en`` and ``test_mode`` have no arcs, because the functional mode holds them low.
 
 Every register port input is captured on ``clk_reg``, so the models check the register port against ``clk_reg`` only, and no exception of the block reaches its ports.
 
+The models give ``rst_line_n`` and ``rst_reg_n`` a recovery check against their own clock, with the block's clock insertion delay in it (about 3.8 ns at ss and 1.4 ns at ff). The block's constraints bound the resets by one line period with clock latency ignored instead, which a Liberty check cannot hold. Time the resets against the model as ordinary checks, because a maximum delay that ignores clock latency would leave the insertion delay out.
+
 The target ends by reading the abstract and the three models back in OpenROAD and comparing them with the final layout. It checks the outline, and the direction and shapes of every pin. It fails if any obstruction of the abstract overlaps the keep-out, or if the obstructions of a layer do not cover the rest of the outline. In each model it checks that every port is present, that every input which the functional mode does not hold has a check and that every output has a clock-to-output arc.
+
+It then reads every other view back with a tool that uses it, and fails on any error. KLayout reads the GDS and compares its top cell, outline and SRAM layouts with the final DEF and the kit. OpenROAD links both netlists against their kit's views, reads each corner's SPEF onto the final netlist, and reads each mode's constraints. No net with loads may lack parasitics, and no constraint may match nothing. Each model is also timed in OpenROAD and compared with the flat block at its corner, port by port, under the functional constraints without drivers and with zero port delays. Every setup and hold time and every clock-to-output delay must agree within 20 ps or 1%, whichever is larger. ``MANIFEST.txt`` is written only after all of this has passed.
 
 Every arc of the Liberty models that passes through an SRAM rests on the macros' typical-only view, so its figures are estimates. The IHP netlist is synthesized only, without scan, and is meant for comparison. It is not a layout view. What changed between the kits is set out in Kit changes.
 
-Pins and placement
-------------------
+Pins
+----
 
-The pins and their edges are listed in the Specification under Floorplan, Pins, and the outline there. The east edge has no pins, and no pin lies on the keep-out's stretch of the south or west edge. The PHY buses of each channel lie within that channel's slice of the south edge, so you should place each PHY directly below its slice.
+Every signal pin lies on the south, west or north edge, and the east edge has none. The pins on the south and north edges are vertical met2 shapes, and those on the west edge are horizontal met3 shapes. No pin lies on the keep-out's stretch of the south or west edge. The south edge starts with ``clk_line`` and ``rst_line_n`` just east of the keep-out, followed by the PHY buses of channels 0 to 3, each within its channel's slice of the edge, so you should place each PHY directly below its slice. The west edge holds the trigger input and the register port with ``clk_reg`` and ``rst_reg_n`` just above the keep-out, and the test ports further north. The north edge holds the readout links of channels 0 to 3 from west to east.
+
+The tables give each pin's position along its edge in um, measured from the block's south-west corner to the centre of the pin, in order along the edge. Bits of a bus that follow each other in index order share a row, which gives the first and last position and the mean pitch. The router puts every pin on its layer's track grid, so each bit lies within one track (0.46 um on met2, 0.68 um on met3) of its evenly spaced position. The abstract gives the exact shapes.
+
+.. include:: pins.rst
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, at 1.8 V. Inside the block they run on met1 rails along the cell rows, vertical met4 straps and horizontal met5 straps, all straps 1.6 um wide. Each net has a met4 strap every 27.14 um and a met5 strap every 27.2 um, and the met5 straps of ``VDD`` and ``VSS`` alternate 13.6 um apart. Every met5 strap that reaches the west or east edge ends there in a pin, and these strap ends are the only places where your grid joins the block's. The abstract obstructs met5 over the rest of the outline, so you cannot strap across the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ``VDD`` strap ends
+     - ``VSS`` strap ends
+     - from y to y (um)
+   * - west
+     - 39
+     - 39
+     - 582.08 to 1,629.28
+   * - east
+     - 59
+     - 60
+     - 24.48 to 1,629.28
+
+The met5 straps below the top of the keep-out end at the keep-out, so those over the south band, which holds the four channel slices, are fed from the east edge only. The exact points are listed in the sign-off configuration's power file, and the abstract has a pin at each. The simplest connection runs your met5 straps at the same pitch and offset, so that each one continues a block strap across the edge. Connect every strap end. Sign-off fed the block from all of them, and the block's drop grows where one is left open.
+
+The sign-off command's power and IR checks in run route-5 measured the block on the workload run. Each figure is an estimate, because the SRAMs' power comes from their typical-only view (see SRAM views and estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``VDD``
+     - ``VSS``
+   * - power at tt_025C_1v80
+     - 146.6 mW, 102.1 mW of it in the SRAMs
+     -
+   * - current (power / 1.8 V)
+     - 81.5 mA
+     - 81.5 mA
+   * - static IR drop inside the block
+     - 0.57% (10.2 mV)
+     - 0.54% (9.7 mV)
+   * - share of the limit left to your grid
+     - 2.43% (43.8 mV)
+     - 2.46% (44.3 mV)
+
+The static IR limit is 3% of the supply (54 mV) on each rail, counted from your supply to every cell. Your grid's drop up to the strap ends and the block's own drop add, so the two share that limit, and the last row gives what remains for your grid once the block's measured drop is taken. The worst drop on both rails lies in channel 0's slice of the south band, the part of that band farthest from the east edge that feeds it.
 
 Clocks
 ------
 
-``clk_line`` comes from the line PLL, and its pin is on the south edge just east of the keep-out. The PLL's reference, the crossing clock, stays outside the block. ``clk_reg`` is asynchronous to ``clk_line`` and enters on the west edge. Every port is timed on one of these two clocks, and no port is on a divided clock. Drive ``trig_cmd`` from a ``clk_line`` register, not from the crossing clock. The port budgets that the block leaves to you are in the Specification under Timing, counted from the mean arrival of the clock at the block's port registers.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - source
+   * - ``clk_line``
+     - 80.16 MHz
+     - 12.475 ns
+     - the line PLL in the keep-out, twice the 40.08 MHz crossing clock
+   * - ``clk_reg``
+     - 25 MHz
+     - 40 ns
+     - your register master's clock, asynchronous to ``clk_line``
+   * - both, in shift mode
+     - 20 MHz
+     - 50 ns
+     - the tester
+
+Place the line PLL in the keep-out. The ``clk_line`` pin is the first pin on the south edge east of the keep-out, so the PLL output reaches the block with a short wire. The PLL's reference, the crossing clock, stays outside the block. ``clk_reg`` enters on the west edge beside the register port. Every port is timed on one of these two clocks, and no port is on a divided clock. Drive ``trig_cmd`` from a ``clk_line`` register, not from the crossing clock.
+
+Sign-off allowed 0.37 ns of setup and 0.05 ns of hold uncertainty on both clocks, so the clocks at the pins must carry no more jitter than that. The port budgets that the block leaves to you are in the Specification under Timing. They count from the mean arrival of the clock at the block's port registers.
 
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released inside the block through two flops on their own clock. You may assert either one alone. What each does on its own, and when the block accepts the first transfer after it, is specified in the Interface under Resets. The line time that frames count from starts when the line reset ends.
+Both resets are active low. Each is asserted asynchronously and released through a two-flop synchronizer on its own clock (``u_line_reset`` on ``clk_line``, ``u_reg_reset`` on ``clk_reg``), so you can drive them without regard to the clocks. The logic leaves reset two edges after the first edge of its clock that samples the release, so keep the clock running through the release. You may assert either reset alone. What each does on its own, and when the block accepts the first transfer after it, is specified in the Interface under Resets. The line time that frames count from starts when the line reset ends.
+
+The block bounds the wire from each reset pin to its synchronizer at one line period (12.475 ns), with clock latency ignored and no hold check. The timing models show that bound as a setup check of the reset pin against its own clock.
 
 Register port
 -------------
 
 The register port uses the four-phase handshake that the Interface gives under Register port. Hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` until ``reg_ack`` has risen. The block loads them into ``clk_reg`` flops at the edge that takes the request, so only that edge's setup and hold matter to it. The block registers ``reg_req`` on ``clk_reg`` and carries it into the line domain through a synchronizer, and the acknowledge returns the same way. Your master therefore sees only ``clk_reg`` timing, and the crossing is the block's own.
 
-Power
------
+Constraints in the chip
+-----------------------
 
-The block has one supply and one ground. Connect them at the ends of the met5 straps on the block edges, not by straps over the block. The Specification gives under Power which edges feed which straps, the static IR drop limit and what that limit counts. That limit covers the block's own grid from the strap ends inward, so your grid's drop up to the strap ends comes on top and must be budgeted at chip level.
+A Liberty model cannot carry a timing exception, so the block's exceptions are not in the models. What your constraints must set for the block depends on how you time it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block timed with
+     - your constraints must set
+   * - the Liberty models
+     - a clock on ``clk_line`` and on ``clk_reg`` at no more than the block's frequencies, ``scan_en`` and ``test_mode`` held at 0, and for a reset that comes from another clock or a pad, a maximum delay of 12.475 ns to its pin with clock latency ignored and no hold check
+   * - the netlist and the SPEF
+     - the same, and the block's crossing exceptions, limited to the block's crossing flops as in the example below
+
+With the models, the register port needs no exception, because your master sees only ``clk_reg`` timing (see Register port). The block's own paths between the clocks were timed at sign-off with its crossing exceptions and are not in the models.
+
+When you time the final netlist flat, the block's paths between the clocks appear in your design. The block's functional constraints bound them at one line period with clock latency ignored and check no hold on them, between the two clocks as a whole. Do not copy them in that form, because they would also cover your own paths between the clocks. Limit them to the flops that capture across the boundary. With the block instance named ``u_olt`` and your clocks named ``line_clock`` and ``register_clock``:
+
+.. code-block:: tcl
+
+   set line_capture [get_cells {u_olt/u_regs.u_request_sync.first_stage* u_olt/u_regs.access_*}]
+   set register_capture [get_cells {u_olt/u_regs.u_acknowledge_sync.first_stage* u_olt/u_regs.reg_rdata*}]
+   set_max_delay 12.475 -ignore_clock_latency -from [get_clocks register_clock] -to $line_capture
+   set_max_delay 12.475 -ignore_clock_latency -from [get_clocks line_clock] -to $register_capture
+   set_false_path -hold -from [get_clocks register_clock] -to $line_capture
+   set_false_path -hold -from [get_clocks line_clock] -to $register_capture
+
+The request flop crosses into ``clk_line`` and the line acknowledge back into ``clk_reg``, each through a two-stage synchronizer. Direction, address and write data cross from their ``clk_reg`` holding flops into ``u_regs.access_*``, which the line side loads only when the synchronized request starts an access. Read data cross from ``u_regs.access_data`` into ``u_regs.reg_rdata``, which loads them on the synchronized acknowledge. On the route-5 final netlist, OpenSTA finds every path between the two clocks under these lines: 46 endpoints capture from ``clk_reg`` and 33 from ``clk_line``.
 
 Scan
 ----
 
-The block is full scan. The chains and their clocks are given in the Specification under Test and clock gating, and which scan port carries the ``clk_reg`` chain is in the Interface under Ports. In shift mode, set ``scan_en`` and ``test_mode`` high and run both clocks at the shift rate. In ``test_mode`` the reset synchronizers are bypassed, so the tester drives the flops' resets directly from ``rst_line_n`` and ``rst_reg_n``. The RTL ties ``scan_out`` low. Only the final netlist connects it to the chains, so run scan patterns against that netlist, with the chain order that the scan stage reports.
+The block is full scan, with eight chains stitched by placement. No chain mixes the two clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops (route-5)
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_line``
+     - 1,003
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk_line``
+     - 1,002
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk_line``
+     - 1,002
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk_line``
+     - 1,003
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk_line``
+     - 1,002
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk_line``
+     - 1,002
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk_line``
+     - 1,002
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_reg``
+     - 83
+
+To shift, set ``scan_en`` and ``test_mode`` high, hold ``rst_line_n`` and ``rst_reg_n`` high, and run both clocks at the shift rate. The tester has 20 ns of each period at every port. ``scan_en`` is also the test enable of every clock gate, so every gated flop shifts. In functional operation, hold ``scan_en`` and ``test_mode`` low.
+
+``test_mode`` bypasses the two reset synchronizers, so the tester drives the flops' resets directly from ``rst_line_n`` and ``rst_reg_n``. Only the functional and shift modes are constrained, and a capture cycle (``scan_en`` low, ``test_mode`` high) has no constraints of its own. The RTL ties ``scan_out`` low. Only the final netlist connects it to the chains, so run scan patterns against that netlist, with the chain order that the scan stage reports.
 
 PLL keep-out
 ------------
 
-The south-west keep-out is kept for the line PLL, which you place there. Inside the block it is a hard placement and routing blockage on every layer, and the block's power grid does not enter it. The abstract leaves it free of obstruction on every layer, while the rest of the outline stays obstructed, so your PLL and its wiring can use any layer there. The ``clk_line`` pin is on the south edge just east of the keep-out, so the PLL output reaches the block with a short wire. The size of the keep-out follows from the outline and is given in the Specification under Floorplan, Outline.
+Inside the block the keep-out is a hard placement and routing blockage on every layer, and the block's power grid does not enter it. The abstract leaves it free of obstruction on every layer, while the rest of the outline stays obstructed, so your PLL and its wiring can use any layer there. The keep-out takes a tenth of the outline's area, as the Specification derives under Floorplan, Outline.
+
+SRAM views and estimates
+------------------------
+
+The SRAM macros come with a typical Liberty view only (25 C, 1.8 V), which sign-off uses at every corner, with a 10% derate on the macros' own delays. Everything that rests on that view is an estimate:
+
+- The sign-off slack of every path into or out of a macro, the half-cycle read path into each wrapper register included.
+- In the Liberty models, the minimum period given for ``clk_line``, which stands for the block's worst internal path and so may rest on a path through a macro, and the clock tree arcs, which include the load of the macros' clock pins. No setup, hold or clock-to-output arc of the models passes through a macro, because no data input reaches a macro pin and no output is driven from one without a register between. OpenSTA found no such path on the route-5 final netlist.
+- The block's power and its static IR drop, which take the macros' power from their typical view and from the 5 mA per macro that the Specification sets under Power.

@@ -45,6 +45,105 @@ proc outside_of {rectangle box} {
     return $parts
 }
 
+# View under test, or the bad input of the same kind that a test case names in its place
+proc view_under_test {path} {
+    if {[info exists ::env(HANDOFF_CASE)] && [file extension $::env(HANDOFF_CASE)] eq [file extension $path]} {
+        puts "read_back: reading $::env(HANDOFF_CASE) in place of [file tail $path]"
+        return $::env(HANDOFF_CASE)
+    }
+    return $path
+}
+
+# Run a command and return what it reported, failing on any error
+proc captured {command} {
+    utl::teeStringBegin
+    set status [catch {uplevel 1 $command} message]
+    set messages [utl::teeStringEnd]
+    if {$status} {
+        foreach line [lsearch -all -inline -regexp [split $messages "\n"] {\[(WARNING|ERROR) }] {
+            puts "read_back: FAIL $line"
+        }
+        puts "read_back: FAIL [lindex $command 0] stopped: $message"
+        exit 1
+    }
+    return $messages
+}
+
+# Link a netlist against the given views and fail on any cell without a timing view
+# Only cells without signal pins, such as taps, may lack one.
+proc link_netlist {lefs libraries netlist} {
+    global design_name
+    foreach lef $lefs {
+        read_lef $lef
+    }
+    foreach library $libraries {
+        read_liberty $library
+    }
+    read_verilog $netlist
+    set messages [captured [list link_design $design_name]]
+    set physical {}
+    set faults 0
+    foreach line [split $messages "\n"] {
+        if {[regexp {LEF master (\S+) has no liberty cell} $line -> name]} {
+            set signals 0
+            foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} {
+                    incr signals
+                }
+            }
+            if {$signals} {
+                puts "read_back: FAIL $name has signal pins but no timing view"
+                incr faults
+            } else {
+                lappend physical $name
+            }
+        } elseif {[regexp {\[(WARNING|ERROR) } $line]} {
+            puts "read_back: FAIL $line"
+            incr faults
+        }
+    }
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict incr masters [[$inst getMaster] getName]
+    }
+    puts [format "read_back: %s links, %d instances of %d masters, without timing view only %s" \
+        [file tail $netlist] [::tcl::mathop::+ {*}[dict values $masters]] [dict size $masters] \
+        [expr {[llength $physical] ? $physical : "none"}]]
+    if {$faults} {
+        exit 1
+    }
+    return $masters
+}
+
+# Net with a load pin or an output port
+proc has_loads {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Link the final netlist at one corner, with the SRAMs' typical view
+proc link_final_netlist {corner} {
+    global kit_dir macro_lib_names tech_lef cell_lef macro_lefs handoff_dir design_name
+    define_corners $corner
+    set libraries [list $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib]
+    foreach name $macro_lib_names {
+        lappend libraries $kit_dir/sky130_sram_macros/lib/$name
+    }
+    return [link_netlist [list $tech_lef $cell_lef {*}$macro_lefs] $libraries [view_under_test $handoff_dir/$design_name.v]]
+}
+
 switch $step {
     abstract {
         read_db $layout_dir/10_finish.odb
@@ -103,7 +202,7 @@ switch $step {
         # library, and the constraints could not be read at another corner.
         read_libraries slow
         read_db $layout_dir/10_finish.odb
-        read_spef $layout_dir/final.spef
+        read_spef $handoff_dir/${design_name}_ss_100C_1v60.spef
 
         # Write the mode's constraints flat, with the port registers that the budgets refer to
         read_sdc $project_dir/constraints/$argument.sdc
@@ -121,7 +220,7 @@ switch $step {
         dict set cell_libs $corner $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
         read_libraries $corner
         read_db $layout_dir/10_finish.odb
-        read_spef $layout_dir/[dict get {ss_100C_1v60 final_slow.spef tt_025C_1v80 final.spef ff_n40C_1v95 final_fast.spef} $corner]
+        read_spef $handoff_dir/${design_name}_$corner.spef
 
         # Read the functional constraints without port drivers
         # The model would count the clock port's driving cell into every arc.
@@ -338,6 +437,97 @@ switch $step {
             exit 1
         }
         puts "check: PASS"
+    }
+
+    read_netlist {
+        # Link a hand-off netlist against its kit's views
+        if {$argument eq "ihp"} {
+            link_netlist $::env(HANDOFF_IHP_LEFS) $::env(HANDOFF_IHP_LIBERTY) \
+                [view_under_test $handoff_dir/${design_name}_ihp.v]
+        } else {
+            set masters [link_final_netlist ss_100C_1v60]
+            foreach name [list $payload_macro $node_macro] {
+                if {![dict exists $masters $name]} {
+                    puts "read_back: FAIL the final netlist holds no $name"
+                    exit 1
+                }
+                puts "read_back: [dict get $masters $name] instances of $name"
+            }
+        }
+        puts "read_back: PASS"
+    }
+
+    read_parasitics {
+        # Read the corner's SPEF onto the final netlist
+        set corner $argument
+        link_final_netlist $corner
+        set spef [view_under_test $handoff_dir/${design_name}_$corner.spef]
+        set messages [captured [list read_spef $spef]]
+        set unmatched [lsearch -all -inline -regexp [split $messages "\n"] {\[(WARNING|ERROR) }]
+        foreach line [lrange $unmatched 0 4] {
+            puts "read_back: FAIL $line"
+        }
+
+        # Sort the drivers without parasitics into open outputs and loaded nets
+        # Outputs that drive nothing (SRAM read ports left open, antenna loads) have no wire to extract.
+        set messages [captured {report_parasitic_annotation -report_unannotated}]
+        set block [ord::get_db_block]
+        set open 0
+        set loaded {}
+        foreach line [split $messages "\n"] {
+            if {![regexp {^\s+(\S+)$} $line -> driver]} {
+                continue
+            }
+            if {[regexp {^(.+)/([^/]+)$} $driver -> instance pin]} {
+                set inst [$block findInst $instance]
+                set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+            } else {
+                set term [$block findBTerm $driver]
+            }
+            if {$term eq "NULL"} {
+                error "the annotation report names $driver, which the netlist lacks"
+            }
+            set net [$term getNet]
+            if {[has_loads $net]} {
+                lappend loaded [$net getName]
+            } else {
+                incr open
+            }
+        }
+        if {![regexp {Found (\d+) unannotated drivers} $messages -> unannotated]} {
+            error "the annotation report gives no count"
+        }
+        if {$unannotated != $open + [llength $loaded]} {
+            error "the annotation report counts $unannotated drivers, [expr {$open + [llength $loaded]}] were sorted"
+        }
+        puts [format "read_back: %s, %d SPEF lines unmatched, %d loaded nets without parasitics, %d open outputs" \
+            [file tail $spef] [llength $unmatched] [llength $loaded] $open]
+        if {[llength $loaded]} {
+            puts "read_back: FAIL nets without parasitics, such as [lrange $loaded 0 4]"
+        }
+        if {[llength $unmatched] || [llength $loaded]} {
+            exit 1
+        }
+        puts "read_back: PASS"
+    }
+
+    read_constraints {
+        # Read a mode's constraints onto the final netlist at the typical corner
+        # They name no library, so any corner serves. Every warning fails, an object that
+        # matches nothing among them.
+        link_final_netlist tt_025C_1v80
+        set ::clock_tree_built 1
+        set sdc [view_under_test $handoff_dir/${design_name}_$argument.sdc]
+        set messages [captured [list read_sdc $sdc]]
+        set faults [lsearch -all -inline -regexp [split $messages "\n"] {\[(WARNING|ERROR) }]
+        foreach line [lrange $faults 0 9] {
+            puts "read_back: FAIL $line"
+        }
+        puts "read_back: [file tail $sdc], [llength [all_clocks]] clocks, [llength $faults] warnings"
+        if {[llength $faults]} {
+            exit 1
+        }
+        puts "read_back: PASS"
     }
 
     default {
