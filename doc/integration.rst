@@ -78,7 +78,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, at 1.8 V. Inside the
 
 The met5 straps below the top of the keep-out end at the keep-out, so those over the south band, which holds the four channel slices, are fed from the east edge only. The exact points are listed in the sign-off configuration's power file, and the abstract has a pin at each. The simplest connection runs your met5 straps at the same pitch and offset, so that each one continues a block strap across the edge. Connect every strap end. Sign-off fed the block from all of them, and the block's drop grows where one is left open.
 
-The sign-off command's power and IR checks in run route-5 measured the block on the workload run. Each figure is an estimate, because the SRAMs' power comes from their typical-only view (see SRAM views and estimates).
+The sign-off command's power and IR checks in run route-6 measured the block on the workload run. Each figure is an estimate, because the SRAMs' power comes from their typical-only view (see SRAM views and estimates).
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ The block is full scan, with eight chains stitched by placement. No chain mixes 
    * - chain
      - ports
      - clock
-     - flops (route-5)
+     - flops (route-6)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_line``

@@ -38,6 +38,38 @@ Constraints and floorplan
 
 The sky130 constraints were written for the sky130 corners (setup at ss_100C_1v60, hold there and at ff_n40C_1v95, both with OCV) and for both the functional and the shift mode, with sky130 cells as port drivers. The outline, macro rows, pins, keep-out and power grid were derived for the sky130 macros and sky130's metal stack, with straps on met4 and met5 and the macro tops on the 6.9 um routing grid. The IHP reference is neither scan-inserted nor placed. It has the functional mode alone, with the same clocks, uncertainty and port budgets and IHP cells as drivers.
 
+Measured on both kits
+---------------------
+
+Both netlists come from the same RTL, with the 17-entry grant record, synthesized at each kit's slow corner with registers kept (runs synth-2 and route-6). The IHP count includes the buffers and tie cells that its synthesis leaves, and the IHP reference is neither scan-inserted nor laid out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - IHP SG13G2
+     - sky130
+   * - cells after synthesis
+     - 35,058 (32,937 without buffers and ties)
+     - 23,303 (23,285 without buffers and ties)
+   * - flip-flops
+     - 7,107
+     - 7,107
+   * - standard-cell area after synthesis
+     - 0.602 mm2
+     - 0.289 mm2
+   * - macro area
+     - 0.80 mm2
+     - 1.90 mm2
+   * - trigger input to line word
+     - 5 cycles on every trigger
+     - 5 cycles on every trigger
+   * - delimiter to first readout word
+     - 16 cycles on every burst
+     - 16 cycles on every burst
+
+The latencies come from the testbench run on the IHP synthesized netlist and on the sky130 final netlist, whose figure lines a project script compares (``make compare-netlists``). All eleven runs pass on both, and every figure is equal.
+
 What stayed the same
 --------------------
 

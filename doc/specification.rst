@@ -348,7 +348,7 @@ The trial synthesis ``synth-2`` measured both counts on the present RTL, with th
 
 The stacking bound follows from the macros' orientation and heights. Macros keep N, FN, S or FS orientation, because a turned SRAM's met3 and met4 pins and ring would run against each layer's routing direction, and its met4 ring would lie parallel to the met5 straps. East of the keep-out a column of macros stands on the south band, taken here at the plan's 180 um (the floorplan's band is 195 um), and over the keep-out a column stands on the keep-out. With 40 um between neighbours, a column of space ``S`` holds ``floor((S + 40) / (h + 40))`` macros of height ``h``, counted with the lower node-state macro (397.5 um). At five channels the 1,632 um above the band hold three macros, and the 1,174 um over the keep-out hold two. The macros therefore stand in three rows, two across the core (2,270.56 um each) and one east of the keep-out (1,633.29 um), 6,174 um in all. A row of ``n`` macros flush with both core edges needs their widths and ``n - 1`` channels, so the five payload macros (683.1 um wide) and five node-state macros (479.78 um) need 5,814 um plus seven channels, 6,094 um. The lowest row must also leave the corridor that joins the band to the logic over the keep-out, 214.57 um wide in the four-channel floorplan. That leaves the five-channel outline 135 um short, before any pin channel, so no arrangement of ten macros fits it. At four channels the same count leaves 462 um spare, and the arrangement under Floorplan placed and routed. ``make size-channels`` repeats both syntheses and this count.
 
-ROUTE_FIGURES_PLACEHOLDER
+After RTL freeze the readout's half-word flag, the register port's holding flops and the 17-entry grant record were added. Run route-6 measured 23,277 logic cells and 7,099 registers after layout, of which 7,016 are line flops in the seven line chains (1,002 or 1,003 each) and 83 register clock flops in the eighth. On the frozen outline the start utilization is now 46.00% (333,880 um2 of scan-inserted cells in 725,867 um2 of placeable area). That is at the edge of the one-point tolerance, so about 20 um2 of cells remain before a further RTL change would have to be weighed against the outline, which is a locked limit, with the block owner.
 
 Timing
 ------

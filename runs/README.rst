@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off run (route-4), written by the sign-off command's ``--record`` option. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
+Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off run (route-6), written by the sign-off command's ``--record`` option. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +78,48 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - 2,622 global route (adjusted capacity)
      - 0
      - 0.376
+   * - `synth-2 <synth-2.rst>`_
+     - 1fe04c7
+     - synthesis at four and five channels, outline and stacking count
+     - -0.71 (estimate, four channels)
+     -
+     -
+     -
+     -
+     - 0.289 (four), 0.359 (five)
+   * - `correlate-1 <correlate-1.rst>`_
+     - 264f79c
+     - final report against sign-off timing
+     - +0.685 (both)
+     - 0
+     - +0.118 (both)
+     - as route-4
+     - 0
+     - 0.376
+   * - `record-depth-1 <record-depth-1.rst>`_
+     - 1fe04c7
+     - bench, trial placement and trial route
+     - +1.262 (placement)
+     - 0
+     - not run
+     - not run
+     - 0 (trial detailed route)
+     - 0.334 scan-inserted
+   * - `route-5 <route-5.rst>`_
+     - 7ac0f5a
+     - SIGNOFF FAIL, antenna, clean checkout
+     - +0.704 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 2,636 global route (adjusted capacity)
+     - 0 (1 antenna net)
+     - 0.374
+   * - `route-6 <route-6.rst>`_
+     - 91871b1
+     - SIGNOFF PASS, clean checkout, recorded
+     - +0.704 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 2,636 global route (adjusted capacity)
+     - 0
+     - 0.374

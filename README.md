@@ -2,47 +2,46 @@
 
 euraquilo-olt is the four-channel line terminal of a timing passive optical network. Each channel sends one 32-bit line word per cycle to its PHY, carrying a trigger command, slot grants and a CRC, and receives 80 oversampled samples per cycle of the nodes' 8b10b bursts, which it aligns, decodes, time-stamps against their grants and hands to a readout link. A shared scheduler grants slots round-robin, and a request/acknowledge register port reaches configuration, status and per-node state. The block runs at 80.16 MHz on sky130_fd_sc_hd with eight SRAM macros. The same RTL also synthesizes on IHP SG13G2 as a reference netlist.
 
-![Routed layout, run route-4](runs/route-4.png)
+![Routed layout, run route-6](runs/route-6.png)
 
 Routed layout: payload SRAMs of channels 1 to 3 in the east column, node-state SRAMs round the shared logic over the PLL keep-out (south-west), and the four channel slices in the south band.
 
 ## Status
 
-The sky130 block is signed off: `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 35ef58f ended in `SIGNOFF PASS euraquilo_olt: 30 passed`, with the project's own checks passing in the same run (run route-4). The figures below are from that run unless the table names another. The IHP reference passes lock, design, bench and size, and the testbench passes on the IHP synthesized netlist and the sky130 final netlist with identical cycle counts. CI (`make ci`) passed on a clean clone of the same commit in 8.5 minutes.
+The sky130 block is signed off: `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 91871b1 ended in `SIGNOFF PASS euraquilo_olt: 30 passed`, with the project's own checks passing in the same run (run route-6). The figures below are from that run unless the table names another. The IHP reference passes lock, design, bench and size, and the testbench passes on the IHP synthesized netlist and the sky130 final netlist with identical cycle counts. signoff/pending is empty.
 
-RTL freeze was declared at commit 1a78adc. At freeze the scan-inserted standard-cell area was 326,760 um2, and the 45% starting utilization gave an outline of 2,048.38 x 1,640.16 um (3.360 mm2) with a 579.63 um square keep-out at the south-west corner. The outline is fixed. Since freeze the RTL changed twice, for cases of the second design review: `ro_half` marks a readout word that holds one symbol pair, and the register port holds address, direction and write data in `clk_reg` flops (run route-4, design review S4, S6 and V4). The start utilization of the frozen outline is now 45.55%.
+RTL freeze was declared at commit 1a78adc, when the 45% starting utilization gave an outline of 2,048.38 x 1,640.16 um (3.360 mm2) with a 579.63 um square keep-out at the south-west corner. The outline is fixed and is a limit of the specification. Since freeze the RTL changed for cases of the design reviews: `ro_half` marks a readout word that holds one symbol pair, the register port holds address, direction and write data in `clk_reg` flops, and the grant record holds 17 grants, so that no grant waits for a place up to an RTT of 528 cycles with 32-cycle slots, even while a node stays silent (runs route-4 and record-depth-1, design review S4, S5, S6 and V4). The line scan chains were lengthened to at most 1,020 flops for the larger record. The start utilization of the frozen outline is now 46.00%, at the edge of the one-point tolerance that the floorplan check allows.
+
+The channel count stays 4. Five channels would come nearer the planned 34,000 cells (28,947 against 23,303 at four), but their ten macros do not fit a 45% outline: they need 6,094 um of macro row length against 6,174 um available, which leaves 135 um too little once the corridor between the south band and the logic over the keep-out is kept (run synth-2, design review C1, the Specification under Size).
 
 Open:
 
-- The channel count stays 4, as the requirements' four PON trees and the plan's scan chains give, although five channels (about 27,600 cells against 22,930 at four) would come nearer the planned 34,000 cells. The review of the revised plan lists this as finding N5; the choice is left to the block owner.
-- A grant whose burst never comes holds its place in the 16-entry grant record until it expires. Above an RTT of 495 cycles with 32-cycle slots, the next grant then goes out up to 19 cycles late (design review S5). A 17th entry would need 76 line flops, and the seven line scan chains have 64 places left.
-- The testbench cannot tell a design that drops a node write cut by a register reset from one that completes it, because the Interface allows both for that one transfer.
-- Two of 30 random mutants and two of 20 control mutants survive. The bars are met (93% and 90%).
-- The hand-off views (`make handoff`) are built and read back, but the abstract blocks the PLL keep-out on every layer.
+- Three of 30 random mutants survive (the bar of 85% is met with 90%). Each is argued in run route-6 as one that no stimulus at the ports can tell from the design. One of them marks logic in the payload unit (`commit_wait`) that the design never reaches.
 - Every figure that passes through an SRAM rests on the macros' typical-only views and is an estimate.
-- signoff/pending lists the channel count, the grant record's wait after a missed grant, the cut-write outcome and the abstract's keep-out as the project's own open items, with their figures and causes.
+- Of the 1-point tolerance round 45% start utilization, about 20 um2 of cells remain.
 
 ## Targets and results
 
-Sign-off figures come from run route-4 (recorded in runs/signoff.csv), bench figures from its workload run, and the netlist and clock figures from the project's own scripts in the same run. The last column gives the commit each run was built from. Records are in the [runs table](runs/README.rst).
+Sign-off figures come from run route-6 (recorded in runs/signoff.csv), bench figures from its workload run, and the netlist and clock figures from the project's own scripts in the same run. The last column gives the commit each run was built from. Records are in the [runs table](runs/README.rst).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| line clock, setup | 80.16 MHz at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.685 ns worst slack in every mode and corner | route-4 | 35ef58f |
-| hold | at ss and ff, 0.05 ns uncertainty | +0.118 ns worst (ff_n40C_1v95) | route-4 | 35ef58f |
-| port register skew | within 300 ps of the mean on clk_line | 0.194 ns worst at ss, 0.104 ns at ff | route-4, measure-clocks | 35ef58f |
-| size | about 34,000 cells planned, 45,400 allowed | 23,081 logic cells, 7,019 registers (sky130); 34,736 (IHP, buffers included) | route-4 | 35ef58f |
-| starting utilization | 45% | 45.02% at freeze, 45.55% now on the frozen outline | route-1, route-4 | 1f13426, 35ef58f |
-| south band density | at most 60% after repair | 50.2% at placement (slices 50.3 to 51.0%) | route-4 layout, placement report | 35ef58f |
-| routing | met1 to met4, clean | 0 router violations, 0 DRC, LVS clean | route-4 | 35ef58f |
-| static IR drop | at most 3% per rail, SRAMs at 5 mA | 0.58% (10.5 mV) | route-4 | 35ef58f |
-| payload bits per cycle | at least 16 per channel | 16.000 (lowest channel) | route-4, bench workload | 35ef58f |
-| trigger latency | 5 cycles, fixed | 5 on every trigger, both kits' netlists | route-4, compare-netlists | 35ef58f |
-| lock cycle | at most 8 | worst 4 from the LOCK registers | route-4, bench workload | 35ef58f |
-| upstream latency | 16 cycles, fixed | 16 on every burst, both kits' netlists | route-4, compare-netlists | 35ef58f |
-| coverage | 90% of lines and branches | 99.8% and 99.7% | route-4 | 35ef58f |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | route-4 | 35ef58f |
-| planted faults | each caught by its run | 6 of 6 | route-4 | 35ef58f |
+| line clock, setup | 80.16 MHz at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.704 ns worst slack in every mode and corner; the flow's final report agrees | route-6 | 91871b1 |
+| hold | at ss and ff, 0.05 ns uncertainty | +0.097 ns worst (ff_n40C_1v95) | route-6 | 91871b1 |
+| port register skew | within 300 ps of the mean on clk_line | 0.190 ns worst at ss, 0.065 ns at ff | route-6, measure-clocks | 91871b1 |
+| size | about 34,000 cells planned, 45,400 allowed | 23,277 logic cells, 7,099 registers (sky130); 35,058 (IHP, buffers included) | route-6 | 91871b1 |
+| starting utilization | 45% | 45.02% at freeze, 46.00% now on the frozen outline | route-1, route-6 | 1f13426, 91871b1 |
+| outline | fixed at freeze, 3,359,700 um2 at most | 2,048.38 x 1,640.16 um (3,359,671 um2) | route-6 | 91871b1 |
+| south band density | at most 60% after repair | 50.4% at placement | record-depth-1 (trial placement) | 1fe04c7 |
+| routing | met1 to met4, clean | 0 router violations, 0 DRC, 0 antenna, LVS clean | route-6 | 91871b1 |
+| static IR drop | at most 3% per rail, SRAMs at 5 mA | 0.57% VDD, 0.54% VSS (estimate) | route-6 | 91871b1 |
+| payload bits per cycle | at least 16 per channel | 16.000 (lowest channel) | route-6, bench workload | 91871b1 |
+| trigger latency | 5 cycles, fixed | 5 on every trigger, both kits' netlists | route-6, compare-netlists | 91871b1 |
+| lock cycle | at most 8 | worst 4 from the LOCK registers | route-6, bench workload | 91871b1 |
+| upstream latency | 16 cycles, fixed | 16 on every burst, both kits' netlists | route-6, compare-netlists | 91871b1 |
+| coverage | 90% of lines and branches | 99.8% and 99.7% | route-6 | 91871b1 |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | route-6 | 91871b1 |
+| planted faults | each caught by its run | 8 of 8 | route-6 | 91871b1 |
 
 ## Building and testing
 
@@ -50,9 +49,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the sky130 configuration and lock, design and bench on the IHP one, synthesis on both kits, the layout flow through global placement with the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan and scan target check, the four-state reset check and the scan shift check, each check also on its bad inputs. It takes about 9 minutes here.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the sky130 configuration and lock, design and bench on the IHP one, synthesis on both kits, the layout flow through global placement with the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan and scan target check, the four-state reset check and the scan shift check, each check also on its bad inputs. It took about 5 minutes on a clean clone of commit 7ac0f5a, beside a sign-off run.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the sign-off command on both configurations and the project's own checks (netlist comparison and clock measurement among them). Other targets: `make handoff` (GDS, LEF, Liberty per corner, netlists, SPEF and SDC by mode), `make synth`, `make layout-place`, `make layout-final`, `make function`.
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the project's own checks (netlist comparison, clock measurement, pin table, the channel-count trial and the hand-off views among them) and the sign-off command on both configurations. Other targets: `make handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode and a manifest, each read back), `make size-channels`, `make synth`, `make layout-place`, `make layout-final`, `make function`.
 
 Required tools:
 
