@@ -123,3 +123,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - 2,636 global route (adjusted capacity)
      - 0
      - 0.374
+   * - `release-1.0 <release-1.0.rst>`_
+     - f3d8a7c
+     - SIGNOFF PASS under the release bars, clean checkout, hand-off views
+     - +0.704 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 2,636 global route (adjusted capacity)
+     - 0
+     - 0.374
