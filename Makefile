@@ -74,7 +74,7 @@ ci:
 
 # Sign-off of the block and the reference, and the project's own checks
 SIGNOFF_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-cases layout-check layout-check-cases \
-  compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-cases size-channels handoff
+  compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-cases size-channels handoff layout-report-routed
 signoff: synth layout-final
 	@failed=0; \
 	for step in $(SIGNOFF_CHECKS); do \

@@ -1,10 +1,18 @@
 # Placement report
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage 6_place_detail
+
+# Read the placed design, or the routed one to measure the regions after every repair
+set stage 6_place_detail
+set report_name placement.rpt
+if {[info exists ::env(REPORT_STAGE)] && $::env(REPORT_STAGE) ne ""} {
+    set stage $::env(REPORT_STAGE)
+    set report_name $stage.rpt
+}
+open_stage $stage
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
-set report [open $build_dir/reports/placement.rpt w]
+set report [open $build_dir/reports/$report_name w]
 
 proc say {text} {
     global report
@@ -54,9 +62,9 @@ foreach entry $ranked {
 }
 close $report
 foreach entry [lrange $ranked 0 [expr {$report_unit_paths - 1}]] {
-    report_checks -path_delay max -to [lindex $entry 2] -format full -digits 3 >> $build_dir/reports/placement.rpt
+    report_checks -path_delay max -to [lindex $entry 2] -format full -digits 3 >> $build_dir/reports/$report_name
 }
-set report [open $build_dir/reports/placement.rpt a]
+set report [open $build_dir/reports/$report_name a]
 
 # Fences and the logic areas that the floorplan recorded
 set regions {}

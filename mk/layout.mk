@@ -85,6 +85,14 @@ $(LAYOUT_BUILD)/reports/placement.rpt: $(LAYOUT_BUILD)/report_placement.inputs
 	  || { tail -20 $(LAYOUT_BUILD)/report_placement.log; rm -f $@; exit 1; }
 	@grep -E '^setup|^electrical|^south_band|^whole_core|^Total|^chain|^scan enable' $@
 
+# Measure the regions again on the routed design, after the tree and every repair
+$(LAYOUT_BUILD)/reports/9_route_detail.rpt: $(LAYOUT_BUILD)/9_route_detail.odb flow/report_placement.tcl flow/common.tcl flow/settings.tcl
+	@rm -f $@
+	@echo "layout: routed region report"
+	@LAYOUT_BUILD=$(LAYOUT_BUILD) REPORT_STAGE=9_route_detail $(LAYOUT_RUN) flow/report_placement.tcl \
+	  > $(LAYOUT_BUILD)/report_routed.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/report_routed.log; rm -f $@; exit 1; }
+	@grep -E '^south_band|^whole_core' $@
+
 # Route the placed design on trial, to see that the arrangement routes before the clock tree
 $(LAYOUT_BUILD)/reports/route_trial.rpt: $(LAYOUT_BUILD)/report_route_trial.inputs
 	@rm -f $@
@@ -192,6 +200,7 @@ layout-final: $(LAYOUT_BUILD)/10_finish.odb $(LAYOUT_BUILD)/reports/final.rpt $(
 layout-report: $(LAYOUT_BUILD)/reports/placement.rpt $(LAYOUT_BUILD)/reports/route_trial.rpt \
   $(LAYOUT_BUILD)/reports/placed.png
 layout-check: $(LAYOUT_BUILD)/check_floorplan.txt
+layout-report-routed: $(LAYOUT_BUILD)/reports/9_route_detail.rpt
 
 .PHONY: layout-floorplan layout-power layout-global layout-place layout-cts layout-route-global layout-route layout-finish layout-final layout-report layout-check layout-check-cases \
   power-sources power-sources-check power-sources-cases FORCE

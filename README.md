@@ -32,7 +32,7 @@ Sign-off figures come from run release-1.0, whose record check held them to rout
 | size | about 34,000 cells planned, 45,400 allowed | 23,277 logic cells, 7,099 registers (sky130); 35,058 (IHP, buffers included) | release-1.0 | f3d8a7c |
 | starting utilization | 45% | 45.02% at freeze, 46.00% now on the frozen outline | route-1, release-1.0 | 1f13426, f3d8a7c |
 | outline | fixed at freeze, 3,359,700 um2 at most | 2,048.38 x 1,640.16 um (3,359,671 um2) | release-1.0 | f3d8a7c |
-| south band density | at most 60% after repair | 50.4% at placement | record-depth-1 (trial placement) | 1fe04c7 |
+| south band density | at most 60% after repair | 50.4% at placement; 52.8% on the routed release layout, after the tree and every repair (routed region report, run on that database after the release) | record-depth-1, release-1.0 | 1fe04c7, f3d8a7c |
 | routing | met1 to met4, clean | 0 router violations, 0 DRC, 0 antenna, LVS clean | release-1.0 | f3d8a7c |
 | static IR drop | at most 3% per rail, SRAMs at 5 mA | 0.57% VDD, 0.54% VSS (estimate) | release-1.0 | f3d8a7c |
 | payload bits per cycle | at least 16 per channel | 16.000 (lowest channel) | release-1.0, bench workload | f3d8a7c |
