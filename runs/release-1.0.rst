@@ -93,7 +93,7 @@ CI
 Regions after repair
 --------------------
 
-After the release, the placement report's region measurement was extended to the routed database (``make layout-report-routed``, from commit 0591a87 on) and run on a copy of this run's layout. After the clock tree and every repair, the south band holds 52.8% (148,421 um2 of cells on 280,897 um2 of rows), under its 60% limit, and the whole core 53.1%. The shelf at the band's top holds 59.7%.
+After the release, the placement report's region measurement was extended to the routed database (``make layout-report-routed``, from commit c1d7c00 on) and run on a copy of this run's layout. After the clock tree and every repair, the south band holds 52.8% (148,421 um2 of cells on 280,897 um2 of rows), under its 60% limit, and the whole core 53.1%. The shelf at the band's top holds 59.7%.
 
 Skipped or unchecked
 --------------------
