@@ -95,6 +95,11 @@ Regions after repair
 
 After the release, the placement report's region measurement was extended to the routed database (``make layout-report-routed``, from commit c1d7c00 on) and run on a copy of this run's layout. After the clock tree and every repair, the south band holds 52.8% (148,421 um2 of cells on 280,897 um2 of rows), under its 60% limit, and the whole core 53.1%. The shelf at the band's top holds 59.7%.
 
+Confirmation at the head of the release records
+-----------------------------------------------
+
+The same command (``HANDOFF_RUN=head-check``) ran again in a clean clone of commit 3b124cc, which adds only the routed region report to ``make signoff`` and these records. It ended without an error in 31 minutes with ``SIGNOFF PASS euraquilo_olt: 31 passed; not applicable: frozen, rebuilt, levels``, every own check passing, the south band at 52.8% on the routed design and the figures of the release run. CI passed on a clean clone of 3b124cc in 383 seconds.
+
 Skipped or unchecked
 --------------------
 

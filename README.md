@@ -8,7 +8,7 @@ Routed layout: payload SRAMs of channels 1 to 3 in the east column, node-state S
 
 ## Status
 
-Release 1.0 is commit f3d8a7c, and the sky130 block is signed off there. `make signoff SIGNOFF_RUN_FLAGS=--release HANDOFF_RUN=release-1.0` from a clean checkout of that commit ended in `SIGNOFF PASS euraquilo_olt: 31 passed` under the release bars, with nothing open in signoff/pending, every project check passing and the hand-off views built and read back in the same run (run release-1.0). The IHP reference passes lock, design, bench and size, and the testbench passes on the IHP synthesized netlist and the sky130 final netlist with identical cycle counts. CI (`make ci`) passed on a clean clone of the same commit in 336 seconds. The figures below are from the release run, and they equal those of route-6, the last recorded run.
+Release 1.0 is commit f3d8a7c, and the sky130 block is signed off there. `make signoff SIGNOFF_RUN_FLAGS=--release HANDOFF_RUN=release-1.0` from a clean checkout of that commit ended in `SIGNOFF PASS euraquilo_olt: 31 passed` under the release bars, with nothing open in signoff/pending, every project check passing and the hand-off views built and read back in the same run (run release-1.0). The IHP reference passes lock, design, bench and size, and the testbench passes on the IHP synthesized netlist and the sky130 final netlist with identical cycle counts. CI (`make ci`) passed on a clean clone of the same commit in 336 seconds. The figures below are from the release run, and they equal those of route-6, the last recorded run. The same `make signoff` passed again on a clean clone of commit 3b124cc, which adds the routed region report (see runs/release-1.0).
 
 RTL freeze was declared at commit 1a78adc, when the 45% starting utilization gave an outline of 2,048.38 x 1,640.16 um (3.360 mm2) with a 579.63 um square keep-out at the south-west corner. The outline is fixed and is a limit of the specification. Since freeze the RTL changed for cases of the design reviews: `ro_half` marks a readout word that holds one symbol pair, the register port holds address, direction and write data in `clk_reg` flops, and the grant record holds 17 grants, so that no grant waits for a place up to an RTT of 528 cycles with 32-cycle slots, even while a node stays silent (runs route-4 and record-depth-1, design review S4, S5, S6 and V4). The line scan chains were lengthened to at most 1,020 flops for the larger record. The start utilization of the frozen outline is now 46.00%, at the edge of the one-point tolerance that the floorplan check allows.
 
