@@ -160,10 +160,10 @@ $(HANDOFF_READ)/sdc_%.txt: $(HANDOFF_NAME).v $(HANDOFF_NAME)_%.sdc $(HANDOFF_SCR
 
 # Show each read-back failing on its bad input
 # A case stands in for the view of its own extension: a DEF for the layout that the GDS is held
-# against, a netlist, a SPEF at the slow corner or the functional constraints.
+# against, a netlist or the functional constraints. A sed case edits the slow SPEF.
 HANDOFF_READ_CASES := $(wildcard tests/cases/handoff/read_back_*)
-handoff-read-back-cases: $(HANDOFF_NAME).gds $(HANDOFF_NAME).v $(HANDOFF_NAME)_ihp.v $(HANDOFF_SCRIPTS) \
-  scripts/check_handoff_gds.py
+handoff-read-back-cases: $(HANDOFF_NAME).gds $(HANDOFF_NAME).v $(HANDOFF_NAME)_ihp.v $(HANDOFF_NAME)_ss_100C_1v60.spef \
+  $(HANDOFF_SCRIPTS) scripts/check_handoff_gds.py
 	@test -n "$(HANDOFF_READ_CASES)" || { echo "handoff: no read-back cases in tests/cases/handoff"; exit 1; }
 	@mkdir -p $(HANDOFF_READ)
 	@for case in $(HANDOFF_READ_CASES); do \
@@ -172,7 +172,8 @@ handoff-read-back-cases: $(HANDOFF_NAME).gds $(HANDOFF_NAME).v $(HANDOFF_NAME)_i
 	  case $$case in \
 	    *.def) $(handoff_gds_check) --def $$case > $$log 2>&1 ;; \
 	    *.v) HANDOFF_CASE=$$case $(call handoff_read_back,read_netlist,sky130,$$log) ;; \
-	    *.spef) HANDOFF_CASE=$$case $(call handoff_read_back,read_parasitics,ss_100C_1v60,$$log) ;; \
+	    *.sed) sed -f $$case $(HANDOFF_NAME)_ss_100C_1v60.spef > $(HANDOFF_READ)/case.spef \
+      && HANDOFF_CASE=$(HANDOFF_READ)/case.spef $(call handoff_read_back,read_parasitics,ss_100C_1v60,$$log) ;; \
 	    *.sdc) HANDOFF_CASE=$$case $(call handoff_read_back,read_constraints,func,$$log) ;; \
 	    *) echo "handoff: no read-back takes $$case"; exit 1 ;; \
 	  esac \
