@@ -9,6 +9,7 @@ include mk/layout.mk
 include mk/checks.mk
 include mk/compare.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 SIGNOFF ?= signoff
 MAIN_CONFIG := signoff/euraquilo_olt.toml
