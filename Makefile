@@ -25,8 +25,10 @@ help:
 	@echo "make layout-place   floorplan to detailed placement"
 	@echo "make layout-report  placed timing, density by region, trial global and detailed route"
 	@echo "make layout-final   clock tree, routing, finish: final DEF, netlist, SPEF and GDS"
-	@echo "make handoff        GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode and a manifest in build/handoff"
-	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks"
+	@echo "make eco-layout     release 1.1: the trigger mask ECO on the routed 1.0 database, to final views"
+	@echo "make eco-checks     the own checks on the ECO database and the patched RTL"
+	@echo "make handoff        release 1.1 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, manifest"
+	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks, 1.0 and 1.1"
 
 # Function checks on the RTL
 function-main:
@@ -38,7 +40,7 @@ function-reference:
 function: function-main function-reference
 
 # Prove the scan-stitched netlist of global placement equal to the RTL
-PLACED_NETLIST := $(LAYOUT_BUILD)/5_scan_stitch.v
+PLACED_NETLIST ?= $(LAYOUT_BUILD)/5_scan_stitch.v
 PLACED_EQUIV := $(LAYOUT_BUILD)/equiv
 LAYOUT_FILLER_CELLS := sky130_fd_sc_hd__tapvpwrvgnd_* sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*
 
@@ -61,8 +63,8 @@ early-reference: $(SYNTH_BUILD)/ihp/check.txt
 early: early-main early-reference
 
 # Checks of every landing
-CI_STEPS := function-main function-reference synth layout-global equiv-placed early layout-check layout-check-cases \
-  check-reset-x check-scan-shift check-cases
+CI_STEPS := function-main function-reference function-eco synth layout-global equiv-placed early layout-check \
+  layout-check-cases check-reset-x check-scan-shift check-cases
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -73,16 +75,21 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of the block and the reference, and the project's own checks
+# Sign-off of releases 1.0 and 1.1, their IHP references, and the project's own checks
+# Release 1.1 is the trigger mask ECO on the routed 1.0 database, signed off under the release bars.
 SIGNOFF_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-cases layout-check layout-check-cases \
-  compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-cases size-channels handoff layout-report-routed
-signoff: synth layout-final
+  compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-cases size-channels layout-report-routed \
+  eco-checks handoff
+ECO_SIGNOFF_FLAGS ?= --release
+signoff: synth layout-final eco-layout
 	@failed=0; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "signoff: $$step FAILED"; }; \
 	done; \
 	$(SIGNOFF) run $(MAIN_CONFIG) $(SIGNOFF_RUN_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(REFERENCE_CONFIG) --only lock,design,bench,size --out $(SIGNOFF_OUT)/reference || failed=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) || failed=1; \
+	$(SIGNOFF) run $(ECO_REFERENCE_CONFIG) --only lock,design,bench,size --out $(SIGNOFF_OUT)/reference-$(ECO_NAME) || failed=1; \
 	test $$failed -eq 0
 
 .PHONY: signoff help function function-main function-reference equiv-placed early early-main early-reference ci

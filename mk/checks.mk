@@ -40,25 +40,27 @@ check-reset-x-cases:
 	done
 
 # Scan shift check on the scan-stitched netlist of the layout
-SCAN_NETLIST := $(LAYOUT_BUILD)/5_scan_stitch.v
+# An ECO's layout has no stitch stage, and its final netlist stands in.
+SCAN_STAGE ?= 5_scan_stitch
+SCAN_NETLIST := $(LAYOUT_BUILD)/$(SCAN_STAGE).v
 SCAN_REPORT := $(LAYOUT_BUILD)/scan_chains.txt
 SCAN_SHIFT := python3 scripts/check_scan_shift.py --models $(CHECK_MODELS) --testbench tb/scan_shift_tb.sv \
   --report $(SCAN_REPORT) --build '$(CHECK_VERILATE)' --run '$(CHECK_VERILATED_RUN)'
 SCAN_SHIFT_CASES := $(wildcard tests/cases/scan_shift/*.txt)
 
 # The stitch stage writes the netlist and the chain report beside its DEF.
-check-scan-shift: $(LAYOUT_BUILD)/5_scan_stitch.def
+check-scan-shift: $(LAYOUT_BUILD)/$(SCAN_STAGE).def
 	@echo "scan_shift: $(SCAN_NETLIST)"
 	@$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --folder $(CHECKS_BUILD)/scan_shift/layout
 
 # Reset check on the scan-stitched netlist
 # There the last flop of each chain drives its scan_out pin in functional mode as well.
-check-reset-x-layout: $(LAYOUT_BUILD)/5_scan_stitch.def
+check-reset-x-layout: $(LAYOUT_BUILD)/$(SCAN_STAGE).def
 	@echo "reset_x: scan-stitched netlist"
 	@$(RESET_X) --netlist $(SCAN_NETLIST) --folder $(CHECKS_BUILD)/reset_x/layout --simulate '$(CHECK_SIM_NETLIST)'
 
 # Show the scan check failing on each bad input
-check-scan-shift-cases: $(LAYOUT_BUILD)/5_scan_stitch.def
+check-scan-shift-cases: $(LAYOUT_BUILD)/$(SCAN_STAGE).def
 	@test -n "$(SCAN_SHIFT_CASES)" || { echo "scan_shift: no cases in tests/cases/scan_shift"; exit 1; }
 	@for case in $(SCAN_SHIFT_CASES); do \
 	  name=$$(basename $$case .txt); \
@@ -71,7 +73,7 @@ check-scan-shift-cases: $(LAYOUT_BUILD)/5_scan_stitch.def
 
 # Scan port constraints on the scan-stitched layout
 # Each mode's constraints must give every scan port the clock of its chain.
-SCAN_PORTS_DEF := $(LAYOUT_BUILD)/5_scan_stitch.def
+SCAN_PORTS_DEF := $(LAYOUT_BUILD)/$(SCAN_STAGE).def
 SCAN_PORTS_CASES := $(wildcard tests/cases/scan_ports/*.tcl)
 SCAN_PORTS_CHECK := $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) scripts/check_scan_ports.tcl
 

@@ -17,9 +17,11 @@ COMPARE_IHP_MODELS = \
 COMPARE_SKY130_MODELS = \
   $(SKY130_REF)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
   $(SKY130_REF)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+COMPARE_DESIGN_ihp ?= designs/euraquilo_olt_ihp.json
+COMPARE_DESIGN_sky130 ?= designs/euraquilo_olt.json
 COMPARE_NETLISTS = python3 scripts/compare_netlists.py \
-  --side ihp $(COMPARE_IHP_NETLIST) designs/euraquilo_olt_ihp.json \
-  --side sky130 $(COMPARE_SKY130_NETLIST) designs/euraquilo_olt.json \
+  --side ihp $(COMPARE_IHP_NETLIST) $(COMPARE_DESIGN_ihp) \
+  --side sky130 $(COMPARE_SKY130_NETLIST) $(COMPARE_DESIGN_sky130) \
   --liberty ihp $(firstword $(SYNTH_LIBERTY_ihp)) \
   --liberty sky130 $(firstword $(SYNTH_LIBERTY_sky130)) \
   --models ihp $(COMPARE_IHP_MODELS) \

@@ -15,7 +15,8 @@ HANDOFF_VIEWS := $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef $(HANDOFF_LIBERTY) $(HA
 HANDOFF_MANIFEST := $(HANDOFF_BUILD)/MANIFEST.txt
 PYTHON_EXE ?= python3
 
-# Run that the manifest names for the figures, such as the record of the layout's run
+# Release and run that the manifest names, such as the record of the layout's run
+HANDOFF_RELEASE ?= 1.0
 HANDOFF_RUN ?= unrecorded
 
 # Extraction of each corner, as the final report writes it
@@ -265,7 +266,10 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_READ_B
 	  echo; \
 	  echo "commit   $$commit"; \
 	  echo "tree     $$state"; \
+	  echo "release  $(HANDOFF_RELEASE)"; \
 	  echo "run      $(HANDOFF_RUN)"; \
+	  echo "layout   $(LAYOUT_BUILD)/10_finish.odb"; \
+	  echo "ihp      $(SYNTH_BUILD)/ihp/$(SYNTH_TOP).v"; \
 	  echo "checked  abstract, model ports and arcs, read-back of every view, models against the block at $(HANDOFF_CORNERS)"; \
 	  echo; \
 	  printf '%-36s %12s  %s\n' file bytes sha256; \
@@ -275,6 +279,6 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_READ_B
 	@mv $@.part $@
 	@echo "handoff: $@ names $(words $(HANDOFF_VIEWS)) views, commit $$(git rev-parse --short HEAD), run $(HANDOFF_RUN)"
 
-handoff: $(HANDOFF_MANIFEST)
+handoff-views: $(HANDOFF_MANIFEST)
 
-.PHONY: handoff handoff-check-cases handoff-read-back-cases handoff-model-cases
+.PHONY: handoff-views handoff-check-cases handoff-read-back-cases handoff-model-cases

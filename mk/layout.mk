@@ -128,11 +128,12 @@ $(LAYOUT_BUILD)/reports/final.png: $(LAYOUT_BUILD)/final.def flow/picture.tcl fl
 # Hold the placed design and the settings to the floorplan and scan targets
 # Start utilization is measured on the scan-inserted netlist before placement.
 LAYOUT_CHECK_STAGE ?= 6_place_detail
-LAYOUT_START_DEF := $(LAYOUT_BUILD)/3_scan_swap.def
+LAYOUT_START_DEF ?= $(LAYOUT_BUILD)/3_scan_swap.def
 $(LAYOUT_BUILD)/check_floorplan.txt: $(LAYOUT_BUILD)/$(LAYOUT_CHECK_STAGE).def $(LAYOUT_START_DEF) scripts/check_floorplan.tcl \
   flow/settings.tcl
 	@rm -f $@
-	@FLOORPLAN_DEF=$< FLOORPLAN_START_DEF=$(LAYOUT_START_DEF) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $@.log 2>&1; \
+	@FLOORPLAN_DEF=$< FLOORPLAN_START_DEF=$(LAYOUT_START_DEF) FLOORPLAN_RELEASED_DEF=$(FLOORPLAN_RELEASED_DEF) \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $@.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|check:| +chain)' $@.log; test $$status -eq 0 && grep -q '^check: PASS' $@.log
 	@grep -E '^(ok|FAIL|check:| +chain)' $@.log > $@
 

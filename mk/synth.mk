@@ -10,7 +10,9 @@ SYNTH_SDC_DIR ?= /opt/signoff
 # sky130 files
 # The SRAM macros have typical Liberty only. It is read after the slow corner of the cells.
 SKY130_REF := $(PDK_ROOT)/sky130A/libs.ref
-SYNTH_FILE_LISTS_sky130 := rtl/common.f rtl/kit/sky130.f
+# The RTL folder holds the kit wrappers under kit/. A patched copy of the RTL replaces it.
+SYNTH_RTL_ROOT ?= rtl
+SYNTH_FILE_LISTS_sky130 := $(SYNTH_RTL_ROOT)/common.f $(SYNTH_RTL_ROOT)/kit/sky130.f
 SYNTH_LIBERTY_sky130 := \
   $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(SKY130_REF)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
@@ -33,7 +35,7 @@ SYNTH_DONT_USE_sky130 := \
 
 # IHP SG13G2 files
 IHP_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SYNTH_FILE_LISTS_ihp := rtl/common.f rtl/kit/ihp.f
+SYNTH_FILE_LISTS_ihp := $(SYNTH_RTL_ROOT)/common.f $(SYNTH_RTL_ROOT)/kit/ihp.f
 SYNTH_LIBERTY_ihp := \
   $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(IHP_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -84,7 +86,7 @@ $(SYNTH_BUILD)/%/$(SYNTH_TOP).v: $(SYNTH_BUILD)/%/inputs.sha256
 
 $(SYNTH_BUILD)/%/check.txt: $(SYNTH_BUILD)/%/$(SYNTH_TOP).v scripts/check_unmapped.py
 	@python3 scripts/check_unmapped.py --netlist $< --liberty '$(SYNTH_LIBERTY_$*)' \
-	  --rtl-lists '$(SYNTH_FILE_LISTS_$*)' --rtl-root rtl --kit-root rtl/kit > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	  --rtl-lists '$(SYNTH_FILE_LISTS_$*)' --rtl-root $(SYNTH_RTL_ROOT) --kit-root $(SYNTH_RTL_ROOT)/kit > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -1 $@
 

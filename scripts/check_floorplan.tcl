@@ -82,6 +82,7 @@ proc utilization {} {
         set height [expr {min($y2, [um [$core yMax]]) - max($y1, [um [$core yMin]])}]
         set free [expr {$free - max(0.0, $width) * max(0.0, $height)}]
     }
+    set ::measured_cell_area $cell_area
     return [expr {$cell_area / $free}]
 }
 
@@ -121,6 +122,15 @@ foreach lef $macro_lefs {
 read_layout $::env(FLOORPLAN_START_DEF) start
 set start_measured [utilization]
 odb::dbChip_destroy [[ord::get_db] getChip]
+
+# Measure the released layout that an ECO starts from
+set eco_check [expr {[info exists ::env(FLOORPLAN_RELEASED_DEF)] && $::env(FLOORPLAN_RELEASED_DEF) ne ""}]
+if {$eco_check} {
+    read_layout $::env(FLOORPLAN_RELEASED_DEF) released
+    utilization
+    set released_area $measured_cell_area
+    odb::dbChip_destroy [[ord::get_db] getChip]
+}
 
 # Read the placed layout
 read_layout $::env(FLOORPLAN_DEF) placed
@@ -371,6 +381,10 @@ if {$placed_measured > $placed_utilization_limit} {
     fail [format "placed utilization %.1f%% over %.0f%%" [expr {100 * $placed_measured}] [expr {100 * $placed_utilization_limit}]]
 } else {
     pass [format "placed utilization %.1f%% of the placeable area" [expr {100 * $placed_measured}]]
+}
+if {$eco_check} {
+    pass [format "the ECO added %.1f um2 of cells to the released %.1f um2" \
+        [expr {$measured_cell_area - $released_area}] $released_area]
 }
 
 # Routing layers

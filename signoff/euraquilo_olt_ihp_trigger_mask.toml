@@ -4,7 +4,7 @@ design = "designs/euraquilo_olt_ihp_trigger_mask.json"
 patience = 3
 
 [files]
-synth = "build/synth/ihp_trigger_mask/euraquilo_olt.v"
+synth = "build/eco/trigger_mask/synth/ihp/euraquilo_olt.v"
 
 [[mode]]
 name = "func"
