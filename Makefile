@@ -90,6 +90,16 @@ signoff: synth layout-final eco-layout
 	$(SIGNOFF) run $(REFERENCE_CONFIG) --only lock,design,bench,size --out $(SIGNOFF_OUT)/reference || failed=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(ECO_REFERENCE_CONFIG) --only lock,design,bench,size --out $(SIGNOFF_OUT)/reference-$(ECO_NAME) || failed=1; \
+	$(MAKE) --no-print-directory worst-paths || failed=1; \
 	test $$failed -eq 0
 
-.PHONY: signoff help function function-main function-reference equiv-placed early early-main early-reference ci
+# Worst setup paths at the slow corner and hold paths at the fast one, from the sign-off runs
+WORST_PATH_RUNS := $(basename $(notdir $(MAIN_CONFIG) $(ECO_CONFIG)))
+worst-paths:
+	@set -o pipefail; for run in $(WORST_PATH_RUNS); do \
+	  echo "worst paths of $$run"; \
+	  python3 scripts/worst_paths.py --timing $(SIGNOFF_OUT)/$$run/timing | tee $(SIGNOFF_OUT)/$$run/worst_paths.txt \
+	    || exit 1; \
+	done
+
+.PHONY: signoff worst-paths help function function-main function-reference equiv-placed early early-main early-reference ci
