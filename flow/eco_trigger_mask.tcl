@@ -413,8 +413,16 @@ dict for {name net} $rerouted {
 }
 puts "eco: [dict size $rerouted] nets to route"
 
-# Count the changes
-set added [expr {[llength [$block getInsts]] - [dict size $released_names]}]
+# Count the changes and list the new cells for the ECO report
+set added 0
+set listing [open $build_dir/eco_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $released_names [$inst getName]]} {
+        puts $listing "[$inst getName] [[$inst getMaster] getName]"
+        incr added
+    }
+}
+close $listing
 puts "eco: $added cells added to [dict size $released_names] released cells without fill"
 write_verilog $build_dir/eco_edit.v
 write_guides $build_dir/eco_edit.guide

@@ -89,6 +89,13 @@ $(LAYOUT_BUILD)/eco_edit.odb: $(LAYOUT_BUILD)/eco_edit.inputs
 $(LAYOUT_BUILD)/9_route_detail.odb: $(LAYOUT_BUILD)/eco_route.inputs
 	$(call eco_stage,flow/eco_route.tcl,eco_route)
 
+# Report the new cells and nets on the extracted wires
+$(LAYOUT_BUILD)/reports/eco_nets.rpt: $(LAYOUT_BUILD)/reports/final.rpt $(LAYOUT_BUILD)/eco_cells.txt flow/report_eco.tcl
+	$(call eco_stage,flow/report_eco.tcl,report_eco)
+	@head -12 $@
+
+eco-report: $(LAYOUT_BUILD)/reports/eco_nets.rpt
+
 endif
 
 # Targets of release 1.1
@@ -97,7 +104,7 @@ eco-synth: eco-source
 	@$(ECO_MAKE) synth
 
 eco-layout: layout-final eco-synth
-	@$(ECO_MAKE) layout-final
+	@$(ECO_MAKE) layout-final eco-report
 
 # Edit stage alone, on the databases already built
 eco-edit:

@@ -109,3 +109,29 @@ patch = "tests/cases/eco_faults/gated_leaf.patch"
 command = "make eco-edit"
 says = "FAIL clock leaf"
 needs = ["build/layout/10_finish.odb"]
+
+# Own targets on the frozen figures, from the trial ECO run eco-1 with a margin
+# The trial added 94 cells (4 flops, 79 gates and 11 repair buffers), removed, resized and
+# moved none, and sign-off counted 290 nets rerouted: the 186 nets on new cells and the
+# neighbours that the router moved. Half as much again allows for repair, antenna and hold
+# cells and for router moves in a later run. The ECO removes and resizes no released cell, and
+# moves none, so those stay at 0.
+[[goal]]
+figure = "cells_added"
+max = 141
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 435
