@@ -310,3 +310,60 @@ The answers to S5 and C2 grew the grant record to 17 entries, lengthened the lin
      - synthesis run ``synth-2``
 
 The review found the RTT bound of 528 cycles, the early-burst limit, the aliasing of the 12-bit arrival times, the outline and stacking arithmetic, the chain capacity and the pin counts sound. The 20- and 36-cycle bounds on ``reg_ack`` could not be recomputed from the plan, because the Units give no handshake latencies.
+
+Review of the release 1.1 ECO
+-----------------------------
+
+Release 1.1 adds the trigger mask to the signed-off release 1.0 by a functional ECO on its routed database. One reviewer who had no part in the plan read the requirements, the plan's section on release 1.1, the released Interface, RTL and flow, and the sign-off command's notes on frozen checks and ECOs. The function held, and E1 to E4 lie in the ECO's mechanics. E5 to E8 were found afterwards, when the Interface and the integration notes were written for release 1.1, by working concrete cases through the RTL patch. The Specification carries the fixes of E1 to E4 under Release 1.1, and the Interface and the integration notes carry those of E5 to E8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The mask flops sit in the register unit over the keep-out, and channel 3's ``fan_cmd`` flops in the east of the south band, up to about 1,330 um away. One new net crosses that gap to 17 gate pins. At 0.14 to 0.21 fF/um an unbuffered net longer than about 900 um exceeds the 0.115 pF that an sdfrtp_1 may drive at ss and the 1.5 ns slew limit, so a stage that repairs only antennas and hold fails the slew and capacitance check.
+     - The ECO stage repairs slew, capacitance and setup on the new and changed nets by buffering, before it routes.
+     - ECO runs eco-1 and release-1.1 (lengths, buffers and slews of the new nets), slew and capacitance items of the ECO configuration
+   * - E2
+     - medium
+     - The ranging units' gated arithmetic clocks have leaves beside the register unit. Hung on channel 2's gated leaf while channel 2 is idle, the mask flops miss the one-cycle write strobe of CONTROL = 0x0001_0001, so the mask stays clear and bit 16 reads back clear. Scan shift still passes, because the gate's test enable is ``scan_en``.
+     - The new flops hang on the ungated ``clk_line`` leaf that clocks ``channel_enable`` and ``sched_enable``. The stage checks this and stops otherwise.
+     - the stage's clock leaf check, which fails on the planted case ``gated_leaf``, equivalence on the ECO configuration, ``test=trigger_mask`` on the ECO netlist
+   * - E3
+     - medium
+     - Only a sky130 configuration was planned for release 1.1, so ``make signoff`` would sign off the 1.0 IHP netlist, and the hand-off would ship it beside a 1.1 block that masks on bit 16. The ECO stage also wrote only the GDS, while the hand-off reads the final database, DEF, netlist, SPEF and report.
+     - Release 1.1 has an IHP configuration on the patched RTL, run by ``make signoff``. The ECO stage writes every view that the hand-off reads, and the hand-off builds from the 1.1 outputs.
+     - ``make signoff``'s two sign-off runs of release 1.1 (run release-1.1), the hand-off manifest naming the 1.1 builds
+   * - E4
+     - medium
+     - Targets set from the synthesized cone (about 4 flops, 64 gates and the read-back) miss for certain. The cells added also count repair and hold buffers, and the nets rerouted count the clock leaf, line reset and ``scan_en`` nets that gain sinks, the restitched chain nets and the neighbours that the router moves.
+     - The bounds on cells added, cells removed and nets rerouted come from a trial ECO run with a stated margin, and no cell may move.
+     - trial run eco-1, goals of the ECO configuration
+   * - E5
+     - high
+     - Release 1.0 ignores CONTROL bits above the scheduler enables and reads them as 0, so software may write 0xFFFFFFFF to enable every channel and scheduler. On release 1.1 that write also sets every TRIGGER_MASK bit, and every channel sends 16'h0000 in place of its commands until CONTROL is written again. The 1.0 testbench writes it in ``test=round_robin``, and that run fails on the patched RTL with every channel's trigger field 0000 after the write, while it passes on release 1.0.
+     - None in the design, because the plan puts the mask in CONTROL. The Interface states what 1.0 did with these bits, that bits outside a field are written as 0 and that CONTROL is changed by read, modify and write, and the integration notes name the case for the chip's software.
+     - ``test=round_robin`` on the 1.1 configuration, whose model must predict the masked words, ``test=trigger_mask`` (read-back)
+   * - E6
+     - medium
+     - Channel 2 is masked for maintenance (CONTROL = 0x0004_0F0F). Software written for 1.0 then stops the scheduler of channel 0 with a write of 0x0000_0E0F. That write also clears bit 18, and channel 2 carries commands again from the trigger sampled at ``X - 1``.
+     - None in the design, because a CONTROL write writes all three fields. The Interface and the integration notes tell software to read CONTROL, change one field and write the word back.
+     - none, a rule for the user
+   * - E7
+     - medium
+     - Channel 1 is masked, and ``rst_line_n`` pulses. The reset clears the mask, and a CONTROL write raised during the reset takes effect at line time 3 at the earliest. The triggers sampled at line times 0 and 1 therefore reach every tree, as do all later ones until the write lands. A write acknowledged just before the reset is undone by it.
+     - None in the design, because the mask is configuration and follows the line reset like the rest. The Interface gives the two line times and tells you to hold ``trig_cmd`` at 16'h0000 until the write is acknowledged where a tree must receive no trigger. The integration notes tell software to write the mask again after every line reset.
+     - none, stated for the user
+   * - E8
+     - medium
+     - A tester program made for release 1.0 shifts through the line chain that took the four mask flops. That chain is four flops longer, so every bit beyond the point where they enter arrives four shifts late and the unload compare fails.
+     - The integration notes say that the chain is longer in release 1.1, and that patterns are generated on the 1.1 final netlist with the chain order that the ECO stage reports.
+     - scan shift through every chain on the ECO netlist, in run release-1.1
+
+The review found sound the masked and unmasked words, scrambling and CRC, ``trig_valid`` and frame counting, the 5-cycle latency (a write that takes effect at line edge ``X`` first masks the trigger sampled at ``X - 1``), the read-back, the request and acknowledge window around the switch, a line reset during a write, the first cycle after each reset, ``test_mode``, the chain lengths, the constraints, and that release 1.0 rebuilds unchanged. E7 adds what a line reset does to a masked tree.

@@ -6,7 +6,7 @@ euraquilo-olt is delivered as one hard block on sky130_fd_sc_hd, with an IHP SG1
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff/`` from the routed block, after the layout flow and synthesis have run where their inputs changed. No view is committed to the repository.
+``make handoff`` builds every view into ``build/handoff/`` from the routed block, after the layout flow and synthesis have run where their inputs changed. From release 1.1 the routed block is the ECO database, as the next section describes. No view is committed to the repository.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +45,17 @@ The target ends by reading the abstract and the three models back in OpenROAD an
 It then reads every other view back with a tool that uses it, and fails on any error. KLayout reads the GDS and compares its top cell, outline and SRAM layouts with the final DEF and the kit. OpenROAD links both netlists against their kit's views, reads each corner's SPEF onto the final netlist, and reads each mode's constraints. No net with loads may lack parasitics, and no constraint may match nothing. Each model is also timed in OpenROAD and compared with the flat block at its corner, port by port, under the functional constraints without drivers and with zero port delays. Every setup and hold time and every clock-to-output delay must agree within 20 ps or 1%, whichever is larger. ``MANIFEST.txt`` is written only after all of this has passed.
 
 Every arc of the Liberty models that passes through an SRAM rests on the macros' typical-only view, so its figures are estimates. The IHP netlist is synthesized only, without scan, and is meant for comparison. It is not a layout view. What changed between the kits is set out in Kit changes.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a trigger mask per channel in the CONTROL register and replaces every view of release 1.0. The GDS, LEF, Liberty models, sky130 netlist, SPEF and SDC are built from the ECO database, and the IHP netlist is that of the patched RTL. ``MANIFEST.txt`` names the build they come from. The outline, pins and pin order, ports, clocks and constraints are those of release 1.0, and the ECO's sign-off holds the layout to them, so your floorplan, connections and chip constraints need no change. The power, IR drop and scan figures on this page were measured on release 1.0 (run route-6).
+
+From release 1.1, CONTROL holds TRIGGER_MASK in bits [16+C-1:16], beside the channel enables and scheduler enables. While a channel's bit is set, its line words carry no trigger command, and its grants, ranging and upstream traffic go on as before. The mask is clear after the line reset, so software that never writes it sees the behaviour of release 1.0. Check your register software for these cases, which the Interface gives under Register port, Registers:
+
+- A write of ones above the scheduler enables, such as 0xFFFFFFFF to enable everything, was harmless on release 1.0. On release 1.1 it masks the triggers of every channel whose bit it sets.
+- A CONTROL write writes all three fields, so a write of the enables with zeros in the mask field unmasks every channel. Read CONTROL, change the field you mean and write the word back, and let only one program at a time do this.
+- The line reset clears the mask, so write it again after every line reset. The triggers sampled in the first two line times after the reset are sent unmasked in any case, as the Interface gives under Downstream, Trigger mask changes.
 
 Pins
 ----
@@ -218,6 +229,8 @@ The block is full scan, with eight chains stitched by placement. No chain mixes 
 To shift, set ``scan_en`` and ``test_mode`` high, hold ``rst_line_n`` and ``rst_reg_n`` high, and run both clocks at the shift rate. The tester has 20 ns of each period at every port. ``scan_en`` is also the test enable of every clock gate, so every gated flop shifts. In functional operation, hold ``scan_en`` and ``test_mode`` low.
 
 ``test_mode`` bypasses the two reset synchronizers, so the tester drives the flops' resets directly from ``rst_line_n`` and ``rst_reg_n``. Only the functional and shift modes are constrained, and a capture cycle (``scan_en`` low, ``test_mode`` high) has no constraints of its own. The RTL ties ``scan_out`` low. Only the final netlist connects it to the chains, so run scan patterns against that netlist, with the chain order that the scan stage reports.
+
+In release 1.1 the ECO stitches the four mask flops into the line chain that passes nearest the register unit. That chain is four flops longer than the table gives, and its order changes from the point where they enter. Generate your patterns on the 1.1 final netlist, with the chain order that the ECO stage reports, because patterns made for release 1.0 do not fit that chain.
 
 PLL keep-out
 ------------

@@ -1,7 +1,7 @@
 Interface
 =========
 
-euraquilo-olt terminates four timing-PON trees. Each channel sends one 32-bit line word per line clock cycle to its PHY and receives 80 oversampled PHY samples per cycle from the nodes on its tree. This page gives everything that can be seen at the block's ports and registers, with enough timing to verify the block from outside. Times are counted in rising edges of ``clk_line`` unless a register clock is named.
+euraquilo-olt terminates four timing-PON trees. Each channel sends one 32-bit line word per line clock cycle to its PHY and receives 80 oversampled PHY samples per cycle from the nodes on its tree. This page gives everything that can be seen at the block's ports and registers, with enough timing to verify the block from outside. Times are counted in rising edges of ``clk_line`` unless a register clock is named. The page describes release 1.1, and where release 1.0 behaves differently the text says so.
 
 Ports
 -----
@@ -124,7 +124,9 @@ Downstream
 Frames and line words
 ~~~~~~~~~~~~~~~~~~~~~
 
-The trigger command sampled at line time ``t`` goes into the line word ``w = t mod 32`` of frame ``f = t / 32`` (frame numbers count from 0 and wrap at 4096). That word is loaded into the output register at edge ``t + 4`` and is seen on ``phy_tx_word`` at edge ``t + 5``. Before word 0 of frame 0 arrives, the output is the idle pattern. Every channel carries the same trigger command in the same word at the same edge.
+The trigger command sampled at line time ``t`` goes into the line word ``w = t mod 32`` of frame ``f = t / 32`` (frame numbers count from 0 and wrap at 4096). That word is loaded into the output register at edge ``t + 4`` and is seen on ``phy_tx_word`` at edge ``t + 5``. Before word 0 of frame 0 arrives, the output is the idle pattern. Every channel carries the same trigger command in the same word at the same edge, unless its trigger is masked.
+
+From release 1.1, a channel whose TRIGGER_MASK bit is set in CONTROL carries 16'h0000 in the trigger field of each of its words in place of the command. The field is zero before scrambling, so on the line its 16 bits equal the scrambler's output for their positions. The control field, the scrambler and the CRC follow the same rules as for any other word, and the CRC is taken over the zeroed field as it is sent. A masked word keeps its place, so word and frame numbering run on unchanged, and the unmasked channels carry the command in the same word at the same edge as before. Release 1.0 has no mask.
 
 Each word is ``{trigger[15:0], control[15:0]}`` before scrambling. The control field depends on the word's position in its frame:
 
@@ -164,6 +166,15 @@ Grants for a channel are sent only while that channel's scheduler enable is set 
 A grant is sent in the first word, at or after the end of the previous grant's slot (the previous grant's line time plus its slot length), that lies in words 1 to 30 and finds fewer than 17 grants outstanding on the channel. The outstanding grants are counted when that word is built, at edge ``g + 3``, so a burst detected at ``g`` already counts. While the record has a place, the first grant after the scheduler enable is set goes out within 40 cycles, and with slots of 32 cycles or more consecutive grants follow each other by exactly the slot length unless a grant would fall on word 0 or 31, in which case it moves to the next word 1. When the record has no place, the grant waits as described under Time stamp and node state.
 
 The grant's line time ``g`` is the line time of the trigger in its word. The node's burst is expected with its delimiter at line time ``E = g + RTT``, where RTT is the equalized round trip from the RTT register, read when the grant is sent.
+
+Trigger mask changes
+~~~~~~~~~~~~~~~~~~~~
+
+A CONTROL write takes effect at one ``clk_line`` edge, called ``X`` here, at which the line side loads the channel enables, the scheduler enables and the trigger mask together. The new mask applies first to the trigger sampled at line time ``X - 1``, whose line word is seen on ``phy_tx_word`` at edge ``X + 4``. Every trigger sampled earlier is sent with the old mask. The trigger latency stays 5 cycles on every channel, masked or not.
+
+At the ports, ``X`` lies after the first ``clk_reg`` edge that samples ``reg_req`` high for the write and before the ``clk_reg`` edge at which ``reg_ack`` is first seen high. Inside that window you cannot tell from the ports which trigger is the first to be masked or unmasked. You can only rely on each channel whose bit the write changes switching once, between two whole words. Words whose triggers were sampled before the window follow the old mask, and words whose triggers were sampled after it follow the new one.
+
+The line reset clears the mask. The triggers sampled at line times 0 and 1 are therefore sent unmasked on every channel, even when the CONTROL write that masks them again was raised during the reset, because such a write takes effect at line time 3 at the earliest. Until that write is acknowledged, you cannot count on any channel being masked. If a tree must receive no trigger across a line reset, hold ``trig_cmd`` at 16'h0000 from the reset until that write is acknowledged.
 
 Upstream
 --------
@@ -278,8 +289,8 @@ Addresses are word addresses. ``ch`` is a channel number below C.
    * - 0x001
      - CONTROL
      - RW
-     - channel enables set, scheduler enables clear
-     - [C-1:0] channel enable, [8+C-1:8] scheduler enable per channel
+     - channel enables set, scheduler enables and trigger mask clear
+     - [C-1:0] channel enable, [8+C-1:8] scheduler enable, [16+C-1:16] TRIGGER_MASK (from release 1.1), one bit per channel in each field
    * - 0x002
      - RTT
      - RW
@@ -356,7 +367,11 @@ Addresses are word addresses. ``ch`` is a channel number below C.
      - not reset
      - OFFSET, PHASE, DRIFT, SLOT (words 0 to 3)
 
-Counters are 12 bits wide in bits 11 to 0 and stop at 0xFFF. A count and its clear meeting in one cycle leave the counter at 0. A configuration write takes effect from the next cycle: the channel enable at the next burst boundary, the scheduler enable and node map at the next choice of node, RTT for grants sent after it, LOCK_COUNT for bursts detected after it.
+Counters are 12 bits wide in bits 11 to 0 and stop at 0xFFF. A count and its clear meeting in one cycle leave the counter at 0. Bits outside a register's fields ignore writes and read as 0, and you should write them as 0.
+
+A configuration write takes effect from the next cycle: the channel enable at the next burst boundary, the scheduler enable and node map at the next choice of node, RTT for grants sent after it, LOCK_COUNT for bursts detected after it. The trigger mask applies from the trigger sampled one edge before the edge at which the write takes effect, as described under Downstream, Trigger mask changes.
+
+A CONTROL write writes all three of its fields. From release 1.1, bits [16+C-1:16] are TRIGGER_MASK. In release 1.0 these bits are ignored and read as 0, so software written for 1.0 that writes ones there (for example 0xFFFFFFFF to enable everything) masks the triggers of those channels on release 1.1. A write with zeros there clears any mask that was set. To change one field, read CONTROL, change that field and write the word back.
 
 Node state access order
 ~~~~~~~~~~~~~~~~~~~~~~~

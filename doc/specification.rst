@@ -1,7 +1,7 @@
 Specification
 =============
 
-euraquilo-olt is the line terminal of a timing passive optical network. It drives four PON trees, each shared in time slots by up to 64 front-end nodes. Downstream, every channel sends one 32-bit line word per line clock cycle, carrying a trigger command and a control field that holds frame headers, slot grants and a CRC. Upstream, every channel receives the nodes' oversampled 8b10b bursts, aligns and decodes them, time-stamps each burst against the grant that asked for it, tracks each node's offset and drift, and hands the payload to a readout link. A shared scheduler grants slots round-robin across the registered nodes, and a request/acknowledge register port gives access to configuration, status and node state.
+euraquilo-olt is the line terminal of a timing passive optical network. It drives four PON trees, each shared in time slots by up to 64 front-end nodes. Downstream, every channel sends one 32-bit line word per line clock cycle, carrying a trigger command and a control field that holds frame headers, slot grants and a CRC. Upstream, every channel receives the nodes' oversampled 8b10b bursts, aligns and decodes them, time-stamps each burst against the grant that asked for it, tracks each node's offset and drift, and hands the payload to a readout link. A shared scheduler grants slots round-robin across the registered nodes, and a request/acknowledge register port gives access to configuration, status and node state. From release 1.1, a trigger mask per channel lets a tree under commissioning or maintenance keep its grants, ranging and upstream traffic while it receives no trigger commands.
 
 The block closes on sky130_fd_sc_hd. The same RTL also synthesizes on IHP SG13G2 as a reference netlist, and the only kit-specific code is in the memory and clock gate wrappers. You will find what is seen at the ports and registers in the Interface, and each unit's ports and pipeline stages in Units.
 
@@ -70,7 +70,7 @@ Data flow
 Downstream
 ~~~~~~~~~~
 
-The trigger command enters ``u_trigger`` at the west pins. Two fan-out registers per channel carry it across the die toward the channel slices, so that each copy can be placed on its way. In each channel the framer merges the command with the control field, scrambles the word and loads it into the line word output register beside the PHY pins. The latency is fixed and the same on every channel. The stage-by-stage pipeline is in Units under Downstream pipeline, and the frame, scrambler and CRC are in the Interface under Downstream.
+The trigger command enters ``u_trigger`` at the west pins. Two fan-out registers per channel carry it across the die toward the channel slices, so that each copy can be placed on its way. In each channel the framer merges the command with the control field, scrambles the word and loads it into the line word output register beside the PHY pins. The latency is fixed and the same on every channel. From release 1.1, the second fan-out register of a masked channel loads zeros in place of the command, which leaves the latency unchanged. The stage-by-stage pipeline is in Units under Downstream pipeline, and the frame, scrambler and CRC are in the Interface under Downstream.
 
 Grants reach the framer through a one-entry mailbox that the scheduler refills for each channel in turn. When the framer places a grant in a word, it also pushes the grant and its line time into the ranging unit's record of outstanding grants, so the expected arrival of every burst is known before the burst starts.
 
@@ -479,3 +479,45 @@ The workload run prints these figures:
 The two latencies are the fixed-latency points. The testbench fails unless every trigger and every burst meets them exactly, so a pass on a netlist shows the same counts as on the RTL. A project script runs the testbench on the IHP synthesized netlist and on the sky130 final netlist and compares their figure lines, which shows that both kits give identical cycle counts.
 
 Sign-off runs the testbench on the RTL and the sky130 netlists with coverage and mutants, equivalence, clock-domain crossings, timing in both modes at both corners with extracted parasitics, electrical rules, the power grid and static IR, DRC and LVS. The IHP reference is synthesis only. Its sign-off covers the design description, the testbench on the RTL, the cell count and an early check of its netlist's constraints. Project scripts cover the rest: a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, the netlist comparison above, and a check in CI that holds the placed design to the floorplan and scan targets on this page (utilization, keep-out, pin sides, macro orientation, chains and routing layers).
+
+Release 1.1
+-----------
+
+Trigger mask
+~~~~~~~~~~~~
+
+Release 1.1 adds one function to release 1.0. CONTROL bits [16+C-1:16] become TRIGGER_MASK, one bit per channel, read and write, and cleared by the line reset like the rest of the configuration, so software that never writes them sees no change. While a channel's bit is set, every line word of that channel carries 16'h0000 in its trigger field in place of the command, and the rest of the word is built as before. The Interface specifies the register under Registers and the masked words and the timing of a change under Downstream.
+
+The mask is applied in the trigger fan-out, as a gate on the input of each channel's second fan-out register (``fan_cmd``), so no cycle is added, the trigger latency stays 5 cycles and no other path deepens. ``trig_valid`` is not masked, so the framer counts words and frames as before. The mask flops sit in the register unit beside the channel and scheduler enables and drive the gates as an ordinary single-cycle path on ``clk_line``. The release adds no port, clock, crossing or timing exception. Units gives the gate and the flops under olt_trigger and olt_regs.
+
+Build as an ECO
+~~~~~~~~~~~~~~~
+
+Release 1.0 (commit f3d8a7c) is signed off and handed off. Its RTL, testbench, model, constraints and flow scripts stay as released, so that make still rebuilds its routed database and signs it off. The RTL change is a patch in ``eco/trigger_mask``, which make applies to a copy of the sources in the build folder. The patched copy is synthesized on both kits. The sky130 netlist is the synthesized netlist of the ECO's sign-off configuration, and the IHP netlist is the IHP reference of release 1.1.
+
+The ECO is a scripted stage of the flow, run by make on the routed 1.0 database, which make first rebuilds with the unchanged 1.0 scripts. The stage takes these steps:
+
+1. Add the four mask flops as scan flops with the line reset, and the changed gates of the ``fan_cmd`` input cones and of the CONTROL read-back, and place them with every unchanged cell locked.
+2. Connect the new flops to the ungated ``clk_line`` leaf that clocks ``channel_enable`` and ``sched_enable``. The stage checks this and stops if a new flop lands on a leaf behind a channel's clock gate, because there the flop would miss the one-cycle write strobe while that channel's clock is stopped (review finding E2).
+3. Stitch the new flops into the line scan chain that passes nearest, so that every chain stays at 1,020 flops or fewer.
+4. Repair slew, capacitance and setup on the new and changed nets by buffering, before routing. The new nets run from the register unit over the keep-out to the fan-out registers placed toward each channel, channel 3's in the east of the south band, which is too far for an unbuffered net (review finding E1).
+5. Route incrementally, repair antennas and hold, fill and extract.
+6. Write the final report, DEF, netlist, SPEF for each corner and GDS.
+
+The hand-off views of release 1.1 are built from these outputs, and the hand-off's IHP netlist is that of the patched RTL. The ECO netlist is proven equal to the synthesized patched RTL.
+
+Sign-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 has two sign-off configurations of its own, one for the sky130 ECO and one for the IHP reference. Both include the locked limits of release 1.0 and describe the patched copy. The IHP configuration runs lock, design, bench and size on the IHP netlist of the patched RTL, as for the 1.0 reference.
+
+The ECO configuration holds the final layout to the routed 1.0 database. These must be unchanged: the outline, the pins and their order, the ports, the position of every cell of the 1.0 database, and the clock tree apart from the new sinks. Its own targets allow no moved cell and bound the cells added, the cells removed and the nets rerouted. The bounds come from the trial ECO run eco-1 with a margin, because the rerouted nets include nets that no synthesis sees (the clock leaf, line reset and ``scan_en`` nets that gain sinks, the restitched chain nets and the neighbours that the router moves), and the added cells include repair and hold buffers (review finding E4).
+
+``make signoff`` builds and signs off release 1.0 and its IHP reference first, then the ECO and the 1.1 IHP reference. The release run is recorded as release-1.1.
+
+Verification of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench and the model of release 1.1 are patched in the same way as the RTL. The bench run ``test=trigger_mask`` masks and unmasks channels in running traffic. Outside the window of each CONTROL write it predicts every masked and unmasked word, and inside the window it accepts only one switch per channel and per write, at a whole word. The 1.0 runs stay in the bench. Among them, ``test=round_robin`` writes all ones to CONTROL, which on release 1.1 also masks every channel until CONTROL is written back (review finding E5). The planted faults ``wrong_channel``, ``crc_unmasked`` and ``mask_kept`` must each make the bench fail.
+
+The project's own checks run on the ECO database as on release 1.0: the scan shift through every chain (the new flops in theirs), the four-state reset check, the floorplan and scan targets, the port register skew, the pin table, and the testbench on the 1.1 IHP reference and the sky130 ECO netlist with identical figures.

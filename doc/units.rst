@@ -72,10 +72,13 @@ olt_trigger
      input  logic                    clk,
      input  logic                    rst_n,
      input  logic [15:0]             trig_cmd,
+     input  logic [CHANNELS-1:0]     trigger_mask,
      output logic [16*CHANNELS-1:0]  fan_cmd,
      output logic [CHANNELS-1:0]     fan_valid);
 
 Stage 1 registers ``trig_cmd`` at the west pins. Stages 2 and 3 are duplicated per channel so that each copy can be placed toward its channel. The command sampled at edge ``t`` is on ``fan_cmd`` after edge ``t + 2``. ``fan_valid`` follows the same pipeline from a 1 entered at every edge out of reset, so it is first high for the command sampled at line time 0.
+
+From release 1.1, stage 3 loads each channel's copy through a gate on its input. While the channel's ``trigger_mask`` bit is high, the stage loads 16'h0000 in place of the command. The gate adds no stage and lengthens no other path. The mask present at the edge that loads stage 3 decides, so a mask loaded at edge ``X`` applies first to the command sampled at ``X - 1``. ``fan_valid`` is not gated, and the framer counts a masked word like any other. The ``trigger_mask`` input comes from flops in ``olt_regs`` on the free ``clk_line``, and reaches the gates as an ordinary single-cycle path.
 
 olt_framer
 ----------
@@ -264,6 +267,7 @@ olt_regs
      output logic [31:0]             reg_rdata,
      output logic [CHANNELS-1:0]     channel_enable,
      output logic [CHANNELS-1:0]     sched_enable,
+     output logic [CHANNELS-1:0]     trigger_mask,
      output logic [9:0]              rtt,
      output logic [6:0]              lock_count,
      output logic                    map_write,
@@ -292,6 +296,8 @@ olt_regs
      input  logic [CHANNELS-1:0]     unsolicited);
 
 On ``clk_reg`` the unit holds the request flop, the holding flops of direction, address and write data (45 flops without reset), the acknowledge synchronizer, the read data capture register and ``reg_ack``. The request flop is cleared by ``rst_reg_n`` and by a low ``reg_req``, and it is set from ``reg_req`` only while it, ``reg_ack`` and the synchronized acknowledge are all low. The holding flops load at that same edge, so they change only while the line side is idle. The acknowledge synchronizer resets to 1, so after a register reset no request is taken until the line side has shown its acknowledge low. The request flop, not the pin, crosses into the line domain. The line side starts an access when the synchronized request is high, its sequencer is idle and its acknowledge is low, and it then captures direction, address and write data from the holding flops. If the synchronized request falls during an access, which a register reset causes, the access is marked withdrawn. It still completes, but it raises no acknowledge, and the next access starts only after it, so an old access never acknowledges a new request. Because ``rst_reg_n`` is released through a synchronizer, the request flop stays low for at least one ``clk_reg`` cycle after any reset pulse, long enough for the line side to see it fall. Configuration, status counters and the access sequencer live in the line domain. Status inputs are one-cycle pulses from the channels, ``code_errors`` a count of 0 to 2.
+
+A CONTROL write loads ``channel_enable``, ``sched_enable`` and, from release 1.1, ``trigger_mask`` at the edge that ends the access's decode cycle, the same edge at which the line acknowledge rises. The three fields are cleared or set by the line reset like the rest of the configuration (``channel_enable`` set, the others clear), and a CONTROL read returns the trigger mask from bit 16, the scheduler enables from bit 8 and the channel enables from bit 0, with zeros between. The four ``trigger_mask`` flops are the only flops that release 1.1 adds.
 
 olt_channel and euraquilo_olt
 -----------------------------
@@ -342,7 +348,7 @@ Downstream pipeline
      - 2, first fan-out register, one per channel
      - trigger
    * - ``t + 2``
-     - 3, second fan-out register, one per channel
+     - 3, second fan-out register, one per channel, loaded through the trigger mask gate (release 1.1)
      - trigger
    * - ``t + 3``
      - 4, merge and scramble
@@ -357,4 +363,4 @@ Downstream pipeline
 Register budget
 ---------------
 
-Scan stitches at most 1,020 flops a chain and puts seven chains on ``clk_line``, so the line domain can hold at most 7,140 flops. The synthesis run synth-2 measured 1,506 flops a channel and 1,083 in the shared units, of which 83 are the ``clk_reg`` flops of the eighth chain, so the line domain holds 7,024. Per-channel status counters live in ``olt_regs``.
+Scan stitches at most 1,020 flops a chain and puts seven chains on ``clk_line``, so the line domain can hold at most 7,140 flops. The synthesis run synth-2 measured 1,506 flops a channel and 1,083 in the shared units, of which 83 are the ``clk_reg`` flops of the eighth chain, so the line domain holds 7,024. Per-channel status counters live in ``olt_regs``. Release 1.1 adds the four line flops of the trigger mask, which the line chains hold within the same 1,020-flop limit.

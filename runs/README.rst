@@ -132,3 +132,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - 2,636 global route (adjusted capacity)
      - 0
      - 0.374
+   * - `eco-1 <eco-1.rst>`_
+     - 701fd9a
+     - trigger mask ECO on the 1.0 database, sign-off of the layout (no bench yet)
+     - +0.652 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0 (ECO global route)
+     - 0
+     - 0.375

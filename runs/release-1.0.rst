@@ -85,6 +85,42 @@ Hand-off manifest
    euraquilo_olt_shift.sdc                    353165  300a79648659d3f6d69da0fe674664cc95de68520e9fb0603c6a25fd777b064f
    euraquilo_olt_ihp.v                       9925217  2a588dad66d0abafa40603d985652d1d52c8e1c5c6770d1ee8139e86da74903a
 
+Worst paths
+-----------
+
+The five worst setup paths at ss_100C_1v60 and hold paths at ff_n40C_1v95 in each mode, from the sign-off timing reports of the confirming run at 3b124cc (below), whose database and figures equal the release run's. ``make worst-paths`` (scripts/worst_paths.py) lists them after every sign-off run. In shift mode the register port inputs keep the same minimum input delay (0 ns), so the worst hold paths are the functional ones.
+
+.. code-block:: text
+
+   setup, mode func, ss_100C_1v60: 5 worst
+      slack  start -> end
+      0.704  g_channel[2].u_channel.u_ranging.update_expected[1]$_DFFE_PP_ -> g_channel[2].u_channel.u_ranging.cycle_difference[11]$_DFF_P_
+      0.730  g_channel[3].u_channel.u_ranging.drift[0]$_DFFE_PP_ -> g_channel[3].u_channel.u_ranging.drift_next[30]$_DFF_P_
+      0.783  g_channel[3].u_channel.u_ranging.drift[0]$_DFFE_PP_ -> g_channel[3].u_channel.u_ranging.drift_next[31]$_DFF_P_
+      0.853  g_channel[1].u_channel.u_ranging.reference_quarter[0]$_DFFE_PP_ -> g_channel[1].u_channel.u_ranging.filter_sum[29]$_DFF_P_
+      0.864  g_channel[2].u_channel.u_ranging.update_expected[1]$_DFFE_PP_ -> g_channel[2].u_channel.u_ranging.cycle_difference[10]$_DFF_P_
+   setup, mode shift, ss_100C_1v60: 5 worst
+      slack  start -> end
+     22.369  g_channel[2].u_channel.u_ranging.u_node_ram.u_macro -> g_channel[2].u_channel.u_ranging.u_node_ram.rdata[23]$_DFFE_PP_
+     22.401  g_channel[2].u_channel.u_ranging.u_node_ram.u_macro -> g_channel[2].u_channel.u_ranging.u_node_ram.rdata[21]$_DFFE_PP_
+     22.406  g_channel[3].u_channel.u_ranging.u_node_ram.u_macro -> g_channel[3].u_channel.u_ranging.u_node_ram.rdata[30]$_DFFE_PP_
+     22.427  g_channel[2].u_channel.u_ranging.u_node_ram.u_macro -> g_channel[2].u_channel.u_ranging.u_node_ram.rdata[19]$_DFFE_PP_
+     22.444  g_channel[2].u_channel.u_ranging.u_node_ram.u_macro -> g_channel[2].u_channel.u_ranging.u_node_ram.rdata[28]$_DFFE_PP_
+   hold, mode func, ff_n40C_1v95: 5 worst
+      slack  start -> end
+      0.097  reg_wdata[7] -> u_regs.held_data[7]$_DFFE_PP_
+      0.101  reg_wdata[16] -> u_regs.held_data[16]$_DFFE_PP_
+      0.103  reg_write -> u_regs.held_write$_DFFE_PP_
+      0.108  reg_addr[11] -> u_regs.held_address[11]$_DFFE_PP_
+      0.110  reg_addr[8] -> u_regs.held_address[8]$_DFFE_PP_
+   hold, mode shift, ff_n40C_1v95: 5 worst
+      slack  start -> end
+      0.097  reg_wdata[7] -> u_regs.held_data[7]$_DFFE_PP_
+      0.101  reg_wdata[16] -> u_regs.held_data[16]$_DFFE_PP_
+      0.103  reg_write -> u_regs.held_write$_DFFE_PP_
+      0.108  reg_addr[11] -> u_regs.held_address[11]$_DFFE_PP_
+      0.110  reg_addr[8] -> u_regs.held_address[8]$_DFFE_PP_
+
 CI
 --
 
