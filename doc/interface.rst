@@ -172,7 +172,7 @@ Trigger mask changes
 
 A CONTROL write takes effect at one ``clk_line`` edge, called ``X`` here, at which the line side loads the channel enables, the scheduler enables and the trigger mask together. The new mask applies first to the trigger sampled at line time ``X - 1``, whose line word is seen on ``phy_tx_word`` at edge ``X + 4``. Every trigger sampled earlier is sent with the old mask. The trigger latency stays 5 cycles on every channel, masked or not.
 
-At the ports, ``X`` lies after the first ``clk_reg`` edge that samples ``reg_req`` high for the write and before the ``clk_reg`` edge at which ``reg_ack`` is first seen high. Inside that window you cannot tell from the ports which trigger is the first to be masked or unmasked. You can only rely on each channel whose bit the write changes switching once, between two whole words. Words whose triggers were sampled before the window follow the old mask, and words whose triggers were sampled after it follow the new one.
+At the ports, ``X`` lies after the first ``clk_reg`` edge that samples ``reg_req`` high for the write and before the ``clk_reg`` edge at which ``reg_ack`` is first seen high. Inside that window you cannot tell from the ports which trigger is the first to be masked or unmasked. You can only rely on each channel whose bit the write changes switching once, between two whole words. Words whose triggers were sampled more than one ``clk_line`` cycle before the window follow the old mask, because the trigger sampled at ``X - 1`` may be the last one ahead of the window. Words whose triggers were sampled after the window follow the new mask.
 
 The line reset clears the mask. The triggers sampled at line times 0 and 1 are therefore sent unmasked on every channel, even when the CONTROL write that masks them again was raised during the reset, because such a write takes effect at line time 3 at the earliest. Until that write is acknowledged, you cannot count on any channel being masked. If a tree must receive no trigger across a line reset, hold ``trig_cmd`` at 16'h0000 from the reset until that write is acknowledged.
 
