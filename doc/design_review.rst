@@ -282,7 +282,7 @@ The answers to S5 and C2 grew the grant record to 17 entries, lengthened the lin
      - medium
      - The load edge, and so the cut outcome, was not given for a request raised within three ``clk_reg`` edges of the fall of ``reg_ack`` or for the first request after ``rst_reg_n`` rises.
      - The Interface gives a bound for those requests (dropped only for a reset 2 ns or more before the first ``clk_line`` edge after the first edge that samples the request, either outcome after that). The testbench raises no cut request of that kind.
-     - none, stated for the user
+     - ``test=trigger_mask``: a line reset with every channel masked clears the mask, a mask write raised in the first ``clk_reg`` cycle after it is carried out, and ten mask writes cut by a line reset across their handshake end as the Interface gives; planted fault ``mask_kept``
    * - W5
      - medium
      - With a full record the first grant after an enable can wait hundreds of cycles and grants do not keep the slot length, which the Grants section did not say, and the record also fills with every node answering above RTT 553 to 557.
@@ -354,12 +354,12 @@ Release 1.1 adds the trigger mask to the signed-off release 1.0 by a functional 
      - medium
      - Channel 2 is masked for maintenance (CONTROL = 0x0004_0F0F). Software written for 1.0 then stops the scheduler of channel 0 with a write of 0x0000_0E0F. That write also clears bit 18, and channel 2 carries commands again from the trigger sampled at ``X - 1``.
      - None in the design, because a CONTROL write writes all three fields. The Interface and the integration notes tell software to read CONTROL, change one field and write the word back.
-     - none, a rule for the user
+     - ``test=trigger_mask``, whose writes set the enables and the mask together and unmask channels with the enables kept
    * - E7
      - medium
      - Channel 1 is masked, and ``rst_line_n`` pulses. The reset clears the mask, and a CONTROL write raised during the reset takes effect at line time 3 at the earliest. The triggers sampled at line times 0 and 1 therefore reach every tree, as do all later ones until the write lands. A write acknowledged just before the reset is undone by it.
      - None in the design, because the mask is configuration and follows the line reset like the rest. The Interface gives the two line times and tells you to hold ``trig_cmd`` at 16'h0000 until the write is acknowledged where a tree must receive no trigger. The integration notes tell software to write the mask again after every line reset.
-     - none, stated for the user
+     - ``test=trigger_mask``: a line reset with every channel masked clears the mask, a mask write raised in the first ``clk_reg`` cycle after it is carried out, and ten mask writes cut by a line reset across their handshake end as the Interface gives; planted fault ``mask_kept``
    * - E8
      - medium
      - A tester program made for release 1.0 shifts through the line chain that took the four mask flops. That chain is four flops longer, so every bit beyond the point where they enter arrives four shifts late and the unload compare fails.
