@@ -17,3 +17,21 @@ euraquilo_olt,setup_slack_ns,0.704437
 euraquilo_olt,synth_cells,23295
 euraquilo_olt,timed_endpoints,37534
 euraquilo_olt,wire_length_um,2.29955e+06
+euraquilo_olt_trigger_mask,bench_cycles,5535
+euraquilo_olt_trigger_mask,bench_lock_cycles,4
+euraquilo_olt_trigger_mask,bench_payload_bits_per_cycle,16
+euraquilo_olt_trigger_mask,bench_trigger_latency_cycles,5
+euraquilo_olt_trigger_mask,bench_upstream_latency_cycles,16
+euraquilo_olt_trigger_mask,cell_area_um2,374985
+euraquilo_olt_trigger_mask,core_area_um2,3.27936e+06
+euraquilo_olt_trigger_mask,die_area_um2,3.35967e+06
+euraquilo_olt_trigger_mask,excepted_endpoints,330
+euraquilo_olt_trigger_mask,exceptions,16
+euraquilo_olt_trigger_mask,hold_slack_ns,0.097054
+euraquilo_olt_trigger_mask,max_delays_ns,62.475
+euraquilo_olt_trigger_mask,period_ns,12.475
+euraquilo_olt_trigger_mask,power_mw,146.682
+euraquilo_olt_trigger_mask,setup_slack_ns,0.65226
+euraquilo_olt_trigger_mask,synth_cells,23420
+euraquilo_olt_trigger_mask,timed_endpoints,37554
+euraquilo_olt_trigger_mask,wire_length_um,2.30963e+06
