@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off run (route-6), written by the sign-off command's ``--record`` option. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
+Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, route-6 for release 1.0 and eco-2 for the ECO of release 1.1, written by the sign-off command's ``--record`` option. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -139,5 +139,23 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - 0
      - +0.097 (sign-off)
      - 0 (ECO global route)
+     - 0
+     - 0.375
+   * - `eco-2 <eco-2.rst>`_
+     - 1bdde2b
+     - SIGNOFF PASS of the ECO configuration, recorded
+     - +0.652 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - as eco-1
+     - 0
+     - 0.375
+   * - `release-1.1 <release-1.1.rst>`_
+     - 0800c39
+     - SIGNOFF PASS of 1.0 and of the ECO under the release bars, clean checkout, 1.1 hand-off views
+     - +0.652 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - as eco-1
      - 0
      - 0.375
