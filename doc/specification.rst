@@ -500,8 +500,8 @@ The ECO is a scripted stage of the flow, run by make on the routed 1.0 database,
 1. Add the four mask flops as scan flops with the line reset, and the changed gates of the ``fan_cmd`` input cones and of the CONTROL read-back, and place them with every unchanged cell locked.
 2. Connect the new flops to the ungated ``clk_line`` leaf that clocks ``channel_enable`` and ``sched_enable``. The stage checks this and stops if a new flop lands on a leaf behind a channel's clock gate, because there the flop would miss the one-cycle write strobe while that channel's clock is stopped (review finding E2).
 3. Stitch the new flops into the line scan chain that passes nearest, so that every chain stays at 1,020 flops or fewer.
-4. Repair slew, capacitance and setup on the new and changed nets by buffering, before routing. The new nets run from the register unit over the keep-out to the fan-out registers placed toward each channel, channel 3's in the east of the south band, which is too far for an unbuffered net (review finding E1).
-5. Route incrementally, repair antennas and hold, fill and extract.
+4. Repair slew, capacitance, setup and hold on the new and changed nets by buffering, on global routes and before detailed routing, with every released cell and net held. The new nets run from the register unit over the keep-out to the fan-out registers placed toward each channel, channel 3's in the east of the south band, which is too far for an unbuffered net (review finding E1).
+5. Route incrementally, repair antennas, fill and extract. Hold is checked again on the extracted layout by the final report and by sign-off.
 6. Write the final report, DEF, netlist, SPEF for each corner and GDS.
 
 The hand-off views of release 1.1 are built from these outputs, and the hand-off's IHP netlist is that of the patched RTL. The ECO netlist is proven equal to the synthesized patched RTL.
