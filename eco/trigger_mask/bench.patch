@@ -131,7 +131,15 @@ diff -ru a/model/olt_model_pkg.sv b/model/olt_model_pkg.sv
 diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
 --- a/tb/euraquilo_olt_tb.sv
 +++ b/tb/euraquilo_olt_tb.sv
-@@ -168,6 +168,17 @@
+@@ -10,6 +10,7 @@
+   localparam int SAMPLE_HISTORY = 64;
+   localparam int ERROR_LIMIT = 12;
+   localparam int ACCESS_WINDOW = 12;
++  localparam int WRITE_BACK_CYCLES = 12;
+   localparam int ACCESS_LIMIT = 400;
+   localparam int ACK_BOUND = 20;
+   localparam int ACK_BOUND_AFTER_RESET = 36;
+@@ -168,6 +169,17 @@
    int lag_samples;
    int words_checked;
  
@@ -149,7 +157,24 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
    // samples
    bit late_toggle [CHANNELS];
    logic [79:0] sample_ring [CHANNELS][RING];
-@@ -475,6 +486,17 @@
+@@ -246,6 +258,16 @@
+   int detections [CHANNELS];
+   int delimiters [CHANNELS];
+ 
++  // last node update per channel, for a detection that meets its write-back
++  int update_delimiter [CHANNELS];
++  int update_time [CHANNELS];
++  int update_node [CHANNELS];
++  logic [31:0] update_before [CHANNELS][3];
++  bit update_before_known [CHANNELS][3];
++  logic [31:0] update_after [CHANNELS][3];
++  bit burst_collided [CHANNELS];
++  int collisions [CHANNELS];
++
+   // grant checker
+   bit grant_previous [CHANNELS];
+   int grant_previous_time [CHANNELS];
+@@ -475,6 +497,17 @@
          end
        end
      end
@@ -167,7 +192,7 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
      pending_writes.delete();
      held_writes.delete();
      pending_reads.delete();
-@@ -489,6 +511,7 @@
+@@ -489,6 +522,7 @@
      // drop the writes that the reset undid and keep requests still waiting for their acknowledge
      foreach (config_events[index]) if (config_events[index].apply_time == NEVER) kept.push_back(config_events[index]);
      config_events = kept;
@@ -175,7 +200,16 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
      shadow_control = CONTROL_RESET;
      shadow_rtt = RTT_RESET;
      shadow_lock_count = LOCK_COUNT_RESET;
-@@ -613,6 +636,10 @@
+@@ -524,6 +558,8 @@
+       burst_readout[ch] = null;
+       last_detect_time[ch] = LONG_AGO;
+       last_grant_time[ch] = LONG_AGO;
++      update_delimiter[ch] = LONG_AGO;
++      burst_collided[ch] = 1'b0;
+       zero_run_start[ch] = -1;
+       nonzero_run_start[ch] = -1;
+       detections[ch] = 0;
+@@ -613,6 +649,10 @@
        wait_bound = reg_reset_released ? ACK_BOUND_AFTER_RESET : ACK_BOUND;
        reg_reset_released = 1'b0;
        wait_exempt = !rst_line_n;
@@ -186,7 +220,7 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
      end else if (wait_state == WAIT_DONE && reg_req !== 1'b1) begin
        wait_state = WAIT_IDLE;
      end
-@@ -632,7 +659,12 @@
+@@ -632,7 +672,12 @@
  
    always @(negedge reg_ack) ack_fall_edge = reg_edge;
  
@@ -200,7 +234,7 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
  
    // line cycle: observe outputs, drive inputs, step the model
  
-@@ -756,6 +788,8 @@
+@@ -756,6 +801,8 @@
        check_due_grant(ch, tau);
        check_overfull(ch, tau);
      end
@@ -209,7 +243,7 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
      process_node_writes(tau);
      process_node_reads(tau);
      if (tau % 256 == 0) begin
-@@ -783,34 +817,74 @@
+@@ -783,34 +830,74 @@
  
    // downstream words
  
@@ -289,7 +323,55 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
    function automatic bit may_grant(int ch, logic [63:0] map, bit enabled);
      return enabled && (map != '0 || (range_pending && range_channel == ch));
    endfunction
-@@ -1708,6 +1782,7 @@
+@@ -1241,6 +1328,17 @@
+       burst_detect[ch] = tau;
+       node_open[ch][node] = 1'b1;
+       node_detect_time[ch][node] = tau;
++
++      // A detection inside the last write-back leaves one of the two updates unwritten, either one.
++      burst_collided[ch] = tau - update_delimiter[ch] <= WRITE_BACK_CYCLES;
++      if (burst_collided[ch]) begin
++        collisions[ch]++;
++        for (int word = OFFSET; word <= DRIFT; word++) begin
++          histories[ch][update_node[ch]].add_either(word, update_time[ch], update_before[ch][word],
++                                                    update_before_known[ch][word], update_after[ch][word]);
++          node_known[ch][update_node[ch]][word] = 1'b0;
++        end
++      end
+     end else begin
+       status_add(ch, UNSOLICITED, 1);
+     end
+@@ -1287,6 +1385,10 @@
+     offset_known = node_known[ch][node][OFFSET];
+     drift_known = node_known[ch][node][DRIFT];
+     phase_known = node_known[ch][node][PHASE];
++    for (int word = OFFSET; word <= DRIFT; word++) begin
++      update_before[ch][word] = node_value[ch][node][word];
++      update_before_known[ch][word] = node_known[ch][node][word];
++    end
+     if (burst_kind[ch] == 1) begin
+       set_node_word(ch, node, OFFSET, burst_detect[ch], error_value, 1'b1);
+       set_node_word(ch, node, PHASE, burst_detect[ch], phase_update(phase_word, position, phase, 1'b1), 1'b1);
+@@ -1297,6 +1399,18 @@
+       set_node_word(ch, node, DRIFT, burst_detect[ch], drift_update(drift, offset, error_value),
+                     drift_known && offset_known);
+     end
++    update_delimiter[ch] = tau;
++    update_time[ch] = burst_detect[ch];
++    update_node[ch] = node;
++    for (int word = OFFSET; word <= DRIFT; word++) begin
++      update_after[ch][word] = node_value[ch][node][word];
++      if (burst_collided[ch]) begin
++        histories[ch][node].add_either(word, burst_detect[ch], update_before[ch][word], update_before_known[ch][word],
++                                       update_after[ch][word]);
++        node_known[ch][node][word] = 1'b0;
++      end
++    end
++    burst_collided[ch] = 1'b0;
+     updates_checked++;
+     close_update(ch);
+ 
+@@ -1708,6 +1822,7 @@
        word_index[ch] = 0;
        previous_done_time[ch] = now;
        bursts_delivered[ch]++;
@@ -297,7 +379,7 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
  
        // check delivered payload bits against the pairs sent
        if (!cut && burst_bits_seen[ch] != 8 * burst.payload_bytes)
-@@ -1937,7 +2012,13 @@
+@@ -1937,7 +2052,13 @@
    endtask
  
    task automatic set_control(logic [CHANNELS-1:0] enable, logic [CHANNELS-1:0] sched);
@@ -312,7 +394,142 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
    endtask
  
    task automatic set_map(int ch, logic [63:0] map);
-@@ -3316,6 +3397,168 @@
+@@ -2223,6 +2344,22 @@
+       check_config();
+       check_all_status();
+     end
++
++    // resets stepped across a channel 1 preamble, after which the cut burst counts nothing
++    $display("line_reset: resets stepped across a preamble on channel 1");
++    for (int offset = 0; offset < 8; offset++) begin
++      int start_time;
++      write_register(REG_RTT, 100);
++      set_map(1, nodes[1]);
++      set_control('1, 4'b0010);
++      wait_into_burst(1, 12, offset, start_time);
++      assert_line_reset();
++      cancel_bursts_from(edge_count + 22);
++      wait_line(20);
++      release_line_reset();
++      wait_line(40);
++      check_status(1);
++    end
+     restart_traffic(nodes, 114);
+     wait_line(400);
+     drain();
+@@ -2236,8 +2373,10 @@
+     wait_line(5);
+     release_line_reset(1'b1);
+     wait_line(80);
+-    test_mode = 1'b0;
++
++    // the register port answers in test mode, its reset driven straight from rst_reg_n
+     check_config();
++    test_mode = 1'b0;
+ 
+     // an access raised in the first clk_reg cycle after a line reset ends
+     $display("line_reset: access in the first clk_reg cycle after the release");
+@@ -2774,6 +2913,76 @@
+       read_node(ch, chain_node(ch) + 1, DRIFT);
+     end
+ 
++    // a write between a failed burst and the node's next burst, 23 cycles after the first detection
++    $display("errors: node state write between a failed lock and the node's next burst");
++    for (int ch = 0; ch < CHANNELS; ch++) begin
++      int node;
++      int grants;
++      int start_time;
++      node = error_node(ch, 9);
++      configure_node(ch, node, 32, NODE_ANSWER);
++      play_node(ch, node, 8, 14, 200, 0);
++      node_fault[ch][node] = FAULT_SHORT;
++      grants = node_grants[ch][node];
++      set_map(ch, 64'd1 << node);
++      set_control('1, CHANNELS'(1) << ch);
++
++      // answer every later grant on time
++      while (node_grants[ch][node] == grants) @(negedge clk_line);
++      play_node(ch, node, 12, 14, -200, 0);
++      node_fault[ch][node] = FAULT_NONE;
++      wait_into_burst(ch, node, 1, start_time);
++      write_node(ch, node, OFFSET, 32'h0000_5A00 + ch);
++      wait_line(60);
++      drain();
++      check_node(ch, node);
++    end
++
++    // a short burst whose write-back meets the next node's detection
++    $display("errors: detection during the write-back of a burst with one pair");
++    for (int ch = 0; ch < CHANNELS; ch++) set_map(ch, 64'h6000_0000_0000_0000);
++    for (int round = 0; round < 2; round++) begin
++      logic [CHANNELS-1:0] armed;
++      logic [CHANNELS-1:0] paired;
++      int short_grants [CHANNELS];
++      int next_grants [CHANNELS];
++      int collisions_before;
++      int collisions_after;
++
++      // step the next burst's detection across the write-back, from known node state
++      collisions_before = 0;
++      for (int ch = 0; ch < CHANNELS; ch++) begin
++        configure_node(ch, 61, 32, NODE_ANSWER);
++        play_node(ch, 61, 8, 1, 600, 0);
++        configure_node(ch, 62, 255, NODE_ANSWER);
++        play_node(ch, 62, 12, 14, -210 - 80 * round, 0);
++        short_grants[ch] = node_grants[ch][61];
++        next_grants[ch] = node_grants[ch][62];
++        collisions_before += collisions[ch];
++      end
++      armed = '0;
++      paired = '0;
++      set_control('1, '1);
++      while (paired != '1) begin
++        @(negedge clk_line);
++        for (int ch = 0; ch < CHANNELS; ch++) begin
++          if (node_grants[ch][62] != next_grants[ch] && armed[ch]) paired[ch] = 1'b1;
++          if (node_grants[ch][61] != short_grants[ch]) armed[ch] = 1'b1;
++          next_grants[ch] = node_grants[ch][62];
++        end
++      end
++      drain();
++      collisions_after = 0;
++      for (int ch = 0; ch < CHANNELS; ch++) begin
++        check_node(ch, 61);
++        check_node(ch, 62);
++        collisions_after += collisions[ch];
++      end
++      $display("errors: round %0d, %0d detections inside a write-back", round, collisions_after - collisions_before);
++    end
++    for (int ch = 0; ch < CHANNELS; ch++)
++      if (collisions[ch] == 0) stimulus_error($sformatf("channel %0d: no detection met a write-back", ch));
++
+     // unsolicited bursts with no grant outstanding
+     $display("errors: unsolicited bursts");
+     for (int ch = 0; ch < CHANNELS; ch++) begin
+@@ -3148,6 +3357,22 @@
+     write_register(REG_LOCK_COUNT, 40);
+     check_all_status();
+ 
++    // a read ignores reg_wdata, so empty maps grant nothing with every scheduler on
++    $display("round_robin: node map reads with ones on reg_wdata");
++    set_control('1, '1);
++    for (int round = 0; round < 6; round++) begin
++      for (int ch = 0; ch < CHANNELS; ch++) begin
++        for (int index = NODE_MAP_LO; index <= NODE_MAP_HI; index++) begin
++          logic [31:0] data;
++          register_access(1'b0, channel_address(ch, index), 32'hFFFF_FFFF, data);
++          if (data !== '0) fail($sformatf("channel %0d empty node map word %0d read %h", ch, index - NODE_MAP_LO, data));
++        end
++      end
++      wait_line(round + 1);
++    end
++    wait_line(40);
++    set_control(CONTROL_RESET[CHANNELS-1:0], '0);
++
+     nodes[0] = 64'h8000_0002_0000_0021;
+     nodes[1] = 64'h0000_8001_0000_0000;
+     nodes[2] = 64'h0000_0000_0000_00C0;
+@@ -3316,6 +3541,168 @@
        wait_line(16);
    endtask
  
@@ -481,7 +698,16 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
    // main
  
    initial begin
-@@ -3341,6 +3584,7 @@
+@@ -3326,7 +3713,7 @@
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     random = new(seed * 32'h9E37_79B9 + 32'h7F4A_7C15);
+-    watchdog_cycles = test_name == "saturation" ? 40000 : 20000;
++    watchdog_cycles = test_name == "saturation" ? 40000 : 30000;
+     $display("run %s, seed %0d, line period %0.3f ns", test_name, seed, line_period);
+     start_run();
+     case (test_name)
+@@ -3341,6 +3728,7 @@
        "ranging": test_ranging();
        "round_robin": test_round_robin();
        "saturation": test_saturation();
