@@ -314,7 +314,7 @@ The review found the RTT bound of 528 cycles, the early-burst limit, the aliasin
 Review of the release 1.1 ECO
 -----------------------------
 
-Release 1.1 adds the trigger mask to the signed-off release 1.0 by a functional ECO on its routed database. One reviewer who had no part in the plan read the requirements, the plan's section on release 1.1, the released Interface, RTL and flow, and the sign-off command's notes on frozen checks and ECOs. The function held, and E1 to E4 lie in the ECO's mechanics. E5 to E8 were found afterwards, when the Interface and the integration notes were written for release 1.1, by working concrete cases through the RTL patch. The Specification carries the fixes of E1 to E4 under Release 1.1, and the Interface and the integration notes carry those of E5 to E8.
+Release 1.1 adds the trigger mask to the signed-off release 1.0 by a functional ECO on its routed database. One reviewer who had no part in the plan read the requirements, the plan's section on release 1.1, the released Interface, RTL and flow, and the sign-off command's notes on frozen checks and ECOs. The function held, and E1 to E4 lie in the ECO's mechanics. E5 to E8 were found afterwards, when the Interface and the integration notes were written for release 1.1, by working concrete cases through the RTL patch. E9 is a defect of release 1.0 that a second mutant draw led to, and it stays open in release 1.1. The Specification carries the fixes of E1 to E4 under Release 1.1, and the Interface and the integration notes carry those of E5 to E8.
 
 .. list-table::
    :header-rows: 1
@@ -365,5 +365,10 @@ Release 1.1 adds the trigger mask to the signed-off release 1.0 by a functional 
      - A tester program made for release 1.0 shifts through the line chain that took the four mask flops. That chain is four flops longer, so every bit beyond the point where they enter arrives four shifts late and the unload compare fails.
      - The integration notes say that the chain is longer in release 1.1, and that patterns are generated on the 1.1 final netlist with the chain order that the ECO stage reports.
      - scan shift through every chain on the ECO netlist, in run release-1.1
+   * - E9
+     - medium
+     - Channel 0's enable is set during a burst, so its aligner waits for a cycle of zeros. The enable is cleared again by a write that takes effect exactly at the edge that samples the first zero cycle after that burst, and set again while a later burst is under way. The upstream clock stops with the zero cycle still held, the aligner counts it after the re-enable and detects the later burst. Depending on when the re-enable lands, that burst is delivered whole on the readout link, or counted in DELIM_MISSES or LOCK_FAILS, where the Interface says it is ignored. A sweep of 6,480 trials over both writes found the window to be that one edge (418 trials broke the rule, every one after such a stop). This was found while arguing mutant 91 of a second mutant draw (run mutants-2), and it is in releases 1.0 and 1.1.
+     - None yet. The Interface and the integration notes state the defect and how software avoids it (change a channel's enable only while no burst arrives on it). A fix for a later release, not yet simulated, keeps the upstream clock for one more edge whenever the aligner has seen the enable, so that it takes the enable low before it stops.
+     - ``make enable-corner`` (tests/cases/enable_corner), which fails while the defect stands; not in CI or ``make signoff``
 
 The review found sound the masked and unmasked words, scrambling and CRC, ``trig_valid`` and frame counting, the 5-cycle latency (a write that takes effect at line edge ``X`` first masks the trigger sampled at ``X - 1``), the read-back, the request and acknowledge window around the switch, a line reset during a write, the first cycle after each reset, ``test_mode``, the chain lengths, the constraints, and that release 1.0 rebuilds unchanged. E7 adds what a line reset does to a masked tree.

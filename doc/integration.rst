@@ -57,6 +57,8 @@ From release 1.1, CONTROL holds TRIGGER_MASK in bits [16+C-1:16], beside the cha
 - A CONTROL write writes all three fields, so a write of the enables with zeros in the mask field unmasks every channel. Read CONTROL, change the field you mean and write the word back, and let only one program at a time do this.
 - The line reset clears the mask, so write it again after every line reset. The triggers sampled in the first two line times after the reset are sent unmasked in any case, as the Interface gives under Downstream, Trigger mask changes.
 
+Releases 1.0 and 1.1 have one known defect in the channel enable (design review E9). A channel disabled at one particular edge at the end of a burst, and enabled again during a later burst, can detect that burst, which the Interface says is ignored. The Interface gives the sequence that avoids it under Upstream, Channel enable: change a channel's enable only while its scheduler enable is clear and its last granted slot has passed.
+
 Pins
 ----
 

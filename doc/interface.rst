@@ -258,6 +258,8 @@ Channel enable
 
 Clearing a channel's enable takes effect at the next burst boundary: a burst that the aligner has already detected is delivered whole, and no later burst is detected. Its upstream clock then stops. When the enable is set again, the aligner restarts by waiting for a cycle of zeros, so a burst already under way is ignored. The readout link, the ranging unit's grant record and the downstream path keep running while a channel is disabled.
 
+Releases 1.0 and 1.1 break the last rule in one case. If the enable was set during a burst, so that the aligner still waits for its cycle of zeros, and a write that clears the enable takes effect exactly at the edge that samples the first zero cycle after a burst, the aligner keeps that zero cycle while its clock is stopped. When the enable is set again during a later burst, that burst is detected, and it is delivered whole or counted in DELIM_MISSES or LOCK_FAILS. To avoid this, change a channel's enable only while no burst arrives on it: clear the channel's scheduler enable, wait for the RTT plus the longest slot length in line cycles, change the channel enable, then set the scheduler enable again.
+
 Register port
 -------------
 

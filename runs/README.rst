@@ -159,3 +159,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - as eco-1
      - 0
      - 0.375
+   * - `mutants-2 <mutants-2.rst>`_
+     - b8877ee
+     - a second mutant draw on the 1.1 RTL, checks for its survivors, and the channel enable defect (E9)
+     -
+     -
+     -
+     -
+     -
+     -

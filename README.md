@@ -18,10 +18,11 @@ RTL freeze was declared at commit 1a78adc, when the 45% starting utilization gav
 
 Open:
 
-- Three of 30 random mutants survive in both releases (the bar of 85% is met with 90%), argued in runs route-6 and eco-2. One marks logic in the payload unit (`commit_wait`) that the design never reaches. A probe draw with another seed caught 29 of 30 and 15 of 20, above the bars, and its survivors, in 1.0 logic, were not examined at the release commit.
+- Three of 30 random mutants survive in both releases (the bar of 85% is met with 90%), argued in runs route-6 and eco-2. One marks logic in the payload unit (`commit_wait`) that the design never reaches. A second draw with another seed catches 30 of 30 and 18 of 20 after four new checks. Of its two survivors, one cannot be told apart at the ports and one needs a reset pulse that the testbench cannot drive (run mutants-2).
 - Every figure that passes through an SRAM rests on the macros' typical-only views and is an estimate.
 - The bench cannot see the line edge at which a CONTROL write takes effect, so it bounds each mask switch by the port window (run eco-2). A CONTROL write cut by `rst_reg_n` is not among its cases.
 - Software written for 1.0 that writes ones above the scheduler enables masks triggers on 1.1 (design review E5). The Interface and the integration notes state the rule.
+- Known defect of releases 1.0 and 1.1, not fixed (design review E9): a channel disabled at the one edge that samples the first zero cycle after a burst, while its aligner still waits after an earlier re-enable, detects a burst that is under way when it is enabled again, where the Interface says that burst is ignored. `make enable-corner` reproduces it and fails while it stands, outside CI and `make signoff`. The Interface and the integration notes give the sequence that avoids it.
 
 ## Targets and results
 
