@@ -95,7 +95,7 @@ Release 1.1 lists all four tables (both modes, setup and hold).
 Mutant survivors
 ----------------
 
-The three survivors are those of release 1.0 (route-6), and the argument there still holds: 10 inverts the test enable of channel 0's ranging clock gate, which only clocks registers that are read while the gate is on anyway; 18 changes a lateness bit that matters only when RTT is lowered while grants are outstanding, for which the Interface gives no outcome; 24 marks ``commit_wait`` in the payload unit, which the design never reaches. A probe draw with another seed (``--seed 2``) caught 29 of 30 and 15 of 20, with every survivor in logic that release 1.1 left unchanged. Its survivors were not examined, and the bars hold for both draws.
+The three survivors are those of release 1.0 (route-6), and the argument there still holds: 10 inverts the test enable of channel 0's ranging clock gate, which only clocks registers that are read while the gate is on anyway; 18 changes a lateness bit that matters only when RTT is lowered while grants are outstanding, for which the Interface gives no outcome; 24 marks ``commit_wait`` in the payload unit, which the design never reaches. A probe draw with another seed (``--seed 2``) caught 29 of 30 and 15 of 20, with every survivor in logic that release 1.1 left unchanged. The bars hold for both draws. Its survivors were examined afterwards, in run mutants-2.
 
 Weak or unchecked
 -----------------
