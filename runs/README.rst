@@ -151,7 +151,7 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - 0
      - 0.375
    * - `release-1.1 <release-1.1.rst>`_
-     - 0800c39
+     - eb1c5ae (first run at 0800c39)
      - SIGNOFF PASS of 1.0 and of the ECO under the release bars, clean checkout, 1.1 hand-off views
      - +0.652 (sign-off)
      - 0

@@ -1,7 +1,7 @@
 release-1.1: the trigger mask release
 =====================================
 
-Release 1.1 is commit 0800c39. In a clean clone of that commit, with an empty ``HOME``, ``make signoff HANDOFF_RUN=release-1.1`` ran in 47.8 minutes and ended without an error. It rebuilt synthesis on both kits, the five-channel trial and the 1.0 layout from floorplan to GDS with the released scripts, applied the patches of ``eco/trigger_mask`` to a copy, synthesized it on both kits, ran the ECO stage on the 1.0 database and the released finish and report stages after it, ran the project's own checks on both databases, built and read back the hand-off views of 1.1, and ran the sign-off command on all four configurations, the ECO's under the release bars. signoff/pending was empty.
+Release 1.1 is commit eb1c5ae. In a clean clone of that commit, with an empty ``HOME``, ``make signoff HANDOFF_RUN=release-1.1`` ran in 46.5 minutes and ended without an error. It rebuilt synthesis on both kits, the five-channel trial and the 1.0 layout from floorplan to GDS with the released scripts, applied the patches of ``eco/trigger_mask`` to a copy, synthesized it on both kits, ran the ECO stage on the 1.0 database and the released finish and report stages after it, ran the project's own checks on both databases, built and read back the hand-off views of 1.1, and ran the sign-off command on all four configurations, the ECO's under the release bars. signoff/pending was empty.
 
 Sign-off
 --------
@@ -140,7 +140,7 @@ The views come from the ECO's database and the IHP netlist of the patched RTL. T
 
 .. code-block:: text
 
-   commit   0800c397523596174461e72a657956837e5a2fda
+   commit   eb1c5ae6c01cd230cdeb652a32480ce199d6cfe5
    tree     clean
    release  1.1
    run      release-1.1
@@ -149,15 +149,15 @@ The views come from the ECO's database and the IHP netlist of the patched RTL. T
    checked  abstract, model ports and arcs, read-back of every view, models against the block at ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
    file                                        bytes  sha256
-   euraquilo_olt.gds                        77852768  ae9927fbca9665138c8aa3c896a30dbf5bf27882133bf0444200fa84c09a5a64
+   euraquilo_olt.gds                        77852768  c2a74cd9f14626e68cebddb714e7b3f4d262060b13db6bce6b00d138620dbe94
    euraquilo_olt.lef                          338595  dcfec87c21904486b215f7c716ab1b21663d9688e6e502b59aacad0982b3d6ba
    euraquilo_olt_ss_100C_1v60.lib            1739954  6a6ea87c8a5d2a947a7bbe5f0ec8dab01efc8f85e9b5fc30bbb73e734aea5673
    euraquilo_olt_tt_025C_1v80.lib            1997110  ef9b53494e08cad7d43463aacd8c6aed5ae4e2bb81762c1a2a37eff0237d1693
    euraquilo_olt_ff_n40C_1v95.lib            2015545  a1f388a8646ac1c9ae1ceb0c733b4e11c4318d242e5ac99fca372d0c1063b743
    euraquilo_olt.v                           8297856  34def930ee74b83ed9e3a7aa90ad0d3936ebdad394d0bc2c8cbacd8468d709bd
-   euraquilo_olt_ss_100C_1v60.spef          50086884  8914d949340d6942c0b39d309f1e6aef57b3ab7e1eea3b9c950f71d337024822
-   euraquilo_olt_tt_025C_1v80.spef          49422719  3b39210e87c5f4c294f00ea3752b938778b57e05ef243c75a249e45dcb2cb90a
-   euraquilo_olt_ff_n40C_1v95.spef          48834763  2efb726ca6f872f63ac19a7be5734b8a7d7cca702eb56e96d4dd520bce365c3a
+   euraquilo_olt_ss_100C_1v60.spef          50086884  d14f3bd8ae7d5fd09363f35ef342e9c8ad9f3ebd6a7dcf900fa45e930b01475e
+   euraquilo_olt_tt_025C_1v80.spef          49422719  1f2ac4b46bae69e1c190630a458c124c06d0dac26441926bb768213831a641f8
+   euraquilo_olt_ff_n40C_1v95.spef          48834763  7426531d66efadf430237b31fcbdad403cf3da0e14e6ca890ffc90bfdc031577
    euraquilo_olt_func.sdc                     320923  b3508045939a8d88f27da9b9051ed76a9522e80cf6c23a7247bf3dd237ac5165
    euraquilo_olt_shift.sdc                    322061  ef41209e3d0dba6d526bae310a77da4a74f37d0a8ac9238ee6c9f02bf831a0f7
    euraquilo_olt_ihp.v                       9939083  be5162fead736a6751c56f22216e2e7023fee571497b39a77cd4b3cb3322ee2a
@@ -165,7 +165,12 @@ The views come from the ECO's database and the IHP netlist of the patched RTL. T
 CI
 --
 
-``.ci/run`` (``make ci``) passed on a separate clean clone of 0800c39 with an empty ``HOME`` in 400 seconds, 12 steps passed and none failed, while the release run shared the machine. The new step runs lock, design and bench on the ECO configuration.
+``.ci/run`` (``make ci``) passed on a separate clean clone of eb1c5ae with an empty ``HOME`` in 404 seconds, 12 steps passed and none failed, while the release run shared the machine. The new step runs lock, design and bench on the ECO configuration.
+
+First release run
+-----------------
+
+The same command had passed on a clean clone of commit 0800c39 in 47.8 minutes, with the same verdicts, figures, worst paths and model differences, and CI had passed there in 400 seconds. The release moved to eb1c5ae, which adds the checks of run mutants-2 to the testbench patch and lists defect E9, and the run above repeated it. The ECO's layout is the same in both runs. The GDS and SPEF differ only in the dates that their writers stamp in them.
 
 Skipped or unchecked
 --------------------
@@ -173,6 +178,7 @@ Skipped or unchecked
 - The IHP references are synthesized only. Their coverage, mutants and layout checks are not in their configurations.
 - Every timing, power and IR figure through an SRAM rests on the macros' typical-only views and is an estimate.
 - The bench bounds each mask switch by the port window of its CONTROL write, since the line edge at which the write takes effect is not seen at the ports. A CONTROL write cut by ``rst_reg_n`` is not among its cases (eco-2).
-- A probe mutant draw with another seed caught 29 of 30 and 15 of 20, above the bars. Its survivors were in logic of release 1.0 and had not been examined at this commit.
+- A second mutant draw with another seed catches 30 of 30 and 18 of 20. Its two survivors are argued in run mutants-2, one of them open.
+- Defect E9 of the channel enable, in releases 1.0 and 1.1, is not fixed. ``make enable-corner`` reproduces it and is not part of this run.
 - The picture (runs/release-1.1.png) is the ECO's final layout. At this scale its 94 new cells cannot be told from the 1.0 layout.
 - No silicon exists. Sign-off is the sign-off command's verdict on the layout and the project's own checks.

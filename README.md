@@ -8,7 +8,7 @@ Routed layout (release 1.1; the ECO's cells are too few to see at this scale): p
 
 ## Status
 
-Release 1.1 adds a trigger mask per channel (CONTROL bits [19:16]) to release 1.0, as a functional ECO on the routed 1.0 database. Release 1.1 is commit 0800c39. `make signoff HANDOFF_RUN=release-1.1` from a clean checkout of that commit rebuilt release 1.0 with its unchanged scripts and signed it off (`SIGNOFF PASS euraquilo_olt: 31 passed`), ran the ECO stage on its database, and signed off the ECO under the release bars (`SIGNOFF PASS euraquilo_olt_trigger_mask: 32 passed`), with nothing open in signoff/pending (run release-1.1). Both IHP references (1.0 and the patched RTL of 1.1) pass lock, design, bench and size. Every project check passed on both databases, and the hand-off views of 1.1 were built from the ECO database and read back in the same run. CI (`make ci`) passed on a clean clone of the same commit in 400 seconds.
+Release 1.1 adds a trigger mask per channel (CONTROL bits [19:16]) to release 1.0, as a functional ECO on the routed 1.0 database. Release 1.1 is commit eb1c5ae. `make signoff HANDOFF_RUN=release-1.1` from a clean checkout of that commit rebuilt release 1.0 with its unchanged scripts and signed it off (`SIGNOFF PASS euraquilo_olt: 31 passed`), ran the ECO stage on its database, and signed off the ECO under the release bars (`SIGNOFF PASS euraquilo_olt_trigger_mask: 32 passed`), with nothing open in signoff/pending (run release-1.1). Both IHP references (1.0 and the patched RTL of 1.1) pass lock, design, bench and size. Every project check passed on both databases, and the hand-off views of 1.1 were built from the ECO database and read back in the same run. CI (`make ci`) passed on a clean clone of the same commit in 404 seconds.
 
 The ECO added 94 cells (the 4 mask flops, 79 gates and 11 repair buffers), removed, resized and moved none, and left the outline, pins, ports and clock tree as they were apart from the four new sinks. The sign-off command counted 290 nets rerouted. The ECO's own targets, 141 cells added and 435 nets rerouted at most, are the trial run's figures with half as much again (runs eco-1 and eco-2, design review E1 to E8).
 
@@ -26,7 +26,7 @@ Open:
 
 ## Targets and results
 
-Release 1.1 figures come from run release-1.1 at commit 0800c39, whose record check held the ECO's figures to runs/signoff.csv (run eco-2). Release 1.0 figures come from run release-1.0 at f3d8a7c. Bench figures are from the workload run, and the netlist and clock figures from the project's own scripts in the same runs. Records are in the [runs table](runs/README.rst).
+Release 1.1 figures come from run release-1.1 at commit eb1c5ae, whose record check held the ECO's figures to runs/signoff.csv (run eco-2). Release 1.0 figures come from run release-1.0 at f3d8a7c. Bench figures are from the workload run, and the netlist and clock figures from the project's own scripts in the same runs. Records are in the [runs table](runs/README.rst).
 
 | target | specification | release 1.1 (ECO) | release 1.0 |
 |---|---|---|---|
@@ -55,9 +55,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the sky130 configuration of release 1.0, lock, design and bench on its IHP one and on the ECO configuration of release 1.1 (patched copy), synthesis on both kits, the layout flow through global placement with the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan and scan target check, the four-state reset check and the scan shift check, each check also on its bad inputs. It took under 7 minutes (400 seconds) on a clean clone of commit 0800c39, beside a sign-off run.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the sky130 configuration of release 1.0, lock, design and bench on its IHP one and on the ECO configuration of release 1.1 (patched copy), synthesis on both kits, the layout flow through global placement with the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan and scan target check, the four-state reset check and the scan shift check, each check also on its bad inputs. It took under 7 minutes (404 seconds) on a clean clone of commit eb1c5ae, beside a sign-off run.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, release 1.0 and then the ECO of release 1.1, runs the project's own checks on both databases (netlist comparison, clock measurement, pin table, the channel-count trial and the hand-off views among them) and the sign-off command on all four configurations, the ECO's under the release bars. Other targets: `make handoff` (the 1.1 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode and a manifest, each read back), `make handoff-release-1.0`, `make eco-layout`, `make eco-checks`, `make size-channels`, `make synth`, `make layout-place`, `make layout-final`, `make function`.
+`make signoff` rebuilds everything from a clean checkout to GDS, release 1.0 and then the ECO of release 1.1, runs the project's own checks on both databases (netlist comparison, clock measurement, pin table, the channel-count trial and the hand-off views among them) and the sign-off command on all four configurations, the ECO's under the release bars. Other targets: `make handoff` (the 1.1 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode and a manifest, each read back), `make handoff-release-1.0`, `make eco-layout`, `make eco-checks`, `make enable-corner` (reproduces defect E9, so it fails), `make size-channels`, `make synth`, `make layout-place`, `make layout-final`, `make function`.
 
 Required tools:
 
