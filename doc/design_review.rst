@@ -368,7 +368,7 @@ Release 1.1 adds the trigger mask to the signed-off release 1.0 by a functional 
    * - E9
      - medium
      - Channel 0's enable is set during a burst, so its aligner waits for a cycle of zeros. The enable is cleared again by a write that takes effect exactly at the edge that samples the first zero cycle after that burst, and set again while a later burst is under way. The upstream clock stops with the zero cycle still held, the aligner counts it after the re-enable and detects the later burst. Depending on when the re-enable lands, that burst is delivered whole on the readout link, or counted in DELIM_MISSES or LOCK_FAILS, where the Interface says it is ignored. A sweep of 6,480 trials over both writes found the window to be that one edge (418 trials broke the rule, every one after such a stop). This was found while arguing mutant 91 of a second mutant draw (run mutants-2), and it is in releases 1.0 and 1.1.
-     - None yet. The Interface and the integration notes state the defect and how software avoids it (change a channel's enable only while no burst arrives on it). A fix for a later release, not yet simulated, keeps the upstream clock for one more edge whenever the aligner has seen the enable, so that it takes the enable low before it stops.
+     - None yet. The Interface and the integration notes state the defect and how software avoids it (change a channel's enable only while no burst arrives on it). A fix for a later release keeps the upstream clock for one more edge whenever the aligner has seen the enable (``enable_seen`` added to its ``busy``), so that it takes the enable low before it stops. On a scratch copy of the RTL with that change the sweep found no failing trial. The testbench has not been run on it.
      - ``make enable-corner`` (tests/cases/enable_corner), which fails while the defect stands; not in CI or ``make signoff``
 
 The review found sound the masked and unmasked words, scrambling and CRC, ``trig_valid`` and frame counting, the 5-cycle latency (a write that takes effect at line edge ``X`` first masks the trigger sampled at ``X - 1``), the read-back, the request and acknowledge window around the switch, a line reset during a write, the first cycle after each reset, ``test_mode``, the chain lengths, the constraints, and that release 1.0 rebuilds unchanged. E7 adds what a line reset does to a masked tree.
