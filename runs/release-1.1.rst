@@ -179,6 +179,6 @@ Skipped or unchecked
 - Every timing, power and IR figure through an SRAM rests on the macros' typical-only views and is an estimate.
 - The bench bounds each mask switch by the port window of its CONTROL write, since the line edge at which the write takes effect is not seen at the ports. A CONTROL write cut by ``rst_reg_n`` is not among its cases (eco-2).
 - A second mutant draw with another seed catches 30 of 30 and 18 of 20. Its two survivors are argued in run mutants-2, one of them open.
-- Defect E9 of the channel enable, in releases 1.0 and 1.1, is not fixed. ``make enable-corner`` reproduces it and is not part of this run.
+- Defect E9 of the channel enable, in releases 1.0 and 1.1, is not fixed. ``make enable-corner`` reproduces it and is not part of this run. After the run, signoff/pending gained the project's own row ``enable_corner`` for it, and ``signoff run signoff/euraquilo_olt_trigger_mask.toml --release`` with that row in place, on the same database, again ended in SIGNOFF PASS (32 passed).
 - The picture (runs/release-1.1.png) is the ECO's final layout. At this scale its 94 new cells cannot be told from the 1.0 layout.
 - No silicon exists. Sign-off is the sign-off command's verdict on the layout and the project's own checks.

@@ -8,7 +8,7 @@ Routed layout (release 1.1; the ECO's cells are too few to see at this scale): p
 
 ## Status
 
-Release 1.1 adds a trigger mask per channel (CONTROL bits [19:16]) to release 1.0, as a functional ECO on the routed 1.0 database. Release 1.1 is commit eb1c5ae. `make signoff HANDOFF_RUN=release-1.1` from a clean checkout of that commit rebuilt release 1.0 with its unchanged scripts and signed it off (`SIGNOFF PASS euraquilo_olt: 31 passed`), ran the ECO stage on its database, and signed off the ECO under the release bars (`SIGNOFF PASS euraquilo_olt_trigger_mask: 32 passed`), with nothing open in signoff/pending (run release-1.1). Both IHP references (1.0 and the patched RTL of 1.1) pass lock, design, bench and size. Every project check passed on both databases, and the hand-off views of 1.1 were built from the ECO database and read back in the same run. CI (`make ci`) passed on a clean clone of the same commit in 404 seconds.
+Release 1.1 adds a trigger mask per channel (CONTROL bits [19:16]) to release 1.0, as a functional ECO on the routed 1.0 database. Release 1.1 is commit eb1c5ae. `make signoff HANDOFF_RUN=release-1.1` from a clean checkout of that commit rebuilt release 1.0 with its unchanged scripts and signed it off (`SIGNOFF PASS euraquilo_olt: 31 passed`), ran the ECO stage on its database, and signed off the ECO under the release bars (`SIGNOFF PASS euraquilo_olt_trigger_mask: 32 passed`), with nothing open in signoff/pending at that commit (run release-1.1). signoff/pending now holds one row of the project's own, `enable_corner` for defect E9, and a `--release` run of the ECO configuration with it in place also ended in `SIGNOFF PASS euraquilo_olt_trigger_mask: 32 passed`. Both IHP references (1.0 and the patched RTL of 1.1) pass lock, design, bench and size. Every project check passed on both databases, and the hand-off views of 1.1 were built from the ECO database and read back in the same run. CI (`make ci`) passed on a clean clone of the same commit in 404 seconds.
 
 The ECO added 94 cells (the 4 mask flops, 79 gates and 11 repair buffers), removed, resized and moved none, and left the outline, pins, ports and clock tree as they were apart from the four new sinks. The sign-off command counted 290 nets rerouted. The ECO's own targets, 141 cells added and 435 nets rerouted at most, are the trial run's figures with half as much again (runs eco-1 and eco-2, design review E1 to E8).
 
