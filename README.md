@@ -26,28 +26,28 @@ Open:
 
 ## Targets and results
 
-Release 1.1 figures come from run release-1.1 at commit eb1c5ae, whose record check held the ECO's figures to runs/signoff.csv (run eco-2). Release 1.0 figures come from run release-1.0 at f3d8a7c. Bench figures are from the workload run, and the netlist and clock figures from the project's own scripts in the same runs. Records are in the [runs table](runs/README.rst).
+The last column names the run and commit of each figure, release 1.1 first. The record check of run release-1.1 held the ECO's figures to runs/signoff.csv (run eco-2). Bench figures are from the workload run, and the netlist and clock figures from the project's own scripts in the same runs. Records are in the [runs table](runs/README.rst).
 
-| target | specification | release 1.1 (ECO) | release 1.0 |
-|---|---|---|---|
-| line clock, setup | 80.16 MHz at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.652 ns worst slack in every mode and corner | +0.704 ns |
-| hold | at ss and ff, 0.05 ns uncertainty | +0.097 ns worst (ff_n40C_1v95) | +0.097 ns |
-| port register skew | within 300 ps of the mean on clk_line | 0.188 ns worst at ss, 0.065 ns at ff | 0.190 ns, 0.065 ns |
-| size | about 34,000 cells planned, 45,400 allowed | synth_cells, the sign-off command's count of the synthesized netlist: 23,420 (sky130), 35,145 (IHP); 23,402 sky130 cells without buffers and ties; 7,103 registers | 23,295 and 35,050; 23,277 without buffers and ties; 7,099 registers |
-| starting utilization | 45%, within 1 point | the frozen floorplan's, judged on the 1.0 netlist; the ECO adds 711 um2 of cells | 46.00% |
-| outline | fixed at freeze, 3,359,700 um2 at most | 2,048.38 x 1,640.16 um (3,359,671 um2), unchanged | the same |
-| south band density | at most 60% after repair | 53.0% on the routed ECO database | 52.8% |
-| ECO changes | cells moved 0; cells added, removed and nets rerouted bounded from the trial | 94 added (at most 141), 0 removed, 0 resized, 0 moved, 290 nets rerouted (at most 435) | not applicable |
-| routing | met1 to met4, clean | 0 router violations, 0 DRC, 0 antenna, LVS clean | the same |
-| static IR drop | at most 3% per rail, SRAMs at 5 mA | 0.57% VDD, 0.54% VSS (estimate) | 0.57%, 0.54% |
-| payload bits per cycle | at least 16 per channel | 16.000 (lowest channel) | 16.000 |
-| trigger latency | 5 cycles, fixed, masked or not | 5 on every trigger, both kits' netlists | 5 |
-| lock cycle | at most 8 | worst 4 from the LOCK registers | 4 |
-| upstream latency | 16 cycles, fixed | 16 on every burst, both kits' netlists | 16 |
-| coverage | 90% of lines and branches | 99.8% and 99.7% (patched RTL) | 99.8% and 99.7% |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 (patched RTL) | 27 of 30, 20 of 20 |
-| planted faults | each caught | 4 of 4 (wrong channel, CRC over the unmasked word, mask kept through a line reset, mask flops on a gated leaf) | 8 of 8 |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | built from the ECO database and the 1.1 IHP netlist, read back, timing models within 10 ps of the block | within 10 ps |
+| target | specification | release 1.1 (ECO) | release 1.0 | runs (commit) |
+|---|---|---|---|---|
+| line clock, setup | 80.16 MHz at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.652 ns worst slack in every mode and corner | +0.704 ns | release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| hold | at ss and ff, 0.05 ns uncertainty | +0.097 ns worst (ff_n40C_1v95) | +0.097 ns | release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| port register skew | within 300 ps of the mean on clk_line | 0.188 ns worst at ss, 0.065 ns at ff | 0.190 ns, 0.065 ns | release-1.1 (eb1c5ae), measure-clocks; release-1.0 (f3d8a7c), measure-clocks |
+| size | about 34,000 cells planned, 45,400 allowed | synth_cells, the sign-off command's count of the synthesized netlist: 23,420 (sky130), 35,145 (IHP); 23,402 sky130 cells without buffers and ties; 7,103 registers | 23,295 and 35,050; 23,277 without buffers and ties; 7,099 registers | release-1.1 (eb1c5ae), both sign-off runs and the IHP references; 1.0 cells without buffers and registers: release-1.0 (f3d8a7c) |
+| starting utilization | 45%, within 1 point | the frozen floorplan's, judged on the 1.0 netlist; the ECO adds 711 um2 of cells | 46.00% | release-1.1 (eb1c5ae), floorplan check; release-1.0 (f3d8a7c) |
+| outline | fixed at freeze, 3,359,700 um2 at most | 2,048.38 x 1,640.16 um (3,359,671 um2), unchanged | the same | release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| south band density | at most 60% after repair | 53.0% on the routed ECO database | 52.8% | release-1.1 (eb1c5ae), routed region report; 1.0: routed region report on the release-1.0 layout (c1d7c00) |
+| ECO changes | cells moved 0; cells added, removed and nets rerouted bounded from the trial | 94 added (at most 141), 0 removed, 0 resized, 0 moved, 290 nets rerouted (at most 435) | not applicable | release-1.1 (eb1c5ae), frozen and goals; trial eco-1 (701fd9a) |
+| routing | met1 to met4, clean | 0 router violations, 0 DRC, 0 antenna, LVS clean | the same | release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| static IR drop | at most 3% per rail, SRAMs at 5 mA | 0.57% VDD, 0.54% VSS (estimate) | 0.57%, 0.54% | release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| payload bits per cycle | at least 16 per channel | 16.000 (lowest channel) | 16.000 | release-1.1 (eb1c5ae), bench workload; release-1.0 (f3d8a7c) |
+| trigger latency | 5 cycles, fixed, masked or not | 5 on every trigger, both kits' netlists | 5 | release-1.1 (eb1c5ae), compare-netlists; release-1.0 (f3d8a7c) |
+| lock cycle | at most 8 | worst 4 from the LOCK registers | 4 | release-1.1 (eb1c5ae), bench workload; release-1.0 (f3d8a7c) |
+| upstream latency | 16 cycles, fixed | 16 on every burst, both kits' netlists | 16 | release-1.1 (eb1c5ae), compare-netlists; release-1.0 (f3d8a7c) |
+| coverage | 90% of lines and branches | 99.8% and 99.7% (patched RTL) | 99.8% and 99.7% | release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 (patched RTL) | 27 of 30, 20 of 20 | release-1.1 (eb1c5ae); release-1.0 (f3d8a7c); second draw in mutants-2 (b8877ee) |
+| planted faults | each caught | 4 of 4 (wrong channel, CRC over the unmasked word, mask kept through a line reset, mask flops on a gated leaf) | 8 of 8 | release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | built from the ECO database and the 1.1 IHP netlist, read back, timing models within 10 ps of the block | within 10 ps | release-1.1 (eb1c5ae), make handoff; release-1.0 (f3d8a7c) |
 
 ## Building and testing
 
