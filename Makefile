@@ -25,10 +25,11 @@ help:
 	@echo "make layout-place   floorplan to detailed placement"
 	@echo "make layout-report  placed timing, density by region, trial global and detailed route"
 	@echo "make layout-final   clock tree, routing, finish: final DEF, netlist, SPEF and GDS"
-	@echo "make eco-layout     release 1.1: the trigger mask ECO on the routed 1.0 database, to final views"
-	@echo "make eco-checks     the own checks on the ECO database and the patched RTL"
-	@echo "make handoff        release 1.1 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, manifest"
-	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks, 1.0 and 1.1"
+	@echo "make eco-layout-trigger_mask   release 1.1: the trigger mask ECO on the routed 1.0 database, to final views"
+	@echo "make eco-layout-enable_fix     release 1.2: the channel enable fix ECO on the routed 1.1 database"
+	@echo "make eco-checks-RELEASE        the own checks on an ECO database and its patched RTL"
+	@echo "make handoff        release 1.2 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, manifest"
+	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks, 1.0 to 1.2"
 
 # Function checks on the RTL
 function-main:
@@ -63,7 +64,7 @@ early-reference: $(SYNTH_BUILD)/ihp/check.txt
 early: early-main early-reference
 
 # Checks of every landing
-CI_STEPS := function-main function-reference function-eco synth layout-global equiv-placed early layout-check \
+CI_STEPS := function-main function-reference function-eco-trigger_mask function-eco-enable_fix synth layout-global equiv-placed early layout-check \
   layout-check-cases check-reset-x check-scan-shift check-cases
 ci:
 	@passed=0; failed=0; \
@@ -75,26 +76,30 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of releases 1.0 and 1.1, their IHP references, and the project's own checks
-# Release 1.1 is the trigger mask ECO on the routed 1.0 database, signed off under the release bars.
+# Sign-off of releases 1.0, 1.1 and 1.2, their IHP references, and the project's own checks
+# Each release after 1.0 is an ECO on the routed database of the one before, and the latest is
+# signed off under the release bars.
 SIGNOFF_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-cases layout-check layout-check-cases \
   compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-cases size-channels layout-report-routed \
-  eco-checks handoff
+  eco-checks-trigger_mask eco-checks-enable_fix handoff
 ECO_SIGNOFF_FLAGS ?= --release
-signoff: synth layout-final eco-layout
+signoff: synth layout-final eco-layout-trigger_mask eco-layout-enable_fix
 	@failed=0; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "signoff: $$step FAILED"; }; \
 	done; \
 	$(SIGNOFF) run $(MAIN_CONFIG) $(SIGNOFF_RUN_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(REFERENCE_CONFIG) --only lock,design,bench,size --out $(SIGNOFF_OUT)/reference || failed=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) || failed=1; \
-	$(SIGNOFF) run $(ECO_REFERENCE_CONFIG) --only lock,design,bench,size --out $(SIGNOFF_OUT)/reference-$(ECO_NAME) || failed=1; \
+	for release in $(ECO_RELEASES); do \
+	  $(SIGNOFF) run signoff/euraquilo_olt_$$release.toml $(ECO_SIGNOFF_FLAGS) || failed=1; \
+	  $(SIGNOFF) run signoff/euraquilo_olt_ihp_$$release.toml --only lock,design,bench,size \
+	    --out $(SIGNOFF_OUT)/reference-$$release || failed=1; \
+	done; \
 	$(MAKE) --no-print-directory worst-paths || failed=1; \
 	test $$failed -eq 0
 
 # Worst setup paths at the slow corner and hold paths at the fast one, from the sign-off runs
-WORST_PATH_RUNS := $(basename $(notdir $(MAIN_CONFIG) $(ECO_CONFIG)))
+WORST_PATH_RUNS := $(basename $(notdir $(MAIN_CONFIG))) $(addprefix euraquilo_olt_,$(ECO_RELEASES))
 worst-paths:
 	@set -o pipefail; for run in $(WORST_PATH_RUNS); do \
 	  echo "worst paths of $$run"; \

@@ -1,60 +1,76 @@
-# Release 1.1: trigger mask, by ECO on the release 1.0 routed database
+# Releases by functional ECO
+# Release 1.1 is the trigger mask on the routed 1.0 database, and release 1.2 the channel
+# enable fix on the routed 1.1 database. Each release names its base layout folder and its
+# patch list, which is applied in the order given. Every release keeps the 1.0 start DEF for
+# the start utilization of the frozen floorplan.
 
-ECO_NAME := trigger_mask
-ECO_BUILD := build/eco/$(ECO_NAME)
-ECO_SOURCE := $(ECO_BUILD)/src
-ECO_LAYOUT := $(ECO_BUILD)/layout
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_RELEASES := trigger_mask enable_fix
 ECO_COPIED := rtl tb model
-RELEASED_LAYOUT := build/layout
-ECO_CONFIG := signoff/euraquilo_olt_$(ECO_NAME).toml
-ECO_REFERENCE_CONFIG := signoff/euraquilo_olt_ihp_$(ECO_NAME).toml
+ECO_START_DEF := build/layout/3_scan_swap.def
 
-# Hash the released sources and the patches
+eco_number_trigger_mask := 1.1
+eco_base_trigger_mask := build/layout
+eco_patches_trigger_mask := eco/trigger_mask/bench.patch eco/trigger_mask/rtl.patch
+
+eco_number_enable_fix := 1.2
+eco_base_enable_fix := build/eco/trigger_mask/layout
+eco_patches_enable_fix := $(eco_patches_trigger_mask) eco/enable_fix/rtl.patch
+
+# Release of make handoff
+ECO_LATEST := enable_fix
+
+# Hash the released sources and the patches of one release
 # The hash file is rewritten only when a content or a name changes, so the copy is made
 # again by content and never by date.
-$(ECO_BUILD)/source.inputs: FORCE
-	@mkdir -p $(@D)
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/$(ECO_NAME)"; exit 1; }
-	@{ find $(ECO_COPIED) -type f | LC_ALL=C sort | xargs sha256sum; sha256sum $(ECO_PATCHES); } > $@.new \
-	  || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: sources or patches changed"; fi
+define eco_source_rules
+build/eco/$(1)/source.inputs: FORCE
+	@mkdir -p $$(@D)
+	@{ find $(ECO_COPIED) -type f | LC_ALL=C sort | xargs sha256sum; sha256sum $(eco_patches_$(1)); } > $$@.new \
+	  || { rm -f $$@.new; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco: sources or patches changed"; fi
 
-# Copy the released sources and apply the patches
+# Copy the released sources and apply the patches in their order
 # A patch must apply exactly. The file lists name sources from the project's root, so the
 # copy's lists are rewritten to name the copies.
-$(ECO_SOURCE)/applied: $(ECO_BUILD)/source.inputs
-	@rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	@cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: apply $$patch"; \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch > $(ECO_BUILD)/patch.log \
-	    || { cat $(ECO_BUILD)/patch.log; exit 1; }; \
+build/eco/$(1)/src/applied: build/eco/$(1)/source.inputs
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)
+	@cp -r $(ECO_COPIED) $$(@D)/
+	@for patch in $(eco_patches_$(1)); do \
+	  echo "eco: apply $$$$patch"; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $$(@D) < $$$$patch > build/eco/$(1)/patch.log \
+	    || { cat build/eco/$(1)/patch.log; exit 1; }; \
 	done
-	@sed -i 's#^rtl/#$(ECO_SOURCE)/rtl/#' $(ECO_SOURCE)/rtl/common.f $(ECO_SOURCE)/rtl/kit/*.f
-	@touch $@
+	@sed -i 's#^rtl/#$$(@D)/rtl/#' $$(@D)/rtl/common.f $$(@D)/rtl/kit/*.f
+	@touch $$@
 
-eco-source: $(ECO_SOURCE)/applied
+eco-source-$(1): build/eco/$(1)/src/applied
+endef
+$(foreach release,$(ECO_RELEASES),$(eval $(call eco_source_rules,$(release))))
 
-# Make of release 1.1
-# The same makefile builds 1.1 in folders of its own: synthesis of the patched copy on both
-# kits, the ECO's layout folder, checks, comparison and hand-off. The scan checks read the
-# final netlist, since the ECO has no stitch stage, and the floorplan check keeps the
+# Make of one ECO release
+# The same makefile builds each release in folders of its own: synthesis of the patched copy
+# on both kits, the ECO's layout folder, checks, comparison and hand-off. The scan checks read
+# the final netlist, since an ECO has no stitch stage, and the floorplan check keeps the
 # release 1.0 start for the start utilization of the frozen floorplan.
-ECO_MAKE = $(MAKE) --no-print-directory ECO_RELEASE=$(ECO_NAME) \
-  SYNTH_BUILD=$(ECO_BUILD)/synth SYNTH_RTL_ROOT=$(ECO_SOURCE)/rtl \
-  LAYOUT_BUILD=$(ECO_LAYOUT) CHECKS_BUILD=$(ECO_BUILD)/checks COMPARE_BUILD=$(ECO_BUILD)/compare \
-  SCAN_STAGE=final PLACED_NETLIST=$(ECO_LAYOUT)/final.v LAYOUT_CHECK_STAGE=final \
-  LAYOUT_START_DEF=$(RELEASED_LAYOUT)/3_scan_swap.def FLOORPLAN_RELEASED_DEF=$(RELEASED_LAYOUT)/final.def \
-  COMPARE_DESIGN_ihp=designs/euraquilo_olt_ihp_$(ECO_NAME).json COMPARE_DESIGN_sky130=designs/euraquilo_olt_$(ECO_NAME).json
+eco_make = $(MAKE) --no-print-directory ECO_RELEASE=$(1) \
+  SYNTH_BUILD=build/eco/$(1)/synth SYNTH_RTL_ROOT=build/eco/$(1)/src/rtl \
+  LAYOUT_BUILD=build/eco/$(1)/layout CHECKS_BUILD=build/eco/$(1)/checks COMPARE_BUILD=build/eco/$(1)/compare \
+  SCAN_STAGE=final PLACED_NETLIST=build/eco/$(1)/layout/final.v LAYOUT_CHECK_STAGE=final \
+  LAYOUT_START_DEF=$(ECO_START_DEF) FLOORPLAN_RELEASED_DEF=$(eco_base_$(1))/final.def \
+  COMPARE_DESIGN_ihp=designs/euraquilo_olt_ihp_$(1).json COMPARE_DESIGN_sky130=designs/euraquilo_olt_$(1).json
 
-ifeq ($(ECO_RELEASE),$(ECO_NAME))
+ifneq ($(ECO_RELEASE),)
+
+ECO_NAME := $(ECO_RELEASE)
+ECO_BUILD := build/eco/$(ECO_NAME)
+ECO_SOURCE := $(ECO_BUILD)/src
+RELEASED_LAYOUT := $(eco_base_$(ECO_NAME))
 
 # Synthesis of the patched copy
 $(SYNTH_BUILD)/sky130/inputs.sha256 $(SYNTH_BUILD)/ihp/inputs.sha256: $(ECO_SOURCE)/applied
 
-# ECO stages on the routed 1.0 database
+# ECO stages on the routed database of the base release
 # The edit and route stages write the routed database of the ECO's layout folder, and the
 # released finish and report stages then run there unchanged.
 eco_reads_eco_edit := $(RELEASED_LAYOUT)/10_finish.odb $(RELEASED_LAYOUT)/scan_chains.txt \
@@ -98,38 +114,60 @@ eco-report: $(LAYOUT_BUILD)/reports/eco_nets.rpt
 
 endif
 
-# Targets of release 1.1
-# The 1.0 database is made first, with the released scripts.
-eco-synth: eco-source
-	@$(ECO_MAKE) synth
-
-eco-layout: layout-final eco-synth
-	@$(ECO_MAKE) layout-final eco-report
-
-# Edit stage alone, on the databases already built
-eco-edit:
-	@$(ECO_MAKE) $(ECO_LAYOUT)/eco_edit.odb
+# Targets of each release
+# A release's base is made first: 1.0 with the released scripts, then 1.1 on it.
+eco_layout_base_trigger_mask := layout-final
+eco_layout_base_enable_fix := eco-layout-trigger_mask
 
 ECO_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-scan-shift-cases check-scan-ports \
   layout-check compare-netlists measure-clocks pin-table-check layout-report-routed equiv-placed
-eco-checks: eco-layout
-	@failed=0; \
-	for step in $(ECO_CHECKS); do \
-	  $(ECO_MAKE) $$step || { failed=1; echo "eco: $$step FAILED"; }; \
-	done; \
-	test $$failed -eq 0
 
-# Hand-off views
-# make handoff writes the views of release 1.1 from the ECO's database and the IHP netlist of
-# the patched RTL. The views of release 1.0 can still be written into a folder of their own.
-handoff: eco-layout
-	@$(ECO_MAKE) HANDOFF_BUILD=build/handoff HANDOFF_RELEASE=1.1 handoff-views
+define eco_release_targets
+eco-synth-$(1): eco-source-$(1)
+	@$(call eco_make,$(1)) synth
+
+eco-layout-$(1): $(eco_layout_base_$(1)) eco-synth-$(1)
+	@$(call eco_make,$(1)) layout-final eco-report
+
+# Edit stage alone, on the databases already built
+eco-edit-$(1):
+	@$(call eco_make,$(1)) build/eco/$(1)/layout/eco_edit.odb
+
+eco-checks-$(1): eco-layout-$(1)
+	@failed=0; \
+	for step in $(ECO_CHECKS) $(eco_checks_$(1)); do \
+	  $(call eco_make,$(1)) $$$$step || { failed=1; echo "eco: $$$$step FAILED"; }; \
+	done; \
+	test $$$$failed -eq 0
+
+# Function checks on the patched copy, as in CI
+function-eco-$(1): eco-source-$(1)
+	$(SIGNOFF) run signoff/euraquilo_olt_$(1).toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-eco-$(1)
+
+# Hand-off views of the release, from its ECO database and the IHP netlist of its patched RTL
+handoff-release-$(eco_number_$(1)): eco-layout-$(1)
+	@$(call eco_make,$(1)) HANDOFF_BUILD=build/handoff-$(eco_number_$(1)) HANDOFF_RELEASE=$(eco_number_$(1)) handoff-views
+
+.PHONY: eco-source-$(1) eco-synth-$(1) eco-layout-$(1) eco-edit-$(1) eco-checks-$(1) function-eco-$(1) \
+  handoff-release-$(eco_number_$(1))
+endef
+$(foreach release,$(ECO_RELEASES),$(eval $(call eco_release_targets,$(release))))
+
+# Release 1.1 under its earlier target names
+eco-source: eco-source-trigger_mask
+eco-synth: eco-synth-trigger_mask
+eco-layout: eco-layout-trigger_mask
+eco-edit: eco-edit-trigger_mask
+eco-checks: eco-checks-trigger_mask
+function-eco: function-eco-trigger_mask
+
+# Hand-off views of the latest release
+# make handoff writes them into build/handoff. Earlier releases write theirs into folders of
+# their own.
+handoff: eco-layout-$(ECO_LATEST)
+	@$(call eco_make,$(ECO_LATEST)) HANDOFF_BUILD=build/handoff HANDOFF_RELEASE=$(eco_number_$(ECO_LATEST)) handoff-views
 
 handoff-release-1.0: synth layout-final
 	@$(MAKE) --no-print-directory HANDOFF_BUILD=build/handoff-1.0 HANDOFF_RELEASE=1.0 handoff-views
-
-# Function checks of 1.1 on the patched copy, as in CI
-function-eco: eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function-eco
 
 .PHONY: eco-source eco-synth eco-layout eco-edit eco-checks function-eco handoff handoff-release-1.0
