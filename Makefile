@@ -81,7 +81,7 @@ ci:
 # signed off under the release bars.
 SIGNOFF_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-cases layout-check layout-check-cases \
   compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-cases size-channels layout-report-routed \
-  eco-checks-trigger_mask eco-checks-enable_fix handoff
+  eco-checks-trigger_mask gating-check-trigger_mask eco-checks-enable_fix handoff
 ECO_SIGNOFF_FLAGS ?= --release
 signoff: synth layout-final eco-layout-trigger_mask eco-layout-enable_fix
 	@failed=0; \
@@ -105,6 +105,10 @@ worst-paths:
 	  echo "worst paths of $$run"; \
 	  python3 scripts/worst_paths.py --timing $(SIGNOFF_OUT)/$$run/timing | tee $(SIGNOFF_OUT)/$$run/worst_paths.txt \
 	    || exit 1; \
+	done; \
+	for release in $(ECO_RELEASES); do \
+	  echo "clock gating checks of the upstream clock gates, $$release"; \
+	  cat build/eco/$$release/layout/reports/gating.rpt || exit 1; \
 	done
 
 .PHONY: signoff worst-paths help function function-main function-reference equiv-placed early early-main early-reference ci

@@ -114,10 +114,43 @@ eco-report: $(LAYOUT_BUILD)/reports/eco_nets.rpt
 
 endif
 
+# Clock gating checks of the upstream clock gates on a final layout
+# Release 1.2 adds a path into each gate's enable, and the report gives its setup and hold.
+GATING_REPORT = $(LAYOUT_BUILD)/reports/gating.rpt
+GATING_CASES := $(wildcard tests/cases/gating/*.tcl)
+gating_run = LAYOUT_BUILD=$(LAYOUT_BUILD) GATING_REPORT=$(1) GATING_CASE=$(2) $(LAYOUT_RUN) scripts/check_gating.tcl
+
+$(LAYOUT_BUILD)/reports/gating.rpt: $(LAYOUT_BUILD)/reports/final.rpt scripts/check_gating.tcl flow/common.tcl
+	@rm -f $@
+	@echo "gating: $(LAYOUT_BUILD)"
+	@$(call gating_run,$@.part,) > $(LAYOUT_BUILD)/gating.log 2>&1 \
+	  || { grep -E '^gating' $(LAYOUT_BUILD)/gating.log; tail -5 $(LAYOUT_BUILD)/gating.log; rm -f $@.part; exit 1; }
+	@grep -E '^gating: PASS' $(LAYOUT_BUILD)/gating.log
+	@mv $@.part $@
+	@cat $@
+
+gating-check: $(LAYOUT_BUILD)/reports/gating.rpt
+
+# Show the check failing on each bad input
+gating-check-cases: $(LAYOUT_BUILD)/reports/final.rpt
+	@test -n "$(GATING_CASES)" || { echo "gating: no cases in tests/cases/gating"; exit 1; }
+	@for case in $(GATING_CASES); do \
+	  echo "gating: case $$case"; \
+	  $(call gating_run,$(LAYOUT_BUILD)/case_gating.rpt,$$case) > $(LAYOUT_BUILD)/case_gating.log 2>&1 \
+	    && { echo "gating: check passed a bad input: $$case"; exit 1; }; \
+	  grep -m 3 -E '^gating: FAIL' $(LAYOUT_BUILD)/case_gating.log || { tail -5 $(LAYOUT_BUILD)/case_gating.log; exit 1; }; \
+	done
+
+.PHONY: gating-check gating-check-cases
+
 # Targets of each release
 # A release's base is made first: 1.0 with the released scripts, then 1.1 on it.
 eco_layout_base_trigger_mask := layout-final
 eco_layout_base_enable_fix := eco-layout-trigger_mask
+
+# Own checks of a release besides those of every ECO
+# Release 1.2 reports the clock gating checks of its new paths, and of 1.1 before them.
+eco_checks_enable_fix := gating-check gating-check-cases
 
 ECO_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-scan-shift-cases check-scan-ports \
   layout-check compare-netlists measure-clocks pin-table-check layout-report-routed equiv-placed
@@ -140,6 +173,10 @@ eco-checks-$(1): eco-layout-$(1)
 	done; \
 	test $$$$failed -eq 0
 
+# Clock gating checks of the upstream clock gates on the release's final layout
+gating-check-$(1): eco-layout-$(1)
+	@$(call eco_make,$(1)) gating-check
+
 # Function checks on the patched copy, as in CI
 function-eco-$(1): eco-source-$(1)
 	$(SIGNOFF) run signoff/euraquilo_olt_$(1).toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-eco-$(1)
@@ -148,7 +185,7 @@ function-eco-$(1): eco-source-$(1)
 handoff-release-$(eco_number_$(1)): eco-layout-$(1)
 	@$(call eco_make,$(1)) HANDOFF_BUILD=build/handoff-$(eco_number_$(1)) HANDOFF_RELEASE=$(eco_number_$(1)) handoff-views
 
-.PHONY: eco-source-$(1) eco-synth-$(1) eco-layout-$(1) eco-edit-$(1) eco-checks-$(1) function-eco-$(1) \
+.PHONY: eco-source-$(1) eco-synth-$(1) eco-layout-$(1) eco-edit-$(1) eco-checks-$(1) function-eco-$(1) gating-check-$(1) \
   handoff-release-$(eco_number_$(1))
 endef
 $(foreach release,$(ECO_RELEASES),$(eval $(call eco_release_targets,$(release))))
