@@ -314,7 +314,7 @@ The review found the RTT bound of 528 cycles, the early-burst limit, the aliasin
 Review of the release 1.1 ECO
 -----------------------------
 
-Release 1.1 adds the trigger mask to the signed-off release 1.0 by a functional ECO on its routed database. One reviewer who had no part in the plan read the requirements, the plan's section on release 1.1, the released Interface, RTL and flow, and the sign-off command's notes on frozen checks and ECOs. The function held, and E1 to E4 lie in the ECO's mechanics. E5 to E8 were found afterwards, when the Interface and the integration notes were written for release 1.1, by working concrete cases through the RTL patch. E9 is a defect of release 1.0 that a second mutant draw led to, and it stays open in release 1.1. The Specification carries the fixes of E1 to E4 under Release 1.1, and the Interface and the integration notes carry those of E5 to E8.
+Release 1.1 adds the trigger mask to the signed-off release 1.0 by a functional ECO on its routed database. One reviewer who had no part in the plan read the requirements, the plan's section on release 1.1, the released Interface, RTL and flow, and the sign-off command's notes on frozen checks and ECOs. The function held, and E1 to E4 lie in the ECO's mechanics. E5 to E8 were found afterwards, when the Interface and the integration notes were written for release 1.1, by working concrete cases through the RTL patch. E9 is a defect of release 1.0 that a second mutant draw led to. It stays open in release 1.1 and is fixed in release 1.2. The Specification carries the fixes of E1 to E4 under Release 1.1, and the Interface and the integration notes carry those of E5 to E8.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +368,39 @@ Release 1.1 adds the trigger mask to the signed-off release 1.0 by a functional 
    * - E9
      - medium
      - Channel 0's enable is set during a burst, so its aligner waits for a cycle of zeros. The enable is cleared again by a write that takes effect exactly at the edge that samples the first zero cycle after that burst, and set again while a later burst is under way. The upstream clock stops with the zero cycle still held, the aligner counts it after the re-enable and detects the later burst. Depending on when the re-enable lands, that burst is delivered whole on the readout link, or counted in DELIM_MISSES or LOCK_FAILS, where the Interface says it is ignored. A sweep of 6,480 trials over both writes found the window to be that one edge (418 trials broke the rule, every one after such a stop). This was found while arguing mutant 91 of a second mutant draw (run mutants-2), and it is in releases 1.0 and 1.1.
-     - None yet. The Interface and the integration notes state the defect and how software avoids it (change a channel's enable only while no burst arrives on it). A fix for a later release keeps the upstream clock for one more edge whenever the aligner has seen the enable (``enable_seen`` added to its ``busy``), so that it takes the enable low before it stops. On a scratch copy of the RTL with that change the sweep found no failing trial. The testbench has not been run on it.
-     - ``make enable-corner`` (tests/cases/enable_corner), which fails while the defect stands; not in CI or ``make signoff``
+     - Fixed in release 1.2 by ``eco/enable_fix``. The aligner's ``busy`` also includes ``enable_seen``, so the upstream clock runs one more edge after the enable falls, and the aligner samples the low enable and a fresh cycle before it stops. Releases 1.0 and 1.1 keep the defect, and the Interface and the integration notes give the software sequence that avoids it on them (change a channel's enable only while no burst arrives on it).
+     - ``make enable-corner`` (tests/cases/enable_corner): the full sweep on the 1.2 patched RTL and its limited run on the ECO netlist, in ``make signoff`` (F1). On the RTL of 1.0 and 1.1 the sweep still fails. The check of the corner in ``test=disable`` on the RTL and both kits' netlists of release 1.2, and the planted fault ``fix_removed``
 
 The review found sound the masked and unmasked words, scrambling and CRC, ``trig_valid`` and frame counting, the 5-cycle latency (a write that takes effect at line edge ``X`` first masks the trigger sampled at ``X - 1``), the read-back, the request and acknowledge window around the switch, a line reset during a write, the first cycle after each reset, ``test_mode``, the chain lengths, the constraints, and that release 1.0 rebuilds unchanged. E7 adds what a line reset does to a masked tree.
+
+Review of the release 1.2 ECO
+-----------------------------
+
+Release 1.2 fixes E9 by a second functional ECO, on the routed release 1.1 database. Its plan was reviewed in the same way as that of release 1.1. The review read the requirements, the plan's section on release 1.2, the released aligner, channel and register RTL, the 1.1 patch and ECO stage, the Interface, E9 and the enable corner sweep. The fix held in every case worked through it: a disable at the edge that samples the first zero cycle, at a burst's last cycle, mid-burst and while the aligner is not waiting, a re-enable while the clock still runs its extra edge, and a line or register reset in mid-traffic with the first edge after it. F1 and F2 lie in how the check and the stacked build run. G1 was found afterwards, when the documents were written for release 1.2, by working the ECO stage's own check through a wrong pairing. The Specification carries each fix under Release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - medium
+     - The enable corner sweep reads ``enable_seen``, ``waiting`` and the input sample register inside channel 0's aligner, which a flat netlist does not hold, and its file list names only the RTL. Run on the ECO netlist it cannot elaborate, so ``make signoff`` fails and the pending row for E9 can never go. Its 6,480 trials are also some 3.2 million line cycles, about 60 times the three longest bench runs, which is too long for a four-state gate-level simulation.
+     - The full sweep runs on the 1.2 RTL. On the ECO netlist a sweep from the ports alone runs, limited to the disable offsets at which the RTL run logs a stale zero cycle. The testbench gets its own check of the corner at the ports in ``test=disable``, which runs on the RTL and both kits' netlists like every bench run.
+     - the enable corner sweep on the 1.2 RTL and its limited run on the ECO netlist, in ``make signoff``; the check in ``test=disable`` on both kits' netlists
+   * - F2
+     - low
+     - Run as a second instance of the 1.1 make rules with the 1.1 layout as its base, the floorplan check looks for the scan-inserted start DEF in the 1.1 layout folder, which only the 1.0 flow writes. A sorted patch list applies ``eco/enable_fix`` before ``eco/trigger_mask``, and a patch that must apply without fuzz is then rejected. The 1.2 stage stitches nothing, so its folder has no chain report and the scan shift check cannot run.
+     - Each ECO release takes its base layout folder, the 1.0 start DEF and an ordered patch list as separate inputs, and the 1.2 stage carries the chain report of its base. The inputs that the 1.1 stage hashes stay byte-identical, so its database is not rebuilt.
+     - a clean-checkout ``make signoff`` through release 1.2, with the 1.1 database unchanged
+   * - G1
+     - medium
+     - The plan's check holds each OR beside its clock gate and the gate's clock input and the clock tree untouched. An OR that stands beside channel 1's gate and drives it, but takes ``enable_seen`` from channel 2's flop, passes that check. It also passes the sign-off command's frozen clock tree check, which follows only a gate's clock input, and the scan shift, in which ``scan_en`` holds every gate open. Channel 1's clock still stops with its own ``enable_seen`` at 1, so E9 stands on channel 1 while every layout check passes.
+     - The stage finds each gate by tracing the ``enable_seen`` flop's clock pin up through the clock buffers. After the edit, after placement and after repair it checks that each OR drives only that gate's enable and takes ``enable_seen`` from a flop that the gate clocks, besides the distance (25 um at most) and the clock nets, and it stops on a failure.
+     - the stage's clock gate check, which must stop on the planted case ``wrong_gate`` (each OR drives the next channel's gate); equivalence of the ECO netlist on the 1.2 configuration
+
+The review found these sound: the extra edge, which changes no counter, pulse or RAM write in the aligner, decoder or payload unit, the scan shift and four-state reset checks, equivalence of one OR at the gate's enable however synthesis built the released enable logic, and the frozen clock tree check, which does not count a change at a gate's enable. The new path from ``enable_seen``, which is clocked by the gate's own output, into that gate's enable is a clock-gating setup and hold check of a gated-clock launch, as the released ``busy`` paths into the same pin already are. It is timed at ss and ff with no exception. In the trial ECO the ORs stood 4 to 11 um from their gates, and on global-route estimates the slack at the gate enables was +3.27 to +4.55 ns for setup at ss and +0.96 to +1.44 ns for hold at ff.

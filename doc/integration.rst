@@ -6,7 +6,7 @@ euraquilo-olt is delivered as one hard block on sky130_fd_sc_hd, with an IHP SG1
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff/`` from the routed block, after the layout flow and synthesis have run where their inputs changed. From release 1.1 the routed block is the ECO database, as the next section describes. No view is committed to the repository.
+``make handoff`` builds every view into ``build/handoff/`` from the routed block, after the layout flow and synthesis have run where their inputs changed. From release 1.1 the routed block is an ECO database, in release 1.2 that of the channel enable fix, as the release sections below describe. ``make handoff-release-1.0`` and ``make handoff-release-1.1`` build the views of the earlier releases into folders of their own. No view is committed to the repository.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,14 @@ From release 1.1, CONTROL holds TRIGGER_MASK in bits [16+C-1:16], beside the cha
 - A CONTROL write writes all three fields, so a write of the enables with zeros in the mask field unmasks every channel. Read CONTROL, change the field you mean and write the word back, and let only one program at a time do this.
 - The line reset clears the mask, so write it again after every line reset. The triggers sampled in the first two line times after the reset are sent unmasked in any case, as the Interface gives under Downstream, Trigger mask changes.
 
-Releases 1.0 and 1.1 have one known defect in the channel enable (design review E9). A channel disabled at one particular edge at the end of a burst, and enabled again during a later burst, can detect that burst, which the Interface says is ignored. The Interface gives the sequence that avoids it under Upstream, Channel enable: change a channel's enable only while its scheduler enable is clear and its last granted slot has passed.
+Releases 1.0 and 1.1 have one known defect in the channel enable (design review E9), which release 1.2 fixes. A channel disabled at one particular edge at the end of a burst, and enabled again during a later burst, can detect that burst, which the Interface says is ignored. On these two releases, use the sequence that the Interface gives under Upstream, Channel enable: change a channel's enable only while its scheduler enable is clear and its last granted slot has passed.
+
+Release 1.2
+-----------
+
+Release 1.2 fixes the channel enable defect of releases 1.0 and 1.1 (design review E9) and replaces every view of release 1.1. The GDS, LEF, Liberty models, sky130 netlist, SPEF and SDC are built from the ECO database of release 1.2, which starts from the routed 1.1 database, and the IHP netlist is that of the 1.2 patched RTL. ``MANIFEST.txt`` names the build they come from. The outline, pins and pin order, ports, registers, clocks and constraints are those of release 1.1, and the ECO's sign-off holds the layout to the 1.1 database, so your floorplan, connections, chip constraints and register software need no change.
+
+On release 1.2 a burst already under way when a channel is enabled again is always ignored, so your software can change a channel's enable at any time. Software that must also run on release 1.0 or 1.1 keeps the sequence above. The fix keeps each channel's upstream clock running for one more line cycle after its enable is cleared. It adds four cells, one OR before each channel's upstream clock gate, and no flop. The power, IR drop and scan figures on this page were not measured again on release 1.2 and are still those of release 1.0 (run route-6).
 
 Pins
 ----
@@ -233,6 +240,8 @@ To shift, set ``scan_en`` and ``test_mode`` high, hold ``rst_line_n`` and ``rst_
 ``test_mode`` bypasses the two reset synchronizers, so the tester drives the flops' resets directly from ``rst_line_n`` and ``rst_reg_n``. Only the functional and shift modes are constrained, and a capture cycle (``scan_en`` low, ``test_mode`` high) has no constraints of its own. The RTL ties ``scan_out`` low. Only the final netlist connects it to the chains, so run scan patterns against that netlist, with the chain order that the scan stage reports.
 
 In release 1.1 the ECO stitches the four mask flops into the line chain that passes nearest the register unit. That chain is four flops longer than the table gives, and its order changes from the point where they enter. Generate your patterns on the 1.1 final netlist, with the chain order that the ECO stage reports, because patterns made for release 1.0 do not fit that chain.
+
+Release 1.2 adds no flop, and its chains and their order are those of release 1.1, whose chain report it carries. Its four new cells lie in the enable logic of the upstream clock gates, which decides in a capture cycle whether the upstream flops are clocked, so generate the patterns of release 1.2 on its own final netlist.
 
 PLL keep-out
 ------------

@@ -1,7 +1,7 @@
 Interface
 =========
 
-euraquilo-olt terminates four timing-PON trees. Each channel sends one 32-bit line word per line clock cycle to its PHY and receives 80 oversampled PHY samples per cycle from the nodes on its tree. This page gives everything that can be seen at the block's ports and registers, with enough timing to verify the block from outside. Times are counted in rising edges of ``clk_line`` unless a register clock is named. The page describes release 1.1, and where release 1.0 behaves differently the text says so.
+euraquilo-olt terminates four timing-PON trees. Each channel sends one 32-bit line word per line clock cycle to its PHY and receives 80 oversampled PHY samples per cycle from the nodes on its tree. This page gives everything that can be seen at the block's ports and registers, with enough timing to verify the block from outside. Times are counted in rising edges of ``clk_line`` unless a register clock is named. The page describes release 1.2. Where release 1.0 or 1.1 behaves differently, the text names the release.
 
 Ports
 -----
@@ -256,9 +256,9 @@ With the buffer empty and ``ro_ready`` high, the first word of a burst whose del
 Channel enable
 ~~~~~~~~~~~~~~
 
-Clearing a channel's enable takes effect at the next burst boundary: a burst that the aligner has already detected is delivered whole, and no later burst is detected. Its upstream clock then stops. When the enable is set again, the aligner restarts by waiting for a cycle of zeros, so a burst already under way is ignored. The readout link, the ranging unit's grant record and the downstream path keep running while a channel is disabled.
+Clearing a channel's enable takes effect at the next burst boundary: a burst that the aligner has already detected is delivered whole, and no later burst is detected. Its upstream clock then stops. When the enable is set again, the aligner restarts by waiting for a cycle of zeros, so a burst already under way is ignored. In release 1.2 this holds however the writes are timed, so you can change a channel's enable at any time. The readout link, the ranging unit's grant record and the downstream path keep running while a channel is disabled.
 
-Releases 1.0 and 1.1 break the last rule in one case. If the enable was set during a burst, so that the aligner still waits for its cycle of zeros, and a write that clears the enable takes effect exactly at the edge that samples the first zero cycle after a burst, the aligner keeps that zero cycle while its clock is stopped. When the enable is set again during a later burst, that burst is detected, and it is delivered whole or counted in DELIM_MISSES or LOCK_FAILS. To avoid this, change a channel's enable only while no burst arrives on it: clear the channel's scheduler enable, wait for the RTT plus the longest slot length in line cycles, change the channel enable, then set the scheduler enable again.
+Releases 1.0 and 1.1 break the rule on re-enable in one case (design review E9). If the enable was set during a burst, so that the aligner still waits for its cycle of zeros, and a write that clears the enable takes effect exactly at the edge that samples the first zero cycle after a burst, the aligner keeps that zero cycle while its clock is stopped. When the enable is set again during a later burst, that burst is detected, and it is delivered whole or counted in DELIM_MISSES or LOCK_FAILS. On releases 1.0 and 1.1, change a channel's enable only while no burst arrives on it to avoid this. Clear the channel's scheduler enable, wait for the RTT plus the longest slot length in line cycles, change the channel enable, then set the scheduler enable again. Release 1.2 needs no such sequence.
 
 Register port
 -------------
@@ -373,7 +373,7 @@ Counters are 12 bits wide in bits 11 to 0 and stop at 0xFFF. A count and its cle
 
 A configuration write takes effect from the next cycle: the channel enable at the next burst boundary, the scheduler enable and node map at the next choice of node, RTT for grants sent after it, LOCK_COUNT for bursts detected after it. The trigger mask applies from the trigger sampled one edge before the edge at which the write takes effect, as described under Downstream, Trigger mask changes.
 
-A CONTROL write writes all three of its fields. From release 1.1, bits [16+C-1:16] are TRIGGER_MASK. In release 1.0 these bits are ignored and read as 0, so software written for 1.0 that writes ones there (for example 0xFFFFFFFF to enable everything) masks the triggers of those channels on release 1.1. A write with zeros there clears any mask that was set. To change one field, read CONTROL, change that field and write the word back.
+A CONTROL write writes all three of its fields. From release 1.1, bits [16+C-1:16] are TRIGGER_MASK. In release 1.0 these bits are ignored and read as 0, so software written for 1.0 that writes ones there (for example 0xFFFFFFFF to enable everything) masks the triggers of those channels from release 1.1 on. A write with zeros there clears any mask that was set. To change one field, read CONTROL, change that field and write the word back.
 
 Node state access order
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Specification
 =============
 
-euraquilo-olt is the line terminal of a timing passive optical network. It drives four PON trees, each shared in time slots by up to 64 front-end nodes. Downstream, every channel sends one 32-bit line word per line clock cycle, carrying a trigger command and a control field that holds frame headers, slot grants and a CRC. Upstream, every channel receives the nodes' oversampled 8b10b bursts, aligns and decodes them, time-stamps each burst against the grant that asked for it, tracks each node's offset and drift, and hands the payload to a readout link. A shared scheduler grants slots round-robin across the registered nodes, and a request/acknowledge register port gives access to configuration, status and node state. From release 1.1, a trigger mask per channel lets a tree under commissioning or maintenance keep its grants, ranging and upstream traffic while it receives no trigger commands.
+euraquilo-olt is the line terminal of a timing passive optical network. It drives four PON trees, each shared in time slots by up to 64 front-end nodes. Downstream, every channel sends one 32-bit line word per line clock cycle, carrying a trigger command and a control field that holds frame headers, slot grants and a CRC. Upstream, every channel receives the nodes' oversampled 8b10b bursts, aligns and decodes them, time-stamps each burst against the grant that asked for it, tracks each node's offset and drift, and hands the payload to a readout link. A shared scheduler grants slots round-robin across the registered nodes, and a request/acknowledge register port gives access to configuration, status and node state. From release 1.1, a trigger mask per channel lets a tree under commissioning or maintenance keep its grants, ranging and upstream traffic while it receives no trigger commands. Release 1.2 corrects the channel enable, so that a burst already under way when a channel is enabled again is always ignored.
 
 The block closes on sky130_fd_sc_hd. The same RTL also synthesizes on IHP SG13G2 as a reference netlist, and the only kit-specific code is in the memory and clock gate wrappers. You will find what is seen at the ports and registers in the Interface, and each unit's ports and pipeline stages in Units.
 
@@ -86,7 +86,7 @@ Back-to-back bursts lose no cycle, because every per-burst value travels with it
 Special cases
 ~~~~~~~~~~~~~
 
-A channel disable takes effect at the next burst boundary. The upstream clock gate stays open while a burst is in flight and closes only with the path idle, and a re-enable starts the aligner in its search state. A full buffer cuts or drops a burst, and a burst that fails to lock or misses its delimiter writes no node state. Each case, with the counter that records it, is specified in the Interface.
+A channel disable takes effect at the next burst boundary. The upstream clock gate stays open while a burst is in flight and closes only with the path idle, and a re-enable starts the aligner in its search state. From release 1.2 the gate also stays open for one edge after the enable falls, so that the aligner samples the low enable before its clock stops. A full buffer cuts or drops a burst, and a burst that fails to lock or misses its delimiter writes no node state. Each case, with the counter that records it, is specified in the Interface.
 
 Memories
 --------
@@ -521,3 +521,50 @@ Verification of release 1.1
 The testbench and the model of release 1.1 are patched in the same way as the RTL. The bench run ``test=trigger_mask`` masks and unmasks channels in running traffic. Outside the window of each CONTROL write it predicts every masked and unmasked word, and inside the window it accepts only one switch per channel and per write, at a whole word. The 1.0 runs stay in the bench. Among them, ``test=round_robin`` writes all ones to CONTROL, which on release 1.1 also masks every channel until CONTROL is written back (review finding E5). The planted faults ``wrong_channel``, ``crc_unmasked`` and ``mask_kept`` must each make the bench fail.
 
 The project's own checks run on the ECO database as on release 1.0: the scan shift through every chain (the new flops in theirs), the four-state reset check, the floorplan and scan targets, the port register skew, the pin table, and the testbench on the 1.1 IHP reference and the sky130 ECO netlist with identical figures.
+
+Release 1.2
+-----------
+
+Channel enable fix
+~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 and 1.1 have one defect in the channel enable (review finding E9). A waiting aligner's upstream clock stops with the edge at which the enable goes low, so the aligner never samples the low enable. If that edge loaded a zero cycle, the aligner keeps it with ``enable_seen`` still 1, counts it after a re-enable and detects a burst that is already under way, which the Interface says is ignored.
+
+Release 1.2 fixes the defect and changes nothing else at the ports. The aligner's ``busy`` also includes ``enable_seen``, so the upstream clock runs one more edge after the enable falls. That edge loads ``enable_seen`` with 0 and a fresh sample cycle, and the clock stops at the next edge, so after a re-enable the held cycle is never counted. While the channel is enabled, ``channel_enable`` runs the clock in any case. While it is disabled, the extra edge finds the aligner waiting, where it stays while the enable is low, or in a burst, where ``busy`` holds the clock anyway. The release adds no flop, port, clock, crossing or timing exception. The upstream clock runs one edge longer per disable, which is too little to show in any power figure. Units gives the rule under olt_aligner.
+
+Build as an ECO
+~~~~~~~~~~~~~~~
+
+Release 1.1 (commit eb1c5ae) is signed off and handed off, and releases 1.0 and 1.1 keep rebuilding as before. Release 1.2 is a second functional ECO, on the routed 1.1 database. Its RTL change is a patch in ``eco/enable_fix``, which make applies after the patches of release 1.1, in that order, to a copy of the sources in the build folder. The patched copy is synthesized on both kits. The sky130 netlist is the synthesized netlist of the ECO's sign-off configuration, and the IHP netlist is the IHP reference of release 1.2.
+
+The make rules of an ECO release take three inputs of their own: the base layout folder (that of release 1.1 for release 1.2), the release 1.0 scan-inserted start DEF, on which the floorplan check judges the start utilization of the frozen floorplan, and the ordered patch list. The inputs that the release 1.1 stage hashes are unchanged byte for byte, so release 1.1 is not run again and its database does not change (review finding F2).
+
+The released RTL ORs ``channel_enable`` and the three ``busy`` outputs into the enable of each channel's upstream clock gate (``g_channel[N].u_channel.u_upstream_gate.u_cell``), so in the netlist the fix is one ``sky130_fd_sc_hd__or2_1`` per channel (``eco_enable_0`` to ``eco_enable_3``) that ORs the output of the channel's ``enable_seen`` flop into the gate's ``GATE`` input. The ECO stage takes these steps on the routed 1.1 database:
+
+1. Find each channel's ``enable_seen`` flop through the synthesis register record, and count the channels from the database.
+2. Find each channel's upstream clock gate by tracing the flop's clock pin up through the clock buffers.
+3. Insert the OR in front of the gate's ``GATE`` input, and place it beside the gate with every released cell locked.
+4. Check that each OR stands within 25 um of its gate, drives only that gate's enable and takes ``enable_seen`` from a flop that this gate clocks, and that no clock net has changed. The stage makes this check after the edit, after placement and after repair, and stops on a failure, because an OR paired with another channel's gate would leave the defect in place while the clock tree stays untouched (review finding G1).
+5. Repair the new nets.
+
+The released detailed route stage (detailed route, antenna check and repair), the finish stage and the report stage then run unchanged in the layout folder of release 1.2. The ECO stitches nothing, so the scan chains and their order are those of release 1.1, and the stage carries the scan chain report of release 1.1 into its own folder for the scan checks. The hand-off views of release 1.2 are built from these outputs, and the hand-off's IHP netlist is that of the 1.2 patched RTL.
+
+Release 1.2 adds four cells. The new path runs from ``enable_seen``, which is clocked by the gate's own output, into that gate's enable. It is a clock-gating setup and hold check of a gated-clock launch, and it is timed at ss and ff like every other path. Its launch clock arrives later than the gate's clock by the gate's delay and the tree after it, which shortens the setup window and helps hold. In the trial ECO the ORs stood 4 to 11 um from their gates, and on global-route estimates the slack at the gate enables was +3.27 to +4.55 ns for setup at ss and +0.96 to +1.44 ns for hold at ff.
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 has two sign-off configurations of its own, one for the sky130 ECO and one for the IHP reference, which runs lock, design, bench and size on the IHP netlist of the 1.2 patched RTL. Both include the locked limits of release 1.0.
+
+The ECO configuration holds the final layout to the routed 1.1 database. The outline, the pins and their order, the ports, the position of every cell of the 1.1 database and the clock tree must be unchanged, with no exception, because the fix adds no flop and changes no clock net. Its own targets come from a trial ECO run with the margin of release 1.1, and allow no cell moved, removed or resized.
+
+``make signoff`` rebuilds and signs off releases 1.0, 1.1 and 1.2 in that order, each with its IHP reference, and runs the sign-off command under the release bars on the configuration of release 1.2.
+
+Verification of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench of release 1.2 is patched in the same way as the RTL. The run ``test=disable`` gains a check of the corner at the ports: a channel disabled at the edge that samples the first zero cycle after a burst and enabled again during a later burst must ignore that burst. Like every bench run, it runs on the RTL and on both kits' netlists. The planted fault ``fix_removed`` takes the fix out of the patched copy and must make that run fail.
+
+The enable corner sweep (``make enable-corner``) disables and re-enables channel 0 around the ends of bursts in 6,480 trials, some 3.2 million line cycles. It reads internal aligner signals to classify each trial and is far too long for a four-state gate-level simulation, so it cannot run as it stands on a flat netlist (review finding F1). Inside ``make signoff`` the full sweep runs on the 1.2 patched RTL and must pass. On the ECO netlist a shorter sweep runs from the ports alone, limited to the disable offsets at which the RTL run logs a stale zero cycle. On the RTL of releases 1.0 and 1.1 the sweep still fails.
+
+The project's own checks run on the ECO database as on release 1.1: the scan shift through every chain, the four-state reset check, the floorplan and scan targets, the port register skew, the pin table, equivalence of the ECO netlist with the 1.2 patched RTL, and the testbench on the 1.2 IHP reference and the sky130 ECO netlist with identical figures. The planted case ``wrong_gate``, in which each OR drives the next channel's gate, must stop the ECO stage at its clock gate check.

@@ -39,13 +39,13 @@ Clocks inside a channel
      - free
      - ranging time counter, grant record, node RAM port and capture registers, the buffer's read side and readout link, framer
    * - ``clk_upstream``
-     - ``u_upstream_gate``, enabled by ``channel_enable | upstream_busy``
+     - ``u_upstream_gate``, enabled by ``channel_enable`` or the ``busy`` of the aligner, decoder or payload unit
      - aligner, decoder, the buffer's write side
    * - ``clk_arith``
      - ``u_ranging_gate``, enabled by the ranging unit's ``arith_enable``
      - ranging error and filter arithmetic, from burst detection to write-back
 
-Both gates take ``scan_en`` as their test enable. A unit on ``clk_upstream`` keeps its ``busy`` high while any of its output pulses is high, so that no pulse is held while the clock is stopped. ``upstream_busy`` is high while any burst is between the aligner's input register and the buffer's write port, and while the aligner has not yet parked itself after a disable, so that the gate closes only with the upstream path idle and the aligner waiting for a zero cycle.
+Both gates take ``scan_en`` as their test enable. A unit on ``clk_upstream`` keeps its ``busy`` high while any of its output pulses is high, so that no pulse is held while the clock is stopped. Together the three ``busy`` outputs are high while any burst is between the aligner's input register and the buffer's write port, and while the aligner has not yet parked itself after a disable, so that the gate closes only with the upstream path idle and the aligner waiting for a zero cycle. From release 1.2 the aligner's ``busy`` also holds the gate open for one edge after the channel enable falls, as olt_aligner describes.
 
 Wrappers
 --------
@@ -164,6 +164,8 @@ olt_aligner
 For a burst whose first cycle is sampled at edge ``x``, ``detect`` pulses after edge ``x + 1``. ``lock_valid`` pulses once per burst with ``lock_ok`` and ``lock_cycle`` (the lock cycle, or 0 on a failure), after edge ``x' + 2`` where ``x'`` is the edge that sampled the lock cycle, preamble cycle 8 or the zero cycle that ended the vote. ``delim_miss`` pulses 6 edges after the edge that sampled the last cycle searched. For a delimiter whose last bit is in the cycle sampled at edge ``c``, ``delim_found`` pulses after edge ``c + 6`` with ``delim_position`` (``j``, 1 to 20) and ``delim_phase`` (``p``). ``delim_miss`` pulses once for a burst that locked but missed its delimiter. Symbol pair ``n`` (``n`` = 1 for the cycle after the delimiter) is on ``pair`` with ``pair_valid`` after edge ``c + 6 + n``, ``pair_first`` marking pair 1. ``pair[19:10]`` is the first symbol and ``pair[9:0]`` the second, each as ``abcdeifghj`` with ``a`` in the top bit. ``burst_end`` pulses, without ``pair_valid``, after edge ``z + 6`` when the zero cycle sampled at edge ``z`` ends a burst whose pairs were flowing. ``delim_position`` and ``delim_phase`` are valid only with ``delim_found``.
 
 The vote works on the incoming samples and the delimiter search on a delayed copy, so the lock decision for cycle ``k`` is ready before cycle ``k + 1`` reaches the search. The depth of the vote is fixed by the lock bound of eight preamble cycles, and its long paths (transition counts, sums, the four-way comparison) are cut by restructuring, not by more stages.
+
+The flop ``enable_seen`` holds ``enable`` as sampled at the last edge. While waiting, the aligner counts a cycle of zeros only if ``enable`` and ``enable_seen`` are both high, because after a clock restart the input register still holds a cycle sampled before the stop. In releases 1.0 and 1.1 a waiting aligner is not busy, so its clock stops as soon as ``enable`` falls, and the last edge still samples ``enable`` high. If that edge loaded a zero cycle, the clock stops with ``enable_seen`` at 1 and the zero cycle held, and after a re-enable the aligner counts the held cycle and detects a burst already under way (design review E9). From release 1.2 ``busy`` also includes ``enable_seen``. The clock therefore runs one more edge after ``enable`` falls, which loads ``enable_seen`` with 0 and a fresh cycle into the input register, and stops at the next edge. A held cycle is then never counted after a re-enable. The extra edge changes no output, because a waiting aligner stays waiting while ``enable`` is low, and during a burst ``busy`` holds the clock anyway.
 
 olt_decoder
 -----------
@@ -363,4 +365,4 @@ Downstream pipeline
 Register budget
 ---------------
 
-Scan stitches at most 1,020 flops a chain and puts seven chains on ``clk_line``, so the line domain can hold at most 7,140 flops. The synthesis run synth-2 measured 1,506 flops a channel and 1,083 in the shared units, of which 83 are the ``clk_reg`` flops of the eighth chain, so the line domain holds 7,024. Per-channel status counters live in ``olt_regs``. Release 1.1 adds the four line flops of the trigger mask, which the line chains hold within the same 1,020-flop limit.
+Scan stitches at most 1,020 flops a chain and puts seven chains on ``clk_line``, so the line domain can hold at most 7,140 flops. The synthesis run synth-2 measured 1,506 flops a channel and 1,083 in the shared units, of which 83 are the ``clk_reg`` flops of the eighth chain, so the line domain holds 7,024. Per-channel status counters live in ``olt_regs``. Release 1.1 adds the four line flops of the trigger mask, which the line chains hold within the same 1,020-flop limit. Release 1.2 adds no flop.
