@@ -82,7 +82,7 @@ endef
 # list, {top} the testbench, {folder} the build folder, {plusargs} the testbench's own.
 # CHECK_CELL_DEFINES is set by the including makefile.
 CHECK_SIM_RTL = $(SIM_RUN) -f {list} --top {top} --seed 1 --timescale 1ns/1ps \
-  --threads $(TOOL_THREADS) $(addprefix -D,$(CHECK_CELL_DEFINES))
+  --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) $(addprefix -D,$(CHECK_CELL_DEFINES))
 CHECK_SIM_NETLIST = $(CHECK_SIM_RTL) -nospecify
 CHECK_VERILATE = $(SIM_VERILATE) --binary --timing -j $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique $(addprefix -D,$(CHECK_CELL_DEFINES)) \
