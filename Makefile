@@ -10,6 +10,7 @@ include mk/checks.mk
 include mk/compare.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/enable_corner.mk
 
 SIGNOFF ?= signoff
 MAIN_CONFIG := signoff/euraquilo_olt.toml

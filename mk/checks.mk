@@ -142,24 +142,3 @@ pin-table-cases: pin-table-check
 .PHONY: check-reset-x check-reset-x-rtl check-reset-x-sky130 check-reset-x-cases check-reset-x-layout \
   check-scan-shift check-scan-shift-cases check-scan-ports check-scan-ports-cases check-cases \
   pin-table pin-table-check pin-table-cases
-
-# Channel enable corner, a known miss of releases 1.0 and 1.1
-# The bench disables and re-enables channel 0 around the ends of bursts, sweeping both writes
-# over the line edges, and counts the trials in which a burst already under way at the re-enable
-# is delivered or counted, which the Interface rules out. It fails while the defect stands.
-ENABLE_CORNER_BUILD := $(CHECKS_BUILD)/enable_corner
-enable-corner:
-	@mkdir -p $(ENABLE_CORNER_BUILD)
-	@{ printf '%s\n' $(CHECK_MODELS) $(call synth_list_files,$(SYNTH_FILE_LISTS_sky130)) model/olt_model_pkg.sv \
-	    tests/cases/enable_corner/corner_tb.sv; } > $(ENABLE_CORNER_BUILD)/files.f
-	@echo "enable_corner: sweep on $(SYNTH_RTL_ROOT), log $(ENABLE_CORNER_BUILD)/sweep.log"
-	@$(SIM_RUN) -f $(ENABLE_CORNER_BUILD)/files.f --top corner_tb --seed 1 --timescale 1ns/1ps --threads $(TOOL_THREADS) \
-	  $(addprefix -D,$(CHECK_CELL_DEFINES)) > $(ENABLE_CORNER_BUILD)/sweep.log 2>&1 \
-	  || { tail -5 $(ENABLE_CORNER_BUILD)/sweep.log; exit 2; }
-	@grep -E '^corner: [0-9]+ (trials|violations)' $(ENABLE_CORNER_BUILD)/sweep.log | grep . \
-	  || { echo "enable_corner: the sweep printed no result"; exit 2; }
-	@grep -qE '^corner: 0 violations' $(ENABLE_CORNER_BUILD)/sweep.log \
-	  || { echo "enable_corner: FAIL a burst under way at the re-enable was delivered or counted"; exit 1; }
-	@echo "enable_corner: PASS"
-
-.PHONY: enable-corner

@@ -15,6 +15,7 @@ eco_patches_trigger_mask := eco/trigger_mask/bench.patch eco/trigger_mask/rtl.pa
 eco_number_enable_fix := 1.2
 eco_base_enable_fix := build/eco/trigger_mask/layout
 eco_patches_enable_fix := $(eco_patches_trigger_mask) eco/enable_fix/rtl.patch
+eco_checks_enable_fix := enable-corner enable-corner-netlist
 
 # Release of make handoff
 ECO_LATEST := enable_fix
