@@ -15,7 +15,6 @@ eco_patches_trigger_mask := eco/trigger_mask/bench.patch eco/trigger_mask/rtl.pa
 eco_number_enable_fix := 1.2
 eco_base_enable_fix := build/eco/trigger_mask/layout
 eco_patches_enable_fix := $(eco_patches_trigger_mask) eco/enable_fix/rtl.patch
-eco_checks_enable_fix := enable-corner enable-corner-netlist
 
 # Release of make handoff
 ECO_LATEST := enable_fix
@@ -150,8 +149,9 @@ eco_layout_base_trigger_mask := layout-final
 eco_layout_base_enable_fix := eco-layout-trigger_mask
 
 # Own checks of a release besides those of every ECO
-# Release 1.2 reports the clock gating checks of its new paths, and of 1.1 before them.
-eco_checks_enable_fix := gating-check gating-check-cases
+# Release 1.2 sweeps the enable corner on its patched RTL, replays the corner's trials at the
+# ports of its final netlist, and reports the clock gating checks of its new paths.
+eco_checks_enable_fix := enable-corner enable-corner-netlist gating-check gating-check-cases
 
 ECO_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-scan-shift-cases check-scan-ports \
   layout-check compare-netlists measure-clocks pin-table-check layout-report-routed equiv-placed
