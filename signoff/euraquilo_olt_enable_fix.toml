@@ -102,3 +102,29 @@ patch = "tests/cases/eco_faults/wrong_gate.patch"
 command = "make eco-edit-enable_fix"
 says = "FAIL clock gate"
 needs = ["build/eco/trigger_mask/layout/10_finish.odb"]
+
+# Own targets on the frozen figures, from the trial ECO run eco-3 with the margin of release 1.1
+# The trial added 5 cells (4 OR gates and 1 repair buffer), removed, resized and moved none,
+# and sign-off counted 21 nets rerouted: the 13 nets on new cells and neighbours that the
+# router moved. Half as much again, rounded up, allows for repair, antenna and hold cells and
+# for router moves in a later run. The ECO removes and resizes no cell of the base, and moves
+# none, so those stay at 0.
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 32
