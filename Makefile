@@ -84,16 +84,19 @@ SIGNOFF_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-case
   compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-cases size-channels layout-report-routed \
   eco-checks-trigger_mask gating-check-trigger_mask eco-checks-enable_fix handoff
 ECO_SIGNOFF_FLAGS ?= --release
+# Cores of each sign-off run, pinned so that runs repeat
+SIGNOFF_JOBS ?= 15
 signoff: synth layout-final eco-layout-trigger_mask eco-layout-enable_fix
 	@failed=0; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "signoff: $$step FAILED"; }; \
 	done; \
-	$(SIGNOFF) run $(MAIN_CONFIG) $(SIGNOFF_RUN_FLAGS) || failed=1; \
-	$(SIGNOFF) run $(REFERENCE_CONFIG) --only lock,design,bench,size --out $(SIGNOFF_OUT)/reference || failed=1; \
+	$(SIGNOFF) run $(MAIN_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) || failed=1; \
+	$(SIGNOFF) run $(REFERENCE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,size --out $(SIGNOFF_OUT)/reference \
+	  || failed=1; \
 	for release in $(ECO_RELEASES); do \
-	  $(SIGNOFF) run signoff/euraquilo_olt_$$release.toml $(ECO_SIGNOFF_FLAGS) || failed=1; \
-	  $(SIGNOFF) run signoff/euraquilo_olt_ihp_$$release.toml --only lock,design,bench,size \
+	  $(SIGNOFF) run signoff/euraquilo_olt_$$release.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) || failed=1; \
+	  $(SIGNOFF) run signoff/euraquilo_olt_ihp_$$release.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,size \
 	    --out $(SIGNOFF_OUT)/reference-$$release || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory worst-paths || failed=1; \
