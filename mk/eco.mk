@@ -180,7 +180,7 @@ gating-check-$(1): eco-layout-$(1)
 
 # Function checks on the patched copy, as in CI
 function-eco-$(1): eco-source-$(1)
-	$(SIGNOFF) run signoff/euraquilo_olt_$(1).toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-eco-$(1)
+	$$(SIGNOFF) run signoff/euraquilo_olt_$(1).toml --only lock,design,bench --out $$(SIGNOFF_OUT)/function-eco-$(1)
 
 # Hand-off views of the release, from its ECO database and the IHP netlist of its patched RTL
 handoff-release-$(eco_number_$(1)): eco-layout-$(1)
