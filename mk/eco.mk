@@ -14,7 +14,7 @@ eco_patches_trigger_mask := eco/trigger_mask/bench.patch eco/trigger_mask/rtl.pa
 
 eco_number_enable_fix := 1.2
 eco_base_enable_fix := build/eco/trigger_mask/layout
-eco_patches_enable_fix := $(eco_patches_trigger_mask) eco/enable_fix/rtl.patch
+eco_patches_enable_fix := $(eco_patches_trigger_mask) eco/enable_fix/rtl.patch eco/enable_fix/bench.patch
 
 # Release of make handoff
 ECO_LATEST := enable_fix

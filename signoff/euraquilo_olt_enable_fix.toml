@@ -91,10 +91,14 @@ start = "build/eco/trigger_mask/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.2 adds gates before four clock gate enables and changes no port, pin, placed cell or clock net"
 
-# Faults that the bench's enable corner check and the ECO stage's clock gate check must catch
+# Faults that the bench's enable corner and cut CONTROL checks and the ECO stage's clock gate check must catch
 [[fault]]
 patch = "tests/cases/eco_faults/fix_removed.patch"
 fails = "bench:run/test=disable"
+
+[[fault]]
+patch = "tests/cases/eco_faults/control_cut.patch"
+fails = "bench:run/test=reg_reset"
 
 [[fault]]
 name = "wrong_gate"
