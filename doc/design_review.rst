@@ -403,4 +403,4 @@ Release 1.2 fixes E9 by a second functional ECO, on the routed release 1.1 datab
      - The stage finds each gate by tracing the ``enable_seen`` flop's clock pin up through the clock buffers. After the edit, after placement and after repair it checks that each OR drives only that gate's enable and takes ``enable_seen`` from a flop that the gate clocks, besides the distance (25 um at most) and the clock nets, and it stops on a failure.
      - the stage's clock gate check, which must stop on the planted case ``wrong_gate`` (each OR drives the next channel's gate); equivalence of the ECO netlist on the 1.2 configuration
 
-The review found these sound: the extra edge, which changes no counter, pulse or RAM write in the aligner, decoder or payload unit, the scan shift and four-state reset checks, equivalence of one OR at the gate's enable however synthesis built the released enable logic, and the frozen clock tree check, which does not count a change at a gate's enable. The new path from ``enable_seen``, which is clocked by the gate's own output, into that gate's enable is a clock-gating setup and hold check of a gated-clock launch, as the released ``busy`` paths into the same pin already are. It is timed at ss and ff with no exception. In the trial ECO the ORs stood 4 to 11 um from their gates, and on global-route estimates the slack at the gate enables was +3.27 to +4.55 ns for setup at ss and +0.96 to +1.44 ns for hold at ff.
+The review found these sound: the extra edge, which changes no counter, pulse or RAM write in the aligner, decoder or payload unit, the scan shift and four-state reset checks, equivalence of one OR at the gate's enable however synthesis built the released enable logic, and the frozen clock tree check, which does not count a change at a gate's enable. The new path from ``enable_seen``, which is clocked by the gate's own output, into that gate's enable is a clock-gating setup and hold check of a gated-clock launch, as the released ``busy`` paths into the same pin already are. It is timed at ss and ff with no exception. In trial run eco-3 the ORs stood 4 to 11 um from their gates, and on the extracted layout the new paths had at least +6.292 ns of setup slack at ss and +0.888 ns of hold slack at ff.

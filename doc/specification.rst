@@ -549,7 +549,7 @@ The released RTL ORs ``channel_enable`` and the three ``busy`` outputs into the 
 
 The released detailed route stage (detailed route, antenna check and repair), the finish stage and the report stage then run unchanged in the layout folder of release 1.2. The ECO stitches nothing, so the scan chains and their order are those of release 1.1, and the stage carries the scan chain report of release 1.1 into its own folder for the scan checks. The hand-off views of release 1.2 are built from these outputs, and the hand-off's IHP netlist is that of the 1.2 patched RTL.
 
-Release 1.2 adds four cells. The new path runs from ``enable_seen``, which is clocked by the gate's own output, into that gate's enable. It is a clock-gating setup and hold check of a gated-clock launch, and it is timed at ss and ff like every other path. Its launch clock arrives later than the gate's clock by the gate's delay and the tree after it, which shortens the setup window and helps hold. In the trial ECO the ORs stood 4 to 11 um from their gates, and on global-route estimates the slack at the gate enables was +3.27 to +4.55 ns for setup at ss and +0.96 to +1.44 ns for hold at ff.
+Release 1.2 adds the four OR gates. In the trial ECO (run eco-3), repair added one buffer on channel 0's ``enable_seen`` net and the router three antenna diodes, and the sign-off command counted 5 cells added and 21 nets rerouted. The new path runs from ``enable_seen``, which is clocked by the gate's own output, into that gate's enable. It is a clock-gating setup and hold check of a gated-clock launch, and it is timed at ss and ff like every other path. Its launch clock arrives later than the gate's clock by the gate's delay and the tree after it, which shortens the setup window and helps hold. In run eco-3 the ORs stood 4 to 11 um from their gates. On the extracted layout the paths from ``enable_seen`` had at least +6.292 ns of setup slack at ss and +0.888 ns of hold slack at ff, and the OR took 0.55 to 0.78 ns from the released paths into each enable, whose worst setup slack fell from +3.675 to +3.127 ns. ``make gating-check-trigger_mask`` and the checks of release 1.2 report these checks on both layouts, and ``make worst-paths`` prints them.
 
 Sign-off of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -565,6 +565,8 @@ Verification of release 1.2
 
 The testbench of release 1.2 is patched in the same way as the RTL. The run ``test=disable`` gains a check of the corner at the ports: a channel disabled at the edge that samples the first zero cycle after a burst and enabled again during a later burst must ignore that burst. Like every bench run, it runs on the RTL and on both kits' netlists. The planted fault ``fix_removed`` takes the fix out of the patched copy and must make that run fail.
 
-The enable corner sweep (``make enable-corner``) disables and re-enables channel 0 around the ends of bursts in 6,480 trials, some 3.2 million line cycles. It reads internal aligner signals to classify each trial and is far too long for a four-state gate-level simulation, so it cannot run as it stands on a flat netlist (review finding F1). Inside ``make signoff`` the full sweep runs on the 1.2 patched RTL and must pass. On the ECO netlist a shorter sweep runs from the ports alone, limited to the disable offsets at which the RTL run logs a stale zero cycle. On the RTL of releases 1.0 and 1.1 the sweep still fails.
+The enable corner sweep (``make enable-corner``) disables and re-enables channel 0 around the ends of bursts in 6,480 trials, some 3.2 million line cycles. It reads internal aligner signals to classify each trial and is far too long for a four-state gate-level simulation, so it cannot run as it stands on a flat netlist (review finding F1). Inside ``make signoff`` the full sweep runs on the 1.2 patched RTL and must pass. On the ECO netlist a shorter sweep runs from the ports alone, limited to the disable offsets at which the RTL run logs a stale zero cycle. The RTL run lists the trials whose disable met a stale zero cycle (641 of the 6,480), and the netlist run replays exactly those trials from the ports, meeting each register acknowledge on its listed line edge, in some 324,000 line cycles (17 seconds at four threads in run eco-3). On the RTL of releases 1.0 and 1.1 the sweep still fails, in 418 trials.
 
-The project's own checks run on the ECO database as on release 1.1: the scan shift through every chain, the four-state reset check, the floorplan and scan targets, the port register skew, the pin table, equivalence of the ECO netlist with the 1.2 patched RTL, and the testbench on the 1.2 IHP reference and the sky130 ECO netlist with identical figures. The planted case ``wrong_gate``, in which each OR drives the next channel's gate, must stop the ECO stage at its clock gate check.
+Three further checks of the 1.2 testbench close cases that release 1.1 listed as open. The run ``test=reg_reset`` cuts CONTROL writes by ``rst_reg_n`` at the edges that the Interface gives under Resets and checks the predicted word on read-back, and the planted fault ``control_cut`` must make it fail. The run ``test=round_robin`` reads each node map word in all four line phases against the scheduler's turn, so a map written on a read is caught on every run and not by chance. The run ``test=line_reset`` pulses ``rst_line_n`` in test mode between two ``clk_line`` edges, inside bursts, and reads DELIM_MISSES after each pulse, so that a flop of the lock path without its reset is seen.
+
+The project's own checks run on the ECO database as on release 1.1: the scan shift through every chain, the four-state reset check, the floorplan and scan targets, the port register skew, the pin table, equivalence of the ECO netlist with the 1.2 patched RTL, and the testbench on the 1.2 IHP reference and the sky130 ECO netlist with identical figures, and the clock gating checks of the upstream clock gates. The planted case ``wrong_gate``, in which each OR drives the next channel's gate, must stop the ECO stage at its clock gate check.
