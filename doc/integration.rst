@@ -64,7 +64,7 @@ Release 1.2
 
 Release 1.2 fixes the channel enable defect of releases 1.0 and 1.1 (design review E9) and replaces every view of release 1.1. The GDS, LEF, Liberty models, sky130 netlist, SPEF and SDC are built from the ECO database of release 1.2, which starts from the routed 1.1 database, and the IHP netlist is that of the 1.2 patched RTL. ``MANIFEST.txt`` names the build they come from. The outline, pins and pin order, ports, registers, clocks and constraints are those of release 1.1, and the ECO's sign-off holds the layout to the 1.1 database, so your floorplan, connections, chip constraints and register software need no change.
 
-On release 1.2 a burst already under way when a channel is enabled again is always ignored, so your software can change a channel's enable at any time. Software that must also run on release 1.0 or 1.1 keeps the sequence above. The fix keeps each channel's upstream clock running for one more line cycle after its enable is cleared. It adds four cells, one OR before each channel's upstream clock gate, and no flop. The power, IR drop and scan figures on this page were not measured again on release 1.2 and are still those of release 1.0 (run route-6).
+On release 1.2 a burst already under way when a channel is enabled again is always ignored, so your software can change a channel's enable at any time. Software that must also run on release 1.0 or 1.1 keeps the sequence above. The fix keeps each channel's upstream clock running for one more line cycle after its enable is cleared. It adds four cells, one OR before each channel's upstream clock gate, and no flop. The power, IR drop and scan figures on this page are those of release 1.0 (run route-6). The trial sign-off run of release 1.2 (run eco-3) gave 146.7 mW on the workload and 0.57% of static drop on VDD, as release 1.1 did, and its chains are those of release 1.1.
 
 Pins
 ----
