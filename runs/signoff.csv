@@ -17,6 +17,24 @@ euraquilo_olt,setup_slack_ns,0.704437
 euraquilo_olt,synth_cells,23295
 euraquilo_olt,timed_endpoints,37534
 euraquilo_olt,wire_length_um,2.29955e+06
+euraquilo_olt_enable_fix,bench_cycles,5535
+euraquilo_olt_enable_fix,bench_lock_cycles,4
+euraquilo_olt_enable_fix,bench_payload_bits_per_cycle,16
+euraquilo_olt_enable_fix,bench_trigger_latency_cycles,5
+euraquilo_olt_enable_fix,bench_upstream_latency_cycles,16
+euraquilo_olt_enable_fix,cell_area_um2,375021
+euraquilo_olt_enable_fix,core_area_um2,3.27936e+06
+euraquilo_olt_enable_fix,die_area_um2,3.35967e+06
+euraquilo_olt_enable_fix,excepted_endpoints,330
+euraquilo_olt_enable_fix,exceptions,16
+euraquilo_olt_enable_fix,hold_slack_ns,0.097054
+euraquilo_olt_enable_fix,max_delays_ns,62.475
+euraquilo_olt_enable_fix,period_ns,12.475
+euraquilo_olt_enable_fix,power_mw,146.685
+euraquilo_olt_enable_fix,setup_slack_ns,0.651557
+euraquilo_olt_enable_fix,synth_cells,23269
+euraquilo_olt_enable_fix,timed_endpoints,37554
+euraquilo_olt_enable_fix,wire_length_um,2.31114e+06
 euraquilo_olt_trigger_mask,bench_cycles,5535
 euraquilo_olt_trigger_mask,bench_lock_cycles,4
 euraquilo_olt_trigger_mask,bench_payload_bits_per_cycle,16
