@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, route-6 for release 1.0 and eco-2 for the ECO of release 1.1, written by the sign-off command's ``--record`` option. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
+Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, route-6 for release 1.0, eco-2 for the ECO of release 1.1 and eco-4 for the ECO of release 1.2, written by the sign-off command's ``--record`` option. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +168,21 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      -
      -
      -
+   * - `eco-3 <eco-3.rst>`_
+     - fcc2bd3
+     - channel enable fix ECO on the 1.1 database, sign-off of the layout (no 1.2 bench yet)
+     - +0.652 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0 (ECO global route)
+     - 0
+     - 0.375
+   * - `eco-4 <eco-4.rst>`_
+     - acafa01
+     - SIGNOFF PASS of the 1.2 ECO configuration, recorded
+     - +0.652 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - as eco-3
+     - 0
+     - 0.375
