@@ -186,3 +186,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - as eco-3
      - 0
      - 0.375
+   * - `release-1.2 <release-1.2.rst>`_
+     - 45ad936
+     - SIGNOFF PASS of 1.0, of the 1.1 ECO and of the 1.2 ECO, the ECOs under the release bars, clean checkout, 1.2 hand-off views
+     - +0.652 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - as eco-3
+     - 0
+     - 0.375
