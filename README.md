@@ -2,13 +2,13 @@
 
 euraquilo-olt is the four-channel line terminal of a timing passive optical network. Each channel sends one 32-bit line word per cycle to its PHY, carrying a trigger command, slot grants and a CRC, and receives 80 oversampled samples per cycle of the nodes' 8b10b bursts, which it aligns, decodes, time-stamps against their grants and hands to a readout link. A shared scheduler grants slots round-robin, and a request/acknowledge register port reaches configuration, status and per-node state. The block runs at 80.16 MHz on sky130_fd_sc_hd with eight SRAM macros. The same RTL also synthesizes on IHP SG13G2 as a reference netlist.
 
-![Routed layout of release 1.1, run release-1.1](runs/release-1.1.png)
+![Routed layout of release 1.2, run release-1.2](runs/release-1.2.png)
 
-Routed layout (release 1.1; the ECO's cells are too few to see at this scale): payload SRAMs of channels 1 to 3 in the east column, node-state SRAMs round the shared logic over the PLL keep-out (south-west), and the four channel slices in the south band.
+Routed layout (release 1.2; the cells of both ECOs are too few to see at this scale): payload SRAMs of channels 1 to 3 in the east column, node-state SRAMs round the shared logic over the PLL keep-out (south-west), and the four channel slices in the south band.
 
 ## Status
 
-Release 1.2 fixes the channel enable defect of releases 1.0 and 1.1 (design review E9) by a second functional ECO, on the routed database of release 1.1. In the aligner, `busy` now also holds `enable_seen`, so a channel's upstream clock runs one more edge after its enable falls and never keeps a stale zero cycle. In the layout this is one OR gate at the enable of each channel's upstream clock gate. The ECO configuration signed off in run eco-4 at commit acafa01 (`SIGNOFF PASS euraquilo_olt_enable_fix: 31 passed`, recorded), with signoff/pending empty. The release run from a clean checkout is release-1.2, recorded in [runs](runs/README.rst) once it has ended. Until then the release 1.2 figures below come from eco-4.
+Release 1.2 fixes the channel enable defect of releases 1.0 and 1.1 (design review E9) by a second functional ECO, on the routed database of release 1.1. In the aligner, `busy` now also holds `enable_seen`, so a channel's upstream clock runs one more edge after its enable falls and never keeps a stale zero cycle. In the layout this is one OR gate at the enable of each channel's upstream clock gate. Release 1.2 is commit 45ad936. `make signoff HANDOFF_RUN=release-1.2` from a clean checkout of that commit, with an empty HOME, ran in 62.7 minutes and signed off all three releases: `SIGNOFF PASS euraquilo_olt: 31 passed`, `SIGNOFF PASS euraquilo_olt_trigger_mask: 32 passed` and `SIGNOFF PASS euraquilo_olt_enable_fix: 32 passed`, the last two under the release bars, with signoff/pending empty (run release-1.2). The three IHP references pass lock, design, bench and size. Every project check passed on the three databases, and the hand-off views of 1.2 were built from its ECO database and read back in the same run. CI (`make ci`) passed on a clean clone of commit 45ad936 with an empty HOME in 415 seconds.
 
 `make signoff` rebuilds release 1.0 with its unchanged scripts, runs the 1.1 ECO on its database and the 1.2 ECO on the 1.1 database, and signs off each with its IHP reference, 1.1 and 1.2 under the release bars. The 1.1 stage's inputs are unchanged byte for byte, so its database does not change. The enable corner sweep passes on the 1.2 patched RTL (6,480 trials, 0 violations) and, limited to the 641 trials that meet a stale zero cycle, on the ports of the 1.2 final netlist. The testbench checks the corner at the ports in its run `disable`, on the RTL and both kits' netlists. On the RTL of releases 1.0 and 1.1 the sweep still fails (418 of 6,480 trials), so those releases keep defect E9. The Interface and the integration notes give them a sequence that avoids it.
 
@@ -20,7 +20,7 @@ RTL freeze was declared at commit 1a78adc, when the 45% starting utilization gav
 
 Open:
 
-- Two of 30 random mutants survive on release 1.2 (the bar of 85% is met with 93%), argued in run eco-4. One marks logic in the payload unit (`commit_wait`) that the design never reaches. The other needs a lower RTT while grants are outstanding, for which the Interface gives no outcome. The second draw is in run release-1.2.
+- Two of 30 random mutants survive on release 1.2 (the bar of 85% is met with 93%), argued in run eco-4. One marks logic in the payload unit (`commit_wait`) that the design never reaches. The other needs a lower RTT while grants are outstanding, for which the Interface gives no outcome. A second draw with another seed catches 30 of 30 and 20 of 20 on release 1.2.
 - Every figure that passes through an SRAM rests on the macros' typical-only views and is an estimate.
 - The bench's corner check in run `disable` finds the edge at which a CONTROL write takes effect from the register clock edge that takes the request, four line edges later as the RTL has it. The Interface gives only the window, so the check steps the disable over five line edges round it. The bench also bounds each trigger mask switch by that window (run eco-2).
 - The netlist run of the enable corner and the bench's netlist runs are zero-delay. The new paths into the clock gate enables are timed by the sign-off command and the clock gating report, not simulated with delays.
@@ -33,26 +33,26 @@ The last column names the run and commit of each figure, release 1.2 first. Benc
 
 | target | specification | release 1.2 (ECO on 1.1) | release 1.1 (ECO on 1.0) | release 1.0 | runs (commit) |
 |---|---|---|---|---|---|
-| line clock, setup | 80.16 MHz at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.652 ns worst slack in every mode and corner | +0.652 ns | +0.704 ns | eco-4 (acafa01); release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
-| hold | at ss and ff, 0.05 ns uncertainty | +0.097 ns worst (ff_n40C_1v95) | +0.097 ns | +0.097 ns | eco-4 (acafa01); release-1.1; release-1.0 |
-| clock gating of the new paths | timed at ss and ff like every path | +6.292 ns setup, +0.888 ns hold at worst; worst into any upstream gate enable +3.127 ns and +0.888 ns | no such path; +3.675 ns and +1.061 ns | not measured | eco-3 (fcc2bd3), clock gating report |
-| port register skew | within 300 ps of the mean on clk_line | 0.188 ns worst at ss, 0.065 ns at ff | 0.188 ns, 0.065 ns | 0.190 ns, 0.065 ns | eco-3 (fcc2bd3), measure-clocks; release-1.1; release-1.0 |
-| size | about 34,000 cells planned, 45,400 allowed | synth_cells, the sign-off command's count of the synthesized netlist: 23,269 (sky130), 35,179 (IHP) | 23,420 and 35,145 | 23,295 and 35,050 | eco-4 (acafa01) and its IHP reference run; release-1.1; release-1.0 |
-| starting utilization | 45%, within 1 point | the frozen floorplan's, judged on the 1.0 netlist; the ECO adds 36.3 um2 of cells to 1.1 | adds 711 um2 to 1.0 | 46.00% | eco-3 (fcc2bd3), floorplan check; release-1.1; release-1.0 |
-| outline | fixed at freeze, 3,359,700 um2 at most | 2,048.38 x 1,640.16 um (3,359,671 um2), unchanged | the same | the same | eco-4; release-1.1; release-1.0 |
-| south band density | at most 60% after repair | 53.0% on the routed 1.2 database | 53.0% | 52.8% | eco-3 (fcc2bd3), routed region report; release-1.1; 1.0 routed region report (c1d7c00) |
-| ECO changes | cells moved 0; cells added, removed and nets rerouted bounded from the trial | 5 added (at most 8), 0 removed, 0 resized, 0 moved, 21 nets rerouted (at most 32); every frozen item kept with no exception | 94 added (at most 141), 290 rerouted (at most 435) | not applicable | eco-4 (acafa01), frozen and goals; release-1.1 |
-| routing | met1 to met4, clean | 0 router violations, 0 DRC, 0 antenna, LVS clean | the same | the same | eco-4; release-1.1; release-1.0 |
-| static IR drop | at most 3% per rail, SRAMs at 5 mA | 0.57% VDD (estimate) | 0.57%, 0.54% | 0.57%, 0.54% | eco-4; release-1.1; release-1.0 |
-| payload bits per cycle | at least 16 per channel | 16.000 (lowest channel) | 16.000 | 16.000 | eco-4; release-1.1; release-1.0 |
-| trigger latency | 5 cycles, fixed, masked or not | 5 on every trigger, both kits' netlists | 5 | 5 | eco-3 checks (fcc2bd3), compare-netlists; release-1.1; release-1.0 |
-| lock cycle | at most 8 | worst 4 from the LOCK registers | 4 | 4 | eco-4; release-1.1; release-1.0 |
-| upstream latency | 16 cycles, fixed | 16 on every burst, both kits' netlists | 16 | 16 | eco-3 checks, compare-netlists; release-1.1; release-1.0 |
-| channel enable | a burst under way at a re-enable is ignored | 0 of 6,480 trials fail on the RTL, 0 of 641 replayed on the final netlist; bench check in run `disable` on both netlists | 418 of 6,480 fail (E9) | 418 of 6,480 fail (E9) | eco-3 checks (fcc2bd3) and eco-4; 1.0 and 1.1 sweeps at a804e3f |
-| coverage | 90% of lines and branches | 99.76% and 99.69% (patched RTL) | 99.8% and 99.7% | 99.8% and 99.7% | eco-4 (acafa01); release-1.1; release-1.0 |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (patched RTL) | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | eco-4 (acafa01); release-1.1; release-1.0 |
-| planted faults | each caught | 3 of 3 (fix removed, cut CONTROL write, OR on the wrong channel's gate) | 4 of 4 | 8 of 8 | eco-4 (acafa01); release-1.1; release-1.0 |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | built from the 1.2 ECO database and the 1.2 IHP netlist, read back, timing models within 10 ps of the block | the same from 1.1 (make handoff-release-1.1) | the same (make handoff-release-1.0) | make handoff at a881857; release-1.1; release-1.0 |
+| line clock, setup | 80.16 MHz at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.652 ns worst slack in every mode and corner | +0.652 ns | +0.704 ns | release-1.2 (45ad936); release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| hold | at ss and ff, 0.05 ns uncertainty | +0.097 ns worst (ff_n40C_1v95) | +0.097 ns | +0.097 ns | release-1.2 (45ad936); release-1.1; release-1.0 |
+| clock gating of the new paths | timed at ss and ff like every path | +6.292 ns setup, +0.888 ns hold at worst; worst into any upstream gate enable +3.127 ns and +0.888 ns | no such path; +3.675 ns and +1.061 ns | not measured | release-1.2 (45ad936), clock gating report in make worst-paths |
+| port register skew | within 300 ps of the mean on clk_line | 0.188 ns worst at ss, 0.065 ns at ff | 0.188 ns, 0.065 ns | 0.190 ns, 0.065 ns | release-1.2 (45ad936), measure-clocks; release-1.1; release-1.0 |
+| size | about 34,000 cells planned, 45,400 allowed | synth_cells, the sign-off command's count of the synthesized netlist: 23,269 (sky130), 35,179 (IHP) | 23,420 and 35,145 | 23,295 and 35,050 | release-1.2 (45ad936), 1.2 sign-off and IHP reference runs; release-1.1; release-1.0 |
+| starting utilization | 45%, within 1 point | the frozen floorplan's, judged on the 1.0 netlist; the ECO adds 36.3 um2 of cells to 1.1 | adds 711 um2 to 1.0 | 46.00% | release-1.2 (45ad936), floorplan check; release-1.1; release-1.0 |
+| outline | fixed at freeze, 3,359,700 um2 at most | 2,048.38 x 1,640.16 um (3,359,671 um2), unchanged | the same | the same | release-1.2 (45ad936); release-1.1; release-1.0 |
+| south band density | at most 60% after repair | 53.0% on the routed 1.2 database | 53.0% | 52.8% | release-1.2 (45ad936), routed region report; release-1.1; 1.0 routed region report (c1d7c00) |
+| ECO changes | cells moved 0; cells added, removed and nets rerouted bounded from the trial | 5 added (at most 8), 0 removed, 0 resized, 0 moved, 21 nets rerouted (at most 32); every frozen item kept with no exception | 94 added (at most 141), 290 rerouted (at most 435) | not applicable | release-1.2 (45ad936), frozen and goals; trial eco-3 (fcc2bd3); release-1.1 |
+| routing | met1 to met4, clean | 0 router violations, 0 DRC, 0 antenna, LVS clean | the same | the same | release-1.2 (45ad936); release-1.1; release-1.0 |
+| static IR drop | at most 3% per rail, SRAMs at 5 mA | 0.57% VDD (estimate) | 0.57%, 0.54% | 0.57%, 0.54% | release-1.2 (45ad936); release-1.1; release-1.0 |
+| payload bits per cycle | at least 16 per channel | 16.000 (lowest channel) | 16.000 | 16.000 | release-1.2 (45ad936); release-1.1; release-1.0 |
+| trigger latency | 5 cycles, fixed, masked or not | 5 on every trigger, both kits' netlists | 5 | 5 | release-1.2 (45ad936), compare-netlists; release-1.1; release-1.0 |
+| lock cycle | at most 8 | worst 4 from the LOCK registers | 4 | 4 | release-1.2 (45ad936); release-1.1; release-1.0 |
+| upstream latency | 16 cycles, fixed | 16 on every burst, both kits' netlists | 16 | 16 | release-1.2 (45ad936), compare-netlists; release-1.1; release-1.0 |
+| channel enable | a burst under way at a re-enable is ignored | 0 of 6,480 trials fail on the RTL, 0 of 641 replayed on the final netlist; bench check in run `disable` on both netlists | 418 of 6,480 fail (E9) | 418 of 6,480 fail (E9) | release-1.2 (45ad936), enable corner runs and the 1.2 bench; 1.0 and 1.1 sweeps at a804e3f |
+| coverage | 90% of lines and branches | 99.76% and 99.69% (patched RTL) | 99.8% and 99.7% | 99.8% and 99.7% | release-1.2 (45ad936); release-1.1; release-1.0 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (patched RTL); second draw 30 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | release-1.2 (45ad936), second draw at ddde3f2; release-1.1; release-1.0 |
+| planted faults | each caught | 3 of 3 (fix removed, cut CONTROL write, OR on the wrong channel's gate) | 4 of 4 | 8 of 8 | release-1.2 (45ad936); release-1.1; release-1.0 |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | built from the 1.2 ECO database and the 1.2 IHP netlist, read back, timing models within 10 ps of the block | the same from 1.1 (make handoff-release-1.1) | the same (make handoff-release-1.0) | release-1.2 (45ad936), make handoff; release-1.1; release-1.0 |
 
 ## Building and testing
 
@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the sky130 configuration of release 1.0, lock, design and bench on its IHP one and on the ECO configurations of releases 1.1 and 1.2 (patched copies), synthesis on both kits, the layout flow through global placement with the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan and scan target check, the four-state reset check and the scan shift check, each check also on its bad inputs. It took 429 seconds on a clean clone of commit 96d9c9f with an empty HOME.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the sky130 configuration of release 1.0, lock, design and bench on its IHP one and on the ECO configurations of releases 1.1 and 1.2 (patched copies), synthesis on both kits, the layout flow through global placement with the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan and scan target check, the four-state reset check and the scan shift check, each check also on its bad inputs. It took 415 seconds on a clean clone of commit 45ad936 with an empty HOME.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, release 1.0, then the ECO of release 1.1 and the ECO of release 1.2, runs the project's own checks on each database (netlist comparison, clock measurement, pin table, the channel-count trial, the enable corner sweep and its netlist replay, the clock gating report and the hand-off views among them) and the sign-off command on all six configurations, those of the ECOs under the release bars. Each sign-off run uses 15 cores (`SIGNOFF_JOBS`) and the flow's tools 4 threads (`TOOL_THREADS`). Other targets: `make handoff` (the 1.2 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode and a manifest, each read back), `make handoff-release-1.1`, `make handoff-release-1.0`, `make eco-layout-enable_fix`, `make eco-checks-enable_fix`, `make enable-corner` (the sweep on the 1.0 RTL, which fails on defect E9; `enable-corner-enable_fix` runs it on 1.2), `make gating-check-enable_fix`, `make size-channels`, `make synth`, `make layout-place`, `make layout-final`, `make function`.
 
