@@ -25,7 +25,7 @@ Open:
 - The bench's corner check in run `disable` finds the edge at which a CONTROL write takes effect from the register clock edge that takes the request, four line edges later as the RTL has it. The Interface gives only the window, so the check steps the disable over five line edges round it. The bench also bounds each trigger mask switch by that window (run eco-2).
 - The netlist run of the enable corner and the bench's netlist runs are zero-delay. The new paths into the clock gate enables are timed by the sign-off command and the clock gating report, not simulated with delays.
 - Software written for 1.0 that writes ones above the scheduler enables masks triggers from 1.1 on (design review E5). The Interface and the integration notes state the rule.
-- Releases 1.0 and 1.1 keep defect E9 (above).
+- Releases 1.0 and 1.1 keep defect E9 (above). `make enable-corner` and `make enable-corner-trigger_mask` fail on their RTL with 418 of 6,480 trials, and signoff/pending lists this as the project's own row `enable_corner_1.0_1.1`. The row was added after the release run, which had signoff/pending empty. Own rows fall outside the sign-off command's keys, so it does not judge them.
 
 ## Targets and results
 
@@ -34,25 +34,25 @@ The last column names the run and commit of each figure, release 1.2 first. Benc
 | target | specification | release 1.2 (ECO on 1.1) | release 1.1 (ECO on 1.0) | release 1.0 | runs (commit) |
 |---|---|---|---|---|---|
 | line clock, setup | 80.16 MHz at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.652 ns worst slack in every mode and corner | +0.652 ns | +0.704 ns | release-1.2 (45ad936); release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
-| hold | at ss and ff, 0.05 ns uncertainty | +0.097 ns worst (ff_n40C_1v95) | +0.097 ns | +0.097 ns | release-1.2 (45ad936); release-1.1; release-1.0 |
+| hold | at ss and ff, 0.05 ns uncertainty | +0.097 ns worst (ff_n40C_1v95) | +0.097 ns | +0.097 ns | release-1.2 (45ad936); release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
 | clock gating of the new paths | timed at ss and ff like every path | +6.292 ns setup, +0.888 ns hold at worst; worst into any upstream gate enable +3.127 ns and +0.888 ns | no such path; +3.675 ns and +1.061 ns | not measured | release-1.2 (45ad936), clock gating report in make worst-paths |
-| port register skew | within 300 ps of the mean on clk_line | 0.188 ns worst at ss, 0.065 ns at ff | 0.188 ns, 0.065 ns | 0.190 ns, 0.065 ns | release-1.2 (45ad936), measure-clocks; release-1.1; release-1.0 |
-| size | about 34,000 cells planned, 45,400 allowed | synth_cells, the sign-off command's count of the synthesized netlist: 23,269 (sky130), 35,179 (IHP) | 23,420 and 35,145 | 23,295 and 35,050 | release-1.2 (45ad936), 1.2 sign-off and IHP reference runs; release-1.1; release-1.0 |
-| starting utilization | 45%, within 1 point | the frozen floorplan's, judged on the 1.0 netlist; the ECO adds 36.3 um2 of cells to 1.1 | adds 711 um2 to 1.0 | 46.00% | release-1.2 (45ad936), floorplan check; release-1.1; release-1.0 |
-| outline | fixed at freeze, 3,359,700 um2 at most | 2,048.38 x 1,640.16 um (3,359,671 um2), unchanged | the same | the same | release-1.2 (45ad936); release-1.1; release-1.0 |
-| south band density | at most 60% after repair | 53.0% on the routed 1.2 database | 53.0% | 52.8% | release-1.2 (45ad936), routed region report; release-1.1; 1.0 routed region report (c1d7c00) |
-| ECO changes | cells moved 0; cells added, removed and nets rerouted bounded from the trial | 5 added (at most 8), 0 removed, 0 resized, 0 moved, 21 nets rerouted (at most 32); every frozen item kept with no exception | 94 added (at most 141), 290 rerouted (at most 435) | not applicable | release-1.2 (45ad936), frozen and goals; trial eco-3 (fcc2bd3); release-1.1 |
-| routing | met1 to met4, clean | 0 router violations, 0 DRC, 0 antenna, LVS clean | the same | the same | release-1.2 (45ad936); release-1.1; release-1.0 |
-| static IR drop | at most 3% per rail, SRAMs at 5 mA | 0.57% VDD (estimate) | 0.57%, 0.54% | 0.57%, 0.54% | release-1.2 (45ad936); release-1.1; release-1.0 |
-| payload bits per cycle | at least 16 per channel | 16.000 (lowest channel) | 16.000 | 16.000 | release-1.2 (45ad936); release-1.1; release-1.0 |
-| trigger latency | 5 cycles, fixed, masked or not | 5 on every trigger, both kits' netlists | 5 | 5 | release-1.2 (45ad936), compare-netlists; release-1.1; release-1.0 |
-| lock cycle | at most 8 | worst 4 from the LOCK registers | 4 | 4 | release-1.2 (45ad936); release-1.1; release-1.0 |
-| upstream latency | 16 cycles, fixed | 16 on every burst, both kits' netlists | 16 | 16 | release-1.2 (45ad936), compare-netlists; release-1.1; release-1.0 |
+| port register skew | within 300 ps of the mean on clk_line | 0.188 ns worst at ss, 0.065 ns at ff | 0.188 ns, 0.065 ns | 0.190 ns, 0.065 ns | release-1.2 (45ad936), measure-clocks; release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| size | about 34,000 cells planned, 45,400 allowed | synth_cells, the sign-off command's count of the synthesized netlist: 23,269 (sky130), 35,179 (IHP) | 23,420 and 35,145 | 23,295 and 35,050 | release-1.2 (45ad936), 1.2 sign-off and IHP reference runs; release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| starting utilization | 45%, within 1 point | the frozen floorplan's, judged on the 1.0 netlist; the ECO adds 36.3 um2 of cells to 1.1 | adds 711 um2 to 1.0 | 46.00% | release-1.2 (45ad936), floorplan check; release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| outline | fixed at freeze, 3,359,700 um2 at most | 2,048.38 x 1,640.16 um (3,359,671 um2), unchanged | the same | the same | release-1.2 (45ad936); release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| south band density | at most 60% after repair | 53.0% on the routed 1.2 database | 53.0% | 52.8% | release-1.2 (45ad936), routed region report; release-1.1 (eb1c5ae); 1.0 routed region report (c1d7c00) |
+| ECO changes | cells moved 0; cells added, removed and nets rerouted bounded from the trial | 5 added (at most 8), 0 removed, 0 resized, 0 moved, 21 nets rerouted (at most 32); every frozen item kept with no exception | 94 added (at most 141), 290 rerouted (at most 435) | not applicable | release-1.2 (45ad936), frozen and goals; trial eco-3 (fcc2bd3); release-1.1 (eb1c5ae) |
+| routing | met1 to met4, clean | 0 router violations, 0 DRC, 0 antenna, LVS clean | the same | the same | release-1.2 (45ad936); release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| static IR drop | at most 3% per rail, SRAMs at 5 mA | 0.57% VDD (estimate) | 0.57%, 0.54% | 0.57%, 0.54% | release-1.2 (45ad936); release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| payload bits per cycle | at least 16 per channel | 16.000 (lowest channel) | 16.000 | 16.000 | release-1.2 (45ad936); release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| trigger latency | 5 cycles, fixed, masked or not | 5 on every trigger, both kits' netlists | 5 | 5 | release-1.2 (45ad936), compare-netlists; release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| lock cycle | at most 8 | worst 4 from the LOCK registers | 4 | 4 | release-1.2 (45ad936); release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| upstream latency | 16 cycles, fixed | 16 on every burst, both kits' netlists | 16 | 16 | release-1.2 (45ad936), compare-netlists; release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
 | channel enable | a burst under way at a re-enable is ignored | 0 of 6,480 trials fail on the RTL, 0 of 641 replayed on the final netlist; bench check in run `disable` on both netlists | 418 of 6,480 fail (E9) | 418 of 6,480 fail (E9) | release-1.2 (45ad936), enable corner runs and the 1.2 bench; 1.0 and 1.1 sweeps at a804e3f |
-| coverage | 90% of lines and branches | 99.76% and 99.69% (patched RTL) | 99.8% and 99.7% | 99.8% and 99.7% | release-1.2 (45ad936); release-1.1; release-1.0 |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (patched RTL); second draw 30 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | release-1.2 (45ad936), second draw at ddde3f2; release-1.1; release-1.0 |
-| planted faults | each caught | 3 of 3 (fix removed, cut CONTROL write, OR on the wrong channel's gate) | 4 of 4 | 8 of 8 | release-1.2 (45ad936); release-1.1; release-1.0 |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | built from the 1.2 ECO database and the 1.2 IHP netlist, read back, timing models within 10 ps of the block | the same from 1.1 (make handoff-release-1.1) | the same (make handoff-release-1.0) | release-1.2 (45ad936), make handoff; release-1.1; release-1.0 |
+| coverage | 90% of lines and branches | 99.76% and 99.69% (patched RTL) | 99.8% and 99.7% | 99.8% and 99.7% | release-1.2 (45ad936); release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (patched RTL); second draw 30 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | release-1.2 (45ad936), second draw at ddde3f2; release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| planted faults | each caught | 3 of 3 (fix removed, cut CONTROL write, OR on the wrong channel's gate) | 4 of 4 | 8 of 8 | release-1.2 (45ad936); release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode | built from the 1.2 ECO database and the 1.2 IHP netlist, read back, timing models within 10 ps of the block | the same from 1.1 (make handoff-release-1.1) | the same (make handoff-release-1.0) | release-1.2 (45ad936), make handoff; release-1.1 (eb1c5ae); release-1.0 (f3d8a7c) |
 
 ## Building and testing
 
