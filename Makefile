@@ -11,6 +11,7 @@ include mk/compare.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/enable_corner.mk
+include mk/power.mk
 
 SIGNOFF ?= signoff
 MAIN_CONFIG := signoff/euraquilo_olt.toml
@@ -30,6 +31,7 @@ help:
 	@echo "make eco-layout-enable_fix     release 1.2: the channel enable fix ECO on the routed 1.1 database"
 	@echo "make eco-checks-RELEASE        the own checks on an ECO database and its patched RTL"
 	@echo "make handoff        release 1.2 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, manifest"
+	@echo "make power-split    where the power of a sign-off run goes (POWER_RUN), and the gated SRAM estimate"
 	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks, 1.0 to 1.2"
 
 # Function checks on the RTL
