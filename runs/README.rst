@@ -195,3 +195,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - as eco-3
      - 0
      - 0.375
+   * - `power-1 <power-1.rst>`_
+     - 45ad936 run, split at 36c3847
+     - power split of the release 1.2 sign-off run, and the estimate for gated SRAM clocks
+     -
+     -
+     -
+     -
+     -
+     -
