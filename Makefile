@@ -48,12 +48,17 @@ PLACED_NETLIST ?= $(LAYOUT_BUILD)/5_scan_stitch.v
 PLACED_EQUIV := $(LAYOUT_BUILD)/equiv
 LAYOUT_FILLER_CELLS := sky130_fd_sc_hd__tapvpwrvgnd_* sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*
 
+# The netlist is the first prerequisite.
+define placed_equivalence_job
+$(EQUIV_JOB) --folder $(@D) --top $(SYNTH_TOP) \
+  --file-lists '$(SYNTH_FILE_LISTS_sky130)' --liberty '$(SYNTH_LIBERTY_sky130)' \
+  --netlist $< --hints $(SYNTH_BUILD)/sky130/hints --register-record $(SYNTH_BUILD)/sky130/registers.tsv \
+  --clocks '$(EQUIV_CLOCKS)' --constants 'scan_en=0' --remove-ports 'scan_out' \
+  --ignored-cells '$(LAYOUT_FILLER_CELLS)' --threads $(TOOL_THREADS) --budget $(EQUIV_BUDGET_S)
+endef
+
 $(PLACED_EQUIV)/job.yaml: $(PLACED_NETLIST) $(SYNTH_BUILD)/sky130/$(SYNTH_TOP).v tools/equiv_job.py
-	$(EQUIV_JOB) --folder $(@D) --top $(SYNTH_TOP) \
-	  --file-lists '$(SYNTH_FILE_LISTS_sky130)' --liberty '$(SYNTH_LIBERTY_sky130)' \
-	  --netlist $< --hints $(SYNTH_BUILD)/sky130/hints --register-record $(SYNTH_BUILD)/sky130/registers.tsv \
-	  --clocks '$(EQUIV_CLOCKS)' --constants 'scan_en=0' --remove-ports 'scan_out' \
-	  --ignored-cells '$(LAYOUT_FILLER_CELLS)' --threads $(TOOL_THREADS) --budget $(EQUIV_BUDGET_S)
+	$(placed_equivalence_job)
 
 equiv-placed: $(PLACED_EQUIV)/equiv.pass
 

@@ -1,10 +1,11 @@
 # Releases by functional ECO
-# Release 1.1 is the trigger mask on the routed 1.0 database, and release 1.2 the channel
-# enable fix on the routed 1.1 database. Each release names its base layout folder and its
-# patch list, which is applied in the order given. Every release keeps the 1.0 start DEF for
+# Release 1.1 is the trigger mask on the routed 1.0 database, release 1.2 the channel enable
+# fix on the routed 1.1 database, and release 1.3 the SRAM clock gating on the routed 1.2
+# database. Each release names its base layout folder and its patch list, which is applied in
+# the order given. Every release keeps the 1.0 start DEF for
 # the start utilization of the frozen floorplan.
 
-ECO_RELEASES := trigger_mask enable_fix
+ECO_RELEASES := trigger_mask enable_fix sram_gating
 ECO_COPIED := rtl tb model
 ECO_START_DEF := build/layout/3_scan_swap.def
 
@@ -15,6 +16,16 @@ eco_patches_trigger_mask := eco/trigger_mask/bench.patch eco/trigger_mask/rtl.pa
 eco_number_enable_fix := 1.2
 eco_base_enable_fix := build/eco/trigger_mask/layout
 eco_patches_enable_fix := $(eco_patches_trigger_mask) eco/enable_fix/rtl.patch eco/enable_fix/bench.patch
+
+eco_number_sram_gating := 1.3
+eco_base_sram_gating := build/eco/enable_fix/layout
+eco_patches_sram_gating := $(eco_patches_enable_fix) eco/sram_gating/rtl.patch
+# The stage copies the clock gate enables and the late flags from the patched synthesis, and
+# tells them from the base's registers by the base's register record.
+eco_base_synth_sram_gating := build/eco/enable_fix/synth
+eco_reads_extra_sram_gating = $(LAYOUT_BUILD)/eco_cones.tsv
+# Its edited netlist is proven equal to the patched RTL before the route stage runs.
+eco_reads_route_extra_sram_gating = $(LAYOUT_BUILD)/equiv_edit/equiv.pass
 
 # Release of make handoff
 ECO_LATEST := enable_fix
@@ -74,8 +85,25 @@ $(SYNTH_BUILD)/sky130/inputs.sha256 $(SYNTH_BUILD)/ihp/inputs.sha256: $(ECO_SOUR
 # The edit and route stages write the routed database of the ECO's layout folder, and the
 # released finish and report stages then run there unchanged.
 eco_reads_eco_edit := $(RELEASED_LAYOUT)/10_finish.odb $(RELEASED_LAYOUT)/scan_chains.txt \
-  $(SYNTH_BUILD)/sky130/registers.tsv $(LAYOUT_CONSTRAINTS) flow/eco_$(ECO_NAME).tcl
-eco_reads_eco_route := $(LAYOUT_BUILD)/eco_edit.odb $(LAYOUT_CONSTRAINTS) flow/eco_route.tcl flow/check_antennas.tcl
+  $(SYNTH_BUILD)/sky130/registers.tsv $(LAYOUT_CONSTRAINTS) flow/eco_$(ECO_NAME).tcl $(eco_reads_extra_$(ECO_NAME))
+
+# Cones of the new clock gates and registers in the patched synthesis
+$(LAYOUT_BUILD)/eco_cones.tsv: $(SYNTH_BUILD)/sky130/$(SYNTH_TOP).v $(SYNTH_BUILD)/sky130/registers.tsv \
+  $(eco_base_synth_$(ECO_NAME))/sky130/registers.tsv flow/eco_cones.py
+	@mkdir -p $(@D)
+	@python3 flow/eco_cones.py --netlist $< --registers $(SYNTH_BUILD)/sky130/registers.tsv \
+	  --base-registers $(eco_base_synth_$(ECO_NAME))/sky130/registers.tsv \
+	  $(foreach lib,$(SYNTH_LIBERTY_sky130),--liberty $(lib)) --output $@.part
+	@mv $@.part $@
+eco_reads_eco_route := $(LAYOUT_BUILD)/eco_edit.odb $(LAYOUT_CONSTRAINTS) flow/eco_route.tcl flow/check_antennas.tcl \
+  $(eco_reads_route_extra_$(ECO_NAME))
+
+# Prove the edited netlist equal to the patched RTL
+$(LAYOUT_BUILD)/eco_edit.v: $(LAYOUT_BUILD)/eco_edit.odb
+	@test -f $@
+
+$(LAYOUT_BUILD)/equiv_edit/job.yaml: $(LAYOUT_BUILD)/eco_edit.v $(SYNTH_BUILD)/sky130/$(SYNTH_TOP).v tools/equiv_job.py
+	$(placed_equivalence_job)
 
 # Hash the inputs of one ECO stage, by content as for the layout stages
 define eco_inputs
@@ -93,6 +121,7 @@ define eco_stage
 @echo "eco: $(2)"
 @start=$$(date +%s); \
 LAYOUT_BUILD=$(LAYOUT_BUILD) ECO_BASE=$(RELEASED_LAYOUT) ECO_REGISTERS=$(SYNTH_BUILD)/sky130/registers.tsv \
+  ECO_CONES=$(LAYOUT_BUILD)/eco_cones.tsv \
   $(LAYOUT_RUN) $(1) > $(LAYOUT_BUILD)/$(2).log 2>&1 || { tail -20 $(LAYOUT_BUILD)/$(2).log; rm -f $@; exit 1; }; \
 echo "eco: $(2) done in $$(( $$(date +%s) - start )) s"
 @grep -E '^eco|^FAIL' $(LAYOUT_BUILD)/$(2).log || true
@@ -147,6 +176,7 @@ gating-check-cases: $(LAYOUT_BUILD)/reports/final.rpt
 # A release's base is made first: 1.0 with the released scripts, then 1.1 on it.
 eco_layout_base_trigger_mask := layout-final
 eco_layout_base_enable_fix := eco-layout-trigger_mask
+eco_layout_base_sram_gating := eco-layout-enable_fix
 
 # Own checks of a release besides those of every ECO
 # Release 1.2 sweeps the enable corner on its patched RTL, replays the corner's trials at the
