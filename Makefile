@@ -29,10 +29,11 @@ help:
 	@echo "make layout-final   clock tree, routing, finish: final DEF, netlist, SPEF and GDS"
 	@echo "make eco-layout-trigger_mask   release 1.1: the trigger mask ECO on the routed 1.0 database, to final views"
 	@echo "make eco-layout-enable_fix     release 1.2: the channel enable fix ECO on the routed 1.1 database"
+	@echo "make eco-layout-sram_gating    release 1.3: the SRAM clock gating ECO on the routed 1.2 database"
 	@echo "make eco-checks-RELEASE        the own checks on an ECO database and its patched RTL"
-	@echo "make handoff        release 1.2 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, manifest"
+	@echo "make handoff        release 1.3 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, manifest"
 	@echo "make power-split    where the power of a sign-off run goes (POWER_RUN), and the gated SRAM estimate"
-	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks, 1.0 to 1.2"
+	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks, 1.0 to 1.3"
 
 # Function checks on the RTL
 function-main:
@@ -72,7 +73,7 @@ early-reference: $(SYNTH_BUILD)/ihp/check.txt
 early: early-main early-reference
 
 # Checks of every landing
-CI_STEPS := function-main function-reference function-eco-trigger_mask function-eco-enable_fix synth layout-global equiv-placed early layout-check \
+CI_STEPS := function-main function-reference function-eco-trigger_mask function-eco-enable_fix function-eco-sram_gating synth layout-global equiv-placed early layout-check \
   layout-check-cases check-reset-x check-scan-shift check-cases
 ci:
 	@passed=0; failed=0; \
@@ -84,16 +85,16 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of releases 1.0, 1.1 and 1.2, their IHP references, and the project's own checks
+# Sign-off of releases 1.0, 1.1, 1.2 and 1.3, their IHP references, and the project's own checks
 # Each release after 1.0 is an ECO on the routed database of the one before, and the latest is
 # signed off under the release bars.
 SIGNOFF_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-cases layout-check layout-check-cases \
   compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-cases size-channels layout-report-routed \
-  eco-checks-trigger_mask gating-check-trigger_mask eco-checks-enable_fix handoff
+  eco-checks-trigger_mask gating-check-trigger_mask eco-checks-enable_fix eco-checks-sram_gating handoff
 ECO_SIGNOFF_FLAGS ?= --release
 # Cores of each sign-off run, pinned so that runs repeat
 SIGNOFF_JOBS ?= 15
-signoff: synth layout-final eco-layout-trigger_mask eco-layout-enable_fix
+signoff: synth layout-final eco-layout-trigger_mask eco-layout-enable_fix eco-layout-sram_gating
 	@failed=0; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "signoff: $$step FAILED"; }; \

@@ -889,8 +889,22 @@ estimate_parasitics -global_routing
 report_stage "eco edited"
 report_macro_timing "before repair"
 
+# Lock the released cells through repair
+# A trial saw repair's own legalization move two released tie cells by a site.
+set repair_locked {}
+foreach inst $kept_insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend repair_locked $inst
+    }
+}
+
 # Free the macro input nets whose hold fell below the margin
-# The gate delays each macro's clock, so hold into its inputs at the fast corner can need buffers.
+# The gate delays each macro's clock, so hold into its inputs at the fast corner can need
+# buffers. These nets get a margin of their own, because a trial lost 0.07 ns of hold into a
+# payload write port from the global route estimate to the extracted wires, and the final
+# report and sign-off were seen up to 0.05 ns apart on hold.
+set macro_hold_margin 0.2
 set freed 0
 foreach macro $macros {
     foreach iterm [$macro getITerms] {
@@ -899,7 +913,7 @@ foreach macro $macros {
             continue
         }
         set slack [path_slack min fast -to [sta::find_pin [$macro getName]/[[$iterm getMTerm] getName]]]
-        if {$slack ne "none" && $slack < $hold_margin && [$net isDoNotTouch]} {
+        if {$slack ne "none" && $slack < $macro_hold_margin && [$net isDoNotTouch]} {
             $net setDoNotTouch 0
             incr freed
         }
@@ -909,9 +923,17 @@ puts "eco: $freed macro input nets freed for hold repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $macro_hold_margin
+
+# Repair the slew of the hold buffers' nets
+# A trial left a delay cell driving a payload data pin at 1.6 ns, over the 1.5 ns limit.
+repair_design -slew_margin 10
 place_new_cells
 global_route -end_incremental
 estimate_parasitics -global_routing
+foreach inst $repair_locked {
+    $inst setPlacementStatus PLACED
+}
 report_stage "eco repaired"
 report_macro_timing "after repair"
 check_placement

@@ -84,6 +84,10 @@ $(SYNTH_BUILD)/%/inputs.sha256: FORCE
 $(SYNTH_BUILD)/%/$(SYNTH_TOP).v: $(SYNTH_BUILD)/%/inputs.sha256
 	$(synthesize)
 
+# The register record comes with the netlist
+$(SYNTH_BUILD)/%/registers.tsv: $(SYNTH_BUILD)/%/$(SYNTH_TOP).v
+	@test -f $@
+
 $(SYNTH_BUILD)/%/check.txt: $(SYNTH_BUILD)/%/$(SYNTH_TOP).v scripts/check_unmapped.py
 	@python3 scripts/check_unmapped.py --netlist $< --liberty '$(SYNTH_LIBERTY_$*)' \
 	  --rtl-lists '$(SYNTH_FILE_LISTS_$*)' --rtl-root $(SYNTH_RTL_ROOT) --kit-root $(SYNTH_RTL_ROOT)/kit > $@.new || { cat $@.new; rm -f $@.new; exit 1; }

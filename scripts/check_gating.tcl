@@ -1,4 +1,4 @@
-# Clock gating checks of the upstream clock gates
+# Clock gating checks of the upstream and SRAM clock gates
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 set report_file $::env(GATING_REPORT)
@@ -75,10 +75,127 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         }
     }
 }
+
+# Find the SRAM macros and the driver of each port clock
+# Release 1.3 gates every used port's clock beside its pin and ties each unused one high.
+# Once a layout holds such a gate, every used port must have one.
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+if {![llength $macros]} {
+    puts "gating: FAIL no SRAM macro in the database"
+    exit 1
+}
+set port_rows {}
+set sram_gates 0
+foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+    set name [string map {\\ ""} [$macro getName]]
+    foreach iterm [$macro getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        set lib_pin [lindex [get_lib_pins -quiet */[[$macro getMaster] getName]/$pin_name] 0]
+        if {$lib_pin eq "" || ![get_property $lib_pin is_clock]} {
+            continue
+        }
+        set select [$macro findITerm csb[string index $pin_name end]]
+        lassign [net_driver [$select getNet]] kind driver
+        set used [expr {!($kind eq "pin" && [[[$driver getInst] getMaster] getName] eq $tie_cell)}]
+        lassign [net_driver [$iterm getNet]] kind driver
+        set source [expr {$kind eq "pin" ? [[[$driver getInst] getMaster] getName] : $kind}]
+        set gated [expr {$kind eq "pin" && [matches_any $source $clock_gate_masters]}]
+        set tied [expr {$kind eq "pin" && $source eq $tie_cell && [[$driver getMTerm] getName] eq "HI"}]
+        incr sram_gates $gated
+        lappend port_rows [list $macro $name $pin_name $used $gated $tied $driver]
+    }
+}
+if {$sram_gates} {
+    foreach row $port_rows {
+        lassign $row macro name pin_name used gated tied
+        if {$used && !$gated} {
+            puts "gating: FAIL $name/$pin_name is used and has no clock gate"
+            incr failures
+        }
+        if {!$used && !$tied} {
+            puts "gating: FAIL $name/$pin_name is unused and its clock is not tied high"
+            incr failures
+        }
+    }
+}
+
+# Report each port clock's arrival and its gate's enable checks
+puts $report ""
+puts $report [format "%-62s %-6s %-28s %9s %9s" "SRAM port clock" used driver arrival_ss arrival_ff]
+foreach row $port_rows {
+    lassign $row macro name pin_name used gated tied driver
+    set pin [sta::find_pin [$macro getName]/$pin_name]
+    if {$tied} {
+        puts $report [format "%-62s %-6s %-28s %9s %9s" $name/$pin_name $used "tied high" - -]
+        continue
+    }
+    puts $report [format "%-62s %-6s %-28s %9.3f %9.3f" $name/$pin_name $used \
+        [expr {$gated ? "gate" : "buffer"}] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    if {!$gated} {
+        continue
+    }
+    set gate_pin "[string map {\\ ""} [[$driver getInst] getName]]/GATE"
+    foreach {kind corner check} {max slow setup min fast hold} {
+        set path [lindex [find_timing_paths -to [get_pins $gate_pin] -path_delay $kind -scenes $corner] 0]
+        if {$path eq ""} {
+            puts "gating: FAIL no $check path to $gate_pin at $corner"
+            incr failures
+            continue
+        }
+        set slack [get_property $path slack]
+        puts $report [format "  %-60s %-6s %-5s %8.3f  %s" $gate_pin $check $corner $slack \
+            [get_full_name [get_property $path startpoint]]]
+        if {$slack < 0} {
+            puts [format "gating: FAIL %s %s slack %.3f ns at %s" $gate_pin $check $slack $corner]
+            incr failures
+        }
+    }
+}
+
+# Report hold into each macro's inputs, setup into them and the half-cycle reads
+puts $report ""
+puts $report [format "%-52s %14s %15s %15s" macro hold_in_ff setup_in_ss read_out_ss]
+foreach macro [lsort -unique [lmap row $port_rows {lindex $row 0}]] {
+    set inputs {}
+    set outputs {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [sta::find_pin [$macro getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm isInputSignal]} {
+            lappend inputs $pin
+        } elseif {[$iterm isOutputSignal]} {
+            lappend outputs $pin
+        }
+    }
+    set slacks {}
+    foreach {kind corner option pins} [list min fast -to $inputs max slow -to $inputs max slow -through $outputs] {
+        set path [lindex [find_timing_paths $option $pins -path_delay $kind -scenes $corner] 0]
+        if {$path eq ""} {
+            puts "gating: FAIL no path $option [$macro getName] at $corner"
+            incr failures
+            lappend slacks none
+            continue
+        }
+        set slack [get_property $path slack]
+        lappend slacks [format %.3f $slack]
+        if {$slack < 0} {
+            puts [format "gating: FAIL %s %s slack %.3f ns at %s" [$macro getName] $option $slack $corner]
+            incr failures
+        }
+    }
+    puts $report [format "%-52s %14s %15s %15s" [string map {\\ ""} [$macro getName]] {*}$slacks]
+}
 close $report
 puts [exec cat $report_file]
 if {$failures} {
     puts "gating: FAIL $failures checks"
     exit 1
 }
-puts "gating: PASS [llength $gates] gates"
+puts "gating: PASS [llength $gates] upstream gates and $sram_gates SRAM port gates"
