@@ -73,8 +73,19 @@ unset_timing_derate
 # Sort the register clock pins by clock
 set registers [dict create]
 set macros [dict create]
+set tied 0
 foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock"] {
     set clocks [get_property $pin clocks]
+
+    # Pass an SRAM clock pin that a tie cell holds, as release 1.3 does with each unused port
+    if {![llength $clocks] && [is_macro [get_cells -of_objects $pin]]} {
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $drivers] == 1 && [get_property [get_cells -of_objects [lindex $drivers 0]] ref_name] eq $tie_cell} {
+            puts "clocks: [get_full_name $pin] is tied by [get_full_name [lindex $drivers 0]]"
+            incr tied
+            continue
+        }
+    }
     if {[llength $clocks] != 1} {
         fail "[get_full_name $pin] has [llength $clocks] clocks"
         continue
@@ -87,7 +98,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_regist
     }
 }
 puts "clocks: [llength [concat {*}[dict values $registers]]] registers,\
-    [llength [concat {*}[dict values $macros]]] SRAM clock pins"
+    [llength [concat {*}[dict values $macros]]] SRAM clock pins, $tied tied SRAM clock pins"
 
 # Collect the cells at one end of timed port paths
 # A path that a set_max_delay bounds in place of a port budget is left out, because that
