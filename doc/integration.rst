@@ -6,7 +6,7 @@ euraquilo-olt is delivered as one hard block on sky130_fd_sc_hd, with an IHP SG1
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff/`` from the routed block, after the layout flow and synthesis have run where their inputs changed. From release 1.1 the routed block is an ECO database, in release 1.2 that of the channel enable fix, as the release sections below describe. ``make handoff-release-1.0`` and ``make handoff-release-1.1`` build the views of the earlier releases into folders of their own. No view is committed to the repository.
+``make handoff`` builds every view into ``build/handoff/`` from the routed block, after the layout flow and synthesis have run where their inputs changed. From release 1.1 the routed block is an ECO database, in release 1.3 that of the SRAM clock gating, as the release sections below describe. ``make handoff-release-1.0``, ``make handoff-release-1.1`` and ``make handoff-release-1.2`` build the views of the earlier releases into folders of their own. No view is committed to the repository.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +66,15 @@ Release 1.2 fixes the channel enable defect of releases 1.0 and 1.1 (design revi
 
 On release 1.2 a burst already under way when a channel is enabled again is always ignored, so your software can change a channel's enable at any time. Software that must also run on release 1.0 or 1.1 keeps the sequence above. The fix keeps each channel's upstream clock running for one more line cycle after its enable is cleared. It adds four cells, one OR before each channel's upstream clock gate, and no flop. The power, IR drop and scan figures on this page are those of release 1.0 (run route-6). The trial sign-off run of release 1.2 (run eco-3) gave 146.7 mW on the workload and 0.57% of static drop on VDD, as release 1.1 did, and its chains are those of release 1.1.
 
+Release 1.3
+-----------
+
+Release 1.3 lowers the power of the block by gating the SRAM clocks, and replaces every view of release 1.2. The GDS, LEF, Liberty models, sky130 netlist, SPEF and SDC are built from the ECO database of release 1.3, which starts from the routed 1.2 database, and the IHP netlist is that of the 1.3 patched RTL. The outline, pins and pin order, ports, registers, clocks, constraints and everything seen at the ports are those of release 1.2, and the ECO's sign-off holds the layout to the 1.2 database. The timing models have the ports and arcs of release 1.2, with the values of the 1.3 layout. Your floorplan, connections, chip constraints and register software need no change.
+
+Inside the block each used SRAM port is clocked only at the edges that end its selected cycles and at one edge after each run of them, through a clock gate beside the macro's clock pin, and the unused port 1 of each node-state SRAM has its clock tied high. If you analyze the chip's clocks or power from the block's netlist and SPEF, the ``clk_line`` tree reaches the SRAMs only through these gates, and the four tied ``clk1`` pins never toggle. Take the activity of the gated SRAM clocks from a simulation of the netlist, because a gated clock net given the full clock rate charges every SRAM edge, as on release 1.2.
+
+The power and IR figures of release 1.3 are those of trial run eco-5 (see Power), and its chains are given under Scan.
+
 Pins
 ----
 
@@ -98,28 +107,36 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, at 1.8 V. Inside the
 
 The met5 straps below the top of the keep-out end at the keep-out, so those over the south band, which holds the four channel slices, are fed from the east edge only. The exact points are listed in the sign-off configuration's power file, and the abstract has a pin at each. The simplest connection runs your met5 straps at the same pitch and offset, so that each one continues a block strap across the edge. Connect every strap end. Sign-off fed the block from all of them, and the block's drop grows where one is left open.
 
-The sign-off command's power and IR checks in run route-6 measured the block on the workload run. Each figure is an estimate, because the SRAMs' power comes from their typical-only view (see SRAM views and estimates).
+The sign-off command's power and IR checks measured the block on the workload run, in run route-6 for release 1.0 and in trial run eco-5 for release 1.3. Each figure is an estimate, because the SRAMs' power comes from their typical-only view (see SRAM views and estimates). Releases 1.1 and 1.2 measured about the same as release 1.0 (see Release 1.2).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``VDD``
-     - ``VSS``
+     - release 1.0, run route-6
+     - release 1.3, trial run eco-5
    * - power at tt_025C_1v80
      - 146.6 mW, 102.1 mW of it in the SRAMs
-     -
+     - 120.2 mW, 75.5 mW of it in the SRAMs
    * - current (power / 1.8 V)
      - 81.5 mA
-     - 81.5 mA
-   * - static IR drop inside the block
+     - 66.8 mA
+   * - static IR drop inside the block, ``VDD``
      - 0.57% (10.2 mV)
+     - 0.54% (9.6 mV)
+   * - static IR drop inside the block, ``VSS``
      - 0.54% (9.7 mV)
-   * - share of the limit left to your grid
+     - 0.51% (9.2 mV)
+   * - share of the limit left to your grid, ``VDD``
      - 2.43% (43.8 mV)
+     - 2.46% (44.4 mV)
+   * - share of the limit left to your grid, ``VSS``
      - 2.46% (44.3 mV)
+     - 2.49% (44.8 mV)
 
-The static IR limit is 3% of the supply (54 mV) on each rail, counted from your supply to every cell. Your grid's drop up to the strap ends and the block's own drop add, so the two share that limit, and the last row gives what remains for your grid once the block's measured drop is taken. The worst drop on both rails lies in channel 0's slice of the south band, the part of that band farthest from the east edge that feeds it.
+Of the SRAMs' share, 72 mW is the 5 mA for each macro that the Specification sets under Power, which no design change moves. The rest is their Liberty power, which their views charge as a fixed energy on each edge of each port clock. It is 30.1 mW on releases 1.0 to 1.2, whose SRAM clocks run on every line edge, and 3.5 mW on release 1.3. The drop hardly changes, because it counts each SRAM at 5 mA whatever its clock does. The figures of release 1.3 come from a trial run and stand until its release run is recorded.
+
+The static IR limit is 3% of the supply (54 mV) on each rail, counted from your supply to every cell. Your grid's drop up to the strap ends and the block's own drop add, so the two share that limit, and the last two rows give what remains for your grid once the block's measured drop is taken. On releases 1.0 and 1.3 the worst drop of each rail lies in channel 0's slice of the south band, the part of that band farthest from the east edge that feeds it.
 
 Clocks
 ------
@@ -243,6 +260,8 @@ In release 1.1 the ECO stitches the four mask flops into the line chain that pas
 
 Release 1.2 adds no flop, and its chains and their order are those of release 1.1, whose chain report it carries. Its four new cells lie in the enable logic of the upstream clock gates, which decides in a capture cycle whether the upstream flops are clocked, so generate the patterns of release 1.2 on its own final netlist.
 
+Release 1.3 adds eight flops, the late flags of the SRAM clock gates, and its ECO stitches each into the line chain that passes nearest. Chain 0 takes one, chain 3 four and chain 5 three, so these chains hold 1,008, 1,007 and 1,005 flops. The twelve SRAM clock gates take ``scan_en`` as their test enable, so every gate is open while ``scan_en`` is high, and each used SRAM port is clocked at every shift edge as on release 1.2. In a capture cycle the gates' enables decide which SRAM ports are clocked. Generate the patterns of release 1.3 on its own final netlist, with the chain order that its ECO stage reports.
+
 PLL keep-out
 ------------
 
@@ -255,4 +274,4 @@ The SRAM macros come with a typical Liberty view only (25 C, 1.8 V), which sign-
 
 - The sign-off slack of every path into or out of a macro, the half-cycle read path into each wrapper register included.
 - In the Liberty models, the minimum period given for ``clk_line``, which stands for the block's worst internal path and so may rest on a path through a macro, and the clock tree arcs, which include the load of the macros' clock pins. No setup, hold or clock-to-output arc of the models passes through a macro, because no data input reaches a macro pin and no output is driven from one without a register between. OpenSTA found no such path on the route-5 final netlist.
-- The block's power and its static IR drop, which take the macros' power from their typical view and from the 5 mA per macro that the Specification sets under Power.
+- The block's power and its static IR drop, which take the macros' power from their typical view and from the 5 mA per macro that the Specification sets under Power. The power saved by the SRAM clock gating of release 1.3 rests on the same view.

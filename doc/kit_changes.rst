@@ -20,7 +20,7 @@ Memories
    * - ``olt_sram_256x32``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, single port
      - 416.64 x 118.78
-     - ``sky130_sram_1kbyte_1rw1r_32x256_8``, port 0 only, port 1 tied off (``csb1`` high, ``clk1`` on the wrapper clock, ``addr1`` zero)
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``, port 0 only, port 1 tied off (``csb1`` high, ``addr1`` zero, and ``clk1`` on the wrapper clock up to release 1.2 and tied high from release 1.3)
 
 The sky130 macros are squarer and far larger. Their sizes are in the Specification under Memories, and the eight of them take about 2.4 times the 0.80 mm2 of the IHP set. This is why the floorplan was drawn again from the data flow.
 
@@ -32,6 +32,8 @@ Clock gates
 -----------
 
 ``olt_clock_gate`` maps to ``sg13g2_slgcp_1`` on IHP and to ``sky130_fd_sc_hd__sdlclkp_4`` on sky130. Both cells have the same pins (``CLK``, ``GATE``, ``SCE``, ``GCLK``), and the test enable goes to ``SCE`` on both.
+
+From release 1.3 the SRAM wrappers of both kits also gate their macros' port clocks through ``olt_clock_gate``, with the same enables on both kits. On IHP the gates drive ``A_CLK`` and ``B_CLK`` of the two-port 512x32 and ``A_CLK`` of the single-port 256x32, which has no second port. On sky130 they drive ``clk0`` and ``clk1`` of the payload macro and ``clk0`` of the node-state macro, whose ``clk1`` is tied high. Synthesis of the 1.3 patched tree finds 20 clock gates on each kit, 8 in the channels and 12 in the SRAM wrappers, and reports only library cells, with kit cells only in the wrappers.
 
 Constraints and floorplan
 -------------------------

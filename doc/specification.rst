@@ -1,7 +1,7 @@
 Specification
 =============
 
-euraquilo-olt is the line terminal of a timing passive optical network. It drives four PON trees, each shared in time slots by up to 64 front-end nodes. Downstream, every channel sends one 32-bit line word per line clock cycle, carrying a trigger command and a control field that holds frame headers, slot grants and a CRC. Upstream, every channel receives the nodes' oversampled 8b10b bursts, aligns and decodes them, time-stamps each burst against the grant that asked for it, tracks each node's offset and drift, and hands the payload to a readout link. A shared scheduler grants slots round-robin across the registered nodes, and a request/acknowledge register port gives access to configuration, status and node state. From release 1.1, a trigger mask per channel lets a tree under commissioning or maintenance keep its grants, ranging and upstream traffic while it receives no trigger commands. Release 1.2 corrects the channel enable, so that a burst already under way when a channel is enabled again is always ignored.
+euraquilo-olt is the line terminal of a timing passive optical network. It drives four PON trees, each shared in time slots by up to 64 front-end nodes. Downstream, every channel sends one 32-bit line word per line clock cycle, carrying a trigger command and a control field that holds frame headers, slot grants and a CRC. Upstream, every channel receives the nodes' oversampled 8b10b bursts, aligns and decodes them, time-stamps each burst against the grant that asked for it, tracks each node's offset and drift, and hands the payload to a readout link. A shared scheduler grants slots round-robin across the registered nodes, and a request/acknowledge register port gives access to configuration, status and node state. From release 1.1, a trigger mask per channel lets a tree under commissioning or maintenance keep its grants, ranging and upstream traffic while it receives no trigger commands. Release 1.2 corrects the channel enable, so that a burst already under way when a channel is enabled again is always ignored. Release 1.3 gates the SRAM clocks to save power and changes nothing at the ports.
 
 The block closes on sky130_fd_sc_hd. The same RTL also synthesizes on IHP SG13G2 as a reference netlist, and the only kit-specific code is in the memory and clock gate wrappers. You will find what is seen at the ports and registers in the Interface, and each unit's ports and pipeline stages in Units.
 
@@ -105,12 +105,14 @@ Each channel has two SRAMs behind kit-independent wrappers. The wrapper ports an
      - payload buffer, one write and one read per cycle
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
      - 683.1 x 416.54
-     - write on port 0 (on ``clk_upstream``), read on port 1 (on ``clk_line``)
+     - write on port 0, read on port 1
    * - ``olt_sram_256x32``
      - node state, 64 nodes of four words, one access per cycle
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - 479.78 x 397.5
      - port 0 only, port 1 tied off
+
+In releases 1.0 to 1.2 the payload write port runs on ``clk_upstream`` and every other port on ``clk_line``, the unused port 1 of each node-state SRAM included. From release 1.3 each used port's clock is gated in its wrapper from ``clk_line``, and each node-state ``clk1`` is tied high, as Release 1.3 describes.
 
 The sky130 macros drive read data after the falling edge of their clock. Every wrapper therefore loads the data into its own register at the next rising edge, and the path from the macro to that register has half a period. The IHP wrappers add the same register, so both kits deliver read data one cycle after the address is sampled and the cycle counts match. Because the macros come with a typical Liberty view only, their read path can be timed only as an estimate (see Timing).
 
@@ -119,7 +121,7 @@ Test and clock gating
 
 The block is full scan. Every flip-flop becomes a scan flip-flop, and the flops are stitched by placement into 8 chains of at most 1,020 flops each. Seven chains hold the ``clk_line`` flops and one holds the ``clk_reg`` flops, so no chain crosses a clock domain. The chain length was 1,000 until the grant record grew to 17 entries after RTL freeze, and the line chains were lengthened rather than the record cut. No chain ends on a synchronizer's first stage, so that no output pin is driven from a flop that can go metastable. The SRAM macros are outside the chains, and their wrapper registers are scanned like any other flop.
 
-Each channel has two clock gates, ``u_upstream_gate`` and ``u_ranging_gate``, both instances of ``olt_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``). What each gate covers, what enables it and which registers stay on the free clock is given in Units under Clocks inside a channel. The gates' test enable is ``scan_en``, so every gated flop shifts. In ``test_mode`` the two reset synchronizers pass their reset input straight through, and the tester controls reset directly. The scan ports stand in the RTL with ``scan_out`` tied low and are connected to the chains at layout.
+Each channel has two clock gates, ``u_upstream_gate`` and ``u_ranging_gate``, both instances of ``olt_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``). What each gate covers, what enables it and which registers stay on the free clock is given in Units under Clocks inside a channel. The gates' test enable is ``scan_en``, so every gated flop shifts. From release 1.3 the SRAM wrappers of each channel hold three more gates, one for each used SRAM port clock, with the same test enable (see Release 1.3). In ``test_mode`` the two reset synchronizers pass their reset input straight through, and the tester controls reset directly. The scan ports stand in the RTL with ``scan_out`` tied low and are connected to the chains at layout.
 
 Floorplan
 ---------
@@ -410,7 +412,7 @@ Corners
      - ss_100C_1v60 and ff_n40C_1v95
      - 5% OCV
 
-The SRAM macros have a single typical Liberty view (25 C, 1.8 V), which is used at both corners. Every slack on a path into or out of a macro is therefore an estimate. On that view the read data appear 0.34 to 0.53 ns after the falling edge, so the half-cycle path to the wrapper register has about 12.475 / 2 - 0.53 - 0.37 = 5.34 ns for wire and setup. This is an estimate, and the slow corner will take more.
+The SRAM macros have a single typical Liberty view (25 C, 1.8 V), which is used at both corners. Every slack on a path into or out of a macro is therefore an estimate. On that view the read data appear 0.34 to 0.53 ns after the falling edge, so the half-cycle path to the wrapper register has about 12.475 / 2 - 0.53 - 0.37 = 5.34 ns for wire and setup. This is an estimate, and the slow corner will take more. From release 1.3 a clock gate delays the macro's clock but not the register's, which shortens this path by the gate's delay (see Release 1.3, Timing of release 1.3).
 
 Crossings
 ~~~~~~~~~
@@ -570,3 +572,193 @@ The enable corner sweep (``make enable-corner``) disables and re-enables channel
 Three further checks of the 1.2 testbench close cases that release 1.1 listed as open. The run ``test=reg_reset`` cuts CONTROL writes by ``rst_reg_n`` at the edges that the Interface gives under Resets and checks the predicted word on read-back, and the planted fault ``control_cut`` must make it fail. The run ``test=round_robin`` reads each node map word in all four line phases against the scheduler's turn, so a map written on a read is caught on every run and not by chance. The run ``test=line_reset`` pulses ``rst_line_n`` in test mode between two ``clk_line`` edges, inside bursts, and reads DELIM_MISSES after each pulse, so that a flop of the lock path without its reset is seen.
 
 The project's own checks run on the ECO database as on release 1.1: the scan shift through every chain, the four-state reset check, the floorplan and scan targets, the port register skew, the pin table, equivalence of the ECO netlist with the 1.2 patched RTL, and the testbench on the 1.2 IHP reference and the sky130 ECO netlist with identical figures, and the clock gating checks of the upstream clock gates. The planted case ``wrong_gate``, in which each OR drives the next channel's gate, must stop the ECO stage at its clock gate check.
+
+Release 1.3
+-----------
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 lowers the power of the block and changes no function. The ports, registers, cycle counts and testbench figures are those of release 1.2, and the testbench is the 1.2 testbench unchanged.
+
+Run power-1 split the 146.685 mW that the sign-off run of release 1.2 gives on the workload. Of that, 72 mW is the fixed 9 mW (5 mA) that the limits add for each SRAM, which no design change moves. Of the 74.7 mW that can change, 30.1 mW is the SRAMs' own Liberty power. Their views charge a fixed energy on every edge of every port clock, selected or not (13.8 pJ on the 512x32 and 9.6 pJ on the 256x32), and in releases 1.0 to 1.2 every port clock runs on every line edge. On the workload a payload port is selected on 7 to 8% of cycles, a node-state port 0 on about 8% and a node-state port 1 never.
+
+In release 1.3 each used port's clock passes through an ``olt_clock_gate`` in its wrapper (``sky130_fd_sc_hd__sdlclkp_4``), whose test enable is ``scan_en`` as for the channel gates. The macro registers csb at each rising edge it sees, and through the low phase of a selected edge its control holds the word line and sense enable on. A clock stopped low straight after a selected edge would leave them on until the next select, a state that the macro's views do not cover (review finding H1). Each gate is therefore enabled in every cycle in which its port is selected and in the cycle after it. The gate's latch takes its enable while the clock is low, so an edge passes when the enable was high in the cycle that the edge ends. The port is then clocked at every selected edge and at one edge more after each run of them, at which the macro registers csb high, and its clock stops low with the port deselected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock up to release 1.2
+     - clock in release 1.3
+     - enable
+     - the clock stops
+   * - payload buffer, port 0 (write)
+     - ``clk_upstream``
+     - ``clk_line`` through ``u_write_gate``
+     - ``we`` OR ``write_late``
+     - low, after the edge that follows the last write
+   * - payload buffer, port 1 (read)
+     - ``clk_line``
+     - ``clk_line`` through ``u_read_gate``
+     - ``re`` OR ``read_pending``
+     - low, after the edge that follows the last read
+   * - node state, port 0 (read and write)
+     - ``clk_line``
+     - ``clk_line`` through ``u_port_gate``
+     - ``cs`` OR ``select_late``
+     - low, after the edge that follows the last access
+   * - node state, port 1 (unused)
+     - ``clk_line``
+     - tied high
+     - none
+     - high, with no edge
+
+``write_late`` and ``select_late`` are new one-bit flops on ``clk_line`` without reset, which load ``we`` and ``cs`` at every edge. ``read_pending`` is the flag that the payload wrapper already has, which loads ``re``. The wrappers' ``read_pending`` and read data registers stay on the ungated ``clk_line``. With ``clk1`` held high the unused port's control keeps its word line off and its bit lines precharged, whatever its csb register held at power-up. Tied low, that register would never be loaded.
+
+Up to release 1.2 the payload write port runs on ``clk_upstream``, which the channel's upstream gate can stop at the edge after the last write, before the macro's extra edge. Release 1.3 gates that port from ``clk_line``, the free clock from which ``clk_upstream`` is gated. No unit gets an edge that it did not get in release 1.2:
+
+- ``clk_upstream``, its gate and every other clock net are unchanged.
+- A write needs csb0 low at an edge, so ``we`` must be high in the cycle before it. ``we`` is ``write_pending``, which is part of the payload unit's ``busy`` and so holds the upstream gate open for that same edge. Each write therefore happens at the edge where it happened in release 1.2, and the extra edge after the last write finds csb0 high.
+- Every other port's clock is ``clk_line`` in release 1.2 and a subset of its edges in release 1.3, and each edge removed is one at which the port is deselected.
+
+The other way, in which the payload unit's ``busy`` holds ``clk_upstream`` for one more edge, was not taken, because it gives the aligner, the decoder and the payload write side an extra edge after each last write.
+
+The IHP wrappers gate the same ports with the same enables through ``olt_clock_gate`` (``sg13g2_slgcp_1``): ``A_CLK`` and ``B_CLK`` of the two-port 512x32, and ``A_CLK`` of the single-port 256x32, which has no second port. Both kits synthesize the one patched tree with kit code only in the wrappers, and the synthesis check reports only library cells on both.
+
+Build as an ECO
+~~~~~~~~~~~~~~~
+
+Release 1.2 (commit 45ad936) is signed off, and releases 1.0, 1.1 and 1.2 keep rebuilding as before. Release 1.3 is a third ECO, on the routed 1.2 database. Its RTL change is the patch ``eco/sram_gating/rtl.patch``, which make applies after the patches of releases 1.1 and 1.2, in the order that the ECO make rules list, to a copy of the sources under ``build/eco/sram_gating/src``. It changes the four kit wrappers, and ``olt_payload``, ``olt_ranging`` and ``olt_channel`` only to bring ``scan_en`` to the wrappers and to clock both ports of the payload RAM from ``clk``. Release 1.3 has no testbench patch.
+
+The ECO stage (``flow/eco_sram_gating.tcl``) takes these steps on the routed 1.2 database:
+
+1. Find the SRAM macros, their port clock pins by the Liberty clock attribute, and the ports in use. A port whose csb is driven by a tie cell is unused. On the 1.2 database the stage counts 8 macros with 12 used and 4 unused port clocks, and it stops unless the used ports are those that the patched synthesis gates.
+2. Read the cones of the 12 gates and the 8 late flags, 160 cells, that ``flow/eco_cones.py`` extracts from the patched synthesis. No net of the released netlist can serve as an enable, because each node-state csb0 is driven by a NOR, so its select exists only as a complement, and the payload selects reach csb through repair inverters (review finding H3).
+3. Insert each gate beside its pin, with ``GCLK`` driving that pin alone and its clock taken from the net that drove the pin. The payload write pins hang on ``clk_upstream`` leaves, so their gates take the nearest ungated ``clk_line`` leaf instead. Tie each ``clk1`` high with a new tie cell, and remove the eight leaf buffers left without load: four that drove only a node-state ``clk1`` and four ``clk_upstream`` leaf buffers that drove only a payload ``clk0`` (review finding H4).
+4. Copy the cone cells, make the late flags as scan flops on the clocks of their gates, and stitch each flag into the line chain that passes nearest and has room.
+5. Place the gates and ties first, then the flags and cone cells, with every released cell locked.
+6. Time the macro pins and the new enables on global routes: hold into the macro pins at ff, setup into them and the half-cycle reads from dout at ss, and each gate enable at ss and ff. Free the macro input nets whose hold at ff is under 0.2 ns, repair hold there to that margin and then repair slew (review finding H6). The released cells stay locked through repair (review finding H8).
+7. Write the edited netlist. The equivalence checker must prove it equal to the patched RTL before the route stage runs.
+
+After the edit, after placement and after repair the stage checks each gate, and it stops on a failure:
+
+- ``GCLK`` drives its macro pin alone.
+- The gate stands within 120 um of that pin. The payload write pins lie in the 40 um channels between macros, which hold no rows (review finding H5).
+- Its clock comes from the net that drove the pin or from an ungated leaf of the clock that synthesis gives it.
+- Its enable equals NOT csb OR a late flag, where the late flag is a flop clocked by ungated ``clk_line`` whose data equal NOT csb.
+
+The enable is judged by function. The stage evaluates the Liberty functions of the cone over every combination of up to 20 variables, and over 65,536 random patterns for a larger support. The payload write enables have 2 variables, the payload read enables 25 and the node-state enables 211, so only the write enables are proven by this check (review finding H7). The planted fault ``csb_enable``, in which the first gate takes its port's csb as its enable, must stop the stage with ``FAIL gate``.
+
+The released route stage (detailed route, antenna check and repair), the finish stage and the report stage then run in the layout folder of release 1.3. The hand-off views of release 1.3 are built from these outputs, and the hand-off's IHP netlist is that of the 1.3 patched RTL. In the stage's log of the present 1.3 layout, eleven gates stand 25 to 46 um from their pins and channel 1's write gate 115.4 um, and the payload write gates take ``clk_line`` leaves 71 to 128 um from their pins.
+
+Timing of release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+Each gate adds its delay to its macro's clock. The gating report (``make gating-check-sram_gating``) gives the arrival of each SRAM port clock and the slacks below on an extracted layout, for release 1.3 that of trial run eco-5. Against release 1.2 the clock of each payload read port and node-state port arrives 0.31 to 0.37 ns later at ss and 0.08 to 0.10 ns later at ff. The payload write ports also changed their leaf from ``clk_upstream`` to ``clk_line``, and theirs arrive 0.30 to 0.60 ns later at ss and 0.12 to 0.17 ns later at ff. Every figure through a macro rests on its typical-only view and is an estimate.
+
+.. list-table:: Slacks over the eight macros and the twelve SRAM port gates, gating reports of release 1.2 and of the layout of trial run eco-5
+   :header-rows: 1
+
+   * - check
+     - corner
+     - release 1.2 (ns)
+     - release 1.3 (ns)
+   * - hold into the macro inputs
+     - ff
+     - +0.234 to +0.355
+     - +0.134 to +0.257
+   * - setup into the macro inputs
+     - ss
+     - +3.614 to +6.544
+     - +3.909 to +6.346
+   * - half-cycle read from dout into the wrapper register
+     - ss
+     - +3.606 to +4.388
+     - +3.270 to +4.056
+   * - SRAM port gate enables, setup
+     - ss
+     -
+     - +2.357 at worst (channel 1 node-state gate)
+   * - SRAM port gate enables, hold
+     - ff
+     -
+     - +0.274 at worst (channel 2 node-state gate)
+   * - upstream gate enables, setup
+     - ss
+     - +3.127 at worst
+     - +2.899 at worst
+
+Hold into the payload write pins is the case to watch. Their data are launched on ``clk_upstream`` leaves, while their clock now comes through a ``clk_line`` leaf and a gate, which arrive later (review finding H6). The gating check fails on a negative slack, on a used port without a gate and on an unused port clock that is not tied high. The checks of release 1.3 also show it failing on the bad input in ``tests/cases/gating``.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 has two sign-off configurations of its own, one for the sky130 ECO and one for the IHP reference, which runs lock, design, bench and size on the IHP netlist of the 1.3 patched RTL. Both include the locked limits of release 1.0.
+
+The ECO configuration holds the final layout to the routed 1.2 database. The outline, the pins and their order and the ports must be unchanged with no exception. Placement must keep every cell of 1.2 but the eight removed leaf buffers. The clock tree must be unchanged except at these instances, named one by one, because the sign-off command compares the clock tree by instance and an exception named by macro pin would match nothing (review finding H2): the eight macros, which take new clock drivers, the twelve gates, the eight late flags and the eight removed leaf buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - reason
+   * - cells_added
+     - at most 606
+     - trial run eco-5 added 404 cells (12 gates, 8 late flags, 160 cone cells, 4 tie cells, and 220 repair, hold and antenna cells), and half as much again is allowed, as for releases 1.1 and 1.2
+   * - nets_rerouted
+     - at most 1,575
+     - eco-5 counted 1,050, the 697 nets on new cells and the neighbours that the router moved, and half as much again is allowed
+   * - cells_removed
+     - exactly 8
+     - the leaf buffers left without load, and no other cell
+   * - cells_resized, cells_moved
+     - 0
+     - the ECO resizes and moves no released cell
+   * - power_mw
+     - at most 122
+     - the 120.18 mW that run power-1 estimates with the gates and flags, with room for repair cells
+
+Trial run eco-5 signed off the first complete 1.3 layout. It passed 28 checks, with setup slack +0.652 ns at ss and hold slack +0.097 ns at ff as on release 1.2, and 0.536% of static drop on ``VDD``. It failed the frozen, goals, faults and record checks. Frozen placement and cells_moved failed because repair's own legalization moved two released tie cells by one site (review finding H8). The fault ``read_late_only`` failed because it lacked the step that rebuilds the patched copy (review finding H9), and record failed because the recorded figures have no row for release 1.3 yet. The stage and the fault were fixed after that run.
+
+``make signoff`` rebuilds and signs off releases 1.0, 1.1, 1.2 and 1.3 in that order, each with its IHP reference, and runs each ECO configuration under the release bars. ``make handoff`` builds the views of release 1.3.
+
+Verification of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench and model of release 1.3 are those of release 1.2, and every bench figure must equal that of release 1.2. The SRAMs' Verilog models have no word-line logic and no power, so neither the bench nor a gate-level run can show H1 or the power saved. H1 is covered by the stage's enable check and by equivalence, and the power by the sign-off power check. The bench does follow the gated edges. The planted fault ``read_late_only`` enables sky130's payload read gate by ``read_pending`` alone, so the macro misses the edge of each read, and it must make ``test=workload`` fail (review finding H9).
+
+The project's own checks run on the ECO database as on release 1.2: the scan shift through every chain (the late flags in theirs), the four-state reset check, the floorplan and scan targets, the port register skew, the pin table, equivalence of the ECO netlist with the 1.3 patched RTL, the testbench on the 1.3 IHP reference and the sky130 ECO netlist with identical figures, and the clock gating checks of the upstream and SRAM port gates.
+
+Power of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+Trial run eco-5 gives 120.17 mW on the workload, under the goal of 122 mW. The split below takes release 1.2 from run power-1 and release 1.3 from the sign-off report of eco-5, whose groups power-1 matches. Every SRAM figure is an estimate, because it rests on the macros' typical-only view and the fixed allowance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.2, run power-1 (mW)
+     - release 1.3, trial run eco-5 (mW)
+   * - SRAM macros, own Liberty power
+     - 30.131
+     - 3.535
+   * - SRAM allowance, 5 mA for each of 8
+     - 72.000
+     - 72.000
+   * - sequential cells
+     - 27.133
+     - 27.169
+   * - clock buffers and clock gates
+     - 13.271
+     - 13.263
+   * - combinational cells
+     - 4.150
+     - 4.208
+   * - power_mw
+     - 146.685
+     - 120.175
+
+The SRAMs' Liberty power came out at the 3.535 mW that power-1 estimated for the gated clocks, and the new gates, flags and repair cells changed the other groups by less than 0.1 mW. Static IR drop is nearly unchanged, because the limits count each SRAM at 5 mA whatever its clock does.

@@ -20,8 +20,11 @@ Hierarchy
        u_decoder                  olt_decoder
        u_ranging                  olt_ranging
          u_node_ram               olt_sram_256x32
+           u_port_gate            olt_clock_gate, from release 1.3
        u_payload                  olt_payload
          u_buffer                 olt_sram_512x32
+           u_write_gate           olt_clock_gate, from release 1.3
+           u_read_gate            olt_clock_gate, from release 1.3
        u_framer                   olt_framer
 
 The SRAM and clock gate wrappers hold the only kit-specific code, in ``rtl/kit/sky130`` and ``rtl/kit/ihp``. Inside a wrapper the macro or cell is ``u_macro``.
@@ -37,31 +40,63 @@ Clocks inside a channel
      - registers
    * - ``clk_line``
      - free
-     - ranging time counter, grant record, node RAM port and capture registers, the buffer's read side and readout link, framer
+     - ranging time counter, grant record, node RAM port and capture registers, the buffer's read side and readout link, framer, and from release 1.3 the SRAM port clock gates and their late flags
    * - ``clk_upstream``
      - ``u_upstream_gate``, enabled by ``channel_enable`` or the ``busy`` of the aligner, decoder or payload unit
-     - aligner, decoder, the buffer's write side
+     - aligner, decoder, the payload unit's write side, and up to release 1.2 the write port of the buffer RAM
    * - ``clk_arith``
      - ``u_ranging_gate``, enabled by the ranging unit's ``arith_enable``
      - ranging error and filter arithmetic, from burst detection to write-back
 
-Both gates take ``scan_en`` as their test enable. A unit on ``clk_upstream`` keeps its ``busy`` high while any of its output pulses is high, so that no pulse is held while the clock is stopped. Together the three ``busy`` outputs are high while any burst is between the aligner's input register and the buffer's write port, and while the aligner has not yet parked itself after a disable, so that the gate closes only with the upstream path idle and the aligner waiting for a zero cycle. From release 1.2 the aligner's ``busy`` also holds the gate open for one edge after the channel enable falls, as olt_aligner describes.
+Both gates take ``scan_en`` as their test enable. A unit on ``clk_upstream`` keeps its ``busy`` high while any of its output pulses is high, so that no pulse is held while the clock is stopped. Together the three ``busy`` outputs are high while any burst is between the aligner's input register and the buffer's write port, and while the aligner has not yet parked itself after a disable, so that the gate closes only with the upstream path idle and the aligner waiting for a zero cycle. From release 1.2 the aligner's ``busy`` also holds the gate open for one edge after the channel enable falls, as olt_aligner describes. From release 1.3 no SRAM port is clocked by ``clk_upstream``, and the SRAM wrappers gate their own port clocks from ``clk_line`` (see Wrappers).
 
 Wrappers
 --------
 
 .. code-block:: systemverilog
 
-   module olt_sram_256x32 (input clk, input cs, input we, input [7:0] addr,
+   module olt_sram_256x32 (input clk, input scan_en, input cs, input we, input [7:0] addr,
                            input [31:0] wdata, output [31:0] rdata);
-   module olt_sram_512x32 (input wr_clk, input we, input [8:0] waddr, input [31:0] wdata,
-                           input rd_clk, input re, input [8:0] raddr, output [31:0] rdata);
+   module olt_sram_512x32 (input clk, input scan_en, input we, input [8:0] waddr, input [31:0] wdata,
+                           input re, input [8:0] raddr, output [31:0] rdata);
    module olt_clock_gate  (input clk, input enable, input test_enable, output gclk);
    module olt_sync #(parameter int WIDTH = 1, parameter logic RESET_VALUE = 1'b0)
                           (input clk, input rst_n, input [WIDTH-1:0] d, output [WIDTH-1:0] q);
    module olt_reset_sync  (input clk, input rst_n_in, input test_mode, output rst_n_out);
 
 A read sampled at edge ``a`` gives ``rdata`` from the wrapper's register after edge ``a + 1``, held until the next read's data. On sky130 the macro's data arrive after the falling edge, so that register has half a cycle.
+
+The SRAM wrapper ports above are those of release 1.3. Up to release 1.2 neither SRAM wrapper has ``scan_en``, ``olt_sram_512x32`` has ``wr_clk`` (``clk_upstream``) and ``rd_clk`` (``clk_line``) in place of ``clk``, and the sky130 node-state wrapper clocks ``clk1`` with ``clk``.
+
+From release 1.3 each SRAM wrapper gates the clock of each used macro port through an ``olt_clock_gate`` with ``scan_en`` as its test enable. A gate is enabled by the port's select OR its late flag, a flop on ``clk`` without reset that loads the select at every edge. The port is then clocked at each selected edge and at the first deselected edge after each run of them, and its clock stops low with the port deselected. The wrapper's ``read_pending`` and read data register stay on the ungated ``clk``. The sky130 node-state wrapper ties both ``clk1`` and ``csb1`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - gate
+     - sky130 pin
+     - IHP pin
+     - enable
+     - late flag
+   * - ``olt_sram_512x32``
+     - ``u_write_gate``
+     - ``clk0``
+     - ``A_CLK``
+     - ``we | write_late``
+     - ``write_late``, new in release 1.3
+   * - ``olt_sram_512x32``
+     - ``u_read_gate``
+     - ``clk1``
+     - ``B_CLK``
+     - ``re | read_pending``
+     - ``read_pending``, the existing read flag
+   * - ``olt_sram_256x32``
+     - ``u_port_gate``
+     - ``clk0``
+     - ``A_CLK``
+     - ``cs | select_late``
+     - ``select_late``, new in release 1.3
 
 olt_trigger
 -----------
@@ -197,6 +232,7 @@ olt_ranging
      input  logic        clk,
      input  logic        clk_arith,
      input  logic        rst_n,
+     input  logic        scan_en,
      output logic        arith_enable,
      input  logic [9:0]  rtt,
      input  logic        push_valid,
@@ -223,7 +259,7 @@ olt_ranging
      output logic        reg_gnt,
      output logic [31:0] ram_rdata);
 
-``clk`` is the free ``clk_line``. The ranging unit keeps the line time counter (0 at line time 0), the 17-entry grant record (an entry leaves at its burst's detection or when it expires) (``E = push_time + rtt``, of which the low 12 bits are enough), and the node state RAM with its port arbiter. A client raises its request with its address and holds it until its grant. The grant is given in the cycle whose closing edge samples the access, and read data is on ``ram_rdata`` in the cycle after the next edge (a grant in the cycle closing at edge ``a`` gives data to be sampled at edge ``a + 2``). ``reg_gnt`` stays low while the addressed node has an open update. ``burst_fail`` is the OR of the aligner's failed lock and missed delimiter. A ``delim_found`` pulse seen in the cycle closing at edge ``c + 7`` belongs to the cycle sampled at edge ``c``, so the unit stamps it with line time ``t(c)`` = its counter minus 6. ``tag_valid`` and ``tag_node`` give the grant taken at the last detection and hold until the next, so the payload unit latches them at pair 1.
+``clk`` is the free ``clk_line``. The ranging unit keeps the line time counter (0 at line time 0), the 17-entry grant record (an entry leaves at its burst's detection or when it expires) (``E = push_time + rtt``, of which the low 12 bits are enough), and the node state RAM with its port arbiter. A client raises its request with its address and holds it until its grant. The grant is given in the cycle whose closing edge samples the access, and read data is on ``ram_rdata`` in the cycle after the next edge (a grant in the cycle closing at edge ``a`` gives data to be sampled at edge ``a + 2``). ``reg_gnt`` stays low while the addressed node has an open update. ``burst_fail`` is the OR of the aligner's failed lock and missed delimiter. A ``delim_found`` pulse seen in the cycle closing at edge ``c + 7`` belongs to the cycle sampled at edge ``c``, so the unit stamps it with line time ``t(c)`` = its counter minus 6. ``tag_valid`` and ``tag_node`` give the grant taken at the last detection and hold until the next, so the payload unit latches them at pair 1. ``scan_en``, from release 1.3, goes only to the node RAM wrapper's clock gate.
 
 olt_payload
 -----------
@@ -234,6 +270,7 @@ olt_payload
      input  logic        clk,
      input  logic        clk_upstream,
      input  logic        rst_n,
+     input  logic        scan_en,
      output logic        busy,
      input  logic        in_valid,
      input  logic        in_first,
@@ -250,6 +287,8 @@ olt_payload
      input  logic        ro_ready);
 
 The write side (``clk_upstream``) packs two pairs into a word and writes the buffer. The read side and the link (``clk``) present words as the interface describes. When the decoded pair that completes a burst's first word arrives after edge ``z`` and the link is idle with ``ro_ready`` high, that word is in the ``ro_data`` output register after edge ``z + 5``. A burst without a grant (``tag_valid`` low at pair 1) is dropped. Each burst's entry in the descriptor queue holds its tag, the address of its last word and whether that word was closed on a lone pair, which becomes ``ro_half``.
+
+From release 1.3 both ports of the buffer RAM are clocked from ``clk``, and ``scan_en`` goes only to the buffer wrapper's clock gates. The write side's registers stay on ``clk_upstream``, and each write still happens at the edge where it happened in release 1.2. The write enable is ``write_pending``, which is part of ``busy``, so the upstream clock runs at the edge that performs the write.
 
 olt_regs
 --------
@@ -304,7 +343,7 @@ A CONTROL write loads ``channel_enable``, ``sched_enable`` and, from release 1.1
 olt_channel and euraquilo_olt
 -----------------------------
 
-``olt_channel`` wires one channel's units and its two clock gates, and passes the status pulses up. ``euraquilo_olt`` holds the reset synchronizers, ``olt_trigger``, ``olt_scheduler``, ``olt_regs`` and ``CHANNELS`` channels, ties ``scan_out`` low and gives ``scan_en`` to every clock gate's test enable. The test mode bypass reaches only the reset synchronizers.
+``olt_channel`` wires one channel's units and its two clock gates, and passes the status pulses up. From release 1.3 it also passes ``scan_en`` to ``olt_ranging`` and ``olt_payload`` for the clock gates of their SRAM wrappers. ``euraquilo_olt`` holds the reset synchronizers, ``olt_trigger``, ``olt_scheduler``, ``olt_regs`` and ``CHANNELS`` channels, ties ``scan_out`` low and gives ``scan_en`` to every clock gate's test enable. The test mode bypass reaches only the reset synchronizers.
 
 Upstream pipeline
 -----------------
@@ -365,4 +404,4 @@ Downstream pipeline
 Register budget
 ---------------
 
-Scan stitches at most 1,020 flops a chain and puts seven chains on ``clk_line``, so the line domain can hold at most 7,140 flops. The synthesis run synth-2 measured 1,506 flops a channel and 1,083 in the shared units, of which 83 are the ``clk_reg`` flops of the eighth chain, so the line domain holds 7,024. Per-channel status counters live in ``olt_regs``. Release 1.1 adds the four line flops of the trigger mask, which the line chains hold within the same 1,020-flop limit. Release 1.2 adds no flop.
+Scan stitches at most 1,020 flops a chain and puts seven chains on ``clk_line``, so the line domain can hold at most 7,140 flops. The synthesis run synth-2 measured 1,506 flops a channel and 1,083 in the shared units, of which 83 are the ``clk_reg`` flops of the eighth chain, so the line domain holds 7,024. Per-channel status counters live in ``olt_regs``. Release 1.1 adds the four line flops of the trigger mask, which the line chains hold within the same 1,020-flop limit. Release 1.2 adds no flop. Release 1.3 adds eight line flops, the ``write_late`` and ``select_late`` flags of each channel, and the longest chain of the 1.3 layout holds 1,008 flops (scan shift check).
