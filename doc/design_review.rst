@@ -408,7 +408,7 @@ The review found these sound: the extra edge, which changes no counter, pulse or
 Review of the release 1.3 ECO
 -----------------------------
 
-Release 1.3 lowers the power by a third ECO, on the routed release 1.2 database, which gates the SRAM port clocks. Its plan was reviewed in the same way as those of releases 1.1 and 1.2. The review read the requirements, the plan's section on release 1.3, the SRAM and clock gate wrappers, the payload, ranging and channel RTL, the 1.2 ECO stage and configuration, the SRAM views and the kit's transistor netlists of the macros, and the power report and workload activity of the 1.0 sign-off. It showed H1 to H3. H4 to H9 were found afterwards, while the ECO stage was built, its trial layouts were timed and trial run eco-5 was read. The Specification carries each fix under Release 1.3.
+Release 1.3 lowers the power by a third ECO, on the routed release 1.2 database, which gates the SRAM port clocks. The review of its plan gave H1 to H3. H4 to H9 were found afterwards, while the ECO stage was built, its trial layouts were timed and trial run eco-5 was read. The Specification carries each fix under Release 1.3.
 
 .. list-table::
    :header-rows: 1
