@@ -35,6 +35,24 @@ euraquilo_olt_enable_fix,setup_slack_ns,0.651557
 euraquilo_olt_enable_fix,synth_cells,23269
 euraquilo_olt_enable_fix,timed_endpoints,37554
 euraquilo_olt_enable_fix,wire_length_um,2.31114e+06
+euraquilo_olt_sram_gating,bench_cycles,5535
+euraquilo_olt_sram_gating,bench_lock_cycles,4
+euraquilo_olt_sram_gating,bench_payload_bits_per_cycle,16
+euraquilo_olt_sram_gating,bench_trigger_latency_cycles,5
+euraquilo_olt_sram_gating,bench_upstream_latency_cycles,16
+euraquilo_olt_sram_gating,cell_area_um2,377814
+euraquilo_olt_sram_gating,core_area_um2,3.27936e+06
+euraquilo_olt_sram_gating,die_area_um2,3.35967e+06
+euraquilo_olt_sram_gating,excepted_endpoints,330
+euraquilo_olt_sram_gating,exceptions,16
+euraquilo_olt_sram_gating,hold_slack_ns,0.09703
+euraquilo_olt_sram_gating,max_delays_ns,62.475
+euraquilo_olt_sram_gating,period_ns,12.475
+euraquilo_olt_sram_gating,power_mw,120.173
+euraquilo_olt_sram_gating,setup_slack_ns,0.653521
+euraquilo_olt_sram_gating,synth_cells,23394
+euraquilo_olt_sram_gating,timed_endpoints,37610
+euraquilo_olt_sram_gating,wire_length_um,2.35267e+06
 euraquilo_olt_trigger_mask,bench_cycles,5535
 euraquilo_olt_trigger_mask,bench_lock_cycles,4
 euraquilo_olt_trigger_mask,bench_payload_bits_per_cycle,16
