@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, route-6 for release 1.0, eco-2 for the ECO of release 1.1 and eco-4 for the ECO of release 1.2, written by the sign-off command's ``--record`` option. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
+Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, route-6 for release 1.0, eco-2 for the ECO of release 1.1, eco-4 for the ECO of release 1.2 and eco-6 for the ECO of release 1.3, written by the sign-off command's ``--record`` option. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +204,21 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      -
      -
      -
+   * - `eco-5 <eco-5.rst>`_
+     - 3a562a1 (stage less its lock through repair)
+     - trial of the SRAM clock gating ECO on the 1.2 database: SIGNOFF FAIL on frozen placement (2 tie cells moved by repair), one fault without its build step and no record row; power 120.2 mW
+     - +0.652 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0.79% (ECO global route)
+     - 0
+     - 0.375
+   * - `eco-6 <eco-6.rst>`_
+     - e1a4282
+     - SIGNOFF PASS of the 1.3 ECO configuration, recorded; power 120.2 mW against 146.7 mW on 1.2
+     - +0.654 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - as eco-5
+     - 0
+     - 0.375
