@@ -210,9 +210,9 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - +0.652 (sign-off)
      - 0
      - +0.097 (sign-off)
-     - 0.79% (ECO global route)
+     - 2 (ECO global route, on met2, repaired in detailed routing)
      - 0
-     - 0.375
+     - 0.378
    * - `eco-6 <eco-6.rst>`_
      - e1a4282
      - SIGNOFF PASS of the 1.3 ECO configuration, recorded; power 120.2 mW against 146.7 mW on 1.2
@@ -221,4 +221,4 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - +0.097 (sign-off)
      - as eco-5
      - 0
-     - 0.375
+     - 0.378
