@@ -428,7 +428,7 @@ Release 1.3 lowers the power by a third ECO, on the routed release 1.2 database,
      - medium
      - The sign-off command compares the clock tree by instance. The change gives eight macros new clock drivers, adds twelve gates and leaves the four leaf buffers that drove only a node-state ``clk1`` without load, and exceptions named by macro pin match no instance. The orphaned buffers would also keep switching with no load while cells_removed is held at 0.
      - [frozen] excepts by instance name the eight macros, the twelve gates, the late flags and the removed leaf buffers. Placement excepts the removed buffers, and cells_removed equals their number.
-     - the frozen and goals items of the 1.3 sign-off run (trial eco-5: clock tree unchanged outside the exceptions, cells_removed 8)
+     - the frozen and goals items of the 1.3 sign-off run (run eco-6: clock tree and placement unchanged outside the exceptions, cells_removed 8)
    * - H3
      - medium
      - In the released netlist each node-state csb0 is driven by a NOR, so the select exists only as its complement, and the payload selects reach csb through repair inverters. A stage that takes the enable from the net that drives csb would clock each node-state macro only on its deselected cycles and lose every read and write-back, and a check that matches net names would pass it.
@@ -438,7 +438,7 @@ Release 1.3 lowers the power by a third ECO, on the routed release 1.2 database,
      - medium
      - Each payload write ``clk0`` hangs on a ``clk_upstream`` leaf of its own, behind the channel's upstream gate, which can stop at the edge after the last write, before the macro's extra edge. Gated from ``clk_line`` instead, the four ``clk_upstream`` leaf buffers that drove only a payload ``clk0`` are left without load as well. Eight leaf buffers go, not the four that H2 counts, and a [frozen] table and a cells_removed goal built on four would fail.
      - The write gates take the nearest ungated ``clk_line`` leaf, and the Specification shows that no unit gets an edge that it did not get in release 1.2. The stage removes all eight buffers, [frozen] excepts all eight by name, and cells_removed is exactly 8.
-     - the stage's log, which names the eight buffers removed; the frozen and goals items of the sign-off run (trial eco-5: cells_removed 8)
+     - the stage's log, which names the eight buffers removed; the frozen and goals items of the sign-off run (run eco-6: cells_removed 8)
    * - H5
      - low
      - The payload write pins lie in the 40 um channels between macros, which hold no rows, so a write gate cannot stand just outside the halo beside its pin. Legalized at the nearest free rows beyond a channel's end, a gate stands up to about 115 um from its pin (channel 1's write gate, 115.4 um).
@@ -448,21 +448,21 @@ Release 1.3 lowers the power by a third ECO, on the routed release 1.2 database,
      - medium
      - The ``clk_line`` leaf that clocks a payload write gate arrives later than the ``clk_upstream`` leaves that launch the write data, where in release 1.2 the pin and the data had ``clk_upstream`` leaves alike. In an earlier trial layout hold into din0 fell to +0.033 ns at ff after extraction, 0.07 ns under the global route estimate on which repair had worked.
      - The stage frees the macro input nets whose hold at ff is under 0.2 ns, repairs hold there to that margin, and then repairs the slew of the hold buffers' nets.
-     - the gating report of the eco-5 layout (hold into every macro at least +0.134 ns at ff); the slack items of sign-off
+     - the gating report of the eco-6 layout (hold into every macro at least +0.135 ns at ff); the slack items of sign-off
    * - H7
      - low
      - The stage's function check tries every combination only up to 20 variables. The payload read enables (25 variables) and the node-state enables (211) are judged on 65,536 random patterns, so a wrong enable that differs on few patterns can pass, and the check is not a proof.
      - None in the check. The proof is the equivalence of the edited netlist with the patched RTL, which must pass before the route stage runs, and the equiv and rtl checks of sign-off on the final netlist.
-     - equivalence of the edited netlist before routing; the equiv and rtl checks of trial eco-5
+     - equivalence of the edited netlist before routing; the equiv and rtl checks of run eco-6
    * - H8
      - medium
      - In trial eco-5 the legalization inside repair moved two released tie cells, which drive ``wmask0[0]`` and ``wmask0[1]`` of channel 0's payload macro, by one site (0.46 um). The stage held the released cells through repair only as do-not-touch, so frozen placement and the cells_moved goal failed.
      - The stage keeps every released cell locked through repair.
-     - the frozen placement item and the cells_moved goal of the sign-off run. A run of the frozen check alone on the layout rebuilt with the fix found no placement change.
+     - the frozen placement item and the cells_moved goal of the sign-off run (run eco-6: no placement change outside the exceptions, 0 cells moved)
    * - H9
      - low
      - The bench cannot see H1, because the macros' Verilog models have no word-line logic, and it cannot see the power. A bench that passed whatever the gates did would leave the enables unchecked in simulation.
      - The planted fault ``read_late_only`` enables sky130's payload read gate by ``read_pending`` alone, so the macro misses the edge of each read, and it must make ``test=workload`` fail. In trial eco-5 the fault lacked the step that rebuilds the patched copy, so the bench ran without it and the item failed. The fault now rebuilds the copy, and a bench run on the faulted copy failed all twelve runs.
-     - the faults item of the sign-off run. H1 itself rests on the stage's check and on equivalence.
+     - the faults item of the sign-off run (run eco-6: both faults caught). H1 itself rests on the stage's check and on equivalence.
 
-In trial run eco-5 these passed: the testbench's twelve runs with every figure equal to release 1.2 (16 payload bits per cycle, 5 and 16 cycles of fixed latency, lock by preamble cycle 4), the same runs on the synthesized and the final netlist from three random start states and from all ones, equivalence and the rtl check (with ``scan_en`` and ``test_mode`` at 0), the crossings, structure, slack, electrical, routing, antenna, DRC and LVS checks, the power grid and static IR, the frozen ports, pins, pin order, outline and clock tree, and the planted fault ``csb_enable``, which stopped the stage with ``FAIL gate``. On the layout rebuilt after that run with the released cells locked through repair, the scan shift passed through all eight chains with the late flags in theirs and the test enable of all 20 clock gates checked, the four-state reset check passed on the RTL and on the synthesized and final netlists, and the twelve bench runs passed on the 1.3 IHP reference and the sky130 final netlist with equal figures. Its edited netlist was proven equal to the patched RTL before routing. The IHP configuration of release 1.3 passed its design and bench checks.
+In run eco-6 these passed: the testbench's twelve runs with every figure equal to release 1.2 (16 payload bits per cycle, 5 and 16 cycles of fixed latency, lock by preamble cycle 4), the same runs on the synthesized and the final netlist from three random start states and from all ones, equivalence and the rtl check (with ``scan_en`` and ``test_mode`` at 0), the crossings, structure, slack, electrical, routing, antenna, DRC and LVS checks, the power grid and static IR, the frozen ports, pins, pin order, outline, placement and clock tree with the exceptions named, and both planted faults. On the same layout the project's own checks passed: the scan shift through all eight chains with the late flags in theirs, the four-state reset check on the RTL and on the synthesized and final netlists, the twelve bench runs on the 1.3 IHP reference and the sky130 final netlist with equal figures, the enable corner sweep on the 1.3 RTL and its replay on the final netlist, and the clock gating report. The edited netlist was proven equal to the patched RTL before routing. The IHP configuration of release 1.3 passed lock, design, bench and size.

@@ -73,7 +73,7 @@ Release 1.3 lowers the power of the block by gating the SRAM clocks, and replace
 
 Inside the block each used SRAM port is clocked only at the edges that end its selected cycles and at one edge after each run of them, through a clock gate beside the macro's clock pin, and the unused port 1 of each node-state SRAM has its clock tied high. If you analyze the chip's clocks or power from the block's netlist and SPEF, the ``clk_line`` tree reaches the SRAMs only through these gates, and the four tied ``clk1`` pins never toggle. Take the activity of the gated SRAM clocks from a simulation of the netlist, because a gated clock net given the full clock rate charges every SRAM edge, as on release 1.2.
 
-The power and IR figures of release 1.3 are those of trial run eco-5 (see Power), and its chains are given under Scan.
+The power and IR figures of release 1.3 are those of run eco-6, the signed-off ECO (see Power), and its chains are given under Scan.
 
 Pins
 ----
@@ -107,14 +107,14 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, at 1.8 V. Inside the
 
 The met5 straps below the top of the keep-out end at the keep-out, so those over the south band, which holds the four channel slices, are fed from the east edge only. The exact points are listed in the sign-off configuration's power file, and the abstract has a pin at each. The simplest connection runs your met5 straps at the same pitch and offset, so that each one continues a block strap across the edge. Connect every strap end. Sign-off fed the block from all of them, and the block's drop grows where one is left open.
 
-The sign-off command's power and IR checks measured the block on the workload run, in run route-6 for release 1.0 and in trial run eco-5 for release 1.3. Each figure is an estimate, because the SRAMs' power comes from their typical-only view (see SRAM views and estimates). Releases 1.1 and 1.2 measured about the same as release 1.0 (see Release 1.2).
+The sign-off command's power and IR checks measured the block on the workload run, in run route-6 for release 1.0 and in run eco-6 for release 1.3. Each figure is an estimate, because the SRAMs' power comes from their typical-only view (see SRAM views and estimates). Releases 1.1 and 1.2 measured about the same as release 1.0 (see Release 1.2).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0, run route-6
-     - release 1.3, trial run eco-5
+     - release 1.3, run eco-6
    * - power at tt_025C_1v80
      - 146.6 mW, 102.1 mW of it in the SRAMs
      - 120.2 mW, 75.5 mW of it in the SRAMs
@@ -134,7 +134,7 @@ The sign-off command's power and IR checks measured the block on the workload ru
      - 2.46% (44.3 mV)
      - 2.49% (44.8 mV)
 
-Of the SRAMs' share, 72 mW is the 5 mA for each macro that the Specification sets under Power, which no design change moves. The rest is their Liberty power, which their views charge as a fixed energy on each edge of each port clock. It is 30.1 mW on releases 1.0 to 1.2, whose SRAM clocks run on every line edge, and 3.5 mW on release 1.3. The drop hardly changes, because it counts each SRAM at 5 mA whatever its clock does. The figures of release 1.3 come from a trial run and stand until its release run is recorded.
+Of the SRAMs' share, 72 mW is the 5 mA for each macro that the Specification sets under Power, which no design change moves. The rest is their Liberty power, which their views charge as a fixed energy on each edge of each port clock. It is 30.1 mW on releases 1.0 to 1.2, whose SRAM clocks run on every line edge, and 3.5 mW on release 1.3. The drop hardly changes, because it counts each SRAM at 5 mA whatever its clock does.
 
 The static IR limit is 3% of the supply (54 mV) on each rail, counted from your supply to every cell. Your grid's drop up to the strap ends and the block's own drop add, so the two share that limit, and the last two rows give what remains for your grid once the block's measured drop is taken. On releases 1.0 and 1.3 the worst drop of each rail lies in channel 0's slice of the south band, the part of that band farthest from the east edge that feeds it.
 

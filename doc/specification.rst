@@ -655,9 +655,9 @@ The released route stage (detailed route, antenna check and repair), the finish 
 Timing of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each gate adds its delay to its macro's clock. The gating report (``make gating-check-sram_gating``) gives the arrival of each SRAM port clock and the slacks below on an extracted layout, for release 1.3 that of trial run eco-5. Against release 1.2 the clock of each payload read port and node-state port arrives 0.31 to 0.37 ns later at ss and 0.08 to 0.10 ns later at ff. The payload write ports also changed their leaf from ``clk_upstream`` to ``clk_line``, and theirs arrive 0.30 to 0.60 ns later at ss and 0.12 to 0.17 ns later at ff. Every figure through a macro rests on its typical-only view and is an estimate.
+Each gate adds its delay to its macro's clock. The gating report (``make gating-check-sram_gating``) gives the arrival of each SRAM port clock and the slacks below on an extracted layout, for release 1.3 that of run eco-6, the signed-off ECO. Against release 1.2 the clock of each payload read port and node-state port arrives 0.31 to 0.37 ns later at ss and 0.08 to 0.10 ns later at ff. The payload write ports also changed their leaf from ``clk_upstream`` to ``clk_line``, and theirs arrive 0.30 to 0.60 ns later at ss and 0.12 to 0.17 ns later at ff. Every figure through a macro rests on its typical-only view and is an estimate.
 
-.. list-table:: Slacks over the eight macros and the twelve SRAM port gates, gating reports of release 1.2 and of the layout of trial run eco-5
+.. list-table:: Slacks over the eight macros and the twelve SRAM port gates, gating reports of release 1.2 and of the layout of run eco-6
    :header-rows: 1
 
    * - check
@@ -667,27 +667,27 @@ Each gate adds its delay to its macro's clock. The gating report (``make gating-
    * - hold into the macro inputs
      - ff
      - +0.234 to +0.355
-     - +0.134 to +0.257
+     - +0.135 to +0.257
    * - setup into the macro inputs
      - ss
      - +3.614 to +6.544
-     - +3.909 to +6.346
+     - +3.907 to +6.343
    * - half-cycle read from dout into the wrapper register
      - ss
      - +3.606 to +4.388
-     - +3.270 to +4.056
+     - +3.268 to +4.056
    * - SRAM port gate enables, setup
      - ss
      -
-     - +2.357 at worst (channel 1 node-state gate)
+     - +2.288 at worst
    * - SRAM port gate enables, hold
      - ff
      -
-     - +0.274 at worst (channel 2 node-state gate)
+     - +0.274 at worst
    * - upstream gate enables, setup
      - ss
      - +3.127 at worst
-     - +2.899 at worst
+     - +2.898 at worst
 
 Hold into the payload write pins is the case to watch. Their data are launched on ``clk_upstream`` leaves, while their clock now comes through a ``clk_line`` leaf and a gate, which arrive later (review finding H6). The gating check fails on a negative slack, on a used port without a gate and on an unused port clock that is not tied high. The checks of release 1.3 also show it failing on the bad input in ``tests/cases/gating``.
 
@@ -722,6 +722,8 @@ The ECO configuration holds the final layout to the routed 1.2 database. The out
 
 Trial run eco-5 signed off the first complete 1.3 layout. It passed 28 checks, with setup slack +0.652 ns at ss and hold slack +0.097 ns at ff as on release 1.2, and 0.536% of static drop on ``VDD``. It failed the frozen, goals, faults and record checks. Frozen placement and cells_moved failed because repair's own legalization moved two released tie cells by one site (review finding H8). The fault ``read_late_only`` failed because it lacked the step that rebuilds the patched copy (review finding H9), and record failed because the recorded figures have no row for release 1.3 yet. The stage and the fault were fixed after that run.
 
+Run eco-6, with those fixes, signed off the 1.3 configuration with 31 checks passed and recorded its figures: setup slack +0.654 ns, hold slack +0.097 ns, 0.536% of static drop, 401 cells added, the 8 leaf buffers removed, none resized or moved, and 1,047 nets rerouted.
+
 ``make signoff`` rebuilds and signs off releases 1.0, 1.1, 1.2 and 1.3 in that order, each with its IHP reference, and runs each ECO configuration under the release bars. ``make handoff`` builds the views of release 1.3.
 
 Verification of release 1.3
@@ -734,14 +736,14 @@ The project's own checks run on the ECO database as on release 1.2: the scan shi
 Power of release 1.3
 ~~~~~~~~~~~~~~~~~~~~
 
-Trial run eco-5 gives 120.17 mW on the workload, under the goal of 122 mW. The split below takes release 1.2 from run power-1 and release 1.3 from the sign-off report of eco-5, whose groups power-1 matches. Every SRAM figure is an estimate, because it rests on the macros' typical-only view and the fixed allowance.
+Run eco-6 gives 120.17 mW on the workload, under the goal of 122 mW, as trial run eco-5 did. The split below takes release 1.2 from run power-1 and release 1.3 from ``make power-split`` on run eco-6. Every SRAM figure is an estimate, because it rests on the macros' typical-only view and the fixed allowance.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - release 1.2, run power-1 (mW)
-     - release 1.3, trial run eco-5 (mW)
+     - release 1.3, run eco-6 (mW)
    * - SRAM macros, own Liberty power
      - 30.131
      - 3.535
@@ -753,12 +755,12 @@ Trial run eco-5 gives 120.17 mW on the workload, under the goal of 122 mW. The s
      - 27.169
    * - clock buffers and clock gates
      - 13.271
-     - 13.263
+     - 13.260
    * - combinational cells
      - 4.150
-     - 4.208
+     - 4.209
    * - power_mw
      - 146.685
-     - 120.175
+     - 120.173
 
 The SRAMs' Liberty power came out at the 3.535 mW that power-1 estimated for the gated clocks, and the new gates, flags and repair cells changed the other groups by less than 0.1 mW. Static IR drop is nearly unchanged, because the limits count each SRAM at 5 mA whatever its clock does.

@@ -182,8 +182,9 @@ eco_layout_base_sram_gating := eco-layout-enable_fix
 # Release 1.2 sweeps the enable corner on its patched RTL, replays the corner's trials at the
 # ports of its final netlist, and reports the clock gating checks of its new paths.
 eco_checks_enable_fix := enable-corner enable-corner-netlist gating-check gating-check-cases
-# Release 1.3 reports the clock gating checks of its SRAM port gates with the upstream ones.
-eco_checks_sram_gating := gating-check gating-check-cases
+# Release 1.3 sweeps the enable corner on its RTL and netlist as 1.2 does, and reports the clock
+# gating checks of its SRAM port gates with the upstream ones.
+eco_checks_sram_gating := enable-corner enable-corner-netlist gating-check gating-check-cases
 
 ECO_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-scan-shift-cases check-scan-ports \
   layout-check compare-netlists measure-clocks pin-table-check layout-report-routed equiv-placed
