@@ -162,6 +162,11 @@ Sign-off figures
      - 1,050
      - 1,047
      - at most 1,575
+   * - router violations, DRC, antenna, LVS
+     - 0, 0, 0, clean
+     - 0, 0, 0, clean
+     - 0, 0, 0, clean
+     - 0, 0, 0, clean
 
 The frozen check passed with 8 placement and 36 clock tree exceptions allowed, and both faults were caught: ``csb_enable`` stopped the stage with ``FAIL gate`` and ``read_late_only`` failed the workload run. Mutants: the same survivors 18 and 24 as release 1.2.
 
