@@ -222,3 +222,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - as eco-5
      - 0
      - 0.378
+   * - `release-1.3 <release-1.3.rst>`_
+     - fdfa028
+     - SIGNOFF PASS of 1.0 and of the 1.1, 1.2 and 1.3 ECOs, the ECOs under the release bars, clean checkout, 1.3 hand-off views, power split of 1.2 and 1.3
+     - +0.654 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - as eco-5
+     - 0
+     - 0.378
