@@ -63,7 +63,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the sky130 configuration of release 1.0, lock, design and bench on its IHP one and on the ECO configurations of releases 1.1, 1.2 and 1.3 (patched copies), synthesis on both kits, the layout flow through global placement with the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan and scan target check, the four-state reset check and the scan shift check, each check also on its bad inputs. It passed (14 steps) in 527 seconds on a clean clone of commit 5f1bc11 with an empty HOME, with a hand-off build running beside it.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the sky130 configuration of release 1.0, lock, design and bench on its IHP one and on the ECO configurations of releases 1.1, 1.2 and 1.3 (patched copies), synthesis on both kits, the layout flow through global placement with the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan and scan target check, the four-state reset check and the scan shift check, each check also on its bad inputs. It passed (14 steps) in 506 seconds on a clean clone of commit c2f443c with an empty HOME, alone on the machine.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, release 1.0, then the ECOs of releases 1.1, 1.2 and 1.3, runs the project's own checks on each database (netlist comparison, clock measurement, pin table, the channel-count trial, the enable corner sweep and its netlist replay, the clock gating report and the hand-off views among them) and the sign-off command on all eight configurations, those of the ECOs under the release bars. Each sign-off run uses 15 cores (`SIGNOFF_JOBS`) and the flow's tools 4 threads (`TOOL_THREADS`). Other targets: `make handoff` (the 1.3 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode and a manifest, each read back), `make handoff-release-1.2`, `make handoff-release-1.1`, `make handoff-release-1.0`, `make eco-layout-sram_gating`, `make eco-checks-sram_gating`, `make gating-check-sram_gating` (the clock gating report with the SRAM port gates, hold into the macros and the half-cycle reads), `make power-split` (the power of a sign-off run by kind, unit and SRAM port, `POWER_RUN`), `make enable-corner` (the sweep on the 1.0 RTL, which fails on defect E9; `enable-corner-enable_fix` and `enable-corner-sram_gating` run it on 1.2 and 1.3), `make size-channels`, `make synth`, `make layout-place`, `make layout-final`, `make function`.
 
