@@ -63,7 +63,8 @@
       "+test=disable",
       "+test=ranging",
       "+test=round_robin",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=trigger_mask"
     ]
   },
   "spec": "doc/specification.rst",

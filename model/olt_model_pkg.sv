@@ -43,6 +43,9 @@ package olt_model_pkg;
   localparam int DRIFT = 2;
   localparam int SLOT = 3;
 
+  // CONTROL field of the trigger mask
+  localparam int MASK_SHIFT = 16;
+
   // reset values
   localparam logic [31:0] ID_VALUE = 32'h4F4C_5400 + CHANNELS;
   localparam logic [31:0] CONTROL_RESET = (32'd1 << CHANNELS) - 1;
@@ -107,7 +110,8 @@ package olt_model_pkg;
   // Keep the bits that each register stores; status and node words are full width.
   function automatic logic [31:0] write_mask(int kind);
     case (kind)
-      KIND_CONTROL: return ((32'd1 << CHANNELS) - 1) | (((32'd1 << CHANNELS) - 1) << 8);
+      KIND_CONTROL: return ((32'd1 << CHANNELS) - 1) | (((32'd1 << CHANNELS) - 1) << 8) |
+                           (((32'd1 << CHANNELS) - 1) << MASK_SHIFT);
       KIND_RTT: return 32'h0000_03FF;
       KIND_LOCK_COUNT: return 32'h0000_007F;
       KIND_RANGE: return 32'h0000_073F;
@@ -760,6 +764,119 @@ package olt_model_pkg;
           void'(alternate[word].pop_front());
           void'(known[word].pop_front());
         end
+    endfunction
+  endclass
+
+  // trigger mask
+
+  // Give the trigger field of a line word before scrambling.
+  function automatic logic [15:0] trigger_field(logic [15:0] command, bit masked);
+    return masked ? 16'h0000 : command;
+  endfunction
+
+  localparam int WINDOW_OPEN = 32'h7FFF_FFFF;
+
+  typedef struct {
+    logic [CHANNELS-1:0] value;
+    logic [CHANNELS-1:0] previous;
+    int first;
+    int last;
+    logic [CHANNELS-1:0] switched;
+    int switch_edge [CHANNELS];
+  } mask_write_t;
+
+  // Follow the mask by the clk_line edge number of each trigger. A CONTROL write loads the mask at a line edge X
+  // between the clk_reg edge that takes the request and the rise of reg_ack, and X is not seen at the ports. The
+  // first trigger under the new value therefore lies between the edge count at the take and the edge count at the
+  // acknowledge less one, and it is the same trigger on every channel.
+  class trigger_mask_model;
+    logic [CHANNELS-1:0] settled;
+    mask_write_t writes[$];
+    mask_write_t retired[$];
+
+    function new();
+      settled = '0;
+    endfunction
+
+    // Drop the writes that a line reset undid; a request still open is carried out after the reset.
+    function void clear();
+      mask_write_t kept[$];
+      foreach (writes[index]) begin
+        if (writes[index].last != WINDOW_OPEN) continue;
+        kept.push_back(writes[index]);
+        kept[$].switched = '0;
+      end
+      writes = kept;
+      settled = '0;
+    endfunction
+
+    function void request(int taken, logic [CHANNELS-1:0] value);
+      mask_write_t entry;
+      entry.value = value;
+      entry.previous = '0;
+      entry.first = taken;
+      entry.last = WINDOW_OPEN;
+      entry.switched = '0;
+      for (int ch = 0; ch < CHANNELS; ch++) entry.switch_edge[ch] = -1;
+      writes.push_back(entry);
+    endfunction
+
+    // Close the window of the write that is open.
+    function void acknowledge(int acknowledged);
+      for (int index = writes.size() - 1; index >= 0; index--) begin
+        if (writes[index].last != WINDOW_OPEN) continue;
+        writes[index].last = acknowledged - 1 < writes[index].first ? writes[index].first : acknowledged - 1;
+        break;
+      end
+    endfunction
+
+    // Take back the open write, which a register reset dropped; returns 0 if a channel already switched to it.
+    function bit cancel();
+      for (int index = writes.size() - 1; index >= 0; index--) begin
+        if (writes[index].last != WINDOW_OPEN) continue;
+        cancel = writes[index].switched == '0;
+        writes.delete(index);
+        return cancel;
+      end
+      return 1'b1;
+    endfunction
+
+    // Say whether the trigger field seen for the trigger of an edge may stand, and give the field predicted.
+    // Inside a window a channel whose bit changes may switch once, from the old kind of word to the new one.
+    function bit judge(int ch, int trigger_edge, logic [15:0] command, logic [15:0] seen, output logic [15:0] expected);
+      logic [CHANNELS-1:0] previous;
+      logic [15:0] old_field;
+      logic [15:0] new_field;
+      previous = settled;
+      foreach (writes[index]) begin
+        if (trigger_edge < writes[index].first) break;
+        if (trigger_edge >= writes[index].last) begin
+          previous = writes[index].value;
+          continue;
+        end
+        old_field = trigger_field(command, previous[ch]);
+        new_field = trigger_field(command, writes[index].value[ch]);
+        expected = writes[index].switched[ch] ? new_field : old_field;
+        if (!writes[index].switched[ch] && seen === new_field && new_field !== old_field) begin
+          writes[index].switched[ch] = 1'b1;
+          writes[index].switch_edge[ch] = trigger_edge;
+          expected = new_field;
+        end
+        return seen === expected;
+      end
+      expected = trigger_field(command, previous[ch]);
+      return seen === expected;
+    endfunction
+
+    // Retire the writes that every later trigger follows, keeping them for the report.
+    function void retire(int trigger_edge);
+      while (writes.size() > 0 && writes[0].last != WINDOW_OPEN && trigger_edge >= writes[0].last) begin
+        writes[0].previous = settled;
+        for (int ch = 0; ch < CHANNELS; ch++)
+          if (settled[ch] != writes[0].value[ch] && !writes[0].switched[ch]) writes[0].switch_edge[ch] = writes[0].last;
+        settled = writes[0].value;
+        retired.push_back(writes.pop_front());
+      end
     endfunction
   endclass
 

@@ -36,6 +36,7 @@ module euraquilo_olt #(
 
   logic [CHANNELS-1:0]     channel_enable;
   logic [CHANNELS-1:0]     sched_enable;
+  logic [CHANNELS-1:0]     trigger_mask;
   logic [9:0]              rtt;
   logic [6:0]              lock_count;
   logic                    map_write;
@@ -93,11 +94,12 @@ module euraquilo_olt #(
   olt_trigger #(
     .CHANNELS (CHANNELS)
   ) u_trigger (
-    .clk       (clk_line),
-    .rst_n     (line_reset_n),
-    .trig_cmd  (trig_cmd),
-    .fan_cmd   (fan_cmd),
-    .fan_valid (fan_valid)
+    .clk          (clk_line),
+    .rst_n        (line_reset_n),
+    .trig_cmd     (trig_cmd),
+    .trigger_mask (trigger_mask),
+    .fan_cmd      (fan_cmd),
+    .fan_valid    (fan_valid)
   );
 
   // Slot scheduler
@@ -143,6 +145,7 @@ module euraquilo_olt #(
     .reg_rdata      (reg_rdata),
     .channel_enable (channel_enable),
     .sched_enable   (sched_enable),
+    .trigger_mask   (trigger_mask),
     .rtt            (rtt),
     .lock_count     (lock_count),
     .map_write      (map_write),

@@ -4,6 +4,7 @@ module olt_payload (
   input  logic        clk,
   input  logic        clk_upstream,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        busy,
   input  logic        in_valid,
   input  logic        in_first,
@@ -168,15 +169,17 @@ module olt_payload (
 
   // Write and read the buffer RAM
   // The commit pointer doubles as the write address because every earlier word is committed before a word is written.
+  // Clock both RAM ports from clk
+  // The RAM gates each port itself, and its write port needs the edge after the last write, which clk_upstream may not give.
   olt_sram_512x32 u_buffer (
-    .wr_clk (clk_upstream),
-    .we     (write_pending),
-    .waddr  (commit_pointer[8:0]),
-    .wdata  (pack_word),
-    .rd_clk (clk),
-    .re     (fetch),
-    .raddr  (read_pointer[8:0]),
-    .rdata  (buffer_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .we      (write_pending),
+    .waddr   (commit_pointer[8:0]),
+    .wdata   (pack_word),
+    .re      (fetch),
+    .raddr   (read_pointer[8:0]),
+    .rdata   (buffer_rdata)
   );
 
   // Fetch while at most one word is in flight or held

@@ -4,6 +4,7 @@ module olt_ranging (
   input  logic        clk,
   input  logic        clk_arith,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        arith_enable,
   input  logic [9:0]  rtt,
   input  logic        push_valid,
@@ -329,12 +330,13 @@ module olt_ranging (
   end
 
   olt_sram_256x32 u_node_ram (
-    .clk   (clk),
-    .cs    (ram_select),
-    .we    (ram_write),
-    .addr  (ram_address),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .cs      (ram_select),
+    .we      (ram_write),
+    .addr    (ram_address),
+    .wdata   (ram_wdata),
+    .rdata   (ram_rdata)
   );
 
 endmodule

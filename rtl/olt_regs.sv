@@ -15,6 +15,7 @@ module olt_regs #(
   output logic [31:0]             reg_rdata,
   output logic [CHANNELS-1:0]     channel_enable,
   output logic [CHANNELS-1:0]     sched_enable,
+  output logic [CHANNELS-1:0]     trigger_mask,
   output logic [9:0]              rtt,
   output logic [6:0]              lock_count,
   output logic                    map_write,
@@ -286,6 +287,7 @@ module olt_regs #(
     if (!rst_line_n) begin
       channel_enable <= '1;
       sched_enable <= '0;
+      trigger_mask <= '0;
       rtt <= 10'd256;
       lock_count <= 7'd40;
       range_node_value <= '0;
@@ -295,6 +297,7 @@ module olt_regs #(
         4'h1: begin
           channel_enable <= access_data[CHANNELS-1:0];
           sched_enable <= access_data[8 +: CHANNELS];
+          trigger_mask <= access_data[16 +: CHANNELS];
         end
         4'h2: begin
           rtt <= access_data[9:0];
@@ -403,7 +406,7 @@ module olt_regs #(
     if (global_access) begin
       case (access_address[3:0])
         4'h0: read_value = IDENTITY;
-        4'h1: read_value = 32'({sched_enable, 8'(channel_enable)});
+        4'h1: read_value = 32'({trigger_mask, 8'(sched_enable), 8'(channel_enable)});
         4'h2: read_value = {22'd0, rtt};
         4'h3: read_value = {25'd0, lock_count};
         4'h4: read_value = {15'd0, range_pending, 5'd0, range_channel_value, 2'd0, range_node_value};

@@ -6,6 +6,7 @@ module olt_trigger #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic [15:0]            trig_cmd,
+  input  logic [CHANNELS-1:0]    trigger_mask,
   output logic [16*CHANNELS-1:0] fan_cmd,
   output logic [CHANNELS-1:0]    fan_valid
 );
@@ -29,10 +30,11 @@ module olt_trigger #(
   end
 
   // Fan out through two stages per channel
+  // A masked channel loads zero into its second stage, so the word keeps its place.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_fan
     always_ff @(posedge clk) begin
       first_cmd[16*channel +: 16] <= input_cmd;
-      fan_cmd[16*channel +: 16] <= first_cmd[16*channel +: 16];
+      fan_cmd[16*channel +: 16] <= first_cmd[16*channel +: 16] & {16{~trigger_mask[channel]}};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -111,3 +111,9 @@ max = 8
 [[goal]]
 figure = "die_area_um2"
 max = 3359700
+
+# Power on the workload, release 2.0: 120.2 mW at release 1.3, of which 72 mW is the
+# SRAM allowance above; register bank clock gating brings the rest to about 34 mW.
+[[goal]]
+figure = "power_mw"
+max = 110

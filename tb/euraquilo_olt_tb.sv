@@ -10,6 +10,7 @@ module euraquilo_olt_tb;
   localparam int SAMPLE_HISTORY = 64;
   localparam int ERROR_LIMIT = 12;
   localparam int ACCESS_WINDOW = 12;
+  localparam int WRITE_BACK_CYCLES = 12;
   localparam int ACCESS_LIMIT = 400;
   localparam int ACK_BOUND = 20;
   localparam int ACK_BOUND_AFTER_RESET = 36;
@@ -156,6 +157,7 @@ module euraquilo_olt_tb;
   int cut_inside;
   int cut_after;
   int reg_edges_in_line_reset;
+  bit line_pulse;
   bit ack_seen_high;
   bit reg_reset_acted;
 
@@ -167,6 +169,17 @@ module euraquilo_olt_tb;
   int lag_mismatches [11];
   int lag_samples;
   int words_checked;
+
+  // trigger mask
+  trigger_mask_model masks;
+  bit control_open;
+  bit mask_report;
+  int masked_words [CHANNELS];
+  int masked_grants [CHANNELS];
+  int masked_bursts [CHANNELS];
+  int mask_windows;
+  int mask_switches;
+  int widest_window;
 
   // samples
   bit late_toggle [CHANNELS];
@@ -245,6 +258,16 @@ module euraquilo_olt_tb;
   int nonzero_run_start [CHANNELS];
   int detections [CHANNELS];
   int delimiters [CHANNELS];
+
+  // last node update per channel, for a detection that meets its write-back
+  int update_delimiter [CHANNELS];
+  int update_time [CHANNELS];
+  int update_node [CHANNELS];
+  logic [31:0] update_before [CHANNELS][3];
+  bit update_before_known [CHANNELS][3];
+  logic [31:0] update_after [CHANNELS][3];
+  bit burst_collided [CHANNELS];
+  int collisions [CHANNELS];
 
   // grant checker
   bit grant_previous [CHANNELS];
@@ -334,7 +357,9 @@ module euraquilo_olt_tb;
   int ack_fall_edge;
   int ack_rises;
   int cut_outcomes [3];
+  int control_outcomes [3];
   real cut_gap;
+  real reg_rise_time;
 
   // reporting
 
@@ -377,6 +402,7 @@ module euraquilo_olt_tb;
     cut_inside = 0;
     cut_after = 0;
     reg_edges_in_line_reset = 0;
+    line_pulse = 1'b0;
     ack_seen_high = 1'b0;
     reg_reset_acted = 1'b0;
     lag_samples = 0;
@@ -410,9 +436,13 @@ module euraquilo_olt_tb;
     take_time = -1.0;
     take_edge = 0;
     take_after_reset = 1'b0;
+    reg_rise_time = -1.0;
     ack_fall_edge = 0;
     ack_rises = 0;
-    for (int outcome = 0; outcome < 3; outcome++) cut_outcomes[outcome] = 0;
+    for (int outcome = 0; outcome < 3; outcome++) begin
+      cut_outcomes[outcome] = 0;
+      control_outcomes[outcome] = 0;
+    end
 
     // drive pins
     rst_line_n = 1'b0;
@@ -475,6 +505,17 @@ module euraquilo_olt_tb;
         end
       end
     end
+    masks = new();
+    control_open = 1'b0;
+    mask_report = 1'b0;
+    mask_windows = 0;
+    mask_switches = 0;
+    widest_window = 0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      masked_words[ch] = 0;
+      masked_grants[ch] = 0;
+      masked_bursts[ch] = 0;
+    end
     pending_writes.delete();
     held_writes.delete();
     pending_reads.delete();
@@ -489,6 +530,7 @@ module euraquilo_olt_tb;
     // drop the writes that the reset undid and keep requests still waiting for their acknowledge
     foreach (config_events[index]) if (config_events[index].apply_time == NEVER) kept.push_back(config_events[index]);
     config_events = kept;
+    masks.clear();
     shadow_control = CONTROL_RESET;
     shadow_rtt = RTT_RESET;
     shadow_lock_count = LOCK_COUNT_RESET;
@@ -524,6 +566,8 @@ module euraquilo_olt_tb;
       burst_readout[ch] = null;
       last_detect_time[ch] = LONG_AGO;
       last_grant_time[ch] = LONG_AGO;
+      update_delimiter[ch] = LONG_AGO;
+      burst_collided[ch] = 1'b0;
       zero_run_start[ch] = -1;
       nonzero_run_start[ch] = -1;
       detections[ch] = 0;
@@ -592,6 +636,17 @@ module euraquilo_olt_tb;
 
   always @(negedge rst_line_n) line_reset_fall = $realtime;
 
+  // Pulse rst_line_n from 1 ns to 3 ns after a falling clk_line edge, so that no rising edge meets it.
+  always @(negedge clk_line) begin
+    if (line_pulse) begin
+      #1.0;
+      rst_line_n = 1'b0;
+      #2.0;
+      rst_line_n = 1'b1;
+      line_pulse = 1'b0;
+    end
+  end
+
   always @(posedge clk_reg) begin
     if (rst_line_n) reg_edges_in_line_reset = 0;
     else reg_edges_in_line_reset++;
@@ -601,6 +656,7 @@ module euraquilo_olt_tb;
   // value read here is the one sampled.
   always @(posedge clk_reg) begin
     reg_edge++;
+    reg_rise_time = $realtime;
     if (!rst_reg_n) begin
       wait_state = WAIT_IDLE;
     end else if (wait_state == WAIT_IDLE && reg_req === 1'b1) begin
@@ -613,6 +669,10 @@ module euraquilo_olt_tb;
       wait_bound = reg_reset_released ? ACK_BOUND_AFTER_RESET : ACK_BOUND;
       reg_reset_released = 1'b0;
       wait_exempt = !rst_line_n;
+      if (reg_write === 1'b1 && reg_addr === REG_CONTROL) begin
+        masks.request(edge_count, reg_wdata[MASK_SHIFT +: CHANNELS]);
+        control_open = 1'b1;
+      end
     end else if (wait_state == WAIT_DONE && reg_req !== 1'b1) begin
       wait_state = WAIT_IDLE;
     end
@@ -632,7 +692,12 @@ module euraquilo_olt_tb;
 
   always @(negedge reg_ack) ack_fall_edge = reg_edge;
 
-  always @(posedge reg_ack) ack_rises++;
+  // Close the mask window of a CONTROL write where reg_ack rises; the line edges before it may have loaded it.
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    if (control_open && masks != null) masks.acknowledge(edge_count);
+    control_open = 1'b0;
+  end
 
   // line cycle: observe outputs, drive inputs, step the model
 
@@ -659,6 +724,22 @@ module euraquilo_olt_tb;
       line_active = 1'b0;
       reset_cycles = 0;
       line_reset_started();
+    end
+
+    // A pulse in test mode resets the line side before the next edge, which is line time 0. The outputs seen now
+    // belong to the time before the pulse.
+    if (line_pulse) begin
+      line_active = 1'b0;
+      line_reset_started();
+      line_reset_rise = $realtime + 3.0;
+      line_zero = next_edge;
+      line_active = 1'b1;
+      model_restart();
+      now = 0;
+      trig_cmd = 16'(random.next());
+      trigger_history[0] = trig_cmd;
+      drive_samples(next_edge, 1'b1);
+      return;
     end
 
     if (watchdog_cycles > 0 && next_edge > watchdog_cycles) begin
@@ -756,6 +837,8 @@ module euraquilo_olt_tb;
       check_due_grant(ch, tau);
       check_overfull(ch, tau);
     end
+    masks.retire(tau + line_zero);
+    report_mask_writes();
     process_node_writes(tau);
     process_node_reads(tau);
     if (tau % 256 == 0) begin
@@ -783,31 +866,71 @@ module euraquilo_olt_tb;
 
   // downstream words
 
+  // The CRC is predicted over the trigger field that the mask leaves, with the control field as sent.
   function automatic void check_word(int ch, int tau, logic [31:0] word);
     int position;
     int frame;
     logic [31:0] mask;
     logic [15:0] trigger;
+    logic [15:0] command;
+    logic [15:0] expected_trigger;
+    logic [31:0] predicted;
     logic [15:0] expected_crc;
     position = tau % FRAME_WORDS;
     frame = (tau / FRAME_WORDS) % 4096;
     mask = scramble_table[position];
     trigger = word[31:16] ^ mask[31:16];
+    command = trigger_history[tau % TRIGGER_HISTORY];
     words_checked++;
-    if (trigger !== trigger_history[tau % TRIGGER_HISTORY])
+    if (!masks.judge(ch, tau + line_zero, command, trigger, expected_trigger))
       fail($sformatf("channel %0d word %0d of frame %0d: trigger %h, expected %h (sent %h)", ch, position, frame,
-                     trigger, trigger_history[tau % TRIGGER_HISTORY], word));
+                     trigger, expected_trigger, word));
+    predicted = {expected_trigger ^ mask[31:16], word[15:0]};
+
+    // count what the mask hides
+    if (expected_trigger !== command) begin
+      masked_words[ch]++;
+      if (position != 0 && position != FRAME_WORDS - 1 && predicted[15] ^ mask[15]) masked_grants[ch]++;
+    end
+
     if (position == 0) begin
       if (word[15:0] !== header_field(frame))
         fail($sformatf("channel %0d frame %0d header %h, expected %h", ch, frame, word[15:0], header_field(frame)));
-      frame_crc[ch] = crc16(16'hFFFF, word, 32);
+      frame_crc[ch] = crc16(16'hFFFF, predicted, 32);
     end else if (position == FRAME_WORDS - 1) begin
-      expected_crc = crc16(frame_crc[ch], {16'h0, word[31:16]}, 16);
+      expected_crc = crc16(frame_crc[ch], {16'h0, predicted[31:16]}, 16);
       if (word[15:0] !== expected_crc)
         fail($sformatf("channel %0d frame %0d CRC %h, expected %h", ch, frame, word[15:0], expected_crc));
     end else begin
-      frame_crc[ch] = crc16(frame_crc[ch], word, 32);
+      frame_crc[ch] = crc16(frame_crc[ch], predicted, 32);
       check_control(ch, tau, word[15:0] ^ mask[15:0]);
+    end
+  endfunction
+
+  // Check that every channel a write changes switches at the same trigger, and report each write.
+  function automatic void report_mask_writes();
+    mask_write_t entry;
+    int switch_edge;
+    string offsets;
+    while (masks.retired.size() > 0) begin
+      entry = masks.retired.pop_front();
+      mask_windows++;
+      if (entry.last - entry.first + 1 > widest_window) widest_window = entry.last - entry.first + 1;
+      switch_edge = -1;
+      offsets = "";
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (entry.previous[ch] == entry.value[ch]) continue;
+        mask_switches++;
+        offsets = {offsets, $sformatf(" %0d+%0d", ch, entry.switch_edge[ch] - entry.first)};
+        if (switch_edge < 0) switch_edge = entry.switch_edge[ch];
+        else if (entry.switch_edge[ch] != switch_edge)
+          fail($sformatf("mask %b to %b: channels switch at different triggers (line times %0d and %0d)", entry.previous,
+                         entry.value, switch_edge - line_zero, entry.switch_edge[ch] - line_zero));
+      end
+      if (mask_report)
+        $display("trigger_mask: mask %b to %b, window of %0d triggers from line time %0d, channel+switch%s",
+                 entry.previous, entry.value, entry.last - entry.first + 1, entry.first - line_zero,
+                 offsets == "" ? " none" : offsets);
     end
   endfunction
 
@@ -1241,6 +1364,17 @@ module euraquilo_olt_tb;
       burst_detect[ch] = tau;
       node_open[ch][node] = 1'b1;
       node_detect_time[ch][node] = tau;
+
+      // A detection inside the last write-back leaves one of the two updates unwritten, either one.
+      burst_collided[ch] = tau - update_delimiter[ch] <= WRITE_BACK_CYCLES;
+      if (burst_collided[ch]) begin
+        collisions[ch]++;
+        for (int word = OFFSET; word <= DRIFT; word++) begin
+          histories[ch][update_node[ch]].add_either(word, update_time[ch], update_before[ch][word],
+                                                    update_before_known[ch][word], update_after[ch][word]);
+          node_known[ch][update_node[ch]][word] = 1'b0;
+        end
+      end
     end else begin
       status_add(ch, UNSOLICITED, 1);
     end
@@ -1287,6 +1421,10 @@ module euraquilo_olt_tb;
     offset_known = node_known[ch][node][OFFSET];
     drift_known = node_known[ch][node][DRIFT];
     phase_known = node_known[ch][node][PHASE];
+    for (int word = OFFSET; word <= DRIFT; word++) begin
+      update_before[ch][word] = node_value[ch][node][word];
+      update_before_known[ch][word] = node_known[ch][node][word];
+    end
     if (burst_kind[ch] == 1) begin
       set_node_word(ch, node, OFFSET, burst_detect[ch], error_value, 1'b1);
       set_node_word(ch, node, PHASE, burst_detect[ch], phase_update(phase_word, position, phase, 1'b1), 1'b1);
@@ -1297,6 +1435,18 @@ module euraquilo_olt_tb;
       set_node_word(ch, node, DRIFT, burst_detect[ch], drift_update(drift, offset, error_value),
                     drift_known && offset_known);
     end
+    update_delimiter[ch] = tau;
+    update_time[ch] = burst_detect[ch];
+    update_node[ch] = node;
+    for (int word = OFFSET; word <= DRIFT; word++) begin
+      update_after[ch][word] = node_value[ch][node][word];
+      if (burst_collided[ch]) begin
+        histories[ch][node].add_either(word, burst_detect[ch], update_before[ch][word], update_before_known[ch][word],
+                                       update_after[ch][word]);
+        node_known[ch][node][word] = 1'b0;
+      end
+    end
+    burst_collided[ch] = 1'b0;
     updates_checked++;
     close_update(ch);
 
@@ -1708,6 +1858,7 @@ module euraquilo_olt_tb;
       word_index[ch] = 0;
       previous_done_time[ch] = now;
       bursts_delivered[ch]++;
+      if (masks.settled[ch]) masked_bursts[ch]++;
 
       // check delivered payload bits against the pairs sent
       if (!cut && burst_bits_seen[ch] != 8 * burst.payload_bytes)
@@ -1827,6 +1978,42 @@ module euraquilo_olt_tb;
     return outcome;
   endfunction
 
+  // Cut the CONTROL write in flight with rst_reg_n. Its mask window stays open until the read-back settles it.
+  function automatic int cut_control_by_register_reset();
+    int outcome;
+    outcome = cut_outcome();
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    access_state = 0;
+    control_open = 1'b0;
+    control_outcomes[outcome]++;
+    return outcome;
+  endfunction
+
+  // Settle a cut CONTROL write from its read-back, which must show the old or the new word whole and agree with the
+  // outcome that the cut's timing leaves. A completed write takes effect in the model at the read-back's acknowledge.
+  function automatic void settle_cut_control(int outcome, int cut_request, logic [31:0] old_value,
+                                             logic [31:0] new_value, logic [31:0] seen);
+    config_event_t entry;
+    bit taken;
+    taken = take_time > request_rise_time;
+    if (seen === new_value && outcome != CUT_DROPPED) begin
+      if (taken) masks.acknowledge(ack_time + line_zero);
+      entry.address = REG_CONTROL;
+      entry.data = new_value;
+      entry.request_time = cut_request;
+      entry.apply_time = ack_time;
+      config_events.push_back(entry);
+      shadow_control = new_value;
+    end else if (seen === old_value && outcome != CUT_COMPLETED) begin
+      if (taken && !masks.cancel()) fail("the trigger mask of a dropped CONTROL write took effect");
+    end else begin
+      fail($sformatf("CONTROL %h after a write of %h over %h cut %0s", seen, new_value, old_value,
+                     outcome_name(outcome)));
+      if (taken) void'(masks.cancel());
+    end
+  endfunction
+
   // Wait for a falling clk_reg edge whose next rising edge comes the given time before a clk_line edge.
   task automatic wait_reg_phase(real shortest, real longest, output real gap);
     real rising;
@@ -1937,7 +2124,13 @@ module euraquilo_olt_tb;
   endtask
 
   task automatic set_control(logic [CHANNELS-1:0] enable, logic [CHANNELS-1:0] sched);
-    write_register(REG_CONTROL, 32'(enable) | (32'(sched) << 8));
+    write_register(REG_CONTROL, 32'(enable) | (32'(sched) << 8) |
+                                (32'(shadow_control[MASK_SHIFT +: CHANNELS]) << MASK_SHIFT));
+  endtask
+
+  task automatic set_mask(logic [CHANNELS-1:0] mask);
+    write_register(REG_CONTROL, 32'(shadow_control[CHANNELS-1:0]) | (32'(shadow_control[8 +: CHANNELS]) << 8) |
+                                (32'(mask) << MASK_SHIFT));
   endtask
 
   task automatic set_map(int ch, logic [63:0] map);
@@ -2223,6 +2416,22 @@ module euraquilo_olt_tb;
       check_config();
       check_all_status();
     end
+
+    // resets stepped across a channel 1 preamble, after which the cut burst counts nothing
+    $display("line_reset: resets stepped across a preamble on channel 1");
+    for (int offset = 0; offset < 8; offset++) begin
+      int start_time;
+      write_register(REG_RTT, 100);
+      set_map(1, nodes[1]);
+      set_control('1, 4'b0010);
+      wait_into_burst(1, 12, offset, start_time);
+      assert_line_reset();
+      cancel_bursts_from(edge_count + 22);
+      wait_line(20);
+      release_line_reset();
+      wait_line(40);
+      check_status(1);
+    end
     restart_traffic(nodes, 114);
     wait_line(400);
     drain();
@@ -2236,8 +2445,25 @@ module euraquilo_olt_tb;
     wait_line(5);
     release_line_reset(1'b1);
     wait_line(80);
-    test_mode = 1'b0;
+
+    // the register port answers in test mode, its reset driven straight from rst_reg_n
     check_config();
+
+    // line reset pulses that no clk_line edge meets, stepped across the lock of a burst on every channel
+    $display("line_reset: rst_line_n pulses between two clk_line edges in test mode");
+    for (int offset = 1; offset <= 6; offset++) begin
+      int start_edge;
+      start_edge = edge_count + 4;
+      for (int ch = 0; ch < CHANNELS; ch++) inject_burst(ch, start_edge, 10);
+      while (edge_count < start_edge + offset) @(posedge clk_line);
+      line_pulse = 1'b1;
+      wait (!line_pulse);
+      wait_line(12);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        expect_register(channel_address(ch, DELIM_MISSES), status_count[ch][DELIM_MISSES],
+                        $sformatf("channel %0d DELIM_MISSES after a pulse %0d cycles into a burst", ch, offset));
+    end
+    test_mode = 1'b0;
 
     // an access raised in the first clk_reg cycle after a line reset ends
     $display("line_reset: access in the first clk_reg cycle after the release");
@@ -2424,6 +2650,69 @@ module euraquilo_olt_tb;
     end
     $display("reg_reset: cut writes dropped %0d, completed %0d, either outcome allowed %0d", cut_outcomes[CUT_DROPPED],
              cut_outcomes[CUT_COMPLETED], cut_outcomes[CUT_EITHER]);
+
+    // CONTROL writes cut the same way, with the trigger mask and the enables of the quiet channels 1 and 3 changed
+    $display("reg_reset: CONTROL writes cut by the register reset");
+    for (int round = 0; round < 8; round++) begin
+      logic [31:0] cut_data;
+      int cut_request;
+      old_value = {12'h0, 4'(random.next()), 4'h0, 1'(random.below(2)), 1'b1, 1'(random.below(2)), 1'b1,
+                   4'h0, 1'(random.below(2)), 1'b1, 1'(random.below(2)), 1'b1};
+      do cut_data = {12'h0, 4'(random.next()), 4'h0, 1'(random.below(2)), 1'b0, 1'(random.below(2)), 1'b0,
+                     4'h0, 1'(random.below(2)), 1'b0, 1'(random.below(2)), 1'b0};
+      while (cut_data[19:16] == 4'h0 || cut_data[15:0] == 16'h0);
+      new_value = old_value ^ cut_data;
+      write_register(REG_CONTROL, old_value);
+
+      // raise the write at least three clk_reg edges after the last handshake
+      repeat (2) @(negedge clk_reg);
+      gap = 0.0;
+      if (round == 1) wait_reg_phase(7.0, 13.0, gap);
+      else if (round == 2) wait_reg_phase(0.0, 13.0, gap);
+      reg_write = 1'b1;
+      reg_addr = REG_CONTROL;
+      reg_wdata = new_value;
+      reg_req = 1'b1;
+      access_state = 1;
+      request_time = line_time_now();
+      cut_request = request_time;
+
+      // cut it with the register reset
+      case (round)
+        0: delay = 3.0 - REG_PERIOD / 2.0;
+        1: delay = 2.0;
+        2: delay = gap + line_period + 5.0;
+        3: delay = 60.0;
+        default: delay = 1.0 + 6.6 * (round - 4);
+      endcase
+      #(REG_PERIOD / 2.0 + delay);
+      outcome = cut_control_by_register_reset();
+      if (round < 4) begin
+        expected = round < 2 ? CUT_DROPPED : CUT_COMPLETED;
+        if (outcome != expected)
+          stimulus_error($sformatf("CONTROL round %0d cut lands %0s, meant %0s", round, outcome_name(outcome),
+                                   outcome_name(expected)));
+      end
+
+      // a request during the reset is ignored
+      repeat (2) @(negedge clk_reg);
+      reg_wdata = ~new_value;
+      reg_req = 1'b1;
+      repeat (2) @(negedge clk_reg);
+      reg_req = 1'b0;
+      repeat (2) @(negedge clk_reg);
+
+      // release and read CONTROL back in the same cycle
+      rst_reg_n = 1'b1;
+      register_access(1'b0, REG_CONTROL, '0, data, 1'b1);
+      $display("reg_reset: CONTROL round %0d, cut %0s, read back %0s", round, outcome_name(outcome),
+               data == new_value ? "the new value" : (data == old_value ? "the old value" : "a mix"));
+      settle_cut_control(outcome, cut_request, old_value, new_value, data);
+      wait_line(24);
+    end
+    $display("reg_reset: cut CONTROL writes dropped %0d, completed %0d, either outcome allowed %0d",
+             control_outcomes[CUT_DROPPED], control_outcomes[CUT_COMPLETED], control_outcomes[CUT_EITHER]);
+    expect_register(REG_CONTROL, shadow_control, "CONTROL after the cut writes");
 
     // Give node 20 a late delimiter and a long slot. Its update then stays open for most of the handshake, and no
     // later update comes before the reads.
@@ -2774,6 +3063,76 @@ module euraquilo_olt_tb;
       read_node(ch, chain_node(ch) + 1, DRIFT);
     end
 
+    // a write between a failed burst and the node's next burst, 23 cycles after the first detection
+    $display("errors: node state write between a failed lock and the node's next burst");
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      int node;
+      int grants;
+      int start_time;
+      node = error_node(ch, 9);
+      configure_node(ch, node, 32, NODE_ANSWER);
+      play_node(ch, node, 8, 14, 200, 0);
+      node_fault[ch][node] = FAULT_SHORT;
+      grants = node_grants[ch][node];
+      set_map(ch, 64'd1 << node);
+      set_control('1, CHANNELS'(1) << ch);
+
+      // answer every later grant on time
+      while (node_grants[ch][node] == grants) @(negedge clk_line);
+      play_node(ch, node, 12, 14, -200, 0);
+      node_fault[ch][node] = FAULT_NONE;
+      wait_into_burst(ch, node, 1, start_time);
+      write_node(ch, node, OFFSET, 32'h0000_5A00 + ch);
+      wait_line(60);
+      drain();
+      check_node(ch, node);
+    end
+
+    // a short burst whose write-back meets the next node's detection
+    $display("errors: detection during the write-back of a burst with one pair");
+    for (int ch = 0; ch < CHANNELS; ch++) set_map(ch, 64'h6000_0000_0000_0000);
+    for (int round = 0; round < 2; round++) begin
+      logic [CHANNELS-1:0] armed;
+      logic [CHANNELS-1:0] paired;
+      int short_grants [CHANNELS];
+      int next_grants [CHANNELS];
+      int collisions_before;
+      int collisions_after;
+
+      // step the next burst's detection across the write-back, from known node state
+      collisions_before = 0;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        configure_node(ch, 61, 32, NODE_ANSWER);
+        play_node(ch, 61, 8, 1, 600, 0);
+        configure_node(ch, 62, 255, NODE_ANSWER);
+        play_node(ch, 62, 12, 14, -210 - 80 * round, 0);
+        short_grants[ch] = node_grants[ch][61];
+        next_grants[ch] = node_grants[ch][62];
+        collisions_before += collisions[ch];
+      end
+      armed = '0;
+      paired = '0;
+      set_control('1, '1);
+      while (paired != '1) begin
+        @(negedge clk_line);
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+          if (node_grants[ch][62] != next_grants[ch] && armed[ch]) paired[ch] = 1'b1;
+          if (node_grants[ch][61] != short_grants[ch]) armed[ch] = 1'b1;
+          next_grants[ch] = node_grants[ch][62];
+        end
+      end
+      drain();
+      collisions_after = 0;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        check_node(ch, 61);
+        check_node(ch, 62);
+        collisions_after += collisions[ch];
+      end
+      $display("errors: round %0d, %0d detections inside a write-back", round, collisions_after - collisions_before);
+    end
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (collisions[ch] == 0) stimulus_error($sformatf("channel %0d: no detection met a write-back", ch));
+
     // unsolicited bursts with no grant outstanding
     $display("errors: unsolicited bursts");
     for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -3067,9 +3426,171 @@ module euraquilo_olt_tb;
       wait_line(300);
     end
     drain();
+
+    // a disable that lands around the first zero cycle after a burst, with the aligners still waiting
+    $display("disable: enables cleared around the end of a burst that the aligners wait out");
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      write_node(ch, 15, SLOT, 32'd144);
+      write_register(channel_address(ch, NODE_MAP_LO), 32'h8000);
+      node_mode[ch][15] = NODE_SILENT;
+    end
+    set_control('0, '1);
+    for (int offset = 2; offset <= 6; offset++) disable_at_burst_end(offset, now, offset == 6);
+
+    // the next burst after the last re-enable is detected as usual
+    for (int ch = 0; ch < CHANNELS; ch++) node_mode[ch][15] = NODE_ANSWER;
+    wait_into_burst(0, 15, 60, target);
+    drain();
     check_all_status();
     for (int ch = 0; ch < CHANNELS; ch++) check_nodes(ch, 64'hC000);
     end_run();
+  endtask
+
+  // Give the time of a clk_line edge, counted as edge_count counts them.
+  function automatic real edge_time(int edge_number);
+    return line_edge_time[(line_edges - 1) % LINE_EDGES_KEPT] + (edge_number - line_edges) * line_period;
+  endfunction
+
+  // Give the first clk_line edge after a time.
+  function automatic int edge_after(real time_value);
+    int edge_number;
+    edge_number = line_edges;
+    while (edge_time(edge_number) <= time_value) edge_number++;
+    while (edge_time(edge_number - 1) > time_value) edge_number--;
+    return edge_number;
+  endfunction
+
+  // Raise a read at the first falling clk_reg edge whose rising edge comes 2 ns or more clear of the clk_line edges
+  // and is followed by a clk_line edge at the given line time modulo 4.
+  task automatic read_in_phase(logic [11:0] address, logic [31:0] ignored, int residue, output logic [31:0] data);
+    real rising;
+    int after_take;
+    forever begin
+      @(negedge clk_reg);
+      rising = $realtime + REG_PERIOD / 2.0;
+      after_take = edge_after(rising);
+      if (edge_time(after_take) - rising >= 2.0 && rising - edge_time(after_take - 1) >= 2.0 &&
+          (after_take - line_zero) % 4 == residue)
+        break;
+    end
+    register_access(1'b0, address, ignored, data, 1'b1);
+  endtask
+
+  // Raise a CONTROL write at the falling clk_reg edge just before the given rising edge.
+  task automatic write_control_at(real rising, logic [CHANNELS-1:0] enable, logic [CHANNELS-1:0] sched);
+    logic [31:0] unused;
+    while ($realtime < rising - REG_PERIOD / 2.0 - 0.5) @(negedge clk_reg);
+    if ($realtime > rising - REG_PERIOD / 2.0 + 0.5 || master_start || reg_ack !== 1'b0)
+      stimulus_error($sformatf("CONTROL write meant for the clk_reg edge at %0.3f ns raised at %0.3f ns", rising,
+                               $realtime));
+    register_access(1'b1, REG_CONTROL, 32'(enable) | (32'(sched) << 8) |
+                                       (32'(shadow_control[MASK_SHIFT +: CHANNELS]) << MASK_SHIFT), unused, 1'b1);
+    if (take_time < rising - 0.5 || take_time > rising + 0.5)
+      stimulus_error($sformatf("CONTROL write taken at %0.3f ns, meant for %0.3f ns", take_time, rising));
+  endtask
+
+  // Place a burst of the given shape on every channel with its first cycle sampled at first_edge, or, with a
+  // negative first_edge, with its first zero cycle sampled at zero_edge. Return the edge after its last cycle.
+  function automatic int place_alike(int first_edge, int zero_edge, int node, int pairs);
+    code_queue_t codes;
+    bit_queue_t bits;
+    int_queue_t runs;
+    bit positive;
+    int start;
+    int end_edge;
+    end_edge = 0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      codes = payload_codes(pairs, FAULT_NONE, positive);
+      append_end(codes, positive);
+      bits = burst_bits(240, codes, 1'b1);
+      runs = burst_runs(bits, 0, random);
+      if (first_edge >= 0) start = 80 * first_edge + random.below(80);
+      else start = 80 * (zero_edge - 1) + random.below(80) - runs[$] + 1;
+      place_runs(ch, node, start, runs, -1, 0, 1'b0);
+      if ((start + runs[$] - 1) / 80 + 1 > end_edge) end_edge = (start + runs[$] - 1) / 80 + 1;
+    end
+    return end_edge;
+  endfunction
+
+  // Give the first clk_reg edge at or after a time that stays 2 ns clear of every clk_line edge.
+  function automatic real clear_reg_edge(real earliest);
+    real candidate;
+    int after_take;
+    candidate = reg_rise_time + REG_PERIOD * $ceil((earliest - reg_rise_time) / REG_PERIOD);
+    forever begin
+      after_take = edge_after(candidate);
+      if (edge_time(after_take) - candidate >= 2.0 && candidate - edge_time(after_take - 1) >= 2.0) return candidate;
+      candidate += REG_PERIOD;
+    end
+  endfunction
+
+  // Set the enables inside a burst that every aligner then waits out, and clear them with a write whose first
+  // sampling clk_reg edge comes the given number of clk_line edges before the edge that samples the burst's first
+  // zero cycle. The enables are set again inside a later burst, which must pass unseen although a grant is
+  // outstanding for it. Every channel runs the same timing.
+  task automatic disable_at_burst_end(int offset, int grant_after, bit last);
+    int grant_time;
+    int latest_grant;
+    int lead_edge;
+    int zero_edge;
+    int burst_edge;
+    int end_edge;
+    int waited;
+    bit granted;
+    real disable_take;
+    real enable_take;
+    real again_take;
+
+    // wait for a round of grants close together on every channel, which the later burst may take
+    waited = 0;
+    do begin
+      wait_line(1);
+      waited++;
+      granted = 1'b1;
+      grant_time = NEVER;
+      latest_grant = -NEVER;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (last_grant_time[ch] <= grant_after) granted = 1'b0;
+        if (last_grant_time[ch] < grant_time) grant_time = last_grant_time[ch];
+        if (last_grant_time[ch] > latest_grant) latest_grant = last_grant_time[ch];
+      end
+      if (latest_grant - grant_time > 8) granted = 1'b0;
+      if (waited > 400) begin
+        fail("no grant for the disable steps");
+        finish_run();
+      end
+    end while (!granted);
+    if (edge_count != line_edges) stimulus_error("clk_line edge counts differ");
+
+    // plan the three writes and both bursts from the clk_reg edges that will take the writes
+    lead_edge = edge_count + 5;
+    enable_take = clear_reg_edge(edge_time(lead_edge + 2) + REG_PERIOD / 2.0);
+    disable_take = clear_reg_edge(enable_take + 9.0 * REG_PERIOD);
+    zero_edge = edge_after(disable_take) + offset - 1;
+    again_take = clear_reg_edge(disable_take + 7.0 * REG_PERIOD);
+    while (edge_after(again_take - REG_PERIOD / 2.0) - 1 < zero_edge + 4)
+      again_take = clear_reg_edge(again_take + REG_PERIOD);
+    burst_edge = edge_after(again_take - REG_PERIOD / 2.0) - 1;
+    if (burst_edge + 12 >= grant_time + model_rtt + MISS_MARGIN + line_zero)
+      stimulus_error("the later burst comes after its grant is dropped");
+
+    // the burst that the aligners wait out, then the later one
+    void'(place_alike(-1, zero_edge, 0, zero_edge - lead_edge - 14));
+    end_edge = place_alike(burst_edge, 0, 15, 20);
+
+    // enable inside the first burst and clear the enables around its end
+    write_control_at(enable_take, '1, '1);
+    write_control_at(disable_take, '0, '1);
+    $display("disable: first zero cycle at clk_line edge %0d after the clk_reg edge that takes the disable, line time %0d",
+             offset, zero_edge - line_zero);
+    if (ack_time >= burst_edge - line_zero) stimulus_error("disable acknowledged after the later burst started");
+
+    // set the enables again inside the later burst, which must pass unseen
+    write_control_at(again_take, '1, '1);
+    $display("disable: enables set again inside the next burst, which must pass unseen");
+    if (last) return;
+    while (now < end_edge - line_zero + 3) @(negedge clk_line);
+    set_control('0, '1);
   endtask
 
   // Ranging requests: beside data grants, on an empty map, and replaced while pending.
@@ -3147,6 +3668,23 @@ module euraquilo_olt_tb;
     write_register(REG_CONTROL, CONTROL_RESET);
     write_register(REG_LOCK_COUNT, 40);
     check_all_status();
+
+    // A read ignores reg_wdata, so empty maps grant nothing with every scheduler on. Each map word is read with the
+    // first clk_line edge after its taking clk_reg edge at each line time modulo 4, so that the line side's access
+    // meets every cycle of a four-channel turn, whatever its fixed delay.
+    $display("round_robin: node map reads with ones on reg_wdata");
+    set_control('1, '1);
+    for (int residue = 0; residue < 4; residue++) begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        for (int index = NODE_MAP_LO; index <= NODE_MAP_HI; index++) begin
+          logic [31:0] data;
+          read_in_phase(channel_address(ch, index), 32'hFFFF_FFFF, residue, data);
+          if (data !== '0) fail($sformatf("channel %0d empty node map word %0d read %h", ch, index - NODE_MAP_LO, data));
+        end
+      end
+    end
+    wait_line(40);
+    set_control(CONTROL_RESET[CHANNELS-1:0], '0);
 
     nodes[0] = 64'h8000_0002_0000_0021;
     nodes[1] = 64'h0000_8001_0000_0000;
@@ -3316,6 +3854,168 @@ module euraquilo_olt_tb;
       wait_line(16);
   endtask
 
+  // Answering nodes on every channel, schedulers on and the mask left as it is.
+  task automatic mask_traffic(logic [63:0] nodes [CHANNELS], int rtt);
+    write_register(REG_RTT, rtt);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      for (int node = 0; node < NODES; node++) begin
+        if (!nodes[ch][node]) continue;
+        configure_node(ch, node, 32 + 16 * ch, NODE_ANSWER);
+        play_node(ch, node, 12, 10 + 2 * ch, 9 * ch - 13, ch == 1 ? 8 : 0);
+      end
+      set_map(ch, nodes[ch]);
+      never_hold[ch] = 1'b1;
+    end
+    set_control('1, '1);
+  endtask
+
+  // Trigger masks set and cleared in mid-traffic, kept by a register reset and cleared by a line reset.
+  task automatic test_trigger_mask();
+    logic [63:0] nodes [CHANNELS];
+    logic [CHANNELS-1:0] back_to_back [5];
+    logic [31:0] data;
+    mask_report = 1'b1;
+    nodes[0] = 64'h0000_0000_0000_0006;
+    nodes[1] = 64'h0000_0000_0001_8000;
+    nodes[2] = 64'h0000_0001_0000_0001;
+    nodes[3] = 64'h0000_0000_0000_0700;
+    expect_register(REG_CONTROL, CONTROL_RESET, "CONTROL after reset");
+    mask_traffic(nodes, 120);
+    $display("trigger_mask: traffic on every channel, no mask");
+    wait_line(300);
+    check_config();
+
+    // one channel, then each alone
+    $display("trigger_mask: channel 2 masked");
+    set_mask(4'b0100);
+    wait_line(80);
+    expect_register(REG_CONTROL, shadow_control, "CONTROL with channel 2 masked");
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      $display("trigger_mask: channel %0d masked alone", ch);
+      set_mask(CHANNELS'(1) << ch);
+      wait_line(70);
+    end
+
+    // several, then all
+    $display("trigger_mask: channels 0 and 3, then 1 and 2, then all");
+    set_mask(4'b1001);
+    wait_line(70);
+    set_mask(4'b0110);
+    wait_line(70);
+    set_mask(4'b1111);
+    wait_line(100);
+    expect_register(REG_CONTROL, shadow_control, "CONTROL with every channel masked");
+
+    // each channel unmasked alone
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      $display("trigger_mask: channel %0d unmasked alone", ch);
+      set_mask(~(CHANNELS'(1) << ch));
+      wait_line(70);
+    end
+    set_mask('0);
+    wait_line(70);
+
+    // back-to-back writes
+    $display("trigger_mask: back-to-back writes");
+    back_to_back = '{4'b0101, 4'b1010, 4'b1111, 4'b0011, 4'b0000};
+    foreach (back_to_back[index]) set_mask(back_to_back[index]);
+    wait_line(40);
+    expect_register(REG_CONTROL, shadow_control, "CONTROL after back-to-back writes");
+
+    // all three fields in one write
+    $display("trigger_mask: channel 1 masked with its scheduler off, then on");
+    write_register(REG_CONTROL, 32'h0002_0D0F);
+    wait_line(100);
+    expect_register(REG_CONTROL, 32'h0002_0D0F, "CONTROL with channel 1 masked and its scheduler off");
+    write_register(REG_CONTROL, 32'h0002_0F0F);
+    wait_line(100);
+
+    // bits outside the three fields
+    $display("trigger_mask: CONTROL written with every bit outside its fields set");
+    write_register(REG_CONTROL, 32'hFFF9_FFFF);
+    wait_line(70);
+    expect_register(REG_CONTROL, 32'h0009_0F0F, "CONTROL written with every bit outside its fields set");
+
+    // register reset in mid-traffic, then a mask write as the first access
+    $display("trigger_mask: register reset with channels 0 and 3 masked");
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    wait_line(40);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    register_access(1'b1, REG_CONTROL, 32'h0006_0F0F, data, 1'b1);
+    $display("trigger_mask: channels 1 and 2 masked by the first access after the register reset");
+    wait_line(70);
+    expect_register(REG_CONTROL, 32'h0006_0F0F, "CONTROL written first after the register reset");
+
+    // line reset in mid-traffic, then a mask write as the first access
+    set_mask(4'b1111);
+    wait_line(70);
+    wait_reads();
+    $display("trigger_mask: line reset with every channel masked");
+    assert_line_reset();
+    cancel_bursts_from(edge_count + 22);
+    wait_line(20);
+    fork
+      release_line_reset();
+      begin
+        wait (rst_line_n === 1'b1);
+        write_register(REG_CONTROL, 32'h0004_000F);
+      end
+    join
+    $display("trigger_mask: channel 2 masked by the first access after the line reset, acknowledged at line time %0d",
+             ack_time);
+    wait_line(40);
+    check_config();
+
+    // mask writes cut by a line reset at steps across their handshake
+    $display("trigger_mask: mask writes cut by a line reset");
+    for (int step = 0; step < 10; step++) begin
+      fork
+        set_mask(step % 2 == 0 ? 4'b1011 : 4'b0110);
+        begin
+          @(negedge clk_reg);
+          #(2.9 + 37.1 * step);
+          rst_line_n = 1'b0;
+          wait_line(20);
+          release_line_reset();
+        end
+      join
+      if (ack_realtime > line_reset_rise) cut_after++;
+      else if (ack_realtime >= line_reset_fall) cut_inside++;
+      else cut_before++;
+      wait_line(40);
+      expect_register(REG_CONTROL, shadow_control, $sformatf("CONTROL after a mask write cut at step %0d", step));
+    end
+    $display("trigger_mask: %0d mask writes finished before the reset, %0d acknowledged inside it, %0d carried out after it",
+             cut_before, cut_inside, cut_after);
+    if (cut_after == 0 || cut_before + cut_inside == 0) stimulus_error("the line reset steps do not straddle the handshake");
+
+    // traffic again under the mask
+    mask_traffic(nodes, 130);
+    wait_line(200);
+    set_mask(4'b1010);
+    wait_line(70);
+    check_config();
+    set_mask('0);
+    wait_line(60);
+    drain();
+    check_all_status();
+    for (int ch = 0; ch < CHANNELS; ch++) check_nodes(ch, nodes[ch]);
+    check_config();
+
+    // every channel saw grants and bursts under its mask
+    $display("trigger_mask: %0d writes retired, %0d channel switches, widest window %0d triggers", mask_windows,
+             mask_switches, widest_window);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      $display("trigger_mask: channel %0d, %0d words masked, %0d of them grants, %0d bursts read under the mask", ch,
+               masked_words[ch], masked_grants[ch], masked_bursts[ch]);
+      if (masked_grants[ch] == 0 || masked_bursts[ch] == 0)
+        stimulus_error($sformatf("channel %0d carried no grant or burst under its mask", ch));
+    end
+    end_run();
+  endtask
+
   // main
 
   initial begin
@@ -3326,7 +4026,7 @@ module euraquilo_olt_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random = new(seed * 32'h9E37_79B9 + 32'h7F4A_7C15);
-    watchdog_cycles = test_name == "saturation" ? 40000 : 20000;
+    watchdog_cycles = test_name == "saturation" ? 40000 : 30000;
     $display("run %s, seed %0d, line period %0.3f ns", test_name, seed, line_period);
     start_run();
     case (test_name)
@@ -3341,6 +4041,7 @@ module euraquilo_olt_tb;
       "ranging": test_ranging();
       "round_robin": test_round_robin();
       "saturation": test_saturation();
+      "trigger_mask": test_trigger_mask();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();

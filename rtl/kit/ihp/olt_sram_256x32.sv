@@ -2,6 +2,7 @@
 
 module olt_sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        cs,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -10,14 +11,31 @@ module olt_sram_256x32 (
 );
 
   logic        read;
+  logic        select_late;
+  logic        clock_enable;
+  logic        port_clk;
   logic        read_pending;
   logic [31:0] macro_rdata;
 
   assign read = cs & ~we;
 
+  // Gate the port clock on selected cycles and the cycle after
+  assign clock_enable = cs | select_late;
+
+  always_ff @(posedge clk) begin
+    select_late <= cs;
+  end
+
+  olt_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gclk        (port_clk)
+  );
+
   // Tie the BIST port off
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (port_clk),
     .A_MEN       (cs),
     .A_WEN       (we),
     .A_REN       (read),

@@ -1,22 +1,49 @@
 // Payload buffer RAM, IHP SG13G2
 
 module olt_sram_512x32 (
-  input  logic        wr_clk,
+  input  logic        clk,
+  input  logic        scan_en,
   input  logic        we,
   input  logic [8:0]  waddr,
   input  logic [31:0] wdata,
-  input  logic        rd_clk,
   input  logic        re,
   input  logic [8:0]  raddr,
   output logic [31:0] rdata
 );
 
+  logic        write_late;
   logic        read_pending;
+  logic        write_clock_enable;
+  logic        read_clock_enable;
+  logic        write_clk;
+  logic        read_clk;
   logic [31:0] macro_rdata;
+
+  // Gate each port clock on its selected cycles and the cycle after
+  assign write_clock_enable = we | write_late;
+  assign read_clock_enable = re | read_pending;
+
+  always_ff @(posedge clk) begin
+    write_late <= we;
+  end
+
+  olt_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_clock_enable),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  olt_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_clock_enable),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
 
   // Write on port A, read on port B, BIST off
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
-    .A_CLK       (wr_clk),
+    .A_CLK       (write_clk),
     .A_MEN       (we),
     .A_WEN       (we),
     .A_REN       (1'b0),
@@ -33,7 +60,7 @@ module olt_sram_512x32 (
     .A_BIST_ADDR (9'd0),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
-    .B_CLK       (rd_clk),
+    .B_CLK       (read_clk),
     .B_MEN       (re),
     .B_WEN       (1'b0),
     .B_REN       (re),
@@ -54,11 +81,11 @@ module olt_sram_512x32 (
 
   // Capture read data one edge late
   // The macro has its data at the sampling edge already. The extra register gives the same cycle count as sky130.
-  always_ff @(posedge rd_clk) begin
+  always_ff @(posedge clk) begin
     read_pending <= re;
   end
 
-  always_ff @(posedge rd_clk) begin
+  always_ff @(posedge clk) begin
     if (read_pending) begin
       rdata <= macro_rdata;
     end
