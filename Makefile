@@ -12,6 +12,7 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/enable_corner.mk
 include mk/power.mk
+include mk/release.mk
 
 SIGNOFF ?= signoff
 MAIN_CONFIG := signoff/euraquilo_olt.toml
@@ -34,6 +35,7 @@ help:
 	@echo "make handoff        release 1.3 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, manifest"
 	@echo "make power-split    where the power of a sign-off run goes (POWER_RUN), and the gated SRAM estimate"
 	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks, 1.0 to 1.3"
+	@echo "make rebuild-1.3    releases 1.0 to 1.3 rebuilt and signed off from the release 1.3 commit, in build/rebuild-1.3"
 
 # Function checks on the RTL
 function-main:

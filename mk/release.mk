@@ -1,0 +1,41 @@
+# Rebuild of releases 1.0 to 1.3
+# Release 1.3 is commit fdfa028. Its own make signoff rebuilds and signs off 1.0, 1.1, 1.2 and
+# 1.3 in order with the RTL, patches and scripts that made them, and builds the 1.3 hand-off
+# views; its make handoff then finds them built. The work tree stands under build/, where no
+# ../shared exists, so the lock item of those runs reports that nothing was compared. The make
+# runs with none of this make's variables, so that only the release's own settings apply.
+RELEASE_1_3_COMMIT := fdfa028e28e0e240782a2ea8777bc06cd2a70aac
+REBUILD_1_3 := build/rebuild-1.3
+REBUILD_1_3_SOURCE := $(REBUILD_1_3)/src
+REBUILD_1_3_RUN ?= rebuild-1.3
+REBUILD_1_3_JOBS ?= $(SIGNOFF_JOBS)
+REBUILD_1_3_LEF := $(REBUILD_1_3_SOURCE)/build/handoff/$(SYNTH_TOP).lef
+
+# The work tree is made once from the commit, and a stamp names the commit that passed.
+$(REBUILD_1_3)/passed-$(RELEASE_1_3_COMMIT):
+	@mkdir -p $(REBUILD_1_3)
+	@rm -f $(REBUILD_1_3)/passed-*
+	@if [ ! -d $(REBUILD_1_3_SOURCE)/.git ] && [ ! -f $(REBUILD_1_3_SOURCE)/.git ]; then \
+	  rm -rf $(REBUILD_1_3_SOURCE); git worktree prune; \
+	  git worktree add --detach $(REBUILD_1_3_SOURCE) $(RELEASE_1_3_COMMIT) || exit 1; \
+	fi
+	@test "$$(git -C $(REBUILD_1_3_SOURCE) rev-parse HEAD)" = "$(RELEASE_1_3_COMMIT)" \
+	  || { echo "rebuild: $(REBUILD_1_3_SOURCE) is not at $(RELEASE_1_3_COMMIT)"; exit 1; }
+	@test -z "$$(git -C $(REBUILD_1_3_SOURCE) status --porcelain)" \
+	  || { echo "rebuild: $(REBUILD_1_3_SOURCE) has changes"; exit 1; }
+	@echo "rebuild: make signoff of release 1.3 in $(REBUILD_1_3_SOURCE), log $(REBUILD_1_3)/signoff.log"
+	@start=$$(date +%s); set -o pipefail; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(REBUILD_1_3_SOURCE) signoff handoff HANDOFF_RUN=$(REBUILD_1_3_RUN) \
+	  SIGNOFF_JOBS=$(REBUILD_1_3_JOBS) TOOL_THREADS=$(TOOL_THREADS) > $(REBUILD_1_3)/signoff.log 2>&1; \
+	status=$$?; \
+	echo "rebuild: ended with exit $$status after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	grep -E '^SIGNOFF (PASS|FAIL|PARTIAL)|FAILED' $(REBUILD_1_3)/signoff.log; \
+	test $$status -eq 0
+	@test $$(grep -c '^SIGNOFF PASS' $(REBUILD_1_3)/signoff.log) -eq 4 \
+	  || { echo "rebuild: not every release signed off"; exit 1; }
+	@test -s $(REBUILD_1_3_LEF) || { echo "rebuild: no 1.3 hand-off LEF"; exit 1; }
+	@touch $@
+
+rebuild-1.3: $(REBUILD_1_3)/passed-$(RELEASE_1_3_COMMIT)
+
+.PHONY: rebuild-1.3
