@@ -9,7 +9,7 @@ include mk/layout.mk
 include mk/checks.mk
 include mk/compare.mk
 include mk/handoff.mk
-include mk/eco.mk
+include mk/gating.mk
 include mk/enable_corner.mk
 include mk/power.mk
 include mk/release.mk
@@ -28,14 +28,12 @@ help:
 	@echo "make layout-place   floorplan to detailed placement"
 	@echo "make layout-report  placed timing, density by region, trial global and detailed route"
 	@echo "make layout-final   clock tree, routing, finish: final DEF, netlist, SPEF and GDS"
-	@echo "make eco-layout-trigger_mask   release 1.1: the trigger mask ECO on the routed 1.0 database, to final views"
-	@echo "make eco-layout-enable_fix     release 1.2: the channel enable fix ECO on the routed 1.1 database"
-	@echo "make eco-layout-sram_gating    release 1.3: the SRAM clock gating ECO on the routed 1.2 database"
-	@echo "make eco-checks-RELEASE        the own checks on an ECO database and its patched RTL"
-	@echo "make handoff        release 1.3 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, manifest"
-	@echo "make power-split    where the power of a sign-off run goes (POWER_RUN), and the gated SRAM estimate"
-	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks, 1.0 to 1.3"
+	@echo "make gating-check   clock gating report of the final layout"
+	@echo "make handoff        release 2.0 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, manifest"
+	@echo "make power-split    where the power of a sign-off run goes (POWER_RUN)"
+	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks, release 2.0"
 	@echo "make rebuild-1.3    releases 1.0 to 1.3 rebuilt and signed off from the release 1.3 commit, in build/rebuild-1.3"
+	@echo "make lef-compare    outline, pins and keep-out of the 2.0 hand-off LEF against the rebuilt 1.3 one"
 
 # Function checks on the RTL
 function-main:
@@ -75,7 +73,7 @@ early-reference: $(SYNTH_BUILD)/ihp/check.txt
 early: early-main early-reference
 
 # Checks of every landing
-CI_STEPS := function-main function-reference function-eco-trigger_mask function-eco-enable_fix function-eco-sram_gating synth layout-global equiv-placed early layout-check \
+CI_STEPS := function-main function-reference synth layout-global equiv-placed early layout-check \
   layout-check-cases check-reset-x check-scan-shift check-cases
 ci:
 	@passed=0; failed=0; \
@@ -87,16 +85,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of releases 1.0, 1.1, 1.2 and 1.3, their IHP references, and the project's own checks
-# Each release after 1.0 is an ECO on the routed database of the one before, and the latest is
-# signed off under the release bars.
+# Sign-off of release 2.0, its IHP reference, and the project's own checks
+# A release run adds SIGNOFF_RUN_FLAGS=--release.
 SIGNOFF_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-cases layout-check layout-check-cases \
-  compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-cases size-channels layout-report-routed \
-  eco-checks-trigger_mask gating-check-trigger_mask eco-checks-enable_fix eco-checks-sram_gating handoff
-ECO_SIGNOFF_FLAGS ?= --release
+  compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-check pin-table-cases \
+  size-channels layout-report-routed gating-check gating-check-cases enable-corner enable-corner-netlist handoff lef-compare-cases
 # Cores of each sign-off run, pinned so that runs repeat
 SIGNOFF_JOBS ?= 15
-signoff: synth layout-final eco-layout-trigger_mask eco-layout-enable_fix eco-layout-sram_gating
+signoff: synth layout-final
 	@failed=0; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "signoff: $$step FAILED"; }; \
@@ -104,25 +100,13 @@ signoff: synth layout-final eco-layout-trigger_mask eco-layout-enable_fix eco-la
 	$(SIGNOFF) run $(MAIN_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(REFERENCE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,size --out $(SIGNOFF_OUT)/reference \
 	  || failed=1; \
-	for release in $(ECO_RELEASES); do \
-	  $(SIGNOFF) run signoff/euraquilo_olt_$$release.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) || failed=1; \
-	  $(SIGNOFF) run signoff/euraquilo_olt_ihp_$$release.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,size \
-	    --out $(SIGNOFF_OUT)/reference-$$release || failed=1; \
-	done; \
 	$(MAKE) --no-print-directory worst-paths || failed=1; \
 	test $$failed -eq 0
 
-# Worst setup paths at the slow corner and hold paths at the fast one, from the sign-off runs
-WORST_PATH_RUNS := $(basename $(notdir $(MAIN_CONFIG))) $(addprefix euraquilo_olt_,$(ECO_RELEASES))
+# Worst setup paths at the slow corner and hold paths at the fast one, from the sign-off run
+WORST_PATH_RUN := $(SIGNOFF_OUT)/$(basename $(notdir $(MAIN_CONFIG)))
 worst-paths:
-	@set -o pipefail; for run in $(WORST_PATH_RUNS); do \
-	  echo "worst paths of $$run"; \
-	  python3 scripts/worst_paths.py --timing $(SIGNOFF_OUT)/$$run/timing | tee $(SIGNOFF_OUT)/$$run/worst_paths.txt \
-	    || exit 1; \
-	done; \
-	for release in $(ECO_RELEASES); do \
-	  echo "clock gating checks of the upstream clock gates, $$release"; \
-	  cat build/eco/$$release/layout/reports/gating.rpt || exit 1; \
-	done
+	@set -o pipefail; echo "worst paths of $(WORST_PATH_RUN)"; \
+	python3 scripts/worst_paths.py --timing $(WORST_PATH_RUN)/timing | tee $(WORST_PATH_RUN)/worst_paths.txt
 
 .PHONY: signoff worst-paths help function function-main function-reference equiv-placed early early-main early-reference ci

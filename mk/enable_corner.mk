@@ -2,8 +2,8 @@
 
 # The bench disables and re-enables channel 0 around the ends of bursts, sweeping both writes
 # over the line edges, and counts the trials in which a burst already under way at the re-enable
-# is delivered or counted, which the Interface rules out. Releases 1.0 and 1.1 fail it.
-# The model package is taken from beside the swept RTL, so an ECO make reads the patched copy's.
+# is delivered or counted, which the Interface rules out. Releases 1.0 and 1.1 failed it.
+# The model package is taken from beside the swept RTL.
 ENABLE_CORNER_BUILD = $(CHECKS_BUILD)/enable_corner
 ENABLE_CORNER_BENCH := tests/cases/enable_corner/corner_tb.sv
 ENABLE_CORNER_MODEL = $(patsubst ./%,%,$(dir $(SYNTH_RTL_ROOT))model/olt_model_pkg.sv)
@@ -63,17 +63,5 @@ enable-corner-netlist:
 	@grep -qE '^corner: 0 violations' $(ENABLE_CORNER_NETLIST_BUILD)/replay.log \
 	  || { echo "enable_corner: FAIL a burst under way at the re-enable was delivered or counted"; exit 1; }
 	@echo "enable_corner: PASS"
-
-# Runs on the patched copy of each release
-define enable_corner_release
-enable-corner-$(1): eco-source-$(1)
-	@$$(call eco_make,$(1)) enable-corner
-
-enable-corner-netlist-$(1):
-	@$$(call eco_make,$(1)) enable-corner-netlist
-
-.PHONY: enable-corner-$(1) enable-corner-netlist-$(1)
-endef
-$(foreach release,$(ECO_RELEASES),$(eval $(call enable_corner_release,$(release))))
 
 .PHONY: enable-corner enable-corner-netlist

@@ -16,7 +16,7 @@ HANDOFF_MANIFEST := $(HANDOFF_BUILD)/MANIFEST.txt
 PYTHON_EXE ?= python3
 
 # Release and run that the manifest names, such as the record of the layout's run
-HANDOFF_RELEASE ?= 1.0
+HANDOFF_RELEASE ?= 2.0
 HANDOFF_RUN ?= unrecorded
 
 # Extraction of each corner, as the final report writes it
@@ -281,4 +281,8 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_READ_B
 
 handoff-views: $(HANDOFF_MANIFEST)
 
-.PHONY: handoff-views handoff-check-cases handoff-read-back-cases handoff-model-cases
+# Hand-off views of release 2.0
+handoff: synth layout-final
+	@$(MAKE) --no-print-directory handoff-views
+
+.PHONY: handoff handoff-views handoff-check-cases handoff-read-back-cases handoff-model-cases

@@ -1,7 +1,7 @@
 # Power split of a sign-off run
 
-POWER_RUN ?= build/signoff/euraquilo_olt_enable_fix
-POWER_NETLIST ?= build/eco/enable_fix/layout/final.v
+POWER_RUN ?= build/signoff/euraquilo_olt
+POWER_NETLIST ?= build/layout/final.v
 POWER_BUILD ?= build/power
 POWER_SPLIT := python3 scripts/power_split.py --netlist $(POWER_NETLIST) --limits signoff/euraquilo_olt.limits.toml \
   --record runs/signoff.csv

@@ -39,3 +39,27 @@ $(REBUILD_1_3)/passed-$(RELEASE_1_3_COMMIT):
 rebuild-1.3: $(REBUILD_1_3)/passed-$(RELEASE_1_3_COMMIT)
 
 .PHONY: rebuild-1.3
+
+# Abstract of release 2.0 against that of release 1.3
+# Outline, pins and the keep-out obstruction must be those of 1.3, so that 2.0 drops in.
+LEF_COMPARE := python3 scripts/compare_lef.py
+LEF_COMPARE_CASES := $(wildcard tests/cases/lef_compare/*.sed)
+
+lef-compare: $(REBUILD_1_3)/passed-$(RELEASE_1_3_COMMIT) $(HANDOFF_MANIFEST)
+	@$(LEF_COMPARE) --old $(REBUILD_1_3_LEF) --new $(HANDOFF_NAME).lef
+
+# Show the comparison failing on each bad input, an edit of the 2.0 abstract
+lef-compare-cases: $(HANDOFF_NAME).lef
+	@test -n "$(LEF_COMPARE_CASES)" || { echo "lef_compare: no cases in tests/cases/lef_compare"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/lef_compare
+	@for case in $(LEF_COMPARE_CASES); do \
+	  edited=$(HANDOFF_WORK)/lef_compare/$$(basename $$case .sed).lef; \
+	  echo "lef_compare: case $$case"; \
+	  sed -f $$case $(HANDOFF_NAME).lef > $$edited || exit 1; \
+	  ! cmp -s $$edited $(HANDOFF_NAME).lef || { echo "lef_compare: case $$case changed nothing"; exit 1; }; \
+	  $(LEF_COMPARE) --old $(HANDOFF_NAME).lef --new $$edited | grep -m 3 -E 'FAIL|cannot'; \
+	  status=$${PIPESTATUS[0]}; \
+	  test $$status -eq 1 || { echo "lef_compare: case $$case gave exit $$status, not a failed comparison"; exit 1; }; \
+	done
+
+.PHONY: lef-compare lef-compare-cases

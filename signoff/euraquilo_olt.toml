@@ -1,4 +1,4 @@
-# euraquilo-olt on sky130_fd_sc_hd: sign-off configuration
+# euraquilo-olt release 2.0 on sky130_fd_sc_hd: sign-off configuration
 include = ["signoff/euraquilo_olt.limits.toml", "signoff/euraquilo_olt.power.toml"]
 design = "designs/euraquilo_olt.json"
 patience = 3
@@ -115,3 +115,28 @@ fails = "bench:run/test=one_node"
 [[fault]]
 patch = "tests/cases/bench_faults/cut_drop.patch"
 fails = "bench:run/test=reg_reset"
+
+# Faults of the trigger mask, the channel enable fix and the SRAM port gates
+[[fault]]
+patch = "tests/cases/bench_faults/wrong_channel.patch"
+fails = "bench:run/test=trigger_mask"
+
+[[fault]]
+patch = "tests/cases/bench_faults/crc_unmasked.patch"
+fails = "bench:run/test=trigger_mask"
+
+[[fault]]
+patch = "tests/cases/bench_faults/mask_kept.patch"
+fails = "bench:run/test=trigger_mask"
+
+[[fault]]
+patch = "tests/cases/bench_faults/fix_removed.patch"
+fails = "bench:run/test=disable"
+
+[[fault]]
+patch = "tests/cases/bench_faults/control_cut.patch"
+fails = "bench:run/test=reg_reset"
+
+[[fault]]
+patch = "tests/cases/bench_faults/read_late_only.patch"
+fails = "bench:run/test=workload"

@@ -1,4 +1,4 @@
-# euraquilo-olt IHP SG13G2 reference: sign-off configuration
+# euraquilo-olt release 2.0 IHP SG13G2 reference: sign-off configuration
 include = "signoff/euraquilo_olt_ihp.limits.toml"
 design = "designs/euraquilo_olt_ihp.json"
 patience = 3
