@@ -1,4 +1,4 @@
-# Clock gating checks of the upstream and SRAM clock gates
+# Clock gating checks of the upstream, register bank and SRAM clock gates
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 set report_file $::env(GATING_REPORT)
@@ -74,6 +74,107 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
                 [get_full_name [get_property $path startpoint]]]
         }
     }
+}
+
+# Find the register bank gates
+# Every other clock gate that drives no SRAM pin clocks a register bank. Its test enable must
+# come from scan_en, and its enable is timed at both corners.
+set bank_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![matches_any [[$inst getMaster] getName] $clock_gate_masters] || [lsearch -exact $gates $inst] >= 0} {
+        continue
+    }
+    set drives_macro 0
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk ne "NULL"} {
+        foreach iterm [$gclk getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set drives_macro 1
+            }
+        }
+    }
+    if {!$drives_macro} {
+        lappend bank_gates $inst
+    }
+}
+
+# Registers behind a gate, through its buffers
+proc gated_sinks {net} {
+    global buffer_masters
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[matches_any $master $buffer_masters]} {
+            set out [[$inst getFirstOutput] getNet]
+            if {$out ne "NULL"} {
+                incr count [gated_sinks $out]
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+puts $report ""
+puts $report [format "%-64s %5s %8s %8s  %s" "register bank gate" sinks setup_ss hold_ff "setup startpoint"]
+set bank_sinks 0
+set worst_bank_setup ""
+set worst_bank_hold ""
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $bank_gates] {
+    set name [string map {\\ ""} [$gate getName]]
+    set pin_name "$name/GATE"
+    set test_net [[$gate findITerm SCE] getNet]
+    lassign [net_driver $test_net] kind driver
+    while {$kind eq "pin" && [matches_any [[[$driver getInst] getMaster] getName] $buffer_masters]} {
+        lassign [net_driver [[[$driver getInst] getFirstInput] getNet]] kind driver
+    }
+    if {$kind ne "port" || [$driver getName] ne "scan_en"} {
+        puts "gating: FAIL $name has no test enable from scan_en"
+        incr failures
+    }
+    set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+    incr bank_sinks $sinks
+    if {$sinks < 1} {
+        puts "gating: FAIL $name clocks no register"
+        incr failures
+    }
+    set row [list $pin_name $sinks]
+    set start ""
+    foreach {kind corner check} {max slow setup min fast hold} {
+        set path [lindex [find_timing_paths -to [get_pins $pin_name] -path_delay $kind -scenes $corner] 0]
+        if {$path eq ""} {
+            puts "gating: FAIL no $check path to $pin_name at $corner"
+            incr failures
+            lappend row none
+            continue
+        }
+        set slack [get_property $path slack]
+        lappend row [format %.3f $slack]
+        if {$check eq "setup"} {
+            set start [get_full_name [get_property $path startpoint]]
+            if {$worst_bank_setup eq "" || $slack < $worst_bank_setup} {
+                set worst_bank_setup $slack
+            }
+        } elseif {$worst_bank_hold eq "" || $slack < $worst_bank_hold} {
+            set worst_bank_hold $slack
+        }
+        if {$slack < 0} {
+            puts [format "gating: FAIL %s %s slack %.3f ns at %s" $pin_name $check $slack $corner]
+            incr failures
+        }
+    }
+    puts $report [format "%-64s %5s %8s %8s  %s" {*}$row $start]
+}
+if {[llength $bank_gates]} {
+    puts $report [format "%d register bank gates clock %d registers; worst enable setup %.3f ns at ss, hold %.3f ns at ff" \
+        [llength $bank_gates] $bank_sinks $worst_bank_setup $worst_bank_hold]
+} else {
+    puts $report "no register bank gate"
 }
 
 # Find the SRAM macros and the driver of each port clock
@@ -198,4 +299,4 @@ if {$failures} {
     puts "gating: FAIL $failures checks"
     exit 1
 }
-puts "gating: PASS [llength $gates] upstream gates and $sram_gates SRAM port gates"
+puts "gating: PASS [llength $gates] upstream gates, [llength $bank_gates] register bank gates and $sram_gates SRAM port gates"
