@@ -31,6 +31,7 @@ help:
 	@echo "make gating-check   clock gating report of the final layout"
 	@echo "make handoff        release 2.0 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, manifest"
 	@echo "make power-split    where the power of a sign-off run goes (POWER_RUN)"
+	@echo "make power-banks    flop and clock power by unit and register bank of a sign-off run, and the gated estimate"
 	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks, release 2.0"
 	@echo "make rebuild-1.3    releases 1.0 to 1.3 rebuilt and signed off from the release 1.3 commit, in build/rebuild-1.3"
 	@echo "make lef-compare    outline, pins and keep-out of the 2.0 hand-off LEF against the rebuilt 1.3 one"

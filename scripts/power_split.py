@@ -252,7 +252,8 @@ def library_cells(path, library):
         else:
             kind = "logic"
         cells[name] = {"pins": pins, "clock_pins": clock_pins, "kind": kind, "energy": energy,
-                       "buses": buses, "library": path}
+                       "buses": buses, "library": path,
+                       "functions": {pin: str(value).strip('"') for pin, value in functions.items() if value}}
     if not cells:
         raise InputFault(f"{path}: no cell groups")
     return cells
@@ -719,6 +720,443 @@ def pin_activity(activity, instance, pin, net, drivers):
     raise InputFault(f"no activity for {instance}.{pin} or for the driver of net {net}")
 
 
+# Register banks: flops loaded under one enable, and the clock power of each unit
+
+UNIT_NAMES = {"u_aligner": "aligner", "u_decoder": "decoder", "u_framer": "framer", "u_ranging": "ranging",
+              "u_payload": "payload", "u_scheduler": "scheduler", "u_regs": "register unit", "u_trigger": "trigger"}
+UNITS = list(UNIT_NAMES.values()) + ["other"]
+PLAIN_FLOP = re.compile(r"(sky130_fd_sc_hd__s?)edfxtp(_\d+)$")
+
+
+def unit_name(instance):
+    found = unit_of(instance)
+    return UNIT_NAMES.get(found[1], "other") if found else "other"
+
+
+# Energy of one clock cycle at a pin, rise plus fall, at the middle slew of the table (pJ)
+def cycle_energy(cells, cell, pin):
+    table = cells[cell]["energy"].get(pin, {}).get(("", ""))
+    if not table or None in table:
+        raise InputFault(f"{cells[cell]['library']}: {cell}/{pin} has no scalar internal power by slew")
+    return sum(edge[len(edge) // 2] for edge in table)
+
+
+# Input pin and inversion of a buffer or an inverter, else None
+def single_input(library):
+    inputs = [pin for pin, direction in library["pins"].items() if direction == "input"]
+    outputs = [pin for pin, direction in library["pins"].items() if direction == "output"]
+    if library["kind"] != "logic" or len(inputs) != 1 or len(outputs) != 1:
+        return None
+    function = library["functions"].get(outputs[0], "").replace(" ", "").strip("()")
+    if function == inputs[0]:
+        return inputs[0], False
+    if function == f"!{inputs[0]}":
+        return inputs[0], True
+    return None
+
+
+# Liberty function as a Python expression on bit masks, one bit for each input combination
+FUNCTION_TOKEN = re.compile(r"\s*(?:(?P<name>[A-Za-z_]\w*)|(?P<constant>[01])|(?P<mark>[!'&*|+^()]))")
+
+
+def compile_function(text):
+    tokens = []
+    position = 0
+    text = text.strip()
+    while position < len(text):
+        match = FUNCTION_TOKEN.match(text, position)
+        if not match:
+            raise InputFault(f"Liberty function {text!r} at {text[position:]!r}")
+        tokens.append((match.lastgroup, match.group(match.lastgroup)))
+        position = match.end()
+    index = 0
+
+    def peek():
+        return tokens[index][1] if index < len(tokens) else None
+
+    def primary():
+        nonlocal index
+        if index >= len(tokens):
+            raise InputFault(f"Liberty function {text!r} ends early")
+        kind, word = tokens[index]
+        index += 1
+        if word == "!":
+            result = f"(m^{primary()})"
+        elif word == "(":
+            result = either()
+            if peek() != ")":
+                raise InputFault(f"Liberty function {text!r} has no closing parenthesis")
+            index += 1
+        elif kind in ("name", "constant"):
+            result = f"v[{word!r}]" if kind == "name" else ("m" if word == "1" else "0")
+        else:
+            raise InputFault(f"Liberty function {text!r} has {word!r} in place of an operand")
+        while peek() == "'":
+            index += 1
+            result = f"(m^{result})"
+        return result
+
+    def exclusive():
+        nonlocal index
+        result = primary()
+        while peek() == "^":
+            index += 1
+            result = f"({result}^{primary()})"
+        return result
+
+    def both():
+        nonlocal index
+        result = exclusive()
+        while peek() in ("&", "*") or (index < len(tokens) and (tokens[index][0] != "mark" or peek() in ("!", "("))):
+            if peek() in ("&", "*"):
+                index += 1
+            result = f"({result}&{exclusive()})"
+        return result
+
+    def either():
+        nonlocal index
+        result = both()
+        while peek() in ("|", "+"):
+            index += 1
+            result = f"({result}|{both()})"
+        return result
+
+    expression = either()
+    if index != len(tokens):
+        raise InputFault(f"Liberty function {text!r} has {peek()!r} left over")
+    return eval(f"lambda v, m: {expression}")
+
+
+def bank_split(arguments, rows, cells, netlist, graph, clock_cells, roots, kinds, activity, signed_mw):
+    instances = netlist["instances"]
+    drivers, loads, pins = graph["drivers"], graph["loads"], graph["pins"]
+
+    def cell_of(instance):
+        return cells[instances[instance][0]]
+
+    # Follow a net back through buffers and inverters
+    def source_of(net):
+        inverted = False
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None or driver[0] == "port":
+                return net, inverted
+            single = single_input(cell_of(driver[0]))
+            if single is None:
+                return net, inverted
+            net = pins[(driver[0], single[0])]
+            inverted ^= single[1]
+        raise InputFault(f"{arguments.netlist}: net {net} is behind more than 64 buffers")
+
+    def net_activity(net):
+        if net.startswith("1'b"):
+            return 0.0, float(net[-1])
+        driver = drivers.get(net)
+        if driver is None:
+            raise InputFault(f"{arguments.netlist}: enable net {net} has no driver")
+        key = driver[1] if driver[0] == "port" else f"{driver[0]}.{driver[1]}"
+        if key not in activity:
+            raise InputFault(f"no activity for {key}, the driver of enable net {net}")
+        return activity[key]
+
+    # Logic levels of a net's cone, buffers and inverters not counted
+    levels = {}
+
+    def level_of(net):
+        pending = [net]
+        while pending:
+            current = pending[-1]
+            if current in levels:
+                pending.pop()
+                continue
+            driver = drivers.get(current)
+            if current.startswith("1'b") or driver is None or driver[0] == "port" \
+                    or cell_of(driver[0])["kind"] != "logic":
+                levels[current] = (0, frozenset())
+                pending.pop()
+                continue
+            inputs = [upstream for _, upstream in graph["inputs"][driver[0]]]
+            waiting = [upstream for upstream in inputs if upstream not in levels]
+            if waiting:
+                if len(pending) > 10000:
+                    raise InputFault(f"{arguments.netlist}: the cone of {net} does not end")
+                pending.extend(waiting)
+                continue
+            step = 0 if single_input(cell_of(driver[0])) else 1
+            depth = max((levels[upstream][0] for upstream in inputs), default=0) + step
+            members = frozenset({driver[0]}).union(*(levels[upstream][1] for upstream in inputs)) \
+                if sum(len(levels[upstream][1]) for upstream in inputs) < 400 else frozenset({driver[0]})
+            levels[current] = (depth, members)
+            pending.pop()
+        return levels[net]
+
+    # Hold conditions of a flop: a net of its data cone that, at one value, gives D equal to Q
+    functions = {}
+
+    def output_function(instance, pin):
+        key = (instances[instance][0], pin)
+        if key not in functions:
+            text = cell_of(instance)["functions"].get(pin)
+            functions[key] = compile_function(text) if text else None
+        return functions[key]
+
+    def hold_conditions(instance):
+        output = pins[(instance, "Q")]
+        data = pins[(instance, "D")]
+        cone = {}
+        leaves = []
+
+        def visit(net, depth):
+            if net in cone or net in leaves:
+                return
+            driver = drivers.get(net)
+            if net == output or net.startswith("1'b") or driver is None or driver[0] == "port" \
+                    or cell_of(driver[0])["kind"] != "logic" or output_function(*driver) is None:
+                leaves.append(net)
+                return
+            step = 0 if single_input(cell_of(driver[0])) else 1
+            if depth + step > arguments.hold_levels:
+                leaves.append(net)
+                return
+            for _, upstream in graph["inputs"][driver[0]]:
+                visit(upstream, depth + step)
+            cone[net] = driver
+
+        visit(data, 0)
+        variables = [net for net in leaves if not net.startswith("1'b")]
+        if output not in leaves or len(variables) > 12:
+            return []
+        width = 1 << len(variables)
+        every = (1 << width) - 1
+        values = {"1'b0": 0, "1'b1": every}
+        for position, net in enumerate(variables):
+            pattern = 0
+            for combination in range(width):
+                if combination >> position & 1:
+                    pattern |= 1 << combination
+            values[net] = pattern
+        for net, (driver, pin) in cone.items():
+            inputs = {name: values[upstream] for name, upstream in graph["inputs"][driver]}
+            values[net] = output_function(driver, pin)(inputs, every) & every
+        differs = values[data] ^ values[output]
+        found = []
+        for net, value in values.items():
+            if net in (output, data) or net.startswith("1'b"):
+                continue
+            for level, mask in ((1, value), (0, every ^ value)):
+                if mask and not mask & differs and (every ^ mask) & differs:
+                    root, inverted = source_of(net)
+                    found.append((root, (level == 1) ^ inverted))
+        return found
+
+    # Find the enable flops: flops with DE, and flops whose data cone holds Q under one net
+    candidates = {}
+    for instance, (cell, *_rest) in instances.items():
+        library = cells.get(cell)
+        if library is None or library["kind"] != "flop":
+            continue
+        if "DE" in library["pins"]:
+            root, inverted = source_of(pins[(instance, "DE")])
+            candidates[instance] = ("DE", [(root, inverted)])
+        elif "D" in library["pins"] and "Q" in library["pins"]:
+            found = hold_conditions(instance)
+            if found:
+                candidates[instance] = ("hold", found)
+    popularity = defaultdict(int)
+    for form, found in candidates.values():
+        for condition in set(found):
+            popularity[condition] += 1
+    banks = defaultdict(list)
+    named = [instance for instance in instances if "$_DFFE_" in instance or "$_SDFFE_" in instance]
+    for instance, (form, found) in candidates.items():
+        enable, inverted = max(set(found), key=lambda condition: (popularity[condition], condition))
+        root = roots.get(pins[(instance, "CLK")], pins[(instance, "CLK")])
+        banks[(unit_name(instance), root, enable, inverted)].append((instance, form))
+    if not banks:
+        raise InputFault(f"{arguments.netlist}: no enable flops found")
+    missed = [instance for instance in named if instance not in candidates]
+    unnamed = [instance for instance in candidates if instance not in named]
+    print()
+    print(f"enable flops: {sum(form == 'DE' for form, _ in candidates.values())} with an enable pin, "
+          f"{sum(form == 'hold' for form, _ in candidates.values())} holding through their data logic; "
+          f"{len(named)} carry an enable register name from synthesis, {len(missed)} of them not found, "
+          f"and {len(unnamed)} found without that name")
+    for instance in missed[:20]:
+        print(f"  not found: {instance} ({instances[instance][0]})")
+
+    # Clock power by unit: a clock cell's power goes to the units of the clock pins below it
+    sinks_below = {}
+
+    def sinks_of(instance):
+        if instance in sinks_below:
+            return sinks_below[instance]
+        found = defaultdict(int)
+        direct = 0
+        outputs = [net for (name, pin), net in pins.items() if name == instance
+                   and cell_of(instance)["pins"][pin] == "output"]
+        for net in outputs:
+            for load, pin in loads.get(net, []):
+                if load == "port":
+                    continue
+                library = cell_of(load)
+                if load in clock_cells and library["kind"] == "logic":
+                    for unit, count in sinks_of(load)[0].items():
+                        found[unit] += count
+                elif pin in library["clock_pins"]:
+                    found[unit_name(load)] += 1
+                    direct += 1
+        sinks_below[instance] = (found, direct)
+        return sinks_below[instance]
+
+    output_pins = defaultdict(list)
+    for (name, pin), net in pins.items():
+        if name in clock_cells and cell_of(name)["pins"][pin] == "output":
+            output_pins[name].append(net)
+    unit_power = defaultdict(lambda: defaultdict(float))
+    leaf = defaultdict(lambda: [0.0, 0])
+    for instance in rows:
+        if kinds[instance] == "flop":
+            unit_power[unit_name(instance)]["flop"] += rows[instance][4] * 1e3
+            unit_power[unit_name(instance)]["flops"] += 1
+    for instance, root in clock_cells.items():
+        power = rows[instance][4] * 1e3
+        if cell_of(instance)["kind"] == "gate":
+            unit_power[unit_name(instance)]["gate"] += power
+            continue
+        found, direct = sinks_of(instance)
+        total = sum(found.values())
+        if not total:
+            raise InputFault(f"clock cell {instance} drives no clock pin")
+        for unit, count in found.items():
+            unit_power[unit]["clock"] += power * count / total
+        if direct:
+            leaf[root][0] += power
+            leaf[root][1] += direct
+    print()
+    print("flip-flop and clock power by unit (mW); a clock buffer's power is shared by the clock pins below it")
+    print(f"  {'unit':14} {'flops':>6} {'flop':>8} {'buffers':>8} {'gates':>7} {'total':>8}")
+    for unit in UNITS:
+        figures = unit_power[unit]
+        print(f"  {unit:14} {int(figures['flops']):6} {figures['flop']:8.3f} {figures['clock']:8.3f} "
+              f"{figures['gate']:7.3f} {figures['flop'] + figures['clock'] + figures['gate']:8.3f}")
+    summed = {column: sum(unit_power[unit][column] for unit in UNITS) for column in ("flops", "flop", "clock", "gate")}
+    print(f"  {'total':14} {int(summed['flops']):6} {summed['flop']:8.3f} {summed['clock']:8.3f} {summed['gate']:7.3f} "
+          f"{summed['flop'] + summed['clock'] + summed['gate']:8.3f}")
+    print("  leaf clock buffers by root: " + ", ".join(
+        f"{root} {power:.3f} mW over {count} clock pins" for root, (power, count) in sorted(leaf.items())))
+
+    # Read the setup slack at every register pin of the slow corner
+    timing = arguments.timing or arguments.run / "timing/func/ss_100C_1v60/sta.tsv"
+    progress(f"reading {timing}")
+    slack = {}
+    for number, line in enumerate(read_text(timing).splitlines(), 1):
+        if line.startswith("slack\tmax\tsetup\t"):
+            fields = line.split("\t")
+            try:
+                slack[fields[5]] = min(float(fields[4]), slack.get(fields[5], float("inf")))
+            except (IndexError, ValueError):
+                raise InputFault(f"{timing}:{number}: not a slack row: {line[:100]!r}")
+    if not slack:
+        raise InputFault(f"{timing}: no setup slack rows")
+
+    # Judge each bank and estimate it gated
+    line_cycles = activity["clk_line"][0] / 2 if "clk_line" in activity else None
+    if not line_cycles:
+        raise InputFault("no activity for clk_line")
+    gates = [instance for instance in rows if cells.get(rows[instance][0], {}).get("kind") == "gate"]
+    gate_mw = sum(rows[instance][4] for instance in gates) * 1e3 / max(len(gates), 1)
+    print()
+    print(f"register banks: enable flops by unit, clock root and enable net; a bank is gated with at least "
+          f"{arguments.bank_flops} flops, a duty under {arguments.bank_duty:.0%} and at least {arguments.bank_slack} ns "
+          f"of setup slack at the slow corner on every enable pin (D for a hold)")
+    print(f"  {'unit':14} {'clock root':44} {'enable net':44} {'active':6} {'driver':56} {'flops':>5} {'form':4} "
+          f"{'mW':>7} {'duty':>7} {'levels':>6} {'cone':>5} {'slack':>6} {'gated mW':>8} {'tree mW':>8} decision")
+    totals = defaultdict(lambda: defaultdict(float))
+    for key in sorted(banks, key=lambda item: (UNITS.index(item[0]), -len(banks[item]), item[2])):
+        unit, root, enable, inverted = key
+        members = banks[key]
+        rate, high = net_activity(enable)
+        duty = 1.0 - high if inverted else high
+        depth, cone = level_of(enable)
+        driver = drivers.get(enable, ("constant", enable))
+        power_mw = sum(rows[instance][4] for instance, _ in members) * 1e3
+        enable_pins = [f"{instance}/{'DE' if form == 'DE' else 'D'}" for instance, form in members]
+        unknown = [pin for pin in enable_pins if pin not in slack]
+        if unknown:
+            raise InputFault(f"{timing}: no setup slack for {unknown[0]}")
+        worst = min(slack[pin] for pin in enable_pins)
+        if len(members) < arguments.bank_flops:
+            decision = "left: under 8 flops" if arguments.bank_flops == 8 else f"left: under {arguments.bank_flops} flops"
+        elif duty >= arguments.bank_duty:
+            decision = "left: duty too high"
+        elif worst < arguments.bank_slack:
+            decision = "left: long cone"
+        else:
+            decision = "gated"
+
+        # Gated flops keep their data and output power; the clock pin runs on the loaded cycles
+        gated_mw = 0.0
+        kept_fraction = 0.0
+        for instance, form in members:
+            cell = instances[instance][0]
+            plain = PLAIN_FLOP.sub(r"\1dfxtp\2", cell)
+            if plain not in cells:
+                raise InputFault(f"no plain flop {plain} for {cell} in the run's Liberty files")
+            cycles = pin_activity(activity, instance, "CLK", pins[(instance, "CLK")], drivers)[0] / 2
+            loaded = min(cycles, line_cycles * duty)
+            kept_fraction += loaded / cycles if cycles else 0.0
+            now_w = rows[instance][4] - cycle_energy(cells, cell, "CLK") * 1e-12 * cycles
+            gated_mw += (now_w + cycle_energy(cells, plain, "CLK") * 1e-12 * loaded) * 1e3
+        kept_fraction /= len(members)
+        share = leaf[root][0] / leaf[root][1] if leaf[root][1] else 0.0
+        tree_mw = share * (len(members) * (1.0 - kept_fraction) - 1)
+        form = "DE" if all(item[1] == "DE" for item in members) else (
+            "hold" if all(item[1] == "hold" for item in members) else "both")
+        gated = decision == "gated"
+        print(f"  {unit:14} {root:44} {enable:44} {'low' if inverted else 'high':6} {driver[0]:56} {len(members):5} "
+              f"{form:4} {power_mw:7.3f} {duty:7.2%} {depth:6} {len(cone):5} {worst:6.2f} "
+              f"{gated_mw if gated else power_mw:8.3f} {tree_mw if gated else 0.0:8.3f} {decision}")
+        for group in (unit, "total"):
+            figures = totals[group]
+            figures["banks"] += 1
+            figures["flops"] += len(members)
+            figures["mW"] += power_mw
+            if gated:
+                figures["gated banks"] += 1
+                figures["gated flops"] += len(members)
+                figures["gated mW now"] += power_mw
+                figures["gated mW"] += gated_mw
+                figures["tree saving"] += tree_mw
+            else:
+                figures[decision] += len(members)
+    print()
+    print("register banks by unit (flops left are counted by reason)")
+    reasons = sorted({name for figures in totals.values() for name in figures if name.startswith("left")})
+    print(f"  {'unit':14} {'banks':>5} {'flops':>6} {'mW':>7} {'gated':>5} {'flops':>6} {'mW now':>7} {'gated':>7} "
+          f"{'tree':>6} " + " ".join(f"{reason.removeprefix('left: '):>19}" for reason in reasons))
+    for group in [unit for unit in UNITS if unit in totals] + ["total"]:
+        figures = totals[group]
+        print(f"  {group:14} {int(figures['banks']):5} {int(figures['flops']):6} {figures['mW']:7.3f} "
+              f"{int(figures['gated banks']):5} {int(figures['gated flops']):6} {figures['gated mW now']:7.3f} "
+              f"{figures['gated mW']:7.3f} {figures['tree saving']:6.3f} "
+              + " ".join(f"{int(figures[reason]):19}" for reason in reasons))
+
+    # Compose the estimate against the sign-off figure
+    figures = totals["total"]
+    flop_saving = figures["gated mW now"] - figures["gated mW"]
+    gate_cost = figures["gated banks"] * gate_mw
+    print()
+    print("banks gated (estimate: the SRAM power stays the run's own Liberty figure and allowance)")
+    print(f"  power_mw of the run                {signed_mw:9.3f} mW")
+    print(f"  flops                              {-flop_saving:9.3f} mW  ({int(figures['gated flops'])} flops in "
+          f"{int(figures['gated banks'])} banks at their duty)")
+    print(f"  leaf clock buffers                 {-figures['tree saving']:9.3f} mW  (each root's leaf power per clock pin)")
+    print(f"  clock gates                        {gate_cost:+9.3f} mW  ({int(figures['gated banks'])} at this run's mean "
+          f"gate power, {gate_mw * 1e3:.1f} uW)")
+    print(f"  power_mw estimate                  {signed_mw - flop_saving - figures['tree saving'] + gate_cost:9.3f} mW")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="power split of a sign-off run")
     parser.add_argument("--run", required=True, type=pathlib.Path, help="sign-off run folder with power/ and activity/")
@@ -727,6 +1165,14 @@ def main():
     parser.add_argument("--record", default="runs/signoff.csv", type=pathlib.Path)
     parser.add_argument("--tolerance-mw", type=float, default=0.01,
                         help="largest difference allowed between the composed total and the sign-off figure")
+    parser.add_argument("--banks", action="store_true", help="also split flop and clock power by unit and register bank")
+    parser.add_argument("--bank-flops", type=int, default=8, help="fewest flops in a bank that is gated")
+    parser.add_argument("--bank-duty", type=float, default=0.5, help="share of cycles at which a bank is not gated")
+    parser.add_argument("--bank-slack", type=float, default=1.0,
+                        help="least setup slack (ns) at the enable pins of a gated bank, slow corner")
+    parser.add_argument("--timing", type=pathlib.Path,
+                        help="endpoint slack table of the slow corner, by default the run's own")
+    parser.add_argument("--hold-levels", type=int, default=3, help="logic levels of a flop's data cone searched for its hold")
     arguments = parser.parse_args()
     try:
         return split(arguments)
@@ -986,6 +1432,8 @@ def split(arguments):
           f"(repair cells not estimated)")
     for buffer in orphaned:
         print(f"  leaf buffer {buffer} ({rows[buffer][0]}) drives only an unused port clock")
+    if arguments.banks:
+        return bank_split(arguments, rows, cells, netlist, graph, clock_cells, roots, kinds, activity, signed_mw)
     return 0
 
 
