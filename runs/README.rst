@@ -231,3 +231,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - as eco-5
      - 0
      - 0.378
+   * - `power-2 <power-2.rst>`_
+     - 276099f rebuild of fdfa028, split at b9c55b2
+     - flop and clock power of the release 1.3 sign-off run by unit and register bank, and the estimate for 156 gated banks (105.7 mW)
+     -
+     -
+     -
+     -
+     -
+     -
