@@ -65,6 +65,11 @@ module olt_payload (
   logic                  transfer;
   logic                  load_output;
   logic [31:0]           buffer_rdata;
+  logic                  allocate_clk;
+  logic                  pack_high_clk;
+  logic                  commit_clk;
+  logic                  fetch_clk;
+  logic                  held_clk;
 
   // Check space for a word and a burst
   assign buffer_full = (fill_pointer[8:0] == read_pointer[8:0]) && (fill_pointer[9] != read_pointer[9]);
@@ -116,32 +121,62 @@ module olt_payload (
     end
   end
 
+  // Gate the allocation
+  olt_clock_gate u_allocate_gate (
+    .clk         (clk_upstream),
+    .enable      (allocate),
+    .test_enable (scan_en),
+    .gclk        (allocate_clk)
+  );
+
   // Pack pairs into words
-  always_ff @(posedge clk_upstream) begin
-    if (allocate) begin
-      pack_word[15:0] <= in_data;
-    end
-    if (word_complete) begin
-      pack_word[31:16] <= in_data;
-    end else if (end_half) begin
-      pack_word[31:16] <= 16'h0000;
-    end
+  always_ff @(posedge allocate_clk) begin
+    pack_word[15:0] <= in_data;
+  end
+
+  // Fill or clear the upper half
+  olt_clock_gate u_pack_high_gate (
+    .clk         (clk_upstream),
+    .enable      (word_complete | end_half),
+    .test_enable (scan_en),
+    .gclk        (pack_high_clk)
+  );
+
+  always_ff @(posedge pack_high_clk) begin
+    pack_word[31:16] <= word_complete ? in_data : 16'h0000;
   end
 
   // Advance the write pointers
-  always_ff @(posedge clk_upstream or negedge rst_n) begin
+  always_ff @(posedge allocate_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_pointer <= '0;
+    end else begin
+      fill_pointer <= fill_pointer + 10'd1;
+    end
+  end
+
+  // Count committed words
+  olt_clock_gate u_commit_gate (
+    .clk         (clk_upstream),
+    .enable      (commit),
+    .test_enable (scan_en),
+    .gclk        (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       commit_pointer <= '0;
+    end else begin
+      commit_pointer <= commit_pointer + 10'd1;
+    end
+  end
+
+  // Count opened and closed bursts
+  always_ff @(posedge clk_upstream or negedge rst_n) begin
+    if (!rst_n) begin
       queue_fill <= '0;
       queue_close <= '0;
     end else begin
-      if (allocate) begin
-        fill_pointer <= fill_pointer + 10'd1;
-      end
-      if (commit) begin
-        commit_pointer <= commit_pointer + 10'd1;
-      end
       if (burst_start & start_accepted) begin
         queue_fill <= queue_fill + 1'b1;
       end
@@ -151,15 +186,29 @@ module olt_payload (
     end
   end
 
-  // Queue each burst's tag, last address and last word size
-  // Only a burst that ends on a lone pair closes with pending_last set, and its last word holds 16 bits.
+  // Queue each burst's tag
+  // An entry's tag loads at another edge than its end fields, and at six flops it stays on clk_upstream with its enable.
   always_ff @(posedge clk_upstream) begin
     if (burst_start & start_accepted) begin
       queue_tag[queue_fill[QUEUE_BITS-1:0]] <= tag_node;
     end
-    if (burst_close) begin
-      queue_end[queue_close[QUEUE_BITS-1:0]] <= commit_pointer[8:0];
-      queue_half[queue_close[QUEUE_BITS-1:0]] <= write_pending & pending_last;
+  end
+
+  // Queue each burst's last address and last word size
+  // Only a burst that ends on a lone pair closes with pending_last set, and its last word holds 16 bits.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue_end
+    logic queue_end_clk;
+
+    olt_clock_gate u_gate (
+      .clk         (clk_upstream),
+      .enable      (burst_close && (queue_close[QUEUE_BITS-1:0] == QUEUE_BITS'(entry))),
+      .test_enable (scan_en),
+      .gclk        (queue_end_clk)
+    );
+
+    always_ff @(posedge queue_end_clk) begin
+      queue_end[entry] <= commit_pointer[8:0];
+      queue_half[entry] <= write_pending & pending_last;
     end
   end
 
@@ -188,15 +237,28 @@ module olt_payload (
   assign fetch = (commit_pointer != read_pointer) & fetch_room;
   assign head_last = (queue_head != queue_close) && (read_pointer[8:0] == queue_end[queue_head[QUEUE_BITS-1:0]]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the fetch
+  olt_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch),
+    .test_enable (scan_en),
+    .gclk        (fetch_clk)
+  );
+
+  // Advance the read side
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue_head <= '0;
       fetch_valid <= 1'b0;
     end else begin
-      if (fetch) begin
-        read_pointer <= read_pointer + 10'd1;
-      end
       if (fetch & head_last) begin
         queue_head <= queue_head + 1'b1;
       end
@@ -204,12 +266,11 @@ module olt_payload (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      fetch_last <= head_last;
-      fetch_half <= head_last & queue_half[queue_head[QUEUE_BITS-1:0]];
-      fetch_tag <= queue_tag[queue_head[QUEUE_BITS-1:0]];
-    end
+  // Take the head entry's flags and tag
+  always_ff @(posedge fetch_clk) begin
+    fetch_last <= head_last;
+    fetch_half <= head_last & queue_half[queue_head[QUEUE_BITS-1:0]];
+    fetch_tag <= queue_tag[queue_head[QUEUE_BITS-1:0]];
   end
 
   // Hold the word in the RAM read register
@@ -224,12 +285,18 @@ module olt_payload (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_valid) begin
-      held_last <= fetch_last;
-      held_half <= fetch_half;
-      held_tag <= fetch_tag;
-    end
+  // Hold the flags and tag with the word
+  olt_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (fetch_valid),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_last <= fetch_last;
+    held_half <= fetch_half;
+    held_tag <= fetch_tag;
   end
 
   // Load the readout register

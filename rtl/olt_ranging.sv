@@ -45,6 +45,7 @@ module olt_ranging (
   logic [5:0]  record_node [0:RECORD_DEPTH-1];
   logic        record_kind [0:RECORD_DEPTH-1];
   logic [11:0] record_expected [0:RECORD_DEPTH-1];
+  logic [11:0] push_expected;
   logic [4:0]  write_pointer;
   logic [4:0]  read_pointer;
   logic [4:0]  write_next;
@@ -66,6 +67,8 @@ module olt_ranging (
   logic [4:0]  detect_age;
 
   logic        update_open;
+  logic        update_load;
+  logic        update_clk;
   logic [5:0]  update_node;
   logic        update_kind;
   logic [11:0] update_expected;
@@ -76,6 +79,9 @@ module olt_ranging (
   logic        writing;
   logic        write_start;
 
+  logic        reference_clk;
+  logic        phase_count_clk;
+  logic        drift_clk;
   logic [29:0] reference_quarter;
   logic [15:0] phase_count;
   logic [31:0] drift;
@@ -139,11 +145,22 @@ module olt_ranging (
   assign drop = head_expired && !record_empty && !detect;
 
   // Store a grant
-  always_ff @(posedge clk) begin
-    if (push) begin
-      record_node[write_pointer] <= push_node;
-      record_kind[write_pointer] <= push_kind;
-      record_expected[write_pointer] <= push_time[11:0] + {2'd0, rtt};
+  assign push_expected = push_time[11:0] + {2'd0, rtt};
+
+  for (genvar place = 0; place < RECORD_DEPTH; place++) begin : g_record
+    logic record_clk;
+
+    olt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_pointer == 5'(place))),
+      .test_enable (scan_en),
+      .gclk        (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record_node[place] <= push_node;
+      record_kind[place] <= push_kind;
+      record_expected[place] <= push_expected;
     end
   end
 
@@ -247,12 +264,20 @@ module olt_ranging (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (open_update && take) begin
-      update_node <= head_node;
-      update_kind <= head_kind;
-      update_expected <= head_expected;
-    end
+  // Keep the grant of the open update
+  assign update_load = open_update && take;
+
+  olt_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (update_load),
+    .test_enable (scan_en),
+    .gclk        (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_node <= head_node;
+    update_kind <= head_kind;
+    update_expected <= head_expected;
   end
 
   // Clock the arithmetic while the update is open
@@ -262,18 +287,43 @@ module olt_ranging (
   // The filter's shift drops two bits, so only the quarter of 16 * OFFSET + DRIFT is kept,
   // rounded up: 4 * OFFSET + ceil(DRIFT / 4). DRIFT is added a cycle after its capture to
   // keep the adder off the RAM's read register, which also drives the other clients.
-  always_ff @(posedge clk) begin
+  olt_clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (read_step[2] || read_step[5]),
+    .test_enable (scan_en),
+    .gclk        (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk) begin
     if (read_step[2]) begin
       reference_quarter <= {ram_rdata[27:0], 2'd0};
-    end else if (read_step[5]) begin
+    end else begin
       reference_quarter <= reference_quarter + drift[31:2] + {29'd0, |drift[1:0]};
     end
-    if (read_step[3]) begin
-      phase_count <= ram_rdata[31:16];
-    end
-    if (read_step[4]) begin
-      drift <= ram_rdata;
-    end
+  end
+
+  // Capture the phase count
+  olt_clock_gate u_phase_count_gate (
+    .clk         (clk),
+    .enable      (read_step[3]),
+    .test_enable (scan_en),
+    .gclk        (phase_count_clk)
+  );
+
+  always_ff @(posedge phase_count_clk) begin
+    phase_count <= ram_rdata[31:16];
+  end
+
+  // Capture the drift
+  olt_clock_gate u_drift_gate (
+    .clk         (clk),
+    .enable      (read_step[4]),
+    .test_enable (scan_en),
+    .gclk        (drift_clk)
+  );
+
+  always_ff @(posedge drift_clk) begin
+    drift <= ram_rdata;
   end
 
   // Compute error and drift
