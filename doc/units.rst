@@ -202,6 +202,8 @@ The vote works on the incoming samples and the delimiter search on a delayed cop
 
 The flop ``enable_seen`` holds ``enable`` as sampled at the last edge. While waiting, the aligner counts a cycle of zeros only if ``enable`` and ``enable_seen`` are both high, because after a clock restart the input register still holds a cycle sampled before the stop. In releases 1.0 and 1.1 a waiting aligner is not busy, so its clock stops as soon as ``enable`` falls, and the last edge still samples ``enable`` high. If that edge loaded a zero cycle, the clock stops with ``enable_seen`` at 1 and the zero cycle held, and after a re-enable the aligner counts the held cycle and detects a burst already under way (design review E9). From release 1.2 ``busy`` also includes ``enable_seen``. The clock therefore runs one more edge after ``enable`` falls, which loads ``enable_seen`` with 0 and a fresh cycle into the input register, and stops at the next edge. A held cycle is then never counted after a re-enable. The extra edge changes no output, because a waiting aligner stays waiting while ``enable`` is low, and during a burst ``busy`` holds the clock anyway.
 
+The aligner has no clock gate of its own. Its only bank of eight or more flops with a load condition is ``vote_margin`` (four margins of 9 bits), which holds only in preamble cycle 1 of each burst and loads at all other edges that the aligner receives, so a gate would save almost nothing. ``delim_position`` with ``delim_phase`` (7 flops) and ``phase`` (2 flops) are too small to gate.
+
 olt_decoder
 -----------
 
@@ -259,7 +261,45 @@ olt_ranging
      output logic        reg_gnt,
      output logic [31:0] ram_rdata);
 
-``clk`` is the free ``clk_line``. The ranging unit keeps the line time counter (0 at line time 0), the 17-entry grant record (an entry leaves at its burst's detection or when it expires) (``E = push_time + rtt``, of which the low 12 bits are enough), and the node state RAM with its port arbiter. A client raises its request with its address and holds it until its grant. The grant is given in the cycle whose closing edge samples the access, and read data is on ``ram_rdata`` in the cycle after the next edge (a grant in the cycle closing at edge ``a`` gives data to be sampled at edge ``a + 2``). ``reg_gnt`` stays low while the addressed node has an open update. ``burst_fail`` is the OR of the aligner's failed lock and missed delimiter. A ``delim_found`` pulse seen in the cycle closing at edge ``c + 7`` belongs to the cycle sampled at edge ``c``, so the unit stamps it with line time ``t(c)`` = its counter minus 6. ``tag_valid`` and ``tag_node`` give the grant taken at the last detection and hold until the next, so the payload unit latches them at pair 1. ``scan_en``, from release 1.3, goes only to the node RAM wrapper's clock gate.
+``clk`` is the free ``clk_line``. The ranging unit keeps the line time counter (0 at line time 0), the 17-entry grant record (an entry leaves at its burst's detection or when it expires) (``E = push_time + rtt``, of which the low 12 bits are enough), and the node state RAM with its port arbiter. A client raises its request with its address and holds it until its grant. The grant is given in the cycle whose closing edge samples the access, and read data is on ``ram_rdata`` in the cycle after the next edge (a grant in the cycle closing at edge ``a`` gives data to be sampled at edge ``a + 2``). ``reg_gnt`` stays low while the addressed node has an open update. ``burst_fail`` is the OR of the aligner's failed lock and missed delimiter. A ``delim_found`` pulse seen in the cycle closing at edge ``c + 7`` belongs to the cycle sampled at edge ``c``, so the unit stamps it with line time ``t(c)`` = its counter minus 6. ``tag_valid`` and ``tag_node`` give the grant taken at the last detection and hold until the next, so the payload unit latches them at pair 1. ``scan_en`` is the test enable of the unit's own clock gates and, from release 1.3, of the node RAM wrapper's gate.
+
+From release 2.0 the unit's register banks on ``clk_line`` are clocked through gates of their own, each enabled by the bank's load condition, so their flops are plain flops that load at every edge they receive. Every bank loads at exactly the edges at which it loaded in release 1.3. A grant is pushed at most once per 32 cycles, because slots are at least 32 cycles long, and each burst opens at most one update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - bank
+     - flops
+     - enable
+     - loads
+   * - ``g_record[n].u_gate`` (n = 0 to 16)
+     - grant record entry ``n``: node, kind, expected arrival
+     - 19 each
+     - ``push && write_pointer == n``
+     - at most once per 17 grants, one edge in 544 or fewer
+   * - ``u_update_gate``
+     - ``update_node``, ``update_kind``, ``update_expected``
+     - 19
+     - ``open_update && take``
+     - once per detected burst with a grant
+   * - ``u_reference_gate``
+     - ``reference_quarter``
+     - 30
+     - ``read_step[2] || read_step[5]``
+     - twice per update
+   * - ``u_phase_count_gate``
+     - ``phase_count``
+     - 16
+     - ``read_step[3]``
+     - once per update
+   * - ``u_drift_gate``
+     - ``drift``
+     - 32
+     - ``read_step[4]``
+     - once per update
+
+The remaining banks with a load condition stay on the free clock, because none reaches eight flops under one enable: ``tag_node`` (6 flops, loaded at a detection with a grant), ``write_pointer`` and ``read_pointer`` (5 each) and ``record_full``. The line time counter and the pipeline flops load at every edge. The error and filter arithmetic on ``clk_arith`` loads at every edge that ``u_ranging_gate`` passes. The node RAM wrapper's read data register stays as the wrapper has it.
 
 olt_payload
 -----------
@@ -288,7 +328,50 @@ olt_payload
 
 The write side (``clk_upstream``) packs two pairs into a word and writes the buffer. The read side and the link (``clk``) present words as the interface describes. When the decoded pair that completes a burst's first word arrives after edge ``z`` and the link is idle with ``ro_ready`` high, that word is in the ``ro_data`` output register after edge ``z + 5``. A burst without a grant (``tag_valid`` low at pair 1) is dropped. Each burst's entry in the descriptor queue holds its tag, the address of its last word and whether that word was closed on a lone pair, which becomes ``ro_half``.
 
-From release 1.3 both ports of the buffer RAM are clocked from ``clk``, and ``scan_en`` goes only to the buffer wrapper's clock gates. The write side's registers stay on ``clk_upstream``, and each write still happens at the edge where it happened in release 1.2. The write enable is ``write_pending``, which is part of ``busy``, so the upstream clock runs at the edge that performs the write.
+From release 1.3 both ports of the buffer RAM are clocked from ``clk``. The write side's registers stay on ``clk_upstream``, and each write still happens at the edge where it happened in release 1.2. The write enable is ``write_pending``, which is part of ``busy``, so the upstream clock runs at the edge that performs the write.
+
+From release 2.0 the unit's register banks are clocked through gates of their own, each enabled by the bank's load condition, with ``scan_en`` as test enable. The write side's gates take ``clk_upstream`` and the read side's take ``clk``. Every bank loads at exactly the edges at which it loaded in release 1.3, and the pointers keep their asynchronous reset. During a burst a word is allocated, completed and committed once every two cycles, and the read side fetches at most one word every two cycles on sustained traffic, so these banks load at up to half the edges. A descriptor entry closes once per burst that uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - bank
+     - flops
+     - enable
+     - loads
+   * - ``u_allocate_gate``
+     - ``pack_word[15:0]`` and ``fill_pointer``
+     - 26
+     - ``allocate``
+     - once per word
+   * - ``u_pack_high_gate``
+     - ``pack_word[31:16]``
+     - 16
+     - ``word_complete | end_half``
+     - once per word
+   * - ``u_commit_gate``
+     - ``commit_pointer``
+     - 10
+     - ``commit``
+     - once per word
+   * - ``g_queue_end[n].u_gate`` (n = 0 to 7)
+     - descriptor entry ``n``: ``queue_end`` and ``queue_half``
+     - 10 each
+     - ``burst_close && queue_close[2:0] == n``
+     - once every eight bursts
+   * - ``u_fetch_gate``
+     - ``read_pointer``, ``fetch_last``, ``fetch_half`` and ``fetch_tag``
+     - 18
+     - ``fetch``
+     - once per word read
+   * - ``u_held_gate``
+     - ``held_last``, ``held_half`` and ``held_tag``
+     - 8
+     - ``fetch_valid``
+     - once per word read
+
+A descriptor entry's tag (6 flops) loads when its burst starts, at another edge than the entry's end fields, so it stays on ``clk_upstream`` with its enable. ``ro_data`` and ``ro_tag`` (38 flops) stay on ``clk`` with their enable, because their load condition depends on the ``ro_ready`` input, not on registers alone, and they are the link's output registers beside ``ro_valid``. ``queue_fill``, ``queue_close`` and ``queue_head`` (4 flops each) and the burst state flops are too small to gate. The buffer wrapper's read data register stays as the wrapper has it.
 
 olt_regs
 --------
