@@ -140,3 +140,8 @@ fails = "bench:run/test=reg_reset"
 [[fault]]
 patch = "tests/cases/bench_faults/read_late_only.patch"
 fails = "bench:run/test=workload"
+
+# Fault of the register bank gates
+[[fault]]
+patch = "tests/cases/bench_faults/gate_late.patch"
+fails = "bench:run/test=one_node"
