@@ -27,6 +27,7 @@ help:
 	@echo "make synth          synthesis on sky130 and IHP SG13G2"
 	@echo "make layout-place   floorplan to detailed placement"
 	@echo "make layout-report  placed timing, density by region, trial global and detailed route"
+	@echo "make spare-report   spare clusters, their mix and reach on the placed layout (SPARE_DEF for another)"
 	@echo "make layout-final   clock tree, routing, finish: final DEF, netlist, SPEF and GDS"
 	@echo "make gating-check   clock gating report of the final layout"
 	@echo "make handoff        release 2.0 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, manifest"
@@ -75,7 +76,7 @@ early: early-main early-reference
 
 # Checks of every landing
 CI_STEPS := function-main function-reference synth layout-global equiv-placed early layout-check \
-  layout-check-cases check-reset-x check-scan-shift check-cases
+  layout-check-cases spare-report spare-report-cases check-reset-x check-scan-shift check-cases
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -89,6 +90,7 @@ ci:
 # Sign-off of release 2.0, its IHP reference, and the project's own checks
 # A release run adds SIGNOFF_RUN_FLAGS=--release.
 SIGNOFF_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-cases layout-check layout-check-cases \
+  spare-report-final spare-report-cases \
   compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-check pin-table-cases \
   size-channels layout-report-routed gating-check gating-check-cases enable-corner enable-corner-netlist handoff lef-compare-cases
 # Cores of each sign-off run, pinned so that runs repeat

@@ -1,7 +1,7 @@
 # Global placement
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage 3_scan_swap
+open_stage 3_spares
 check_constraints 1
 check_supplies
 

@@ -5,10 +5,11 @@ open_stage 4_place_global
 set block [ord::get_db_block]
 
 # Sort the scan flops by clock domain and pair each synchronizer's first stage with its second
+# Spare flops stay off the chains, since their clock is tied low until an ECO uses one.
 set domains [dict create]
 set first_stages [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock [clock_source [[$inst findITerm CLK] getNet]]

@@ -97,6 +97,26 @@ set buffer_masters {
 }
 set clock_gate_masters {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
 
+# Spares
+# Cluster points are offered every few row levels, and the cover plans with a reach shortened
+# by the spread of a cluster's cells around its point.
+set spare_reach 150.0
+set spare_spread 6.0
+set spare_point_pitch 10.0
+set spare_point_levels 4
+set spare_mix {
+    flop sky130_fd_sc_hd__sdfrtp_1 1
+    icg sky130_fd_sc_hd__sdlclkp_1 1
+    buf sky130_fd_sc_hd__buf_8 1
+    mux2 sky130_fd_sc_hd__mux2_2 1
+    xor2 sky130_fd_sc_hd__xor2_1 1
+    and2 sky130_fd_sc_hd__and2_1 1
+    or2 sky130_fd_sc_hd__or2_2 1
+    nand2 sky130_fd_sc_hd__nand2_1 1
+    nor2 sky130_fd_sc_hd__nor2_1 1
+    inv sky130_fd_sc_hd__inv_2 2
+}
+
 # Placement
 set signal_layers met1-met4
 set clock_layers met3-met4

@@ -4,7 +4,7 @@ LAYOUT_BUILD := build/layout
 LAYOUT_NETLIST ?= build/synth/sky130/euraquilo_olt.v
 LAYOUT_VERSION ?= $(TOOL_VERSIONS)
 OPENROAD ?= openroad
-LAYOUT_STAGES := 1_floorplan 2_power 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail 7_clock_tree \
+LAYOUT_STAGES := 1_floorplan 2_power 3_scan_swap 3_spares 4_place_global 5_scan_stitch 6_place_detail 7_clock_tree \
   8_route_global 9_route_detail 10_finish
 LAYOUT_CONSTRAINTS := constraints/func.sdc constraints/common.tcl
 
@@ -12,6 +12,7 @@ LAYOUT_CONSTRAINTS := constraints/func.sdc constraints/common.tcl
 layout_sections_1_floorplan := Design|Kit views|Floorplan|Regions, by instance name|Pins
 layout_sections_2_power := Power grid
 layout_sections_3_scan_swap := Scan
+layout_sections_3_spares := Kit views|Floorplan|Spares
 layout_sections_4_place_global := Placement
 layout_sections_5_scan_stitch := Scan
 layout_sections_6_place_detail := Placement
@@ -27,7 +28,8 @@ layout_sections_report_route_trial := Placement|Global route
 layout_reads_1_floorplan := $(LAYOUT_NETLIST) $(LAYOUT_CONSTRAINTS)
 layout_reads_2_power := $(LAYOUT_BUILD)/1_floorplan.odb
 layout_reads_3_scan_swap := $(LAYOUT_BUILD)/2_power.odb
-layout_reads_4_place_global := $(LAYOUT_BUILD)/3_scan_swap.odb $(LAYOUT_CONSTRAINTS)
+layout_reads_3_spares := $(LAYOUT_BUILD)/3_scan_swap.odb
+layout_reads_4_place_global := $(LAYOUT_BUILD)/3_spares.odb $(LAYOUT_CONSTRAINTS)
 layout_reads_5_scan_stitch := $(LAYOUT_BUILD)/4_place_global.odb $(LAYOUT_CONSTRAINTS)
 layout_reads_6_place_detail := $(LAYOUT_BUILD)/5_scan_stitch.odb $(LAYOUT_CONSTRAINTS)
 layout_reads_7_clock_tree := $(LAYOUT_BUILD)/6_place_detail.odb $(LAYOUT_CONSTRAINTS)
@@ -69,6 +71,8 @@ $(LAYOUT_BUILD)/%.odb: $(LAYOUT_BUILD)/%.inputs
 	@test -f $@
 
 $(LAYOUT_BUILD)/3_scan_swap.def: $(LAYOUT_BUILD)/3_scan_swap.odb
+	@test -f $@
+$(LAYOUT_BUILD)/3_spares.def: $(LAYOUT_BUILD)/3_spares.odb
 	@test -f $@
 $(LAYOUT_BUILD)/5_scan_stitch.def: $(LAYOUT_BUILD)/5_scan_stitch.odb
 	@test -f $@
@@ -126,9 +130,9 @@ $(LAYOUT_BUILD)/reports/final.png: $(LAYOUT_BUILD)/final.def flow/picture.tcl fl
 	$(layout_picture)
 
 # Hold the placed design and the settings to the floorplan and scan targets
-# Start utilization is measured on the scan-inserted netlist before placement.
+# Start utilization is measured on the scan-inserted netlist with its spares, before placement.
 LAYOUT_CHECK_STAGE ?= 6_place_detail
-LAYOUT_START_DEF ?= $(LAYOUT_BUILD)/3_scan_swap.def
+LAYOUT_START_DEF ?= $(LAYOUT_BUILD)/3_spares.def
 $(LAYOUT_BUILD)/check_floorplan.txt: $(LAYOUT_BUILD)/$(LAYOUT_CHECK_STAGE).def $(LAYOUT_START_DEF) scripts/check_floorplan.tcl \
   flow/settings.tcl
 	@rm -f $@
@@ -145,6 +149,34 @@ layout-check-cases: $(LAYOUT_BUILD)/$(LAYOUT_CHECK_STAGE).def $(LAYOUT_START_DEF
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
 	    > $(LAYOUT_BUILD)/case.log 2>&1 && { echo "check passed a bad input: $$case"; exit 1; }; \
 	  grep -E '^FAIL' $(LAYOUT_BUILD)/case.log || { tail -5 $(LAYOUT_BUILD)/case.log; exit 1; }; \
+	done
+
+# Spare cells of the placed layout, or of another given as SPARE_DEF
+# Exit 1 is a logic cell out of reach or a spare lost, and 2 a report that could not run.
+SPARE_DEF ?= $(LAYOUT_BUILD)/$(LAYOUT_CHECK_STAGE).def
+SPARE_CASES := $(wildcard tests/cases/spares/*.tcl)
+spare_report = SPARE_DEF=$(SPARE_DEF) SPARE_CASE=$(1) $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) \
+  scripts/spare_report.tcl > $(2) 2>&1
+spare_summary = grep -E '^spares: (reading|applying|case|[0-9]+ clusters)' $(1); sed -n '/^Mix/,$$p' $(1)
+
+spare-report: $(SPARE_DEF) scripts/spare_report.tcl flow/settings.tcl
+	@mkdir -p $(LAYOUT_BUILD)/reports
+	@$(call spare_report,,$(LAYOUT_BUILD)/reports/spares.rpt); \
+	  status=$$?; $(call spare_summary,$(LAYOUT_BUILD)/reports/spares.rpt); \
+	  test $$status -eq 0 && grep -q '^check: PASS' $(LAYOUT_BUILD)/reports/spares.rpt
+
+spare-report-final:
+	@$(MAKE) --no-print-directory spare-report SPARE_DEF=$(LAYOUT_BUILD)/final.def
+
+# Show the report failing on each bad input
+spare-report-cases: $(SPARE_DEF) scripts/spare_report.tcl
+	@test -n "$(SPARE_CASES)" || { echo "spares: no cases in tests/cases/spares"; exit 1; }
+	@for case in $(SPARE_CASES); do \
+	  echo "spares: case $$case"; \
+	  $(call spare_report,$$case,$(LAYOUT_BUILD)/spares_case.log); \
+	  status=$$?; grep -E '^(spares: case|FAIL|check:)' $(LAYOUT_BUILD)/spares_case.log; \
+	  test $$status -eq 1 && grep -q '^check: FAIL' $(LAYOUT_BUILD)/spares_case.log \
+	    || { echo "spares: case $$case gave exit $$status, not a failed check"; exit 1; }; \
 	done
 
 # Supply feed points of the sign-off configuration
@@ -203,6 +235,7 @@ layout-report: $(LAYOUT_BUILD)/reports/placement.rpt $(LAYOUT_BUILD)/reports/rou
 layout-check: $(LAYOUT_BUILD)/check_floorplan.txt
 layout-report-routed: $(LAYOUT_BUILD)/reports/9_route_detail.rpt
 
+.PHONY: spare-report spare-report-final spare-report-cases
 .PHONY: layout-floorplan layout-power layout-global layout-place layout-cts layout-route-global layout-route layout-finish layout-final layout-report layout-check layout-check-cases \
   power-sources power-sources-check power-sources-cases FORCE
 FORCE:
