@@ -597,13 +597,27 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     puts [format "     chain %d: %4d flops, %s" $chain [llength $flops] [join $clocks { }]]
 }
-set missed [expr {[dict size $scan_flops] - [dict size $seen]}]
+
+# Spare flops stand outside the chains with their clock tied low until an ECO takes one,
+# so they are let off by name. Any other flop off a chain still fails.
+set missed 0
+set spares 0
+foreach inst [dict keys $scan_flops] {
+    if {[dict exists $seen $inst]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+    } else {
+        incr missed
+    }
+}
 if {$missed} {
     fail "$missed scan flops are on no chain"
     incr chain_faults
 }
 if {!$chain_faults} {
-    pass "$scan_chain_count chains of at most $scan_chain_limit flops, each in one domain and ending on a reset flop, covering [dict size $scan_flops] flops"
+    pass "$scan_chain_count chains of at most $scan_chain_limit flops, each in one domain and ending on a reset flop, covering [dict size $seen] flops, $spares spare flops off the chains"
 }
 
 # Verdict

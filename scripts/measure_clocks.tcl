@@ -74,8 +74,16 @@ unset_timing_derate
 set registers [dict create]
 set macros [dict create]
 set tied 0
+set spare 0
 foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock"] {
     set clocks [get_property $pin clocks]
+
+    # Leave out the spare flops and clock gates by name, whose clock pins are tied low until an
+    # ECO takes one. Any other register with no clock still fails.
+    if {![llength $clocks] && [string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+        incr spare
+        continue
+    }
 
     # Pass an SRAM clock pin that a tie cell holds, as release 1.3 does with each unused port
     if {![llength $clocks] && [is_macro [get_cells -of_objects $pin]]} {
@@ -98,7 +106,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_regist
     }
 }
 puts "clocks: [llength [concat {*}[dict values $registers]]] registers,\
-    [llength [concat {*}[dict values $macros]]] SRAM clock pins, $tied tied SRAM clock pins"
+    [llength [concat {*}[dict values $macros]]] SRAM clock pins, $tied tied SRAM clock pins, $spare spare clock pins"
 
 # Collect the cells at one end of timed port paths
 # A path that a set_max_delay bounds in place of a port budget is left out, because that
