@@ -282,8 +282,11 @@ def main():
     say(f"netlist {args.netlist}")
     report = read_report(args.report, args.chains)
     netlist = Netlist(pathlib.Path(args.netlist).read_text())
-    flops = sum(netlist.is_scan_flop(instance) for instance in netlist.cells)
-    say(f"{len(netlist.cells)} instances, {flops} scan flops")
+    # Spare flops and clock gates stand off the chains with every input tied low until an ECO
+    # takes one, so they are left out by name. Any other flop off a chain still fails.
+    spares = {instance for instance in netlist.cells if instance.startswith("spare_")}
+    flops = sum(netlist.is_scan_flop(instance) for instance in netlist.cells if instance not in spares)
+    say(f"{len(netlist.cells)} instances, {flops} scan flops, {len(spares)} spare cells")
 
     # Make the bad input from the traced chains
     netlist_path = pathlib.Path(args.netlist).resolve()
@@ -319,7 +322,7 @@ def main():
         say(f"chain {chain}: traced {len(order)} flops, report {len(expected)}, "
             f"clocks {', '.join(clocks) or 'none'}, {gated} behind clock gates")
     # Check that every clock gate takes scan_en as its test enable
-    gates = [instance for instance, pins in netlist.pins.items() if "GCLK" in pins]
+    gates = [instance for instance, pins in netlist.pins.items() if "GCLK" in pins and instance not in spares]
     for gate in gates:
         source, inversions = netlist.source(netlist.pins[gate].get("SCE", ""))
         if source != netlist.net("scan_en") or inversions % 2:
