@@ -262,6 +262,20 @@ Release 1.2 adds no flop, and its chains and their order are those of release 1.
 
 Release 1.3 adds eight flops, the late flags of the SRAM clock gates, and its ECO stitches each into the line chain that passes nearest. Chain 0 takes one, chain 3 four and chain 5 three, so these chains hold 1,008, 1,007 and 1,005 flops. The twelve SRAM clock gates take ``scan_en`` as their test enable, so every gate is open while ``scan_en`` is high, and each used SRAM port is clocked at every shift edge as on release 1.2. In a capture cycle the gates' enables decide which SRAM ports are clocked. Generate the patterns of release 1.3 on its own final netlist, with the chain order that its ECO stage reports.
 
+Spare cells
+-----------
+
+From release 2.0 the block holds 57 clusters of spare cells for a fix that changes only the metal layers. Every logic cell has a cluster within 150 um, and each cluster holds two-input gates, inverters, a multiplexer, an XOR, a strong buffer, a scan flop with reset and a clock gate, as the Specification lists under Floorplan, Spare cells. The cells are named ``spare_<cluster>_<kind>_<n>``, such as ``spare_12_nand2_0``. Every input of a cluster is tied to ``spare_<cluster>_low``, the ``LO`` net of its tie cell ``spare_<cluster>_tie_0``, and every output is open.
+
+A metal-only ECO uses the spares as follows:
+
+1. Run ``make spare-report SPARE_DEF=`` with the routed DEF. It lists each cluster with its centre and the unused spares of each kind. Take the cluster nearest the logic that you change, and the spare of the kind that you need by its name.
+2. Disconnect the spare's inputs from ``spare_<cluster>_low`` and connect them and its output to the nets of the fix. A spare flop takes its clock from the nearest leaf buffer of its domain's tree and its ``RESET_B`` from the domain's reset, and keeps ``SCE`` and ``SCD`` tied, so that the chains of the release stay as they are. A spare clock gate takes ``scan_en`` on ``SCE``, as every gate of the block does.
+3. Remove the old wires of the changed nets and route only those nets, by an incremental global route and a detailed route, so that no cell moves and the base layers stay as released.
+4. Sign off the change with a configuration of its own, whose [frozen] table holds placement and the base layers to the released DEF and excepts the spares that the fix takes, each by its instance name.
+
+The report counts a spare as used once an input leaves its tie net or its output drives a load, and measures distances to the unused spares only. Run on the ECO's DEF, it shows the reach that is left for the next fix.
+
 PLL keep-out
 ------------
 

@@ -235,6 +235,43 @@ Layers
 
 Signals route on met1 to met4, and met4 also carries the grid's vertical straps. Met5 holds only the grid's horizontal straps.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the block holds clusters of spare cells, so that a fix after tape-out can be made in metal alone. A layout stage between the scan swap and global placement takes the rows that remain once the macros with their halos and the keep-out are cut out, and sets the clusters so that every point of every row's centre line, where the centres of cells lie, is within 150 um of a cluster's centre, measured as a Manhattan distance. The channels between macros that hold no rows need no cluster of their own, because no cell can stand in them. The clusters are placed fixed before any logic, as cells of the start utilization.
+
+Each cluster holds the logic that the ECOs of releases 1.1 to 1.3 needed and that a metal fix commonly takes. Two-input gates and inverters made the trigger mask and the channel enable fix, the SRAM clock gating took a clock gate and a late flag flop for each port, and a strong buffer carries a new net across the 150 um reach. Every cell has drive strength 1, or 2 where that costs no area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+   * - ``nand2``, ``nor2``, ``and2``, ``xor2``
+     - ``nand2_1``, ``nor2_1``, ``and2_1``, ``xor2_1``
+     - 1 each
+   * - ``or2``, ``mux2``
+     - ``or2_2``, ``mux2_2``
+     - 1 each
+   * - ``inv``
+     - ``inv_2``
+     - 2
+   * - ``buf``
+     - ``buf_8``
+     - 1
+   * - ``flop``
+     - ``sdfrtp_1``, scan flop with reset
+     - 1
+   * - ``icg``
+     - ``sdlclkp_1``, clock gate
+     - 1
+   * - ``tie``
+     - ``conb_1``
+     - 1
+
+A cluster takes 116.36 um2. Every input of a spare is tied to the ``LO`` output of its cluster's own tie cell and every output is left open. The flop is therefore held in reset with its clock low, so its output is a known constant from power-up and it stands outside the scan chains. The cells are named ``spare_<cluster>_<kind>_<n>``, so that an ECO script and the sign-off command's exceptions find them by name. On the merged release 1.3 netlist, before register bank gating, the cover needed 57 clusters, 6,633 um2 or 1.94% of the cell area, and the spares raised the start utilization from 46.11% to 47.03% (run spares-1). ``make spare-report`` lists the clusters and measures, on the placed or routed layout, the largest distance from a logic cell to the nearest cluster and to the nearest spare of each kind. It fails when a logic cell lies more than 150 um from every cluster, or when a spare has lost its place, its cell or its tie.
+
 Power
 -----
 

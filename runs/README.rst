@@ -240,3 +240,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      -
      -
      -
+   * - `spares-1 <spares-1.rst>`_
+     - 8c27363, start tolerance widened in the work tree
+     - GDS and flow reports, structure check only
+     - +1.246 (flow report)
+     - 0
+     - +0.127 fast (flow report)
+     - 2,372 global route
+     - 0
+     - 0.384
