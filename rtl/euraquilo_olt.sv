@@ -108,6 +108,7 @@ module euraquilo_olt #(
   ) u_scheduler (
     .clk           (clk_line),
     .rst_n         (line_reset_n),
+    .scan_en       (scan_en),
     .sched_enable  (sched_enable),
     .map_write     (map_write),
     .map_channel   (map_channel),
@@ -137,6 +138,7 @@ module euraquilo_olt #(
     .rst_reg_n      (reg_reset_n),
     .clk_line       (clk_line),
     .rst_line_n     (line_reset_n),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

@@ -7,6 +7,7 @@ module olt_regs #(
   input  logic                    rst_reg_n,
   input  logic                    clk_line,
   input  logic                    rst_line_n,
+  input  logic                    scan_en,
   input  logic                    reg_req,
   input  logic                    reg_write,
   input  logic [11:0]             reg_addr,
@@ -84,6 +85,18 @@ module olt_regs #(
   logic [31:0]   node_read_value;
   logic [CHANNELS-1:0] status_clear;
 
+  logic          held_clk;
+  logic          read_clk;
+  logic          access_clk;
+  logic          access_load;
+  logic          data_clk;
+  logic          control_write;
+  logic          control_clk;
+  logic          rtt_write;
+  logic          rtt_clk;
+  logic          range_write;
+  logic          range_clk;
+
   logic [5:0]    range_node_value;
   logic [2:0]    range_channel_value;
 
@@ -107,12 +120,17 @@ module olt_regs #(
   // These flops have no reset and load only with a new request. An access that a register
   // reset leaves in flight therefore keeps its own address and data, whatever the master
   // drives after the reset.
-  always_ff @(posedge clk_reg) begin
-    if (request_load) begin
-      held_write <= reg_write;
-      held_address <= reg_addr;
-      held_data <= reg_wdata;
-    end
+  olt_clock_gate u_held_gate (
+    .clk         (clk_reg),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_write <= reg_write;
+    held_address <= reg_addr;
+    held_data <= reg_wdata;
   end
 
   // Resynchronize the line acknowledge
@@ -140,10 +158,20 @@ module olt_regs #(
   // The line side holds access_data stable while its acknowledge is high.
   assign read_capture = request & acknowledge_sync & ~reg_ack & ~held_write;
 
-  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+  // Every gated bank with a reset also opens its gate while its reset is asserted. The flops
+  // then load their reset value at a clock edge as well, which a simulation that starts in
+  // reset needs because it sees no reset edge.
+  olt_clock_gate u_read_gate (
+    .clk         (clk_reg),
+    .enable      (read_capture | ~rst_reg_n),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       reg_rdata <= '0;
-    end else if (read_capture) begin
+    end else begin
       reg_rdata <= access_data;
     end
   end
@@ -167,11 +195,18 @@ module olt_regs #(
   // Capture address, direction and write data
   // The held flops change only when a request is loaded, and that needs the synchronized
   // acknowledge low, so they are stable whenever the synchronized request starts an access.
-  always_ff @(posedge clk_line or negedge rst_line_n) begin
+  olt_clock_gate u_access_gate (
+    .clk         (clk_line),
+    .enable      (access_start | ~rst_line_n),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_line_n) begin
     if (!rst_line_n) begin
       access_write <= 1'b0;
       access_address <= '0;
-    end else if (access_start) begin
+    end else begin
       access_write <= held_write;
       access_address <= held_address;
     end
@@ -272,51 +307,96 @@ module olt_regs #(
 
   // Load write data, then read data
   // access_data has no reset because it is only seen with a strobe or an acknowledge.
-  always_ff @(posedge clk_line) begin
+  assign access_load = access_start | ((state == DECODE) & ~access_write) | (state == NODE_DATA);
+
+  olt_clock_gate u_data_gate (
+    .clk         (clk_line),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (access_start) begin
       access_data <= held_data;
-    end else if ((state == DECODE) & ~access_write) begin
+    end else if (state == DECODE) begin
       access_data <= read_value;
-    end else if (state == NODE_DATA) begin
+    end else begin
       access_data <= node_read_value;
     end
   end
 
-  // Write the configuration registers
-  always_ff @(posedge clk_line or negedge rst_line_n) begin
+  // Decode the configuration writes
+  assign control_write = register_write & global_access & (access_address[3:0] == 4'h1);
+  assign rtt_write = register_write & global_access & (access_address[3:0] == 4'h2);
+  assign range_write = register_write & global_access & (access_address[3:0] == 4'h4);
+
+  // Write CONTROL
+  olt_clock_gate u_control_gate (
+    .clk         (clk_line),
+    .enable      (control_write | ~rst_line_n),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_line_n) begin
     if (!rst_line_n) begin
       channel_enable <= '1;
       sched_enable <= '0;
       trigger_mask <= '0;
+    end else begin
+      channel_enable <= access_data[CHANNELS-1:0];
+      sched_enable <= access_data[8 +: CHANNELS];
+      trigger_mask <= access_data[16 +: CHANNELS];
+    end
+  end
+
+  // Write RTT
+  olt_clock_gate u_rtt_gate (
+    .clk         (clk_line),
+    .enable      (rtt_write | ~rst_line_n),
+    .test_enable (scan_en),
+    .gclk        (rtt_clk)
+  );
+
+  always_ff @(posedge rtt_clk or negedge rst_line_n) begin
+    if (!rst_line_n) begin
       rtt <= 10'd256;
+    end else begin
+      rtt <= access_data[9:0];
+    end
+  end
+
+  // Write LOCK_COUNT
+  // Its seven flops stay on the free clock, below the size of a gated bank.
+  always_ff @(posedge clk_line or negedge rst_line_n) begin
+    if (!rst_line_n) begin
       lock_count <= 7'd40;
+    end else if (register_write & global_access & (access_address[3:0] == 4'h3)) begin
+      lock_count <= access_data[6:0];
+    end
+  end
+
+  // Write RANGE
+  olt_clock_gate u_range_gate (
+    .clk         (clk_line),
+    .enable      (range_write | ~rst_line_n),
+    .test_enable (scan_en),
+    .gclk        (range_clk)
+  );
+
+  always_ff @(posedge range_clk or negedge rst_line_n) begin
+    if (!rst_line_n) begin
       range_node_value <= '0;
       range_channel_value <= '0;
-    end else if (register_write & global_access) begin
-      case (access_address[3:0])
-        4'h1: begin
-          channel_enable <= access_data[CHANNELS-1:0];
-          sched_enable <= access_data[8 +: CHANNELS];
-          trigger_mask <= access_data[16 +: CHANNELS];
-        end
-        4'h2: begin
-          rtt <= access_data[9:0];
-        end
-        4'h3: begin
-          lock_count <= access_data[6:0];
-        end
-        4'h4: begin
-          range_node_value <= access_data[5:0];
-          range_channel_value <= access_data[10:8];
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      range_node_value <= access_data[5:0];
+      range_channel_value <= access_data[10:8];
     end
   end
 
   // Request a ranging grant
-  assign range_request = register_write & global_access & (access_address[3:0] == 4'h4);
+  assign range_request = range_write;
   assign range_channel = access_data[10:8];
   assign range_node = access_data[5:0];
 
@@ -338,6 +418,8 @@ module olt_regs #(
     logic [3:0]  worst_lock;
     logic        lock_failed;
     logic [3:0]  cycle;
+    logic        lock_load;
+    logic        lock_clk;
 
     assign increment[0] = {1'b0, burst_found[ch]};
     assign increment[1] = code_errors[2*ch +: 2];
@@ -348,13 +430,22 @@ module olt_regs #(
     assign increment[6] = {1'b0, unsolicited[ch]};
 
     // Saturate each counter, clear first
+    // A counter's clock runs only on a clear or an event, the only edges that change it.
     for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
       logic [11:0] count;
       logic [12:0] sum;
+      logic        counter_clk;
 
       assign sum = {1'b0, count} + {11'd0, increment[index]};
 
-      always_ff @(posedge clk_line or negedge rst_line_n) begin
+      olt_clock_gate u_gate (
+        .clk         (clk_line),
+        .enable      (status_clear[ch] | (|increment[index]) | ~rst_line_n),
+        .test_enable (scan_en),
+        .gclk        (counter_clk)
+      );
+
+      always_ff @(posedge counter_clk or negedge rst_line_n) begin
         if (!rst_line_n) begin
           count <= '0;
         end else if (status_clear[ch]) begin
@@ -371,24 +462,38 @@ module olt_regs #(
 
     // Track lock cycles
     assign cycle = lock_cycle[4*ch +: 4];
+    assign lock_load = status_clear[ch] | (lock_valid[ch] & lock_ok[ch]);
 
-    always_ff @(posedge clk_line or negedge rst_line_n) begin
+    olt_clock_gate u_lock_gate (
+      .clk         (clk_line),
+      .enable      (lock_load | ~rst_line_n),
+      .test_enable (scan_en),
+      .gclk        (lock_clk)
+    );
+
+    always_ff @(posedge lock_clk or negedge rst_line_n) begin
       if (!rst_line_n) begin
         last_lock <= '0;
         worst_lock <= '0;
-        lock_failed <= 1'b0;
       end else if (status_clear[ch]) begin
         last_lock <= '0;
         worst_lock <= '0;
-        lock_failed <= 1'b0;
-      end else if (lock_valid[ch] & lock_ok[ch]) begin
+      end else begin
         last_lock <= cycle;
         if (cycle > worst_lock) begin
           worst_lock <= cycle;
         end
+      end
+    end
+
+    // Note a failed lock
+    always_ff @(posedge clk_line or negedge rst_line_n) begin
+      if (!rst_line_n) begin
+        lock_failed <= 1'b0;
+      end else if (status_clear[ch]) begin
         lock_failed <= 1'b0;
       end else if (lock_valid[ch]) begin
-        lock_failed <= 1'b1;
+        lock_failed <= ~lock_ok[ch];
       end
     end
 

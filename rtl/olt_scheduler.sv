@@ -5,6 +5,7 @@ module olt_scheduler #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [CHANNELS-1:0]     sched_enable,
   input  logic                    map_write,
   input  logic [2:0]              map_channel,
@@ -73,6 +74,7 @@ module olt_scheduler #(
   logic                    range_valid;
   logic [2:0]              range_target_channel;
   logic [5:0]              range_target_node;
+  logic                    range_clk;
 
   logic [CHANNEL_BITS-1:0] serve_channel;
   logic [CHANNELS-1:0]     serve_select;
@@ -103,18 +105,27 @@ module olt_scheduler #(
   logic [5:0]              pick_node;
 
   // Write the node maps
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      node_map <= '0;
-    end else begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (map_write && (32'(map_channel) == channel)) begin
-          if (map_high) begin
-            node_map[64*channel+32 +: 32] <= map_wdata;
-          end else begin
-            node_map[64*channel +: 32] <= map_wdata;
-          end
-        end
+  // Each half map has its own gate, enabled by the write strobe of that half. The gate is also
+  // open during reset, so that the reset value is loaded at a clock edge too. A simulation that
+  // starts in reset sees no reset edge.
+  for (genvar half = 0; half < 2*CHANNELS; half++) begin : g_map
+    logic map_load;
+    logic map_clk;
+
+    assign map_load = map_write && (32'(map_channel) == half / 2) && (32'(map_high) == half % 2);
+
+    olt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (map_load | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (map_clk)
+    );
+
+    always_ff @(posedge map_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        node_map[32*half +: 32] <= '0;
+      end else begin
+        node_map[32*half +: 32] <= map_wdata;
       end
     end
   end
@@ -131,11 +142,16 @@ module olt_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (range_request) begin
-      range_target_channel <= range_channel;
-      range_target_node <= range_node;
-    end
+  olt_clock_gate u_range_gate (
+    .clk         (clk),
+    .enable      (range_request),
+    .test_enable (scan_en),
+    .gclk        (range_clk)
+  );
+
+  always_ff @(posedge range_clk) begin
+    range_target_channel <= range_channel;
+    range_target_node <= range_node;
   end
 
   assign range_pending = range_valid;
@@ -243,6 +259,7 @@ module olt_scheduler #(
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_mailbox
     logic       picked;
     logic [7:0] slot_word;
+    logic       slot_clk;
 
     assign picked = pick_valid && (32'(pick_channel) == channel);
     assign slot_word = slot_rdata[32*channel +: 8];
@@ -280,9 +297,18 @@ module olt_scheduler #(
         grant_node[6*channel +: 6] <= pick_node;
         grant_kind[channel] <= pick_kind;
       end
-      if (data_wait[channel]) begin
-        grant_slot[8*channel +: 8] <= (slot_word[7:5] == 3'd0) ? 8'd32 : slot_word;
-      end
+    end
+
+    // Load the slot length once per grant
+    olt_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (data_wait[channel]),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      grant_slot[8*channel +: 8] <= (slot_word[7:5] == 3'd0) ? 8'd32 : slot_word;
     end
 
     assign grant_valid[channel] = mailbox_valid[channel] && sched_enable[channel];
