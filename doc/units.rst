@@ -147,6 +147,7 @@ olt_scheduler
    module olt_scheduler #(parameter int CHANNELS = 4) (
      input  logic                    clk,
      input  logic                    rst_n,
+     input  logic                    scan_en,
      input  logic [CHANNELS-1:0]     sched_enable,
      input  logic                    map_write,
      input  logic [2:0]              map_channel,
@@ -168,6 +169,36 @@ olt_scheduler
      input  logic [32*CHANNELS-1:0]  slot_rdata);
 
 The scheduler holds each channel's 64-bit node map, written 32 bits at a time by the register unit, and a round-robin position per channel. It serves one channel per cycle in turn. For a channel whose mailbox is empty and whose scheduler enable is set, it picks the node (a pending ranging request for that channel first), reads the node's SLOT word through the node RAM port, and fills the mailbox. The search over 64 nodes is split over as many cycles as timing needs, because the mailbox has a whole slot to refill.
+
+From release 2.0 three kinds of register bank in the scheduler are clocked through their own ``olt_clock_gate``, with ``scan_en`` as test enable. Each gate is enabled by the bank's load condition, so every flop loads at exactly the edges at which it loaded before, and the flops behind it are plain flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - bank
+     - flops
+     - enable
+     - expected duty
+   * - ``g_map[N].u_gate``, N = 0 to 7
+     - ``node_map[32*N +: 32]``, half ``N % 2`` of channel ``N / 2``
+     - 32 each
+     - ``map_write`` for that channel and half, or the reset
+     - a few edges at configuration, then none
+   * - ``u_range_gate``
+     - ``range_target_channel``, ``range_target_node``
+     - 9
+     - ``range_request``
+     - one edge per RANGE write
+   * - ``g_mailbox[N].u_slot_gate``, N = 0 to 3
+     - ``grant_slot`` of channel N
+     - 8 each
+     - ``data_wait[N]``
+     - one edge per grant, at most one in 32 cycles
+
+A gate whose bank has a reset is also enabled while ``rst_n`` is low. The reset is still asynchronous, and the extra edges only load the reset value again, which a simulation that starts with the reset already low needs because it sees no reset edge.
+
+The other registers stay on ``clk``. The pick register (``pick_channel``, ``pick_kind``, ``pick_group`` and ``pick_slice``, 14 flops) loads on ``serve_go``, which is the served channel's 64-bit map selected and reduced, too long a cone for a gate's enable. ``grant_node`` with ``grant_kind`` (7 flops a channel) and ``round_robin_start`` (6 flops a channel) are below the eight flops of a gated bank. ``serve_channel``, ``range_valid``, ``pick_valid`` and the mailbox flags are single bits or load at almost every edge.
 
 olt_aligner
 -----------
@@ -383,6 +414,7 @@ olt_regs
      input  logic                    rst_reg_n,
      input  logic                    clk_line,
      input  logic                    rst_line_n,
+     input  logic                    scan_en,
      input  logic                    reg_req,
      input  logic                    reg_write,
      input  logic [11:0]             reg_addr,
@@ -422,6 +454,76 @@ olt_regs
 On ``clk_reg`` the unit holds the request flop, the holding flops of direction, address and write data (45 flops without reset), the acknowledge synchronizer, the read data capture register and ``reg_ack``. The request flop is cleared by ``rst_reg_n`` and by a low ``reg_req``, and it is set from ``reg_req`` only while it, ``reg_ack`` and the synchronized acknowledge are all low. The holding flops load at that same edge, so they change only while the line side is idle. The acknowledge synchronizer resets to 1, so after a register reset no request is taken until the line side has shown its acknowledge low. The request flop, not the pin, crosses into the line domain. The line side starts an access when the synchronized request is high, its sequencer is idle and its acknowledge is low, and it then captures direction, address and write data from the holding flops. If the synchronized request falls during an access, which a register reset causes, the access is marked withdrawn. It still completes, but it raises no acknowledge, and the next access starts only after it, so an old access never acknowledges a new request. Because ``rst_reg_n`` is released through a synchronizer, the request flop stays low for at least one ``clk_reg`` cycle after any reset pulse, long enough for the line side to see it fall. Configuration, status counters and the access sequencer live in the line domain. Status inputs are one-cycle pulses from the channels, ``code_errors`` a count of 0 to 2.
 
 A CONTROL write loads ``channel_enable``, ``sched_enable`` and, from release 1.1, ``trigger_mask`` at the edge that ends the access's decode cycle, the same edge at which the line acknowledge rises. The three fields are cleared or set by the line reset like the rest of the configuration (``channel_enable`` set, the others clear), and a CONTROL read returns the trigger mask from bit 16, the scheduler enables from bit 8 and the channel enables from bit 0, with zeros between. The four ``trigger_mask`` flops are the only flops that release 1.1 adds.
+
+From release 2.0 the unit's configuration, status and transfer registers are clocked through ``olt_clock_gate`` instances with ``scan_en`` as test enable, each gate on the clock of its bank's domain and enabled by the bank's load condition. Every flop loads at exactly the edges at which it loaded before, and the flops behind a gate are plain flops. A gate whose bank has a reset is also enabled while that domain's reset is low, for the reason given for the scheduler's node maps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - bank
+     - flops
+     - enable
+     - expected duty
+   * - ``u_held_gate``
+     - ``clk_reg``
+     - ``held_write``, ``held_address``, ``held_data``
+     - 45
+     - ``request_load``
+     - one edge per access
+   * - ``u_read_gate``
+     - ``clk_reg``
+     - ``reg_rdata``
+     - 32
+     - ``read_capture``, or ``rst_reg_n`` low
+     - one edge per read
+   * - ``u_access_gate``
+     - ``clk_line``
+     - ``access_write``, ``access_address``
+     - 13
+     - ``access_start``, or ``rst_line_n`` low
+     - one edge per access
+   * - ``u_data_gate``
+     - ``clk_line``
+     - ``access_data``
+     - 32
+     - ``access_start``, a read in DECODE, or NODE_DATA
+     - one edge per write, two per read
+   * - ``u_control_gate``
+     - ``clk_line``
+     - ``channel_enable``, ``sched_enable``, ``trigger_mask``
+     - 12
+     - CONTROL write, or ``rst_line_n`` low
+     - one edge per CONTROL write
+   * - ``u_rtt_gate``
+     - ``clk_line``
+     - ``rtt``
+     - 10
+     - RTT write, or ``rst_line_n`` low
+     - one edge per RTT write
+   * - ``u_range_gate``
+     - ``clk_line``
+     - ``range_node_value``, ``range_channel_value``
+     - 9
+     - RANGE write, or ``rst_line_n`` low
+     - one edge per RANGE write
+   * - ``g_status[C].g_counter[I].u_gate``, 28 gates
+     - ``clk_line``
+     - status counter I of channel C
+     - 12 each
+     - the channel's status clear, a nonzero increment, or ``rst_line_n`` low
+     - one edge per event, about one per burst for the burst counter and none for an error counter on a clean line
+   * - ``g_status[C].u_lock_gate``
+     - ``clk_line``
+     - ``last_lock``, ``worst_lock`` of channel C
+     - 8 each
+     - the channel's status clear, ``lock_valid`` with ``lock_ok``, or ``rst_line_n`` low
+     - one edge per locked burst
+
+The qualified crossings keep their structure. ``access_write``, ``access_address`` and ``access_data`` load the holding flops only under ``access_start``, which follows from the synchronized request, and ``reg_rdata`` loads ``access_data`` only under ``read_capture``, which follows from the synchronized acknowledge. The qualifier now sits in the gate's enable instead of a load multiplexer. The synchronizers ``u_request_sync`` and ``u_acknowledge_sync`` are not gated.
+
+The other registers stay on their free clock. ``lock_count`` (7 flops) is below the eight flops of a gated bank, and so is each channel's ``lock_failed``. The request flop, ``reg_ack``, the sequencer state, ``withdrawn``, ``line_ack`` and ``node_req`` are a few flops each.
 
 olt_channel and euraquilo_olt
 -----------------------------
