@@ -34,9 +34,9 @@ module olt_payload (
   logic [9:0]            commit_pointer;
   logic [QUEUE_BITS:0]   queue_fill;
   logic [QUEUE_BITS:0]   queue_close;
-  logic [5:0]            queue_tag [QUEUE_DEPTH];
-  logic [8:0]            queue_end [QUEUE_DEPTH];
-  logic                  queue_half [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][5:0] queue_tag;
+  logic [QUEUE_DEPTH-1:0][8:0] queue_end;
+  logic [QUEUE_DEPTH-1:0]      queue_half;
   logic                  buffer_full;
   logic                  queue_full;
   logic                  burst_start;

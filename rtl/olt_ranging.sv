@@ -42,9 +42,9 @@ module olt_ranging (
   localparam int RECORD_DEPTH = 17;
   localparam logic [4:0] LAST_PLACE = 5'(RECORD_DEPTH - 1);
 
-  logic [5:0]  record_node [0:RECORD_DEPTH-1];
-  logic        record_kind [0:RECORD_DEPTH-1];
-  logic [11:0] record_expected [0:RECORD_DEPTH-1];
+  logic [RECORD_DEPTH-1:0][5:0]  record_node;
+  logic [RECORD_DEPTH-1:0]       record_kind;
+  logic [RECORD_DEPTH-1:0][11:0] record_expected;
   logic [11:0] push_expected;
   logic [4:0]  write_pointer;
   logic [4:0]  read_pointer;
