@@ -9,6 +9,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The outside then sees one buffer's pin and load at each port.
 buffer_ports -inputs -outputs
 
+# Keep the port buffers through repair
+# Repair may rebuild the logic behind a port and take its buffer into the cone, which leaves
+# the port on logic (the reset bypass behind rst_reg_n, run trial-1). The global route stage
+# frees these nets again before antenna repair.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set kept_port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    $net setDoNotTouch 1
+    incr kept_port_nets
+}
+puts "port buffers: $kept_port_nets port nets kept through repair"
+
 # Repair slew, load and fanout, which builds the scan enable tree
 estimate_parasitics -placement
 set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]

@@ -36,6 +36,7 @@ estimate_parasitics -placement
 report_stage "tree built"
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement

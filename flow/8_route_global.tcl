@@ -21,8 +21,17 @@ report_stage "global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
+# Hold buffers can land before a port's load, so slew and load are repaired once more
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+
+# Free the port nets for the antenna diodes
+foreach bterm [$block getBTerms] {
+    if {[set net [$bterm getNet]] ne "NULL"} {
+        $net setDoNotTouch 0
+    }
+}
 
 # Repair antennas with diodes, keeping a margin below the ratios
 repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_ratio_margin
