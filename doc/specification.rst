@@ -1,7 +1,7 @@
 Specification
 =============
 
-euraquilo-olt is the line terminal of a timing passive optical network. It drives four PON trees, each shared in time slots by up to 64 front-end nodes. Downstream, every channel sends one 32-bit line word per line clock cycle, carrying a trigger command and a control field that holds frame headers, slot grants and a CRC. Upstream, every channel receives the nodes' oversampled 8b10b bursts, aligns and decodes them, time-stamps each burst against the grant that asked for it, tracks each node's offset and drift, and hands the payload to a readout link. A shared scheduler grants slots round-robin across the registered nodes, and a request/acknowledge register port gives access to configuration, status and node state. From release 1.1, a trigger mask per channel lets a tree under commissioning or maintenance keep its grants, ranging and upstream traffic while it receives no trigger commands. Release 1.2 corrects the channel enable, so that a burst already under way when a channel is enabled again is always ignored. Release 1.3 gates the SRAM clocks to save power and changes nothing at the ports.
+euraquilo-olt is the line terminal of a timing passive optical network. It drives four PON trees, each shared in time slots by up to 64 front-end nodes. Downstream, every channel sends one 32-bit line word per line clock cycle, carrying a trigger command and a control field that holds frame headers, slot grants and a CRC. Upstream, every channel receives the nodes' oversampled 8b10b bursts, aligns and decodes them, time-stamps each burst against the grant that asked for it, tracks each node's offset and drift, and hands the payload to a readout link. A shared scheduler grants slots round-robin across the registered nodes, and a request/acknowledge register port gives access to configuration, status and node state. From release 1.1, a trigger mask per channel lets a tree under commissioning or maintenance keep its grants, ranging and upstream traffic while it receives no trigger commands. Release 1.2 corrects the channel enable, so that a burst already under way when a channel is enabled again is always ignored. Release 1.3 gates the SRAM clocks to save power and changes nothing at the ports. Release 2.0 is the block's next base revision. It merges those three changes into the RTL, gates the clocks of the register banks to save more power, adds spare cells for fixes in metal alone, and is laid out again from synthesis, with nothing changed at the ports.
 
 The block closes on sky130_fd_sc_hd. The same RTL also synthesizes on IHP SG13G2 as a reference netlist, and the only kit-specific code is in the memory and clock gate wrappers. You will find what is seen at the ports and registers in the Interface, and each unit's ports and pipeline stages in Units.
 
@@ -23,7 +23,7 @@ The block has two clocks. Their frequencies are given with the ports in the Inte
      - register clock, asynchronous to ``clk_line``
      - the register port's request, acknowledge and read data flops only
 
-The crossing clock is the PLL's reference and never enters the block. The trigger source runs on ``clk_line``, so no port is on a divided clock. Inside each channel two clock gates derive ``clk_upstream`` and ``clk_arith`` from ``clk_line``, as Units describes under Clocks inside a channel.
+The crossing clock is the PLL's reference and never enters the block. The trigger source runs on ``clk_line``, so no port is on a divided clock. Inside each channel two clock gates derive ``clk_upstream`` and ``clk_arith`` from ``clk_line``, as Units describes under Clocks inside a channel. From release 1.3 the SRAM port clocks, and from release 2.0 the register banks, are gated from the clock of their domain as well (see Test and clock gating).
 
 .. list-table::
    :header-rows: 1
@@ -119,9 +119,40 @@ The sky130 macros drive read data after the falling edge of their clock. Every w
 Test and clock gating
 ---------------------
 
-The block is full scan. Every flip-flop becomes a scan flip-flop, and the flops are stitched by placement into 8 chains of at most 1,020 flops each. Seven chains hold the ``clk_line`` flops and one holds the ``clk_reg`` flops, so no chain crosses a clock domain. The chain length was 1,000 until the grant record grew to 17 entries after RTL freeze, and the line chains were lengthened rather than the record cut. No chain ends on a synchronizer's first stage, so that no output pin is driven from a flop that can go metastable. The SRAM macros are outside the chains, and their wrapper registers are scanned like any other flop.
+The block is full scan. Every flip-flop of the logic becomes a scan flip-flop, and the flops are stitched by placement into 8 chains of at most 1,020 flops each. Seven chains hold the ``clk_line`` flops and one holds the ``clk_reg`` flops, so no chain crosses a clock domain. The chain length was 1,000 until the grant record grew to 17 entries after RTL freeze, and the line chains were lengthened rather than the record cut. No chain ends on a synchronizer's first stage, so that no output pin is driven from a flop that can go metastable. The SRAM macros are outside the chains, and their wrapper registers are scanned like any other flop. From release 2.0 the spare flops also stand outside the chains (see Release 2.0, Spare cells).
 
-Each channel has two clock gates, ``u_upstream_gate`` and ``u_ranging_gate``, both instances of ``olt_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``). What each gate covers, what enables it and which registers stay on the free clock is given in Units under Clocks inside a channel. The gates' test enable is ``scan_en``, so every gated flop shifts. From release 1.3 the SRAM wrappers of each channel hold three more gates, one for each used SRAM port clock, with the same test enable (see Release 1.3). In ``test_mode`` the two reset synchronizers pass their reset input straight through, and the tester controls reset directly. The scan ports stand in the RTL with ``scan_out`` tied low and are connected to the chains at layout.
+Every clock gate of the logic is an instance of ``olt_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``), and its test enable is ``scan_en``, so every gated flop shifts. Release 2.0 has 208 gates in three groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - count
+     - clock
+     - from release
+   * - channel gates ``u_upstream_gate`` and ``u_ranging_gate``
+     - 2 per channel, 8
+     - ``clk_upstream`` and ``clk_arith`` of each channel
+     - 1.0
+   * - SRAM port gates ``u_write_gate``, ``u_read_gate`` and ``u_port_gate``
+     - 3 per channel, 12
+     - each used SRAM port clock
+     - 1.3
+   * - register bank gates in the ranging, payload and register units and the scheduler
+     - 188
+     - each gated bank of eight or more flops
+     - 2.0
+
+What each channel gate covers and enables, and which registers stay on the free clock, is given in Units under Clocks inside a channel. The SRAM port gates are described under Release 1.3 and the bank gates under Release 2.0, Register bank clock gating. Every gate is timed as a clock gating check at ss and ff, is listed in the clock gating report and is proven by equivalence as an enable.
+
+The gates are written in the RTL through ``olt_clock_gate``, and synthesis infers none. This was chosen for the whole block for four reasons:
+
+- The test enable is wired to ``scan_en`` in the source, so it needs no tool setting, and the RTL, both netlists and the scan shift check all see the same connection.
+- One RTL tree gives the same gates on both kits, with the kit's cell only in the wrapper, so the IHP reference has exactly the gates of the sky130 block.
+- Every gate has a stable instance name, which the clock gating report, the timing reports and a [frozen] exception of a later ECO can name from one synthesis to the next.
+- The banks are chosen by the design's rules (at least eight flops under one enable that is a register or a short cone), not by the synthesis tool's cost, so every gate's enable path is known to stay well inside the cycle.
+
+In the register unit and the scheduler, a bank gate whose flops have an asynchronous reset is also enabled while the reset of its domain is asserted, as Release 2.0 describes under Register bank clock gating. The spare clock gates are not part of the logic, and their test enable is tied low until an ECO takes one. In ``test_mode`` the two reset synchronizers pass their reset input straight through, and the tester controls reset directly. The scan ports stand in the RTL with ``scan_out`` tied low and are connected to the chains at layout.
 
 Floorplan
 ---------
@@ -137,7 +168,7 @@ The outline is a 5:4 rectangle with a square keep-out for the line PLL in its so
 
 That estimate takes the core as the whole outline. Up to RTL freeze the floorplan stage instead solved for the die width with the core margins and the keep-out's overlap with the core included, placed the macros, measured the utilization and corrected the width once, so that the measured start utilization was 45%. The formula at the planned cell area of 0.43 mm2 gave 2,104 x 1,683 um with a 595 um keep-out, and the macros alone (1.90 mm2) took 54% of it. At the measured 0.327 mm2 of scan-inserted cells (synth-1) the formula would give 2,026 x 1,621 um with a 573 um keep-out, which measured 48.8% full. The measured sizing gives 2,048.38 x 1,640.16 um with a 579.63 um keep-out, a placeable area of 0.726 mm2 and a start utilization of 45.02% (run route-1). The eight macros take 57% of that outline.
 
-The outline is fixed at RTL freeze from the measured cell area and then joins the specification's limits. At RTL freeze the scan-inserted cell area was 326,760 um2, the start utilization 45.02%, and the outline 2,048.38 x 1,640.16 um with a 579.63 um keep-out. Since then the floorplan stage keeps that outline and only reports the die its solution would give for the present cell area. The start utilization therefore moves with later RTL changes, and the floorplan stage and the floorplan check hold it within one point of 45% (about 7,300 um2 of cells), beyond which the outline would have to be revisited. Where a region overfills after that, logic moves to another region and the outline does not grow.
+The outline is fixed at RTL freeze from the measured cell area and then joins the specification's limits. At RTL freeze the scan-inserted cell area was 326,760 um2, the start utilization 45.02%, and the outline 2,048.38 x 1,640.16 um with a 579.63 um keep-out. Since then the floorplan stage keeps that outline and only reports the die its solution would give for the present cell area. The start utilization therefore moves with later RTL changes, and the layout flow and the floorplan check hold it within one point of 45% (about 7,300 um2 of cells), beyond which the outline would have to be revisited. From release 2.0 the spare cells count in it, so the floorplan stage only reports the figure without them and the spare stage judges it with them (see Release 2.0, Start utilization). Where a region overfills after that, logic moves to another region and the outline does not grow.
 
 Arrangement
 ~~~~~~~~~~~
@@ -206,6 +237,8 @@ Channels between macros are 60 um where logic stands in them and 40 um where onl
 
 The band's own density must stay at or under 60% after repair (review finding R9). With the framers added it measured 54.9% at placement, and the fenced slices 56.5 to 57.3% (run place-2).
 
+From release 2.0 clusters of spare cells are placed fixed in the rows before any logic, as Release 2.0 describes under Spare cells.
+
 Pins
 ~~~~
 
@@ -234,43 +267,6 @@ Layers
 ~~~~~~
 
 Signals route on met1 to met4, and met4 also carries the grid's vertical straps. Met5 holds only the grid's horizontal straps.
-
-Spare cells
-~~~~~~~~~~~
-
-From release 2.0 the block holds clusters of spare cells, so that a fix after tape-out can be made in metal alone. A layout stage between the scan swap and global placement takes the rows that remain once the macros with their halos and the keep-out are cut out, and sets the clusters so that every point of every row's centre line, where the centres of cells lie, is within 150 um of a cluster's centre, measured as a Manhattan distance. The channels between macros that hold no rows need no cluster of their own, because no cell can stand in them. The clusters are placed fixed before any logic, as cells of the start utilization.
-
-Each cluster holds the logic that the ECOs of releases 1.1 to 1.3 needed and that a metal fix commonly takes. Two-input gates and inverters made the trigger mask and the channel enable fix, the SRAM clock gating took a clock gate and a late flag flop for each port, and a strong buffer carries a new net across the 150 um reach. Every cell has drive strength 1, or 2 where that costs no area.
-
-.. list-table::
-   :header-rows: 1
-
-   * - kind
-     - cell
-     - per cluster
-   * - ``nand2``, ``nor2``, ``and2``, ``xor2``
-     - ``nand2_1``, ``nor2_1``, ``and2_1``, ``xor2_1``
-     - 1 each
-   * - ``or2``, ``mux2``
-     - ``or2_2``, ``mux2_2``
-     - 1 each
-   * - ``inv``
-     - ``inv_2``
-     - 2
-   * - ``buf``
-     - ``buf_8``
-     - 1
-   * - ``flop``
-     - ``sdfrtp_1``, scan flop with reset
-     - 1
-   * - ``icg``
-     - ``sdlclkp_1``, clock gate
-     - 1
-   * - ``tie``
-     - ``conb_1``
-     - 1
-
-A cluster takes 116.36 um2. Every input of a spare is tied to the ``LO`` output of its cluster's own tie cell and every output is left open. The flop is therefore held in reset with its clock low, so its output is a known constant from power-up and it stands outside the scan chains. The cells are named ``spare_<cluster>_<kind>_<n>``, so that an ECO script and the sign-off command's exceptions find them by name. On the merged release 1.3 netlist, before register bank gating, the cover needed 57 clusters, 6,633 um2 or 1.94% of the cell area, and the spares raised the start utilization from 46.11% to 47.03% (run spares-1). ``make spare-report`` lists the clusters and measures, on the placed or routed layout, the largest distance from a logic cell to the nearest cluster and to the nearest spare of each kind. It fails when a logic cell lies more than 150 um from every cluster, or when a spare has lost its place, its cell or its tie.
 
 Power
 -----
@@ -387,7 +383,7 @@ The trial synthesis ``synth-2`` measured both counts on the present RTL, with th
 
 The stacking bound follows from the macros' orientation and heights. Macros keep N, FN, S or FS orientation, because a turned SRAM's met3 and met4 pins and ring would run against each layer's routing direction, and its met4 ring would lie parallel to the met5 straps. East of the keep-out a column of macros stands on the south band, taken here at the plan's 180 um (the floorplan's band is 195 um), and over the keep-out a column stands on the keep-out. With 40 um between neighbours, a column of space ``S`` holds ``floor((S + 40) / (h + 40))`` macros of height ``h``, counted with the lower node-state macro (397.5 um). At five channels the 1,632 um above the band hold three macros, and the 1,174 um over the keep-out hold two. The macros therefore stand in three rows, two across the core (2,270.56 um each) and one east of the keep-out (1,633.29 um), 6,174 um in all. A row of ``n`` macros flush with both core edges needs their widths and ``n - 1`` channels, so the five payload macros (683.1 um wide) and five node-state macros (479.78 um) need 5,814 um plus seven channels, 6,094 um. The lowest row must also leave the corridor that joins the band to the logic over the keep-out, 214.57 um wide in the four-channel floorplan. That leaves the five-channel outline 135 um short, before any pin channel, so no arrangement of ten macros fits it. At four channels the same count leaves 462 um spare, and the arrangement under Floorplan placed and routed. ``make size-channels`` repeats both syntheses and this count.
 
-After RTL freeze the readout's half-word flag, the register port's holding flops and the 17-entry grant record were added. Run route-6 measured 23,277 logic cells and 7,099 registers after layout, of which 7,016 are line flops in the seven line chains (1,002 or 1,003 each) and 83 register clock flops in the eighth. On the frozen outline the start utilization is now 46.00% (333,880 um2 of scan-inserted cells in 725,867 um2 of placeable area). That is at the edge of the one-point tolerance, so about 20 um2 of cells remain before a further RTL change would have to be weighed against the outline, which is a locked limit, with the block owner.
+After RTL freeze the readout's half-word flag, the register port's holding flops and the 17-entry grant record were added. Run route-6 measured 23,277 logic cells and 7,099 registers after layout, of which 7,016 are line flops in the seven line chains (1,002 or 1,003 each) and 83 register clock flops in the eighth. On the frozen outline the start utilization of releases 1.0 to 1.3 is 46.00% (333,880 um2 of scan-inserted cells in 725,867 um2 of placeable area). That is at the edge of the one-point tolerance, so about 20 um2 of cells remained before a further RTL change would have had to be weighed against the outline, which is a locked limit, with the block owner. Release 2.0 brings the start to 44.15% with its spare cells, as Release 2.0 derives under Start utilization.
 
 Timing
 ------
@@ -492,7 +488,7 @@ The reference model predicts every line word, readout word, node state update an
      - bursts with the shortest preamble
      - lock and delimiter found on every burst
 
-In every run, each register access outside a line reset is held to the acknowledge bound of the Interface (Register port, Handshake). Six deliberate RTL faults, one for each rule of the second review's cases, are planted in a copy of the project at sign-off, and each must make its run fail. The testbench cannot tell a design that drops a node write cut by a register reset from one that completes it, because the Interface allows both outcomes for that one transfer.
+In every run, each register access outside a line reset is held to the acknowledge bound of the Interface (Register port, Handshake). Eight deliberate RTL faults, for the cases that the second review and the later reviews of the plan worked through, are planted in a copy of the project at sign-off, and each must make its run fail. Release 2.0 adds the faults of later releases (see Verification of release 2.0). The testbench cannot tell a design that drops a node write cut by a register reset from one that completes it, because the Interface allows both outcomes for that one transfer.
 
 The workload run prints these figures:
 
@@ -552,7 +548,7 @@ Release 1.1 has two sign-off configurations of its own, one for the sky130 ECO a
 
 The ECO configuration holds the final layout to the routed 1.0 database. These must be unchanged: the outline, the pins and their order, the ports, the position of every cell of the 1.0 database, and the clock tree apart from the new sinks. Its own targets allow no moved cell and bound the cells added, the cells removed and the nets rerouted. The bounds come from the trial ECO run eco-1 with a margin, because the rerouted nets include nets that no synthesis sees (the clock leaf, line reset and ``scan_en`` nets that gain sinks, the restitched chain nets and the neighbours that the router moves), and the added cells include repair and hold buffers (review finding E4).
 
-``make signoff`` builds and signs off release 1.0 and its IHP reference first, then the ECO and the 1.1 IHP reference. The release run is recorded as release-1.1.
+In the release 1.1 commit, ``make signoff`` builds and signs off release 1.0 and its IHP reference first, then the ECO and the 1.1 IHP reference. The release run is recorded as release-1.1.
 
 Verification of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,7 +593,7 @@ Release 1.2 has two sign-off configurations of its own, one for the sky130 ECO a
 
 The ECO configuration holds the final layout to the routed 1.1 database. The outline, the pins and their order, the ports, the position of every cell of the 1.1 database and the clock tree must be unchanged, with no exception, because the fix adds no flop and changes no clock net. Its own targets come from a trial ECO run with the margin of release 1.1, and allow no cell moved, removed or resized.
 
-``make signoff`` rebuilds and signs off releases 1.0, 1.1 and 1.2 in that order, each with its IHP reference, and runs the sign-off command under the release bars on the configuration of release 1.2.
+In the release 1.2 commit, ``make signoff`` rebuilds and signs off releases 1.0, 1.1 and 1.2 in that order, each with its IHP reference, and runs the sign-off command under the release bars on the configuration of release 1.2.
 
 Verification of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -761,7 +757,7 @@ Trial run eco-5 signed off the first complete 1.3 layout. It passed 28 checks, w
 
 Run eco-6, with those fixes, signed off the 1.3 configuration with 31 checks passed and recorded its figures: setup slack +0.654 ns, hold slack +0.097 ns, 0.536% of static drop, 401 cells added, the 8 leaf buffers removed, none resized or moved, and 1,047 nets rerouted.
 
-``make signoff`` rebuilds and signs off releases 1.0, 1.1, 1.2 and 1.3 in that order, each with its IHP reference, and runs each ECO configuration under the release bars. ``make handoff`` builds the views of release 1.3.
+In the release 1.3 commit, ``make signoff`` rebuilds and signs off releases 1.0, 1.1, 1.2 and 1.3 in that order, each with its IHP reference, and runs each ECO configuration under the release bars, and ``make handoff`` builds the views of release 1.3. From release 2.0 the main line runs them through ``make rebuild-1.3`` (see Release 2.0, Releases 1.0 to 1.3).
 
 Verification of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -801,3 +797,217 @@ Run eco-6 gives 120.17 mW on the workload, under the goal of 122 mW, as trial ru
      - 120.173
 
 The SRAMs' Liberty power came out at the 3.535 mW that power-1 estimated for the gated clocks, and the new gates, flags and repair cells changed the other groups by less than 0.1 mW. Static IR drop is nearly unchanged, because the limits count each SRAM at 5 mA whatever its clock does.
+
+Release 2.0
+-----------
+
+Release 1.3 (commit fdfa028) is signed off and handed off. Its three ECOs stand as patches on the release 1.0 tree, and the block holds no spare cell, so a fix after tape-out could not be made in metal alone. Release 2.0 is the block's next base revision. The ECOs are merged into the RTL, the clock power of the flip-flops is recovered by gating register banks, spare cells are placed for metal-only fixes, and the block is laid out again from synthesis and signed off on the same limits. It is a drop-in replacement for release 1.3. The ports, the pin shapes and positions, the outline and the keep-out are those of release 1.3, and so are the registers, cycle counts and testbench figures.
+
+Merged RTL
+~~~~~~~~~~
+
+The RTL takes the patches of releases 1.1, 1.2 and 1.3, and the testbench and model take the two testbench patches, applied without fuzz in the order of the release 1.3 build (the trigger mask testbench and RTL, the enable fix RTL and testbench, and the SRAM clock gating RTL). Compared with the 1.3 patched copy that signed off, the RTL, testbench and model differ only in the three file lists, whose paths the copy rule rewrote. ``eco/`` holds no patch until the next ECO. The testbench and model are the 1.2 testbench that release 1.3 also ran, byte for byte, and they stay unchanged and locked for release 2.0, because this release changes power and layout and nothing that the testbench can see. The locked limits of release 1.0 stand, with one goal added, at most 110 mW on the workload (see Power of release 2.0).
+
+Register bank clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 a register that loads only under a condition is an enable flop, or a flop with a reset and a hold multiplexer, which takes the free clock at every edge and keeps its value on the edges without a load. At synthesis of the 1.0 RTL 3,016 of the 7,107 flops were enable flops, and the register unit's reset flops with a load condition came on top. In release 2.0 such a bank is clocked through its own ``olt_clock_gate``, enabled by the bank's load condition, with ``scan_en`` as test enable, and its flops become plain scan flops. Every flop loads at exactly the edges at which it loaded in release 1.3, so nothing changes at the ports.
+
+A bank is gated when these rules hold:
+
+- It holds at least eight flops under one enable.
+- Its enable is a register or a short cone of registers, so that the enable path stays well inside the cycle, because the gate's clock arrives 0.3 to 0.5 ns ahead of the flops' clock.
+- It does not load at almost every edge that it receives, where a gate would save nothing.
+
+The storage arrays are gated per entry. Each grant record entry opens at the push that writes it, and each descriptor entry at the close of the burst that uses it. The gates stand in the units, on the clock of their bank's domain. Units lists every gate with its bank, flops, enable and expected duty, and the table sums them.
+
+.. list-table:: Register bank gates of release 2.0
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - flops behind them
+     - enables
+     - expected duty
+   * - ``olt_ranging``, each channel
+     - 21 (84 in all)
+     - 420 (1,680)
+     - the push into each of the 17 grant record entries, the opening of an update, and the read steps of an update
+     - a record entry one edge in 544 or fewer, the others once or twice per update
+   * - ``olt_payload``, each channel
+     - 13 (52 in all)
+     - 158 (632)
+     - word allocation, word completion, commit, the close of a burst for each of the 8 descriptor entries, fetch and fetched data valid
+     - once per word, up to half the edges during a burst, and a descriptor entry once every eight bursts
+   * - ``olt_regs``
+     - 39
+     - 521
+     - request load and read capture on ``clk_reg``, access start and access data, the CONTROL, RTT and RANGE writes, and each status counter's and lock record's events and clear on ``clk_line``
+     - one edge per access, write or event
+   * - ``olt_scheduler``
+     - 13
+     - 297
+     - a node map write to each half map, a RANGE request, and each channel's wait for slot data
+     - a few edges at configuration, and one edge per grant
+   * - total
+     - 188
+     - 3,130
+     -
+     -
+
+Some banks stay on their free clock. The aligner's ``vote_margin`` holds only in preamble cycle 1 of a burst and loads at every other edge that it receives, and the framers' line word registers load at almost every edge, so a gate would save almost nothing. The payload unit's ``ro_data`` and ``ro_tag`` load on a condition that depends on the ``ro_ready`` input, not on registers alone, and they are the link's output registers. The scheduler's pick register loads on the served channel's 64-bit map reduced to one bit, a cone too long for a gate's enable. A descriptor entry's tag loads at another edge than the entry's end fields and stays with its enable on ``clk_upstream``. Every other bank with a load condition holds fewer than eight flops.
+
+In the register unit and the scheduler, every gated bank whose flops have an asynchronous reset also opens its gate while the reset of its domain is asserted (the synchronized ``rst_line_n`` or ``rst_reg_n``). The reset stays asynchronous, and the extra edges only load the reset value again. A simulator that starts with the reset already asserted sees no reset edge, so without these edges such a bank would never take its reset value there, and CONTROL would read back 0 in place of 0xf after reset (review finding B6). The ranging unit's gated banks have no reset. In the payload unit the fill, commit and read pointers keep their asynchronous reset, whose value is zero, and their gates have no reset term.
+
+Synthesis of the 2.0 RTL on sky130 gives 7,119 flops, as release 1.3 has, and 208 clock gates, 20 of them those of release 1.3 (4 upstream, 4 ranging and 12 SRAM port gates). The standard-cell area falls from 290,042 um2 before gating to 269,151 um2 (run trial-2). The IHP reference takes the same RTL and gets the same gates through its own ``olt_clock_gate``, as Kit changes describes.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 holds clusters of spare cells, so that a fix after tape-out can be made in metal alone. A layout stage between the scan swap and global placement takes the rows that remain once the macros with their halos and the keep-out are cut out, and sets the clusters so that every point of every row's centre line, where the centres of cells lie, is within 150 um of a cluster's centre, measured as a Manhattan distance. The channels between macros that hold no rows need no cluster of their own, because no cell can stand in them. The clusters are placed fixed before any logic, as cells of the start utilization.
+
+Each cluster holds the logic that the ECOs of releases 1.1 to 1.3 needed and that a metal fix commonly takes. Two-input gates and inverters made the trigger mask and the channel enable fix, the SRAM clock gating took a clock gate and a late flag flop for each port, and a strong buffer carries a new net across the 150 um reach. Every cell has drive strength 1, or 2 where that costs no area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+   * - ``nand2``, ``nor2``, ``and2``, ``xor2``
+     - ``nand2_1``, ``nor2_1``, ``and2_1``, ``xor2_1``
+     - 1 each
+   * - ``or2``, ``mux2``
+     - ``or2_2``, ``mux2_2``
+     - 1 each
+   * - ``inv``
+     - ``inv_2``
+     - 2
+   * - ``buf``
+     - ``buf_8``
+     - 1
+   * - ``flop``
+     - ``sdfrtp_1``, scan flop with reset
+     - 1
+   * - ``icg``
+     - ``sdlclkp_1``, clock gate
+     - 1
+   * - ``tie``
+     - ``conb_1``
+     - 1
+
+A cluster takes 116.36 um2. Every input of a spare is tied to the ``LO`` output of its cluster's own tie cell and every output is left open. The flop is therefore held in reset with its clock low, so its output is a known constant from power-up and it stands outside the scan chains. The cells are named ``spare_<cluster>_<kind>_<n>``, so that an ECO script and the sign-off command's exceptions find them by name. ``make spare-report`` lists the clusters and measures, on the placed or routed layout, the largest distance from a logic cell to the nearest cluster and to the nearest spare of each kind. It fails when a logic cell lies more than 150 um from every cluster, or when a spare has lost its place, its cell or its tie.
+
+On the merged release 1.3 netlist, before register bank gating, the cover needed 57 clusters, 684 cells and 6,633 um2, 1.94% of the cell area, and in run spares-1 the largest distance from a logic cell to a cluster was 145.8 um after placement and 145.1 um on the final layout. On the 2.0 netlist it needed the same 57 clusters, 684 cells and 6,633 um2, about 2.1% of the smaller cell area (run trial-2).
+
+The spares need no exception at sign-off. The sign-off command's structure check accepts their tied inputs and open outputs as they are, and an [[allow]] entry naming ``spare_*`` would make it fail, because an entry that matches no finding fails that check (run spares-1). Three of the project's own checks leave the spares out by name, because a spare flop stands off the chains with its clock tied low and a spare clock gate has its test enable tied low. The floorplan check does not count a spare flop as a flop off its chain, the clock measurement does not count its clock pin, and the scan shift check leaves out the spare flops and clock gates. The bad-input cases of the first two show that a flop of the logic taken off its chain, or clocked by a spare's tie net, still fails.
+
+Start utilization
+~~~~~~~~~~~~~~~~~
+
+The outline is frozen, so the register bank gating and the spares move the start utilization, and the specification's 45% within one point must still hold. The table follows it from release 1.0 on the 725,867 um2 of placeable area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - scan-inserted cell area
+     - start utilization
+     - source
+   * - releases 1.0 to 1.3
+     - 333,880 um2
+     - 46.00%
+     - runs synth-2 and route-6
+   * - ECOs merged, before gating
+     - 334,711 um2
+     - 46.11%
+     - run spares-1
+   * - bank gates added
+     - about 313,800 um2
+     - 43.23%
+     - run trial-2, floorplan stage
+   * - with 57 spare clusters, 684 cells, 6,633 um2
+     - about 320,450 um2
+     - 44.15%
+     - run trial-2, spare stage
+
+An enable flop that goes behind a gate saves about 10 um2 (``sedfxtp_1`` at 36.28 um2 against ``sdfxtp_1`` at 26.28 um2), a flop with a reset saves its load multiplexer, and each gate costs 22.52 um2 (``sdlclkp_4``). Synthesis measured 20,891 um2 less in all, which takes the start below 44%. The spares bring it back inside the tolerance. The floorplan stage therefore reports the start without the spares and leaves the judgement to the spare stage and the floorplan check, which count them. No cell is added to fill area.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The full flow runs again from synthesis, on the frozen outline, keep-out, pin placement, macro placement and region plan of release 1.0. The pin placement script and its settings are those of the release, the pin table in the Integration notes is unchanged, and the pin table check holds the 2.0 layout to it. The layout stages are those of release 1.0 with these changes:
+
+1. The floorplan stage reports the start utilization without the spares.
+2. After the scan swap, the spare stage places the clusters fixed, ties their inputs and judges the start utilization with them.
+3. Scan stitching leaves the spare flops off the chains.
+4. Repair after placement keeps the port nets untouched, so that it cannot take a port's buffer into the logic behind it (review finding B8). The global route stage frees them again for antenna repair.
+5. The clock tree is built through the bank gates as through the channel and SRAM port gates. Each gate must stand with its bank, and the port registers must stay within the 300 ps of skew that Timing, Port budgets gives. Hold into the payload macros must stay at least at the +0.135 ns of release 1.3 at ff.
+6. After hold repair, in the clock tree and global route stages, slew and load are repaired once more, because a hold buffer can land in front of a port's load (review finding B9).
+
+The detailed route, finish and report stages run as in release 1.0, and ``make handoff`` builds every view of release 2.0 from the final layout.
+
+Releases 1.0 to 1.3
+~~~~~~~~~~~~~~~~~~~
+
+The main line's ``make signoff`` builds and signs off release 2.0 and its IHP reference only. Releases 1.0 to 1.3 stay buildable exactly as released. ``make rebuild-1.3`` checks the release 1.3 commit fdfa028 out into a work tree under ``build/rebuild-1.3/src``, and runs that commit's own ``make signoff`` and ``make handoff`` there. These rebuild and sign off 1.0, 1.1, 1.2 and 1.3 in order with the RTL, patches and scripts that made them, and build the 1.3 hand-off views. The target fails unless all four releases give SIGNOFF PASS and the 1.3 abstract exists. The work tree holds no copy of the locked limits, so in those runs the lock check has nothing to compare and is not applicable, and the files that the release commit holds are the ones that its lock held. Building each older commit on its own would build release 1.0 four times over (review finding B3). The ECO stages, make targets and sign-off configurations that the sections on releases 1.1 to 1.3 name stand in the release 1.3 commit, and the main line no longer holds them.
+
+``make lef-compare`` holds the 2.0 hand-off abstract to the rebuilt 1.3 one. It compares the outline, every pin with its shapes, and the obstructions cut round the keep-out, and fails on any difference. It depends on the rebuild and runs once in the release run. ``make lef-compare-cases`` shows it failing on three edits of an abstract (a moved pin, a dropped pin and an obstruction into the keep-out), and the 1.3 abstract compared with itself passes with 735 pins, 1,127 pin shapes and 16 obstructions.
+
+Verification of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench and model are those of release 1.3 unchanged, and every figure must equal that of release 1.3. The twelve bench runs are made on the 2.0 RTL and on both kits' netlists. These faults are planted in a copy of the 2.0 RTL at sign-off, and each must make its run fail:
+
+- the eight faults of release 1.0
+- the six faults of releases 1.1 to 1.3 (``wrong_channel``, ``crc_unmasked``, ``mask_kept``, ``fix_removed``, ``control_cut`` and ``read_late_only``), rebased onto the merged RTL so that each applies without fuzz
+- ``gate_late``, in which each grant record entry's gate opens one cycle after its push, so that the entry loads the next cycle's grant, and which ``test=one_node`` must catch
+
+The faults of the ECO stages went with those stages. The project's own checks run on the 2.0 database:
+
+- scan shift through every chain, with the spare flops and clock gates left out by name
+- the four-state reset check on the RTL and on the synthesized and final netlists
+- the floorplan and scan targets, with the start utilization counted with the spares
+- the routed region densities
+- the port register skew
+- the pin table
+- the clock gating report, which lists every gate, the registers behind it, its enable's setup at ss and hold at ff, and that its test enable comes from ``scan_en``
+- the enable corner sweep on the 2.0 RTL and its replay on the final netlist
+- the testbench on the IHP reference and the sky130 final netlist, with identical figures
+- the spare report on the final layout
+
+The clock gating report fails on a bad input in which one bank gate's test enable is tied low. The bench passed on the 2.0 RTL and on both kits' synthesized netlists as each group of bank gates was added. In run trial-2 the sign-off command gave XXFIGXX, and the project's own checks XXFIGXX.
+
+Power of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 gives 120.17 mW on the workload, of which 72 mW is the SRAM allowance and 27.2 mW the flip-flops. The goal of at most 110 mW for release 2.0 follows from the share of that which the gates can reach. Run power-2 split the flop and clock power of release 1.3 by register bank and estimated 105.7 mW with the banks gated. Almost all of the saving is in the clock pins of the ranging and payload arrays and in their leaf buffers. The goal leaves about 4 mW for the error of that estimate, which keeps the 1.3 clock tree and activity.
+
+The split below takes release 1.3 from run eco-6 and release 2.0 from ``make power-split`` on run trial-2. Every SRAM figure is an estimate, because it rests on the macros' typical-only view and the fixed allowance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.3, run eco-6 (mW)
+     - release 2.0, run trial-2 (mW)
+   * - SRAM macros, own Liberty power
+     - 3.535
+     - XXFIGXX
+   * - SRAM allowance, 5 mA for each of 8
+     - 72.000
+     - 72.000
+   * - sequential cells
+     - 27.169
+     - XXFIGXX
+   * - clock buffers and clock gates
+     - 13.260
+     - XXFIGXX
+   * - combinational cells
+     - 4.209
+     - XXFIGXX
+   * - power_mw
+     - 120.173
+     - XXFIGXX
+
+Static IR drop on ``VDD`` was 0.54% on release 1.3 (run eco-6) and is XXFIGXX on release 2.0 (run trial-2).
