@@ -12,22 +12,26 @@ Hierarchy
      u_line_reset, u_reg_reset    olt_reset_sync
      u_trigger                    olt_trigger
      u_scheduler                  olt_scheduler
+       13 bank gates              olt_clock_gate, from release 2.0
      u_regs                       olt_regs
+       39 bank gates              olt_clock_gate, from release 2.0
      g_channel[ch].u_channel      olt_channel
        u_upstream_gate            olt_clock_gate
        u_ranging_gate             olt_clock_gate
        u_aligner                  olt_aligner
        u_decoder                  olt_decoder
        u_ranging                  olt_ranging
+         21 bank gates            olt_clock_gate, from release 2.0
          u_node_ram               olt_sram_256x32
            u_port_gate            olt_clock_gate, from release 1.3
        u_payload                  olt_payload
+         13 bank gates            olt_clock_gate, from release 2.0
          u_buffer                 olt_sram_512x32
            u_write_gate           olt_clock_gate, from release 1.3
            u_read_gate            olt_clock_gate, from release 1.3
        u_framer                   olt_framer
 
-The SRAM and clock gate wrappers hold the only kit-specific code, in ``rtl/kit/sky130`` and ``rtl/kit/ihp``. Inside a wrapper the macro or cell is ``u_macro``.
+The SRAM and clock gate wrappers hold the only kit-specific code, in ``rtl/kit/sky130`` and ``rtl/kit/ihp``. Inside an SRAM wrapper the macro is ``u_macro``, and inside ``olt_clock_gate`` the cell is ``u_cell``. The bank gates of each unit are named in that unit's section below.
 
 Clocks inside a channel
 -----------------------
@@ -40,15 +44,18 @@ Clocks inside a channel
      - registers
    * - ``clk_line``
      - free
-     - ranging time counter, grant record, node RAM port and capture registers, the buffer's read side and readout link, framer, and from release 1.3 the SRAM port clock gates and their late flags
+     - ranging time counter, pointers and pipeline, node RAM port and capture registers, the buffer's read side and readout link, framer, and from release 1.3 the SRAM port clock gates and their late flags
    * - ``clk_upstream``
      - ``u_upstream_gate``, enabled by ``channel_enable`` or the ``busy`` of the aligner, decoder or payload unit
      - aligner, decoder, the payload unit's write side, and up to release 1.2 the write port of the buffer RAM
    * - ``clk_arith``
      - ``u_ranging_gate``, enabled by the ranging unit's ``arith_enable``
      - ranging error and filter arithmetic, from burst detection to write-back
+   * - bank clocks, from release 2.0
+     - a bank gate of the ranging or payload unit, from ``clk_line`` or ``clk_upstream``, enabled by its bank's load condition
+     - the grant record entries, the update registers of the ranging unit, and the payload unit's word, pointer, descriptor and fetch banks, as olt_ranging and olt_payload list
 
-Both gates take ``scan_en`` as their test enable. A unit on ``clk_upstream`` keeps its ``busy`` high while any of its output pulses is high, so that no pulse is held while the clock is stopped. Together the three ``busy`` outputs are high while any burst is between the aligner's input register and the buffer's write port, and while the aligner has not yet parked itself after a disable, so that the gate closes only with the upstream path idle and the aligner waiting for a zero cycle. From release 1.2 the aligner's ``busy`` also holds the gate open for one edge after the channel enable falls, as olt_aligner describes. From release 1.3 no SRAM port is clocked by ``clk_upstream``, and the SRAM wrappers gate their own port clocks from ``clk_line`` (see Wrappers).
+Every gate takes ``scan_en`` as its test enable. A unit on ``clk_upstream`` keeps its ``busy`` high while any of its output pulses is high, so that no pulse is held while the clock is stopped. Together the three ``busy`` outputs are high while any burst is between the aligner's input register and the buffer's write port, and while the aligner has not yet parked itself after a disable, so that the gate closes only with the upstream path idle and the aligner waiting for a zero cycle. From release 1.2 the aligner's ``busy`` also holds the gate open for one edge after the channel enable falls, as olt_aligner describes. From release 1.3 no SRAM port is clocked by ``clk_upstream``, and the SRAM wrappers gate their own port clocks from ``clk_line`` (see Wrappers).
 
 Wrappers
 --------
@@ -113,7 +120,7 @@ olt_trigger
 
 Stage 1 registers ``trig_cmd`` at the west pins. Stages 2 and 3 are duplicated per channel so that each copy can be placed toward its channel. The command sampled at edge ``t`` is on ``fan_cmd`` after edge ``t + 2``. ``fan_valid`` follows the same pipeline from a 1 entered at every edge out of reset, so it is first high for the command sampled at line time 0.
 
-From release 1.1, stage 3 loads each channel's copy through a gate on its input. While the channel's ``trigger_mask`` bit is high, the stage loads 16'h0000 in place of the command. The gate adds no stage and lengthens no other path. The mask present at the edge that loads stage 3 decides, so a mask loaded at edge ``X`` applies first to the command sampled at ``X - 1``. ``fan_valid`` is not gated, and the framer counts a masked word like any other. The ``trigger_mask`` input comes from flops in ``olt_regs`` on the free ``clk_line``, and reaches the gates as an ordinary single-cycle path.
+From release 1.1, stage 3 loads each channel's copy through a gate on its input. While the channel's ``trigger_mask`` bit is high, the stage loads 16'h0000 in place of the command. The gate adds no stage and lengthens no other path. The mask present at the edge that loads stage 3 decides, so a mask loaded at edge ``X`` applies first to the command sampled at ``X - 1``. ``fan_valid`` is not gated, and the framer counts a masked word like any other. The ``trigger_mask`` input comes from flops in ``olt_regs``, which from release 2.0 stand behind ``u_regs.u_control_gate``, a gate on ``clk_line`` that opens for a CONTROL write and while the line reset is asserted. It reaches the trigger gates as an ordinary single-cycle path, launched from that gate's clock.
 
 olt_framer
 ----------
@@ -528,7 +535,7 @@ The other registers stay on their free clock. ``lock_count`` (7 flops) is below 
 olt_channel and euraquilo_olt
 -----------------------------
 
-``olt_channel`` wires one channel's units and its two clock gates, and passes the status pulses up. From release 1.3 it also passes ``scan_en`` to ``olt_ranging`` and ``olt_payload`` for the clock gates of their SRAM wrappers. ``euraquilo_olt`` holds the reset synchronizers, ``olt_trigger``, ``olt_scheduler``, ``olt_regs`` and ``CHANNELS`` channels, ties ``scan_out`` low and gives ``scan_en`` to every clock gate's test enable. The test mode bypass reaches only the reset synchronizers.
+``olt_channel`` wires one channel's units and its two clock gates, and passes the status pulses up. The bank gates of release 2.0 stand inside the units. From release 1.3 it also passes ``scan_en`` to ``olt_ranging`` and ``olt_payload`` for the clock gates of their SRAM wrappers. ``euraquilo_olt`` holds the reset synchronizers, ``olt_trigger``, ``olt_scheduler``, ``olt_regs`` and ``CHANNELS`` channels, ties ``scan_out`` low and gives ``scan_en`` to every clock gate's test enable. The test mode bypass reaches only the reset synchronizers.
 
 Upstream pipeline
 -----------------
@@ -589,4 +596,4 @@ Downstream pipeline
 Register budget
 ---------------
 
-Scan stitches at most 1,020 flops a chain and puts seven chains on ``clk_line``, so the line domain can hold at most 7,140 flops. The synthesis run synth-2 measured 1,506 flops a channel and 1,083 in the shared units, of which 83 are the ``clk_reg`` flops of the eighth chain, so the line domain holds 7,024. Per-channel status counters live in ``olt_regs``. Release 1.1 adds the four line flops of the trigger mask, which the line chains hold within the same 1,020-flop limit. Release 1.2 adds no flop. Release 1.3 adds eight line flops, the ``write_late`` and ``select_late`` flags of each channel, and the longest chain of the 1.3 layout holds 1,008 flops (scan shift check).
+Scan stitches at most 1,020 flops a chain and puts seven chains on ``clk_line``, so the line domain can hold at most 7,140 flops. The synthesis run synth-2 measured 1,506 flops a channel and 1,083 in the shared units, of which 83 are the ``clk_reg`` flops of the eighth chain, so the line domain holds 7,024. Per-channel status counters live in ``olt_regs``. Release 1.1 adds the four line flops of the trigger mask, which the line chains hold within the same 1,020-flop limit. Release 1.2 adds no flop. Release 1.3 adds eight line flops, the ``write_late`` and ``select_late`` flags of each channel, and the longest chain of the 1.3 layout holds 1,008 flops (scan shift check). Release 2.0 adds no flop. Its synthesis gives 7,119 flops (run trial-2), and the flops behind the bank gates become plain scan flops in the same chains. The 57 spare flops stand outside the chains and take no place in them.
