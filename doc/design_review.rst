@@ -25,7 +25,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - R3
      - medium
      - With the ranging gate open only around the time stamp, the grant time and node state are never captured, and the delimiter is stamped against an older grant, off by whole slots.
-     - The time counter, grant record and node RAM capture register are on the free clock. Only the error and filter arithmetic is gated, from burst detection to write-back.
+     - The time counter, grant record and node RAM capture register load at every edge at which they must, and never behind the ranging gate. Only the error and filter arithmetic is behind that gate, from burst detection to write-back. The time counter and the capture register are on the free clock. From release 2.0 each grant record entry has a bank gate of its own, opened by the push that writes it.
      - ``test=one_node`` with the gates active, and the floorplan and scan check in CI for the gates per channel
    * - R4
      - medium
@@ -466,3 +466,77 @@ Release 1.3 lowers the power by a third ECO, on the routed release 1.2 database,
      - the faults item of the sign-off run (run eco-6: both faults caught). H1 itself rests on the stage's check and on equivalence.
 
 In run eco-6 these passed: the testbench's twelve runs with every figure equal to release 1.2 (16 payload bits per cycle, 5 and 16 cycles of fixed latency, lock by preamble cycle 4), the same runs on the synthesized and the final netlist from three random start states and from all ones, equivalence and the rtl check (with ``scan_en`` and ``test_mode`` at 0), the crossings, structure, slack, electrical, routing, antenna, DRC and LVS checks, the power grid and static IR, the frozen ports, pins, pin order, outline, placement and clock tree with the exceptions named, and both planted faults. On the same layout the project's own checks passed: the scan shift through all eight chains with the late flags in theirs, the four-state reset check on the RTL and on the synthesized and final netlists, the twelve bench runs on the 1.3 IHP reference and the sky130 final netlist with equal figures, the enable corner sweep on the 1.3 RTL and its replay on the final netlist, and the clock gating report. The edited netlist was proven equal to the patched RTL before routing. The IHP configuration of release 1.3 passed lock, design, bench and size.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 merges the ECOs of releases 1.1 to 1.3 into the RTL, gates the register banks, adds spare cells and lays the block out again from synthesis. One reviewer who had no part in the plan read the requirements, the plan's section on release 2.0, the released RTL, ECO patches, make files, flow and check scripts, the synthesis and layout of a clean rebuild of release 1.0 with its power per instance and activity on the workload, and the sign-off command's notes. B1 to B5 came from that review. B6 to B11 were found afterwards, while the banks were gated, the spares were placed and trial runs trial-1 and trial-2 were read. The Specification carries each fix under Release 2.0.
+
+The review also corrected one claim of the plan. In the work tree of the 1.3 rebuild, which holds no copy of the locked limits, the lock item does not fail. It reports that nothing was compared and is not applicable there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B1
+     - high
+     - Release 1.0 starts at 333,880 of 725,867 um2 placeable (46.00%). Gating 2,664 enable flops saves 26,667 um2 (``sedfxtp_1`` at 36.28 um2 to ``sdfxtp_1`` at 26.28 um2). With the merged ECOs (+3,540 um2), spares at the plan's 1% (+3,340 um2) and 200 gates (+3,754 um2) the start is 43.8%, so the floorplan stage stops outside 45% within one point in CI from the first landing.
+     - The Specification derives the 2.0 start, with the spares sized for coverage (B5). Below 44% the figure is listed with its cause, and no cell is added to fill area. The floorplan stage reports the start without the spares, and the spare stage and the floorplan check judge it with them.
+     - the floorplan stage log and the floorplan target check on the 2.0 netlist (run trial-2: 43.23% without the spares, 44.15% with them)
+   * - B2
+     - medium
+     - The lock still held the bench patches of the trigger mask and the enable fix, which the 2.0 main line no longer has, so its lock item fails in CI.
+     - The 2.0 lock holds the testbench, the model and the limits only.
+     - the lock item in CI on the 2.0 configuration and its IHP reference (3 of 3 items passed)
+   * - B3
+     - medium
+     - Rebuilding 1.0, 1.1, 1.2 and 1.3 from four commits builds release 1.0 four times, about 227 minutes against 90 for the 1.3 commit's ``make signoff`` alone, which already rebuilds all four. The LEF comparison with release 1.3 has no 1.3 abstract in a clean checkout, so it cannot run.
+     - ``make rebuild-1.3`` runs the 1.3 commit's ``make signoff`` and ``make handoff`` in a work tree, and ``make lef-compare`` depends on it and runs once in the release run.
+     - the release run record with the 1.3 rebuild and the LEF comparison, and ``make lef-compare-cases`` (three edited abstracts fail)
+   * - B4
+     - medium
+     - The floorplan check fails "scan flops are on no chain" on every spare ``sdfrtp``, and the clock measurement fails every spare flop whose clock is tied ("has 0 clocks"). Its tie exemption covers SRAM pins only.
+     - Both checks exempt ``spare_*`` by name, with the reason.
+     - both checks on the layout with spares (run spares-1), and their bad-input cases, in which a flop of the logic off its chain, or clocked by a spare's tie net, still fails
+   * - B5
+     - low
+     - On the 1.0 final layout a 150 um Manhattan reach needs 56 clusters by cover, 76 on a grid. A cluster of the planned mix with its tie is 116.4 um2, so spares take 2.0 to 2.6% of the cell area, and at the plan's 1% the reach grows to about 210 um.
+     - The spare count follows from the 150 um coverage, and their area goes into the start utilization (B1).
+     - the spare report's coverage figures (run spares-1: 57 clusters, 145.1 um at worst on the final layout)
+   * - B6
+     - medium
+     - A simulator that starts with the line reset already asserted sees no reset edge. A gated bank with a reset then takes no clock edge during reset, so CONTROL keeps 0 and reads back 0 in place of 0xf after reset, and the bench fails.
+     - In the register unit and the scheduler, every gated bank with a reset also opens its gate while the reset of its domain is asserted. The extra edges only load the reset value again.
+     - bench runs ``test=round_robin``, ``test=trigger_mask`` and ``test=reg_reset`` on the RTL and both kits' netlists
+   * - B7
+     - medium
+     - With a gated clock for each entry, the sign-off command's reading of the RTL left the grant record and the descriptor queue as memories written on several clocks (``$mem_v2``), which its rtl item could not compare with the netlist (run trial-1).
+     - The grant record and the descriptor queue are packed arrays, so each entry is a slice of one vector under its own clock (commit 968ea89).
+     - the rtl item of sign-off
+   * - B8
+     - medium
+     - Repair after placement rebuilt the reset bypass behind ``rst_reg_n`` and took the port's input buffer into the cone, so the port no longer saw one buffer's pin, and the electrical item failed on the port buffers (run trial-1).
+     - The layout flow keeps every signal port net untouched through repair and frees the nets again only for antenna repair (commit f5395ee).
+     - the electrical item of sign-off
+   * - B9
+     - medium
+     - Hold repair placed a ``clkbuf_1`` in front of ``ro_tag[19]``, which drove the port's 20 fF load at 1.9 ns of slew (run trial-1).
+     - Slew and load are repaired once more after hold repair, in the clock tree and global route stages (commit f5395ee).
+     - the electrical item of sign-off
+   * - B10
+     - low
+     - The plan expected the sign-off command's structure check to need [[allow]] entries naming ``spare_*`` for the spares' constant inputs and open outputs. The check reports no finding for them, and an entry that matches no finding fails it.
+     - No [[allow]] entry is written for the spares.
+     - the structure item of sign-off (run spares-1)
+   * - B11
+     - low
+     - The scan shift check counted the 57 spare flops as scan flops that the chain report does not list, and failed every spare clock gate, whose test enable is tied low and not taken from ``scan_en``.
+     - The check leaves the spare flops and clock gates out by name (commit 623d8e9).
+     - the scan shift check on the layout with spares (run spares-1). The exemption has no bad-input case of its own, so a flop of the logic named ``spare_*`` would pass it unseen.
+
+The review found the power goal sound. Release 1.0 gives 74.61 mW of instance power on the workload besides the 72 mW allowance. Its 3,016 ``sedfxtp`` flops take 12.12 mW at 4.02 uW each, the gateable flops 14.9 mW, and 386 leaf buffers 9.22 mW of the 13.49 mW of clock buffers. Gating gives about 106 to 108 mW, so 110 mW is missed only if the tree saves less than about 1.2 mW. The enable timing also held, with at worst +1.82 ns of setup slack at any enable pin at ss and +3.43 ns at the grant record entries, against a gate clock 0.3 to 0.5 ns earlier. The review further found sound about 1,005 flops per line chain, scan shift and capture with ``scan_en`` as test enable, the ``test_mode`` reset bypass, the enables in the first cycle after each reset, the 1.2 testbench on the merged RTL (it passed on the 1.3 patched copy), the tied clock pins at sign-off, the pin table's resolution and the disk space.
