@@ -6,7 +6,7 @@ euraquilo-olt is delivered as one hard block on sky130_fd_sc_hd, with an IHP SG1
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff/`` from the routed block, after the layout flow and synthesis have run where their inputs changed. From release 1.1 the routed block is an ECO database, in release 1.3 that of the SRAM clock gating, as the release sections below describe. ``make handoff-release-1.0``, ``make handoff-release-1.1`` and ``make handoff-release-1.2`` build the views of the earlier releases into folders of their own. No view is committed to the repository.
+``make handoff`` builds every view into ``build/handoff/`` from the routed block, after the layout flow and synthesis have run where their inputs changed. In release 2.0 the routed block is the final layout of the full flow. In releases 1.1 to 1.3 it was an ECO database, as the release sections below describe. ``make rebuild-1.3`` builds the views of release 1.3 again from its own commit, in a work tree under ``build/rebuild-1.3/src``, where ``make handoff-release-1.0``, ``make handoff-release-1.1`` and ``make handoff-release-1.2`` build those of the earlier releases. No view is committed to the repository.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +74,15 @@ Release 1.3 lowers the power of the block by gating the SRAM clocks, and replace
 Inside the block each used SRAM port is clocked only at the edges that end its selected cycles and at one edge after each run of them, through a clock gate beside the macro's clock pin, and the unused port 1 of each node-state SRAM has its clock tied high. If you analyze the chip's clocks or power from the block's netlist and SPEF, the ``clk_line`` tree reaches the SRAMs only through these gates, and the four tied ``clk1`` pins never toggle. Take the activity of the gated SRAM clocks from a simulation of the netlist, because a gated clock net given the full clock rate charges every SRAM edge, as on release 1.2.
 
 The power and IR figures of release 1.3 are those of run eco-6, the signed-off ECO (see Power), and its chains are given under Scan.
+
+Release 2.0
+-----------
+
+Release 2.0 is the block's next base revision, and a drop-in replacement for release 1.3. Its ports, pin shapes and positions, outline and keep-out are those of release 1.3, which ``make lef-compare`` checks on the abstract, and so are its registers, clocks, constraints and everything seen at the ports. Your floorplan, connections, chip constraints and register software need no change.
+
+Inside, the block was built again from synthesis. The RTL holds the changes of releases 1.1 to 1.3, 188 clock gates stop the clocks of register banks between their loads, and 57 clusters of spare cells stand in the rows for fixes in metal (see Spare cells). Every view of release 2.0 comes from the final layout of that flow, and the IHP netlist from the same RTL. ``MANIFEST.txt`` names the build they come from. The timing models have the ports and arcs of release 1.3, with the values of the 2.0 layout.
+
+If you analyze the chip's clocks or power from the block's netlist and SPEF, 3,130 of the 7,119 flops are reached through the bank gates, and their clocks run only on the edges at which the banks load. Take their activity from a simulation of the netlist, as for the SRAM port gates of release 1.3. The chains are stitched again, and in run trial-2 the seven line chains held XXFIGXX flops and the ``clk_reg`` chain XXFIGXX, so generate scan patterns on the 2.0 final netlist with the chain order that its scan stage reports. The spare flops are on no chain. Release 2.0 gives XXFIGXX mW on the workload and XXFIGXX of static drop on ``VDD`` (run trial-2).
 
 Pins
 ----
@@ -252,7 +261,7 @@ The block is full scan, with eight chains stitched by placement. No chain mixes 
      - ``clk_reg``
      - 83
 
-To shift, set ``scan_en`` and ``test_mode`` high, hold ``rst_line_n`` and ``rst_reg_n`` high, and run both clocks at the shift rate. The tester has 20 ns of each period at every port. ``scan_en`` is also the test enable of every clock gate, so every gated flop shifts. In functional operation, hold ``scan_en`` and ``test_mode`` low.
+To shift, set ``scan_en`` and ``test_mode`` high, hold ``rst_line_n`` and ``rst_reg_n`` high, and run both clocks at the shift rate. The tester has 20 ns of each period at every port. ``scan_en`` is also the test enable of every clock gate of the logic, so every gated flop shifts. In functional operation, hold ``scan_en`` and ``test_mode`` low.
 
 ``test_mode`` bypasses the two reset synchronizers, so the tester drives the flops' resets directly from ``rst_line_n`` and ``rst_reg_n``. Only the functional and shift modes are constrained, and a capture cycle (``scan_en`` low, ``test_mode`` high) has no constraints of its own. The RTL ties ``scan_out`` low. Only the final netlist connects it to the chains, so run scan patterns against that netlist, with the chain order that the scan stage reports.
 
@@ -265,12 +274,12 @@ Release 1.3 adds eight flops, the late flags of the SRAM clock gates, and its EC
 Spare cells
 -----------
 
-From release 2.0 the block holds 57 clusters of spare cells for a fix that changes only the metal layers. Every logic cell has a cluster within 150 um, and each cluster holds two-input gates, inverters, a multiplexer, an XOR, a strong buffer, a scan flop with reset and a clock gate, as the Specification lists under Floorplan, Spare cells. The cells are named ``spare_<cluster>_<kind>_<n>``, such as ``spare_12_nand2_0``. Every input of a cluster is tied to ``spare_<cluster>_low``, the ``LO`` net of its tie cell ``spare_<cluster>_tie_0``, and every output is open.
+From release 2.0 the block holds 57 clusters of spare cells for a fix that changes only the metal layers. Every logic cell has a cluster within 150 um, and each cluster holds two-input gates, inverters, a multiplexer, an XOR, a strong buffer, a scan flop with reset and a clock gate, as the Specification lists under Release 2.0, Spare cells. The cells are named ``spare_<cluster>_<kind>_<n>``, such as ``spare_12_nand2_0``. Every input of a cluster is tied to ``spare_<cluster>_low``, the ``LO`` net of its tie cell ``spare_<cluster>_tie_0``, and every output is open.
 
 A metal-only ECO uses the spares as follows:
 
 1. Run ``make spare-report SPARE_DEF=`` with the routed DEF. It lists each cluster with its centre and the unused spares of each kind. Take the cluster nearest the logic that you change, and the spare of the kind that you need by its name.
-2. Disconnect the spare's inputs from ``spare_<cluster>_low`` and connect them and its output to the nets of the fix. A spare flop takes its clock from the nearest leaf buffer of its domain's tree and its ``RESET_B`` from the domain's reset, and keeps ``SCE`` and ``SCD`` tied, so that the chains of the release stay as they are. A spare clock gate takes ``scan_en`` on ``SCE``, as every gate of the block does.
+2. Disconnect the spare's inputs from ``spare_<cluster>_low`` and connect them and its output to the nets of the fix. A spare flop takes its clock from the nearest leaf buffer of the clock that the fix needs, which may be the gated clock of a bank that the flop joins, and its ``RESET_B`` from the domain's reset. It keeps ``SCE`` and ``SCD`` tied, so that the chains of the release stay as they are, and it is therefore not tested by scan. A spare clock gate takes ``scan_en`` on ``SCE``, as every gate of the logic does.
 3. Remove the old wires of the changed nets and route only those nets, by an incremental global route and a detailed route, so that no cell moves and the base layers stay as released.
 4. Sign off the change with a configuration of its own, whose [frozen] table holds placement and the base layers to the released DEF and excepts the spares that the fix takes, each by its instance name.
 

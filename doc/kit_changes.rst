@@ -35,6 +35,10 @@ Clock gates
 
 From release 1.3 the SRAM wrappers of both kits also gate their macros' port clocks through ``olt_clock_gate``, with the same enables on both kits. On IHP the gates drive ``A_CLK`` and ``B_CLK`` of the two-port 512x32 and ``A_CLK`` of the single-port 256x32, which has no second port. On sky130 they drive ``clk0`` and ``clk1`` of the payload macro and ``clk0`` of the node-state macro, whose ``clk1`` is tied high. Synthesis of the 1.3 patched tree finds 20 clock gates on each kit, 8 in the channels and 12 in the SRAM wrappers, and reports only library cells, with kit cells only in the wrappers.
 
+From release 2.0 the register banks are gated through ``olt_clock_gate`` as well, and the IHP reference gets the same 188 bank gates as the sky130 block, each an ``sg13g2_slgcp_1`` inside the wrapper, with the same enables and ``scan_en`` as test enable. Both kits therefore have 208 gates with the same instance names, and the Specification gives the banks under Release 2.0.
+
+The IHP cell library marks both of its clock gate cells, ``sg13g2_lgcp_1`` and ``sg13g2_slgcp_1``, as dont_use. Synthesis does not pick such a cell itself, but it keeps one that the RTL instantiates, and it warns that ``olt_channel`` uses the dont_use cell ``sg13g2_slgcp_1``. Release 1.3 gave that warning with 5 instances in each channel module, and release 2.0 gives it with 39 (the 2 channel gates, the 3 SRAM port gates and 34 bank gates). The IHP reference is synthesized only and never placed, so the warning changes nothing in it, and its count shows that every gate of the channel came through synthesis.
+
 Constraints and floorplan
 -------------------------
 
