@@ -79,9 +79,17 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 # Find the register bank gates
 # Every other clock gate that drives no SRAM pin clocks a register bank. Its test enable must
 # come from scan_en, and its enable is timed at both corners.
+# Spare clock gates are left out by name: their inputs are tied and their outputs open until a
+# metal change puts one into use, and then it is named in the change. Case bank_test_enable shows
+# that a bank gate still fails.
 set bank_gates {}
+set spare_gates 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![matches_any [[$inst getMaster] getName] $clock_gate_masters] || [lsearch -exact $gates $inst] >= 0} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_gates
         continue
     }
     set drives_macro 0
@@ -176,6 +184,7 @@ if {[llength $bank_gates]} {
 } else {
     puts $report "no register bank gate"
 }
+puts $report "$spare_gates spare clock gates left out by name"
 
 # Find the SRAM macros and the driver of each port clock
 # Release 1.3 gates every used port's clock beside its pin and ties each unused one high.
@@ -286,7 +295,10 @@ foreach macro [lsort -unique [lmap row $port_rows {lindex $row 0}]] {
         }
         set slack [get_property $path slack]
         lappend slacks [format %.3f $slack]
-        if {$slack < 0} {
+        if {$kind eq "min" && $slack < $macro_hold_floor} {
+            puts [format "gating: FAIL hold into %s %.3f ns at %s, under %.3f ns" [$macro getName] $slack $corner $macro_hold_floor]
+            incr failures
+        } elseif {$slack < 0} {
             puts [format "gating: FAIL %s %s slack %.3f ns at %s" [$macro getName] $option $slack $corner]
             incr failures
         }
