@@ -35,7 +35,7 @@ global_connect
 estimate_parasitics -placement
 report_stage "tree built"
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing_with_macro_margin
 repair_design
 detailed_placement
 optimize_mirroring

@@ -20,7 +20,7 @@ report_stage "global route"
 # Repair on the global routes and route the changes
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing_with_macro_margin
 # Hold buffers can land before a port's load, so slew and load are repaired once more
 repair_design
 detailed_placement

@@ -80,6 +80,37 @@ proc read_constraints {} {
     source $platform_dir/setRC.tcl
 }
 
+# Clock pins of the SRAM macros, by their Liberty clock attribute
+proc macro_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set lib_pin [lindex [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+            if {$lib_pin ne "" && [get_property $lib_pin is_clock] && [$iterm getNet] ne "NULL"} {
+                lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+# Repair setup and hold, with the extra hold margin at the SRAM clock pins
+proc repair_timing_with_macro_margin {} {
+    global hold_margin macro_hold_margin
+    set pins [macro_clock_pins]
+    if {![llength $pins]} {
+        error "no SRAM clock pin for the macro hold margin"
+    }
+    # A pin's uncertainty takes the place of its clock's 0.05 ns in the constraints
+    set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin - $hold_margin}] $pins
+    repair_timing -setup -hold -hold_margin $hold_margin
+    unset_clock_uncertainty -hold $pins
+    puts "macro hold margin: [llength $pins] SRAM clock pins held to [format %.2f $macro_hold_margin] ns in hold repair"
+}
+
 # Open the database of an earlier stage
 proc open_stage {name {corners slow}} {
     global build_dir

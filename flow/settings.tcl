@@ -128,6 +128,10 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.2
 set hold_margin 0.1
+# Hold repair adds this much at the SRAM clock pins, so that hold into the macros stays above
+# the specification's +0.135 ns at ff, which rests on their typical-only views
+set macro_hold_margin 0.2
+set macro_hold_floor 0.135
 
 # Global route
 # The placer reads these adjustments too and then swells cells, so they are set for
