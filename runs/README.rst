@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, route-6 for release 1.0, eco-2 for the ECO of release 1.1, eco-4 for the ECO of release 1.2 and eco-6 for the ECO of release 1.3, written by the sign-off command's ``--record`` option. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
+Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, written by the sign-off command's ``--record`` option: trial-3 for release 2.0 (the row ``euraquilo_olt``), and eco-2, eco-4 and eco-6 for the ECOs of releases 1.1, 1.2 and 1.3, whose configurations stand in the release 1.3 commit. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +249,30 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - 2,372 global route
      - 0
      - 0.384
+   * - `trial-1 <trial-1.rst>`_
+     - 5cb397a
+     - first 2.0 layout and sign-off: SIGNOFF FAIL on rtl (multi-clock memories), electrical (port buffer, hold buffer slew), faults (two patches moved) and record; power 106.55 mW
+     - +0.111 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 2,375 global route
+     - 0
+     - 0.366
+   * - `trial-2 <trial-2.rst>`_
+     - f5395ee
+     - every item but the record; RTL freeze at 968ea89; power 105.56 mW
+     - +1.277 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 1,133 global route
+     - 0
+     - 0.368
+   * - `trial-3 <trial-3.rst>`_
+     - 1e56c93
+     - SIGNOFF PASS of release 2.0, recorded; power 105.68 mW; hold into the SRAMs at least +0.224 ns
+     - +1.099 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 1,128 global route
+     - 0
+     - 0.368
