@@ -11,7 +11,7 @@ HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner)
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).spef)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_NAME)_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_NAME).v \
-  $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_NAME)_ihp.v
+  $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_NAME)_ihp.v $(HANDOFF_NAME)_spares.txt
 HANDOFF_MANIFEST := $(HANDOFF_BUILD)/MANIFEST.txt
 PYTHON_EXE ?= python3
 
@@ -61,6 +61,28 @@ $(HANDOFF_NAME)_%.spef: $(LAYOUT_BUILD)/reports/final.rpt
 
 $(HANDOFF_NAME)_ihp.v: $(SYNTH_BUILD)/ihp/check.txt
 	$(call handoff_copy,$(SYNTH_BUILD)/ihp/$(SYNTH_TOP).v)
+
+# Spare cells of the routed block, for metal-only changes
+SPARE_LIST := python3 scripts/spare_list.py
+SPARE_LIST_CASES := $(wildcard tests/cases/spare_list/*.sed)
+
+$(HANDOFF_NAME)_spares.txt: $(LAYOUT_BUILD)/final.def scripts/spare_list.py
+	@mkdir -p $(@D)
+	@$(SPARE_LIST) --def $< --output $@.part && mv $@.part $@
+
+# Show the list failing on each bad input, an edit of the final DEF
+handoff-spare-cases: $(LAYOUT_BUILD)/final.def scripts/spare_list.py
+	@test -n "$(SPARE_LIST_CASES)" || { echo "spare_list: no cases in tests/cases/spare_list"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/spare_list
+	@for case in $(SPARE_LIST_CASES); do \
+	  edited=$(HANDOFF_WORK)/spare_list/$$(basename $$case .sed).def; \
+	  echo "spare_list: case $$case"; \
+	  sed -f $$case $(LAYOUT_BUILD)/final.def > $$edited || exit 1; \
+	  ! cmp -s $$edited $(LAYOUT_BUILD)/final.def || { echo "spare_list: case $$case changed nothing"; exit 1; }; \
+	  $(SPARE_LIST) --def $$edited --output $$edited.txt | grep -m 3 -E 'FAIL|cannot'; \
+	  status=$${PIPESTATUS[0]}; \
+	  test $$status -eq 1 || { echo "spare_list: case $$case gave exit $$status, not a failed list"; exit 1; }; \
+	done
 
 # Abstract of the routed block
 $(HANDOFF_NAME).lef: $(LAYOUT_BUILD)/10_finish.odb $(HANDOFF_SCRIPTS)
@@ -253,7 +275,7 @@ handoff-model-cases: $(HANDOFF_NAME)_$(HANDOFF_CASE_CORNER).lib $(HANDOFF_NAME)_
 # It is written once every view is read back and every check has passed. Files in the folder that
 # are no view, such as those of an earlier set of views, are removed first.
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_READ_BACKS) $(HANDOFF_MODEL_CHECKS) \
-  handoff-check-cases handoff-read-back-cases handoff-model-cases FORCE
+  handoff-check-cases handoff-read-back-cases handoff-model-cases handoff-spare-cases FORCE
 	@commit=$$(git rev-parse HEAD 2>/dev/null) \
 	  || { echo "handoff: FAIL the manifest needs a git checkout to name the commit"; exit 1; }; \
 	changed=$$(git status --porcelain | wc -l); \
@@ -285,4 +307,4 @@ handoff-views: $(HANDOFF_MANIFEST)
 handoff: synth layout-final
 	@$(MAKE) --no-print-directory handoff-views
 
-.PHONY: handoff handoff-views handoff-check-cases handoff-read-back-cases handoff-model-cases
+.PHONY: handoff handoff-views handoff-spare-cases handoff-check-cases handoff-read-back-cases handoff-model-cases
