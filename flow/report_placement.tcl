@@ -201,7 +201,13 @@ proc count_buffers {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [matches_any [[$inst getMaster] getName] $buffer_masters]} {
-            incr count [expr {1 + [count_buffers [[$inst getFirstOutput] getNet]]}]
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                say "scan enable: buffer [$inst getName] drives nothing"
+                incr count
+                continue
+            }
+            incr count [expr {1 + [count_buffers [$output getNet]]}]
         }
     }
     return $count
