@@ -82,7 +82,7 @@ Release 2.0 is the block's next base revision, and a drop-in replacement for rel
 
 Inside, the block was built again from synthesis. The RTL holds the changes of releases 1.1 to 1.3, 188 clock gates stop the clocks of register banks between their loads, and 57 clusters of spare cells stand in the rows for fixes in metal (see Spare cells). Every view of release 2.0 comes from the final layout of that flow, and the IHP netlist from the same RTL. ``MANIFEST.txt`` names the build they come from. The timing models have the ports and arcs of release 1.3, with the values of the 2.0 layout.
 
-If you analyze the chip's clocks or power from the block's netlist and SPEF, 3,130 of the 7,119 flops are reached through the bank gates, and their clocks run only on the edges at which the banks load. Take their activity from a simulation of the netlist, as for the SRAM port gates of release 1.3. The chains are stitched again, and in run trial-2 the seven line chains held XXFIGXX flops and the ``clk_reg`` chain XXFIGXX, so generate scan patterns on the 2.0 final netlist with the chain order that its scan stage reports. The spare flops are on no chain. Release 2.0 gives XXFIGXX mW on the workload and XXFIGXX of static drop on ``VDD`` (run trial-2).
+If you analyze the chip's clocks or power from the block's netlist and SPEF, 3,130 of the 7,119 flops are reached through the bank gates, and their clocks run only on the edges at which the banks load. Take their activity from a simulation of the netlist, as for the SRAM port gates of release 1.3. The chains are stitched again, and in run trial-3 the seven line chains held 1,004 flops each and the ``clk_reg`` chain 83, so generate scan patterns on the 2.0 final netlist with the chain order that its scan stage reports. The spare flops are on no chain. Release 2.0 gives 105.7 mW on the workload and 0.46% of static drop on ``VDD`` (run trial-3).
 
 Pins
 ----

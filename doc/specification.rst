@@ -942,10 +942,10 @@ The full flow runs again from synthesis, on the frozen outline, keep-out, pin pl
 2. After the scan swap, the spare stage places the clusters fixed, ties their inputs and judges the start utilization with them.
 3. Scan stitching leaves the spare flops off the chains.
 4. Repair after placement keeps the port nets untouched, so that it cannot take a port's buffer into the logic behind it (review finding B8). The global route stage frees them again for antenna repair.
-5. The clock tree is built through the bank gates as through the channel and SRAM port gates. Each gate must stand with its bank, and the port registers must stay within the 300 ps of skew that Timing, Port budgets gives. Hold into the payload macros must stay at least at the +0.135 ns of release 1.3 at ff.
+5. The clock tree is built through the bank gates as through the channel and SRAM port gates. Each gate must stand with its bank, and the port registers must stay within the 300 ps of skew that Timing, Port budgets gives. Hold into the payload macros must stay at least at the +0.135 ns of release 1.3 at ff, so hold repair keeps 0.2 ns at the SRAM clock pins, and the clock gating report fails under +0.135 ns (run trial-2 reached +0.136 ns without it, run trial-3 +0.224 ns with it).
 6. After hold repair, in the clock tree and global route stages, slew and load are repaired once more, because a hold buffer can land in front of a port's load (review finding B9).
 
-The detailed route, finish and report stages run as in release 1.0, and ``make handoff`` builds every view of release 2.0 from the final layout.
+The detailed route, finish and report stages run as in release 1.0, and ``make handoff`` builds every view of release 2.0 from the final layout, with the spare cell list (each spare's name, cluster, kind, cell, place and status), which is refused when a cluster lacks a kind or its tie or a spare is not fixed.
 
 Releases 1.0 to 1.3
 ~~~~~~~~~~~~~~~~~~~
@@ -976,38 +976,38 @@ The faults of the ECO stages went with those stages. The project's own checks ru
 - the testbench on the IHP reference and the sky130 final netlist, with identical figures
 - the spare report on the final layout
 
-The clock gating report fails on a bad input in which one bank gate's test enable is tied low. The bench passed on the 2.0 RTL and on both kits' synthesized netlists as each group of bank gates was added. In run trial-2 the sign-off command gave XXFIGXX, and the project's own checks XXFIGXX.
+The clock gating report fails on a bad input in which one bank gate's test enable is tied low. The bench passed on the 2.0 RTL and on both kits' synthesized netlists as each group of bank gates was added. In run trial-2 every item of the sign-off command but the record passed, and the project's own checks passed on its layout once the floorplan case and the clock gating report were mended (run trial-2). Run trial-3 gave ``SIGNOFF PASS euraquilo_olt: 30 passed`` and was recorded.
 
 Power of release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 gives 120.17 mW on the workload, of which 72 mW is the SRAM allowance and 27.2 mW the flip-flops. The goal of at most 110 mW for release 2.0 follows from the share of that which the gates can reach. Run power-2 split the flop and clock power of release 1.3 by register bank and estimated 105.7 mW with the banks gated. Almost all of the saving is in the clock pins of the ranging and payload arrays and in their leaf buffers. The goal leaves about 4 mW for the error of that estimate, which keeps the 1.3 clock tree and activity.
 
-The split below takes release 1.3 from run eco-6 and release 2.0 from ``make power-split`` on run trial-2. Every SRAM figure is an estimate, because it rests on the macros' typical-only view and the fixed allowance.
+The split below takes release 1.3 from run eco-6 and release 2.0 from ``make power-split`` on run trial-3. Every SRAM figure is an estimate, because it rests on the macros' typical-only view and the fixed allowance.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - release 1.3, run eco-6 (mW)
-     - release 2.0, run trial-2 (mW)
+     - release 2.0, run trial-3 (mW)
    * - SRAM macros, own Liberty power
      - 3.535
-     - XXFIGXX
+     - 3.535
    * - SRAM allowance, 5 mA for each of 8
      - 72.000
      - 72.000
    * - sequential cells
      - 27.169
-     - XXFIGXX
+     - 15.215
    * - clock buffers and clock gates
      - 13.260
-     - XXFIGXX
+     - 10.819
    * - combinational cells
      - 4.209
-     - XXFIGXX
+     - 4.112
    * - power_mw
      - 120.173
-     - XXFIGXX
+     - 105.680
 
-Static IR drop on ``VDD`` was 0.54% on release 1.3 (run eco-6) and is XXFIGXX on release 2.0 (run trial-2).
+Static IR drop on ``VDD`` was 0.54% on release 1.3 (run eco-6) and is 0.46% on release 2.0 (run trial-3).
