@@ -45,7 +45,8 @@ rebuild-1.3: $(REBUILD_1_3)/passed-$(RELEASE_1_3_COMMIT)
 LEF_COMPARE := python3 scripts/compare_lef.py
 LEF_COMPARE_CASES := $(wildcard tests/cases/lef_compare/*.sed)
 
-lef-compare: $(REBUILD_1_3)/passed-$(RELEASE_1_3_COMMIT) $(HANDOFF_MANIFEST)
+# It reads the abstract alone, so that the manifest of the release run stays as that run wrote it.
+lef-compare: $(REBUILD_1_3)/passed-$(RELEASE_1_3_COMMIT) $(HANDOFF_NAME).lef
 	@$(LEF_COMPARE) --old $(REBUILD_1_3_LEF) --new $(HANDOFF_NAME).lef
 
 # Show the comparison failing on each bad input, an edit of the 2.0 abstract
