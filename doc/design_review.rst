@@ -470,7 +470,7 @@ In run eco-6 these passed: the testbench's twelve runs with every figure equal t
 Review of release 2.0
 ---------------------
 
-Release 2.0 merges the ECOs of releases 1.1 to 1.3 into the RTL, gates the register banks, adds spare cells and lays the block out again from synthesis. One reviewer who had no part in the plan read the requirements, the plan's section on release 2.0, the released RTL, ECO patches, make files, flow and check scripts, the synthesis and layout of a clean rebuild of release 1.0 with its power per instance and activity on the workload, and the sign-off command's notes. B1 to B5 came from that review. B6 to B11 were found afterwards, while the banks were gated, the spares were placed and trial runs trial-1 and trial-2 were read. The Specification carries each fix under Release 2.0.
+Release 2.0 merges the ECOs of releases 1.1 to 1.3 into the RTL, gates the register banks, adds spare cells and lays the block out again from synthesis. One reviewer who had no part in the plan read the requirements, the plan's section on release 2.0, the released RTL, ECO patches, make files, flow and check scripts, the synthesis and layout of a clean rebuild of release 1.0 with its power per instance and activity on the workload, and the sign-off command's notes. B1 to B5 came from that review. B6 to B15 were found afterwards, while the banks were gated, the spares were placed, and trial runs trial-1 to trial-3 and the release runs were read. The Specification carries each fix under Release 2.0.
 
 The review also corrected one claim of the plan. In the work tree of the 1.3 rebuild, which holds no copy of the locked limits, the lock item does not fail. It reports that nothing was compared and is not applicable there.
 
@@ -538,5 +538,25 @@ The review also corrected one claim of the plan. In the work tree of the 1.3 reb
      - The scan shift check counted the 57 spare flops as scan flops that the chain report does not list, and failed every spare clock gate, whose test enable is tied low and not taken from ``scan_en``.
      - The check leaves the spare flops and clock gates out by name (commit 623d8e9).
      - the scan shift check on the layout with spares (run spares-1). The exemption has no bad-input case of its own, so a flop of the logic named ``spare_*`` would pass it unseen.
+   * - B12
+     - medium
+     - Hold into the channel 2 payload SRAM was +0.136 ns at ff on run trial-2, one picosecond above the +0.135 ns that release 1.3 held, because the flow's hold margin of 0.1 ns was the same at the macros as everywhere.
+     - Hold repair keeps 0.2 ns at the SRAM clock pins, and the clock gating report fails under +0.135 ns (commits 1e56c93, 8fbf49b).
+     - the clock gating report and its case ``macro_hold_short`` (run trial-3: at least +0.224 ns)
+   * - B13
+     - low
+     - The clock gating report stopped at the first spare clock gate, whose test enable is tied low (run trial-2).
+     - The report leaves the spare gates out by name and counts them (commit 8fbf49b).
+     - the clock gating report, whose case ``bank_test_enable`` still fails a bank gate with a tied test enable
+   * - B14
+     - low
+     - The floorplan case ``start_area_grown`` added a point and a half of cells, which from the 2.0 start of 44.15% stays inside the window, so the case passed (run trial-2).
+     - The case adds three points (commit 8ef3f05).
+     - ``make layout-check-cases``
+   * - B15
+     - low
+     - The first clean-checkout release run of 2.0, at commit 6aec4dd, ran in a clone beside which the locked limits stood nowhere, so its lock item was not applicable, and its later ``make lef-compare`` wrote the hand-off manifest again without the release run's name.
+     - The release run was made again in a clone with the locked limits in place, and ``make lef-compare`` depends on the abstract alone (commit d52fa25).
+     - run release-2.0
 
 The review found the power goal sound. Release 1.0 gives 74.61 mW of instance power on the workload besides the 72 mW allowance. Its 3,016 ``sedfxtp`` flops take 12.12 mW at 4.02 uW each, the gateable flops 14.9 mW, and 386 leaf buffers 9.22 mW of the 13.49 mW of clock buffers. Gating gives about 106 to 108 mW, so 110 mW is missed only if the tree saves less than about 1.2 mW. The enable timing also held, with at worst +1.82 ns of setup slack at any enable pin at ss and +3.43 ns at the grant record entries, against a gate clock 0.3 to 0.5 ns earlier. The review further found sound about 1,005 flops per line chain, scan shift and capture with ``scan_en`` as test enable, the ``test_mode`` reset bypass, the enables in the first cycle after each reset, the 1.2 testbench on the merged RTL (it passed on the 1.3 patched copy), the tied clock pins at sign-off, the pin table's resolution and the disk space.
