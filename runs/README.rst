@@ -276,3 +276,21 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - 1,128 global route
      - 0
      - 0.368
+   * - `rebuild-1.3 <rebuild-1.3.rst>`_
+     - fe5acf6, building fdfa028
+     - releases 1.0 to 1.3 rebuilt by the release 1.3 commit's own make signoff and make handoff: four SIGNOFF PASS, the 1.3 abstract for the LEF comparison
+     - +0.654 (1.3, sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - as eco-5
+     - 0
+     - 0.378
+   * - `release-2.0 <release-2.0.rst>`_
+     - 368eee9
+     - SIGNOFF PASS of release 2.0 under the release bars, clean checkout, every own check, 2.0 hand-off views, LEF equal to 1.3's, power split of 1.3 and 2.0; power 105.68 mW
+     - +1.099 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 1,128 global route
+     - 0
+     - 0.368
