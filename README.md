@@ -61,7 +61,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the 2.0 configuration and lock, design and bench on its IHP reference, synthesis on both kits, the layout flow through global placement with the spare clusters placed and the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan, scan and spare target checks, the four-state reset check and the scan shift check, each check also on its bad inputs.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the 2.0 configuration and lock, design and bench on its IHP reference, synthesis on both kits, the layout flow through global placement with the spare clusters placed and the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan, scan and spare target checks, the four-state reset check and the scan shift check, each check also on its bad inputs. It passed (13 steps) in 386 seconds on a clean clone of commit ba1f628 with an empty HOME, alone on the machine.
 
 `make signoff` rebuilds release 2.0 from a clean checkout to GDS, runs the project's own checks on its database (four-state reset, scan shift, floorplan and scan targets with the spares, the spare report, netlist comparison on both kits, port register skew, pin table, the channel-count trial, routed region densities, the clock gating report, the enable corner sweep and its netlist replay, and the hand-off views with their read-back), then the sign-off command on the 2.0 configuration and lock, design, bench and size on its IHP reference. A release run adds `SIGNOFF_RUN_FLAGS=--release`. Each sign-off run uses 15 cores (`SIGNOFF_JOBS`) and the flow's tools 4 threads (`TOOL_THREADS`). Other targets: `make rebuild-1.3` and `make lef-compare` (above), `make handoff`, `make gating-check`, `make spare-report`, `make power-split` and `make power-banks` (the power of a sign-off run by kind, unit and register bank, `POWER_RUN`), `make enable-corner`, `make size-channels`, `make synth`, `make layout-place`, `make layout-final`, `make function`.
 
