@@ -1,9 +1,10 @@
 # Rebuild of releases 1.0 to 1.3
 # Release 1.3 is commit fdfa028. Its own make signoff rebuilds and signs off 1.0, 1.1, 1.2 and
 # 1.3 in order with the RTL, patches and scripts that made them, and builds the 1.3 hand-off
-# views; its make handoff then finds them built. The work tree stands under build/, where no
-# ../shared exists, so the lock item of those runs reports that nothing was compared. The make
-# runs with none of this make's variables, so that only the release's own settings apply.
+# views; its make handoff then finds them built. The work tree stands under build/, where it
+# finds no copy of the locked limits, so the lock item of those runs has nothing to compare and
+# is not applicable. The make runs with none of this make's variables, so that only the
+# release's own settings apply.
 RELEASE_1_3_COMMIT := fdfa028e28e0e240782a2ea8777bc06cd2a70aac
 REBUILD_1_3 := build/rebuild-1.3
 REBUILD_1_3_SOURCE := $(REBUILD_1_3)/src
