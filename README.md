@@ -22,7 +22,7 @@ Releases 1.0 to 1.3 stay buildable exactly as released. `make rebuild-1.3` check
 
 Open:
 
-- Mutants: 27 of 30 and 18 of 20 (bars 85% and 70%). The bench is held fixed for release 2.0, so no survivor gets a new test. Survivor 14 is argued equivalent, 17 and 24 are those of releases 1.2 and 1.3, argued in run eco-4. Control survivor 109 is a real gap: no bench run loses a burst's outcome for the 31 cycles after which the ranging update closes by age. Control survivor 110, in the aligner's waiting logic, is not analysed in full (runs trial-3 and release-2.0).
+- Mutants: 27 of 30 and 18 of 20 (bars 85% and 70%). The bench is held fixed for release 2.0, so no survivor gets a new test. Survivor 14 is argued equivalent, 17 and 24 are those of releases 1.2 and 1.3, argued in run eco-4. Control survivor 109 is a real gap: no bench run loses a burst's outcome for the 31 cycles after which the ranging update closes by age. Control survivor 110 makes the aligner set its waiting flag as soon as the channel is disabled during a burst's preamble count; read from the RTL, not simulated, it differs from the design only when the channel is enabled again on the burst's last cycle and the next burst follows after a single zero cycle, which no bench run drives (runs trial-3 and release-2.0).
 - The payload unit's three pointer banks (`fill_pointer`, `commit_pointer`, `read_pointer`) keep their asynchronous reset behind gates that do not open during reset, unlike the register unit and scheduler banks. Their reset then needs a reset edge, which every bench and the four-state check give; a simulator that starts in reset without one keeps their initial value.
 - Every figure that passes through an SRAM rests on the macros' typical-only views and is an estimate, the power figure included.
 - Hold at ff is +0.070 ns at worst (port `trig_cmd[2]`), against +0.097 ns on release 1.3.
