@@ -16,7 +16,7 @@ Release 2.0 is the block's new base revision, a drop-in replacement for release 
 - Start utilization 44.15% with the spares (43.23% without) on the frozen 2,048.38 x 1,640.16 um outline, inside the specification's 45% within one point (release 1.0: 46.00%).
 - RTL freeze for release 2.0 was declared at commit 968ea89 (run trial-2).
 
-Release 2.0 is commit 368eee9 (tag release-2.0). `make signoff SIGNOFF_RUN_FLAGS=--release HANDOFF_RUN=release-2.0` from a clean checkout of that commit, with an empty HOME, ran in 28.5 minutes alone on the 15-core machine: `SIGNOFF PASS euraquilo_olt: 31 passed` under the release bars, the record item held against run trial-3, the IHP reference passing lock, design, bench and size, every project check passing on the 2.0 database, and the 2.0 hand-off views built and read back (run release-2.0). The power on the workload is 105.7 mW against the new goal of 110 mW (release 1.3: 120.2 mW): the flops fall from 27.2 to 15.2 mW and the clock cells from 13.3 to 10.8 mW. `make lef-compare` then found the 2.0 abstract's outline, 735 pins with their shapes and the obstructions round the keep-out equal to those of the 1.3 abstract that run rebuild-1.3 built. Commits after 368eee9 change only records, the README, the design review's rows B12 to B15 and a comment in `mk/release.mk`.
+Release 2.0 is commit 368eee9 (tag release-2.0). `make signoff SIGNOFF_RUN_FLAGS=--release HANDOFF_RUN=release-2.0` from a clean checkout of that commit, with an empty HOME, ran in 28.5 minutes alone on the 15-core machine: `SIGNOFF PASS euraquilo_olt: 31 passed` under the release bars, the record item held against run trial-3, the IHP reference passing lock, design, bench and size, every project check passing on the 2.0 database, and the 2.0 hand-off views built and read back (run release-2.0). The power on the workload is 105.7 mW against the new goal of 110 mW (release 1.3: 120.2 mW): the flops fall from 27.2 to 15.2 mW and the clock cells from 13.3 to 10.8 mW. `make lef-compare` then found the 2.0 abstract's outline, 735 pins with their shapes and the obstructions round the keep-out equal to those of the 1.3 abstract that run rebuild-1.3 built. Commits after 368eee9 change only records, the README, the design review's rows B12 to B15, a comment in `mk/release.mk`, and two of the project's own rows in `signoff/pending` (`mutant_survivors_2.0`, `payload_pointer_reset`), which fall outside the sign-off command's keys and list the two weaknesses below.
 
 Releases 1.0 to 1.3 stay buildable exactly as released. `make rebuild-1.3` checks out the release 1.3 commit fdfa028 into a work tree under `build/rebuild-1.3/` and runs that commit's own `make signoff` and `make handoff` there, which rebuild and sign off 1.0, 1.1, 1.2 and 1.3 in order with the RTL, patches and scripts that made them. The work tree holds no copy of the locked limits, so the sign-off command's lock check is not applicable there. `make lef-compare` then holds the 2.0 hand-off abstract against the rebuilt 1.3 one: outline, every pin's shapes and the obstructions round the keep-out. The main line's `eco/` holds no patch until the next ECO.
 
