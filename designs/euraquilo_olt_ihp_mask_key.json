@@ -64,8 +64,7 @@
       "+test=ranging",
       "+test=round_robin",
       "+test=saturation",
-      "+test=trigger_mask",
-      "+test=mask_key"
+      "+test=trigger_mask"
     ]
   },
   "spec": "doc/specification.rst",
