@@ -110,7 +110,7 @@ foreach region $regions {
     set cells 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
             continue
         }
         set box [$inst getBBox]

@@ -7,6 +7,8 @@ ECO_RELEASES := mask_key
 ECO_COPIED := rtl tb model
 ECO_BASE_LAYOUT := build/layout
 ECO_BASE_FINGERPRINT := eco/base-2.0.txt
+BASE_FINGERPRINT_SCRIPT := scripts/base_fingerprint.py
+BASE_FINGERPRINT ?= python3 $(BASE_FINGERPRINT_SCRIPT)
 
 eco_number_mask_key := 2.1
 eco_patches_mask_key := eco/mask_key/rtl.patch
@@ -54,7 +56,7 @@ eco_make = $(MAKE) --no-print-directory ECO_RELEASE=$(1) \
   SCAN_STAGE=final PLACED_NETLIST=build/eco/$(1)/layout/final.v LAYOUT_CHECK_STAGE=final \
   LAYOUT_START_DEF=$(ECO_BASE_LAYOUT)/3_spares.def FLOORPLAN_RELEASED_DEF=$(ECO_BASE_LAYOUT)/final.def \
   COMPARE_DESIGN_ihp=designs/euraquilo_olt_ihp_$(1).json COMPARE_DESIGN_sky130=designs/euraquilo_olt_$(1).json \
-  ENABLE_CORNER_RTL_ROOT=build/eco/$(1)/src/rtl
+  ROUTED_REPORT_STAGE=10_finish SPARE_LIST_BASE=$(ECO_BASE_LAYOUT)/final.def
 
 ifneq ($(ECO_RELEASE),)
 
@@ -65,12 +67,154 @@ ECO_SOURCE := $(ECO_BUILD)/src
 # Synthesis of the patched copy
 $(SYNTH_BUILD)/sky130/inputs.sha256 $(SYNTH_BUILD)/ihp/inputs.sha256: $(ECO_SOURCE)/applied
 
+# ECO stages on the routed 2.0 database
+# The edit stage takes the fix's cells from the spare clusters and routes the changed nets on
+# trial. A spare whose pin the trial finds shut in is written to eco_blocked.txt, and the
+# edit runs again without it. The route stage then routes the changed nets in the held metal
+# and splices their wiring into the edited DEF, and the finish stage writes the final views.
+ECO_FIX := eco/$(ECO_NAME)/fix.tcl
+ECO_TRIAL_ROUNDS := 8
+eco_reads_eco_edit := $(ECO_BASE_LAYOUT)/final.def $(ECO_BASE_FINGERPRINT) $(LAYOUT_CONSTRAINTS) $(ECO_FIX) \
+  flow/eco_spares.tcl flow/eco_route.tcl $(BASE_FINGERPRINT_SCRIPT)
+eco_reads_eco_route := $(LAYOUT_BUILD)/eco_edit.odb $(LAYOUT_BUILD)/equiv_edit/equiv.pass flow/eco_route.tcl \
+  scripts/splice_nets.py
+eco_reads_eco_finish := $(LAYOUT_BUILD)/eco_route.def $(LAYOUT_CONSTRAINTS) flow/eco_finish.tcl flow/check_antennas.tcl \
+  flow/merge_gds.py
+
+# Hash the inputs of one ECO stage, by content as for the layout stages
+define eco_inputs
+$(LAYOUT_BUILD)/$(1).inputs: $(filter $(LAYOUT_BUILD)/% $(ECO_BASE_LAYOUT)/%,$(eco_reads_$(1))) FORCE
+	@mkdir -p $$(@D)
+	@{ $$(LAYOUT_VERSION) 2>&1; \
+	   sha256sum flow/common.tcl flow/settings.tcl $(eco_reads_$(1)); } > $$@.new || { rm -f $$@.new; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco: inputs of $(1) changed"; fi
+endef
+$(foreach stage,eco_edit eco_route eco_finish,$(eval $(call eco_inputs,$(stage))))
+
+eco_environment = LAYOUT_BUILD=$(LAYOUT_BUILD) ECO_BASE=$(ECO_BASE_LAYOUT) ECO_FIX=$(ECO_FIX)
+
+# Compare the base with the released one, then edit it and route on trial
+$(LAYOUT_BUILD)/eco_edit.odb: $(LAYOUT_BUILD)/eco_edit.inputs
+	@rm -f $@ $(LAYOUT_BUILD)/eco_blocked.txt
+	@mkdir -p $(LAYOUT_BUILD)
+	@echo "eco: base check of $(ECO_BASE_LAYOUT)/final.def"
+	@$(BASE_FINGERPRINT) --def $(ECO_BASE_LAYOUT)/final.def --check $(ECO_BASE_FINGERPRINT) \
+	  > $(LAYOUT_BUILD)/base_check.log 2>&1; status=$$?; grep -E '^base' $(LAYOUT_BUILD)/base_check.log; \
+	  test $$status -ne 1 || { echo "eco: the base differs from the released one, nothing edited"; exit 1; }; \
+	  test $$status -eq 0 || { tail -5 $(LAYOUT_BUILD)/base_check.log; echo "eco: the base check could not run"; exit 1; }
+	@start=$$(date +%s); \
+	for round in $$(seq 1 $(ECO_TRIAL_ROUNDS)); do \
+	  $(eco_environment) $(LAYOUT_RUN) flow/eco_spares.tcl > $(LAYOUT_BUILD)/eco_edit.log 2>&1 \
+	    || { tail -20 $(LAYOUT_BUILD)/eco_edit.log; rm -f $@; exit 1; }; \
+	  $(eco_environment) ECO_TRIAL=1 $(LAYOUT_RUN) flow/eco_route.tcl > $(LAYOUT_BUILD)/eco_trial.log 2>&1; \
+	  status=$$?; grep -E '^eco route: (no access|trial)' $(LAYOUT_BUILD)/eco_trial.log; \
+	  test $$status -eq 3 || break; \
+	done; \
+	test $$status -eq 0 || { tail -20 $(LAYOUT_BUILD)/eco_trial.log; rm -f $@; exit 1; }; \
+	echo "eco: edit done in $$(( $$(date +%s) - start )) s"
+	@grep -E '^eco: ([^0-9]|[0-9]+ nets)' $(LAYOUT_BUILD)/eco_edit.log | grep -v 'free spares'
+	@test -f $@
+
+$(LAYOUT_BUILD)/eco_edit.v $(LAYOUT_BUILD)/eco_edit.def $(LAYOUT_BUILD)/eco_nets.txt: $(LAYOUT_BUILD)/eco_edit.odb
+	@test -f $@
+
+# Prove the edited netlist equal to the patched RTL before routing
+$(LAYOUT_BUILD)/equiv_edit/job.yaml: $(LAYOUT_BUILD)/eco_edit.v $(SYNTH_BUILD)/sky130/$(SYNTH_TOP).v tools/equiv_job.py
+	$(placed_equivalence_job)
+
+# Route the changed nets in the held metal and splice them into the edited DEF
+$(LAYOUT_BUILD)/eco_route.def: $(LAYOUT_BUILD)/eco_route.inputs
+	@rm -f $@
+	@echo "eco: route"
+	@start=$$(date +%s); \
+	$(eco_environment) $(LAYOUT_RUN) flow/eco_route.tcl > $(LAYOUT_BUILD)/eco_route.log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/eco_route.log; exit 1; }; \
+	echo "eco: route done in $$(( $$(date +%s) - start )) s"
+	@grep -E '^eco route' $(LAYOUT_BUILD)/eco_route.log
+	@python3 scripts/splice_nets.py --target $(LAYOUT_BUILD)/eco_edit.def --routed $(LAYOUT_BUILD)/eco_route_scratch.def \
+	  --nets $(LAYOUT_BUILD)/eco_nets.txt --base $(ECO_BASE_LAYOUT)/final.def --output $@.part && mv $@.part $@
+
+# Write the final views, then show the base unchanged in the final DEF
+$(LAYOUT_BUILD)/10_finish.odb: $(LAYOUT_BUILD)/eco_finish.inputs
+	@rm -f $@
+	@echo "eco: finish"
+	@start=$$(date +%s); \
+	$(eco_environment) $(LAYOUT_RUN) flow/eco_finish.tcl > $(LAYOUT_BUILD)/eco_finish.log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/eco_finish.log; rm -f $@; exit 1; }; \
+	echo "eco: finish done in $$(( $$(date +%s) - start )) s"
+	@grep -E '^eco finish' $(LAYOUT_BUILD)/eco_finish.log
+	@$(BASE_FINGERPRINT) --def $(LAYOUT_BUILD)/final.def --check $(ECO_BASE_FINGERPRINT) \
+	  > $(LAYOUT_BUILD)/final_base_check.log 2>&1; status=$$?; grep -E '^base' $(LAYOUT_BUILD)/final_base_check.log; \
+	  test $$status -ne 1 || { echo "eco: the final layout's cells, fill or supply wiring differ from the base"; rm -f $@; exit 1; }; \
+	  test $$status -eq 0 || { tail -5 $(LAYOUT_BUILD)/final_base_check.log; echo "eco: the base check could not run"; rm -f $@; exit 1; }
+	@test -f $@
+
+# Chains of the base, which the ECO keeps
+$(LAYOUT_BUILD)/scan_chains.txt: $(ECO_BASE_LAYOUT)/scan_chains.txt
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# Draw the changed region, its spares and the changed nets highlighted
+# Highlights need the layout tool's window, which draws off screen here.
+$(LAYOUT_BUILD)/reports/eco_region.png: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/eco_nets.txt flow/picture_eco.tcl flow/settings.tcl
+	@echo "eco: picture $(@F)"
+	@PICTURE_DEF=$(LAYOUT_BUILD)/final.def PICTURE_NETS=$(LAYOUT_BUILD)/eco_nets.txt \
+	  PICTURE_SPARES=$(LAYOUT_BUILD)/reports/eco_spares.rpt PICTURE_FILE=$@.part.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init flow/picture_eco.tcl < /dev/null > $(LAYOUT_BUILD)/picture_eco.log 2>&1 \
+	  || { tail -5 $(LAYOUT_BUILD)/picture_eco.log; exit 1; }
+	@grep '^picture:' $(LAYOUT_BUILD)/picture_eco.log
+	@mv $@.part.png $@
+
+# Hold the extracted timing to the base's limits
+# Every slack must stay positive and no slew, load or fanout limit may break, as in the base.
+eco-final-check: $(LAYOUT_BUILD)/reports/final.rpt
+	@grep -E '^final' $<
+	@grep -qE '^final: 0 slew, 0 capacitance, 0 fanout violations' $< \
+	  || { echo "eco: FAIL the final report shows a broken limit"; exit 1; }
+	@! grep -E '^final (slow|fast):' $< | grep -q -- 'WNS -' || { echo "eco: FAIL a negative slack"; exit 1; }
+	@echo "eco: final report PASS"
+
+eco-layout: $(LAYOUT_BUILD)/reports/final.rpt $(LAYOUT_BUILD)/reports/final.png $(LAYOUT_BUILD)/reports/eco_region.png \
+  $(LAYOUT_BUILD)/scan_chains.txt
+	@$(MAKE) --no-print-directory eco-final-check
+
+.PHONY: eco-layout eco-final-check
+
 endif
+
+# Own checks of an ECO release on its final layout
+# The scan checks run on the final netlist with the base's chains, the floorplan check holds
+# the 2.0 start, and the spare report and list name the spares that the release took.
+ECO_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-scan-shift-cases layout-check \
+  compare-netlists measure-clocks pin-table-check layout-report-routed gating-check enable-corner \
+  enable-corner-netlist spare-report-final equiv-placed
 
 # Targets of each release
 define eco_release_targets
 eco-synth-$(1): eco-source-$(1)
 	@$(call eco_make,$(1)) synth
+
+eco-layout-$(1): layout-final eco-synth-$(1)
+	@$$(call eco_make,$(1)) eco-layout
+
+# Edit stage alone, and with its proof, on the base already built
+eco-edit-$(1): eco-source-$(1)
+	@$$(call eco_make,$(1)) build/eco/$(1)/layout/eco_edit.odb
+
+eco-equiv-$(1): eco-synth-$(1)
+	@$$(call eco_make,$(1)) build/eco/$(1)/layout/equiv_edit/equiv.pass
+
+# Own checks of the release on its final layout
+eco-checks-$(1): eco-layout-$(1)
+	@failed=0; \
+	for step in $$(ECO_CHECKS); do \
+	  $$(call eco_make,$(1)) $$$$step || { failed=1; echo "eco: $$$$step FAILED"; }; \
+	done; \
+	test $$$$failed -eq 0
+
+# Hand-off views of the release, from its ECO database and the IHP netlist of its patched RTL
+handoff-release-$$(eco_number_$(1)): eco-layout-$(1)
+	@$$(call eco_make,$(1)) HANDOFF_BUILD=build/handoff-$$(eco_number_$(1)) HANDOFF_RELEASE=$$(eco_number_$(1)) handoff-views
 
 # Function checks on the patched copy, as in CI
 function-eco-$(1): eco-source-$(1)
@@ -79,6 +223,13 @@ function-eco-$(1): eco-source-$(1)
 function-eco-reference-$(1): eco-source-$(1)
 	$$(SIGNOFF) run signoff/euraquilo_olt_ihp_$(1).toml --only lock,design,bench --out $$(SIGNOFF_OUT)/function-eco-reference-$(1)
 
-.PHONY: eco-source-$(1) eco-synth-$(1) function-eco-$(1) function-eco-reference-$(1)
+.PHONY: eco-source-$(1) eco-synth-$(1) eco-layout-$(1) eco-edit-$(1) eco-equiv-$(1) eco-checks-$(1) function-eco-$(1) \
+  function-eco-reference-$(1) handoff-release-$$(eco_number_$(1))
 endef
 $(foreach release,$(ECO_RELEASES),$(eval $(call eco_release_targets,$(release))))
+
+# Hand-off views of the latest release
+handoff: eco-layout-$(ECO_LATEST)
+	@$(call eco_make,$(ECO_LATEST)) HANDOFF_BUILD=build/handoff HANDOFF_RELEASE=$(eco_number_$(ECO_LATEST)) handoff-views
+
+.PHONY: handoff

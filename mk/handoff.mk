@@ -303,8 +303,8 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_READ_B
 
 handoff-views: $(HANDOFF_MANIFEST)
 
-# Hand-off views of release 2.0
-handoff: synth layout-final
-	@$(MAKE) --no-print-directory handoff-views
+# Hand-off views of release 2.0, beside those of the latest release in build/handoff
+handoff-release-2.0: synth layout-final
+	@$(MAKE) --no-print-directory HANDOFF_BUILD=build/handoff-2.0 HANDOFF_RELEASE=2.0 handoff-views
 
-.PHONY: handoff handoff-views handoff-spare-cases handoff-check-cases handoff-read-back-cases handoff-model-cases
+.PHONY: handoff-release-2.0 handoff-views handoff-spare-cases handoff-check-cases handoff-read-back-cases handoff-model-cases

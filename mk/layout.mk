@@ -90,10 +90,13 @@ $(LAYOUT_BUILD)/reports/placement.rpt: $(LAYOUT_BUILD)/report_placement.inputs
 	@grep -E '^setup|^electrical|^south_band|^whole_core|^Total|^chain|^scan enable' $@
 
 # Measure the regions again on the routed design, after the tree and every repair
-$(LAYOUT_BUILD)/reports/9_route_detail.rpt: $(LAYOUT_BUILD)/9_route_detail.odb flow/report_placement.tcl flow/common.tcl flow/settings.tcl
+# An ECO's layout has no route stage of its own and is measured on its finished database.
+ROUTED_REPORT_STAGE ?= 9_route_detail
+$(LAYOUT_BUILD)/reports/9_route_detail.rpt: $(LAYOUT_BUILD)/$(ROUTED_REPORT_STAGE).odb flow/report_placement.tcl flow/common.tcl \
+  flow/settings.tcl
 	@rm -f $@
 	@echo "layout: routed region report"
-	@LAYOUT_BUILD=$(LAYOUT_BUILD) REPORT_STAGE=9_route_detail $(LAYOUT_RUN) flow/report_placement.tcl \
+	@LAYOUT_BUILD=$(LAYOUT_BUILD) REPORT_STAGE=$(ROUTED_REPORT_STAGE) $(LAYOUT_RUN) flow/report_placement.tcl \
 	  > $(LAYOUT_BUILD)/report_routed.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/report_routed.log; rm -f $@; exit 1; }
 	@grep -E '^south_band|^whole_core' $@
 
