@@ -1,0 +1,2 @@
+# the component section loses its end
+/^END COMPONENTS$/d
