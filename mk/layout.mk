@@ -155,11 +155,15 @@ layout-check-cases: $(LAYOUT_BUILD)/$(LAYOUT_CHECK_STAGE).def $(LAYOUT_START_DEF
 	done
 
 # Spare cells of the placed layout, or of another given as SPARE_DEF
-# Exit 1 is a logic cell out of reach or a spare lost, and 2 a report that could not run.
+# Exit 1 is a logic cell out of reach, a spare lost or a spare connected only in part, and 2 a
+# report that could not run. SPARE_TIED_INPUTS names inputs, as spare_<cluster>_<kind>_<n>/PIN,
+# that a used spare keeps on its tie net by intent.
 SPARE_DEF ?= $(LAYOUT_BUILD)/$(LAYOUT_CHECK_STAGE).def
+SPARE_TIED_INPUTS ?=
 SPARE_CASES := $(wildcard tests/cases/spares/*.tcl)
-spare_report = SPARE_DEF=$(SPARE_DEF) SPARE_CASE=$(1) $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) \
-  scripts/spare_report.tcl > $(2) 2>&1
+SPARE_SOUND_CASES := $(wildcard tests/cases/spares/sound/*.tcl)
+spare_report = SPARE_DEF=$(SPARE_DEF) SPARE_CASE=$(1) SPARE_TIED_INPUTS='$(SPARE_TIED_INPUTS)' \
+  $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) scripts/spare_report.tcl > $(2) 2>&1
 spare_summary = grep -E '^spares: (reading|applying|case|[0-9]+ clusters)' $(1); sed -n '/^Mix/,$$p' $(1)
 
 spare-report: $(SPARE_DEF) scripts/spare_report.tcl flow/settings.tcl
@@ -171,7 +175,7 @@ spare-report: $(SPARE_DEF) scripts/spare_report.tcl flow/settings.tcl
 spare-report-final:
 	@$(MAKE) --no-print-directory spare-report SPARE_DEF=$(LAYOUT_BUILD)/final.def
 
-# Show the report failing on each bad input
+# Show the report failing on each bad input, and passing with each spare taken soundly in sound/
 spare-report-cases: $(SPARE_DEF) scripts/spare_report.tcl
 	@test -n "$(SPARE_CASES)" || { echo "spares: no cases in tests/cases/spares"; exit 1; }
 	@for case in $(SPARE_CASES); do \
@@ -180,6 +184,14 @@ spare-report-cases: $(SPARE_DEF) scripts/spare_report.tcl
 	  status=$$?; grep -E '^(spares: case|FAIL|check:)' $(LAYOUT_BUILD)/spares_case.log; \
 	  test $$status -eq 1 && grep -q '^check: FAIL' $(LAYOUT_BUILD)/spares_case.log \
 	    || { echo "spares: case $$case gave exit $$status, not a failed check"; exit 1; }; \
+	done
+	@for case in $(SPARE_SOUND_CASES); do \
+	  echo "spares: case $$case"; \
+	  $(call spare_report,$$case,$(LAYOUT_BUILD)/spares_case.log); \
+	  status=$$?; grep -E '^(spares: case|FAIL|check:)' $(LAYOUT_BUILD)/spares_case.log; \
+	  sed -n '/^Used spares/,/^$$/p' $(LAYOUT_BUILD)/spares_case.log | grep '^spare_'; \
+	  test $$status -eq 0 && grep -q '^check: PASS' $(LAYOUT_BUILD)/spares_case.log \
+	    || { echo "spares: case $$case gave exit $$status, not a passed check"; exit 1; }; \
 	done
 
 # Supply feed points of the sign-off configuration

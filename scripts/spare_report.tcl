@@ -95,8 +95,7 @@ if {![llength $logic]} {
 }
 puts "spares: [dict size $clusters] clusters, [llength $logic] placed logic cells"
 
-# Hold each spare to its kind, its cluster's tie and open outputs
-# A spare that an ECO has connected is counted as used and serves no more.
+# Find each cluster's tie net
 proc tie_net {members} {
     foreach member $members {
         lassign $member kind inst
@@ -108,17 +107,68 @@ proc tie_net {members} {
     return NULL
 }
 
+set tie_nets [dict create]
+set tie_clusters [dict create]
+foreach cluster [dict keys $clusters] {
+    set low [tie_net [dict get $clusters $cluster]]
+    dict set tie_nets $cluster $low
+    if {$low eq "NULL"} {
+        fail "cluster $cluster has no tie cell with a net on LO"
+    } else {
+        dict set tie_clusters [$low getName] $cluster
+    }
+}
+
+# Inputs that a used spare keeps on its tie net by intent
+# A used spare flop keeps SCD and SCE tied, so that the released chains stay as they are.
+# SPARE_TIED_INPUTS adds pins by instance, such as spare_3_mux2_0/A0 for a multiplexer used as an AND.
+set tied_by_kind {flop {SCD SCE}}
+set tied_by_name {}
+if {[info exists ::env(SPARE_TIED_INPUTS)]} {
+    set tied_by_name $::env(SPARE_TIED_INPUTS)
+}
+foreach pin $tied_by_name {
+    if {![regexp {^(spare_[0-9]+_[a-z0-9]+_[0-9]+)/(\S+)$} $pin -> name terminal]} {
+        cannot_run "SPARE_TIED_INPUTS entry $pin does not read as spare_<cluster>_<kind>_<n>/PIN"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm $terminal] eq "NULL"} {
+        cannot_run "SPARE_TIED_INPUTS names $pin, which the layout does not hold"
+    }
+}
+
+# Nearest logic cell on some nets, as {distance name}
+proc nearest_joined {nets x y} {
+    set best {Inf -}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match spare_* [$inst getName]]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set distance [expr {abs([um [expr {([$box xMin] + [$box xMax]) / 2.0}]] - $x) \
+                + abs([um [expr {([$box yMin] + [$box yMax]) / 2.0}]] - $y)}]
+            if {$distance < [lindex $best 0]} {
+                set best [list $distance [$inst getName]]
+            }
+        }
+    }
+    return $best
+}
+
+# Hold each spare to its kind and its cluster's tie, and sort it as free or used
+# A free spare has every input on its own cluster's tie net and every output open. Any other
+# spare is used, and must have every input on a net of the logic, apart from the pins tied by
+# intent, and drive a load.
 set kinds [dict create]
 set centers {}
-set used 0
+set used_rows {}
 set spare_area 0.0
 set rows {}
 foreach cluster [lsort -integer [dict keys $clusters]] {
     set members [dict get $clusters $cluster]
-    set low [tie_net $members]
-    if {$low eq "NULL"} {
-        fail "cluster $cluster has no tie cell with a net on LO"
-    }
+    set low [dict get $tie_nets $cluster]
     set sum_x 0.0
     set sum_y 0.0
     set counts [dict create]
@@ -139,24 +189,60 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
         if {$kind eq "tie"} {
             continue
         }
+
+        # Read the spare's pins
         set free 1
+        set drives 0
+        set pins {}
+        set nets {}
+        set faults {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} {
                 continue
             }
-            if {[$iterm isInputSignal] && ($low eq "NULL" || [$iterm getNet] ne $low)} {
-                set free 0
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            lappend pins "$pin=[expr {$net eq "NULL" ? "open" : [$net getName]}]"
+            if {$net ne "NULL" && ![dict exists $tie_clusters [$net getName]]} {
+                lappend nets $net
             }
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] > 1} {
+            if {[$iterm isInputSignal]} {
+                if {$net eq "NULL"} {
+                    set free 0
+                    lappend faults "input $pin is open"
+                } elseif {$low eq "NULL" || $net ne $low} {
+                    set free 0
+                    if {[dict exists $tie_clusters [$net getName]]} {
+                        lappend faults "input $pin is on the tie net of cluster [dict get $tie_clusters [$net getName]]"
+                    }
+                } elseif {$pin ni [expr {[dict exists $tied_by_kind $kind] ? [dict get $tied_by_kind $kind] : {}}] \
+                        && "$name/$pin" ni $tied_by_name} {
+                    lappend faults "input $pin stays on its tie net"
+                }
+            }
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
                 set free 0
+                set drives 1
             }
         }
         if {$free} {
             dict lappend kinds $kind [list {*}$center $name]
-        } else {
-            incr used
-            puts "spares: $name is used"
+            continue
         }
+
+        # List a used spare, and fail one that is connected only in part
+        # A cluster without its tie has failed already, and its spares' use can't be judged.
+        if {!$drives} {
+            lappend faults "its output drives no load"
+        }
+        if {$low ne "NULL"} {
+            foreach fault $faults {
+                fail "spare $name is used, but $fault"
+            }
+        }
+        lassign [nearest_joined $nets {*}$center] distance joined
+        set distance [expr {$distance == Inf ? "-" : [format %.1f $distance]}]
+        lappend used_rows [format "%-20s %7d %-6s %8s  %s  %s" $name $cluster $kind $distance $joined [join $pins]]
     }
     dict for {kind entry} $wanted {
         lassign $entry master number
@@ -170,6 +256,7 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
     lappend centers [list {*}$center "cluster $cluster"]
     lappend rows [format "%7d %9.2f %9.2f %5d" $cluster {*}$center $count]
 }
+set used [llength $used_rows]
 
 # Nearest of some points, searched outward from the cell's place in the list sorted by x
 proc nearest {points x y} {
@@ -225,6 +312,13 @@ dict for {kind entry} $wanted {
 }
 puts [format "\nspares: %d cells, %.0f um2, %.2f%% of %.0f um2 cell area, %d used" \
     [expr {[llength [concat {*}[dict values $clusters]]]}] $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area $used]
+
+puts "\nUsed spares, with the nearest logic cell that each joins\nname                 cluster kind   joins_um  cell  pins"
+if {$used} {
+    puts [join $used_rows \n]
+} else {
+    puts none
+}
 
 puts "\nLargest distance from a logic cell\nto              um  beyond  cell, nearest"
 lassign [farthest $centers] distance cell nearest_cluster beyond
