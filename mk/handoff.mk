@@ -62,15 +62,21 @@ $(HANDOFF_NAME)_%.spef: $(LAYOUT_BUILD)/reports/final.rpt
 $(HANDOFF_NAME)_ihp.v: $(SYNTH_BUILD)/ihp/check.txt
 	$(call handoff_copy,$(SYNTH_BUILD)/ihp/$(SYNTH_TOP).v)
 
-# Spare cells of the routed block, for metal-only changes
-SPARE_LIST := python3 scripts/spare_list.py
+# Spare cells of the routed block and their use, for metal-only changes
+# The pins' directions come from the cell LEF. SPARE_LIST_BASE names the final DEF of the base
+# layout of an ECO, so that the list marks the spares taken since, and stays empty on 2.0.
+SPARE_CELL_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SPARE_LIST_BASE ?=
+SPARE_LIST := python3 scripts/spare_list.py --lef $(SPARE_CELL_LEF) $(foreach pin,$(SPARE_TIED_INPUTS),--tied-input $(pin))
 SPARE_LIST_CASES := $(wildcard tests/cases/spare_list/*.sed)
+SPARE_LIST_SOUND_CASES := $(wildcard tests/cases/spare_list/sound/*.sed)
 
-$(HANDOFF_NAME)_spares.txt: $(LAYOUT_BUILD)/final.def scripts/spare_list.py
+$(HANDOFF_NAME)_spares.txt: $(LAYOUT_BUILD)/final.def scripts/spare_list.py $(SPARE_LIST_BASE)
 	@mkdir -p $(@D)
-	@$(SPARE_LIST) --def $< --output $@.part && mv $@.part $@
+	@$(SPARE_LIST) --def $< $(if $(SPARE_LIST_BASE),--base $(SPARE_LIST_BASE)) --output $@.part && mv $@.part $@
 
-# Show the list failing on each bad input, an edit of the final DEF
+# Show the list failing on each bad input, an edit of the final DEF, and passing on each sound
+# use of a spare in sound/, which it must name as taken since the base
 handoff-spare-cases: $(LAYOUT_BUILD)/final.def scripts/spare_list.py
 	@test -n "$(SPARE_LIST_CASES)" || { echo "spare_list: no cases in tests/cases/spare_list"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)/spare_list
@@ -82,6 +88,15 @@ handoff-spare-cases: $(LAYOUT_BUILD)/final.def scripts/spare_list.py
 	  $(SPARE_LIST) --def $$edited --output $$edited.txt | grep -m 3 -E 'FAIL|cannot'; \
 	  status=$${PIPESTATUS[0]}; \
 	  test $$status -eq 1 || { echo "spare_list: case $$case gave exit $$status, not a failed list"; exit 1; }; \
+	done
+	@for case in $(SPARE_LIST_SOUND_CASES); do \
+	  edited=$(HANDOFF_WORK)/spare_list/$$(basename $$case .sed).def; \
+	  echo "spare_list: case $$case"; \
+	  sed -f $$case $(LAYOUT_BUILD)/final.def > $$edited || exit 1; \
+	  $(SPARE_LIST) --def $$edited --base $(LAYOUT_BUILD)/final.def --output $$edited.txt > $$edited.log; \
+	  status=$$?; grep -E 'FAIL|cannot|is used' $$edited.log; \
+	  test $$status -eq 0 && grep -q 'is used, taken since the base' $$edited.log \
+	    || { echo "spare_list: case $$case gave exit $$status or took no spare"; exit 1; }; \
 	done
 
 # Abstract of the routed block
