@@ -13,6 +13,7 @@ include mk/gating.mk
 include mk/enable_corner.mk
 include mk/power.mk
 include mk/release.mk
+include mk/base.mk
 include mk/eco.mk
 
 SIGNOFF ?= signoff

@@ -20,6 +20,28 @@ set block [ord::get_db_block]
 check_placement
 check_supplies
 
+# Carry the areas that the base's floorplan recorded
+# A DEF holds no properties, so a session of their own reads them from the base database.
+set reader [open $build_dir/base_areas.tcl w]
+puts $reader "read_db [file normalize $::env(ECO_BASE)]/10_finish.odb"
+puts $reader {foreach property [odb::dbProperty_getProperties [ord::get_db_block]] {
+    if {[string match "area *" [$property getName]]} {
+        puts "[$property getName]\t[$property getValue]"
+    }
+}}
+close $reader
+set areas 0
+foreach line [split [exec [info nameofexecutable] -exit -no_init -no_splash $build_dir/base_areas.tcl] "\n"] {
+    if {[regexp {^(area [^\t]+)\t(.+)$} $line -> name value]} {
+        odb::dbStringProperty_create $block $name $value
+        incr areas
+    }
+}
+if {!$areas} {
+    error "eco finish: the base database recorded no area"
+}
+puts "eco finish: $areas areas of the base's floorplan carried over"
+
 # Check antennas on the routed wires
 # A diode would change the base layers, so a violation stops the stage and the route must
 # avoid it by its layers and lengths, or a spare buffer must split the net.

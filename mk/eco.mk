@@ -7,8 +7,6 @@ ECO_RELEASES := mask_key
 ECO_COPIED := rtl tb model
 ECO_BASE_LAYOUT := build/layout
 ECO_BASE_FINGERPRINT := eco/base-2.0.txt
-BASE_FINGERPRINT_SCRIPT := scripts/base_fingerprint.py
-BASE_FINGERPRINT ?= python3 $(BASE_FINGERPRINT_SCRIPT)
 
 eco_number_mask_key := 2.1
 eco_patches_mask_key := eco/mask_key/rtl.patch
@@ -75,11 +73,11 @@ $(SYNTH_BUILD)/sky130/inputs.sha256 $(SYNTH_BUILD)/ihp/inputs.sha256: $(ECO_SOUR
 ECO_FIX := eco/$(ECO_NAME)/fix.tcl
 ECO_TRIAL_ROUNDS := 8
 eco_reads_eco_edit := $(ECO_BASE_LAYOUT)/final.def $(ECO_BASE_FINGERPRINT) $(LAYOUT_CONSTRAINTS) $(ECO_FIX) \
-  flow/eco_spares.tcl flow/eco_route.tcl $(BASE_FINGERPRINT_SCRIPT)
-eco_reads_eco_route := $(LAYOUT_BUILD)/eco_edit.odb $(LAYOUT_BUILD)/equiv_edit/equiv.pass flow/eco_route.tcl \
-  scripts/splice_nets.py
-eco_reads_eco_finish := $(LAYOUT_BUILD)/eco_route.def $(LAYOUT_CONSTRAINTS) flow/eco_finish.tcl flow/check_antennas.tcl \
-  flow/merge_gds.py
+  flow/eco_spares.tcl flow/eco_route.tcl scripts/base_fingerprint.py
+eco_reads_eco_route := $(LAYOUT_BUILD)/eco_edit.odb $(LAYOUT_BUILD)/eco_edit.def $(LAYOUT_BUILD)/equiv_edit/equiv.pass \
+  flow/eco_route.tcl scripts/splice_nets.py
+eco_reads_eco_finish := $(LAYOUT_BUILD)/eco_route.def $(ECO_BASE_LAYOUT)/10_finish.odb $(LAYOUT_CONSTRAINTS) \
+  flow/eco_finish.tcl flow/check_antennas.tcl flow/merge_gds.py
 
 # Hash the inputs of one ECO stage, by content as for the layout stages
 define eco_inputs
@@ -201,8 +199,12 @@ eco-layout-$(1): layout-final eco-synth-$(1)
 eco-edit-$(1): eco-source-$(1)
 	@$$(call eco_make,$(1)) build/eco/$(1)/layout/eco_edit.odb
 
+eco-route-$(1): eco-synth-$(1)
+	@$$(call eco_make,$(1)) build/eco/$(1)/layout/eco_route.def
+
 eco-equiv-$(1): eco-synth-$(1)
-	@$$(call eco_make,$(1)) build/eco/$(1)/layout/equiv_edit/equiv.pass
+	@$$(call eco_make,$(1)) build/eco/$(1)/layout/equiv_edit/equiv.pass \
+	  || { echo "eco: FAIL the edited netlist is not proven equal to the patched RTL"; exit 1; }
 
 # Own checks of the release on its final layout
 eco-checks-$(1): eco-layout-$(1)
@@ -223,7 +225,7 @@ function-eco-$(1): eco-source-$(1)
 function-eco-reference-$(1): eco-source-$(1)
 	$$(SIGNOFF) run signoff/euraquilo_olt_ihp_$(1).toml --only lock,design,bench --out $$(SIGNOFF_OUT)/function-eco-reference-$(1)
 
-.PHONY: eco-source-$(1) eco-synth-$(1) eco-layout-$(1) eco-edit-$(1) eco-equiv-$(1) eco-checks-$(1) function-eco-$(1) \
+.PHONY: eco-source-$(1) eco-synth-$(1) eco-layout-$(1) eco-edit-$(1) eco-route-$(1) eco-equiv-$(1) eco-checks-$(1) function-eco-$(1) \
   function-eco-reference-$(1) handoff-release-$$(eco_number_$(1))
 endef
 $(foreach release,$(ECO_RELEASES),$(eval $(call eco_release_targets,$(release))))

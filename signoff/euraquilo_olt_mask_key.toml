@@ -107,3 +107,39 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The fix changes 35 nets: the eight key bits, the four mask data nets and four mask outputs
+# that gain or lose a pin, the twelve nets that it adds, and the tie nets of the seven
+# clusters whose spares it takes (run eco-7). Every other net keeps its wiring.
+[[goal]]
+figure = "nets_rerouted"
+max = 35
+
+# Faults that the ECO stages' own checks must catch
+[[fault]]
+name = "base_cell_moved"
+build = "sed -i -f tests/cases/base_fingerprint/cell_moved.sed build/layout/final.def"
+command = "make eco-edit-mask_key"
+says = "the base differs from the released one"
+needs = ["build/layout/final.def"]
+
+[[fault]]
+name = "key_swapped"
+patch = "tests/cases/eco_faults/key_swapped.patch"
+command = "make eco-equiv-mask_key"
+says = "not proven equal to the patched RTL"
+needs = ["build/layout/final.def"]
+
+[[fault]]
+name = "select_unbuffered"
+patch = "tests/cases/eco_faults/select_unbuffered.patch"
+command = "make eco-edit-mask_key"
+says = "break a slew or capacitance limit"
+needs = ["build/layout/final.def"]
+
+[[fault]]
+name = "held_net_moved"
+build = "sh tests/cases/eco_faults/held_net_moved.sh"
+command = "make eco-route-mask_key"
+says = "is not in the list but differs"
+needs = ["build/layout/final.def", "build/eco/mask_key/layout/eco_edit.def", "build/eco/mask_key/layout/eco_edit.odb"]
