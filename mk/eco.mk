@@ -9,7 +9,7 @@ ECO_BASE_LAYOUT := build/layout
 ECO_BASE_FINGERPRINT := eco/base-2.0.txt
 
 eco_number_mask_key := 2.1
-eco_patches_mask_key := eco/mask_key/rtl.patch
+eco_patches_mask_key := eco/mask_key/rtl.patch eco/mask_key/bench.patch
 
 # Release of make handoff
 ECO_LATEST := mask_key
