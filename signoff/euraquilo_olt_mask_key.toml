@@ -143,3 +143,74 @@ build = "sh tests/cases/eco_faults/held_net_moved.sh"
 command = "make eco-route-mask_key"
 says = "is not in the list but differs"
 needs = ["build/layout/final.def", "build/eco/mask_key/layout/eco_edit.def", "build/eco/mask_key/layout/eco_edit.odb"]
+
+# Faults of release 2.0, planted in the patched copy
+[[fault]]
+patch = "tests/cases/eco_faults/half_low.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/eco_faults/age_limit.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/cases/eco_faults/drop_late.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/cases/eco_faults/cut_joins.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "tests/cases/eco_faults/no_withdrawn.patch"
+fails = "bench:run/test=reg_reset"
+
+[[fault]]
+patch = "tests/cases/eco_faults/late_full.patch"
+fails = "bench:run/test=one_node"
+
+[[fault]]
+patch = "tests/cases/eco_faults/record_shallow.patch"
+fails = "bench:run/test=one_node"
+
+[[fault]]
+patch = "tests/cases/eco_faults/cut_drop.patch"
+fails = "bench:run/test=reg_reset"
+
+[[fault]]
+patch = "tests/cases/eco_faults/wrong_channel.patch"
+fails = "bench:run/test=trigger_mask"
+
+[[fault]]
+patch = "tests/cases/eco_faults/crc_unmasked.patch"
+fails = "bench:run/test=trigger_mask"
+
+[[fault]]
+patch = "tests/cases/eco_faults/fix_removed.patch"
+fails = "bench:run/test=disable"
+
+[[fault]]
+patch = "tests/cases/eco_faults/read_late_only.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/eco_faults/gate_late.patch"
+fails = "bench:run/test=one_node"
+
+# Faults of the mask load and reset, rebased onto the key compare
+[[fault]]
+patch = "tests/cases/eco_faults/mask_kept.patch"
+fails = "bench:run/test=trigger_mask"
+
+[[fault]]
+patch = "tests/cases/eco_faults/control_cut.patch"
+fails = "bench:run/test=reg_reset"
+
+# Faults of the key compare
+[[fault]]
+patch = "tests/cases/eco_faults/key_removed.patch"
+fails = "bench:run/test=trigger_mask"
+
+[[fault]]
+patch = "tests/cases/eco_faults/key_short.patch"
+fails = "bench:run/test=trigger_mask"
