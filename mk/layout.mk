@@ -92,7 +92,7 @@ $(LAYOUT_BUILD)/reports/placement.rpt: $(LAYOUT_BUILD)/report_placement.inputs
 # Measure the regions again on the routed design, after the tree and every repair
 # An ECO's layout has no route stage of its own and is measured on its finished database.
 ROUTED_REPORT_STAGE ?= 9_route_detail
-$(LAYOUT_BUILD)/reports/9_route_detail.rpt: $(LAYOUT_BUILD)/$(ROUTED_REPORT_STAGE).odb flow/report_placement.tcl flow/common.tcl \
+$(LAYOUT_BUILD)/reports/$(ROUTED_REPORT_STAGE).rpt: $(LAYOUT_BUILD)/$(ROUTED_REPORT_STAGE).odb flow/report_placement.tcl flow/common.tcl \
   flow/settings.tcl
 	@rm -f $@
 	@echo "layout: routed region report"
@@ -248,7 +248,7 @@ layout-final: $(LAYOUT_BUILD)/10_finish.odb $(LAYOUT_BUILD)/reports/final.rpt $(
 layout-report: $(LAYOUT_BUILD)/reports/placement.rpt $(LAYOUT_BUILD)/reports/route_trial.rpt \
   $(LAYOUT_BUILD)/reports/placed.png
 layout-check: $(LAYOUT_BUILD)/check_floorplan.txt
-layout-report-routed: $(LAYOUT_BUILD)/reports/9_route_detail.rpt
+layout-report-routed: $(LAYOUT_BUILD)/reports/$(ROUTED_REPORT_STAGE).rpt
 
 .PHONY: spare-report spare-report-final spare-report-cases
 .PHONY: layout-floorplan layout-power layout-global layout-place layout-cts layout-route-global layout-route layout-finish layout-final layout-report layout-check layout-check-cases \
