@@ -39,7 +39,7 @@ help:
 	@echo "make power-banks    flop and clock power by unit and register bank of a sign-off run, and the gated estimate"
 	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks, releases 2.0 and 2.1"
 	@echo "make rebuild-1.3    releases 1.0 to 1.3 rebuilt and signed off from the release 1.3 commit, in build/rebuild-1.3"
-	@echo "make lef-compare    outline, pins and keep-out of the 2.0 hand-off LEF against the rebuilt 1.3 one"
+	@echo "make lef-compare    outline, pins and keep-out of the hand-off LEF against the rebuilt 1.3 one"
 
 # Function checks on the RTL
 function-main:
@@ -96,7 +96,8 @@ ci:
 SIGNOFF_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-cases layout-check layout-check-cases \
   spare-report-final spare-report-cases \
   compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-check pin-table-cases \
-  size-channels layout-report-routed gating-check gating-check-cases enable-corner enable-corner-netlist
+  size-channels layout-report-routed gating-check gating-check-cases enable-corner enable-corner-netlist \
+  base-fingerprint-check base-fingerprint-cases
 SIGNOFF_ECO_CONFIG := signoff/euraquilo_olt_mask_key.toml
 SIGNOFF_ECO_REFERENCE := signoff/euraquilo_olt_ihp_mask_key.toml
 # Cores of each sign-off run, pinned so that runs repeat
