@@ -294,3 +294,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - 1,128 global route
      - 0
      - 0.368
+   * - `eco-7 <eco-7.rst>`_
+     - 6579cb2
+     - release 2.1 mask key in spare cells on the 2.0 base: five fixes tried, the last routed clean with 35 nets changed and every other net held; sign-off run eco-trial-1 with the 2.0 bench: frozen 0 changes, bench fails as K1 says
+     - +1.099 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - not run (changed nets only, 0 violations)
+     - 0
+     - 0.368
