@@ -163,6 +163,13 @@ $(LAYOUT_BUILD)/reports/eco_region.png: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD
 	@grep '^picture:' $(LAYOUT_BUILD)/picture_eco.log
 	@mv $@.part.png $@
 
+# Wire length on each layer of the changed nets, in the base and in the ECO
+$(LAYOUT_BUILD)/reports/eco_layers.rpt: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/eco_nets.txt scripts/net_layers.py
+	@python3 scripts/net_layers.py --before $(ECO_BASE_LAYOUT)/final.def --after $(LAYOUT_BUILD)/final.def \
+	  --nets $(LAYOUT_BUILD)/eco_nets.txt > $@.part || { cat $@.part; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
+
 # Hold the extracted timing to the base's limits
 # Every slack must stay positive and no slew, load or fanout limit may break, as in the base.
 eco-final-check: $(LAYOUT_BUILD)/reports/final.rpt
@@ -173,7 +180,7 @@ eco-final-check: $(LAYOUT_BUILD)/reports/final.rpt
 	@echo "eco: final report PASS"
 
 eco-layout: $(LAYOUT_BUILD)/reports/final.rpt $(LAYOUT_BUILD)/reports/final.png $(LAYOUT_BUILD)/reports/eco_region.png \
-  $(LAYOUT_BUILD)/scan_chains.txt
+  $(LAYOUT_BUILD)/reports/eco_layers.rpt $(LAYOUT_BUILD)/scan_chains.txt
 	@$(MAKE) --no-print-directory eco-final-check
 
 .PHONY: eco-layout eco-final-check
