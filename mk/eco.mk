@@ -92,8 +92,10 @@ $(foreach stage,eco_edit eco_route eco_finish,$(eval $(call eco_inputs,$(stage))
 eco_environment = LAYOUT_BUILD=$(LAYOUT_BUILD) ECO_BASE=$(ECO_BASE_LAYOUT) ECO_FIX=$(ECO_FIX)
 
 # Compare the base with the released one, then edit it and route on trial
-$(LAYOUT_BUILD)/eco_edit.odb: $(LAYOUT_BUILD)/eco_edit.inputs
-	@rm -f $@ $(LAYOUT_BUILD)/eco_blocked.txt
+# The stage writes its database, netlist, DEF and net list together, so a missing one runs it again.
+ECO_EDIT_OUTPUTS := $(addprefix $(LAYOUT_BUILD)/,eco_edit.odb eco_edit.v eco_edit.def eco_nets.txt)
+$(ECO_EDIT_OUTPUTS) &: $(LAYOUT_BUILD)/eco_edit.inputs
+	@rm -f $(ECO_EDIT_OUTPUTS) $(LAYOUT_BUILD)/eco_blocked.txt
 	@mkdir -p $(LAYOUT_BUILD)
 	@echo "eco: base check of $(ECO_BASE_LAYOUT)/final.def"
 	@$(BASE_FINGERPRINT) --def $(ECO_BASE_LAYOUT)/final.def --check $(ECO_BASE_FINGERPRINT) \
@@ -103,18 +105,15 @@ $(LAYOUT_BUILD)/eco_edit.odb: $(LAYOUT_BUILD)/eco_edit.inputs
 	@start=$$(date +%s); \
 	for round in $$(seq 1 $(ECO_TRIAL_ROUNDS)); do \
 	  $(eco_environment) $(LAYOUT_RUN) flow/eco_spares.tcl > $(LAYOUT_BUILD)/eco_edit.log 2>&1 \
-	    || { tail -20 $(LAYOUT_BUILD)/eco_edit.log; rm -f $@; exit 1; }; \
+	    || { tail -20 $(LAYOUT_BUILD)/eco_edit.log; rm -f $(ECO_EDIT_OUTPUTS); exit 1; }; \
 	  $(eco_environment) ECO_TRIAL=1 $(LAYOUT_RUN) flow/eco_route.tcl > $(LAYOUT_BUILD)/eco_trial.log 2>&1; \
 	  status=$$?; grep -E '^eco route: (no access|trial)' $(LAYOUT_BUILD)/eco_trial.log; \
 	  test $$status -eq 3 || break; \
 	done; \
-	test $$status -eq 0 || { tail -20 $(LAYOUT_BUILD)/eco_trial.log; rm -f $@; exit 1; }; \
+	test $$status -eq 0 || { tail -20 $(LAYOUT_BUILD)/eco_trial.log; rm -f $(ECO_EDIT_OUTPUTS); exit 1; }; \
 	echo "eco: edit done in $$(( $$(date +%s) - start )) s"
 	@grep -E '^eco: ([^0-9]|[0-9]+ nets)' $(LAYOUT_BUILD)/eco_edit.log | grep -v 'free spares'
-	@test -f $@
-
-$(LAYOUT_BUILD)/eco_edit.v $(LAYOUT_BUILD)/eco_edit.def $(LAYOUT_BUILD)/eco_nets.txt: $(LAYOUT_BUILD)/eco_edit.odb
-	@test -f $@
+	@for file in $(ECO_EDIT_OUTPUTS); do test -f $$file || { echo "eco: the edit wrote no $$file"; exit 1; }; done
 
 # Prove the edited netlist equal to the patched RTL before routing
 $(LAYOUT_BUILD)/equiv_edit/job.yaml: $(LAYOUT_BUILD)/eco_edit.v $(SYNTH_BUILD)/sky130/$(SYNTH_TOP).v tools/equiv_job.py

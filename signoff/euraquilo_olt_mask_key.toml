@@ -138,11 +138,11 @@ says = "break a slew or capacitance limit"
 needs = ["build/layout/final.def"]
 
 [[fault]]
-name = "held_net_moved"
-build = "sh tests/cases/eco_faults/held_net_moved.sh"
+name = "held_net_freed"
+patch = "tests/cases/eco_faults/held_net_freed.patch"
 command = "make eco-route-mask_key"
 says = "is not in the list but differs"
-needs = ["build/layout/final.def", "build/eco/mask_key/layout/eco_edit.def", "build/eco/mask_key/layout/eco_edit.odb"]
+needs = ["build/layout/final.def"]
 
 # Faults of release 2.0, planted in the patched copy
 [[fault]]
