@@ -14,6 +14,7 @@ module euraquilo_olt_tb;
   localparam int ACCESS_LIMIT = 400;
   localparam int ACK_BOUND = 20;
   localparam int ACK_BOUND_AFTER_RESET = 36;
+  localparam int AGE_LIMIT = 31;
   localparam int MODEL_LAG = TRIGGER_LATENCY;
   localparam int NEVER = 32'h3FFF_FFFF;
   localparam int LONG_AGO = -1000000;
@@ -3443,6 +3444,7 @@ module euraquilo_olt_tb;
     drain();
     check_all_status();
     for (int ch = 0; ch < CHANNELS; ch++) check_nodes(ch, 64'hC000);
+    enable_at_burst_end();
     end_run();
   endtask
 
@@ -3593,6 +3595,191 @@ module euraquilo_olt_tb;
     set_control('0, '1);
   endtask
 
+  // Node of the enable corner steps on every channel
+  localparam int CORNER_NODE = 12;
+
+  // Disable every channel inside the preamble of a burst A and enable it again around A's end, with the next
+  // burst B after a single zero cycle. A clear takes effect at A's boundary, where the aligner parks at its first
+  // idle cycle with the enable clear, and that cycle holds B's first samples. B is therefore detected and
+  // delivered whole if the enable is set again at or before the edge that samples B's first cycle, and ignored
+  // if it is set later. The trigger mask changes in the same writes, so each write's edge X is seen at the ports.
+  task automatic enable_at_burst_end();
+    int base_bursts [CHANNELS];
+    int reached [int];
+    int x_disable;
+    int x_enable;
+    int first_edge;
+    int burst_edge;
+    int end_edge;
+    int offset;
+    bit detected;
+    real disable_take;
+    real enable_take;
+    logic [CHANNELS-1:0] mask;
+
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      configure_node(ch, CORNER_NODE, 32, NODE_SILENT);
+      set_map(ch, 64'd1 << CORNER_NODE);
+    end
+    set_control('1, '1);
+    wait_line(160);
+    for (int ch = 0; ch < CHANNELS; ch++) read_register(channel_address(ch, BURSTS), base_bursts[ch]);
+    mask = shadow_control[MASK_SHIFT +: CHANNELS];
+
+    $display("disable: enables cleared in a preamble and set again around the burst's end, one zero cycle before the next");
+    for (int lead = 0; lead <= 8; lead++) begin
+      if (edge_count != line_edges) stimulus_error("clk_line edge counts differ");
+
+      // plan both writes, then A from before the first take to two cycles before B
+      disable_take = clear_reg_edge(edge_time(edge_count + 12));
+      enable_take = clear_reg_edge(disable_take + 9.0 * REG_PERIOD);
+      first_edge = edge_after(disable_take) - 2;
+      burst_edge = edge_after(enable_take) + lead;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        place_spanning(ch, first_edge, burst_edge - 2);
+        end_edge = place_from(ch, burst_edge, 12, 10);
+      end
+
+      // clear the enables inside A and set them again near its end
+      write_corner_control(disable_take, '0, ~mask, burst_edge, x_disable);
+      if (x_disable <= first_edge || x_disable > first_edge + 7)
+        stimulus_error($sformatf("enable cleared at edge %0d, outside the preamble from edge %0d", x_disable, first_edge));
+      write_corner_control(enable_take, '1, mask, burst_edge, x_enable);
+      offset = x_enable - burst_edge;
+      detected = offset <= 0;
+      reached[offset] = reached.exists(offset) ? reached[offset] + 1 : 1;
+      $display("disable: cleared in cycle %0d of the burst, set again %0d edges from the next burst's first cycle, which %0s",
+               x_disable - first_edge + 1, offset, detected ? "must be delivered" : "must pass unseen");
+
+      // count the delimiters found
+      while (now < end_edge - line_zero + UPSTREAM_LATENCY + 24) @(negedge clk_line);
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        base_bursts[ch] += detected ? 2 : 1;
+        expect_register(channel_address(ch, BURSTS), base_bursts[ch], $sformatf("channel %0d BURSTS", ch));
+      end
+    end
+    foreach (reached[step])
+      $display("disable: enables set again %0d edges from the next burst's first cycle in %0d trials", step, reached[step]);
+    for (int step = -1; step <= 0; step++)
+      if (!reached.exists(step))
+        stimulus_error($sformatf("no enable set again %0d edges from the next burst's first cycle", step));
+
+    drain();
+    check_all_status();
+    for (int ch = 0; ch < CHANNELS; ch++) check_node(ch, CORNER_NODE);
+  endtask
+
+  // Place a burst with a delimiter whose first 1 sample lies in one cycle and whose last lies in another.
+  // Each preamble bit less moves the last sample 4 samples earlier, so the preamble is cut to fit.
+  function automatic void place_spanning(int ch, int first_edge, int last_edge);
+    code_queue_t codes;
+    bit_queue_t bits;
+    int_queue_t runs;
+    bit positive;
+    int start;
+    int last_sample;
+    int preamble_bits;
+    start = 80 * first_edge + random.below(80);
+    for (int pairs = 8; pairs < 64; pairs++) begin
+      codes = payload_codes(pairs, FAULT_NONE, positive);
+      append_end(codes, positive);
+      runs = burst_runs(burst_bits(240, codes, 1'b1), 0, random);
+      last_sample = start + runs[$] - 1;
+      preamble_bits = last_sample <= 80 * last_edge + 79 ? 240 : 240 - (last_sample - 80 * last_edge - 79 + 3) / 4;
+      if (preamble_bits < 160) break;
+      if (last_sample - 4 * (240 - preamble_bits) < 80 * last_edge) continue;
+      bits = burst_bits(preamble_bits, codes, 1'b1);
+      runs = burst_runs(bits, 0, random);
+      place_runs(ch, CORNER_NODE, start, runs, -1, 0, 1'b0);
+      return;
+    end
+    stimulus_error($sformatf("channel %0d: no burst fits edges %0d to %0d", ch, first_edge, last_edge));
+  endfunction
+
+  // Place a burst whose first cycle is sampled at the given edge; return the edge of its last cycle.
+  function automatic int place_from(int ch, int first_edge, int preamble, int pairs);
+    code_queue_t codes;
+    bit_queue_t bits;
+    int_queue_t runs;
+    bit positive;
+    int start;
+    codes = payload_codes(pairs, FAULT_NONE, positive);
+    append_end(codes, positive);
+    bits = burst_bits(20 * preamble, codes, 1'b1);
+    runs = burst_runs(bits, 0, random);
+    start = 80 * first_edge + random.below(80);
+    place_runs(ch, CORNER_NODE, start, runs, -1, 0, 1'b0);
+    return (start + runs[$] - 1) / 80;
+  endfunction
+
+  // Write CONTROL at the given clk_reg edge, find its edge X from the trigger mask switch and let the aligner
+  // models follow the enables at X. The write bypasses the register master, whose model would take the enables
+  // at the acknowledge, several edges late for this corner. The aligner sees a cycle sampled at X with the new
+  // enable, so an aligner that has not yet parked, as at any edge up to the given burst edge, keeps its state.
+  task automatic write_corner_control(real rising, logic [CHANNELS-1:0] enable, logic [CHANNELS-1:0] mask,
+                                      int burst_edge, output int x_edge);
+    logic [31:0] data;
+    int raised_edge;
+    int waited;
+    data = 32'(enable) | (32'(shadow_control[8 +: CHANNELS]) << 8) | (32'(mask) << MASK_SHIFT);
+
+    // raise the request at the falling clk_reg edge before the planned one
+    while ($realtime < rising - REG_PERIOD / 2.0 - 0.5) @(negedge clk_reg);
+    if ($realtime > rising - REG_PERIOD / 2.0 + 0.5 || master_start || access_state != 0 || reg_ack !== 1'b0)
+      stimulus_error($sformatf("CONTROL write meant for the clk_reg edge at %0.3f ns raised at %0.3f ns", rising,
+                               $realtime));
+    raised_edge = edge_count;
+    reg_write = 1'b1;
+    reg_addr = REG_CONTROL;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    access_state = 1;
+    x_edge = -1;
+
+    fork
+      // finish the handshake
+      begin
+        waited = 0;
+        do begin
+          @(negedge clk_reg);
+          waited++;
+          if (waited > ACCESS_LIMIT) begin
+            fail("no acknowledge for a CONTROL write");
+            finish_run();
+          end
+        end while (reg_ack !== 1'b1);
+        reg_req = 1'b0;
+        access_state = 2;
+        do @(negedge clk_reg); while (reg_ack !== 1'b0);
+        access_state = 0;
+      end
+
+      // find X where the trigger sampled at X - 1 takes the new mask
+      begin
+        while (x_edge < 0) begin
+          @(negedge clk_line);
+          #0.1;
+          foreach (masks.writes[index])
+            if (masks.writes[index].first >= raised_edge && masks.writes[index].switched[0])
+              x_edge = masks.writes[index].switch_edge[0] + 1;
+          if (x_edge < 0 && edge_count > raised_edge + 200) begin
+            fail("no trigger mask switch after a CONTROL write");
+            finish_run();
+          end
+        end
+        if (trigger_history[(x_edge - 2 - line_zero) % TRIGGER_HISTORY] == '0)
+          stimulus_error("zero trigger command before the mask switch, so X is not seen");
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+          if (!enable[ch]) void'(aligners[ch].set_enable(1'b0));
+          else if (x_edge <= burst_edge) aligners[ch].enabled = 1'b1;
+          else void'(aligners[ch].set_enable(1'b1));
+        end
+      end
+    join
+    if (take_time < rising - 0.5 || take_time > rising + 0.5)
+      stimulus_error($sformatf("CONTROL write taken at %0.3f ns, meant for %0.3f ns", take_time, rising));
+  endtask
+
   // Ranging requests: beside data grants, on an empty map, and replaced while pending.
   task automatic test_ranging();
     write_register(REG_RTT, 128);
@@ -3640,8 +3827,103 @@ module euraquilo_olt_tb;
     check_node(2, 17);
     check_nodes(3, 64'h30_0000);
     check_config();
+    lose_outcomes();
     end_run();
   endtask
+
+  // Node of the lost outcome steps on every channel
+  localparam int LOST_NODE = 42;
+
+  // Two failing bursts whose outcomes can reach the ranging unit as one, on each channel in turn.
+  task automatic lose_outcomes();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      configure_node(ch, LOST_NODE, 32, NODE_SILENT);
+      set_map(ch, 64'd1 << LOST_NODE);
+    end
+    set_control('1, '1);
+    wait_line(160);
+
+    $display("ranging: outcomes lost between failing bursts, each update closed by age");
+    for (int ch = 0; ch < CHANNELS; ch++)
+      for (int gap = 1; gap <= 3; gap++) write_after_lost_outcome(ch, gap);
+    drain();
+    check_all_status();
+    for (int ch = 0; ch < CHANNELS; ch++) check_node(ch, LOST_NODE);
+  endtask
+
+  // A burst that locks and ends without a delimiter is followed, after the given number of zero cycles, by a
+  // two-cycle burst that fails to lock. Where both failures reach the ranging unit in one cycle, the second
+  // burst's update gets no outcome and closes only by age, 31 cycles after its detection. A node state write
+  // raised inside it must land once the update closes, and its acknowledge may wait for that close alone.
+  task automatic write_after_lost_outcome(int ch, int gap);
+    code_queue_t none;
+    bit_queue_t bits;
+    int_queue_t runs;
+    int first_edge;
+    int second_edge;
+    int detection;
+    int rises;
+    bit done;
+    bit late;
+    real raised;
+    real deadline;
+    logic [31:0] value;
+
+    // wait for two grants that outlive both bursts
+    do wait_line(1);
+    while (live_grants(ch, now + 30) < 2);
+
+    // place both bursts, marked irregular so that the general acknowledge bound leaves their waits alone
+    first_edge = edge_count + 8;
+    bits = burst_bits(160, none, 1'b0);
+    runs = burst_runs(bits, 0, random);
+    place_runs(ch, LOST_NODE, 80 * first_edge, runs, -1, 0, 1'b0);
+    second_edge = first_edge + (runs[$] - 1) / 80 + 1 + gap;
+    bits = burst_bits(40, none, 1'b0);
+    runs = burst_runs(bits, 0, random);
+    place_runs(ch, LOST_NODE, 80 * second_edge, runs, -1, 0, 1'b0);
+    detection = second_edge - line_zero;
+    irregular_from[ch].push_back(first_edge - line_zero);
+    irregular_to[ch].push_back(detection + 80);
+
+    // write the node inside the second burst's update
+    while (now < detection + 1) @(negedge clk_line);
+    value = 32'h0A6E_0000 + 32'(16 * ch + gap);
+    raised = $realtime;
+    rises = ack_rises;
+    done = 1'b0;
+    late = 1'b0;
+    fork
+      begin
+        write_node(ch, LOST_NODE, OFFSET, value);
+        done = 1'b1;
+      end
+      while (!done) begin
+        @(negedge clk_reg);
+        if (take_time > raised && ack_rises == rises && !late) begin
+          deadline = edge_time(second_edge + AGE_LIMIT);
+          if (take_time > deadline) deadline = take_time;
+          deadline += ACK_BOUND * REG_PERIOD;
+          if ($realtime > deadline) begin
+            fail($sformatf("channel %0d node %0d write not acknowledged %0d clk_reg cycles after the update's age limit",
+                           ch, LOST_NODE, ACK_BOUND));
+            late = 1'b1;
+          end
+        end
+      end
+    join
+    $display("ranging: channel %0d, %0d zero cycles between the bursts, write acknowledged %0d cycles after the detection",
+             ch, gap, ack_time - detection);
+    read_node(ch, LOST_NODE, OFFSET);
+    wait_line(20);
+  endtask
+
+  // Count the outstanding grants whose bursts may still be detected at a line time.
+  function automatic int live_grants(int ch, int time_value);
+    live_grants = 0;
+    for (int index = 0; index < records[ch].count(); index++)
+      if (records[ch].expected[index] + MISS_MARGIN >= time_value) live_grants++;
+  endfunction
 
   // Register map, round robin with map changes, and node state access beside open updates.
   task automatic test_round_robin();
