@@ -470,8 +470,8 @@ The reference model predicts every line word, readout word, node state update an
      - one registered node, minimum slots, back-to-back bursts at RTT 512, and a register write landing inside an open update; at RTT 512, bursts up to 5 cycles late or early with 8- and 12-cycle preambles, and a silent node in a chain of 32-cycle slots; at RTT 1,000, a full grant record
      - every node state update, that the register write wins, that every grant follows the one before at the slot length at RTT 512 with or without a silent node, MISSED_GRANTS for the silent node, and the grant after a place frees in a full record
    * - ``test=disable``
-     - a channel disabled and enabled again mid-burst
-     - the burst completes, the next one is ignored, and the restart is clean
+     - a channel disabled and enabled again mid-burst, then every channel disabled in a burst's preamble and enabled again at steps around the burst's end, with the next burst after a single zero cycle
+     - the burst completes, the next one is ignored, and the restart is clean, and in the second case that the next burst is delivered whole or passes unseen as the edge of the enable write decides
    * - ``test=reg_reset``
      - ``rst_reg_n`` alone in mid-access and mid-traffic at steps across the synchronizer window, then an access in the first ``clk_reg`` cycle after it, also while a node state write waits for an open update and with a read after that cut write
      - the outcome of each cut transfer that the Interface gives under Resets for the reset's edge, that the new access lands at its own address with its own data, and that a read after a cut write is acknowledged once with its own data
@@ -487,6 +487,13 @@ The reference model predicts every line word, readout word, node state update an
    * - ``test=short_preamble``
      - bursts with the shortest preamble
      - lock and delimiter found on every burst
+   * - ``test=ranging``
+     - ranging requests beside data grants, on an empty map and replaced while pending, then on each channel in turn a burst that misses its delimiter, followed after one to three zero cycles by a two-cycle burst and a node state write inside the second burst's update
+     - each ranging grant and the RANGE read-back, and that the node state write lands and is acknowledged once the update has closed, at the latest by its age limit
+
+The enable steps of ``test=disable`` depend on the edge ``X`` at which each CONTROL write takes effect, which the register port does not show. Each of their writes therefore also inverts the trigger mask of every channel, and the testbench takes ``X`` from the first trigger that follows the new mask (Interface, Trigger mask changes). The aligner handles the cycle sampled at ``X`` with the new enable, and a cleared enable takes effect at the aligner's first idle cycle after the burst, which here holds the next burst's first samples. The next burst must therefore be delivered whole when the enable is set again at or before the edge that samples its first cycle, and it must pass unseen when the enable is set later. The steps move the write one edge at a time over nine places, which on the 2.0 RTL put ``X`` from 5 edges before that cycle to 3 edges after it (run mut21), and the run fails unless ``X`` fell on the edge before it and on the edge itself.
+
+In ``test=ranging``, two zero cycles between the bursts make the aligner report the first burst's missed delimiter and the second burst's failed lock at the same edge (Units, olt_aligner). The ranging unit takes both as one outcome, so the second burst's update gets none and closes by age, 31 cycles after its detection. In run mut21 the write was acknowledged 46 line cycles after that detection, against 18 or 19 with one or three zero cycles. The write inside that update is held to 20 ``clk_reg`` cycles counted from the later of its first sampling edge and the age limit, in place of the bound that the Interface gives for bursts that keep the format.
 
 In every run, each register access outside a line reset is held to the acknowledge bound of the Interface (Register port, Handshake). Eight deliberate RTL faults, for the cases that the second review and the later reviews of the plan worked through, are planted in a copy of the project at sign-off, and each must make its run fail. Release 2.0 adds the faults of later releases (see Verification of release 2.0). The testbench cannot tell a design that drops a node write cut by a register reset from one that completes it, because the Interface allows both outcomes for that one transfer.
 
