@@ -314,7 +314,7 @@ The review found the RTT bound of 528 cycles, the early-burst limit, the aliasin
 Review of the release 1.1 ECO
 -----------------------------
 
-Release 1.1 adds the trigger mask to the signed-off release 1.0 by a functional ECO on its routed database. One reviewer who had no part in the plan read the requirements, the plan's section on release 1.1, the released Interface, RTL and flow, and the sign-off command's notes on frozen checks and ECOs. The function held, and E1 to E4 lie in the ECO's mechanics. E5 to E8 were found afterwards, when the Interface and the integration notes were written for release 1.1, by working concrete cases through the RTL patch. E9 is a defect of release 1.0 that a second mutant draw led to. It stays open in release 1.1 and is fixed in release 1.2. The Specification carries the fixes of E1 to E4 under Release 1.1, and the Interface and the integration notes carry those of E5 to E8.
+Release 1.1 adds the trigger mask to the signed-off release 1.0 by a functional ECO on its routed database. One reviewer who had no part in the plan read the requirements, the plan's section on release 1.1, the released Interface, RTL and flow, and the sign-off command's notes on frozen checks and ECOs. The function held, and E1 to E4 lie in the ECO's mechanics. E5 to E8 were found afterwards, when the Interface and the integration notes were written for release 1.1, by working concrete cases through the RTL patch. E9 is a defect of release 1.0 that a second mutant draw led to. It stays open in release 1.1 and is fixed in release 1.2. E5 and E6 stay in the design up to release 2.0 and are fixed in release 2.1. The Specification carries the fixes of E1 to E4 under Release 1.1 and those of E5 and E6 under Release 2.1, and the Interface and the integration notes carry those of E5 to E8.
 
 .. list-table::
    :header-rows: 1
@@ -348,13 +348,13 @@ Release 1.1 adds the trigger mask to the signed-off release 1.0 by a functional 
    * - E5
      - high
      - Release 1.0 ignores CONTROL bits above the scheduler enables and reads them as 0, so software may write 0xFFFFFFFF to enable every channel and scheduler. On release 1.1 that write also sets every TRIGGER_MASK bit, and every channel sends 16'h0000 in place of its commands until CONTROL is written again. The 1.0 testbench writes it in ``test=round_robin``, and that run fails on the patched RTL with every channel's trigger field 0000 after the write, while it passes on release 1.0.
-     - None in the design, because the plan puts the mask in CONTROL. The Interface states what 1.0 did with these bits, that bits outside a field are written as 0 and that CONTROL is changed by read, modify and write, and the integration notes name the case for the chip's software.
-     - ``test=round_robin`` on the 1.1 configuration, whose model must predict the masked words, ``test=trigger_mask`` (read-back)
+     - Fixed in release 2.1 by ``eco/mask_key``. A CONTROL write loads the mask only when bits [31:24] hold the key 0x5A, so a write of 0xFFFFFFFF sets every enable and leaves the mask clear. Up to release 2.0 the design has no fix, because the plan puts the mask in CONTROL. For those releases the Interface states what 1.0 did with these bits, that bits outside a field are written as 0 and that CONTROL is changed by read, modify and write, and the integration notes name the case for the chip's software.
+     - ``test=round_robin`` on the 1.1 configuration, whose model must predict the masked words, ``test=trigger_mask`` (read-back). On release 2.1, ``test=round_robin``, whose model predicts a clear mask after the write, the directed key phase of ``test=trigger_mask`` and the planted faults ``key_removed`` and ``key_short``
    * - E6
      - medium
      - Channel 2 is masked for maintenance (CONTROL = 0x0004_0F0F). Software written for 1.0 then stops the scheduler of channel 0 with a write of 0x0000_0E0F. That write also clears bit 18, and channel 2 carries commands again from the trigger sampled at ``X - 1``.
-     - None in the design, because a CONTROL write writes all three fields. The Interface and the integration notes tell software to read CONTROL, change one field and write the word back.
-     - ``test=trigger_mask``, whose writes set the enables and the mask together and unmask channels with the enables kept
+     - Fixed in release 2.1 by ``eco/mask_key``. A write without the key leaves the mask as it was, so the write of 0x0000_0E0F stops the scheduler of channel 0 and keeps channel 2 masked. Up to release 2.0 the design has no fix, because a CONTROL write writes all three fields, and the Interface and the integration notes tell software on those releases to read CONTROL, change one field and write the word back.
+     - ``test=trigger_mask``, whose writes set the enables and the mask together and unmask channels with the enables kept. On release 2.1, the directed key phase of ``test=trigger_mask``, in which two writes without the key leave a mask of 0101 as it was
    * - E7
      - medium
      - Channel 1 is masked, and ``rst_line_n`` pulses. The reset clears the mask, and a CONTROL write raised during the reset takes effect at line time 3 at the earliest. The triggers sampled at line times 0 and 1 therefore reach every tree, as do all later ones until the write lands. A write acknowledged just before the reset is undone by it.
@@ -560,3 +560,70 @@ The review also corrected one claim of the plan. In the work tree of the 1.3 reb
      - run release-2.0
 
 The review found the power goal sound. Release 1.0 gives 74.61 mW of instance power on the workload besides the 72 mW allowance. Its 3,016 ``sedfxtp`` flops take 12.12 mW at 4.02 uW each, the gateable flops 14.9 mW, and 386 leaf buffers 9.22 mW of the 13.49 mW of clock buffers. Gating gives about 106 to 108 mW, so 110 mW is missed only if the tree saves less than about 1.2 mW. The enable timing also held, with at worst +1.82 ns of setup slack at any enable pin at ss and +3.43 ns at the grant record entries, against a gate clock 0.3 to 0.5 ns earlier. The review further found sound about 1,005 flops per line chain, scan shift and capture with ``scan_en`` as test enable, the ``test_mode`` reset bypass, the enables in the first cycle after each reset, the 1.2 testbench on the merged RTL (it passed on the 1.3 patched copy), the tied clock pins at sign-off, the pin table's resolution and the disk space.
+
+Review of release 2.1
+---------------------
+
+Release 2.1 fixes E5 and E6 with a write key for the trigger mask, made in the spare cells of the routed release 2.0 database by a change of the metal layers alone. One reviewer who had no part in the plan read the requirements, the whole plan, the released 2.0 Interface, RTL, testbench and sign-off configuration, the sign-off command's notes on frozen checks and metal-only ECOs, and the final DEF of run release-2.0. K1 to K4 came from that review. K5 to K10 were found afterwards, while the ECO stages were built and the trials of run eco-7 were read. The Specification carries each fix under Release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - K1
+     - high
+     - ``test=reg_reset`` makes eight cut CONTROL writes whose old and new values differ in random mask bits, with bits [31:24] at 0. On release 2.1 neither value loads the mask, so the read-back matches neither and the run fails. ``test=round_robin`` writes 0xFFFF_FFFF, the case of E5, and its model predicts a mask of 0xF where release 2.1 rightly keeps 0. The 2.0 fault ``control_cut`` edits the very line that the patch replaces. In the trial sign-off run eco-trial-1, made before the testbench patch, ``test=reg_reset``, ``test=round_robin`` and ``test=trigger_mask`` failed on words whose trigger field the model predicted as masked.
+     - The key rule goes into the testbench's CONTROL model, at the request and at the acknowledge, and into every test that writes CONTROL. The cut writes carry the key in both values, ``test=round_robin`` predicts a clear mask, and the faults that edit the mask load (``mask_kept``, ``control_cut``) are rebased onto the key compare.
+     - the testbench on the patched RTL and on both kits' netlists, and the planted faults ``key_removed`` and ``key_short`` (run release-2.1)
+   * - K2
+     - medium
+     - In the routed 2.0 DEF six of the changed nets (mask data and outputs) carry 596 um of met4. They gain or lose a pin, so they are routed again and met4 changes whatever the router is told. A [frozen] hold on met4 fails, and a hold on met5 alone checks nothing of the met4 straps.
+     - [frozen] holds met5 and via4, which carry only the supply grid. The base check on the final DEF shows the supply wiring on every layer, the met4 straps included, equal to that of release 2.0, and the release record gives the length of the changed nets on each layer.
+     - the frozen layer items (run eco-trial-1: met5 and via4 with 0 changes), the grid and IR items of sign-off, the base check of the finish stage, and the record of run release-2.1
+   * - K3
+     - medium
+     - [frozen] compares release 2.1 with a fresh rebuild of release 2.0, not with the released base. No DEF or GDS is committed, and the record item holds figures to 2% only. A tool or thread change that moves one cell in the rebuild passes both, and the metal is then drawn for a base that differs from the 2.0 masks.
+     - A fingerprint of the base (every component with its cell, place and orientation, fill included, and the supply wiring), written from the final DEF of run release-2.0 and committed, is compared before the edit stage changes anything, and a difference stops it. The finish stage compares the final DEF with it again.
+     - the planted fault ``base_cell_moved`` of the 2.1 configuration; ``make base-fingerprint-cases`` (nine edits that must fail, two metal-only edits that must pass and one unreadable file), which ``make signoff`` does not run
+   * - K4
+     - low
+     - The hand-off spare list prints every spare as tied and open, so the list of release 2.1 would offer the spares that it used as free.
+     - The list takes the spare report's test of use and gives each spare's use (free, used or tie), fails a spare connected only in part, and marks the spares taken since the base layout when it is given the base's final DEF. The spare report lists the used spares (commits 93c6e3e and 56fb58f).
+     - ``handoff-spare-cases`` in ``make handoff`` (six edits that must fail, and one sound use that must be named as taken); the 2.1 spare list of run release-2.1
+   * - K5
+     - medium
+     - In release 2.0 no spare output was connected, so the router ran other nets' wires over the spares' pins. In the held metal a spare can then have no access point. In trial C of run eco-7 the wires of ``u_scheduler._0421_``, ``_0442_``, ``_0656_``, ``net138`` and ``u_regs.held_data[1]`` cross ``spare_27_nand2_0/Y`` on met1, and the detailed route found no access to it, while the layout tool's pin access command found access for every pin.
+     - The edit stage routes the changed nets on trial, writes a spare whose pin has no access point to a list, passes that spare over and edits again, up to 8 rounds. The trial route, not the pin access command, is the test of access.
+     - the edit stage's trial route (run eco-7, trial C: ``spare_27_nand2_0`` passed over for the ``nand2`` of cluster 25). No planted case shows the pass-over. The spare report and the hand-off spare list judge use by connections alone, so they still count a shut-in spare as free.
+   * - K6
+     - medium
+     - The router's antenna repair in the scratch session inserted a diode (``ANTENNA_24``, on ``net5055``), a new cell that changes the base layers. The splice refused the net because its connections had changed (run eco-7, trial C).
+     - The route cures antennas with metal bridges alone and fails when a cell has been added. The finish stage checks antennas on the routed wires with no diode allowed, and a net that still failed would be split by a spare buffer.
+     - the route stage's cell count and the splice's connection check; the finish stage's antenna check; the antenna item and the cells_added goal of sign-off (run eco-trial-1: antenna passed, 0 cells added)
+   * - K7
+     - medium
+     - The spares are weak, and clusters stand about 150 to 250 um apart. In trial A of run eco-7 a ``nor2_1`` as key match driving the four selects gave 3.00 ns and 0.11 pF on the placement estimate (limits 1.48 ns and 0.050 pF). In trial B a buffer taken amid the multiplexers left the ``nor2`` a 283 um net at 1.64 ns and 0.06 pF. In trial C the placement estimate passed, but the final report gave ``spare_33_nor2_0/Y`` 1.97 ns and 0.069 pF into cluster 25. In trial D, with the misses joined by ``or2`` cells, the flop of ``access_data[30]`` (``sdfxtp_1``) drove 0.155 pF against its 0.103 pF limit, at 2.26 ns.
+     - The compare is grouped by where the key flops stand, bits 24 to 27 and 30 in a western cluster and bits 28, 29 and 31 in an eastern one. A ``nor2`` drives only a gate of its own cluster, only ``and2`` outputs and the buffer's cross between clusters, and a spare ``buf_8`` beside the key match drives the selects. The spare mix and 150 um reach of release 2.0 serve a fix only where it keeps the nets of weak gates inside a cluster, and the integration notes say so.
+     - the edit stage's slew and load screen with the planted fault ``select_unbuffered``; the final report and the electrical item of sign-off (run eco-trial-1: passed)
+   * - K8
+     - low
+     - The edit stage's first slew and load screen compared net names with the pin names of the timing report, so it matched nothing and did not stop trial A of run eco-7.
+     - The screen matches the pins of every changed net.
+     - the planted fault ``select_unbuffered``, which must stop the edit stage
+   * - K9
+     - low
+     - Release 2.1 takes the nearest spares of several kinds round the register unit, so a later fix there finds the nearest free spare of such a kind farther away than the 150 um of release 2.0.
+     - None in the layout, because the base layers are held. The spare report gives the reach left for each kind, and the hand-off spare list names the spares taken, so that a later fix is planned with the spares that remain.
+     - the spare report on the 2.1 final layout (run release-2.1), whose figures the integration notes give under Spare cells
+   * - K10
+     - low
+     - Release 2.0's fault patches ``age_limit``, ``cut_joins`` and ``record_shallow`` no longer apply to the 2.0 RTL without fuzz, and one hunk of each fails an exact match. A patch applied with fuzz may plant its fault at another line than the one that its description names. This was found while the faults were rebased for release 2.1.
+     - The 2.1 copies of all fifteen 2.0 faults apply exactly to the patched copy. Those of release 2.0 stay as released.
+     - the faults item of the 2.1 configuration (run release-2.1). No check holds a fault patch to an exact fit.
+
+The review found the function sound for the cases of E5 and E6, a reset of either domain during a write, the first write after each reset and scan shift.

@@ -6,7 +6,7 @@ euraquilo-olt is delivered as one hard block on sky130_fd_sc_hd, with an IHP SG1
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff/`` from the routed block, after the layout flow and synthesis have run where their inputs changed. In release 2.0 the routed block is the final layout of the full flow. In releases 1.1 to 1.3 it was an ECO database, as the release sections below describe. ``make rebuild-1.3`` builds the views of release 1.3 again from its own commit, in a work tree under ``build/rebuild-1.3/src``, where ``make handoff-release-1.0``, ``make handoff-release-1.1`` and ``make handoff-release-1.2`` build those of the earlier releases. No view is committed to the repository.
+``make handoff`` builds every view into ``build/handoff/`` from the routed block, after the layout flow and synthesis have run where their inputs changed. In release 2.1 the routed block is the final layout of the metal-only ECO on the 2.0 layout. In release 2.0 it was the final layout of the full flow, and in releases 1.1 to 1.3 an ECO database, as the release sections below describe. ``make handoff-release-2.0`` builds the views of release 2.0 into ``build/handoff-2.0/``. ``make rebuild-1.3`` builds the views of release 1.3 again from its own commit, in a work tree under ``build/rebuild-1.3/src``, where ``make handoff-release-1.0``, ``make handoff-release-1.1`` and ``make handoff-release-1.2`` build those of the earlier releases. No view is committed to the repository.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,8 @@ Hand-off views
      - the constraints of each mode
    * - ``euraquilo_olt_ihp.v``
      - the IHP SG13G2 reference netlist
+   * - ``euraquilo_olt_spares.txt``
+     - every spare cell with its cluster, kind, cell, place, status and use (free, used or tie), and from release 2.1 whether it was taken since release 2.0
    * - ``MANIFEST.txt``
      - the size and SHA-256 of every view, the commit and work-tree state they were built from, and the run their figures come from
 
@@ -83,6 +85,18 @@ Release 2.0 is the block's next base revision, and a drop-in replacement for rel
 Inside, the block was built again from synthesis. The RTL holds the changes of releases 1.1 to 1.3, 188 clock gates stop the clocks of register banks between their loads, and 57 clusters of spare cells stand in the rows for fixes in metal (see Spare cells). Every view of release 2.0 comes from the final layout of that flow, and the IHP netlist from the same RTL. ``MANIFEST.txt`` names the build they come from. The timing models have the ports and arcs of release 1.3, with the values of the 2.0 layout.
 
 If you analyze the chip's clocks or power from the block's netlist and SPEF, 3,130 of the 7,119 flops are reached through the bank gates, and their clocks run only on the edges at which the banks load. Take their activity from a simulation of the netlist, as for the SRAM port gates of release 1.3. The chains are stitched again, and in run trial-3 the seven line chains held 1,004 flops each and the ``clk_reg`` chain 83, so generate scan patterns on the 2.0 final netlist with the chain order that its scan stage reports. The spare flops are on no chain. Release 2.0 gives 105.7 mW on the workload and 0.46% of static drop on ``VDD`` (run trial-3).
+
+Release 2.1
+-----------
+
+Release 2.1 lets a CONTROL write change the trigger mask only when the write carries a key, and replaces every view of release 2.0. It is a metal-only ECO on the 2.0 layout. The cells, their places, the fill and the supply wiring are those of release 2.0, and the fix changed only the wiring of 35 signal nets, to connect 12 spare cells (run eco-trial-1, and see Spare cells). The GDS, LEF, Liberty models, sky130 netlist, SPEF, SDC and spare list are built from the ECO database, and the IHP netlist is that of the 2.1 patched RTL. ``MANIFEST.txt`` names the build they come from. The outline, pins and pin order, ports, clocks and constraints are those of release 2.0, and the ECO's sign-off holds the layout to the 2.0 final DEF, so your floorplan, connections and chip constraints need no change. The timing models have the ports and arcs of release 2.0, with the values of the 2.1 layout. The trial sign-off run eco-trial-1 gave 105.68 mW on the workload and 0.46% of static drop on ``VDD``, as release 2.0 did.
+
+Your register software may need a change. From release 2.1 a CONTROL write changes TRIGGER_MASK only when bits [31:24] hold the mask key 0x5A, as the Interface gives under Register port, Registers. Check your software for these cases:
+
+- Software written for releases 1.1 to 2.0 must add the key to every CONTROL write that is meant to change the mask, such as 0x5A04_0F0F in place of 0x0004_0F0F to mask channel 2 with every enable set. Without the key the write changes the enables and leaves the mask as it was. This holds for a read, modify and write as well, because the key reads back as 0.
+- Software written for release 1.0 is now safe. It never writes the key, so it can neither set nor clear a mask. A write of 0xFFFFFFFF sets every enable and masks nothing, and a write of the enables leaves a tree that is masked for maintenance masked (design review E5 and E6).
+- Releases 1.0 to 2.0 ignore bits [31:24], so software that writes the key whenever it means to change the mask behaves the same on every release from 1.1 on.
+- The line reset still clears the mask, so write it again, with the key, after every line reset.
 
 Pins
 ----
@@ -271,19 +285,27 @@ Release 1.2 adds no flop, and its chains and their order are those of release 1.
 
 Release 1.3 adds eight flops, the late flags of the SRAM clock gates, and its ECO stitches each into the line chain that passes nearest. Chain 0 takes one, chain 3 four and chain 5 three, so these chains hold 1,008, 1,007 and 1,005 flops. The twelve SRAM clock gates take ``scan_en`` as their test enable, so every gate is open while ``scan_en`` is high, and each used SRAM port is clocked at every shift edge as on release 1.2. In a capture cycle the gates' enables decide which SRAM ports are clocked. Generate the patterns of release 1.3 on its own final netlist, with the chain order that its ECO stage reports.
 
+Release 2.1 adds no flop and stitches nothing, so its chains and their order are those of release 2.0. Its spare cells change the logic in front of the four trigger mask flops, which decides what those flops capture in a capture cycle, so generate the patterns of release 2.1 on its own final netlist.
+
 Spare cells
 -----------
 
 From release 2.0 the block holds 57 clusters of spare cells for a fix that changes only the metal layers. Every logic cell has a cluster within 150 um, and each cluster holds two-input gates, inverters, a multiplexer, an XOR, a strong buffer, a scan flop with reset and a clock gate, as the Specification lists under Release 2.0, Spare cells. The cells are named ``spare_<cluster>_<kind>_<n>``, such as ``spare_12_nand2_0``. Every input of a cluster is tied to ``spare_<cluster>_low``, the ``LO`` net of its tie cell ``spare_<cluster>_tie_0``, and every output is open.
 
-A metal-only ECO uses the spares as follows:
+Release 2.1 is the first fix made in this way, and it took 12 spares from seven clusters (18, 19, 20, 22, 27, 33 and 36), as the Specification lists under Release 2.1. A spare is free while every input is on its own cluster's tie net and every output is open, and any other spare is used. The hand-off spare list gives each spare's use (free, used or tie), and that of release 2.1, written against the 2.0 final layout, also marks the spares taken since release 2.0, so that none of them is offered again as free (design review K4). ``make spare-report SPARE_DEF=`` with a routed DEF lists the clusters, the unused spares of each kind, the used spares with the nets on their pins and the nearest logic cell that each joins, and the largest distance from a logic cell to the nearest free spare of each kind, which is the reach left for the next fix. It fails on a spare that is connected only in part, with an input left open, on its tie net or on another cluster's, or with an output that drives nothing. On the 2.1 final layout, run release-2.1 gives [[release-2.1: reach left for each spare kind, with the logic cells beyond 150 um]].
 
-1. Run ``make spare-report SPARE_DEF=`` with the routed DEF. It lists each cluster with its centre and the unused spares of each kind. Take the cluster nearest the logic that you change, and the spare of the kind that you need by its name.
-2. Disconnect the spare's inputs from ``spare_<cluster>_low`` and connect them and its output to the nets of the fix. A spare flop takes its clock from the nearest leaf buffer of the clock that the fix needs, which may be the gated clock of a bank that the flop joins, and its ``RESET_B`` from the domain's reset. It keeps ``SCE`` and ``SCD`` tied, so that the chains of the release stay as they are, and it is therefore not tested by scan. A spare clock gate takes ``scan_en`` on ``SCE``, as every gate of the logic does.
-3. Remove the old wires of the changed nets and route only those nets, by an incremental global route and a detailed route, so that no cell moves and the base layers stay as released.
-4. Sign off the change with a configuration of its own, whose [frozen] table holds placement and the base layers to the released DEF and excepts the spares that the fix takes, each by its instance name.
+A later metal-only fix runs through the stages of release 2.1, which ``make eco-layout-NAME`` runs (see the Specification under Release 2.1, Metal-only ECO):
 
-The report counts a spare as used once an input leaves its tie net or its output drives a load, and measures distances to the unused spares only. Run on the ECO's DEF, it shows the reach that is left for the next fix.
+1. Write the fix as ``eco/NAME/fix.tcl``, beside the RTL and testbench patches. It lists each gate with its spare kind and the net on each pin, as ``reg:REGISTER/PIN`` for a net of the released logic or ``new:NAME`` for a net that the fix adds, then the register pins that move onto new nets and any gate to be taken beside another. Give the release, its number and its ordered patches in ``mk/eco.mk``.
+2. The edit stage compares the base with the committed fingerprint, takes the nearest free spare of each kind, connects it, times the fix on placement estimates and routes on trial. It passes over a spare whose pin the held metal shuts in.
+3. The edited netlist must be proven equal to the patched RTL before the route stage runs.
+4. The route stage holds every other net as it is, routes only the changed nets, cures antennas with metal alone and splices the new wiring into the released DEF.
+5. The finish stage writes the views without new fill, checks antennas with no diode allowed and runs the base check again on the final DEF.
+6. Sign off the change with a configuration of its own, whose [frozen] table holds the base layers, the placement and the clock tree to the released DEF and the layers met5 and via4, with no cell added, removed, resized or moved and the rerouted nets bounded by those that the fix changes.
+
+Keep the nets of weak gates inside a cluster. A ``nor2_1`` or ``xor2_1`` cannot drive a net to another cluster within its load limit, and a flop of the logic with drive strength 1 has little load to spare for wires to distant clusters. Make a compare of many bits in the clusters nearest its inputs, and drive a signal that goes far with a spare ``buf_8`` (design review K7). A spare flop takes its clock from the nearest leaf buffer of the clock that the fix needs, which may be the gated clock of a bank that the flop joins, and its ``RESET_B`` from the domain's reset. It keeps ``SCE`` and ``SCD`` tied, so that the chains of the release stay as they are, and it is therefore not tested by scan. A spare clock gate takes ``scan_en`` on ``SCE``, as every gate of the logic does.
+
+A later fix must start from the 2.1 final layout, not from the 2.0 one, so that the edit stage sees the spares that release 2.1 took as used and does not offer them. The 2.0 fingerprint holds for the 2.1 layout as well, because release 2.1 changed no cell, place, fill or supply wire. The ECO make rules give every release the 2.0 layout folder as its base, so the later release must first be given the 2.1 layout folder as its own base, as release 1.2 took that of release 1.1.
 
 PLL keep-out
 ------------

@@ -1,7 +1,7 @@
 Interface
 =========
 
-euraquilo-olt terminates four timing-PON trees. Each channel sends one 32-bit line word per line clock cycle to its PHY and receives 80 oversampled PHY samples per cycle from the nodes on its tree. This page gives everything that can be seen at the block's ports and registers, with enough timing to verify the block from outside. Times are counted in rising edges of ``clk_line`` unless a register clock is named. The page describes releases 1.2 and 1.3. Release 1.3 gates the SRAM clocks inside the block and changes no port, register or timing at the ports. Where release 1.0 or 1.1 behaves differently, the text names the release.
+euraquilo-olt terminates four timing-PON trees. Each channel sends one 32-bit line word per line clock cycle to its PHY and receives 80 oversampled PHY samples per cycle from the nodes on its tree. This page gives everything that can be seen at the block's ports and registers, with enough timing to verify the block from outside. Times are counted in rising edges of ``clk_line`` unless a register clock is named. The page describes release 2.1. Releases 1.3 and 2.0 change nothing at the ports against release 1.2, and release 2.1 changes only how a CONTROL write loads the trigger mask. Where an earlier release behaves differently, the text names the release.
 
 Ports
 -----
@@ -170,11 +170,11 @@ The grant's line time ``g`` is the line time of the trigger in its word. The nod
 Trigger mask changes
 ~~~~~~~~~~~~~~~~~~~~
 
-A CONTROL write takes effect at one ``clk_line`` edge, called ``X`` here, at which the line side loads the channel enables, the scheduler enables and the trigger mask together. The new mask applies first to the trigger sampled at line time ``X - 1``, whose line word is seen on ``phy_tx_word`` at edge ``X + 4``. Every trigger sampled earlier is sent with the old mask. The trigger latency stays 5 cycles on every channel, masked or not.
+A CONTROL write takes effect at one ``clk_line`` edge, called ``X`` here, at which the line side loads the channel enables, the scheduler enables and the trigger mask together. From release 2.1 the mask is loaded only by a write that carries the mask key (see Register port, Registers), and a write without the key leaves every channel's mask as it was, so no trigger changes its mask at that write. Everything below holds for a write with the key as it held for every CONTROL write before release 2.1. The new mask applies first to the trigger sampled at line time ``X - 1``, whose line word is seen on ``phy_tx_word`` at edge ``X + 4``. Every trigger sampled earlier is sent with the old mask. The trigger latency stays 5 cycles on every channel, masked or not.
 
 At the ports, ``X`` lies after the first ``clk_reg`` edge that samples ``reg_req`` high for the write and before the ``clk_reg`` edge at which ``reg_ack`` is first seen high. Inside that window you cannot tell from the ports which trigger is the first to be masked or unmasked. You can only rely on each channel whose bit the write changes switching once, between two whole words. Words whose triggers were sampled more than one ``clk_line`` cycle before the window follow the old mask, because the trigger sampled at ``X - 1`` may be the last one ahead of the window. Words whose triggers were sampled after the window follow the new mask.
 
-The line reset clears the mask. The triggers sampled at line times 0 and 1 are therefore sent unmasked on every channel, even when the CONTROL write that masks them again was raised during the reset, because such a write takes effect at line time 3 at the earliest. Until that write is acknowledged, you cannot count on any channel being masked. If a tree must receive no trigger across a line reset, hold ``trig_cmd`` at 16'h0000 from the reset until that write is acknowledged.
+The line reset clears the mask. The triggers sampled at line times 0 and 1 are therefore sent unmasked on every channel, even when the CONTROL write that masks them again, with the key from release 2.1, was raised during the reset, because such a write takes effect at line time 3 at the earliest. Until that write is acknowledged, you cannot count on any channel being masked. If a tree must receive no trigger across a line reset, hold ``trig_cmd`` at 16'h0000 from the reset until that write is acknowledged.
 
 Upstream
 --------
@@ -292,7 +292,7 @@ Addresses are word addresses. ``ch`` is a channel number below C.
      - CONTROL
      - RW
      - channel enables set, scheduler enables and trigger mask clear
-     - [C-1:0] channel enable, [8+C-1:8] scheduler enable, [16+C-1:16] TRIGGER_MASK (from release 1.1), one bit per channel in each field
+     - [C-1:0] channel enable, [8+C-1:8] scheduler enable, [16+C-1:16] TRIGGER_MASK (from release 1.1), one bit per channel in each field, and [31:24] the mask key (from release 2.1, write only, reads 0)
    * - 0x002
      - RTT
      - RW
@@ -373,7 +373,9 @@ Counters are 12 bits wide in bits 11 to 0 and stop at 0xFFF. A count and its cle
 
 A configuration write takes effect from the next cycle: the channel enable at the next burst boundary, the scheduler enable and node map at the next choice of node, RTT for grants sent after it, LOCK_COUNT for bursts detected after it. The trigger mask applies from the trigger sampled one edge before the edge at which the write takes effect, as described under Downstream, Trigger mask changes.
 
-A CONTROL write writes all three of its fields. From release 1.1, bits [16+C-1:16] are TRIGGER_MASK. In release 1.0 these bits are ignored and read as 0, so software written for 1.0 that writes ones there (for example 0xFFFFFFFF to enable everything) masks the triggers of those channels from release 1.1 on. A write with zeros there clears any mask that was set. To change one field, read CONTROL, change that field and write the word back.
+A CONTROL write always writes the channel enables and the scheduler enables. From release 2.1 it writes TRIGGER_MASK only when bits [31:24] hold the mask key 0x5A, and any other CONTROL write leaves the mask as it was. The key holds no state and reads as 0, so a write that is meant to change the mask must carry the key even when it writes back a value read from CONTROL. For example, 0x5A04_0F0F masks channel 2 alone with every enable set, 0x0000_0F0F sets every enable and leaves the mask, and 0xFFFF_FFFF sets every enable and leaves the mask too.
+
+In releases 1.1 to 2.0 every CONTROL write writes all three fields and ignores bits [31:24]. Release 1.0 ignores bits [16+C-1:16] and reads them as 0, so software written for it may write ones there (for example 0xFFFFFFFF to enable everything), and on releases 1.1 to 2.0 that write masks the triggers of those channels. A write with zeros there clears any mask that was set (design review E5 and E6). A write that carries the key therefore changes the mask on every release from 1.1 on. To change one field, read CONTROL, change that field and write the word back.
 
 Node state access order
 ~~~~~~~~~~~~~~~~~~~~~~~

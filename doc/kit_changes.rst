@@ -80,3 +80,5 @@ What stayed the same
 --------------------
 
 Both kits build from one RTL tree. The kit-independent RTL is listed in ``rtl/common.f``, and ``rtl/kit/sky130.f`` and ``rtl/kit/ihp.f`` each list that kit's three wrapper files, so a run of one kit reads the common list plus its own. No kit cell appears outside the wrappers. The ports, registers, behaviour and fixed latencies are identical, and the same testbench runs on both netlists, which a project script compares figure by figure.
+
+Release 2.1 changes the load condition of the trigger mask flops in ``olt_regs`` by the patch in ``eco/mask_key``, and no wrapper. The IHP reference of release 2.1 is the IHP netlist of the same patched tree. Both kits synthesize that tree with library cells only and with kit cells only in the wrappers, as the synthesis check reports. The sky130 block of release 2.1 builds the key compare from spare cells on the 2.0 layout, while the IHP reference takes the cells that synthesis chooses, and the same testbench runs on both netlists with its figures compared.

@@ -1,7 +1,7 @@
 Specification
 =============
 
-euraquilo-olt is the line terminal of a timing passive optical network. It drives four PON trees, each shared in time slots by up to 64 front-end nodes. Downstream, every channel sends one 32-bit line word per line clock cycle, carrying a trigger command and a control field that holds frame headers, slot grants and a CRC. Upstream, every channel receives the nodes' oversampled 8b10b bursts, aligns and decodes them, time-stamps each burst against the grant that asked for it, tracks each node's offset and drift, and hands the payload to a readout link. A shared scheduler grants slots round-robin across the registered nodes, and a request/acknowledge register port gives access to configuration, status and node state. From release 1.1, a trigger mask per channel lets a tree under commissioning or maintenance keep its grants, ranging and upstream traffic while it receives no trigger commands. Release 1.2 corrects the channel enable, so that a burst already under way when a channel is enabled again is always ignored. Release 1.3 gates the SRAM clocks to save power and changes nothing at the ports. Release 2.0 is the block's next base revision. It merges those three changes into the RTL, gates the clocks of the register banks to save more power, adds spare cells for fixes in metal alone, and is laid out again from synthesis, with nothing changed at the ports.
+euraquilo-olt is the line terminal of a timing passive optical network. It drives four PON trees, each shared in time slots by up to 64 front-end nodes. Downstream, every channel sends one 32-bit line word per line clock cycle, carrying a trigger command and a control field that holds frame headers, slot grants and a CRC. Upstream, every channel receives the nodes' oversampled 8b10b bursts, aligns and decodes them, time-stamps each burst against the grant that asked for it, tracks each node's offset and drift, and hands the payload to a readout link. A shared scheduler grants slots round-robin across the registered nodes, and a request/acknowledge register port gives access to configuration, status and node state. From release 1.1, a trigger mask per channel lets a tree under commissioning or maintenance keep its grants, ranging and upstream traffic while it receives no trigger commands. Release 1.2 corrects the channel enable, so that a burst already under way when a channel is enabled again is always ignored. Release 1.3 gates the SRAM clocks to save power and changes nothing at the ports. Release 2.0 is the block's next base revision. It merges those three changes into the RTL, gates the clocks of the register banks to save more power, adds spare cells for fixes in metal alone, and is laid out again from synthesis, with nothing changed at the ports. Release 2.1 lets a CONTROL write change the trigger mask only when it carries a key, and is made in the metal layers of the 2.0 layout alone, through its spare cells.
 
 The block closes on sky130_fd_sc_hd. The same RTL also synthesizes on IHP SG13G2 as a reference netlist, and the only kit-specific code is in the memory and clock gate wrappers. You will find what is seen at the ports and registers in the Interface, and each unit's ports and pipeline stages in Units.
 
@@ -1018,3 +1018,242 @@ The split below takes release 1.3 from run eco-6 and release 2.0 from ``make pow
      - 105.680
 
 Static IR drop on ``VDD`` was 0.54% on release 1.3 (run eco-6) and is 0.46% on release 2.0 (run trial-3).
+
+Release 2.1
+-----------
+
+Release 2.0 (commit 368eee9) is signed off and handed off. From release 2.1 on, its base layers are held as they would be for a respin's masks. Every cell keeps its place and orientation, the fill and the supply wiring stay as released, and a later change goes into the metal layers only, through the spare cells that release 2.0 holds. Release 2.1 is the first such change. It removes the trigger mask hazard of review findings E5 and E6, and it is the first use of the spare plan.
+
+Trigger mask write key
+~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.1 to 2.0 every CONTROL write loads all three of its fields. Software written for release 1.0 may write 0xFFFF_FFFF to CONTROL to enable everything, and from release 1.1 on that write also masks the triggers of every tree until CONTROL is written again (review finding E5). Software written for release 1.0 that changes an enable also writes zeros into the mask, which unmasks a tree that is held for maintenance (E6). A tree that is masked without notice loses its triggers, so release 2.1 removes the hazard in hardware.
+
+From release 2.1 a CONTROL write changes TRIGGER_MASK only when bits [31:24] of the write data hold the mask key 0x5A. Every CONTROL write loads the channel enables and the scheduler enables as before, and a write without the key leaves the mask as it was. Bits [31:24] hold no state and read as 0, so CONTROL still reads back the mask, the scheduler enables and the channel enables. Nothing else changes. The line reset clears the mask, a write with the key takes effect at the same edge ``X`` as the rest of CONTROL, the trigger sampled at ``X - 1`` is the first to follow the new mask, and the trigger latency stays 5 cycles. Software written for release 1.0 never writes the key, so on release 2.1 it can neither set nor clear a mask. Software written for releases 1.1 to 2.0 must add the key to every write that is meant to change the mask. The Interface gives the rule under Register port, Registers, and the Integration notes give the cases for software.
+
+In the RTL the change is the load condition of the four ``trigger_mask`` flops of ``olt_regs``, which stand behind the CONTROL bank gate on ``clk_line``. They load ``access_data[16 +: C]`` only when ``access_data[31:24]`` equals the key. The flops, their clock, reset and scan connections, and the enable of the gate stay as in release 2.0. The change adds no flop, port, clock, crossing or timing exception.
+
+The fix in spare cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the netlist the change is a compare of eight ``access_data`` bits with a constant and a 2:1 multiplexer in front of each mask flop's data input. The multiplexer passes the net that drove the flop's D pin in release 2.0 when the key matches, and the flop's own output otherwise. The key 0x5A has zeros in bits 24, 26, 29 and 31 and ones in bits 25, 27, 28 and 30. ``eco/mask_key/fix.tcl`` describes the fix as 12 gates, each with its spare kind and the net on each pin, in the order in which they are taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - kind
+     - inputs
+     - output
+   * - ``mask_hold_0`` to ``mask_hold_3``
+     - ``mux2``
+     - the mask flop's Q (A0), the net on its D pin in release 2.0 (A1), ``mask_key_match`` (S)
+     - ``mask_next_N``, the mask flop's D pin
+   * - ``key_miss_24_26``
+     - ``or2``
+     - bits 24 and 26
+     - ``mask_key_miss_24_26``
+   * - ``key_miss_25_27``
+     - ``nand2``
+     - bits 25 and 27
+     - ``mask_key_miss_25_27``
+   * - ``key_hit_24_27``
+     - ``nor2``
+     - the two misses above
+     - ``mask_key_hit_24_27``
+   * - ``key_hit_west``
+     - ``and2``
+     - ``mask_key_hit_24_27``, bit 30
+     - ``mask_key_hit_west``
+   * - ``key_hit_29_31``
+     - ``nor2``
+     - bits 29 and 31
+     - ``mask_key_hit_29_31``
+   * - ``key_hit_east``
+     - ``and2``
+     - ``mask_key_hit_29_31``, bit 28
+     - ``mask_key_hit_east``
+   * - ``key_match``
+     - ``and2``
+     - ``mask_key_hit_west``, ``mask_key_hit_east``
+     - ``mask_key_match_local``
+   * - ``key_drive``
+     - ``buf``
+     - ``mask_key_match_local``
+     - ``mask_key_match``, the four selects
+
+The compare is grouped by where the key flops stand, because the spares are weak and their clusters lie some 150 to 250 um apart. The key bits come from ``access_data`` flops (``sdfxtp_1``, at most 0.103 pF of load at ss). Of the spare gates, a ``nor2_1`` may drive 0.050 pF and an ``xor2_1`` 0.046 pF at ss, against 0.093 pF for a ``nand2_1``, 0.099 pF for an ``and2_1`` and about 0.19 pF for an ``or2_2`` or a ``mux2_2``. Bits 24 to 27 and 30 come from flops to the west and bits 28, 29 and 31 from flops to the east, so each group is compared in the cluster nearest its flops. A ``nor2`` drives only a gate of its own cluster, and of the gates' outputs only those of the ``and2`` gates and of the buffer cross to another cluster. The buffer, a ``buf_8`` beside the key match, drives the four selects, whose multiplexers stand in four clusters round the register unit. The arrangements that failed on the way to this one are given under review finding K7.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``eco/mask_key`` holds the RTL patch, the testbench and model patch, and the fix. make copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco/mask_key/src`` and applies the two patches in that order without fuzz, never to the sources themselves. The patched copy is synthesized on both kits. The sky130 netlist is the synthesized netlist of the ECO's sign-off configuration, and the IHP netlist is the IHP reference of release 2.1. The ECO make rules of releases 1.1 to 1.3 come back by parameter, not as a copy. Each release names its number and its ordered patches, its fix stands in ``eco/NAME/fix.tcl``, and the base layout folder is that of release 2.0.
+
+``make eco-layout-mask_key`` builds release 2.0 from its own RTL and scripts, then runs these stages on its routed database:
+
+1. Base check. The stage compares the rebuilt base with the fingerprint ``eco/base-2.0.txt``, written from the final DEF of run release-2.0, and stops with "the base differs from the released one" before it edits anything. The fingerprint hashes 145 groups: the die and the rows, the 97,691 components by class (logic cells, or fill, taps and decaps) and by 27.2 um band of height, each with its name, cell, status, place and orientation, and the wiring of ``VDD`` and ``VSS`` by layer with their pins and vias. The metal is thus drawn for the released base, not for a rebuild that a tool change could have moved (review finding K3).
+2. Edit. The stage reads the 2.0 final DEF and takes each gate of the fix, in list order, from the nearest free spare of its kind. A spare is free while every input is on its cluster's tie net and its output drives nothing, which is the spare report's test of use. The distance is measured from the mean of the registers that the gate names and the spares already taken that it connects to, and a gate listed beside another (the buffer beside the key match) is measured from that gate's spare alone. The stage connects the spare's inputs, taken off the tie net, and its output, moves the four mask D pins onto the multiplexer outputs, checks that every changed net has one driver and that no cell is unplaced, and frees the changed nets' wiring. It then times the design on placement estimates and stops on a slew or load limit broken at a pin of a changed net, on a negative slack at the mask flops, or on a negative slack worse than that of the base on the same estimate.
+3. Trial route. The edit stage routes the changed nets on trial, as the route stage does. In release 2.0 no spare output was connected, so the router ran other nets' wires over the spares, and a spare's pin can be left without an access point in the held metal (review finding K5). Such a spare is written to ``eco_blocked.txt`` and passed over, and the edit runs again, at most 8 rounds. The trial route is the test of access, because the layout tool's own pin access command found access for every pin where the detailed route found none (run eco-7).
+4. Proof. The equivalence checker proves the edited netlist equal to the patched RTL, and the route stage runs only after that proof.
+5. Route. In a scratch session read from the edited DEF, every routed net but the changed ones is held as special wiring of its own shapes, which the router only routes around. On a routed database the router would otherwise move neighbours and clock trunks. Global and detailed routing then run on the changed nets alone, antennas are cured by metal bridges only (review finding K6), and the stage fails on any violation or any added cell. ``scripts/splice_nets.py`` then puts the changed nets' statements into the edited DEF, checks that their connections are unchanged and that every other net reads exactly as in the 2.0 final DEF, and adds any via that the new wiring uses.
+6. Finish. The stage reads the spliced DEF, checks the placement and supplies, checks antennas on the routed wires and fails on any violation, carries the areas that the base's floorplan recorded over from the base database, and writes the final netlist, the final DEF (the spliced file itself), the merged GDS and the database. No fill is added, because the base's fill stays in place. The base check then runs again on the final DEF, which must show the cells, places, fill and supply wiring of release 2.0.
+
+The released report stage then extracts and times the final layout, and a picture shows the changed region with the spares taken and their new wires.
+
+The fix changes 35 nets: the eight key bit nets, the four nets that drove the mask flops' D pins in release 2.0, the four mask outputs, the 12 nets that the fix adds, and the tie nets of the seven clusters whose spares it takes (run eco-7). Six of the nets that gain or lose a pin already ran on met4 in release 2.0, about 600 um in all, so met4 changes with them whatever the router is told (review finding K2). Only met5 and via4 carry nothing but the supply grid, and they are the held layers. The base check on the final DEF shows the supply wiring on every layer, the met4 straps included, equal to that of release 2.0. Run release-2.1 gives the changed nets [[release-2.1: wire length on met1, met2, met3 and met4, and the via count, of the 35 changed nets]].
+
+A diode would change the base layers, so antennas are avoided by routing, by the layers and lengths of the new wires. A net that still failed would be split by a spare buffer. Slew and capacitance are met by the same means, setup and hold are timed on the fix before routing, and a spare buffer is the only repair cell.
+
+.. list-table:: Spares taken by release 2.1, run eco-7
+   :header-rows: 1
+
+   * - gate
+     - spare
+     - cluster
+     - distance from the logic it joins (um)
+   * - ``mask_hold_0``
+     - ``spare_19_mux2_0``
+     - 19
+     - 110.3
+   * - ``mask_hold_1``
+     - ``spare_18_mux2_0``
+     - 18
+     - 156.6
+   * - ``mask_hold_2``
+     - ``spare_20_mux2_0``
+     - 20
+     - 198.3
+   * - ``mask_hold_3``
+     - ``spare_22_mux2_0``
+     - 22
+     - 224.4
+   * - ``key_miss_24_26``
+     - ``spare_33_or2_0``
+     - 33
+     - 109.2
+   * - ``key_miss_25_27``
+     - ``spare_33_nand2_0``
+     - 33
+     - 81.5
+   * - ``key_hit_24_27``
+     - ``spare_33_nor2_0``
+     - 33
+     - 13.9
+   * - ``key_hit_west``
+     - ``spare_33_and2_0``
+     - 33
+     - 39.5
+   * - ``key_hit_29_31``
+     - ``spare_36_nor2_0``
+     - 36
+     - 123.2
+   * - ``key_hit_east``
+     - ``spare_36_and2_0``
+     - 36
+     - 84.3
+   * - ``key_match``
+     - ``spare_27_and2_0``
+     - 27
+     - 90.9
+   * - ``key_drive``
+     - ``spare_27_buf_0``
+     - 27
+     - 9.4
+
+Each distance is the one by which the edit stage chose the spare, from the spare to the mean place of the logic that its gate joins. On placement estimates the fix has +6.835 ns of setup slack and +0.371 ns of hold slack at the mask flops (run eco-7). In the trial sign-off run eco-trial-1 on the present layout the block had +1.099 ns of setup slack at ss and +0.067 ns of hold slack at ff, against +1.099 ns and +0.070 ns for release 2.0 (run trial-3), and the electrical item passed.
+
+Sign-off of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 has two sign-off configurations of its own. ``euraquilo_olt_ihp_mask_key`` runs lock, design, bench and size on the IHP netlist of the patched RTL, as for the 2.0 reference. ``euraquilo_olt_mask_key`` signs off the ECO with the locked limits of release 2.0, the power goal of 110 mW among them.
+
+Its [frozen] table starts from the 2.0 final DEF. It keeps the base layers, the placement, the ports, the pins and their order, the outline and the clock tree, with no exception, and it holds the layers met5 and via4, as the sign-off command's frozen check takes them. Met4 is not held, for the reason given under Metal-only ECO. An exception would be added only where a run shows that one is needed, by instance name with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - reason
+   * - cells_added, cells_removed, cells_resized, cells_moved
+     - 0
+     - every cell of the fix is a spare that release 2.0 placed
+   * - nets_rerouted
+     - at most 35
+     - the nets that the fix changes (run eco-7). Every other net keeps its wiring, and a net that a run shows cannot be held would be added by name with its reason.
+
+The configuration plants 21 faults, and each must be caught:
+
+- the 15 faults of release 2.0, in the patched copy, with ``mask_kept`` and ``control_cut`` rebased onto the key compare
+- ``key_removed``, which takes the key compare out, and ``key_short``, which compares bits [30:24] only, each of which ``test=trigger_mask`` must fail
+- four faults of the ECO stages' own checks, listed below
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - what it plants
+     - must stop
+   * - ``base_cell_moved``
+     - one cell of the rebuilt base moved
+     - the base check of the edit stage ("the base differs from the released one")
+   * - ``key_swapped``
+     - two key bits swapped in the fix
+     - the proof before routing
+   * - ``select_unbuffered``
+     - the selects driven by the key match without its buffer
+     - the edit stage's slew and load screen
+   * - ``held_net_moved``
+     - one held net edited in the edited DEF
+     - the splice
+
+The trial sign-off run eco-trial-1 ran on the present layout before the testbench patch was in. Every frozen item (base layers, placement, ports, pins, pin order, outline, clock tree, met5 and via4) showed 0 changes, and the figures were 0 cells added, removed, resized and moved and 35 nets rerouted. The DRC, LVS, antenna, slack, electrical, equivalence, rtl, grid, IR and power items passed, with 105.68 mW on the workload as release 2.0 gave. The bench and gate-level items failed, and the coverage and mutant items could not run, because the bench still held the 2.0 CONTROL model, which is review finding K1, and the record item failed because ``runs/signoff.csv`` had no row for release 2.1 yet.
+
+``make signoff`` rebuilds and signs off release 2.0 and its IHP reference, runs the project's own checks of release 2.1, then signs off the 2.1 ECO and its IHP reference. A release run gives both releases the release bars. ``make handoff`` builds the views of release 2.1 from the ECO database and the 2.1 IHP netlist, and ``make handoff-release-2.0`` those of release 2.0.
+
+Verification of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench and model patch puts the key rule into the testbench's CONTROL model, both where a write's mask is predicted at its request and where the read-back value is taken at its acknowledge, and into every test that writes CONTROL. The trigger mask tests write the key, the cut writes of ``test=reg_reset`` carry it in both their old and new values so that they still cut a mask change, and the 0xFFFF_FFFF write of ``test=round_robin`` now predicts a clear mask (review finding K1). The bench keeps its twelve runs, the most that the sign-off command allows. A directed phase at the end of ``test=trigger_mask`` works through the cases of E5 and E6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CONTROL before
+     - write
+     - read back
+     - case
+   * - channels 1 and 2 enabled, schedulers off, no mask
+     - 0xFFFF_FFFF
+     - 0x0000_0F0F
+     - E5: every enable set, the mask clear
+   * - mask 0101
+     - 0x0000_0B0F, then 0x000A_0F0F
+     - 0x0005_0B0F, then 0x0005_0F0F
+     - E6: a write without the key leaves the mask
+   * - mask 0101
+     - 0x5A0A_0F0F, then 0x5A00_0F0F
+     - 0x000A_0F0F, then 0x0000_0F0F
+     - the key sets and clears the mask
+   * - mask 0110
+     - eight writes of mask 1001, each with a key one bit away from 0x5A, scheduler 3 turned off or on
+     - mask 0110, scheduler 3 as written
+     - each key bit counts, and the write is taken
+
+The project's own checks run on the 2.1 database as on release 2.0:
+
+- the four-state reset check on the patched RTL and on the synthesized and final netlists
+- the scan shift through every chain, on the final netlist with the chains of release 2.0, which the ECO keeps
+- the floorplan and scan targets, with the start utilization of the 2.0 floorplan
+- the routed region densities, on the finished database
+- the port register skew and the pin table
+- the clock gating report
+- the enable corner sweep on the patched RTL and its replay on the final netlist
+- equivalence of the final netlist with the patched RTL
+- the testbench on the 2.1 IHP reference and the sky130 final netlist, with identical figures
+- the spare report on the final layout, which lists the spares used, each with its pins' nets and the nearest logic cell that it joins, and the reach left for each kind, and fails a spare connected only in part
+- the hand-off spare list, which gives each spare's use (free, used or tie) by the spare report's test and marks those taken since release 2.0, so that none of them is offered again as free (review finding K4)
+
+The spare list fails on six edited layouts and names the spare taken in one sound use (``handoff-spare-cases``, part of ``make handoff``). ``make base-fingerprint-cases`` shows the base check failing on nine edits of the 2.0 final DEF (a cell moved, fill swapped, a tap removed, a spare flipped or unfixed, a row shortened, a supply strap cut, a supply via swapped and a supply pin moved), passing on two that change signal metal only, and stopping with exit code 2 on an unreadable file. It is not part of ``make signoff``, where the planted fault ``base_cell_moved`` covers the base check.
+
+Run release-2.1 gives [[release-2.1: verdict of both configurations with setup, hold, power and IR drop, and the project's own checks]]. On the main line the testbench also gains the two test phases that release 2.0's mutant survivors 109 and 110 called for, which Verification describes.

@@ -462,6 +462,8 @@ On ``clk_reg`` the unit holds the request flop, the holding flops of direction, 
 
 A CONTROL write loads ``channel_enable``, ``sched_enable`` and, from release 1.1, ``trigger_mask`` at the edge that ends the access's decode cycle, the same edge at which the line acknowledge rises. The three fields are cleared or set by the line reset like the rest of the configuration (``channel_enable`` set, the others clear), and a CONTROL read returns the trigger mask from bit 16, the scheduler enables from bit 8 and the channel enables from bit 0, with zeros between. The four ``trigger_mask`` flops are the only flops that release 1.1 adds.
 
+From release 2.1 the ``trigger_mask`` flops load ``access_data[16 +: CHANNELS]`` only when ``access_data[31:24]`` equals ``MASK_KEY`` (8'h5A), and otherwise keep their value. ``channel_enable`` and ``sched_enable`` load at every CONTROL write as before. The enable of ``u_control_gate`` is unchanged, so a CONTROL write without the key still clocks the mask flops, which then load their own value. Bits [31:24] have no flops, and a CONTROL read returns zeros there. In the 2.1 layout the condition is built from spare cells, a multiplexer in front of each mask flop's D pin and an eight-bit compare, as the Specification gives under Release 2.1.
+
 From release 2.0 the unit's configuration, status and transfer registers are clocked through ``olt_clock_gate`` instances with ``scan_en`` as test enable, each gate on the clock of its bank's domain and enabled by the bank's load condition. Every flop loads at exactly the edges at which it loaded before, and the flops behind a gate are plain flops. A gate whose bank has a reset is also enabled while that domain's reset is low, for the reason given for the scheduler's node maps.
 
 .. list-table::
@@ -596,4 +598,4 @@ Downstream pipeline
 Register budget
 ---------------
 
-Scan stitches at most 1,020 flops a chain and puts seven chains on ``clk_line``, so the line domain can hold at most 7,140 flops. The synthesis run synth-2 measured 1,506 flops a channel and 1,083 in the shared units, of which 83 are the ``clk_reg`` flops of the eighth chain, so the line domain holds 7,024. Per-channel status counters live in ``olt_regs``. Release 1.1 adds the four line flops of the trigger mask, which the line chains hold within the same 1,020-flop limit. Release 1.2 adds no flop. Release 1.3 adds eight line flops, the ``write_late`` and ``select_late`` flags of each channel, and the longest chain of the 1.3 layout holds 1,008 flops (scan shift check). Release 2.0 adds no flop. Its synthesis gives 7,119 flops (run trial-2), and the flops behind the bank gates become plain scan flops in the same chains. The 57 spare flops stand outside the chains and take no place in them.
+Scan stitches at most 1,020 flops a chain and puts seven chains on ``clk_line``, so the line domain can hold at most 7,140 flops. The synthesis run synth-2 measured 1,506 flops a channel and 1,083 in the shared units, of which 83 are the ``clk_reg`` flops of the eighth chain, so the line domain holds 7,024. Per-channel status counters live in ``olt_regs``. Release 1.1 adds the four line flops of the trigger mask, which the line chains hold within the same 1,020-flop limit. Release 1.2 adds no flop. Release 1.3 adds eight line flops, the ``write_late`` and ``select_late`` flags of each channel, and the longest chain of the 1.3 layout holds 1,008 flops (scan shift check). Release 2.0 adds no flop. Its synthesis gives 7,119 flops (run trial-2), and the flops behind the bank gates become plain scan flops in the same chains. The 57 spare flops stand outside the chains and take no place in them. Release 2.1 adds no flop and takes no spare flop, so its chains are those of release 2.0.
