@@ -68,7 +68,7 @@ diff -ru a/model/olt_model_pkg.sv b/model/olt_model_pkg.sv
 diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
 --- a/tb/euraquilo_olt_tb.sv
 +++ b/tb/euraquilo_olt_tb.sv
-@@ -670,7 +670,7 @@
+@@ -671,7 +671,7 @@
        reg_reset_released = 1'b0;
        wait_exempt = !rst_line_n;
        if (reg_write === 1'b1 && reg_addr === REG_CONTROL) begin
@@ -77,7 +77,7 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
          control_open = 1'b1;
        end
      end else if (wait_state == WAIT_DONE && reg_req !== 1'b1) begin
-@@ -1601,7 +1601,7 @@
+@@ -1602,7 +1602,7 @@
      if (!(kind inside {KIND_CONTROL, KIND_RTT, KIND_LOCK_COUNT, KIND_RANGE, KIND_STATUS_CLEAR, KIND_CHANNEL})) return;
      config_events[$].apply_time = time_value;
      case (kind)
@@ -86,7 +86,7 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
        KIND_RTT: shadow_rtt = data & write_mask(kind);
        KIND_LOCK_COUNT: shadow_lock_count = data & write_mask(kind);
        KIND_RANGE: shadow_range = data & write_mask(kind);
-@@ -2130,7 +2130,7 @@
+@@ -2131,7 +2131,7 @@
  
    task automatic set_mask(logic [CHANNELS-1:0] mask);
      write_register(REG_CONTROL, 32'(shadow_control[CHANNELS-1:0]) | (32'(shadow_control[8 +: CHANNELS]) << 8) |
@@ -95,7 +95,7 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
    endtask
  
    task automatic set_map(int ch, logic [63:0] map);
-@@ -2651,12 +2651,13 @@
+@@ -2652,12 +2652,13 @@
      $display("reg_reset: cut writes dropped %0d, completed %0d, either outcome allowed %0d", cut_outcomes[CUT_DROPPED],
               cut_outcomes[CUT_COMPLETED], cut_outcomes[CUT_EITHER]);
  
@@ -111,7 +111,7 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
                     4'h0, 1'(random.below(2)), 1'b1, 1'(random.below(2)), 1'b1};
        do cut_data = {12'h0, 4'(random.next()), 4'h0, 1'(random.below(2)), 1'b0, 1'(random.below(2)), 1'b0,
                       4'h0, 1'(random.below(2)), 1'b0, 1'(random.below(2)), 1'b0};
-@@ -2705,6 +2706,10 @@
+@@ -2706,6 +2707,10 @@
        // release and read CONTROL back in the same cycle
        rst_reg_n = 1'b1;
        register_access(1'b0, REG_CONTROL, '0, data, 1'b1);
@@ -122,7 +122,16 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
        $display("reg_reset: CONTROL round %0d, cut %0s, read back %0s", round, outcome_name(outcome),
                 data == new_value ? "the new value" : (data == old_value ? "the old value" : "a mix"));
        settle_cut_control(outcome, cut_request, old_value, new_value, data);
-@@ -3653,6 +3658,7 @@
+@@ -3721,7 +3726,7 @@
+     logic [31:0] data;
+     int raised_edge;
+     int waited;
+-    data = 32'(enable) | (32'(shadow_control[8 +: CHANNELS]) << 8) | (32'(mask) << MASK_SHIFT);
++    data = 32'(enable) | (32'(shadow_control[8 +: CHANNELS]) << 8) | (32'(mask) << MASK_SHIFT) | (32'(MASK_KEY) << 24);
+ 
+     // raise the request at the falling clk_reg edge before the planned one
+     while ($realtime < rising - REG_PERIOD / 2.0 - 0.5) @(negedge clk_reg);
+@@ -3935,6 +3940,7 @@
      $display("round_robin: register map");
      check_config();
      check_all_status();
@@ -130,7 +139,7 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
      write_register(REG_CONTROL, 32'hFFFF_FFFF);
      write_register(REG_RTT, 32'hFFFF_FFFF);
      write_register(REG_LOCK_COUNT, 32'hFFFF_FFFF);
-@@ -3869,7 +3875,8 @@
+@@ -4151,7 +4157,8 @@
      set_control('1, '1);
    endtask
  
@@ -140,7 +149,7 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
    task automatic test_trigger_mask();
      logic [63:0] nodes [CHANNELS];
      logic [CHANNELS-1:0] back_to_back [5];
-@@ -3924,17 +3931,20 @@
+@@ -4206,17 +4213,20 @@
  
      // all three fields in one write
      $display("trigger_mask: channel 1 masked with its scheduler off, then on");
@@ -165,7 +174,7 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
  
      // register reset in mid-traffic, then a mask write as the first access
      $display("trigger_mask: register reset with channels 0 and 3 masked");
-@@ -3943,7 +3953,7 @@
+@@ -4225,7 +4235,7 @@
      wait_line(40);
      @(negedge clk_reg);
      rst_reg_n = 1'b1;
@@ -174,7 +183,7 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
      $display("trigger_mask: channels 1 and 2 masked by the first access after the register reset");
      wait_line(70);
      expect_register(REG_CONTROL, 32'h0006_0F0F, "CONTROL written first after the register reset");
-@@ -3960,7 +3970,7 @@
+@@ -4242,7 +4252,7 @@
        release_line_reset();
        begin
          wait (rst_line_n === 1'b1);
@@ -183,7 +192,7 @@ diff -ru a/tb/euraquilo_olt_tb.sv b/tb/euraquilo_olt_tb.sv
        end
      join
      $display("trigger_mask: channel 2 masked by the first access after the line reset, acknowledged at line time %0d",
-@@ -3999,6 +4009,51 @@
+@@ -4281,6 +4291,51 @@
      check_config();
      set_mask('0);
      wait_line(60);
