@@ -256,7 +256,7 @@ With the buffer empty and ``ro_ready`` high, the first word of a burst whose del
 Channel enable
 ~~~~~~~~~~~~~~
 
-Clearing a channel's enable takes effect at the next burst boundary: a burst that the aligner has already detected is delivered whole, and no later burst is detected. Its upstream clock then stops. When the enable is set again, the aligner restarts by waiting for a cycle of zeros, so a burst already under way is ignored. From release 1.2 this holds however the writes are timed, so you can change a channel's enable at any time. The readout link, the ranging unit's grant record and the downstream path keep running while a channel is disabled.
+Clearing a channel's enable takes effect at the next burst boundary: a burst that the aligner has already detected is delivered whole, and no later burst is detected. Its upstream clock then stops. When the enable is set again, the aligner restarts by waiting for a cycle of zeros, so a burst already under way is ignored. From release 1.2 this holds however the writes are timed, so you can change a channel's enable at any time. The enable that a CONTROL write loads at edge ``X`` (see Downstream, Trigger mask changes) applies to the cycle of samples taken at ``X``. After the channel is enabled again, a burst whose first cycle is sampled at ``X`` or later is detected, once the aligner has seen a cycle of zeros since the burst before it, and a burst whose first cycle was sampled before ``X`` is ignored. The readout link, the ranging unit's grant record and the downstream path keep running while a channel is disabled.
 
 Releases 1.0 and 1.1 break the rule on re-enable in one case (design review E9). If the enable was set during a burst, so that the aligner still waits for its cycle of zeros, and a write that clears the enable takes effect exactly at the edge that samples the first zero cycle after a burst, the aligner keeps that zero cycle while its clock is stopped. When the enable is set again during a later burst, that burst is detected, and it is delivered whole or counted in DELIM_MISSES or LOCK_FAILS. On releases 1.0 and 1.1, change a channel's enable only while no burst arrives on it to avoid this. Clear the channel's scheduler enable, wait for the RTT plus the longest slot length in line cycles, change the channel enable, then set the scheduler enable again. Release 1.2 needs no such sequence.
 
