@@ -589,7 +589,7 @@ Release 2.1 fixes E5 and E6 with a write key for the trigger mask, made in the s
      - medium
      - [frozen] compares release 2.1 with a fresh rebuild of release 2.0, not with the released base. No DEF or GDS is committed, and the record item holds figures to 2% only. A tool or thread change that moves one cell in the rebuild passes both, and the metal is then drawn for a base that differs from the 2.0 masks.
      - A fingerprint of the base (every component with its cell, place and orientation, fill included, and the supply wiring), written from the final DEF of run release-2.0 and committed, is compared before the edit stage changes anything, and a difference stops it. The finish stage compares the final DEF with it again.
-     - the planted fault ``base_cell_moved`` of the 2.1 configuration; ``make base-fingerprint-cases`` (nine edits that must fail, two metal-only edits that must pass and one unreadable file), which ``make signoff`` does not run
+     - the planted fault ``base_cell_moved`` of the 2.1 configuration; ``make base-fingerprint-cases`` in ``make signoff`` (nine edits that must fail, two metal-only edits that must pass and one unreadable file)
    * - K4
      - low
      - The hand-off spare list prints every spare as tied and open, so the list of release 2.1 would offer the spares that it used as free.
@@ -602,7 +602,7 @@ Release 2.1 fixes E5 and E6 with a write key for the trigger mask, made in the s
      - the edit stage's trial route (run eco-7, trial C: ``spare_27_nand2_0`` passed over for the ``nand2`` of cluster 25). No planted case shows the pass-over. The spare report and the hand-off spare list judge use by connections alone, so they still count a shut-in spare as free.
    * - K6
      - medium
-     - The router's antenna repair in the scratch session inserted a diode (``ANTENNA_24``, on ``net5055``), a new cell that changes the base layers. The splice refused the net because its connections had changed (run eco-7, trial C).
+     - The router's antenna repair in the scratch session inserted a diode (``ANTENNA_24``, on ``net5055``), a new cell that changes the base layers. The splice refused the net because its connections had changed (run eco-7, trial D).
      - The route cures antennas with metal bridges alone and fails when a cell has been added. The finish stage checks antennas on the routed wires with no diode allowed, and a net that still failed would be split by a spare buffer.
      - the route stage's cell count and the splice's connection check; the finish stage's antenna check; the antenna item and the cells_added goal of sign-off (run eco-trial-1: antenna passed, 0 cells added)
    * - K7
@@ -623,7 +623,7 @@ Release 2.1 fixes E5 and E6 with a write key for the trigger mask, made in the s
    * - K10
      - low
      - Release 2.0's fault patches ``age_limit``, ``cut_joins`` and ``record_shallow`` no longer apply to the 2.0 RTL without fuzz, and one hunk of each fails an exact match. A patch applied with fuzz may plant its fault at another line than the one that its description names. This was found while the faults were rebased for release 2.1.
-     - The 2.1 copies of all fifteen 2.0 faults apply exactly to the patched copy. Those of release 2.0 stay as released.
+     - The 2.1 copies of all fifteen 2.0 faults apply exactly to the patched copy, and the three patches of release 2.0 were written again to apply exactly to the main line, with the same changes (commit 390d715).
      - the faults item of the 2.1 configuration (run release-2.1). No check holds a fault patch to an exact fit.
 
 The review found the function sound for the cases of E5 and E6, a reset of either domain during a write, the first write after each reset and scan shift.

@@ -1100,7 +1100,7 @@ Metal-only ECO
 
 The released report stage then extracts and times the final layout, and a picture shows the changed region with the spares taken and their new wires.
 
-The fix changes 35 nets: the eight key bit nets, the four nets that drove the mask flops' D pins in release 2.0, the four mask outputs, the 12 nets that the fix adds, and the tie nets of the seven clusters whose spares it takes (run eco-7). Six of the nets that gain or lose a pin already ran on met4 in release 2.0, about 600 um in all, so met4 changes with them whatever the router is told (review finding K2). Only met5 and via4 carry nothing but the supply grid, and they are the held layers. The base check on the final DEF shows the supply wiring on every layer, the met4 straps included, equal to that of release 2.0. Run release-2.1 gives the changed nets [[release-2.1: wire length on met1, met2, met3 and met4, and the via count, of the 35 changed nets]].
+The fix changes 35 nets: the eight key bit nets, the four nets that drove the mask flops' D pins in release 2.0, the four mask outputs, the 12 nets that the fix adds, and the tie nets of the seven clusters whose spares it takes (run eco-7). The 23 of them that release 2.0 already had carried 1,146 um of met4 there, so met4 changes with them whatever the router is told (review finding K2 counted about 600 um on six of them). Only met5 and via4 carry nothing but the supply grid, and they are the held layers. The base check on the final DEF shows the supply wiring on every layer, the met4 straps included, equal to that of release 2.0. Run release-2.1 gives the changed nets [[release-2.1: wire length on met1, met2, met3 and met4, and the via count, of the 35 changed nets]].
 
 A diode would change the base layers, so antennas are avoided by routing, by the layers and lengths of the new wires. A net that still failed would be split by a spare buffer. Slew and capacitance are met by the same means, setup and hold are timed on the fix before routing, and a spare buffer is the only repair cell.
 
@@ -1203,9 +1203,9 @@ The configuration plants 21 faults, and each must be caught:
    * - ``select_unbuffered``
      - the selects driven by the key match without its buffer
      - the edit stage's slew and load screen
-   * - ``held_net_moved``
-     - one held net edited in the edited DEF
-     - the splice
+   * - ``held_net_freed``
+     - the edit stage frees the wiring of one net that the fix does not change
+     - the splice's comparison of every other net with the 2.0 final DEF
 
 The trial sign-off run eco-trial-1 ran on the present layout before the testbench patch was in. Every frozen item (base layers, placement, ports, pins, pin order, outline, clock tree, met5 and via4) showed 0 changes, and the figures were 0 cells added, removed, resized and moved and 35 nets rerouted. The DRC, LVS, antenna, slack, electrical, equivalence, rtl, grid, IR and power items passed, with 105.68 mW on the workload as release 2.0 gave. The bench and gate-level items failed, and the coverage and mutant items could not run, because the bench still held the 2.0 CONTROL model, which is review finding K1, and the record item failed because ``runs/signoff.csv`` had no row for release 2.1 yet.
 
@@ -1254,6 +1254,6 @@ The project's own checks run on the 2.1 database as on release 2.0:
 - the spare report on the final layout, which lists the spares used, each with its pins' nets and the nearest logic cell that it joins, and the reach left for each kind, and fails a spare connected only in part
 - the hand-off spare list, which gives each spare's use (free, used or tie) by the spare report's test and marks those taken since release 2.0, so that none of them is offered again as free (review finding K4)
 
-The spare list fails on six edited layouts and names the spare taken in one sound use (``handoff-spare-cases``, part of ``make handoff``). ``make base-fingerprint-cases`` shows the base check failing on nine edits of the 2.0 final DEF (a cell moved, fill swapped, a tap removed, a spare flipped or unfixed, a row shortened, a supply strap cut, a supply via swapped and a supply pin moved), passing on two that change signal metal only, and stopping with exit code 2 on an unreadable file. It is not part of ``make signoff``, where the planted fault ``base_cell_moved`` covers the base check.
+The spare list fails on six edited layouts and names the spare taken in one sound use (``handoff-spare-cases``, part of ``make handoff``). ``make base-fingerprint-cases`` shows the base check failing on nine edits of the 2.0 final DEF (a cell moved, fill swapped, a tap removed, a spare flipped or unfixed, a row shortened, a supply strap cut, a supply via swapped and a supply pin moved), passing on two that change signal metal only, and stopping with exit code 2 on an unreadable file. ``make signoff`` runs these cases on the rebuilt 2.0 layout, and the planted fault ``base_cell_moved`` shows the edit stage itself stopping on a moved cell.
 
 Run release-2.1 gives [[release-2.1: verdict of both configurations with setup, hold, power and IR drop, and the project's own checks]]. On the main line the testbench also gains the two test phases that release 2.0's mutant survivors 109 and 110 called for, which Verification describes.
