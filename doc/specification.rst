@@ -490,6 +490,15 @@ The reference model predicts every line word, readout word, node state update an
    * - ``test=ranging``
      - ranging requests beside data grants, on an empty map and replaced while pending, then on each channel in turn a burst that misses its delimiter, followed after one to three zero cycles by a two-cycle burst and a node state write inside the second burst's update
      - each ranging grant and the RANGE read-back, and that the node state write lands and is acknowledged once the update has closed, at the latest by its age limit
+   * - ``test=round_robin``
+     - the register map's reset values and field widths, CONTROL written to 0xFFFF_FFFF, node maps with several nodes per channel, and each node map word read in all four line phases
+     - the reset values and read-back, the round-robin order of data grants, and that an empty map grants nothing
+   * - ``test=saturation``
+     - invalid payload on every channel and short bursts with no grant until every status counter passes 0xFFF, then a status clear
+     - that each counter stops at 0xFFF and counts again from 0 after the clear
+   * - ``test=trigger_mask``
+     - channels masked and unmasked in running traffic (from release 1.1), with the key cases of release 2.1 at the end of the run in its patched testbench
+     - every masked and unmasked word outside each CONTROL write's window and one switch per channel inside it
 
 The enable steps of ``test=disable`` depend on the edge ``X`` at which each CONTROL write takes effect, which the register port does not show. Each of their writes therefore also inverts the trigger mask of every channel, and the testbench takes ``X`` from the first trigger that follows the new mask (Interface, Trigger mask changes). The aligner handles the cycle sampled at ``X`` with the new enable, and a cleared enable takes effect at the aligner's first idle cycle after the burst, which here holds the next burst's first samples. The next burst must therefore be delivered whole when the enable is set again at or before the edge that samples its first cycle, and it must pass unseen when the enable is set later. The steps move the write one edge at a time over nine places, which on the 2.0 RTL put ``X`` from 5 edges before that cycle to 3 edges after it (run mut21), and the run fails unless ``X`` fell on the edge before it and on the edge itself.
 
