@@ -64,7 +64,8 @@ $(EQUIV_JOB) --folder $(@D) --top $(SYNTH_TOP) \
   --ignored-cells '$(LAYOUT_FILLER_CELLS)' --threads $(TOOL_THREADS) --budget $(EQUIV_BUDGET_S)
 endef
 
-$(PLACED_EQUIV)/job.yaml: $(PLACED_NETLIST) $(SYNTH_BUILD)/sky130/$(SYNTH_TOP).v tools/equiv_job.py
+$(PLACED_EQUIV)/job.yaml: $(PLACED_NETLIST) $(SYNTH_BUILD)/sky130/$(SYNTH_TOP).v $(SYNTH_BUILD)/sky130/registers.tsv \
+  tools/equiv_job.py
 	$(placed_equivalence_job)
 
 equiv-placed: $(PLACED_EQUIV)/equiv.pass

@@ -116,7 +116,8 @@ $(ECO_EDIT_OUTPUTS) &: $(LAYOUT_BUILD)/eco_edit.inputs
 	@for file in $(ECO_EDIT_OUTPUTS); do test -f $$file || { echo "eco: the edit wrote no $$file"; exit 1; }; done
 
 # Prove the edited netlist equal to the patched RTL before routing
-$(LAYOUT_BUILD)/equiv_edit/job.yaml: $(LAYOUT_BUILD)/eco_edit.v $(SYNTH_BUILD)/sky130/$(SYNTH_TOP).v tools/equiv_job.py
+$(LAYOUT_BUILD)/equiv_edit/job.yaml: $(LAYOUT_BUILD)/eco_edit.v $(SYNTH_BUILD)/sky130/$(SYNTH_TOP).v \
+  $(SYNTH_BUILD)/sky130/registers.tsv tools/equiv_job.py
 	$(placed_equivalence_job)
 
 # Route the changed nets in the held metal and splice them into the edited DEF
@@ -130,6 +131,24 @@ $(LAYOUT_BUILD)/eco_route.def: $(LAYOUT_BUILD)/eco_route.inputs
 	@grep -E '^eco route' $(LAYOUT_BUILD)/eco_route.log
 	@python3 scripts/splice_nets.py --target $(LAYOUT_BUILD)/eco_edit.def --routed $(LAYOUT_BUILD)/eco_route_scratch.def \
 	  --nets $(LAYOUT_BUILD)/eco_nets.txt --base $(ECO_BASE_LAYOUT)/final.def --output $@.part && mv $@.part $@
+
+# Show the splice failing on each bad input, an edit of the base DEF that it compares held nets with
+SPLICE_CASES := $(wildcard tests/cases/splice/*.sed)
+eco-splice-cases: $(LAYOUT_BUILD)/eco_route.def
+	@test -n "$(SPLICE_CASES)" || { echo "splice: no cases in tests/cases/splice"; exit 1; }
+	@for case in $(SPLICE_CASES); do \
+	  edited=$(LAYOUT_BUILD)/splice_case.def; \
+	  echo "splice: case $$case"; \
+	  sed -f $$case $(ECO_BASE_LAYOUT)/final.def > $$edited || exit 1; \
+	  ! cmp -s $$edited $(ECO_BASE_LAYOUT)/final.def || { echo "splice: case $$case changed nothing"; rm -f $$edited; exit 1; }; \
+	  python3 scripts/splice_nets.py --target $(LAYOUT_BUILD)/eco_edit.def --routed $(LAYOUT_BUILD)/eco_route_scratch.def \
+	    --nets $(LAYOUT_BUILD)/eco_nets.txt --base $$edited --output $(LAYOUT_BUILD)/splice_case_out.def \
+	    > $(LAYOUT_BUILD)/splice_case.log; \
+	  status=$$?; rm -f $$edited $(LAYOUT_BUILD)/splice_case_out.def; grep -m 3 -E '^splice: (FAIL|cannot)' $(LAYOUT_BUILD)/splice_case.log; \
+	  test $$status -eq 1 || { echo "splice: case $$case gave exit $$status, not a failed check"; exit 1; }; \
+	done
+
+.PHONY: eco-splice-cases
 
 # Write the final views, then show the base unchanged in the final DEF
 $(LAYOUT_BUILD)/10_finish.odb: $(LAYOUT_BUILD)/eco_finish.inputs
@@ -191,7 +210,7 @@ endif
 # the 2.0 start, and the spare report and list name the spares that the release took.
 ECO_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-scan-shift-cases layout-check \
   compare-netlists measure-clocks pin-table-check layout-report-routed gating-check enable-corner \
-  enable-corner-netlist spare-report-final equiv-placed
+  enable-corner-netlist spare-report-final equiv-placed eco-splice-cases
 
 # Targets of each release
 define eco_release_targets

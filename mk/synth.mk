@@ -81,12 +81,9 @@ $(SYNTH_BUILD)/%/inputs.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs of $* changed"; fi
 
 # Synthesize and check one kit
-$(SYNTH_BUILD)/%/$(SYNTH_TOP).v: $(SYNTH_BUILD)/%/inputs.sha256
+# The register record comes with the netlist, so a build that lacks either synthesizes again.
+$(SYNTH_BUILD)/%/$(SYNTH_TOP).v $(SYNTH_BUILD)/%/registers.tsv &: $(SYNTH_BUILD)/%/inputs.sha256
 	$(synthesize)
-
-# The register record comes with the netlist
-$(SYNTH_BUILD)/%/registers.tsv: $(SYNTH_BUILD)/%/$(SYNTH_TOP).v
-	@test -f $@
 
 $(SYNTH_BUILD)/%/check.txt: $(SYNTH_BUILD)/%/$(SYNTH_TOP).v scripts/check_unmapped.py
 	@python3 scripts/check_unmapped.py --netlist $< --liberty '$(SYNTH_LIBERTY_$*)' \

@@ -141,7 +141,7 @@ needs = ["build/layout/final.def"]
 name = "held_net_freed"
 patch = "tests/cases/eco_faults/held_net_freed.patch"
 command = "make eco-route-mask_key"
-says = "is not in the list but differs"
+says = "have regular wiring, more than the"
 needs = ["build/layout/final.def"]
 
 # Faults of release 2.0, planted in the patched copy
