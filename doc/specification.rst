@@ -1213,8 +1213,8 @@ The configuration plants 21 faults, and each must be caught:
      - the selects driven by the key match without its buffer
      - the edit stage's slew and load screen
    * - ``held_net_freed``
-     - the edit stage frees the wiring of one net that the fix does not change
-     - the splice's comparison of every other net with the 2.0 final DEF
+     - the edit stage frees the wiring of one net that the fix does not change, so the router routes it again
+     - the route stage's count of the nets that it routed
 
 The trial sign-off run eco-trial-1 ran on the present layout before the testbench patch was in. Every frozen item (base layers, placement, ports, pins, pin order, outline, clock tree, met5 and via4) showed 0 changes, and the figures were 0 cells added, removed, resized and moved and 35 nets rerouted. The DRC, LVS, antenna, slack, electrical, equivalence, rtl, grid, IR and power items passed, with 105.68 mW on the workload as release 2.0 gave. The bench and gate-level items failed, and the coverage and mutant items could not run, because the bench still held the 2.0 CONTROL model, which is review finding K1, and the record item failed because ``runs/signoff.csv`` had no row for release 2.1 yet.
 
@@ -1261,6 +1261,7 @@ The project's own checks run on the 2.1 database as on release 2.0:
 - equivalence of the final netlist with the patched RTL
 - the testbench on the 2.1 IHP reference and the sky130 final netlist, with identical figures
 - the spare report on the final layout, which lists the spares used, each with its pins' nets and the nearest logic cell that it joins, and the reach left for each kind, and fails a spare connected only in part
+- the splice's comparison of held nets, which ``make eco-splice-cases`` shows failing on a base DEF with one held net's wire moved by a track
 - the hand-off spare list, which gives each spare's use (free, used or tie) by the spare report's test and marks those taken since release 2.0, so that none of them is offered again as free (review finding K4)
 
 The spare list fails on six edited layouts and names the spare taken in one sound use (``handoff-spare-cases``, part of ``make handoff``). ``make base-fingerprint-cases`` shows the base check failing on nine edits of the 2.0 final DEF (a cell moved, fill swapped, a tap removed, a spare flipped or unfixed, a row shortened, a supply strap cut, a supply via swapped and a supply pin moved), passing on two that change signal metal only, and stopping with exit code 2 on an unreadable file. ``make signoff`` runs these cases on the rebuilt 2.0 layout, and the planted fault ``base_cell_moved`` shows the edit stage itself stopping on a moved cell.
