@@ -35,6 +35,24 @@ euraquilo_olt_enable_fix,setup_slack_ns,0.651557
 euraquilo_olt_enable_fix,synth_cells,23269
 euraquilo_olt_enable_fix,timed_endpoints,37554
 euraquilo_olt_enable_fix,wire_length_um,2.31114e+06
+euraquilo_olt_mask_key,bench_cycles,5535
+euraquilo_olt_mask_key,bench_lock_cycles,4
+euraquilo_olt_mask_key,bench_payload_bits_per_cycle,16
+euraquilo_olt_mask_key,bench_trigger_latency_cycles,5
+euraquilo_olt_mask_key,bench_upstream_latency_cycles,16
+euraquilo_olt_mask_key,cell_area_um2,367699
+euraquilo_olt_mask_key,core_area_um2,3.27936e+06
+euraquilo_olt_mask_key,die_area_um2,3.35967e+06
+euraquilo_olt_mask_key,excepted_endpoints,330
+euraquilo_olt_mask_key,exceptions,16
+euraquilo_olt_mask_key,hold_slack_ns,0.067191
+euraquilo_olt_mask_key,max_delays_ns,62.475
+euraquilo_olt_mask_key,period_ns,12.475
+euraquilo_olt_mask_key,power_mw,105.685
+euraquilo_olt_mask_key,setup_slack_ns,1.09895
+euraquilo_olt_mask_key,synth_cells,23322
+euraquilo_olt_mask_key,timed_endpoints,33574
+euraquilo_olt_mask_key,wire_length_um,2.22273e+06
 euraquilo_olt_sram_gating,bench_cycles,5535
 euraquilo_olt_sram_gating,bench_lock_cycles,4
 euraquilo_olt_sram_gating,bench_payload_bits_per_cycle,16
