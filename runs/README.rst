@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, written by the sign-off command's ``--record`` option: trial-3 for release 2.0 (the row ``euraquilo_olt``), and eco-2, eco-4 and eco-6 for the ECOs of releases 1.1, 1.2 and 1.3, whose configurations stand in the release 1.3 commit. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
+Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, written by the sign-off command's ``--record`` option: trial-3 for release 2.0 (the row ``euraquilo_olt``), eco-8 for release 2.1 (the row ``euraquilo_olt_mask_key``), and eco-2, eco-4 and eco-6 for the ECOs of releases 1.1, 1.2 and 1.3, whose configurations stand in the release 1.3 commit. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +297,15 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
    * - `eco-7 <eco-7.rst>`_
      - 6579cb2
      - release 2.1 mask key in spare cells on the 2.0 base: five fixes tried, the last routed clean with 35 nets changed and every other net held; sign-off run eco-trial-1 with the 2.0 bench: frozen 0 changes, bench fails as K1 says
+     - +1.099 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - not run (changed nets only, 0 violations)
+     - 0
+     - 0.368
+   * - `eco-8 <eco-8.rst>`_
+     - c4d9a89 (first run 9906463)
+     - SIGNOFF PASS of release 2.1 (31 passed), recorded; frozen 0 changes, 35 nets rerouted, 21 of 21 faults, mutants 28 of 30 and 20 of 20; the first run failed two faults on a copy without built files over 1 MB
      - +1.099 (sign-off)
      - 0
      - +0.067 (sign-off)
