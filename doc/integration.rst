@@ -292,7 +292,7 @@ Spare cells
 
 From release 2.0 the block holds 57 clusters of spare cells for a fix that changes only the metal layers. Every logic cell has a cluster within 150 um, and each cluster holds two-input gates, inverters, a multiplexer, an XOR, a strong buffer, a scan flop with reset and a clock gate, as the Specification lists under Release 2.0, Spare cells. The cells are named ``spare_<cluster>_<kind>_<n>``, such as ``spare_12_nand2_0``. Every input of a cluster is tied to ``spare_<cluster>_low``, the ``LO`` net of its tie cell ``spare_<cluster>_tie_0``, and every output is open.
 
-Release 2.1 is the first fix made in this way, and it took 12 spares from seven clusters (18, 19, 20, 22, 27, 33 and 36), as the Specification lists under Release 2.1. A spare is free while every input is on its own cluster's tie net and every output is open, and any other spare is used. The hand-off spare list gives each spare's use (free, used or tie), and that of release 2.1, written against the 2.0 final layout, also marks the spares taken since release 2.0, so that none of them is offered again as free (design review K4). ``make spare-report SPARE_DEF=`` with a routed DEF lists the clusters, the unused spares of each kind, the used spares with the nets on their pins and the nearest logic cell that each joins, and the largest distance from a logic cell to the nearest free spare of each kind, which is the reach left for the next fix. It fails on a spare that is connected only in part, with an input left open, on its tie net or on another cluster's, or with an output that drives nothing. On the 2.1 final layout (run eco-8) every logic cell still has a cluster within 145.2 um, but the nearest free spare of some kinds lies farther than 150 um from part of the logic round the register unit: a multiplexer up to 345.1 um away (2,904 logic cells beyond 150 um), and2 292.9 um (2,304), nor2 240.8 um (960), nand2 192.8 um (149), or2 188.2 um (127) and the strong buffer 180.4 um (190). The other kinds stay within 148.8 um. A later fix in that region plans with the spares that remain (design review K9).
+Release 2.1 is the first fix made in this way, and it took 12 spares from seven clusters (18, 19, 20, 22, 27, 33 and 36), as the Specification lists under Release 2.1. A spare is free while every input is on its own cluster's tie net and every output is open, and any other spare is used. The hand-off spare list gives each spare's use (free, used or tie), and that of release 2.1, written against the 2.0 final layout, also marks the spares taken since release 2.0, so that none of them is offered again as free (design review K4). ``make spare-report SPARE_DEF=`` with a routed DEF lists the clusters, the unused spares of each kind, the used spares with the nets on their pins and the nearest logic cell that each joins, and the largest distance from a logic cell to the nearest free spare of each kind, which is the reach left for the next fix. It fails on a spare that is connected only in part, with an input left open, on its tie net or on another cluster's, or with an output that drives nothing. On the 2.1 final layout (runs eco-8 and release-2.1) every logic cell still has a cluster within 145.2 um, but the nearest free spare of some kinds lies farther than 150 um from part of the logic round the register unit: a multiplexer up to 345.1 um away (2,904 logic cells beyond 150 um), and2 292.9 um (2,304), nor2 240.8 um (960), nand2 192.8 um (149), or2 188.2 um (127) and the strong buffer 180.4 um (190). The other kinds stay within 148.8 um. A later fix in that region plans with the spares that remain (design review K9).
 
 A later metal-only fix runs through the stages of release 2.1, which ``make eco-layout-NAME`` runs (see the Specification under Release 2.1, Metal-only ECO):
 

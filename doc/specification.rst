@@ -1109,7 +1109,7 @@ Metal-only ECO
 
 The released report stage then extracts and times the final layout, and a picture shows the changed region with the spares taken and their new wires.
 
-The fix changes 35 nets: the eight key bit nets, the four nets that drove the mask flops' D pins in release 2.0, the four mask outputs, the 12 nets that the fix adds, and the tie nets of the seven clusters whose spares it takes (run eco-7). The 23 of them that release 2.0 already had carried 1,146 um of met4 there, so met4 changes with them whatever the router is told (review finding K2 counted about 600 um on six of them). Only met5 and via4 carry nothing but the supply grid, and they are the held layers. The base check on the final DEF shows the supply wiring on every layer, the met4 straps included, equal to that of release 2.0. In run eco-8 the 35 changed nets carry 7,310 um of wire: 2,025 um on met1, 3,216 um on met2, 1,401 um on met3 and 669 um on met4, with 261 vias from li1 to met1, 416 from met1 to met2, 197 from met2 to met3 and 44 from met3 to met4. In release 2.0 the 23 nets that existed then carried 704 um on met1, 1,020 um on met2, 872 um on met3 and 1,146 um on met4.
+The fix changes 35 nets: the eight key bit nets, the four nets that drove the mask flops' D pins in release 2.0, the four mask outputs, the 12 nets that the fix adds, and the tie nets of the seven clusters whose spares it takes (run eco-7). The 23 of them that release 2.0 already had carried 1,146 um of met4 there, so met4 changes with them whatever the router is told (review finding K2 counted about 600 um on six of them). Only met5 and via4 carry nothing but the supply grid, and they are the held layers. The base check on the final DEF shows the supply wiring on every layer, the met4 straps included, equal to that of release 2.0. In runs eco-8 and release-2.1 the 35 changed nets carry 7,310 um of wire: 2,025 um on met1, 3,216 um on met2, 1,401 um on met3 and 669 um on met4, with 261 vias from li1 to met1, 416 from met1 to met2, 197 from met2 to met3 and 44 from met3 to met4. In release 2.0 the 23 nets that existed then carried 704 um on met1, 1,020 um on met2, 872 um on met3 and 1,146 um on met4.
 
 A diode would change the base layers, so antennas are avoided by routing, by the layers and lengths of the new wires. A net that still failed would be split by a spare buffer. Slew and capacitance are met by the same means, setup and hold are timed on the fix before routing, and a spare buffer is the only repair cell.
 
@@ -1266,4 +1266,4 @@ The project's own checks run on the 2.1 database as on release 2.0:
 
 The spare list fails on six edited layouts and names the spare taken in one sound use (``handoff-spare-cases``, part of ``make handoff``). ``make base-fingerprint-cases`` shows the base check failing on nine edits of the 2.0 final DEF (a cell moved, fill swapped, a tap removed, a spare flipped or unfixed, a row shortened, a supply strap cut, a supply via swapped and a supply pin moved), passing on two that change signal metal only, and stopping with exit code 2 on an unreadable file. ``make signoff`` runs these cases on the rebuilt 2.0 layout, and the planted fault ``base_cell_moved`` shows the edit stage itself stopping on a moved cell.
 
-Run eco-8 signed off the 2.1 configuration: ``SIGNOFF PASS euraquilo_olt_mask_key`` with 31 items passed, every frozen item at 0 changes, 0 cells added, removed, resized or moved, and 35 nets rerouted. Setup slack at ss is +1.099 ns, as in release 2.0, hold slack at ff +0.067 ns (release 2.0: +0.070 ns), power on the workload 105.69 mW (105.68 mW) and the static IR drop 0.46%. The project's own checks all passed on the same layout (``make eco-checks-mask_key``). On the main line the testbench also gains the two test phases that release 2.0's mutant survivors 109 and 110 called for, which Verification describes.
+Run eco-8 signed off the 2.1 configuration: ``SIGNOFF PASS euraquilo_olt_mask_key`` with 31 items passed, every frozen item at 0 changes, 0 cells added, removed, resized or moved, and 35 nets rerouted. Setup slack at ss is +1.099 ns, as in release 2.0, hold slack at ff +0.067 ns (release 2.0: +0.070 ns), power on the workload 105.69 mW (105.68 mW) and the static IR drop 0.46%. The project's own checks all passed on the same layout (``make eco-checks-mask_key``). The release run of 2.1 (run release-2.1, commit 9cb6177), from a clean checkout with an empty HOME, repeated these figures: ``SIGNOFF PASS euraquilo_olt`` with 31 items passed for release 2.0 and ``SIGNOFF PASS euraquilo_olt_mask_key`` with 32 passed for release 2.1 under the release bars, the record item included, both IHP references passing lock, design, bench and size, and every project check passing on both databases. On the main line the testbench also gains the two test phases that release 2.0's mutant survivors 109 and 110 called for, which Verification describes.

@@ -312,3 +312,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - not run (changed nets only, 0 violations)
      - 0
      - 0.368
+   * - `release-2.1 <release-2.1.rst>`_
+     - 9cb6177
+     - SIGNOFF PASS of release 2.0 (31 passed) and of release 2.1 (32 passed) under the release bars, clean checkout, both IHP references, every own check on both databases, 2.1 hand-off views; 12 spares used, 35 nets rerouted, power 105.685 mW
+     - +1.099 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - not run (changed nets only, 0 violations)
+     - 0
+     - 0.368
