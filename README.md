@@ -29,8 +29,8 @@ Open:
 - Mutants of the default draw: 27 of 30 on 2.0 (survivors 14, 17 and 24) and 28 of 30 on 2.1 (17 and 24), within the bars. Survivor 14 is argued equivalent, 17 and 24 are those of releases 1.2 and 1.3, argued in run eco-4 (run release-2.1).
 - The payload unit's three pointer banks (`fill_pointer`, `commit_pointer`, `read_pointer`) keep their asynchronous reset behind gates that do not open during reset, unlike the register unit and scheduler banks. Their reset then needs a reset edge, which every bench and the four-state check give; a simulator that starts in reset without one keeps their initial value.
 - Every figure that passes through an SRAM rests on the macros' typical-only views and is an estimate, the power figure included.
-- Hold at ff is +0.067 ns at worst on 2.1 (port `trig_cmd[2]`, +0.070 ns on 2.0). The path is unchanged; the port budgets' reference pin, the port register nearest the mean clock arrival, moved on the re-extracted layout (run eco-8).
-- After 2.1 the nearest free spare of some kinds lies farther than 150 um from part of the logic round the register unit: mux2 up to 345.1 um, and2 292.9 um, nor2 240.8 um, nand2 192.8 um, or2 188.2 um, buf 180.4 um (spare report of the 2.1 final layout). Every logic cell still has a cluster within 145.2 um. A later fix there plans with the spares that remain (design review K9).
+- Hold at ff is +0.067 ns at worst on 2.1 (port `trig_cmd[2]`, +0.070 ns on 2.0). The path is unchanged; the port budgets' reference pin, the port register nearest the mean clock arrival, moved on the re-extracted layout (runs eco-8 and release-2.1).
+- After 2.1 the nearest free spare of some kinds lies farther than 150 um from part of the logic round the register unit: mux2 up to 345.1 um, and2 292.9 um, nor2 240.8 um, nand2 192.8 um, or2 188.2 um, buf 180.4 um (spare report of the 2.1 final layout, run release-2.1). Every logic cell still has a cluster within 145.2 um. A later fix there plans with the spares that remain (design review K9).
 - The spare report and the hand-off spare list judge a spare's use by its connections alone. A spare whose pin the 2.0 wiring shut in, such as `spare_27_nand2_0` (run eco-7), is still listed as free; the ECO's trial route finds and passes over such a spare (design review K5), and no planted case shows that pass-over.
 - The ECO stages' fix description places each gate by where it joins the logic. The weak spare gates (`nor2_1`, `xor2_1`) cannot drive a net to another cluster, so a fix must keep them inside one (design review K7).
 
