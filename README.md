@@ -31,7 +31,7 @@ Open:
 - Every figure that passes through an SRAM rests on the macros' typical-only views and is an estimate, the power figure included.
 - Hold at ff is +0.067 ns at worst on 2.1 (port `trig_cmd[2]`, +0.070 ns on 2.0). The path is unchanged; the port budgets' reference pin, the port register nearest the mean clock arrival, moved on the re-extracted layout (runs eco-8 and release-2.1).
 - After 2.1 the nearest free spare of some kinds lies farther than 150 um from part of the logic round the register unit: mux2 up to 345.1 um, and2 292.9 um, nor2 240.8 um, nand2 192.8 um, or2 188.2 um, buf 180.4 um (spare report of the 2.1 final layout, run release-2.1). Every logic cell still has a cluster within 145.2 um. A later fix there plans with the spares that remain (design review K9).
-- The spare report and the hand-off spare list judge a spare's use by its connections alone. A spare whose pin the 2.0 wiring shut in, such as `spare_27_nand2_0` (run eco-7), is still listed as free; the ECO's trial route finds and passes over such a spare (design review K5), and no planted case shows that pass-over.
+- The spare report and the hand-off spare list judge a spare's use by its connections alone. A spare whose pin the 2.0 wiring shut in, such as `spare_27_nand2_0` (run eco-7), is still listed as free; the ECO's trial route finds and passes over such a spare (design review K5), and no planted case shows that pass-over (the project's own row `spare_pass_over_case` in `signoff/pending`).
 - The ECO stages' fix description places each gate by where it joins the logic. The weak spare gates (`nor2_1`, `xor2_1`) cannot drive a net to another cluster, so a fix must keep them inside one (design review K7).
 
 ## Targets and results
