@@ -14,7 +14,7 @@ Release 2.1 adds a write key to the trigger mask, which removes the hazard of de
 - The ECO stages (`make eco-layout-mask_key`) check the rebuilt 2.0 base against a committed fingerprint of the released one, take each gate of the fix from the nearest free spare of its kind, prove the edited netlist equal to the patched RTL, route only the 35 nets that the fix changes with every other net held, and splice that wiring into the released DEF. Twelve spares in seven clusters were taken (four multiplexers, the key compare and a buffer), and no cell was added, removed, resized or moved.
 - On the main line the testbench gains the two test phases that release 2.0's control mutant survivors called for: a ranging outcome lost until the update closes by age (`test=ranging`), and a re-enable on a burst's last cycle with the next burst after one zero cycle (`test=disable`). Both pass on the 2.0 RTL and catch their mutants (run release-2.1: 27 of 30 and 20 of 20).
 
-Release 2.1 is commit 9cb6177 (tag release-2.1). `make signoff SIGNOFF_RUN_FLAGS=--release HANDOFF_RUN=release-2.1` from a clean checkout of that commit, with an empty HOME, ran in 93.1 minutes alone on the 15-core machine: `SIGNOFF PASS euraquilo_olt: 31 passed` for release 2.0 and `SIGNOFF PASS euraquilo_olt_mask_key: 32 passed` for release 2.1, both under the release bars with the record item held against runs trial-3 and eco-8, both IHP references passing lock, design, bench and size, every project check passing on the 2.0 and the 2.1 databases, and the 2.1 hand-off views built and read back (run release-2.1). Release 2.1 keeps every frozen item of 2.0 with 0 changes, adds, removes, resizes and moves no cell, and routes 35 nets again. Commits after 9cb6177 change only records, the README and the documents' figures.
+Release 2.1 is commit 9cb6177 (tag release-2.1). `make signoff SIGNOFF_RUN_FLAGS=--release HANDOFF_RUN=release-2.1` from a clean checkout of that commit, with an empty HOME, ran in 93.1 minutes alone on the 15-core machine: `SIGNOFF PASS euraquilo_olt: 31 passed` for release 2.0 and `SIGNOFF PASS euraquilo_olt_mask_key: 32 passed` for release 2.1, both under the release bars with the record item held against runs trial-3 and eco-8, both IHP references passing lock, design, bench and size, every project check passing on the 2.0 and the 2.1 databases, and the 2.1 hand-off views built and read back (run release-2.1). Release 2.1 keeps every frozen item of 2.0 with 0 changes, adds, removes, resizes and moves no cell, and routes 35 nets again. Commits after 9cb6177 change only records, the README, the documents' figures and one of the project's own rows in `signoff/pending` (`spare_pass_over_case`), which falls outside the sign-off command's keys.
 
 Release 2.0 (commit 368eee9, tag release-2.0) is the base revision: it merged the ECOs of releases 1.1 to 1.3 into the RTL, gated the clocks of the register banks and placed 57 spare clusters, and signed off in run release-2.0. Releases 1.0 to 1.3 stay buildable exactly as released: `make rebuild-1.3` checks out the release 1.3 commit fdfa028 into a work tree under `build/rebuild-1.3/` and runs that commit's own `make signoff` and `make handoff` there. `make lef-compare` holds the hand-off abstract against the rebuilt 1.3 one (outline, every pin's shapes and the obstructions round the keep-out).
 
