@@ -1,56 +1,56 @@
-# Rebuild of releases 1.0 to 1.3
-# Release 1.3 is commit fdfa028. Its own make signoff rebuilds and signs off 1.0, 1.1, 1.2 and
-# 1.3 in order with the RTL, patches and scripts that made them, and builds the 1.3 hand-off
-# views; its make handoff then finds them built. The work tree stands under build/, where it
-# finds no copy of the locked limits, so the lock item of those runs has nothing to compare and
-# is not applicable. The make runs with none of this make's variables, so that only the
-# release's own settings apply.
-RELEASE_1_3_COMMIT := fdfa028e28e0e240782a2ea8777bc06cd2a70aac
-REBUILD_1_3 := build/rebuild-1.3
-REBUILD_1_3_SOURCE := $(REBUILD_1_3)/src
-REBUILD_1_3_RUN ?= rebuild-1.3
-REBUILD_1_3_JOBS ?= $(SIGNOFF_JOBS)
-REBUILD_1_3_LEF := $(REBUILD_1_3_SOURCE)/build/handoff/$(SYNTH_TOP).lef
+# Rebuild of releases 2.0 and 2.1
+# Release 2.1 is commit 9cb6177. Its own make signoff rebuilds and signs off 2.0 and its
+# metal-only ECO 2.1 with the RTL, patches and scripts that made them, and its make handoff
+# builds the 2.1 hand-off views. Releases 1.0 to 1.3 follow from that tree's make rebuild-1.3.
+# The work tree stands under build/, where it finds no copy of the locked limits, so the lock
+# item of those runs has nothing to compare and is not applicable. The make runs with none of
+# this make's variables, so that only the release's own settings apply.
+RELEASE_2_1_COMMIT := 9cb61772203aa7faebd8af4c5640650ae173f272
+REBUILD_2_1 ?= build/rebuild-2.1
+REBUILD_2_1_SOURCE := $(REBUILD_2_1)/src
+REBUILD_2_1_RUN ?= rebuild-2.1
+REBUILD_2_1_JOBS ?= $(SIGNOFF_JOBS)
+REBUILD_2_1_LEF := $(REBUILD_2_1_SOURCE)/build/handoff/$(SYNTH_TOP).lef
 
 # The work tree is made once from the commit, and a stamp names the commit that passed.
-$(REBUILD_1_3)/passed-$(RELEASE_1_3_COMMIT):
-	@mkdir -p $(REBUILD_1_3)
-	@rm -f $(REBUILD_1_3)/passed-*
-	@if [ ! -d $(REBUILD_1_3_SOURCE)/.git ] && [ ! -f $(REBUILD_1_3_SOURCE)/.git ]; then \
-	  rm -rf $(REBUILD_1_3_SOURCE); git worktree prune; \
-	  git worktree add --detach $(REBUILD_1_3_SOURCE) $(RELEASE_1_3_COMMIT) || exit 1; \
+$(REBUILD_2_1)/passed-$(RELEASE_2_1_COMMIT):
+	@mkdir -p $(REBUILD_2_1)
+	@rm -f $(REBUILD_2_1)/passed-*
+	@if [ ! -d $(REBUILD_2_1_SOURCE)/.git ] && [ ! -f $(REBUILD_2_1_SOURCE)/.git ]; then \
+	  rm -rf $(REBUILD_2_1_SOURCE); git worktree prune; \
+	  git worktree add --detach $(REBUILD_2_1_SOURCE) $(RELEASE_2_1_COMMIT) || exit 1; \
 	fi
-	@test "$$(git -C $(REBUILD_1_3_SOURCE) rev-parse HEAD)" = "$(RELEASE_1_3_COMMIT)" \
-	  || { echo "rebuild: $(REBUILD_1_3_SOURCE) is not at $(RELEASE_1_3_COMMIT)"; exit 1; }
-	@test -z "$$(git -C $(REBUILD_1_3_SOURCE) status --porcelain)" \
-	  || { echo "rebuild: $(REBUILD_1_3_SOURCE) has changes"; exit 1; }
-	@echo "rebuild: make signoff of release 1.3 in $(REBUILD_1_3_SOURCE), log $(REBUILD_1_3)/signoff.log"
+	@test "$$(git -C $(REBUILD_2_1_SOURCE) rev-parse HEAD)" = "$(RELEASE_2_1_COMMIT)" \
+	  || { echo "rebuild: $(REBUILD_2_1_SOURCE) is not at $(RELEASE_2_1_COMMIT)"; exit 1; }
+	@test -z "$$(git -C $(REBUILD_2_1_SOURCE) status --porcelain)" \
+	  || { echo "rebuild: $(REBUILD_2_1_SOURCE) has changes"; exit 1; }
+	@echo "rebuild: make signoff of release 2.1 in $(REBUILD_2_1_SOURCE), log $(REBUILD_2_1)/signoff.log"
 	@start=$$(date +%s); set -o pipefail; \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(REBUILD_1_3_SOURCE) signoff handoff HANDOFF_RUN=$(REBUILD_1_3_RUN) \
-	  SIGNOFF_JOBS=$(REBUILD_1_3_JOBS) TOOL_THREADS=$(TOOL_THREADS) > $(REBUILD_1_3)/signoff.log 2>&1; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(REBUILD_2_1_SOURCE) signoff handoff HANDOFF_RUN=$(REBUILD_2_1_RUN) \
+	  SIGNOFF_JOBS=$(REBUILD_2_1_JOBS) TOOL_THREADS=$(TOOL_THREADS) > $(REBUILD_2_1)/signoff.log 2>&1; \
 	status=$$?; \
 	echo "rebuild: ended with exit $$status after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
-	grep -E '^SIGNOFF (PASS|FAIL|PARTIAL)|FAILED' $(REBUILD_1_3)/signoff.log; \
+	grep -E '^SIGNOFF (PASS|FAIL|PARTIAL)|FAILED' $(REBUILD_2_1)/signoff.log; \
 	test $$status -eq 0
-	@test $$(grep -c '^SIGNOFF PASS' $(REBUILD_1_3)/signoff.log) -eq 4 \
+	@test $$(grep -c '^SIGNOFF PASS' $(REBUILD_2_1)/signoff.log) -eq 2 \
 	  || { echo "rebuild: not every release signed off"; exit 1; }
-	@test -s $(REBUILD_1_3_LEF) || { echo "rebuild: no 1.3 hand-off LEF"; exit 1; }
+	@test -s $(REBUILD_2_1_LEF) || { echo "rebuild: no 2.1 hand-off LEF"; exit 1; }
 	@touch $@
 
-rebuild-1.3: $(REBUILD_1_3)/passed-$(RELEASE_1_3_COMMIT)
+rebuild-2.1: $(REBUILD_2_1)/passed-$(RELEASE_2_1_COMMIT)
 
-.PHONY: rebuild-1.3
+.PHONY: rebuild-2.1
 
-# Abstract of release 2.0 against that of release 1.3
-# Outline, pins and the keep-out obstruction must be those of 1.3, so that 2.0 drops in.
+# Abstract of release 3.0 against that of release 2.1
+# Outline, pins and the keep-out obstruction must be those of 2.1, so that 3.0 drops in.
 LEF_COMPARE := python3 scripts/compare_lef.py
 LEF_COMPARE_CASES := $(wildcard tests/cases/lef_compare/*.sed)
 
 # It reads the abstract alone, so that the manifest of the release run stays as that run wrote it.
-lef-compare: $(REBUILD_1_3)/passed-$(RELEASE_1_3_COMMIT) $(HANDOFF_NAME).lef
-	@$(LEF_COMPARE) --old $(REBUILD_1_3_LEF) --new $(HANDOFF_NAME).lef
+lef-compare: $(REBUILD_2_1)/passed-$(RELEASE_2_1_COMMIT) $(HANDOFF_NAME).lef
+	@$(LEF_COMPARE) --old $(REBUILD_2_1_LEF) --new $(HANDOFF_NAME).lef
 
-# Show the comparison failing on each bad input, an edit of the 2.0 abstract
+# Show the comparison failing on each bad input, an edit of the 3.0 abstract
 lef-compare-cases: $(HANDOFF_NAME).lef
 	@test -n "$(LEF_COMPARE_CASES)" || { echo "lef_compare: no cases in tests/cases/lef_compare"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)/lef_compare

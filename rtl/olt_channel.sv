@@ -75,7 +75,9 @@ module olt_channel (
   logic [5:0]  tag_node;
 
   // Gate the upstream path
-  assign upstream_enable = channel_enable | aligner_busy | decoder_busy | payload_busy;
+  // The gate also opens while rst_n is asserted, so that the payload pointer gates behind it see
+  // clock edges in reset whatever the register unit drives on channel_enable.
+  assign upstream_enable = channel_enable | aligner_busy | decoder_busy | payload_busy | ~rst_n;
 
   olt_clock_gate u_upstream_gate (
     .clk         (clk),

@@ -29,7 +29,6 @@ module olt_payload (
   logic                  burst_open;
   logic                  write_pending;
   logic                  pending_last;
-  logic                  commit_wait;
   logic [9:0]            fill_pointer;
   logic [9:0]            commit_pointer;
   logic [QUEUE_BITS:0]   queue_fill;
@@ -46,7 +45,6 @@ module olt_payload (
   logic                  end_half;
   logic                  burst_cut;
   logic                  allocate;
-  logic                  uncommitted;
   logic                  burst_close;
   logic                  commit;
   logic [9:0]            read_pointer;
@@ -86,9 +84,18 @@ module olt_payload (
 
   // Commit words in order
   // A word becomes readable only when the next item of its burst shows whether it carries ro_last.
-  assign uncommitted = write_pending | commit_wait;
-  assign burst_close = (write_pending & pending_last) | (uncommitted & ((in_end & burst_open) | burst_cut));
-  assign commit = burst_close | (uncommitted & word_start);
+  assign burst_close = write_pending & (pending_last | (in_end & burst_open) | burst_cut);
+  assign commit = burst_close | (write_pending & word_start);
+
+  // Check that a written word commits in the next cycle
+  // The decoder follows every written word with a pair or the burst's end in the next cycle, so
+  // the buffer keeps no flag for a word that waits. This assertion fails if one ever waits.
+  always_ff @(posedge clk_upstream) begin
+    if (rst_n) begin
+      assert (!(write_pending && !commit))
+        else $error("payload: a written word was not committed in the next cycle");
+    end
+  end
 
   // Track the burst
   always_ff @(posedge clk_upstream or negedge rst_n) begin
@@ -97,7 +104,6 @@ module olt_payload (
       word_half <= 1'b0;
       write_pending <= 1'b0;
       pending_last <= 1'b0;
-      commit_wait <= 1'b0;
       overflow <= 1'b0;
     end else begin
       if (burst_start) begin
@@ -112,19 +118,16 @@ module olt_payload (
       end
       write_pending <= word_complete | end_half;
       pending_last <= end_half;
-      if (commit) begin
-        commit_wait <= 1'b0;
-      end else if (write_pending) begin
-        commit_wait <= 1'b1;
-      end
       overflow <= (burst_start & tag_valid & ~start_accepted) | burst_cut;
     end
   end
 
   // Gate the allocation
+  // The pointer gates also open while rst_n is asserted, so that the pointers take their reset
+  // value at a clock edge too, which a simulation that starts in reset needs.
   olt_clock_gate u_allocate_gate (
     .clk         (clk_upstream),
-    .enable      (allocate),
+    .enable      (allocate | ~rst_n),
     .test_enable (scan_en),
     .gclk        (allocate_clk)
   );
@@ -158,7 +161,7 @@ module olt_payload (
   // Count committed words
   olt_clock_gate u_commit_gate (
     .clk         (clk_upstream),
-    .enable      (commit),
+    .enable      (commit | ~rst_n),
     .test_enable (scan_en),
     .gclk        (commit_clk)
   );
@@ -240,7 +243,7 @@ module olt_payload (
   // Gate the fetch
   olt_clock_gate u_fetch_gate (
     .clk         (clk),
-    .enable      (fetch),
+    .enable      (fetch | ~rst_n),
     .test_enable (scan_en),
     .gclk        (fetch_clk)
   );
