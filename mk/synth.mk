@@ -119,16 +119,84 @@ SYNTH_PARAMETERS_$(CHANNEL_TRIAL) := CHANNELS=5
 
 synth-channels5: $(SYNTH_BUILD)/$(CHANNEL_TRIAL)/check.txt
 
-# Outline at 45% and the macro stacking bound, at four and five channels
+# Three-channel trial on sky130
+# The same RTL and settings at CHANNELS = 3, for the derivatives in the specification.
+DERIVATIVE_TRIAL := sky130_channels3
+SYNTH_FILE_LISTS_$(DERIVATIVE_TRIAL) := $(SYNTH_FILE_LISTS_sky130)
+SYNTH_LIBERTY_$(DERIVATIVE_TRIAL) := $(SYNTH_LIBERTY_sky130)
+SYNTH_LEF_$(DERIVATIVE_TRIAL) := $(SYNTH_LEF_sky130)
+SYNTH_SDC_$(DERIVATIVE_TRIAL) := $(SYNTH_SDC_sky130)
+SYNTH_CLOCK_GATE_$(DERIVATIVE_TRIAL) := $(SYNTH_CLOCK_GATE_sky130)
+SYNTH_DONT_USE_$(DERIVATIVE_TRIAL) := $(SYNTH_DONT_USE_sky130)
+SYNTH_PARAMETERS_$(DERIVATIVE_TRIAL) := CHANNELS=3
+
+# Three-channel trial on IHP SG13G2
+DERIVATIVE_REFERENCE := ihp_channels3
+SYNTH_FILE_LISTS_$(DERIVATIVE_REFERENCE) := $(SYNTH_FILE_LISTS_ihp)
+SYNTH_LIBERTY_$(DERIVATIVE_REFERENCE) := $(SYNTH_LIBERTY_ihp)
+SYNTH_LEF_$(DERIVATIVE_REFERENCE) := $(SYNTH_LEF_ihp)
+SYNTH_SDC_$(DERIVATIVE_REFERENCE) := $(SYNTH_SDC_ihp)
+SYNTH_CLOCK_GATE_$(DERIVATIVE_REFERENCE) := $(SYNTH_CLOCK_GATE_ihp)
+SYNTH_DONT_USE_$(DERIVATIVE_REFERENCE) := $(SYNTH_DONT_USE_ihp)
+SYNTH_PARAMETERS_$(DERIVATIVE_REFERENCE) := CHANNELS=3
+
+synth-channels3: $(SYNTH_BUILD)/$(DERIVATIVE_TRIAL)/check.txt $(SYNTH_BUILD)/$(DERIVATIVE_REFERENCE)/check.txt
+
+# Outline at 45% and the macro stacking bound, at three, four and five channels
 # The band height is the plan's, a little below the floorplan's, and the corridor is the one that
 # the four-channel floorplan keeps east of the keep-out, so the bound is a generous one.
 SIZE_BAND_HEIGHT ?= 180
 SIZE_CORRIDOR_WIDTH ?= 214.57
-$(SYNTH_BUILD)/%/size.txt: $(SYNTH_BUILD)/%/check.txt scripts/size_channels.tcl flow/settings.tcl flow/common.tcl
+# The strip over the keep-out and the least band and corridor are the floorplan check's least sizes.
+SIZE_STRIP_HEIGHT ?= 100
+SIZE_LEAST_BAND ?= 150
+SIZE_LEAST_CORRIDOR ?= 150
+SIZE_SETTINGS = SIZE_BAND_HEIGHT=$(SIZE_BAND_HEIGHT) SIZE_CORRIDOR_WIDTH=$(SIZE_CORRIDOR_WIDTH) \
+  SIZE_STRIP_HEIGHT=$(SIZE_STRIP_HEIGHT) SIZE_LEAST_BAND=$(SIZE_LEAST_BAND) SIZE_LEAST_CORRIDOR=$(SIZE_LEAST_CORRIDOR)
+$(SYNTH_BUILD)/%/size.txt: $(SYNTH_BUILD)/%/check.txt scripts/size_channels.tcl flow/settings.tcl flow/common.tcl flow/3_spares.tcl
 	@rm -f $@
-	@LAYOUT_BUILD=$(@D)/size SIZE_NETLIST=$(@D)/$(SYNTH_TOP).v SIZE_REPORT=$@ SIZE_BAND_HEIGHT=$(SIZE_BAND_HEIGHT) SIZE_CORRIDOR_WIDTH=$(SIZE_CORRIDOR_WIDTH) \
+	@LAYOUT_BUILD=$(@D)/size SIZE_NETLIST=$(@D)/$(SYNTH_TOP).v SIZE_REPORT=$@ $(SIZE_SETTINGS) \
 	  $(LAYOUT_RUN) scripts/size_channels.tcl > $(@D)/size.log 2>&1 || { tail -20 $(@D)/size.log; rm -f $@; exit 1; }
 	@grep '^size:' $(@D)/size.log
 
-size-channels: $(SYNTH_BUILD)/sky130/size.txt $(SYNTH_BUILD)/$(CHANNEL_TRIAL)/size.txt
-.PHONY: size-channels
+# Count the IHP cells of the four- and three-channel netlists
+# The count is the instance total of the mapping check, macros included.
+SIZE_REFERENCES := ihp $(DERIVATIVE_REFERENCE)
+$(addprefix $(SYNTH_BUILD)/,$(addsuffix /size.txt,$(SIZE_REFERENCES))): $(SYNTH_BUILD)/%/size.txt: $(SYNTH_BUILD)/%/check.txt
+	@rm -f $@
+	@sed -n 's/^check: \([0-9][0-9]*\) instances .*/cells \1/p' $< > $@.new
+	@test -s $@.new || { echo "size: no instance count in $<"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@echo "size: $* netlist holds $$(cut -d' ' -f2 $@) IHP SG13G2 cells"
+
+# Show that the trial's spare cover counts the four-channel floorplan as the spare stage did
+# Each case sets a floorplan and the count it must give. Cases in sound/ must pass, the
+# others must fail the comparison.
+SIZE_CASES := $(wildcard tests/cases/size_channels/*.tcl)
+SIZE_SOUND_CASES := $(wildcard tests/cases/size_channels/sound/*.tcl)
+SIZE_CASE_LOG := $(SYNTH_BUILD)/sky130/size_case.log
+size_case = LAYOUT_BUILD=$(SYNTH_BUILD)/sky130/size_case SIZE_NETLIST=$(SYNTH_BUILD)/sky130/$(SYNTH_TOP).v \
+  SIZE_REPORT=$(SYNTH_BUILD)/sky130/size_case.txt $(SIZE_SETTINGS) SIZE_COVER_CASE=$(1) \
+  $(LAYOUT_RUN) scripts/size_channels.tcl > $(SIZE_CASE_LOG) 2>&1
+
+size-channels-cases: $(SYNTH_BUILD)/sky130/check.txt scripts/size_channels.tcl flow/3_spares.tcl
+	@test -n "$(SIZE_CASES)" && test -n "$(SIZE_SOUND_CASES)" || { echo "size: no cases in tests/cases/size_channels"; exit 1; }
+	@for case in $(SIZE_SOUND_CASES); do \
+	  echo "size: case $$case"; \
+	  $(call size_case,$$case); \
+	  status=$$?; grep -E '^(spares|check):' $(SIZE_CASE_LOG); \
+	  test $$status -eq 0 && grep -q '^check: PASS' $(SIZE_CASE_LOG) \
+	    || { tail -5 $(SIZE_CASE_LOG); echo "size: case $$case gave exit $$status, not a passed check"; exit 1; }; \
+	done
+	@for case in $(SIZE_CASES); do \
+	  echo "size: case $$case"; \
+	  $(call size_case,$$case); \
+	  status=$$?; grep -E '^(spares|check):' $(SIZE_CASE_LOG); \
+	  test $$status -eq 1 && grep -q '^check: FAIL' $(SIZE_CASE_LOG) \
+	    || { tail -5 $(SIZE_CASE_LOG); echo "size: case $$case gave exit $$status, not a failed check"; exit 1; }; \
+	done
+
+size-channels: $(SYNTH_BUILD)/sky130/size.txt $(SYNTH_BUILD)/$(CHANNEL_TRIAL)/size.txt \
+  $(SYNTH_BUILD)/$(DERIVATIVE_TRIAL)/size.txt $(addprefix $(SYNTH_BUILD)/,$(addsuffix /size.txt,$(SIZE_REFERENCES))) \
+  size-channels-cases
+.PHONY: size-channels size-channels-cases synth-channels3
