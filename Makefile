@@ -29,17 +29,16 @@ help:
 	@echo "make synth          synthesis on sky130 and IHP SG13G2"
 	@echo "make layout-place   floorplan to detailed placement"
 	@echo "make layout-report  placed timing, density by region, trial global and detailed route"
-	@echo "make spare-report   spare clusters, their mix and reach on the placed layout (SPARE_DEF for another)"
+	@echo "make spare-report   spare clusters, their mix, reach and shut-in spares on the placed layout (SPARE_DEF for another)"
 	@echo "make layout-final   clock tree, routing, finish: final DEF, netlist, SPEF and GDS"
 	@echo "make gating-check   clock gating report of the final layout"
-	@echo "make eco-layout-mask_key  release 2.1: the mask key in spare cells on the 2.0 database, metal only"
-	@echo "make handoff        release 2.1 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, spares, manifest"
-	@echo "make handoff-release-2.0  the same views of release 2.0, in build/handoff-2.0"
+	@echo "make eco-pass-over  the ECO edit stage passing over a spare that held metal shuts in, on a copy of the final DEF"
+	@echo "make handoff        release 3.0 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, spares, manifest"
 	@echo "make power-split    where the power of a sign-off run goes (POWER_RUN)"
 	@echo "make power-banks    flop and clock power by unit and register bank of a sign-off run, and the gated estimate"
-	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks, releases 2.0 and 2.1"
-	@echo "make rebuild-1.3    releases 1.0 to 1.3 rebuilt and signed off from the release 1.3 commit, in build/rebuild-1.3"
-	@echo "make lef-compare    outline, pins and keep-out of the hand-off LEF against the rebuilt 1.3 one"
+	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks"
+	@echo "make rebuild-2.1    releases 2.0 and 2.1 rebuilt and signed off from the release 2.1 commit, in build/rebuild-2.1"
+	@echo "make lef-compare    outline, pins and keep-out of the hand-off LEF against the rebuilt 2.1 one"
 
 # Function checks on the RTL
 function-main:
@@ -80,8 +79,12 @@ early-reference: $(SYNTH_BUILD)/ihp/check.txt
 early: early-main early-reference
 
 # Checks of every landing
-CI_STEPS := function-main function-reference function-eco-mask_key function-eco-reference-mask_key synth layout-global \
-  equiv-placed early layout-check layout-check-cases spare-report spare-report-cases check-reset-x check-scan-shift check-cases
+CI_STEPS := \
+  function-main function-reference \
+  synth layout-global equiv-placed early \
+  layout-check layout-check-cases \
+  spare-report spare-report-cases \
+  check-reset-x check-scan-shift check-cases
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -92,33 +95,33 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of release 2.0 and its ECO release 2.1, their IHP references, and the project's own checks
-# A release run adds SIGNOFF_RUN_FLAGS=--release, which both releases take.
-SIGNOFF_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-cases layout-check layout-check-cases \
-  spare-report-final spare-report-cases \
+# Sign-off of release 3.0 and its IHP reference, and the project's own checks
+# The own checks run first, then the sign-off command, then the hand-off and what reads the
+# sign-off run. A release run adds SIGNOFF_RUN_FLAGS=--release.
+SIGNOFF_CHECKS := \
+  check-reset-x check-reset-x-layout check-scan-shift check-cases \
+  layout-check layout-check-cases \
+  spare-report-final spare-report-cases spare-shut-in-cases spare-access-router \
   compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-check pin-table-cases \
   size-channels layout-report-routed gating-check gating-check-cases enable-corner enable-corner-netlist \
-  base-fingerprint-check base-fingerprint-cases
-SIGNOFF_ECO_CONFIG := signoff/euraquilo_olt_mask_key.toml
-SIGNOFF_ECO_REFERENCE := signoff/euraquilo_olt_ihp_mask_key.toml
+  base-fingerprint-check base-fingerprint-cases \
+  eco-pass-over eco-pass-over-cases
+SIGNOFF_RUNS := signoff-main signoff-reference
+SIGNOFF_AFTER := handoff lef-compare-cases worst-paths
 # Cores of each sign-off run, pinned so that runs repeat
 SIGNOFF_JOBS ?= 15
 signoff: synth layout-final
 	@failed=0; \
-	for step in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$step || { failed=1; echo "signoff: $$step FAILED"; }; \
-	done; \
-	$(SIGNOFF) run $(MAIN_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) || failed=1; \
-	$(SIGNOFF) run $(REFERENCE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,size --out $(SIGNOFF_OUT)/reference \
-	  || failed=1; \
-	$(MAKE) --no-print-directory eco-checks-mask_key || { failed=1; echo "signoff: eco-checks-mask_key FAILED"; }; \
-	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) || failed=1; \
-	$(SIGNOFF) run $(SIGNOFF_ECO_REFERENCE) -j $(SIGNOFF_JOBS) --only lock,design,bench,size \
-	  --out $(SIGNOFF_OUT)/reference-mask_key || failed=1; \
-	for step in handoff lef-compare-cases worst-paths worst-paths-eco; do \
+	for step in $(SIGNOFF_CHECKS) $(SIGNOFF_RUNS) $(SIGNOFF_AFTER); do \
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "signoff: $$step FAILED"; }; \
 	done; \
 	test $$failed -eq 0
+
+signoff-main:
+	$(SIGNOFF) run $(MAIN_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
+
+signoff-reference:
+	$(SIGNOFF) run $(REFERENCE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,size --out $(SIGNOFF_OUT)/reference
 
 # Worst setup paths at the slow corner and hold paths at the fast one, from the sign-off run
 WORST_PATH_RUN := $(SIGNOFF_OUT)/$(basename $(notdir $(MAIN_CONFIG)))
@@ -126,7 +129,5 @@ worst-paths:
 	@set -o pipefail; echo "worst paths of $(WORST_PATH_RUN)"; \
 	python3 scripts/worst_paths.py --timing $(WORST_PATH_RUN)/timing | tee $(WORST_PATH_RUN)/worst_paths.txt
 
-worst-paths-eco:
-	@$(MAKE) --no-print-directory worst-paths WORST_PATH_RUN=$(SIGNOFF_OUT)/$(basename $(notdir $(SIGNOFF_ECO_CONFIG)))
-
-.PHONY: signoff worst-paths worst-paths-eco help function function-main function-reference equiv-placed early early-main early-reference ci
+.PHONY: signoff signoff-main signoff-reference worst-paths help function function-main function-reference equiv-placed early \
+  early-main early-reference ci

@@ -66,8 +66,8 @@ puts "eco route: $held nets held with $held_shapes shapes, [llength $changed] ne
 
 # Route the changed nets alone
 # A spare's output was never routed in the base, so its neighbours' wires may cover it. When
-# the router finds no access point for such a pin, its name is written for the edit stage,
-# which passes over that spare. The edit stage routes on trial in this way.
+# the router finds no access point for such pins, their names are written for the edit stage,
+# which passes over those spares. The edit stage routes on trial in this way.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # Antennas are cured by metal bridges alone, since a diode would change the base layers.
 global_route -verbose
@@ -75,13 +75,19 @@ lassign [split $signal_layers -] bottom top
 utl::teeStringBegin
 if {[catch {detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -bottom_routing_layer $bottom \
         -top_routing_layer $top -bridge_antennas -verbose 1} message]} {
-    if {![regexp {No access point for (\S+)/(\S+) } [utl::teeStringEnd] -> inst_name pin_name]} {
+    set shut [dict create]
+    foreach {line inst_name pin_name} [regexp -all -inline {No access point for (\S+)/(\S+) } [utl::teeStringEnd]] {
+        dict set shut $inst_name/$pin_name [list $inst_name $pin_name]
+    }
+    if {![dict size $shut]} {
         error "eco route: detailed route failed: $message"
     }
     set record [open $build_dir/eco_blocked.txt a]
-    puts $record "$inst_name\t$pin_name"
+    dict for {name pin} $shut {
+        puts $record [join $pin "\t"]
+        puts "eco route: no access point for $name in the held metal"
+    }
     close $record
-    puts "eco route: no access point for $inst_name/$pin_name in the held metal"
     exit 3
 }
 set messages [utl::teeStringEnd]

@@ -91,11 +91,12 @@ foreach {reference target} $eco_moves {
 # A spare is free while every input sits on its cluster's tie net and its output drives
 # nothing, the spare report's test of use. A spare that a trial route found shut in by its
 # neighbours' wiring is passed over.
-set blocked {}
+set blocked [dict create]
 if {[file exists $build_dir/eco_blocked.txt]} {
     set source [open $build_dir/eco_blocked.txt]
     foreach line [split [string trim [read $source]] "\n"] {
-        lappend blocked [lindex [split $line "\t"] 0]
+        lassign [split $line "\t"] name pin
+        dict lappend blocked $name $pin
     }
     close $source
 }
@@ -123,8 +124,8 @@ foreach inst [$block getInsts] {
             set open 0
         }
     }
-    if {$open && [$inst getName] in $blocked} {
-        puts "eco: [$inst getName] passed over, since a pin of it has no access point in the held metal"
+    if {$open && [dict exists $blocked [$inst getName]]} {
+        puts "eco: [$inst getName] passed over, shut in at [join [dict get $blocked [$inst getName]] {, }] by the held metal"
     } elseif {$open} {
         dict lappend free $kind [list $inst $cluster {*}[inst_center $inst]]
     }
@@ -175,18 +176,20 @@ foreach {gate kind pins} $eco_gates {
     if {![dict exists $free $kind]} {
         error "eco: no free spare of kind $kind for $gate"
     }
-    set best ""
-    set best_distance Inf
+    set ranked {}
     foreach spare [dict get $free $kind] {
         lassign $spare inst cluster sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$distance < $best_distance} {
-            set best $spare
-            set best_distance $distance
-        }
+        lappend ranked [list [expr {abs($sx - $x) + abs($sy - $y)}] $spare]
     }
-    if {$best eq ""} {
+    if {![llength $ranked]} {
         error "eco: no free spare of kind $kind left for $gate"
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    lassign [lindex $ranked 0] best_distance best
+    set next "none left"
+    if {[llength $ranked] > 1} {
+        lassign [lindex $ranked 1] next_distance next_spare
+        set next [format "%s at %.1f um" [[lindex $next_spare 0] getName] $next_distance]
     }
     dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
     lassign $best inst cluster sx sy
@@ -213,7 +216,8 @@ foreach {gate kind pins} $eco_gates {
     }
     lappend spare_rows [format "%-16s %-6s %-24s %7d %9.2f %9.2f %9.1f %9s" $gate $kind [$inst getName] $cluster \
         $sx $sy $best_distance [expr {$joined == Inf ? "-" : [format %.1f $joined]}]]
-    puts [format "eco: %s takes %s of cluster %d, %.1f um from the logic it joins" $gate [$inst getName] $cluster $best_distance]
+    puts [format "eco: %s takes %s of cluster %d, %.1f um from the logic it joins, next nearest %s" $gate [$inst getName] \
+        $cluster $best_distance $next]
 }
 
 # Move the register pins onto the new nets
@@ -275,8 +279,8 @@ puts $listing [join $spare_rows \n]
 close $listing
 
 # Time the fix before routing
-# Wires are estimated from placement. Every path through the fix ends at a mask flop, and
-# the nets that gained a load reach other endpoints as well, so the whole design is timed.
+# Wires are estimated from placement. The moved register pins are timed alone, and the nets
+# that gained a load reach other endpoints as well, so the whole design is timed too.
 estimate_parasitics -placement
 set report [open $build_dir/reports/eco_timing.rpt w]
 set worst_setup Inf
@@ -293,7 +297,7 @@ foreach {reference target} $eco_moves {
 }
 set design_setup [worst_slack -max]
 set design_hold [worst_slack -min]
-puts $report [format "fix: setup %.3f ns, hold %.3f ns at the mask flops" $worst_setup $worst_hold]
+puts $report [format "fix: setup %.3f ns, hold %.3f ns at the moved register pins" $worst_setup $worst_hold]
 puts $report [format "design: setup %.3f ns, hold %.3f ns (base on the same estimate: %.3f ns, %.3f ns)" \
     $design_setup $design_hold $base_setup $base_hold]
 utl::teeStringBegin
@@ -301,7 +305,7 @@ report_check_types -max_slew -max_capacitance -violators
 set electrical [utl::teeStringEnd]
 puts $report $electrical
 close $report
-puts [format "eco: fix setup %.3f ns, hold %.3f ns at the mask flops (placement estimate)" $worst_setup $worst_hold]
+puts [format "eco: fix setup %.3f ns, hold %.3f ns at the moved register pins (placement estimate)" $worst_setup $worst_hold]
 puts [format "eco: design setup %.3f ns, hold %.3f ns, base %.3f ns, %.3f ns (placement estimate)" \
     $design_setup $design_hold $base_setup $base_hold]
 

@@ -1,7 +1,10 @@
-# Base layers of release 2.0
+# Base layers of the metal-only ECO base
 
+# The base is the routed release that later metal-only fixes start from. Its committed
+# fingerprint is eco/base-RELEASE.txt.
+ECO_BASE_RELEASE ?= 3.0
 ECO_BASE_LAYOUT ?= build/layout
-ECO_BASE_FINGERPRINT ?= eco/base-2.0.txt
+ECO_BASE_FINGERPRINT ?= eco/base-$(ECO_BASE_RELEASE).txt
 BASE_DEF ?= $(ECO_BASE_LAYOUT)/final.def
 BASE_WORK := build/base
 BASE_FINGERPRINT := python3 scripts/base_fingerprint.py
@@ -16,10 +19,15 @@ base-fingerprint-check: $(BASE_DEF) $(ECO_BASE_FINGERPRINT) scripts/base_fingerp
 	@$(BASE_FINGERPRINT) --def $< --check $(ECO_BASE_FINGERPRINT) $(if $(BASE_ONLY),--only $(BASE_ONLY))
 
 # Write the fingerprint again from the released database
-# The source must be the final DEF of the release 2.0 run, never a rebuild, so it has no default.
+# The source must be the final DEF of the release run of the base, never a rebuild, so it has
+# no default. The header names that DEF and the run, and holds the DEF's hash.
+BASE_RELEASE_RUN ?= unrecorded
 base-fingerprint-write: scripts/base_fingerprint.py
-	@test -n "$(BASE_RELEASE_DEF)" || { echo "base: give BASE_RELEASE_DEF, the final DEF of the release 2.0 run"; exit 1; }
-	@$(BASE_FINGERPRINT) --def $(BASE_RELEASE_DEF) --write $(ECO_BASE_FINGERPRINT) --label "release 2.0 final DEF"
+	@test -n "$(BASE_RELEASE_DEF)" \
+	  || { echo "base: give BASE_RELEASE_DEF, the final DEF of the release $(ECO_BASE_RELEASE) run"; exit 1; }
+	@mkdir -p $(dir $(ECO_BASE_FINGERPRINT))
+	@$(BASE_FINGERPRINT) --def $(BASE_RELEASE_DEF) --write $(ECO_BASE_FINGERPRINT) \
+	  --label "release $(ECO_BASE_RELEASE) final DEF $(BASE_RELEASE_DEF), run $(BASE_RELEASE_RUN)"
 
 # Show the check on each edited copy of the base DEF
 # A case in the folder itself must fail, and fail the supply comparison alone exactly when its

@@ -1,18 +1,17 @@
-# Releases by metal-only ECO on the release 2.0 base
+# Releases by metal-only ECO on the release 3.0 base
 # Each release names its patches, applied in the order given to a copy of rtl/, tb/ and
-# model/ under build/eco/RELEASE/src. The release's layout starts from the routed 2.0
-# database in build/layout, whose cells, places and fill stay as released.
+# model/ under build/eco/RELEASE/src. The release's layout starts from the routed base in
+# ECO_BASE_LAYOUT, whose cells, places and fill stay as released, and the edit stage first
+# holds that base to the committed fingerprint of ECO_BASE_RELEASE (mk/base.mk).
+# A release is added as a name in ECO_RELEASES with its eco_number_NAME and eco_patches_NAME,
+# its fix in eco/NAME/fix.tcl and its two sign-off configurations. None is open.
 
-ECO_RELEASES := mask_key
+ECO_RELEASES :=
 ECO_COPIED := rtl tb model
-ECO_BASE_LAYOUT := build/layout
-ECO_BASE_FINGERPRINT := eco/base-2.0.txt
 
-eco_number_mask_key := 2.1
-eco_patches_mask_key := eco/mask_key/rtl.patch eco/mask_key/bench.patch
-
-# Release of make handoff
-ECO_LATEST := mask_key
+# Release of make handoff, or the main layout's when no ECO release is named
+ECO_LATEST :=
+MAIN_RELEASE := 3.0
 
 # Hash the released sources and the patches of one release
 # The hash file is rewritten only when a content or a name changes, so the copy is made
@@ -47,8 +46,8 @@ $(foreach release,$(ECO_RELEASES),$(eval $(call eco_source_rules,$(release))))
 # The same makefile builds each release in folders of its own: synthesis of the patched copy
 # on both kits, the ECO's layout folder, checks, comparison and hand-off. The scan checks read
 # the final netlist, since an ECO has no stitch stage, and the floorplan check keeps the
-# release 2.0 start for the start utilization of the frozen floorplan.
-eco_make = $(MAKE) --no-print-directory ECO_RELEASE=$(1) \
+# base's start for the start utilization of the frozen floorplan.
+eco_make = $(MAKE) --no-print-directory ECO_RELEASE=$(1) ECO_FIX=eco/$(1)/fix.tcl \
   SYNTH_BUILD=build/eco/$(1)/synth SYNTH_RTL_ROOT=build/eco/$(1)/src/rtl \
   LAYOUT_BUILD=build/eco/$(1)/layout CHECKS_BUILD=build/eco/$(1)/checks COMPARE_BUILD=build/eco/$(1)/compare \
   SCAN_STAGE=final PLACED_NETLIST=build/eco/$(1)/layout/final.v LAYOUT_CHECK_STAGE=final \
@@ -56,21 +55,18 @@ eco_make = $(MAKE) --no-print-directory ECO_RELEASE=$(1) \
   COMPARE_DESIGN_ihp=designs/euraquilo_olt_ihp_$(1).json COMPARE_DESIGN_sky130=designs/euraquilo_olt_$(1).json \
   ROUTED_REPORT_STAGE=10_finish SPARE_LIST_BASE=$(ECO_BASE_LAYOUT)/final.def
 
+# Synthesis of the patched copy of one release
 ifneq ($(ECO_RELEASE),)
+$(SYNTH_BUILD)/sky130/inputs.sha256 $(SYNTH_BUILD)/ihp/inputs.sha256: build/eco/$(ECO_RELEASE)/src/applied
+endif
 
-ECO_NAME := $(ECO_RELEASE)
-ECO_BUILD := build/eco/$(ECO_NAME)
-ECO_SOURCE := $(ECO_BUILD)/src
-
-# Synthesis of the patched copy
-$(SYNTH_BUILD)/sky130/inputs.sha256 $(SYNTH_BUILD)/ihp/inputs.sha256: $(ECO_SOURCE)/applied
-
-# ECO stages on the routed 2.0 database
+# ECO stages on the routed base, for the fix that ECO_FIX describes
 # The edit stage takes the fix's cells from the spare clusters and routes the changed nets on
 # trial. A spare whose pin the trial finds shut in is written to eco_blocked.txt, and the
 # edit runs again without it. The route stage then routes the changed nets in the held metal
 # and splices their wiring into the edited DEF, and the finish stage writes the final views.
-ECO_FIX := eco/$(ECO_NAME)/fix.tcl
+ifneq ($(ECO_FIX),)
+
 ECO_TRIAL_ROUNDS := 8
 eco_reads_eco_edit := $(ECO_BASE_LAYOUT)/final.def $(ECO_BASE_FINGERPRINT) $(LAYOUT_CONSTRAINTS) $(ECO_FIX) \
   flow/eco_spares.tcl flow/eco_route.tcl scripts/base_fingerprint.py
@@ -207,7 +203,7 @@ endif
 
 # Own checks of an ECO release on its final layout
 # The scan checks run on the final netlist with the base's chains, the floorplan check holds
-# the 2.0 start, and the spare report and list name the spares that the release took.
+# the base's start, and the spare report and list name the spares that the release took.
 ECO_CHECKS := check-reset-x check-reset-x-layout check-scan-shift check-scan-shift-cases layout-check \
   compare-netlists measure-clocks pin-table-check layout-report-routed gating-check enable-corner \
   enable-corner-netlist spare-report-final equiv-placed eco-splice-cases
@@ -256,7 +252,87 @@ endef
 $(foreach release,$(ECO_RELEASES),$(eval $(call eco_release_targets,$(release))))
 
 # Hand-off views of the latest release
+ifeq ($(ECO_LATEST),)
+handoff: synth layout-final
+	@$(MAKE) --no-print-directory HANDOFF_BUILD=build/handoff HANDOFF_RELEASE=$(MAIN_RELEASE) handoff-views
+else
 handoff: eco-layout-$(ECO_LATEST)
 	@$(call eco_make,$(ECO_LATEST)) HANDOFF_BUILD=build/handoff HANDOFF_RELEASE=$(eco_number_$(ECO_LATEST)) handoff-views
+endif
 
 .PHONY: handoff
+
+# Pass-over of a shut-in spare by the edit stage
+# The case's fix takes one nand2 for a join point in the register unit. The edit on a copy of
+# the base finds the nearest free nand2 and the next nearest. Held metal of another net is then
+# drawn over one input of the nearest on a second copy, and the edit there must find that pin
+# shut in on trial, write the spare to eco_blocked.txt, pass it over and take the next nearest.
+# PASS_OVER_DRAW=0 draws no metal, as the case that must fail.
+PASS_OVER_BUILD ?= build/eco_pass_over
+PASS_OVER_CASE := tests/cases/eco_pass_over
+PASS_OVER_SOURCE := $(ECO_BASE_LAYOUT)/final.def
+PASS_OVER_GATE := probe
+PASS_OVER_PIN := A
+PASS_OVER_DRAW ?= 1
+
+# Run the edit stage on one copy, as $(call pass_over_edit,COPY), with its output in COPY/edit.out
+pass_over_edit = $(MAKE) --no-print-directory ECO_FIX=$(PASS_OVER_CASE)/fix.tcl ECO_BASE_LAYOUT=$(PASS_OVER_BUILD)/$(1)/base \
+  LAYOUT_BUILD=$(PASS_OVER_BUILD)/$(1)/layout $(PASS_OVER_BUILD)/$(1)/layout/eco_edit.odb > $(PASS_OVER_BUILD)/$(1)/edit.out 2>&1; \
+  status=$$?; sed 's/^/  /' $(PASS_OVER_BUILD)/$(1)/edit.out; test $$status -eq 0
+
+# Spare of the case's gate in one copy's edit log, and the next nearest, as SPARE or NEXT
+pass_over_taken = sed -n 's/^eco: $(PASS_OVER_GATE) takes \(spare_[0-9a-z_]*\) .*, next nearest \(spare_[0-9a-z_]*\) .*/\$(2)/p' \
+  $(PASS_OVER_BUILD)/$(1)/layout/eco_edit.log
+
+eco-pass-over: $(PASS_OVER_SOURCE) $(ECO_BASE_FINGERPRINT) $(PASS_OVER_CASE)/fix.tcl tests/cases/spares/shut_in/draw_held_metal.tcl \
+  flow/eco_spares.tcl flow/eco_route.tcl
+	@rm -rf $(PASS_OVER_BUILD)
+	@mkdir -p $(PASS_OVER_BUILD)/nearest/base $(PASS_OVER_BUILD)/blocked/base
+	@cp $(PASS_OVER_SOURCE) $(PASS_OVER_BUILD)/nearest/base/final.def
+	@echo "pass_over: edit on a copy of $(PASS_OVER_SOURCE)"
+	@$(call pass_over_edit,nearest) || { echo "pass_over: FAIL the edit on the unchanged copy failed"; exit 1; }
+	@test ! -f $(PASS_OVER_BUILD)/nearest/layout/eco_blocked.txt \
+	  || { echo "pass_over: FAIL the unchanged copy already passes over $$(cut -f1 $(PASS_OVER_BUILD)/nearest/layout/eco_blocked.txt)"; exit 1; }
+	@nearest=$$($(call pass_over_taken,nearest,1)); next=$$($(call pass_over_taken,nearest,2)); \
+	test -n "$$nearest" -a -n "$$next" || { echo "pass_over: FAIL the edit log names no spare for $(PASS_OVER_GATE)"; exit 1; }; \
+	echo "pass_over: the nearest free spare of the gate's kind is $$nearest, the next nearest $$next"; \
+	if [ "$(PASS_OVER_DRAW)" = 1 ]; then \
+	  DRAW_DEF=$(PASS_OVER_SOURCE) DRAW_OUTPUT=$(PASS_OVER_BUILD)/blocked/base/final.def DRAW_SPARE=$$nearest \
+	    DRAW_PINS=$(PASS_OVER_PIN) DRAW_AVOID=$(PASS_OVER_BUILD)/nearest/layout/eco_nets.txt \
+	    $(LAYOUT_RUN) tests/cases/spares/shut_in/draw_held_metal.tcl > $(PASS_OVER_BUILD)/draw.log 2>&1 \
+	    || { tail -5 $(PASS_OVER_BUILD)/draw.log; echo "pass_over: FAIL no metal could be drawn"; exit 1; }; \
+	  grep '^draw:' $(PASS_OVER_BUILD)/draw.log; \
+	else \
+	  echo "pass_over: no held metal drawn"; \
+	  cp $(PASS_OVER_SOURCE) $(PASS_OVER_BUILD)/blocked/base/final.def; \
+	fi; \
+	echo "pass_over: edit on the drawn copy"; \
+	$(call pass_over_edit,blocked) || { echo "pass_over: FAIL the edit on the drawn copy failed"; exit 1; }; \
+	failed=0; \
+	if grep -q "^eco route: no access point for $$nearest/$(PASS_OVER_PIN) " $(PASS_OVER_BUILD)/blocked/edit.out; then \
+	  echo "pass_over: the trial route found $$nearest/$(PASS_OVER_PIN) shut in"; \
+	else echo "pass_over: FAIL the trial route found no pin of $$nearest shut in"; failed=1; fi; \
+	if grep -qP "^$$nearest\t$(PASS_OVER_PIN)$$" $(PASS_OVER_BUILD)/blocked/layout/eco_blocked.txt 2>/dev/null; then \
+	  echo "pass_over: eco_blocked.txt names $$nearest/$(PASS_OVER_PIN)"; \
+	else echo "pass_over: FAIL eco_blocked.txt does not name $$nearest/$(PASS_OVER_PIN)"; failed=1; fi; \
+	if grep -q "^eco: $$nearest passed over" $(PASS_OVER_BUILD)/blocked/layout/eco_edit.log; then \
+	  echo "pass_over: the edit passed over $$nearest"; \
+	else echo "pass_over: FAIL the edit did not pass over $$nearest"; failed=1; fi; \
+	taken=$$($(call pass_over_taken,blocked,1)); \
+	if [ "$$taken" = "$$next" ]; then echo "pass_over: the edit took $$taken, the next nearest"; \
+	else echo "pass_over: FAIL the edit took $${taken:-no spare}, not the next nearest $$next"; failed=1; fi; \
+	test $$failed -eq 0 && echo "pass_over: PASS"
+
+# Show the pass-over check failing when no held metal is drawn
+# The make is named through a variable, so that make -n only prints this recipe.
+pass_over_make = $(MAKE) --no-print-directory
+eco-pass-over-cases:
+	@echo "pass_over: case with no held metal drawn"
+	@mkdir -p $(dir $(PASS_OVER_BUILD))
+	@$(pass_over_make) eco-pass-over PASS_OVER_DRAW=0 PASS_OVER_BUILD=$(PASS_OVER_BUILD)_undrawn \
+	  > $(PASS_OVER_BUILD)_undrawn.log 2>&1; \
+	status=$$?; grep -E '^pass_over: (FAIL|PASS|no held)' $(PASS_OVER_BUILD)_undrawn.log; \
+	test $$status -ne 0 && grep -q '^pass_over: FAIL' $(PASS_OVER_BUILD)_undrawn.log \
+	  || { echo "pass_over: the check passed with no held metal drawn"; exit 1; }
+
+.PHONY: eco-pass-over eco-pass-over-cases

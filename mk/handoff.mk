@@ -16,7 +16,7 @@ HANDOFF_MANIFEST := $(HANDOFF_BUILD)/MANIFEST.txt
 PYTHON_EXE ?= python3
 
 # Release and run that the manifest names, such as the record of the layout's run
-HANDOFF_RELEASE ?= 2.0
+HANDOFF_RELEASE ?= 3.0
 HANDOFF_RUN ?= unrecorded
 
 # Extraction of each corner, as the final report writes it
@@ -63,20 +63,24 @@ $(HANDOFF_NAME)_ihp.v: $(SYNTH_BUILD)/ihp/check.txt
 	$(call handoff_copy,$(SYNTH_BUILD)/ihp/$(SYNTH_TOP).v)
 
 # Spare cells of the routed block and their use, for metal-only changes
-# The pins' directions come from the cell LEF. SPARE_LIST_BASE names the final DEF of the base
-# layout of an ECO, so that the list marks the spares taken since, and stays empty on 2.0.
+# The pins' directions come from the cell LEF, and the shut-in spares from the spare report's
+# pin access file of the same final DEF. SPARE_LIST_BASE names the final DEF of the base layout
+# of an ECO, so that the list marks the spares taken since.
 SPARE_CELL_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SPARE_LIST_BASE ?=
 SPARE_LIST := python3 scripts/spare_list.py --lef $(SPARE_CELL_LEF) $(foreach pin,$(SPARE_TIED_INPUTS),--tied-input $(pin))
 SPARE_LIST_CASES := $(wildcard tests/cases/spare_list/*.sed)
 SPARE_LIST_SOUND_CASES := $(wildcard tests/cases/spare_list/sound/*.sed)
 
-$(HANDOFF_NAME)_spares.txt: $(LAYOUT_BUILD)/final.def scripts/spare_list.py $(SPARE_LIST_BASE)
+$(HANDOFF_NAME)_spares.txt: $(LAYOUT_BUILD)/final.def $(SPARE_ACCESS_FINAL) scripts/spare_list.py $(SPARE_LIST_BASE)
 	@mkdir -p $(@D)
-	@$(SPARE_LIST) --def $< $(if $(SPARE_LIST_BASE),--base $(SPARE_LIST_BASE)) --output $@.part && mv $@.part $@
+	@$(SPARE_LIST) --def $< --access $(SPARE_ACCESS_FINAL) $(if $(SPARE_LIST_BASE),--base $(SPARE_LIST_BASE)) \
+	  --output $@.part && mv $@.part $@
 
 # Show the list failing on each bad input, an edit of the final DEF, and passing on each sound
 # use of a spare in sound/, which it must name as taken since the base
+# The edits change connections alone, so the list judges them without pin access. The shut-in
+# spares have their own cases (spare-shut-in-cases).
 handoff-spare-cases: $(LAYOUT_BUILD)/final.def scripts/spare_list.py
 	@test -n "$(SPARE_LIST_CASES)" || { echo "spare_list: no cases in tests/cases/spare_list"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)/spare_list
@@ -85,7 +89,7 @@ handoff-spare-cases: $(LAYOUT_BUILD)/final.def scripts/spare_list.py
 	  echo "spare_list: case $$case"; \
 	  sed -f $$case $(LAYOUT_BUILD)/final.def > $$edited || exit 1; \
 	  ! cmp -s $$edited $(LAYOUT_BUILD)/final.def || { echo "spare_list: case $$case changed nothing"; exit 1; }; \
-	  $(SPARE_LIST) --def $$edited --output $$edited.txt | grep -m 3 -E 'FAIL|cannot'; \
+	  $(SPARE_LIST) --def $$edited --connections-only --output $$edited.txt | grep -m 3 -E 'FAIL|cannot'; \
 	  status=$${PIPESTATUS[0]}; \
 	  test $$status -eq 1 || { echo "spare_list: case $$case gave exit $$status, not a failed list"; exit 1; }; \
 	done
@@ -93,7 +97,7 @@ handoff-spare-cases: $(LAYOUT_BUILD)/final.def scripts/spare_list.py
 	  edited=$(HANDOFF_WORK)/spare_list/$$(basename $$case .sed).def; \
 	  echo "spare_list: case $$case"; \
 	  sed -f $$case $(LAYOUT_BUILD)/final.def > $$edited || exit 1; \
-	  $(SPARE_LIST) --def $$edited --base $(LAYOUT_BUILD)/final.def --output $$edited.txt > $$edited.log; \
+	  $(SPARE_LIST) --def $$edited --connections-only --base $(LAYOUT_BUILD)/final.def --output $$edited.txt > $$edited.log; \
 	  status=$$?; grep -E 'FAIL|cannot|is used' $$edited.log; \
 	  test $$status -eq 0 && grep -q 'is used, taken since the base' $$edited.log \
 	    || { echo "spare_list: case $$case gave exit $$status or took no spare"; exit 1; }; \
@@ -318,8 +322,4 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt $(HANDOFF_READ_B
 
 handoff-views: $(HANDOFF_MANIFEST)
 
-# Hand-off views of release 2.0, beside those of the latest release in build/handoff
-handoff-release-2.0: synth layout-final
-	@$(MAKE) --no-print-directory HANDOFF_BUILD=build/handoff-2.0 HANDOFF_RELEASE=2.0 handoff-views
-
-.PHONY: handoff-release-2.0 handoff-views handoff-spare-cases handoff-check-cases handoff-read-back-cases handoff-model-cases
+.PHONY: handoff-views handoff-spare-cases handoff-check-cases handoff-read-back-cases handoff-model-cases

@@ -157,42 +157,131 @@ layout-check-cases: $(LAYOUT_BUILD)/$(LAYOUT_CHECK_STAGE).def $(LAYOUT_START_DEF
 # Spare cells of the placed layout, or of another given as SPARE_DEF
 # Exit 1 is a logic cell out of reach, a spare lost or a spare connected only in part, and 2 a
 # report that could not run. SPARE_TIED_INPUTS names inputs, as spare_<cluster>_<kind>_<n>/PIN,
-# that a used spare keeps on its tie net by intent.
+# that a used spare keeps on its tie net by intent. The report also judges the pin access of
+# every free spare and writes the shut-in ones to SPARE_ACCESS_FILE, for the spare list.
 SPARE_DEF ?= $(LAYOUT_BUILD)/$(LAYOUT_CHECK_STAGE).def
+SPARE_ACCESS_FILE ?= $(LAYOUT_BUILD)/reports/spare_access_$(notdir $(basename $(SPARE_DEF))).txt
+SPARE_ACCESS_FINAL := $(LAYOUT_BUILD)/reports/spare_access_final.txt
 SPARE_TIED_INPUTS ?=
 SPARE_CASES := $(wildcard tests/cases/spares/*.tcl)
 SPARE_SOUND_CASES := $(wildcard tests/cases/spares/sound/*.tcl)
-spare_report = SPARE_DEF=$(SPARE_DEF) SPARE_CASE=$(1) SPARE_TIED_INPUTS='$(SPARE_TIED_INPUTS)' \
-  $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) scripts/spare_report.tcl > $(2) 2>&1
-spare_summary = grep -E '^spares: (reading|applying|case|[0-9]+ clusters)' $(1); sed -n '/^Mix/,$$p' $(1)
+spare_report = SPARE_DEF=$(1) SPARE_CASE=$(2) SPARE_ACCESS=$(3) SPARE_TIED_INPUTS='$(SPARE_TIED_INPUTS)' \
+  $(LAYOUT_RUN) scripts/spare_report.tcl > $(4) 2>&1
+spare_summary = grep -E '^spares: (reading|applying|case|judging|wrote|[0-9]+ (clusters|free|metal))' $(1); sed -n '/^Mix/,$$p' $(1)
 
 spare-report: $(SPARE_DEF) scripts/spare_report.tcl flow/settings.tcl
 	@mkdir -p $(LAYOUT_BUILD)/reports
-	@$(call spare_report,,$(LAYOUT_BUILD)/reports/spares.rpt); \
+	@rm -f $(SPARE_ACCESS_FILE)
+	@$(call spare_report,$(SPARE_DEF),,$(SPARE_ACCESS_FILE),$(LAYOUT_BUILD)/reports/spares.rpt); \
 	  status=$$?; $(call spare_summary,$(LAYOUT_BUILD)/reports/spares.rpt); \
-	  test $$status -eq 0 && grep -q '^check: PASS' $(LAYOUT_BUILD)/reports/spares.rpt
+	  test $$status -eq 0 && grep -q '^check: PASS' $(LAYOUT_BUILD)/reports/spares.rpt || { rm -f $(SPARE_ACCESS_FILE); exit 1; }
 
 spare-report-final:
-	@$(MAKE) --no-print-directory spare-report SPARE_DEF=$(LAYOUT_BUILD)/final.def
+	@$(MAKE) --no-print-directory spare-report SPARE_DEF=$(LAYOUT_BUILD)/final.def SPARE_ACCESS_FILE=$(SPARE_ACCESS_FINAL)
+
+$(SPARE_ACCESS_FINAL): $(LAYOUT_BUILD)/final.def scripts/spare_report.tcl flow/settings.tcl
+	@$(MAKE) --no-print-directory spare-report-final
+	@test -f $@
 
 # Show the report failing on each bad input, and passing with each spare taken soundly in sound/
 spare-report-cases: $(SPARE_DEF) scripts/spare_report.tcl
 	@test -n "$(SPARE_CASES)" || { echo "spares: no cases in tests/cases/spares"; exit 1; }
 	@for case in $(SPARE_CASES); do \
 	  echo "spares: case $$case"; \
-	  $(call spare_report,$$case,$(LAYOUT_BUILD)/spares_case.log); \
+	  $(call spare_report,$(SPARE_DEF),$$case,,$(LAYOUT_BUILD)/spares_case.log); \
 	  status=$$?; grep -E '^(spares: case|FAIL|check:)' $(LAYOUT_BUILD)/spares_case.log; \
 	  test $$status -eq 1 && grep -q '^check: FAIL' $(LAYOUT_BUILD)/spares_case.log \
 	    || { echo "spares: case $$case gave exit $$status, not a failed check"; exit 1; }; \
 	done
 	@for case in $(SPARE_SOUND_CASES); do \
 	  echo "spares: case $$case"; \
-	  $(call spare_report,$$case,$(LAYOUT_BUILD)/spares_case.log); \
+	  $(call spare_report,$(SPARE_DEF),$$case,,$(LAYOUT_BUILD)/spares_case.log); \
 	  status=$$?; grep -E '^(spares: case|FAIL|check:)' $(LAYOUT_BUILD)/spares_case.log; \
 	  sed -n '/^Used spares/,/^$$/p' $(LAYOUT_BUILD)/spares_case.log | grep '^spare_'; \
 	  test $$status -eq 0 && grep -q '^check: PASS' $(LAYOUT_BUILD)/spares_case.log \
 	    || { echo "spares: case $$case gave exit $$status, not a passed check"; exit 1; }; \
 	done
+
+# Show the report and the spare list naming each planted shut-in spare
+# Each line of covered.txt names a free spare and the pins to cover, or none for every pin. Held
+# metal of another net is drawn over them on a copy of the final DEF, and the report must find
+# exactly those spares and pins shut in beyond the ones of the final DEF itself, and the list
+# must name them.
+SPARE_SHUT_IN := tests/cases/spares/shut_in
+SPARE_SHUT_IN_WORK := $(LAYOUT_BUILD)/spare_shut_in
+SPARE_RELEASE_2_0_DEF ?= $(REBUILD_2_1_SOURCE)/build/layout/final.def
+SPARE_LIST_RUN = python3 scripts/spare_list.py --lef $(SPARE_CELL_LEF)
+
+# Judge one layout and compare its shut-in spares, as $(call spare_shut_in_check,DEF,WANTED,NAME)
+# WANTED holds lines of spare and comma-separated pins, and must equal the access file's list.
+# The list must name each of them shut in.
+define spare_shut_in_check
+$(call spare_report,$(1),,$(SPARE_SHUT_IN_WORK)/$(3).access,$(SPARE_SHUT_IN_WORK)/$(3).rpt); \
+  status=$$?; grep -E '^spares: [0-9]+ free spares shut in' $(SPARE_SHUT_IN_WORK)/$(3).rpt; \
+  test $$status -eq 0 -a -f $(SPARE_SHUT_IN_WORK)/$(3).access \
+    || { tail -3 $(SPARE_SHUT_IN_WORK)/$(3).rpt; echo "spares: FAIL the report did not pass on $(1)"; exit 1; }; \
+  sed -n 's/^shut_in //p' $(SPARE_SHUT_IN_WORK)/$(3).access | sort > $(SPARE_SHUT_IN_WORK)/$(3).found; \
+  grep -v -e '^#' -e '^$$' $(2) | sort | diff - $(SPARE_SHUT_IN_WORK)/$(3).found > $(SPARE_SHUT_IN_WORK)/$(3).diff \
+    || { sed 's/^/  /' $(SPARE_SHUT_IN_WORK)/$(3).diff; echo "spares: FAIL the report's shut-in spares of $(1) differ from $(2)"; exit 1; }; \
+  $(SPARE_LIST_RUN) --def $(1) --access $(SPARE_SHUT_IN_WORK)/$(3).access --output $(SPARE_SHUT_IN_WORK)/$(3).list \
+    > $(SPARE_SHUT_IN_WORK)/$(3).list.log; \
+  status=$$?; grep -E 'shut in|FAIL|cannot' $(SPARE_SHUT_IN_WORK)/$(3).list.log; \
+  test $$status -eq 0 || { echo "spares: FAIL the spare list gave exit $$status on $(1)"; exit 1; }; \
+  while read -r spare pins; do \
+    grep -q "^spare_list: $$spare is shut in at $$(echo $$pins | sed 's/,/, /g')," $(SPARE_SHUT_IN_WORK)/$(3).list.log \
+      && grep -qE "^$$spare +.* shut $$pins$$" $(SPARE_SHUT_IN_WORK)/$(3).list \
+      || { echo "spares: FAIL the spare list does not name $$spare shut in at $$pins"; exit 1; }; \
+  done < <(grep -v -e '^#' -e '^$$' $(2))
+endef
+
+# Route every free spare's pins on a scratch copy, as $(call spare_router_check,DEF,WANTED,NAME)
+# The pins that the router finds no access point for must be exactly those in WANTED.
+define spare_router_check
+ROUTER_DEF=$(1) ROUTER_OUTPUT=$(SPARE_ROUTER_WORK)/$(3).txt ROUTER_WORK=$(SPARE_ROUTER_WORK)/$(3) \
+  $(LAYOUT_RUN) scripts/spare_router_access.tcl > $(SPARE_ROUTER_WORK)/$(3).log 2>&1 \
+  || { tail -5 $(SPARE_ROUTER_WORK)/$(3).log; echo "spares: FAIL the router's pin access could not be found on $(1)"; exit 1; }; \
+  grep -E '^router: [0-9]+ free spares without' $(SPARE_ROUTER_WORK)/$(3).log; \
+  grep -v -e '^#' -e '^$$' $(2) | sort | diff - <(sort $(SPARE_ROUTER_WORK)/$(3).txt) > $(SPARE_ROUTER_WORK)/$(3).diff \
+    || { sed 's/^/  /' $(SPARE_ROUTER_WORK)/$(3).diff; echo "spares: FAIL the router's shut-in spares of $(1) differ from $(2)"; exit 1; }
+endef
+SPARE_ROUTER_WORK := $(LAYOUT_BUILD)/spare_router
+
+# Hold the report's shut-in spares of the final DEF to the router's own test
+spare-access-router: $(SPARE_ACCESS_FINAL) $(LAYOUT_BUILD)/final.def scripts/spare_router_access.tcl
+	@mkdir -p $(SPARE_ROUTER_WORK)
+	@sed -n 's/^shut_in //p' $(SPARE_ACCESS_FINAL) > $(SPARE_ROUTER_WORK)/final_report.txt
+	@$(call spare_router_check,$(LAYOUT_BUILD)/final.def,$(SPARE_ROUTER_WORK)/final_report.txt,final)
+	@echo "spares: the router finds the report's $$(wc -l < $(SPARE_ROUTER_WORK)/final_report.txt) shut-in spares and no other"
+
+spare-shut-in-cases: $(SPARE_ACCESS_FINAL) $(LAYOUT_BUILD)/final.def $(SPARE_SHUT_IN)/covered.txt $(SPARE_SHUT_IN)/draw_held_metal.tcl \
+  scripts/spare_report.tcl scripts/spare_list.py
+	@rm -rf $(SPARE_SHUT_IN_WORK)
+	@mkdir -p $(SPARE_SHUT_IN_WORK)
+	@cp $(LAYOUT_BUILD)/final.def $(SPARE_SHUT_IN_WORK)/drawn.def
+	@sed -n 's/^shut_in //p' $(SPARE_ACCESS_FINAL) > $(SPARE_SHUT_IN_WORK)/wanted.txt
+	@grep -v '^#' $(SPARE_SHUT_IN)/covered.txt | while read -r spare pins; do \
+	  test -n "$$spare" || continue; \
+	  ! grep -q "^$$spare " $(SPARE_SHUT_IN_WORK)/wanted.txt \
+	    || { echo "spares: FAIL $$spare is shut in already, so the case would show nothing"; exit 1; }; \
+	  DRAW_DEF=$(SPARE_SHUT_IN_WORK)/drawn.def DRAW_OUTPUT=$(SPARE_SHUT_IN_WORK)/drawn.def DRAW_SPARE=$$spare DRAW_PINS="$$pins" \
+	    $(LAYOUT_RUN) $(SPARE_SHUT_IN)/draw_held_metal.tcl > $(SPARE_SHUT_IN_WORK)/draw.log 2>&1 \
+	    || { tail -5 $(SPARE_SHUT_IN_WORK)/draw.log; echo "spares: FAIL no metal could be drawn over $$spare"; exit 1; }; \
+	  grep '^draw: met1' $(SPARE_SHUT_IN_WORK)/draw.log; \
+	  echo "$$spare $$(sed -n 's/^draw: met1 of .* over [^/]*\/\([^,]*\),.*/\1/p' $(SPARE_SHUT_IN_WORK)/draw.log | sort | paste -sd,)" \
+	    >> $(SPARE_SHUT_IN_WORK)/wanted.txt; \
+	done
+	@echo "spares: planted case on a copy of $(LAYOUT_BUILD)/final.def"
+	@$(call spare_shut_in_check,$(SPARE_SHUT_IN_WORK)/drawn.def,$(SPARE_SHUT_IN_WORK)/wanted.txt,drawn)
+	@echo "spares: the router on the planted copy"
+	@rm -rf $(SPARE_ROUTER_WORK)/drawn*
+	@mkdir -p $(SPARE_ROUTER_WORK)
+	@$(call spare_router_check,$(SPARE_SHUT_IN_WORK)/drawn.def,$(SPARE_SHUT_IN_WORK)/wanted.txt,drawn)
+	@sed -n 's/^shut_in //p' $(SPARE_ACCESS_FINAL) | sort | cmp -s - <(sort $(SPARE_ROUTER_WORK)/drawn.txt) \
+	  && { echo "spares: FAIL the router's comparison passes the planted copy against the final DEF's report"; exit 1; } \
+	  || echo "spares: the router's spares of the planted copy differ from the final DEF's report, as they must"
+	@echo "spares: shut-in cases PASS"
+
+.PHONY: spare-report spare-report-final spare-report-cases spare-shut-in-cases spare-access-router
 
 # Supply feed points of the sign-off configuration
 # The committed file is generated from the grid stage's database. The check writes it again
@@ -250,7 +339,6 @@ layout-report: $(LAYOUT_BUILD)/reports/placement.rpt $(LAYOUT_BUILD)/reports/rou
 layout-check: $(LAYOUT_BUILD)/check_floorplan.txt
 layout-report-routed: $(LAYOUT_BUILD)/reports/$(ROUTED_REPORT_STAGE).rpt
 
-.PHONY: spare-report spare-report-final spare-report-cases
 .PHONY: layout-floorplan layout-power layout-global layout-place layout-cts layout-route-global layout-route layout-finish layout-final layout-report layout-check layout-check-cases \
   power-sources power-sources-check power-sources-cases FORCE
 FORCE:

@@ -13,6 +13,8 @@ REBUILD_2_1_JOBS ?= $(SIGNOFF_JOBS)
 REBUILD_2_1_LEF := $(REBUILD_2_1_SOURCE)/build/handoff/$(SYNTH_TOP).lef
 
 # The work tree is made once from the commit, and a stamp names the commit that passed.
+# The release's make is named through a variable, so that make -n prints it and does not run it.
+rebuild_make = $(MAKE)
 $(REBUILD_2_1)/passed-$(RELEASE_2_1_COMMIT):
 	@mkdir -p $(REBUILD_2_1)
 	@rm -f $(REBUILD_2_1)/passed-*
@@ -26,7 +28,7 @@ $(REBUILD_2_1)/passed-$(RELEASE_2_1_COMMIT):
 	  || { echo "rebuild: $(REBUILD_2_1_SOURCE) has changes"; exit 1; }
 	@echo "rebuild: make signoff of release 2.1 in $(REBUILD_2_1_SOURCE), log $(REBUILD_2_1)/signoff.log"
 	@start=$$(date +%s); set -o pipefail; \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(REBUILD_2_1_SOURCE) signoff handoff HANDOFF_RUN=$(REBUILD_2_1_RUN) \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(rebuild_make) --no-print-directory -C $(REBUILD_2_1_SOURCE) signoff handoff HANDOFF_RUN=$(REBUILD_2_1_RUN) \
 	  SIGNOFF_JOBS=$(REBUILD_2_1_JOBS) TOOL_THREADS=$(TOOL_THREADS) > $(REBUILD_2_1)/signoff.log 2>&1; \
 	status=$$?; \
 	echo "rebuild: ended with exit $$status after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
@@ -65,3 +67,16 @@ lef-compare-cases: $(HANDOFF_NAME).lef
 	done
 
 .PHONY: lef-compare lef-compare-cases
+
+# Find the shut-in spares of the release 2.0 layout, which the router found there
+# The DEF comes from make rebuild-2.1, so this case runs with the rebuild and not in make signoff.
+spare-shut-in-2.0: $(REBUILD_2_1)/passed-$(RELEASE_2_1_COMMIT) scripts/spare_report.tcl scripts/spare_list.py
+	@mkdir -p $(SPARE_SHUT_IN_WORK) $(SPARE_ROUTER_WORK)
+	@echo "spares: release 2.0 case on $(SPARE_RELEASE_2_0_DEF)"
+	@test -f $(SPARE_RELEASE_2_0_DEF) \
+	  || { echo "spares: FAIL cannot run: no release 2.0 final DEF at $(SPARE_RELEASE_2_0_DEF), which make rebuild-2.1 builds"; exit 1; }
+	@$(call spare_shut_in_check,$(SPARE_RELEASE_2_0_DEF),$(SPARE_SHUT_IN)/release_2.0.txt,release_2.0)
+	@$(call spare_router_check,$(SPARE_RELEASE_2_0_DEF),$(SPARE_SHUT_IN)/release_2.0.txt,release_2.0)
+	@echo "spares: release 2.0 case PASS"
+
+.PHONY: spare-shut-in-2.0

@@ -343,9 +343,12 @@ def write(options, groups, supply_nets):
         count, value = groups[key]
         lines.append(f"{key[0]} {key[1]} {key[2]} {count} {value}")
     temporary = options.write + ".part"
-    with open(temporary, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    os.replace(temporary, options.write)
+    try:
+        with open(temporary, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        os.replace(temporary, options.write)
+    except OSError as error:
+        raise Unreadable(f"cannot write {options.write}: {error.strerror}")
     print(f"base: wrote {len(groups)} groups of {options.def_file} to {options.write}")
 
 
@@ -397,10 +400,12 @@ def main():
     action.add_argument("--write", metavar="FILE")
     action.add_argument("--check", metavar="FILE")
     parser.add_argument("--only", choices=SECTIONS, help="compare one section of the fingerprint alone")
-    parser.add_argument("--label", default="release 2.0 final DEF", help="source named in the written header")
+    parser.add_argument("--label", help="source named in the written header, such as the release and run of the DEF")
     options = parser.parse_args()
     if options.only and not options.check:
         parser.error("--only goes with --check")
+    if options.write and not options.label:
+        parser.error("--write needs --label")
 
     print(f"base: reading {options.def_file}", flush=True)
     try:

@@ -2,6 +2,7 @@
 # Spare cell list of a final layout
 
 import argparse
+import hashlib
 import re
 import sys
 from collections import defaultdict
@@ -164,6 +165,38 @@ def classify(spares, pins, net_of, members, tied_inputs):
     return faults
 
 
+# Shut-in spares of the spare report's access file, as {spare: [pin]}, and the count it judged
+# The file must name the very DEF that is listed, by its hash.
+def read_access(path, def_path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        with open(def_path, "rb") as handle:
+            digest = hashlib.sha256(handle.read()).hexdigest()
+    except OSError as error:
+        raise Unreadable(f"cannot read {error.filename}: {error.strerror}")
+    recorded = None
+    judged = None
+    shut = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "def_sha256" and len(words) == 2:
+            recorded = words[1]
+        elif words[0] == "judged" and len(words) == 6 and words[1].isdigit() and words[2:4] == ["free", "spares"]:
+            judged = int(words[1])
+        elif words[0] == "shut_in" and len(words) == 3 and SPARE.match(words[1]):
+            shut[words[1]] = words[2].split(",")
+        else:
+            raise Unreadable(f"{path} line {number} can't be parsed: {line[:80]}")
+    if recorded is None or judged is None:
+        raise Unreadable(f"{path} gives no def_sha256 or no judged line")
+    if recorded != digest:
+        raise Unreadable(f"{path} judged another layout than {def_path} (sha256 {recorded[:12]}, not {digest[:12]})")
+    return shut, judged
+
+
 def read_spares(path, cell_lef, tied_inputs):
     spares, net_of, members = read_layout(path)
     pins = read_pins(cell_lef, {spare["cell"] for spare in spares})
@@ -177,6 +210,10 @@ def main():
     parser.add_argument("--lef", required=True, help="cell LEF that gives the spares' pin directions")
     parser.add_argument("--output", required=True)
     parser.add_argument("--base", help="DEF of the base layout, to name the spares taken since")
+    access = parser.add_mutually_exclusive_group(required=True)
+    access.add_argument("--access", help="the spare report's pin access file of the same DEF, which names the shut-in spares")
+    access.add_argument("--connections-only", action="store_true",
+                        help="judge use by connections alone, for cases that change no metal")
     parser.add_argument("--tied-input", action="append", default=[], metavar="SPARE/PIN",
                         help="input that a used spare keeps on its tie net by intent")
     options = parser.parse_args()
@@ -186,6 +223,7 @@ def main():
             return 2
     try:
         spares, use_faults = read_spares(options.def_file, options.lef, set(options.tied_input))
+        shut, judged = read_access(options.access, options.def_file) if options.access else ({}, None)
         base = None
         if options.base:
             base_spares, _ = read_spares(options.base, options.lef, set(options.tied_input))
@@ -197,6 +235,19 @@ def main():
         print(f"spare_list: FAIL no spare cell in {options.def_file}")
         return 1
     names = {spare["name"] for spare in spares}
+
+    # Mark the free spares that the report found shut in
+    # The report and the list must agree on which spares are free, or the access file belongs
+    # to another test of use.
+    free_names = {spare["name"] for spare in spares if spare["use"] == "free"}
+    if judged is not None and judged != len(free_names):
+        print(f"spare_list: cannot list: {options.access} judged {judged} free spares, the list finds {len(free_names)}")
+        return 2
+    for name in sorted(set(shut) - free_names):
+        print(f"spare_list: cannot list: {options.access} names {name} shut in, which the list does not find free")
+        return 2
+    for spare in spares:
+        spare["shut"] = shut.get(spare["name"], [])
     for pin in options.tied_input:
         if pin.split("/")[0] not in names:
             print(f"spare_list: cannot list: --tied-input {pin} names no spare of {options.def_file}")
@@ -236,26 +287,38 @@ def main():
 
     # Write the list
     used = [spare for spare in spares if spare["use"] == "used"]
-    free = [spare for spare in spares if spare["use"] == "free"]
+    closed = [spare for spare in spares if spare["use"] == "free" and spare["shut"]]
+    free = [spare for spare in spares if spare["use"] == "free" and not spare["shut"]]
     taken = [spare for spare in spares if spare.get("since") == "taken"]
-    ties = len(spares) - len(free) - len(used)
+    ties = len(spares) - len(free) - len(closed) - len(used)
     with open(options.output, "w") as handle:
         handle.write(f"# Spare cells of {options.def_file.split('/')[-1]}: {len(spares)} cells in {len(clusters)} clusters, "
-                     f"{len(free)} free, {len(used)} used and {ties} tie cells\n")
-        handle.write("# A free spare has every input on its cluster's tie net and its output open, and can take a\n")
-        handle.write("# metal-only change. A used spare serves the logic and is not offered again.\n")
+                     f"{len(free)} free, {len(closed)} shut in, {len(used)} used and {ties} tie cells\n")
+        handle.write("# A free spare has every input on its cluster's tie net and its output open, every pin within\n")
+        handle.write("# the router's reach, and can take a metal-only change. A shut-in spare is connected as a free\n")
+        handle.write("# one, but the routed metal of other nets covers the pins in shut_pins, so it is not offered.\n")
+        handle.write("# A used spare serves the logic and is not offered again.\n")
+        if options.access:
+            handle.write(f"# Pin access was judged by the spare report on this DEF ({options.access.split('/')[-1]}).\n")
+        else:
+            handle.write("# Pin access was not judged, so a spare listed free may still be shut in.\n")
         if base is not None:
             handle.write(f"# since_base reads 'taken' for a spare used here and free in the base layout "
                          f"({options.base.split('/')[-1]}, {len(taken)} taken), and 'freed' for the reverse.\n")
         handle.write("# x and y are the lower-left corner in um.\n")
-        handle.write(f"{'name':<24} {'cluster':>7} {'kind':<6} {'cell':<28} {'x_um':>10} {'y_um':>10} orient status use")
+        handle.write(f"{'name':<24} {'cluster':>7} {'kind':<6} {'cell':<28} {'x_um':>10} {'y_um':>10} orient status use  "
+                     f"shut_pins")
         handle.write("  since_base\n" if base is not None else "\n")
         for spare in sorted(spares, key=lambda item: (item["cluster"], item["kind"], item["name"])):
+            use = "shut" if spare["shut"] else spare["use"]
+            pins = ",".join(spare["shut"]) or "-"
             handle.write(f"{spare['name']:<24} {spare['cluster']:>7} {spare['kind']:<6} {spare['cell']:<28} "
-                         f"{spare['x']:>10.3f} {spare['y']:>10.3f} {spare['orient']:<6} {spare['status']:<6} ")
-            handle.write(f"{spare['use']:<4} {spare['since']}\n" if base is not None else f"{spare['use']}\n")
+                         f"{spare['x']:>10.3f} {spare['y']:>10.3f} {spare['orient']:<6} {spare['status']:<6} {use:<4} ")
+            handle.write(f"{pins:<9}  {spare['since']}\n" if base is not None else f"{pins}\n")
     print(f"spare_list: {len(spares)} spare cells in {len(clusters)} clusters, {len(kinds)} kinds, "
-          f"{len(free)} free, {len(used)} used, written to {options.output}")
+          f"{len(free)} free, {len(closed)} shut in, {len(used)} used, written to {options.output}")
+    for spare in closed:
+        print(f"spare_list: {spare['name']} is shut in at {', '.join(spare['shut'])}, and not offered")
     for spare in used:
         print(f"spare_list: {spare['name']} is used" + (", taken since the base" if spare.get("since") == "taken" else ""))
     return 0

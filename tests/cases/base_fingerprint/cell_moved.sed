@@ -1,2 +1,2 @@
-# one logic cell moved east by one site
-s/^\(    - u_regs\._2054_ sky130_fd_sc_hd__nand2_4 + PLACED ( \)687240 519520 )/\1687700 519520 )/
+# the first nand2_4 of the component list placed 5 nm east
+0,/^\(    - [^ ]* sky130_fd_sc_hd__nand2_4 + PLACED ( [0-9]*\)0 /s/^\(    - [^ ]* sky130_fd_sc_hd__nand2_4 + PLACED ( [0-9]*\)0 /\15 /

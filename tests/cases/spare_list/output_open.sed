@@ -1,4 +1,4 @@
-# spare_0_nand2_0 joins two input nets and drives nothing
+# spare_0_nand2_0 takes the first net named net<N> and the first named _<N>_, and drives nothing
 s/ ( spare_0_nand2_0 A ) ( spare_0_nand2_0 B )//
-/^    - net3973 (/s/ + USE SIGNAL/ ( spare_0_nand2_0 A ) + USE SIGNAL/
-/^    - net3974 (/s/ + USE SIGNAL/ ( spare_0_nand2_0 B ) + USE SIGNAL/
+0,/^\(    - net[0-9]* ( [^)]* )\)/s/^\(    - net[0-9]* ( [^)]* )\)/\1 ( spare_0_nand2_0 A )/
+0,/^\(    - _[0-9]*_ ( [^)]* )\)/s/^\(    - _[0-9]*_ ( [^)]* )\)/\1 ( spare_0_nand2_0 B )/

@@ -1,2 +1,2 @@
-# one signal wire takes another met2 track
-/^    - _0001_ (/,/;/s/+ ROUTED met2 ( 717830 488410 ) ( \* 490110 )/+ ROUTED met2 ( 718290 488410 ) ( * 490110 )/
+# the first signal wire that starts on met2 moves 5 nm east, off its track
+0,/^\(      + ROUTED met2 ( [0-9]*\)0 /s/^\(      + ROUTED met2 ( [0-9]*\)0 /\15 /
