@@ -15,6 +15,7 @@ include mk/power.mk
 include mk/release.mk
 include mk/base.mk
 include mk/eco.mk
+include mk/bench.mk
 
 SIGNOFF ?= signoff
 MAIN_CONFIG := signoff/euraquilo_olt.toml
@@ -84,7 +85,8 @@ CI_STEPS := \
   synth layout-global equiv-placed early \
   layout-check layout-check-cases \
   spare-report spare-report-cases \
-  check-reset-x check-scan-shift check-cases
+  check-reset-x check-scan-shift check-cases \
+  fault-patches fault-patches-cases bench-channels3
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -14,11 +14,16 @@ CHECK_MODELS := \
 # Four-state reset check
 RESET_X := python3 scripts/check_reset_x.py --models $(CHECK_MODELS) --testbench tb/reset_x_tb.sv
 RESET_X_CASES := $(wildcard tests/cases/reset_x/*.patch)
+RESET_X_POINTERS := python3 scripts/check_reset_x.py --models $(CHECK_MODELS) --testbench tb/reset_x_pointers_tb.sv \
+  --top reset_x_pointers_tb --pointers --file-lists $(SYNTH_FILE_LISTS_sky130)
+RESET_X_POINTER_CASES := $(wildcard tests/cases/reset_x/pointers/*.patch)
 
 check-reset-x-rtl:
 	@echo "reset_x: RTL"
 	@$(RESET_X) --file-lists $(SYNTH_FILE_LISTS_sky130) --folder $(CHECKS_BUILD)/reset_x/rtl \
 	  --simulate '$(CHECK_SIM_RTL)'
+	@echo "reset_x: RTL, payload pointers held in reset"
+	@$(RESET_X_POINTERS) --folder $(CHECKS_BUILD)/reset_x/pointers --simulate '$(CHECK_SIM_TWO_STATE)'
 
 check-reset-x-sky130: $(SYNTH_BUILD)/sky130/$(SYNTH_TOP).v
 	@echo "reset_x: sky130 synthesized netlist"
@@ -37,6 +42,15 @@ check-reset-x-cases:
 	    --simulate '$(CHECK_SIM_RTL)' --case $$case | grep -E '^reset_x: (case:|FAIL|cannot)|unknown at|^check:'; \
 	  status=$${PIPESTATUS[0]}; \
 	  test $$status -eq 1 || { echo "reset_x: case $$name gave exit $$status, not a failed check"; exit 1; }; \
+	done
+	@test -n "$(RESET_X_POINTER_CASES)" || { echo "reset_x: no cases in tests/cases/reset_x/pointers"; exit 1; }
+	@for case in $(RESET_X_POINTER_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  echo "reset_x: pointer case $$name"; \
+	  $(RESET_X_POINTERS) --folder $(CHECKS_BUILD)/reset_x/pointers_$$name --simulate '$(CHECK_SIM_TWO_STATE)' \
+	    --case $$case | grep -E '^reset_x: (case:|FAIL|cannot)|^check:'; \
+	  status=$${PIPESTATUS[0]}; \
+	  test $$status -eq 1 || { echo "reset_x: pointer case $$name gave exit $$status, not a failed check"; exit 1; }; \
 	done
 
 # Scan shift check on the scan-stitched netlist of the layout

@@ -2,8 +2,13 @@
 
 package olt_model_pkg;
 
+  // Take the channel count from the build
+`ifndef OLT_CHANNELS
+`define OLT_CHANNELS 4
+`endif
+  localparam int CHANNELS = `OLT_CHANNELS;
+
   // sizes and fixed latencies
-  localparam int CHANNELS = 4;
   localparam int NODES = 64;
   localparam int RECORD_DEPTH = 17;
   localparam int BUFFER_WORDS = 512;
@@ -43,8 +48,9 @@ package olt_model_pkg;
   localparam int DRIFT = 2;
   localparam int SLOT = 3;
 
-  // CONTROL field of the trigger mask
+  // CONTROL field of the trigger mask, and the key that a write must carry in bits [31:24] to load it
   localparam int MASK_SHIFT = 16;
+  localparam logic [7:0] MASK_KEY = 8'h5A;
 
   // reset values
   localparam logic [31:0] ID_VALUE = 32'h4F4C_5400 + CHANNELS;
@@ -117,6 +123,14 @@ package olt_model_pkg;
       KIND_RANGE: return 32'h0000_073F;
       default: return 32'hFFFF_FFFF;
     endcase
+  endfunction
+
+  // Give CONTROL after a write over the stored word; without the key the mask stays as stored.
+  function automatic logic [31:0] control_written(logic [31:0] stored, logic [31:0] data);
+    logic [31:0] loaded;
+    loaded = write_mask(KIND_CONTROL);
+    if (data[31:24] != MASK_KEY) loaded[MASK_SHIFT +: CHANNELS] = '0;
+    return (data & loaded) | (stored & write_mask(KIND_CONTROL) & ~loaded);
   endfunction
 
   // scrambler
@@ -783,6 +797,7 @@ package olt_model_pkg;
     int last;
     logic [CHANNELS-1:0] switched;
     int switch_edge [CHANNELS];
+    bit keyed;
   } mask_write_t;
 
   // Follow the mask by the clk_line edge number of each trigger. A CONTROL write loads the mask at a line edge X
@@ -798,21 +813,26 @@ package olt_model_pkg;
       settled = '0;
     endfunction
 
-    // Drop the writes that a line reset undid; a request still open is carried out after the reset.
+    // Drop the writes that a line reset undid; a request still open is carried out after the reset, and without the
+    // key it keeps the cleared mask.
     function void clear();
       mask_write_t kept[$];
       foreach (writes[index]) begin
         if (writes[index].last != WINDOW_OPEN) continue;
         kept.push_back(writes[index]);
         kept[$].switched = '0;
+        if (!kept[$].keyed) kept[$].value = '0;
       end
       writes = kept;
       settled = '0;
     endfunction
 
-    function void request(int taken, logic [CHANNELS-1:0] value);
+    // A write without the key keeps the mask that the write before it left.
+    function void request(int taken, logic [31:0] data);
       mask_write_t entry;
-      entry.value = value;
+      entry.keyed = data[31:24] == MASK_KEY;
+      entry.value = data[MASK_SHIFT +: CHANNELS];
+      if (!entry.keyed) entry.value = writes.size() > 0 ? writes[$].value : settled;
       entry.previous = '0;
       entry.first = taken;
       entry.last = WINDOW_OPEN;
@@ -841,6 +861,24 @@ package olt_model_pkg;
       return 1'b1;
     endfunction
 
+    // Mark a channel's switch to a write
+    // The entry is copied, changed and written back. At a channel count that is not a power of two, a bit of a
+    // queue entry's field written in place does not compile in the sign-off bench's simulator.
+    function void note_switch(int index, int ch, int trigger_edge);
+      mask_write_t entry;
+      entry = writes[index];
+      entry.switched[ch] = 1'b1;
+      entry.switch_edge[ch] = trigger_edge;
+      writes[index] = entry;
+    endfunction
+
+    function void note_edge(int index, int ch, int trigger_edge);
+      mask_write_t entry;
+      entry = writes[index];
+      entry.switch_edge[ch] = trigger_edge;
+      writes[index] = entry;
+    endfunction
+
     // Say whether the trigger field seen for the trigger of an edge may stand, and give the field predicted.
     // Inside a window a channel whose bit changes may switch once, from the old kind of word to the new one.
     function bit judge(int ch, int trigger_edge, logic [15:0] command, logic [15:0] seen, output logic [15:0] expected);
@@ -858,8 +896,7 @@ package olt_model_pkg;
         new_field = trigger_field(command, writes[index].value[ch]);
         expected = writes[index].switched[ch] ? new_field : old_field;
         if (!writes[index].switched[ch] && seen === new_field && new_field !== old_field) begin
-          writes[index].switched[ch] = 1'b1;
-          writes[index].switch_edge[ch] = trigger_edge;
+          note_switch(index, ch, trigger_edge);
           expected = new_field;
         end
         return seen === expected;
@@ -873,7 +910,7 @@ package olt_model_pkg;
       while (writes.size() > 0 && writes[0].last != WINDOW_OPEN && trigger_edge >= writes[0].last) begin
         writes[0].previous = settled;
         for (int ch = 0; ch < CHANNELS; ch++)
-          if (settled[ch] != writes[0].value[ch] && !writes[0].switched[ch]) writes[0].switch_edge[ch] = writes[0].last;
+          if (settled[ch] != writes[0].value[ch] && !writes[0].switched[ch]) note_edge(0, ch, writes[0].last);
         settled = writes[0].value;
         retired.push_back(writes.pop_front());
       end

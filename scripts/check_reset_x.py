@@ -14,6 +14,8 @@ import traceback
 SUMMARY = re.compile(r"^reset_x: (ok|FAIL) +(\S+) (.*)$", re.M)
 WINDOW = re.compile(r"^reset_x: checked (clk_\w+) edges .*$", re.M)
 DATA = re.compile(r"^reset_x: data .*$", re.M)
+POINTER_START = re.compile(r"^reset_x: pointers of (\d+) channels start at .*, taken in (\d+)$", re.M)
+POINTER_HOLD = re.compile(r"^reset_x: rst_line_n held low for (\d+) clk_line edges, (\d+) changes of the line reset", re.M)
 CONTROL_OUTPUTS = 7
 TIMEOUT_S = 600
 
@@ -51,6 +53,18 @@ def copy_with_patch(patch, folder):
     return folder
 
 
+def check_pointer_report(text, summary, log):
+    # Make sure that the pointer case started as chosen and held the reset without an edge
+    start = POINTER_START.search(text)
+    hold = POINTER_HOLD.search(text)
+    if not start or not hold or len(summary) != int(start[1]):
+        raise CheckError(f"the testbench did not finish the pointer report, see {log}")
+    if int(start[2]) != int(start[1]):
+        raise CheckError(f"the chosen start took in {start[2]} of {start[1]} channels, see {log}")
+    if int(hold[2]) != 0:
+        raise CheckError(f"the line reset changed {hold[2]} times after the start, see {log}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
@@ -62,6 +76,8 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--simulate", required=True, help="command with {list} and {top}")
     parser.add_argument("--case", help="patch applied to a copy of the RTL")
+    parser.add_argument("--pointers", action="store_true",
+                        help="read the pointer case's report: nonzero payload pointers held in reset with no edge")
     args = parser.parse_args()
 
     folder = pathlib.Path(args.folder)
@@ -72,6 +88,8 @@ def main():
     # Collect the sources
     if args.case and not args.file_lists:
         raise CheckError("a case patches the RTL, so it needs --file-lists")
+    if args.pointers and not args.file_lists:
+        raise CheckError("the pointer case reads the RTL's pointers by name, so it needs --file-lists")
     root = copy_with_patch(args.case, folder) if args.case else pathlib.Path(".")
     sources = list_files(args.file_lists, root) if args.file_lists else [pathlib.Path(args.netlist)]
     files = [pathlib.Path(path) for path in args.models] + sources + [pathlib.Path(args.testbench)]
@@ -82,8 +100,10 @@ def main():
     file_list.write_text("\n".join(str(path.resolve()) for path in files) + "\n")
     say(f"{'netlist ' + args.netlist if args.netlist else 'RTL'}, {len(sources)} source files")
 
-    # Run the testbench in four states
+    # Run the testbench, in four states or from the two-valued start that the command gives
     command = shlex.split(args.simulate.format(list=file_list, top=args.top))
+    if args.pointers:
+        say(f"pointer case {args.top}, rst_line_n held low from time 0")
     log = folder / "sim.log"
     start = time.monotonic()
     with open(log, "w") as handle:
@@ -103,7 +123,9 @@ def main():
     (folder / "result.txt").write_text("\n".join(lines) + "\n")
     for line in lines:
         print(line)
-    if len(summary) != CONTROL_OUTPUTS or len(windows) != 2 or not DATA.search(text):
+    if args.pointers:
+        check_pointer_report(text, summary, log)
+    elif len(summary) != CONTROL_OUTPUTS or len(windows) != 2 or not DATA.search(text):
         raise CheckError(f"the testbench did not finish its report, see {log}")
     failed = [name for verdict, name, _ in summary if verdict == "FAIL"]
     passed = status == 0 and not failed and "reset_x: PASS" in lines

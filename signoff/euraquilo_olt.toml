@@ -145,3 +145,21 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/cases/bench_faults/gate_late.patch"
 fails = "bench:run/test=one_node"
+
+# Faults of the mask key
+[[fault]]
+patch = "tests/cases/bench_faults/key_removed.patch"
+fails = "bench:run/test=trigger_mask"
+
+[[fault]]
+patch = "tests/cases/bench_faults/key_short.patch"
+fails = "bench:run/test=trigger_mask"
+
+[[fault]]
+patch = "tests/cases/bench_faults/key_swapped.patch"
+fails = "bench:run/test=trigger_mask"
+
+# Fault of the payload commit, which the payload unit's assertion must catch
+[[fault]]
+patch = "tests/cases/bench_faults/commit_late.patch"
+fails = "bench:run/test=workload"

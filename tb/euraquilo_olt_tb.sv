@@ -19,6 +19,11 @@ module euraquilo_olt_tb;
   localparam int NEVER = 32'h3FFF_FFFF;
   localparam int LONG_AGO = -1000000;
 
+  // Size the arrays of queues to a power of two
+  // At a channel count that is not a power of two, the sign-off bench's simulator replaces a channel's whole
+  // queue by the new entry when it pushes one, so these arrays keep unused places.
+  localparam int CHANNEL_PLACES = 1 << $clog2(CHANNELS);
+
   // node behaviour
   localparam int NODE_SILENT = 0;
   localparam int NODE_ANSWER = 1;
@@ -77,7 +82,14 @@ module euraquilo_olt_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  euraquilo_olt dut (
+  // Name the design by the build's top
+  // A derivative fixes its channel count inside a top module of its own, because a bench may not set the block's
+  // parameters, so its design file names that module here beside OLT_CHANNELS.
+`ifndef OLT_TOP
+`define OLT_TOP euraquilo_olt
+`endif
+
+  `OLT_TOP dut (
     .clk_line(clk_line),
     .rst_line_n(rst_line_n),
     .clk_reg(clk_reg),
@@ -187,7 +199,7 @@ module euraquilo_olt_tb;
   logic [79:0] sample_ring [CHANNELS][RING];
   logic [79:0] sample_history [CHANNELS][SAMPLE_HISTORY];
   int burst_end_sample [CHANNELS];
-  scheduled_burst_t schedule [CHANNELS][$];
+  scheduled_burst_t schedule [CHANNEL_PLACES][$];
 
   // nodes as the bench plays them
   int node_mode [CHANNELS][NODES];
@@ -295,7 +307,7 @@ module euraquilo_olt_tb;
   int range_transition_channel;
 
   // readout checker
-  readout_burst expected_bursts [CHANNELS][$];
+  readout_burst expected_bursts [CHANNEL_PLACES][$];
   int word_index [CHANNELS];
   bit visible [CHANNELS];
   bit holding [CHANNELS];
@@ -345,8 +357,8 @@ module euraquilo_olt_tb;
   bit reg_reset_released;
   int wait_worst;
   int waits_checked;
-  int irregular_from [CHANNELS][$];
-  int irregular_to [CHANNELS][$];
+  int irregular_from [CHANNEL_PLACES][$];
+  int irregular_to [CHANNEL_PLACES][$];
 
   // register reset cuts
   real line_edge_time [LINE_EDGES_KEPT];
@@ -671,7 +683,7 @@ module euraquilo_olt_tb;
       reg_reset_released = 1'b0;
       wait_exempt = !rst_line_n;
       if (reg_write === 1'b1 && reg_addr === REG_CONTROL) begin
-        masks.request(edge_count, reg_wdata[MASK_SHIFT +: CHANNELS]);
+        masks.request(edge_count, reg_wdata);
         control_open = 1'b1;
       end
     end else if (wait_state == WAIT_DONE && reg_req !== 1'b1) begin
@@ -1602,7 +1614,7 @@ module euraquilo_olt_tb;
     if (!(kind inside {KIND_CONTROL, KIND_RTT, KIND_LOCK_COUNT, KIND_RANGE, KIND_STATUS_CLEAR, KIND_CHANNEL})) return;
     config_events[$].apply_time = time_value;
     case (kind)
-      KIND_CONTROL: shadow_control = data & write_mask(kind);
+      KIND_CONTROL: shadow_control = control_written(shadow_control, data);
       KIND_RTT: shadow_rtt = data & write_mask(kind);
       KIND_LOCK_COUNT: shadow_lock_count = data & write_mask(kind);
       KIND_RANGE: shadow_range = data & write_mask(kind);
@@ -2124,6 +2136,20 @@ module euraquilo_olt_tb;
     repeat (cycles) @(negedge clk_line);
   endtask
 
+  // Runs written for four channels
+  // Their channel masks are four-bit literals, of which a three-channel build keeps the low bits. A role of
+  // channel 3 goes to the last channel or to a quiet one, as each run says.
+  localparam int LAST = CHANNELS - 1;
+
+  task automatic take_nodes(output logic [63:0] nodes [CHANNELS], input logic [63:0] planned [4]);
+    for (int ch = 0; ch < CHANNELS; ch++) nodes[ch] = planned[ch];
+  endtask
+
+  // Keep the CONTROL bits of the channels that the build has
+  function automatic logic [31:0] control_fields(logic [31:0] word);
+    return word & write_mask(KIND_CONTROL);
+  endfunction
+
   task automatic set_control(logic [CHANNELS-1:0] enable, logic [CHANNELS-1:0] sched);
     write_register(REG_CONTROL, 32'(enable) | (32'(sched) << 8) |
                                 (32'(shadow_control[MASK_SHIFT +: CHANNELS]) << MASK_SHIFT));
@@ -2131,7 +2157,7 @@ module euraquilo_olt_tb;
 
   task automatic set_mask(logic [CHANNELS-1:0] mask);
     write_register(REG_CONTROL, 32'(shadow_control[CHANNELS-1:0]) | (32'(shadow_control[8 +: CHANNELS]) << 8) |
-                                (32'(mask) << MASK_SHIFT));
+                                (32'(mask) << MASK_SHIFT) | (32'(MASK_KEY) << 24));
   endtask
 
   task automatic set_map(int ch, logic [63:0] map);
@@ -2304,10 +2330,8 @@ module euraquilo_olt_tb;
     logic [31:0] data;
     real lowest;
     real rate;
-    nodes[0] = 64'h0000_0000_0000_000E;
-    nodes[1] = 64'h0000_0100_0000_0400;
-    nodes[2] = 64'h8000_0000_0000_0001;
-    nodes[3] = 64'h0000_0000_0000_01E0;
+    take_nodes(nodes, '{64'h0000_0000_0000_000E, 64'h0000_0100_0000_0400, 64'h8000_0000_0000_0001,
+                        64'h0000_0000_0000_01E0});
     write_register(REG_RTT, 160);
     for (int ch = 0; ch < CHANNELS; ch++) begin
       for (int node = 0; node < NODES; node++) begin
@@ -2323,7 +2347,7 @@ module euraquilo_olt_tb;
 
     // zero last pairs
     node_zero_end[0][2] = 1'b1;
-    node_zero_end[3][6] = 1'b1;
+    if (CHANNELS > 3) node_zero_end[LAST][6] = 1'b1;
     $display("workload: traffic on all channels, odd bursts on channels 1 and 3");
     set_control('1, '1);
     wait_line(1800);
@@ -2361,10 +2385,8 @@ module euraquilo_olt_tb;
   task automatic test_line_reset();
     logic [63:0] nodes [CHANNELS];
     int release_edge;
-    nodes[0] = 64'h0000_0000_0000_0210;
-    nodes[1] = 64'h0000_0000_0000_1000;
-    nodes[2] = 64'h0000_0000_00C0_0000;
-    nodes[3] = 64'h0000_0000_0000_0006;
+    take_nodes(nodes, '{64'h0000_0000_0000_0210, 64'h0000_0000_0000_1000, 64'h0000_0000_00C0_0000,
+                        64'h0000_0000_0000_0006});
     write_register(REG_RTT, 100);
     for (int ch = 0; ch < CHANNELS; ch++) begin
       for (int node = 0; node < NODES; node++) begin
@@ -2374,8 +2396,8 @@ module euraquilo_olt_tb;
       end
       set_map(ch, nodes[ch]);
     end
-    configure_node(3, 40, 32, NODE_SILENT);
-    configure_node(3, 41, 32, NODE_SILENT);
+    configure_node(LAST, 40, 32, NODE_SILENT);
+    configure_node(LAST, 41, 32, NODE_SILENT);
     set_control('1, '1);
     wait_line(420);
 
@@ -2401,7 +2423,7 @@ module euraquilo_olt_tb;
     wait_line(60);
     check_config();
     check_all_status();
-    check_node(3, 40);
+    check_node(LAST, 40);
 
     // traffic again, with two more resets landing at other points of the bursts
     for (int round = 0; round < 2; round++) begin
@@ -2486,7 +2508,7 @@ module euraquilo_olt_tb;
              cut_before, cut_inside, cut_after);
     if (cut_before == 0 || cut_after == 0) stimulus_error("the line reset steps do not straddle the handshake");
     check_config();
-    check_node(3, 41);
+    check_node(LAST, 41);
     end_run();
   endtask
 
@@ -2519,7 +2541,7 @@ module euraquilo_olt_tb;
         case (kind)
           0: register_access(1'b1, REG_RTT, value, data);
           1: register_access(1'b0, REG_RTT, '0, data);
-          default: register_access(1'b1, node_address(3, 41, OFFSET), value, data);
+          default: register_access(1'b1, node_address(LAST, 41, OFFSET), value, data);
         endcase
       end
       begin
@@ -2541,7 +2563,7 @@ module euraquilo_olt_tb;
       0: expect_register(REG_RTT, late ? value : RTT_RESET, $sformatf("RTT after a write cut at %0.1f ns", fall_delay));
       1: if (data !== (late ? RTT_RESET : old_rtt))
         fail($sformatf("RTT read cut at %0.1f ns gave %h, expected %h", fall_delay, data, late ? RTT_RESET : old_rtt));
-      default: expect_register(node_address(3, 41, OFFSET), value,
+      default: expect_register(node_address(LAST, 41, OFFSET), value,
                                $sformatf("node state written, cut at %0.1f ns", fall_delay));
     endcase
   endtask
@@ -2557,10 +2579,13 @@ module euraquilo_olt_tb;
     int outcome;
     int expected;
     int rises;
+    int quiet;
     bit read_after;
     real gap;
     real delay;
     string source;
+    logic [31:0] fields;
+    quiet = CHANNELS > 3 ? 3 : 1;
     write_register(REG_RTT, 80);
     configure_node(0, 2, 32, NODE_ANSWER);
     play_node(0, 2, 12, 14, 5, 0);
@@ -2568,8 +2593,8 @@ module euraquilo_olt_tb;
     configure_node(2, 31, 40, NODE_ANSWER);
     play_node(2, 30, 10, 18, -20, 0);
     play_node(2, 31, 11, 18, 20, 8);
-    for (int index = 50; index < 54; index++) configure_node(3, index, 32, NODE_SILENT);
-    configure_node(3, 60, 32, NODE_SILENT);
+    for (int index = 50; index < 54; index++) configure_node(quiet, index, 32, NODE_SILENT);
+    configure_node(quiet, 60, 32, NODE_SILENT);
     set_map(0, 64'h4);
     set_map(2, 64'hC000_0000);
     set_control('1, 4'b0101);
@@ -2580,7 +2605,7 @@ module euraquilo_olt_tb;
       node = 50 + round % 4;
       old_value = 32'(random.next());
       new_value = ~old_value;
-      write_node(3, node, DRIFT, old_value);
+      write_node(quiet, node, DRIFT, old_value);
 
       // raise the write at least three clk_reg edges after the last handshake
       repeat (2) @(negedge clk_reg);
@@ -2588,7 +2613,7 @@ module euraquilo_olt_tb;
       if (round == 1) wait_reg_phase(7.0, 13.0, gap);
       else if (round == 2) wait_reg_phase(0.0, 13.0, gap);
       reg_write = 1'b1;
-      reg_addr = node_address(3, node, DRIFT);
+      reg_addr = node_address(quiet, node, DRIFT);
       reg_wdata = new_value;
       reg_req = 1'b1;
       access_state = 1;
@@ -2624,7 +2649,7 @@ module euraquilo_olt_tb;
 
       // a request during the reset is ignored
       repeat (2) @(negedge clk_reg);
-      reg_addr = node_address(3, 60, SLOT);
+      reg_addr = node_address(quiet, 60, SLOT);
       reg_wdata = 32'h0000_0077;
       reg_req = 1'b1;
       repeat (2) @(negedge clk_reg);
@@ -2635,7 +2660,7 @@ module euraquilo_olt_tb;
       rst_reg_n = 1'b1;
       register_access(1'b0, REG_ID, '0, data, 1'b1);
       if (data !== ID_VALUE) fail($sformatf("first read after the register reset gave %h", data));
-      read_node(3, node, DRIFT);
+      read_node(quiet, node, DRIFT);
       $display("reg_reset: the cut write %0s", last_node_read == new_value ? "took effect" :
                (last_node_read == old_value ? "was dropped" : "left neither value"));
       if (outcome == CUT_DROPPED && last_node_read !== old_value)
@@ -2644,24 +2669,27 @@ module euraquilo_olt_tb;
       if (outcome == CUT_COMPLETED && last_node_read !== new_value)
         fail($sformatf("node write cut %0.1f ns after its clk_reg edge, past the second clk_line edge, was dropped",
                        delay));
-      read_node(3, 60, SLOT);
-      write_node(3, node, OFFSET, 32'(round));
-      read_node(3, node, OFFSET);
+      read_node(quiet, 60, SLOT);
+      write_node(quiet, node, OFFSET, 32'(round));
+      read_node(quiet, node, OFFSET);
       wait_line(40);
     end
     $display("reg_reset: cut writes dropped %0d, completed %0d, either outcome allowed %0d", cut_outcomes[CUT_DROPPED],
              cut_outcomes[CUT_COMPLETED], cut_outcomes[CUT_EITHER]);
 
-    // CONTROL writes cut the same way, with the trigger mask and the enables of the quiet channels 1 and 3 changed
+    // CONTROL writes with the mask key cut the same way, with the trigger mask and the enables of the quiet channels
+    // 1 and 3 changed
     $display("reg_reset: CONTROL writes cut by the register reset");
     for (int round = 0; round < 8; round++) begin
       logic [31:0] cut_data;
       int cut_request;
-      old_value = {12'h0, 4'(random.next()), 4'h0, 1'(random.below(2)), 1'b1, 1'(random.below(2)), 1'b1,
+      old_value = {MASK_KEY, 4'h0, 4'(random.next()), 4'h0, 1'(random.below(2)), 1'b1, 1'(random.below(2)), 1'b1,
                    4'h0, 1'(random.below(2)), 1'b1, 1'(random.below(2)), 1'b1};
-      do cut_data = {12'h0, 4'(random.next()), 4'h0, 1'(random.below(2)), 1'b0, 1'(random.below(2)), 1'b0,
-                     4'h0, 1'(random.below(2)), 1'b0, 1'(random.below(2)), 1'b0};
-      while (cut_data[19:16] == 4'h0 || cut_data[15:0] == 16'h0);
+      do begin
+        cut_data = {12'h0, 4'(random.next()), 4'h0, 1'(random.below(2)), 1'b0, 1'(random.below(2)), 1'b0,
+                    4'h0, 1'(random.below(2)), 1'b0, 1'(random.below(2)), 1'b0};
+        fields = control_fields(cut_data);
+      end while (fields[19:16] == 4'h0 || fields[15:0] == 16'h0);
       new_value = old_value ^ cut_data;
       write_register(REG_CONTROL, old_value);
 
@@ -2706,6 +2734,10 @@ module euraquilo_olt_tb;
       // release and read CONTROL back in the same cycle
       rst_reg_n = 1'b1;
       register_access(1'b0, REG_CONTROL, '0, data, 1'b1);
+
+      // compare with the words as stored, since the key reads back as 0
+      new_value = control_written(shadow_control, new_value);
+      old_value = shadow_control;
       $display("reg_reset: CONTROL round %0d, cut %0s, read back %0s", round, outcome_name(outcome),
                data == new_value ? "the new value" : (data == old_value ? "the old value" : "a mix"));
       settle_cut_control(outcome, cut_request, old_value, new_value, data);
@@ -2796,8 +2828,10 @@ module euraquilo_olt_tb;
     play_node(1, 2, 12, 181, -9, 8);
     configure_node(2, 3, 120, NODE_ANSWER);
     play_node(2, 3, 12, 100, 0, 0);
-    configure_node(3, 4, 64, NODE_ANSWER);
-    play_node(3, 4, 11, 33, 3, 0);
+    for (int ch = 3; ch < CHANNELS; ch++) begin
+      configure_node(ch, 4, 64, NODE_ANSWER);
+      play_node(ch, 4, 11, 33, 3, 0);
+    end
     for (int ch = 0; ch < CHANNELS; ch++) set_map(ch, 64'h1 << (ch + 1));
     ready_mode[0] = READY_LOW;
     ready_mode[1] = READY_RANDOM;
@@ -2867,9 +2901,11 @@ module euraquilo_olt_tb;
     end
 
     // one long node on channel 3
-    write_node(3, 8, SLOT, 219);
-    play_node(3, 8, 12, 201, 6, 0);
-    set_map(3, 64'h100);
+    for (int ch = 3; ch < CHANNELS; ch++) begin
+      write_node(ch, 8, SLOT, 219);
+      play_node(ch, 8, 12, 201, 6, 0);
+      set_map(ch, 64'h100);
+    end
     for (int ch = 1; ch < CHANNELS; ch++) begin
       ready_mode[ch] = READY_LOW;
       first_grant[ch] = grants_seen[ch];
@@ -2887,12 +2923,14 @@ module euraquilo_olt_tb;
       end
 
       // Resume channel 3's readout inside its cut burst. Space then frees while the rest of that burst arrives.
-      if (ready_mode[3] == READY_LOW && expected_bursts[3].size() >= 6 &&
-          now >= expected_bursts[3][5].delimiter_time + 60) begin
-        $display("overflow: channel 3 readout resumed inside the burst of node %0d", expected_bursts[3][5].tag);
-        overflow_mode[3] = 1'b1;
-        drop_before[3] = now;
-        ready_mode[3] = READY_HIGH;
+      for (int ch = 3; ch < CHANNELS; ch++) begin
+        if (ready_mode[ch] == READY_LOW && expected_bursts[ch].size() >= 6 &&
+            now >= expected_bursts[ch][5].delimiter_time + 60) begin
+          $display("overflow: channel %0d readout resumed inside the burst of node %0d", ch, expected_bursts[ch][5].tag);
+          overflow_mode[ch] = 1'b1;
+          drop_before[ch] = now;
+          ready_mode[ch] = READY_HIGH;
+        end
       end
     end
     for (int ch = 1; ch < CHANNELS; ch++) while (!channel_idle_but_words(ch)) wait_line(8);
@@ -2917,9 +2955,10 @@ module euraquilo_olt_tb;
     if (cut_bursts[2] != 0 || fill_words[2] != capacity || dropped_bursts[2] == 0)
       fail($sformatf("channel 2 held %0d words with %0d cut and %0d dropped", fill_words[2], cut_bursts[2],
                      dropped_bursts[2]));
-    if (cut_bursts[3] != 1 || cut_tag[3] != 8 || dropped_bursts[3] != 0)
-      fail($sformatf("channel 3 cut node %0d with %0d cut and %0d dropped", cut_tag[3], cut_bursts[3],
-                     dropped_bursts[3]));
+    for (int ch = 3; ch < CHANNELS; ch++)
+      if (cut_bursts[ch] != 1 || cut_tag[ch] != 8 || dropped_bursts[ch] != 0)
+        fail($sformatf("channel %0d cut node %0d with %0d cut and %0d dropped", ch, cut_tag[ch], cut_bursts[ch],
+                       dropped_bursts[ch]));
     drain();
     for (int ch = 1; ch < CHANNELS; ch++) check_status(ch);
     end_run();
@@ -3277,11 +3316,13 @@ module euraquilo_olt_tb;
     configure_node(2, 15, 32, NODE_ANSWER);
     play_node(2, 15, 12, 8, 0, 0);
     node_spread[2][15] = 390;
-    configure_node(3, 16, 32, NODE_ANSWER);
-    play_node(3, 16, 8, 14, 396, 0);
+    for (int ch = 3; ch < CHANNELS; ch++) begin
+      configure_node(ch, 16, 32, NODE_ANSWER);
+      play_node(ch, 16, 8, 14, 396, 0);
+    end
     set_map(1, 64'h1 << 13);
     set_map(2, 64'h3 << 14);
-    set_map(3, 64'h1 << 16);
+    for (int ch = 3; ch < CHANNELS; ch++) set_map(ch, 64'h1 << 16);
 
     // Silence the middle node of a chain on channel 0. Each of its grants keeps a place until E + 16, and at RTT 512
     // the record must still take every grant at the slot length.
@@ -3303,8 +3344,7 @@ module euraquilo_olt_tb;
     end
     set_control('1, '1);
     waited = 0;
-    while ((delimiters[0] < first_delimiter[0] + 24 || delimiters[1] < first_delimiter[1] + 20 ||
-            delimiters[2] < first_delimiter[2] + 20 || delimiters[3] < first_delimiter[3] + 20) && waited < 2400) begin
+    while ((delimiters[0] < first_delimiter[0] + 24 || delimiters_below(first_delimiter, 20)) && waited < 2400) begin
       wait_line(16);
       waited += 16;
     end
@@ -3329,7 +3369,7 @@ module euraquilo_olt_tb;
     check_nodes(0, 64'h5 << 20);
     check_node(1, 13);
     check_nodes(2, 64'h3 << 14);
-    check_node(3, 16);
+    for (int ch = 3; ch < CHANNELS; ch++) check_node(ch, 16);
     set_map(2, 64'h20);
 
     // a round trip of 31 slots fills the grant record, and each detection then frees a place
@@ -3359,6 +3399,12 @@ module euraquilo_olt_tb;
     for (int ch = 0; ch < CHANNELS; ch++) check_node(ch, 33 + ch);
     end_run();
   endtask
+
+  // Say whether a channel from 1 on has found fewer than the given number of delimiters since the counts given.
+  function automatic bit delimiters_below(int first [CHANNELS], int count);
+    for (int ch = 1; ch < CHANNELS; ch++) if (delimiters[ch] < first[ch] + count) return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Find the line time of the next burst of a node that has not yet started.
   function automatic int next_burst_start(int ch, int node);
@@ -3463,7 +3509,7 @@ module euraquilo_olt_tb;
   endfunction
 
   // Raise a read at the first falling clk_reg edge whose rising edge comes 2 ns or more clear of the clk_line edges
-  // and is followed by a clk_line edge at the given line time modulo 4.
+  // and is followed by a clk_line edge at the given line time modulo the channel count.
   task automatic read_in_phase(logic [11:0] address, logic [31:0] ignored, int residue, output logic [31:0] data);
     real rising;
     int after_take;
@@ -3472,7 +3518,7 @@ module euraquilo_olt_tb;
       rising = $realtime + REG_PERIOD / 2.0;
       after_take = edge_after(rising);
       if (edge_time(after_take) - rising >= 2.0 && rising - edge_time(after_take - 1) >= 2.0 &&
-          (after_take - line_zero) % 4 == residue)
+          (after_take - line_zero) % CHANNELS == residue)
         break;
     end
     register_access(1'b0, address, ignored, data, 1'b1);
@@ -3721,7 +3767,7 @@ module euraquilo_olt_tb;
     logic [31:0] data;
     int raised_edge;
     int waited;
-    data = 32'(enable) | (32'(shadow_control[8 +: CHANNELS]) << 8) | (32'(mask) << MASK_SHIFT);
+    data = 32'(enable) | (32'(shadow_control[8 +: CHANNELS]) << 8) | (32'(mask) << MASK_SHIFT) | (32'(MASK_KEY) << 24);
 
     // raise the request at the falling clk_reg edge before the planned one
     while ($realtime < rising - REG_PERIOD / 2.0 - 0.5) @(negedge clk_reg);
@@ -3782,6 +3828,8 @@ module euraquilo_olt_tb;
 
   // Ranging requests: beside data grants, on an empty map, and replaced while pending.
   task automatic test_ranging();
+    int spare;
+    spare = CHANNELS > 3 ? 3 : 1;
     write_register(REG_RTT, 128);
     configure_node(0, 3, 40, NODE_ANSWER);
     play_node(0, 3, 12, 14, 10, 0);
@@ -3789,10 +3837,10 @@ module euraquilo_olt_tb;
     play_node(0, 9, 12, 14, -77, 0);
     configure_node(2, 17, 32, NODE_ANSWER);
     play_node(2, 17, 12, 14, 150, 0);
-    configure_node(3, 20, 32, NODE_ANSWER);
-    play_node(3, 20, 12, 14, 0, 0);
-    configure_node(3, 21, 36, NODE_ANSWER);
-    play_node(3, 21, 11, 14, -200, 0);
+    configure_node(spare, 20, 32, NODE_ANSWER);
+    play_node(spare, 20, 12, 14, 0, 0);
+    configure_node(spare, 21, 36, NODE_ANSWER);
+    play_node(spare, 21, 11, 14, -200, 0);
     set_map(0, 64'h8);
 
     // stall every readout link at random, so that words wait beside the next one fetched
@@ -3808,13 +3856,13 @@ module euraquilo_olt_tb;
     wait_line(300);
 
     $display("ranging: request replaced while the scheduler is off");
-    write_register(REG_RANGE, {21'b0, 3'd3, 2'b0, 6'd20});
+    write_register(REG_RANGE, {21'b0, 3'(spare), 2'b0, 6'd20});
     wait_line(8);
     expect_register(REG_RANGE, range_word(), "RANGE pending");
-    write_register(REG_RANGE, {21'b0, 3'd3, 2'b0, 6'd21});
+    write_register(REG_RANGE, {21'b0, 3'(spare), 2'b0, 6'd21});
     wait_line(8);
     expect_register(REG_RANGE, range_word(), "RANGE replaced");
-    set_control('1, 4'b1101);
+    set_control('1, 4'b0101 | (CHANNELS'(1) << spare));
     wait_line(300);
     expect_register(REG_RANGE, range_word(), "RANGE after its grant");
 
@@ -3825,7 +3873,7 @@ module euraquilo_olt_tb;
     check_all_status();
     check_nodes(0, 64'h208);
     check_node(2, 17);
-    check_nodes(3, 64'h30_0000);
+    check_nodes(spare, 64'h30_0000);
     check_config();
     lose_outcomes();
     end_run();
@@ -3935,6 +3983,7 @@ module euraquilo_olt_tb;
     $display("round_robin: register map");
     check_config();
     check_all_status();
+    // all ones carry no mask key, so the mask stays clear
     write_register(REG_CONTROL, 32'hFFFF_FFFF);
     write_register(REG_RTT, 32'hFFFF_FFFF);
     write_register(REG_LOCK_COUNT, 32'hFFFF_FFFF);
@@ -3952,11 +4001,11 @@ module euraquilo_olt_tb;
     check_all_status();
 
     // A read ignores reg_wdata, so empty maps grant nothing with every scheduler on. Each map word is read with the
-    // first clk_line edge after its taking clk_reg edge at each line time modulo 4, so that the line side's access
-    // meets every cycle of a four-channel turn, whatever its fixed delay.
+    // first clk_line edge after its taking clk_reg edge at each line time modulo the channel count, so that the line
+    // side's access meets every cycle of the scheduler's turn of one cycle per channel, whatever its fixed delay.
     $display("round_robin: node map reads with ones on reg_wdata");
     set_control('1, '1);
-    for (int residue = 0; residue < 4; residue++) begin
+    for (int residue = 0; residue < CHANNELS; residue++) begin
       for (int ch = 0; ch < CHANNELS; ch++) begin
         for (int index = NODE_MAP_LO; index <= NODE_MAP_HI; index++) begin
           logic [31:0] data;
@@ -3968,10 +4017,8 @@ module euraquilo_olt_tb;
     wait_line(40);
     set_control(CONTROL_RESET[CHANNELS-1:0], '0);
 
-    nodes[0] = 64'h8000_0002_0000_0021;
-    nodes[1] = 64'h0000_8001_0000_0000;
-    nodes[2] = 64'h0000_0000_0000_00C0;
-    nodes[3] = 64'h0000_0000_0000_0006;
+    take_nodes(nodes, '{64'h8000_0002_0000_0021, 64'h0000_8001_0000_0000, 64'h0000_0000_0000_00C0,
+                        64'h0000_0000_0000_0006});
     write_register(REG_RTT, 200);
     for (int ch = 0; ch < CHANNELS; ch++) begin
       for (int node = 0; node < NODES; node++) begin
@@ -4021,8 +4068,8 @@ module euraquilo_olt_tb;
                      busy_cycles, quiet_cycles));
 
     // unsolicited bursts on a quiet channel
-    drain(4'b1000);
-    inject_burst(3, edge_count + 30, 10);
+    drain(CHANNELS'(1) << LAST);
+    inject_burst(LAST, edge_count + 30, 10);
     wait_line(120);
     set_control('1, '1);
     wait_line(300);
@@ -4038,6 +4085,8 @@ module euraquilo_olt_tb;
   // Status counters stop at 0xFFF and count again from 0 after a clear.
   task automatic test_saturation();
     int repeats [CHANNELS];
+    int short_repeats [4];
+    short_repeats = '{5, 7, 3, 9};
     write_register(REG_RTT, 64);
     for (int ch = 0; ch < CHANNELS; ch++) begin
       configure_node(ch, 2 * ch + 1, 255, NODE_ANSWER);
@@ -4047,7 +4096,7 @@ module euraquilo_olt_tb;
     end
     $display("saturation: invalid payload on every channel");
     set_control('1, '1);
-    while (status_count[0][CODE_ERRORS] < COUNTER_MAX || status_count[3][CODE_ERRORS] < COUNTER_MAX) begin
+    while (status_count[0][CODE_ERRORS] < COUNTER_MAX || status_count[LAST][CODE_ERRORS] < COUNTER_MAX) begin
       wait_line(500);
       $display("saturation: %0d code errors on channel 0", status_count[0][CODE_ERRORS]);
     end
@@ -4057,10 +4106,7 @@ module euraquilo_olt_tb;
 
     // short bursts with no grant, for failed locks, missed delimiters and found delimiters
     $display("saturation: short unsolicited bursts");
-    repeats[0] = COUNTER_MAX + 40;
-    repeats[1] = COUNTER_MAX + 40;
-    repeats[2] = COUNTER_MAX + 40;
-    repeats[3] = COUNTER_MAX + 40;
+    for (int ch = 0; ch < CHANNELS; ch++) repeats[ch] = COUNTER_MAX + 40;
     play_patterns(repeats);
     check_all_status();
 
@@ -4068,10 +4114,7 @@ module euraquilo_olt_tb;
     write_register(REG_STATUS_CLEAR, 32'hF);
     wait_line(4);
     check_all_status();
-    repeats[0] = 5;
-    repeats[1] = 7;
-    repeats[2] = 3;
-    repeats[3] = 9;
+    for (int ch = 0; ch < CHANNELS; ch++) repeats[ch] = short_repeats[ch];
     play_patterns(repeats);
     check_all_status();
     end_run();
@@ -4131,9 +4174,7 @@ module euraquilo_olt_tb;
       wait_line(RING / 4);
     end while (busy);
     for (int ch = 0; ch < CHANNELS; ch++) burst_end_sample[ch] = 80 * (first_edge + total[ch]);
-    while (edge_count < first_edge + total[0] + 40 || edge_count < first_edge + total[1] + 40 ||
-           edge_count < first_edge + total[2] + 40 || edge_count < first_edge + total[3] + 40)
-      wait_line(16);
+    for (int ch = 0; ch < CHANNELS; ch++) while (edge_count < first_edge + total[ch] + 40) wait_line(16);
   endtask
 
   // Answering nodes on every channel, schedulers on and the mask left as it is.
@@ -4151,16 +4192,15 @@ module euraquilo_olt_tb;
     set_control('1, '1);
   endtask
 
-  // Trigger masks set and cleared in mid-traffic, kept by a register reset and cleared by a line reset.
+  // Trigger masks set and cleared in mid-traffic, kept by a register reset and cleared by a line reset, and CONTROL
+  // written without the mask key.
   task automatic test_trigger_mask();
     logic [63:0] nodes [CHANNELS];
     logic [CHANNELS-1:0] back_to_back [5];
     logic [31:0] data;
     mask_report = 1'b1;
-    nodes[0] = 64'h0000_0000_0000_0006;
-    nodes[1] = 64'h0000_0000_0001_8000;
-    nodes[2] = 64'h0000_0001_0000_0001;
-    nodes[3] = 64'h0000_0000_0000_0700;
+    take_nodes(nodes, '{64'h0000_0000_0000_0006, 64'h0000_0000_0001_8000, 64'h0000_0001_0000_0001,
+                        64'h0000_0000_0000_0700});
     expect_register(REG_CONTROL, CONTROL_RESET, "CONTROL after reset");
     mask_traffic(nodes, 120);
     $display("trigger_mask: traffic on every channel, no mask");
@@ -4206,17 +4246,20 @@ module euraquilo_olt_tb;
 
     // all three fields in one write
     $display("trigger_mask: channel 1 masked with its scheduler off, then on");
-    write_register(REG_CONTROL, 32'h0002_0D0F);
+    write_register(REG_CONTROL, 32'h5A02_0D0F);
     wait_line(100);
-    expect_register(REG_CONTROL, 32'h0002_0D0F, "CONTROL with channel 1 masked and its scheduler off");
-    write_register(REG_CONTROL, 32'h0002_0F0F);
+    expect_register(REG_CONTROL, control_fields(32'h0002_0D0F), "CONTROL with channel 1 masked and its scheduler off");
+    write_register(REG_CONTROL, 32'h5A02_0F0F);
     wait_line(100);
 
-    // bits outside the three fields
+    // bits outside the three fields, without and with the key
     $display("trigger_mask: CONTROL written with every bit outside its fields set");
     write_register(REG_CONTROL, 32'hFFF9_FFFF);
     wait_line(70);
-    expect_register(REG_CONTROL, 32'h0009_0F0F, "CONTROL written with every bit outside its fields set");
+    expect_register(REG_CONTROL, control_fields(32'h0002_0F0F), "CONTROL written with every bit outside its fields set");
+    write_register(REG_CONTROL, 32'h5AF9_FFFF);
+    wait_line(70);
+    expect_register(REG_CONTROL, control_fields(32'h0009_0F0F), "CONTROL written with the key and every other bit set");
 
     // register reset in mid-traffic, then a mask write as the first access
     $display("trigger_mask: register reset with channels 0 and 3 masked");
@@ -4225,10 +4268,10 @@ module euraquilo_olt_tb;
     wait_line(40);
     @(negedge clk_reg);
     rst_reg_n = 1'b1;
-    register_access(1'b1, REG_CONTROL, 32'h0006_0F0F, data, 1'b1);
+    register_access(1'b1, REG_CONTROL, 32'h5A06_0F0F, data, 1'b1);
     $display("trigger_mask: channels 1 and 2 masked by the first access after the register reset");
     wait_line(70);
-    expect_register(REG_CONTROL, 32'h0006_0F0F, "CONTROL written first after the register reset");
+    expect_register(REG_CONTROL, control_fields(32'h0006_0F0F), "CONTROL written first after the register reset");
 
     // line reset in mid-traffic, then a mask write as the first access
     set_mask(4'b1111);
@@ -4242,7 +4285,7 @@ module euraquilo_olt_tb;
       release_line_reset();
       begin
         wait (rst_line_n === 1'b1);
-        write_register(REG_CONTROL, 32'h0004_000F);
+        write_register(REG_CONTROL, 32'h5A04_000F);
       end
     join
     $display("trigger_mask: channel 2 masked by the first access after the line reset, acknowledged at line time %0d",
@@ -4281,6 +4324,51 @@ module euraquilo_olt_tb;
     check_config();
     set_mask('0);
     wait_line(60);
+
+    // a 1.0-style write of all ones over cleared enables
+    drain();
+    $display("trigger_mask: all ones written without the key over channels 0 and 3 and every scheduler off");
+    set_control(4'b0110, '0);
+    wait_line(40);
+    write_register(REG_CONTROL, 32'hFFFF_FFFF);
+    wait_line(70);
+    expect_register(REG_CONTROL, control_fields(32'h0000_0F0F), "CONTROL after all ones without the key");
+
+    // enables written without the key under a mask
+    $display("trigger_mask: channels 0 and 2 masked, then enables written without the key");
+    set_mask(4'b0101);
+    wait_line(70);
+    write_register(REG_CONTROL, 32'h0000_0B0F);
+    wait_line(70);
+    expect_register(REG_CONTROL, control_fields(32'h0005_0B0F), "CONTROL after a write of zeros into the mask without the key");
+    write_register(REG_CONTROL, 32'h000A_0F0F);
+    wait_line(70);
+    expect_register(REG_CONTROL, control_fields(32'h0005_0F0F), "CONTROL after a write of another mask without the key");
+
+    // the key sets and clears the mask
+    $display("trigger_mask: mask set and cleared with the key");
+    write_register(REG_CONTROL, 32'h5A0A_0F0F);
+    wait_line(70);
+    expect_register(REG_CONTROL, control_fields(32'h000A_0F0F), "CONTROL after a mask set with the key");
+    write_register(REG_CONTROL, 32'h5A00_0F0F);
+    wait_line(70);
+    expect_register(REG_CONTROL, control_fields(32'h0000_0F0F), "CONTROL after a mask cleared with the key");
+
+    // Give each key one bit wrong. Every write turns each mask bit over and scheduler 3 off or on, so the read-back
+    // shows that the write was taken while the mask stayed.
+    $display("trigger_mask: keys one bit away from %h", MASK_KEY);
+    set_mask(4'b0110);
+    wait_line(70);
+    for (int position = 0; position < 8; position++) begin
+      logic [3:0] sched;
+      sched = position % 2 == 0 ? 4'(~(CHANNELS'(1) << LAST)) : 4'b1111;
+      write_register(REG_CONTROL, {MASK_KEY ^ 8'(1 << position), 4'h0, 4'b1001, 4'h0, sched, 8'h0F});
+      wait_line(50);
+      expect_register(REG_CONTROL, control_fields({12'h0, 4'b0110, 4'h0, sched, 8'h0F}),
+                      $sformatf("CONTROL after key %h", MASK_KEY ^ 8'(1 << position)));
+    end
+    set_mask('0);
+    wait_line(60);
     drain();
     check_all_status();
     for (int ch = 0; ch < CHANNELS; ch++) check_nodes(ch, nodes[ch]);
@@ -4310,6 +4398,10 @@ module euraquilo_olt_tb;
     random = new(seed * 32'h9E37_79B9 + 32'h7F4A_7C15);
     watchdog_cycles = test_name == "saturation" ? 40000 : 30000;
     $display("run %s, seed %0d, line period %0.3f ns", test_name, seed, line_period);
+    if (CHANNELS < 3 || CHANNELS > 4) begin
+      fail($sformatf("the runs are written for three or four channels, not %0d", CHANNELS));
+      finish_run();
+    end
     start_run();
     case (test_name)
       "workload": test_workload();
