@@ -84,6 +84,8 @@ endef
 CHECK_SIM_RTL = $(SIM_RUN) -f {list} --top {top} --seed 1 --timescale 1ns/1ps \
   --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) $(addprefix -D,$(CHECK_CELL_DEFINES))
 CHECK_SIM_NETLIST = $(CHECK_SIM_RTL) -nospecify
+# Two-valued start of the design's registers from a fixed seed, for the reset check's pointer case
+CHECK_SIM_TWO_STATE = $(CHECK_SIM_RTL) --two-state=random:1 --two-state-module euraquilo_olt
 CHECK_VERILATE = $(SIM_VERILATE) --binary --timing -j $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique $(addprefix -D,$(CHECK_CELL_DEFINES)) \
   --top-module {top} -Mdir {folder} -o shift_sim -f {list}
