@@ -1,4 +1,4 @@
-# euraquilo-olt release 2.0 on sky130_fd_sc_hd: sign-off configuration
+# euraquilo-olt release 3.0 on sky130_fd_sc_hd: sign-off configuration
 include = ["signoff/euraquilo_olt.limits.toml", "signoff/euraquilo_olt.power.toml"]
 design = "designs/euraquilo_olt.json"
 patience = 3
