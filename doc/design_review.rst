@@ -627,3 +627,68 @@ Release 2.1 fixes E5 and E6 with a write key for the trigger mask, made in the s
      - the faults item of the 2.1 configuration (run release-2.1). No check holds a fault patch to an exact fit.
 
 The review found the function sound for the cases of E5 and E6, a reset of either domain during a write, the first write after each reset and scan shift.
+
+Review of release 3.0
+---------------------
+
+Release 3.0 merges release 2.1 into the RTL, removes the unreachable ``commit_wait`` logic, gives the payload pointer gates a reset term, lays the block out again on the 2.0 floorplan and measures the three-channel size. One reviewer who had no part in the plan read the requirements, the whole plan with its section on release 3.0, the released Specification and design review, the payload, register and decoder RTL, the 2.1 patches, make files, sign-off configurations, the locked limits and the records route-6 and release-2.1, and repeated the size trial's outline and stacking count at three channels in a scratch script. M1 to M5 came from that review. N1 to N5 were found while the release was built. The Specification carries each fix under Release 3.0 and Derivatives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - About 243,000 to 253,000 um2 of cells at three channels give a die of about 1,776 x 1,420 um with a 502 um keep-out. Above the band east of the keep-out and over the keep-out each column holds two macros of the stacking bound, so two rows of about 1,754 um face 3,649 um of macros and channels, and no split of the six macros into rows fits. A third row first fits at about 1,850 x 1,480 um, near 33% start.
+     - The size trial also solves the smallest 5:4 outline on which six macros pack, for the stacking bound, the four-channel floorplan's rules and the floorplan check's least sizes, with each start utilization, and tries a third row east of or over the keep-out. The derivative's outline is decided from these figures before its limits are written.
+     - ``make size-channels`` at three channels (run synth-3: the 45% outline with the spares is 353 um short, and the smallest outlines start at 33.99%, 23.62% and 20.94%); the Specification's Derivatives section
+   * - M2
+     - medium
+     - The testbench may not reach inside the block, and its runs are repeated on flat netlists, so it cannot watch the decoder's output that the planned guard of the ``commit_wait`` removal named. That guard ("a pair, an end or a cut in every cycle") also admits a first pair while a word is pending.
+     - The payload unit's RTL asserts exactly the old set condition, a write pending with no commit, at every ``clk_upstream`` edge out of reset, and every testbench run on the RTL evaluates it.
+     - the assertion, which held in all 12 runs at four channels and all 12 at three; the planted fault ``commit_late``, which fires it in every run (faults item)
+   * - M3
+     - medium
+     - The hunks of the planted fault ``cut_joins`` carry the ``commit_wait`` lines as context, so once they are removed the faults item cannot plant it and fails.
+     - Every fault patch that touches a changed line is rebased (``cut_joins``, ``mask_kept``, ``control_cut``), and every planted patch is applied with a dry run and no fuzz in CI. This also closes K10.
+     - ``make fault-patches`` in CI (19 patches apply exactly) and ``make fault-patches-cases`` (a stale hunk, a patch already applied and a missing patch must fail); the faults item
+   * - M4
+     - low
+     - The fill and commit pointer gates are clocked through the channel's upstream gate, whose enable has no reset term, so in a start held in reset with no edge they see edges only once the register unit has reset the channel enable through its own gate. A four-state start lets unknown enables pass unknown edges, so a case that starts at X passes with or without the term.
+     - The upstream gate also gets the reset term. The four-state check's pointer case starts two-valued with nonzero pointers, the channel enables clear and the line reset held low from time 0.
+     - the pointer case in ``make check-reset-x-rtl``, which passes on release 3.0 and fails on the 2.0 RTL and on the present RTL without the reset terms (``tests/cases/reset_x/pointers/``, in ``make check-reset-x-cases``). The upstream gate's term alone is seen from 4 of 8 starts, because a busy flag of the start also opens that gate.
+   * - M5
+     - medium
+     - The 2.0 route ran met1 over ``spare_27_nand2_0``'s output (run eco-7), the layout tool's pin access command still found access there, and the spare list judged use by connections alone. Release 3.0 is routed afresh by the same flow, so its spare list would offer shut-in spares as free.
+     - The route stage stays as released. The spare report judges the access of every pin of every free spare in the held metal, and the spare list marks a shut-in spare and does not offer it.
+     - ``make spare-shut-in-cases`` (held metal drawn over two spares of the 3.0 final DEF must be named by the report, the list and the router), ``make spare-access-router`` on the final layout (3 of 3 spares agree), and ``make spare-shut-in-2.0`` (``spare_27_nand2_0`` found on the rebuilt 2.0 layout); ``make eco-pass-over`` with its case for the edit stage's pass-over
+   * - N1
+     - medium
+     - At three channels ``test=overflow`` and ``test=round_robin`` failed at first. The testbench simulator replaced a channel's whole queue on a push onto a queue held in an array whose length is not a power of two, and did not compile a bit written in place in a struct field of a queue entry.
+     - The arrays of queues are sized to a power of two, and the model copies an entry, changes it and writes it back.
+     - ``make bench-channels3`` (all twelve runs pass at three channels), with every four-channel run printing the same lines as before
+   * - N2
+     - medium
+     - The first planted shut-in case failed because the drawn spares were missing from the spare report. Under OpenROAD the report's wire path iterator skipped wire patches, so metal drawn as a patch was not held.
+     - The spare report runs in the flow's layout tool, whose iterator gives the patches too, and the router's cross-check judges the same pins by routing them.
+     - ``make spare-shut-in-cases`` and ``make spare-access-router``
+   * - N3
+     - low
+     - Held metal over a free spare's input also covers its tie net, which every input of the cluster shares. If a fresh route ever shut an input in, routing that cluster's tie net again would fail on every later ECO that takes a spare of the cluster.
+     - None in the layout. The report judges inputs with the tie net free, as an ECO routes it, and none of the three shut-in spares of release 3.0 is shut in at an input. The planted case rebuilds the tie net without its two shapes near the drawn metal.
+     - the spare report of the 3.0 final layout (three outputs shut in, no input)
+   * - N4
+     - low
+     - The ECO edit stage's trial route tests only pins on routed nets, so a spare output that the fix leaves without a load is never tried, and the stage does not read the spare report's access file.
+     - None yet. A fix takes spares whose outputs it connects, and the hand-off spare list does not offer the shut-in ones.
+     - the pass-over case, which shuts in an input
+   * - N5
+     - low
+     - ``make -n rebuild-2.1`` and ``make -n lef-compare`` started the real rebuild, because the recipe called make by its variable.
+     - The rebuild's make is named through a variable of its own.
+     - ``make -n`` of every target

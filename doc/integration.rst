@@ -6,7 +6,7 @@ euraquilo-olt is delivered as one hard block on sky130_fd_sc_hd, with an IHP SG1
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff/`` from the routed block, after the layout flow and synthesis have run where their inputs changed. In release 2.1 the routed block is the final layout of the metal-only ECO on the 2.0 layout. In release 2.0 it was the final layout of the full flow, and in releases 1.1 to 1.3 an ECO database, as the release sections below describe. ``make handoff-release-2.0`` builds the views of release 2.0 into ``build/handoff-2.0/``. ``make rebuild-1.3`` builds the views of release 1.3 again from its own commit, in a work tree under ``build/rebuild-1.3/src``, where ``make handoff-release-1.0``, ``make handoff-release-1.1`` and ``make handoff-release-1.2`` build those of the earlier releases. No view is committed to the repository.
+``make handoff`` builds every view into ``build/handoff/`` from the routed block, after the layout flow and synthesis have run where their inputs changed. In release 3.0 the routed block is the final layout of the full flow, as in release 2.0. In release 2.1 it was the final layout of the metal-only ECO on the 2.0 layout, and in releases 1.1 to 1.3 an ECO database, as the release sections below describe. ``make rebuild-2.1`` builds the views of release 2.1 again from its own commit, in a work tree under ``build/rebuild-2.1/src``, where ``make handoff-release-2.0`` builds those of release 2.0 and ``make rebuild-1.3`` those of releases 1.0 to 1.3. No view is committed to the repository.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ Hand-off views
    * - ``euraquilo_olt_ihp.v``
      - the IHP SG13G2 reference netlist
    * - ``euraquilo_olt_spares.txt``
-     - every spare cell with its cluster, kind, cell, place, status and use (free, used or tie), and from release 2.1 whether it was taken since release 2.0
+     - every spare cell with its cluster, kind, cell, place, status and use (free, used or tie), from release 2.1 whether it was taken since the base, and from release 3.0 the pins that the held metal shuts in
    * - ``MANIFEST.txt``
      - the size and SHA-256 of every view, the commit and work-tree state they were built from, and the run their figures come from
 
@@ -97,6 +97,13 @@ Your register software may need a change. From release 2.1 a CONTROL write chang
 - Software written for release 1.0 is now safe. It never writes the key, so it can neither set nor clear a mask. A write of 0xFFFFFFFF sets every enable and masks nothing, and a write of the enables leaves a tree that is masked for maintenance masked (design review E5 and E6).
 - Releases 1.0 to 2.0 ignore bits [31:24], so software that writes the key whenever it means to change the mask behaves the same on every release from 1.1 on.
 - The line reset still clears the mask, so write it again, with the key, after every line reset.
+
+Release 3.0
+-----------
+
+Release 3.0 is a drop-in replacement for release 2.1, with the same function and the same abstract. Its ports, pin shapes and positions, outline and keep-out are those of release 2.1, which ``make lef-compare`` checks on the abstract, and everything seen at the ports and registers is as in release 2.1, the mask key included. Your floorplan, connections, chip constraints and register software need no change from release 2.1.
+
+Inside, the block was built again from synthesis. The RTL holds the key of release 2.1 in place of its spare cells, and the payload unit lost one flop per channel that no input reached. Every view comes from the final layout of that flow, and the IHP netlist from the same RTL. ``MANIFEST.txt`` names the build they come from. The timing models have the ports and arcs of release 2.1, with the values of the 3.0 layout. The chains are stitched again, so generate scan patterns on the 3.0 final netlist with the chain order that its scan stage reports. The 57 spare clusters are new, every spare is free, and the spare list marks the three that the routing shut in (see Spare cells).
 
 Pins
 ----
@@ -285,27 +292,29 @@ Release 1.2 adds no flop, and its chains and their order are those of release 1.
 
 Release 1.3 adds eight flops, the late flags of the SRAM clock gates, and its ECO stitches each into the line chain that passes nearest. Chain 0 takes one, chain 3 four and chain 5 three, so these chains hold 1,008, 1,007 and 1,005 flops. The twelve SRAM clock gates take ``scan_en`` as their test enable, so every gate is open while ``scan_en`` is high, and each used SRAM port is clocked at every shift edge as on release 1.2. In a capture cycle the gates' enables decide which SRAM ports are clocked. Generate the patterns of release 1.3 on its own final netlist, with the chain order that its ECO stage reports.
 
-Release 2.1 adds no flop and stitches nothing, so its chains and their order are those of release 2.0. Its spare cells change the logic in front of the four trigger mask flops, which decides what those flops capture in a capture cycle, so generate the patterns of release 2.1 on its own final netlist.
+Release 2.1 adds no flop and stitches nothing, so its chains and their order are those of release 2.0. Its spare cells change the logic in front of the four trigger mask flops, which decides what those flops capture in a capture cycle, so generate the patterns of release 2.1 on its own final netlist. Release 3.0 is stitched again from its own placement, with four flops fewer than release 2.0, so generate its patterns on its own final netlist with the chain order that its scan stage reports.
 
 Spare cells
 -----------
 
 From release 2.0 the block holds 57 clusters of spare cells for a fix that changes only the metal layers. Every logic cell has a cluster within 150 um, and each cluster holds two-input gates, inverters, a multiplexer, an XOR, a strong buffer, a scan flop with reset and a clock gate, as the Specification lists under Release 2.0, Spare cells. The cells are named ``spare_<cluster>_<kind>_<n>``, such as ``spare_12_nand2_0``. Every input of a cluster is tied to ``spare_<cluster>_low``, the ``LO`` net of its tie cell ``spare_<cluster>_tie_0``, and every output is open.
 
-Release 2.1 is the first fix made in this way, and it took 12 spares from seven clusters (18, 19, 20, 22, 27, 33 and 36), as the Specification lists under Release 2.1. A spare is free while every input is on its own cluster's tie net and every output is open, and any other spare is used. The hand-off spare list gives each spare's use (free, used or tie), and that of release 2.1, written against the 2.0 final layout, also marks the spares taken since release 2.0, so that none of them is offered again as free (design review K4). ``make spare-report SPARE_DEF=`` with a routed DEF lists the clusters, the unused spares of each kind, the used spares with the nets on their pins and the nearest logic cell that each joins, and the largest distance from a logic cell to the nearest free spare of each kind, which is the reach left for the next fix. It fails on a spare that is connected only in part, with an input left open, on its tie net or on another cluster's, or with an output that drives nothing. On the 2.1 final layout (runs eco-8 and release-2.1) every logic cell still has a cluster within 145.2 um, but the nearest free spare of some kinds lies farther than 150 um from part of the logic round the register unit: a multiplexer up to 345.1 um away (2,904 logic cells beyond 150 um), and2 292.9 um (2,304), nor2 240.8 um (960), nand2 192.8 um (149), or2 188.2 um (127) and the strong buffer 180.4 um (190). The other kinds stay within 148.8 um. A later fix in that region plans with the spares that remain (design review K9).
+Release 2.1 was the first fix made in this way, on the 2.0 layout. Release 3.0 is laid out again, so its 57 clusters are new and none of its spares is used.
 
-A later metal-only fix runs through the stages of release 2.1, which ``make eco-layout-NAME`` runs (see the Specification under Release 2.1, Metal-only ECO):
+A spare is free while every input is on its own cluster's tie net and every output is open, and any other spare is used. A free spare can still be shut in, because a fresh route runs other nets' wires over the spares' pins, and a pin that the held metal covers cannot be reached by a later fix in metal. The hand-off spare list gives each spare's use (free, used or tie) and marks each shut-in spare with its covered pins, so that it is not offered as free. On the 3.0 final layout three spares are shut in, ``spare_13_or2_0`` at X, ``spare_24_icg_0`` at GCLK and ``spare_43_nand2_0`` at Y, all at an output.
 
-1. Write the fix as ``eco/NAME/fix.tcl``, beside the RTL and testbench patches. It lists each gate with its spare kind and the net on each pin, as ``reg:REGISTER/PIN`` for a net of the released logic or ``new:NAME`` for a net that the fix adds, then the register pins that move onto new nets and any gate to be taken beside another. Give the release, its number and its ordered patches in ``mk/eco.mk``.
-2. The edit stage compares the base with the committed fingerprint, takes the nearest free spare of each kind, connects it, times the fix on placement estimates and routes on trial. It passes over a spare whose pin the held metal shuts in.
+``make spare-report SPARE_DEF=`` with a routed DEF lists the clusters, the free and shut-in spares of each kind, the used spares with the nets on their pins and the nearest logic cell that each joins, and the largest distance from a logic cell to the nearest free spare of each kind, which is the reach of the next fix. On the 3.0 final layout every logic cell has a cluster within 144.6 um, and every kind a free spare within 149.2 um, except or2 at 164.6 um (27 logic cells beyond 150 um) and nand2 at 276.4 um (227 logic cells beyond 150 um, round channel 0's node-state SRAM), because the or2 of cluster 13 and the nand2 of cluster 43 are shut in (run merge-2). A fix there can make a nand2 from an and2 and an inverter of a nearer cluster.
+
+A later metal-only fix on release 3.0 runs through the ECO stages, which the Specification describes under Release 2.1, Metal-only ECO, and Release 3.0, Metal-only ECO stages:
+
+1. Write the fix as ``eco/NAME/fix.tcl``, beside the RTL and testbench patches. It lists each gate with its spare kind and the net on each pin, as ``reg:REGISTER/PIN`` for a net of the released logic or ``new:NAME`` for a net that the fix adds, then the register pins that move onto new nets and any gate to be taken beside another. Give the release, its number and its ordered patches in ``mk/eco.mk``, with the 3.0 layout folder as its base.
+2. The edit stage compares the base with ``eco/base-3.0.txt``, takes the nearest free spare of each kind, connects it, times the fix on placement estimates and routes on trial. It passes over a spare whose pin the held metal shuts in and takes the next.
 3. The edited netlist must be proven equal to the patched RTL before the route stage runs.
 4. The route stage holds every other net as it is, routes only the changed nets, cures antennas with metal alone and splices the new wiring into the released DEF.
 5. The finish stage writes the views without new fill, checks antennas with no diode allowed and runs the base check again on the final DEF.
 6. Sign off the change with a configuration of its own, whose [frozen] table holds the base layers, the placement and the clock tree to the released DEF and the layers met5 and via4, with no cell added, removed, resized or moved and the rerouted nets bounded by those that the fix changes.
 
-Keep the nets of weak gates inside a cluster. A ``nor2_1`` or ``xor2_1`` cannot drive a net to another cluster within its load limit, and a flop of the logic with drive strength 1 has little load to spare for wires to distant clusters. Make a compare of many bits in the clusters nearest its inputs, and drive a signal that goes far with a spare ``buf_8`` (design review K7). A spare flop takes its clock from the nearest leaf buffer of the clock that the fix needs, which may be the gated clock of a bank that the flop joins, and its ``RESET_B`` from the domain's reset. It keeps ``SCE`` and ``SCD`` tied, so that the chains of the release stay as they are, and it is therefore not tested by scan. A spare clock gate takes ``scan_en`` on ``SCE``, as every gate of the logic does.
-
-A later fix must start from the 2.1 final layout, not from the 2.0 one, so that the edit stage sees the spares that release 2.1 took as used and does not offer them. The 2.0 fingerprint holds for the 2.1 layout as well, because release 2.1 changed no cell, place, fill or supply wire. The ECO make rules give every release the 2.0 layout folder as its base, so the later release must first be given the 2.1 layout folder as its own base, as release 1.2 took that of release 1.1.
+Keep the nets of weak gates inside a cluster. A ``nor2_1`` or ``xor2_1`` cannot drive a net to another cluster within its load limit, and a flop of the logic with drive strength 1 has little load to spare for wires to distant clusters. Make a compare of many bits in the clusters nearest its inputs, and drive a signal that goes far with a spare ``buf_8`` (design review K7). A spare flop takes its clock from the nearest leaf buffer of the clock that the fix needs, which may be the gated clock of a bank that the flop joins, and its ``RESET_B`` from the domain's reset. It keeps ``SCE`` and ``SCD`` tied, so that the chains of the release stay as they are, and it is therefore not tested by scan. A spare clock gate takes ``scan_en`` on ``SCE``, as every gate of the logic does. A second fix starts from the final layout of the first, so that the edit stage sees the spares that the first took as used.
 
 PLL keep-out
 ------------

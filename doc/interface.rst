@@ -1,7 +1,7 @@
 Interface
 =========
 
-euraquilo-olt terminates four timing-PON trees. Each channel sends one 32-bit line word per line clock cycle to its PHY and receives 80 oversampled PHY samples per cycle from the nodes on its tree. This page gives everything that can be seen at the block's ports and registers, with enough timing to verify the block from outside. Times are counted in rising edges of ``clk_line`` unless a register clock is named. The page describes release 2.1. Releases 1.3 and 2.0 change nothing at the ports against release 1.2, and release 2.1 changes only how a CONTROL write loads the trigger mask. Where an earlier release behaves differently, the text names the release.
+euraquilo-olt terminates four timing-PON trees. Each channel sends one 32-bit line word per line clock cycle to its PHY and receives 80 oversampled PHY samples per cycle from the nodes on its tree. This page gives everything that can be seen at the block's ports and registers, with enough timing to verify the block from outside. Times are counted in rising edges of ``clk_line`` unless a register clock is named. The page describes release 3.0, which behaves at every port and register exactly as release 2.1 does. Releases 1.3 and 2.0 change nothing at the ports against release 1.2, and release 2.1 changes only how a CONTROL write loads the trigger mask. Where an earlier release behaves differently, the text names the release.
 
 Ports
 -----

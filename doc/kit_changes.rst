@@ -81,4 +81,6 @@ What stayed the same
 
 Both kits build from one RTL tree. The kit-independent RTL is listed in ``rtl/common.f``, and ``rtl/kit/sky130.f`` and ``rtl/kit/ihp.f`` each list that kit's three wrapper files, so a run of one kit reads the common list plus its own. No kit cell appears outside the wrappers. The ports, registers, behaviour and fixed latencies are identical, and the same testbench runs on both netlists, which a project script compares figure by figure.
 
-Release 2.1 changes the load condition of the trigger mask flops in ``olt_regs`` by the patch in ``eco/mask_key``, and no wrapper. The IHP reference of release 2.1 is the IHP netlist of the same patched tree. Both kits synthesize that tree with library cells only and with kit cells only in the wrappers, as the synthesis check reports. The sky130 block of release 2.1 builds the key compare from spare cells on the 2.0 layout, while the IHP reference takes the cells that synthesis chooses, and the same testbench runs on both netlists with its figures compared.
+Release 2.1 changed the load condition of the trigger mask flops in ``olt_regs`` by a patch, and no wrapper. The IHP reference of release 2.1 is the IHP netlist of the same patched tree. Both kits synthesize that tree with library cells only and with kit cells only in the wrappers, as the synthesis check reports. The sky130 block of release 2.1 builds the key compare from spare cells on the 2.0 layout, while the IHP reference takes the cells that synthesis chooses, and the same testbench runs on both netlists with its figures compared.
+
+Release 3.0 holds that change in the RTL, with the removed ``commit_wait`` flop and the reset terms of the payload pointer gates, and changes no wrapper. Both kits synthesize the merged tree with library cells only and with kit cells only in the wrappers, and the IHP reference is its IHP netlist. At three channels the IHP netlist holds 21,850 cells, against 17,294 on sky130 (run synth-3).

@@ -1,7 +1,7 @@
 Specification
 =============
 
-euraquilo-olt is the line terminal of a timing passive optical network. It drives four PON trees, each shared in time slots by up to 64 front-end nodes. Downstream, every channel sends one 32-bit line word per line clock cycle, carrying a trigger command and a control field that holds frame headers, slot grants and a CRC. Upstream, every channel receives the nodes' oversampled 8b10b bursts, aligns and decodes them, time-stamps each burst against the grant that asked for it, tracks each node's offset and drift, and hands the payload to a readout link. A shared scheduler grants slots round-robin across the registered nodes, and a request/acknowledge register port gives access to configuration, status and node state. From release 1.1, a trigger mask per channel lets a tree under commissioning or maintenance keep its grants, ranging and upstream traffic while it receives no trigger commands. Release 1.2 corrects the channel enable, so that a burst already under way when a channel is enabled again is always ignored. Release 1.3 gates the SRAM clocks to save power and changes nothing at the ports. Release 2.0 is the block's next base revision. It merges those three changes into the RTL, gates the clocks of the register banks to save more power, adds spare cells for fixes in metal alone, and is laid out again from synthesis, with nothing changed at the ports. Release 2.1 lets a CONTROL write change the trigger mask only when it carries a key, and is made in the metal layers of the 2.0 layout alone, through its spare cells.
+euraquilo-olt is the line terminal of a timing passive optical network. It drives four PON trees, each shared in time slots by up to 64 front-end nodes. Downstream, every channel sends one 32-bit line word per line clock cycle, carrying a trigger command and a control field that holds frame headers, slot grants and a CRC. Upstream, every channel receives the nodes' oversampled 8b10b bursts, aligns and decodes them, time-stamps each burst against the grant that asked for it, tracks each node's offset and drift, and hands the payload to a readout link. A shared scheduler grants slots round-robin across the registered nodes, and a request/acknowledge register port gives access to configuration, status and node state. From release 1.1, a trigger mask per channel lets a tree under commissioning or maintenance keep its grants, ranging and upstream traffic while it receives no trigger commands. Release 1.2 corrects the channel enable, so that a burst already under way when a channel is enabled again is always ignored. Release 1.3 gates the SRAM clocks to save power and changes nothing at the ports. Release 2.0 is the block's next base revision. It merges those three changes into the RTL, gates the clocks of the register banks to save more power, adds spare cells for fixes in metal alone, and is laid out again from synthesis, with nothing changed at the ports. Release 2.1 lets a CONTROL write change the trigger mask only when it carries a key, and is made in the metal layers of the 2.0 layout alone, through its spare cells. Release 3.0 is the base revision for the derivatives. It merges release 2.1 into the RTL, takes out logic that no input reaches, gives the payload pointer gates a reset term, and is laid out again at four channels on the 2.0 outline, pins and floorplan, with nothing changed at the ports.
 
 The block closes on sky130_fd_sc_hd. The same RTL also synthesizes on IHP SG13G2 as a reference netlist, and the only kit-specific code is in the memory and clock gate wrappers. You will find what is seen at the ports and registers in the Interface, and each unit's ports and pipeline stages in Units.
 
@@ -381,9 +381,131 @@ The trial synthesis ``synth-2`` measured both counts on the present RTL, with th
      - 6,094 um
      - -135 um
 
-The stacking bound follows from the macros' orientation and heights. Macros keep N, FN, S or FS orientation, because a turned SRAM's met3 and met4 pins and ring would run against each layer's routing direction, and its met4 ring would lie parallel to the met5 straps. East of the keep-out a column of macros stands on the south band, taken here at the plan's 180 um (the floorplan's band is 195 um), and over the keep-out a column stands on the keep-out. With 40 um between neighbours, a column of space ``S`` holds ``floor((S + 40) / (h + 40))`` macros of height ``h``, counted with the lower node-state macro (397.5 um). At five channels the 1,632 um above the band hold three macros, and the 1,174 um over the keep-out hold two. The macros therefore stand in three rows, two across the core (2,270.56 um each) and one east of the keep-out (1,633.29 um), 6,174 um in all. A row of ``n`` macros flush with both core edges needs their widths and ``n - 1`` channels, so the five payload macros (683.1 um wide) and five node-state macros (479.78 um) need 5,814 um plus seven channels, 6,094 um. The lowest row must also leave the corridor that joins the band to the logic over the keep-out, 214.57 um wide in the four-channel floorplan. That leaves the five-channel outline 135 um short, before any pin channel, so no arrangement of ten macros fits it. At four channels the same count leaves 462 um spare, and the arrangement under Floorplan placed and routed. ``make size-channels`` repeats both syntheses and this count.
+The stacking bound follows from the macros' orientation and heights. Macros keep N, FN, S or FS orientation, because a turned SRAM's met3 and met4 pins and ring would run against each layer's routing direction, and its met4 ring would lie parallel to the met5 straps. East of the keep-out a column of macros stands on the south band, taken here at the plan's 180 um (the floorplan's band is 195 um), and over the keep-out a column stands on the keep-out. With 40 um between neighbours, a column of space ``S`` holds ``floor((S + 40) / (h + 40))`` macros of height ``h``, counted with the lower node-state macro (397.5 um). At five channels the 1,632 um above the band hold three macros, and the 1,174 um over the keep-out hold two. The macros therefore stand in three rows, two across the core (2,270.56 um each) and one east of the keep-out (1,633.29 um), 6,174 um in all. A row of ``n`` macros flush with both core edges needs their widths and ``n - 1`` channels, so the five payload macros (683.1 um wide) and five node-state macros (479.78 um) need 5,814 um plus seven channels, 6,094 um. The lowest row must also leave the corridor that joins the band to the logic over the keep-out, 214.57 um wide in the four-channel floorplan. That leaves the five-channel outline 135 um short, before any pin channel, so no arrangement of ten macros fits it. At four channels the same count leaves 462 um spare, and the arrangement under Floorplan placed and routed. ``make size-channels`` repeats the syntheses at three, four and five channels and this count on the present RTL, and Derivatives gives its figures.
 
 After RTL freeze the readout's half-word flag, the register port's holding flops and the 17-entry grant record were added. Run route-6 measured 23,277 logic cells and 7,099 registers after layout, of which 7,016 are line flops in the seven line chains (1,002 or 1,003 each) and 83 register clock flops in the eighth. On the frozen outline the start utilization of releases 1.0 to 1.3 is 46.00% (333,880 um2 of scan-inserted cells in 725,867 um2 of placeable area). That is at the edge of the one-point tolerance, so about 20 um2 of cells remained before a further RTL change would have had to be weighed against the outline, which is a locked limit, with the block owner. Release 2.0 brings the start to 44.15% with its spare cells, as Release 2.0 derives under Start utilization.
+
+Derivatives
+-----------
+
+A derivative is this block built from the same RTL at another ``CHANNELS`` value, which Size allows from 3 to 5. The first is a three-channel derivative with six SRAMs, three payload macros (512x32) and three node-state macros (256x32), on an outline of its own. This section gives the figures from which you decide that outline, and with it the derivative's die area goal, before its limits are written. No outline is assumed here, and none of the outlines below is laid out.
+
+``make size-channels`` synthesizes the present RTL on sky130 at three, four and five channels and on IHP SG13G2 at three and four, with the settings of the block (registers kept, technology LEF, slow corner). For each sky130 netlist it measures the scan-inserted cell area as the floorplan stage does, solves the outline at 45% start utilization as under Outline, applies the stacking bound of Size, and then tries the further arrangements and searches for the smallest outlines that this section describes. The figures below are those of run synth-3.
+
+.. list-table:: Trial netlists on the present RTL, run synth-3
+   :header-rows: 1
+
+   * - channels
+     - sky130 cells
+     - flops
+     - scan-inserted cell area
+     - IHP SG13G2 cells
+   * - 3
+     - 17,294
+     - 5,382
+     - 236,159 um2
+     - 21,850
+   * - 4
+     - 23,322
+     - 7,107
+     - 313,448 um2
+     - 29,148
+   * - 5
+     - 29,053
+     - 8,834
+     - 390,134 um2
+     - not built
+
+Cell counts include the macros. The four-channel sky130 netlist is the one that release 3.0 lays out. The table under Size keeps the figures of run synth-2, which decided the channel count on the RTL of that time. Since then the four-channel cell area has fallen from 333,880 to 313,448 um2, mostly through the register bank gates of release 2.0. On the present RTL the stacking bound therefore leaves 419 um spare at four channels and is 180 um short at five, and the decision stands. Run on the RTL of synth-2 (commit 1fe04c7), the trial gives that run's 462 um and -135 um again.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare clusters follow from the outline, because the spare stage covers every row that remains once the keep-out and the halo-grown macros are cut out (see Release 2.0, Spare cells). The trial therefore builds a floorplan for the cover, with the rows cut clear of the keep-out and round the macros as the floorplan stage cuts them, and runs the spare stage's own cover steps on it. On the four-channel floorplan of the frozen outline it gives the 57 clusters that the spare stage placed (run trial-2). With one node-state macro left out it gives 67, and ``make size-channels-cases`` requires that case to fail the comparison, so a cover that drifts from the stage's is seen.
+
+No arrangement of the six macros fits the 45% outline, so the three-channel cover is counted on the arrangement of the smallest outline by the four-channel floorplan's rules (2,007.90 x 1,607.52 um, below). It takes 69 clusters of the usual 12 cells. A cluster takes 116.36 um2, so the spares take 8,029 um2 and the scan-inserted cell area with them is 244,188 um2. The count belongs to that arrangement, and the spare stage counts the cover again on the derivative's own floorplan.
+
+Outline at 45%
+~~~~~~~~~~~~~~
+
+Solved from the cells alone, as for four and five channels, the 45% outline is 1,770.08 x 1,417.12 um with a 500.85 um keep-out. With the spares it is 1,776.98 x 1,422.56 um with a 502.78 um keep-out. The stacking bound on the first of them works out as follows. Above the 180 um band east of the keep-out the core has 1,417.12 - 21.76 - 180 = 1,215.36 um, which holds ``floor((1,215.36 + 40) / (397.5 + 40))`` = 2 macros, and over the keep-out it has 1,417.12 - 10.88 - 500.85 = 905.39 um, which also holds 2. Both rows therefore span the core, 2 x 1,748 = 3,496 um. The six macros need 3 x 683.1 + 3 x 479.78 = 3,488.64 um and four channels of 40 um, 3,648.64 um. With the 214.57 um corridor the rows are 367 um short, and without it 153 um short. On the outline with the spares they are 353 um short.
+
+These arrangements were also tried on the 45% outline, and none fits:
+
+- A third row east of the keep-out needs 3 x 397.5 + 2 x 40 = 1,272.5 um above the band, which leaves a band of 122.9 um. The band holds the same logic in every channel, and at the four-channel plan's 180 um on the frozen outline each channel's slice is 364.43 um wide. Three slices here are 419.40 um wide, so the same band area per channel needs 180 x 364.43 / 419.40 = 156.4 um, and the floorplan check asks for at least 150 um.
+- A third row over the keep-out needs the same 1,272.5 um, where 905.4 um are free.
+- Rows by the four-channel floorplan's rules (below) have room for two rows only, the lower one east of the corridor, and the best split leaves its fullest row 516 um short. With the floorplan check's least sizes it is 454 um short.
+- Turned macros gain nothing. Macros keep N, FN, S or FS orientation (Size), and a flipped macro has the footprint of an upright one.
+
+Smallest outlines
+~~~~~~~~~~~~~~~~~
+
+The trial steps the 5:4 outline up one site at a time from the 45% outline, with the keep-out rule unchanged (square, south-west, a tenth of the outline's area), until the macros fit. It does so for three sets of rules:
+
+- The stacking bound of Size. Every row is counted as tall as a node-state macro, macros stand flush with the core edges 40 um apart, and the corridor is left once. This bound is generous, so a smaller 5:4 outline holds no row arrangement of the macros.
+- The four-channel floorplan's rules. Each row is as tall as its tallest macro, and its top lies on the 6.9 um routing grid. Macros keep their 20 um halo from every core edge, rows stand 60 um apart and macros in a row 40 um apart. The lowest macro's halo stands on the 180 um band, a row that reaches over the keep-out leaves the 100 um strip above it, and a row beside the keep-out leaves the 214.57 um corridor. On the frozen four-channel outline these rules hold the eight macros with 60 um of room in the fullest row.
+- The floorplan check's least sizes. These are the same rules with a band of 150 um or the four-channel band's area per channel, whichever is more, a corridor of 150 um beyond the keep-out's 2.76 um margin, and rows 40 um apart. Rows 40 um apart leave no cell rows between them, so no register can stand in front of a macro's data pins.
+
+.. list-table:: Outlines at three channels, run synth-3
+   :header-rows: 1
+
+   * - outline
+     - die
+     - die area
+     - keep-out
+     - macro rows
+     - spare length
+     - start with the spares
+   * - 45%, from the cells alone
+     - 1,770.08 x 1,417.12 um
+     - 2.508 mm2
+     - 500.85 um
+     - 2 by the bound
+     - -367 um
+     - 46.38%
+   * - 45%, with the spares
+     - 1,776.98 x 1,422.56 um
+     - 2.528 mm2
+     - 502.78 um
+     - 2 by the bound
+     - -353 um
+     - 44.90%
+   * - smallest for the stacking bound
+     - 1,844.60 x 1,476.96 um
+     - 2.724 mm2
+     - 521.96 um
+     - 3 by the bound
+     - +1,133 um
+     - 33.99%
+   * - smallest for the floorplan check's least sizes
+     - 1,961.90 x 1,569.44 um
+     - 3.079 mm2
+     - 554.90 um
+     - 3, see below
+     - 0 um
+     - 23.62%
+   * - smallest for the four-channel floorplan's rules
+     - 2,007.90 x 1,607.52 um
+     - 3.228 mm2
+     - 568.14 um
+     - 3, see below
+     - +426 um
+     - 20.94%
+   * - the frozen four-channel outline
+     - 2,048.38 x 1,640.16 um
+     - 3.360 mm2
+     - 579.63 um
+     - 3, by the four-channel floorplan's rules
+     - +467 um
+     - 19.02%
+
+The spare length of the bound is its row length less the corridor and the macros' needs. For the other rules it is the room left in the fullest row of the best split, and a negative length is the amount by which that row is short. The start utilization counts the 69 clusters at every outline. On the bound's outlines it counts the halo-grown macros whole, as the solution under Outline does, and on the others where they overlap the core, as the floorplan stage measures.
+
+On the smallest outline for the stacking bound the core has 1,476.96 - 21.76 - 180 = 1,275.20 um above the band, just over the 1,272.5 um of a third row, and one site narrower it has 2.72 um less. Two rows of 1,822.52 um and one of 1,311.60 um east of the keep-out give 4,956.64 um. The macros need 3,488.64 um and three channels, 3,608.64 um, which leaves 1,133 um after the corridor. The height of the third row, not the row length, sets this outline.
+
+On the smallest outline for the four-channel floorplan's rules the rows hold, from the north edge down, the three node-state macros across the core (426 um of room), two payload macros across the core (540 um) and one payload macro east of the corridor (491 um). The core's 1,585.76 um of height take the 180 um band and the lowest halo of 20 um, the three rows of 416.54, 416.54 and 397.5 um, two row channels of 60 um, the top halo of 20 um, and 15.18 um are lost to the routing grid or left above the band. The second row's bottom lies at 695.16 um, over the 690.90 um that the strip needs (568.14 + 2.76 + 100 + 20). On the smallest outline for the least sizes one row of a payload and a node-state macro spans the core and two rows of the same pair stand east of the corridor. Each of those needs 683.1 + 479.78 + 40 = 1,202.88 um and has 1,203.20 um, from 727.66 um (554.90 + 152.76 + 20) to 1,930.86 um.
+
+At 5:4 the six macros, not the cells, set the outline, because a third macro row needs the same height at three channels as at four. An outline that holds them starts at 34% at most by the generous bound, and at 21 to 24% by the floorplan's own rules. The 45% start of the four-channel block cannot be kept. You choose the derivative's outline, and with it its die area goal, from these figures before its limits are written.
 
 Timing
 ------
@@ -497,7 +619,7 @@ The reference model predicts every line word, readout word, node state update an
      - invalid payload on every channel and short bursts with no grant until every status counter passes 0xFFF, then a status clear
      - that each counter stops at 0xFFF and counts again from 0 after the clear
    * - ``test=trigger_mask``
-     - channels masked and unmasked in running traffic (from release 1.1), with the key cases of release 2.1 at the end of the run in its patched testbench
+     - channels masked and unmasked in running traffic (from release 1.1), with the key cases of release 2.1 at the end of the run
      - every masked and unmasked word outside each CONTROL write's window and one switch per channel inside it
 
 The enable steps of ``test=disable`` depend on the edge ``X`` at which each CONTROL write takes effect, which the register port does not show. Each of their writes therefore also inverts the trigger mask of every channel, and the testbench takes ``X`` from the first trigger that follows the new mask (Interface, Trigger mask changes). The aligner handles the cycle sampled at ``X`` with the new enable, and a cleared enable takes effect at the aligner's first idle cycle after the burst, which here holds the next burst's first samples. The next burst must therefore be delivered whole when the enable is set again at or before the edge that samples its first cycle, and it must pass unseen when the enable is set later. The steps move the write one edge at a time over nine places, which on the 2.0 RTL put ``X`` from 5 edges before that cycle to 3 edges after it (run mut21), and the run fails unless ``X`` fell on the edge before it and on the edge itself.
@@ -1267,3 +1389,63 @@ The project's own checks run on the 2.1 database as on release 2.0:
 The spare list fails on six edited layouts and names the spare taken in one sound use (``handoff-spare-cases``, part of ``make handoff``). ``make base-fingerprint-cases`` shows the base check failing on nine edits of the 2.0 final DEF (a cell moved, fill swapped, a tap removed, a spare flipped or unfixed, a row shortened, a supply strap cut, a supply via swapped and a supply pin moved), passing on two that change signal metal only, and stopping with exit code 2 on an unreadable file. ``make signoff`` runs these cases on the rebuilt 2.0 layout, and the planted fault ``base_cell_moved`` shows the edit stage itself stopping on a moved cell.
 
 Run eco-8 signed off the 2.1 configuration: ``SIGNOFF PASS euraquilo_olt_mask_key`` with 31 items passed, every frozen item at 0 changes, 0 cells added, removed, resized or moved, and 35 nets rerouted. Setup slack at ss is +1.099 ns, as in release 2.0, hold slack at ff +0.067 ns (release 2.0: +0.070 ns), power on the workload 105.69 mW (105.68 mW) and the static IR drop 0.46%. The project's own checks all passed on the same layout (``make eco-checks-mask_key``). The release run of 2.1 (run release-2.1, commit 9cb6177), from a clean checkout with an empty HOME, repeated these figures: ``SIGNOFF PASS euraquilo_olt`` with 31 items passed for release 2.0 and ``SIGNOFF PASS euraquilo_olt_mask_key`` with 32 passed for release 2.1 under the release bars, the record item included, both IHP references passing lock, design, bench and size, and every project check passing on both databases. On the main line the testbench also gains the two test phases that release 2.0's mutant survivors 109 and 110 called for, which Verification describes.
+
+Release 3.0
+-----------
+
+Release 2.1 (commit 9cb6177) is signed off and handed off, and its function lives only as a patch on the 2.0 tree. The next products start from this block, first a three-channel derivative, and a derivative must start from one RTL tree that holds every released function. Release 3.0 is that tree. It merges release 2.1 into the RTL, takes out the logic that no input reaches, gives the payload pointer gates the reset term that the other gated banks have, and is laid out again at four channels on the outline, pins and floorplan of release 2.0. It is a drop-in replacement for release 2.1, with the same function and the same abstract. The locked limits of release 2.0 stand as they are. The three-channel figures are under Derivatives, and no derivative is laid out in this release.
+
+Merged RTL
+~~~~~~~~~~
+
+The mask key of release 2.1 stands in ``olt_regs`` as the load condition of the ``trigger_mask`` flops, exactly as the 2.1 patch gave it, and the testbench and model hold the 2.1 patch. The main line's testbench is therefore the 2.1 patched testbench with the two test phases of release 2.0's mutant survivors 109 and 110. Two further changes reach no port:
+
+- The payload unit's ``commit_wait`` flop and its clear are removed. A word written in one cycle is always committed in the next, because the decoder delivers a pair or the burst's end in every cycle of an open burst, so no input ever set the flop (run route-6, coverage lines 117 and 118 of the 2.0 payload unit). Its old set condition, a write pending with no commit, is an assertion in the payload unit's RTL, which every testbench run on the RTL evaluates (review finding M2).
+- The gates of the payload unit's fill, commit and read pointer banks also open while the channel's line reset is asserted, as the gated banks with a reset of the register unit and the scheduler do, and so does the channel's upstream gate, which clocks the fill and commit pointer gates (M4). The pointers' reset then no longer depends on the register unit setting the channel enable first, and a simulation that starts in reset with no reset edge clears them.
+
+``rtl/euraquilo_olt3.sv`` is the three-channel top, ``euraquilo_olt3``, which holds the block with ``CHANNELS = 3``. A testbench may not set the block's parameters, so a derivative has a top of its own. It is not synthesized in release 3.0 outside the size trial.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The merged RTL is synthesized on both kits and laid out by the released flow from the floorplan to GDS, on the outline, keep-out, pin table and pin shapes, macro places, power grid, scan plan and spare plan of release 2.0. No flow script or setting changed. The spare stage covers the rows again with 57 fresh clusters, every spare free, and the start utilization is 44.10% with the spares and 43.18% without (release 2.0: 44.15% and 43.23%). Synthesis gives 23,322 cells and 7,115 flip-flops, against 23,287 cells and 7,119 flip-flops of release 2.0, so the four ``commit_wait`` flops are gone, and the key compare and the reset terms account for the rest of the difference.
+
+The placement, clock tree and routing follow from the new netlist, so the worst paths move. Setup at ss is +0.205 ns, against +1.099 ns on release 2.0, on channel 3's drift filter sum (``reference_quarter[0]`` to ``filter_sum[29]``), a path that release 3.0 does not change. It runs through 11.15 ns of adder logic, and its launch clock passes the ranging unit's reference gate and one more leaf buffer, 0.52 ns later than its capture clock. Hold at ff is +0.086 ns (release 2.1: +0.067 ns), on a scan path of channel 3's payload word. Both are met with the uncertainties and the 5% OCV of Timing, so the flow stays as released and no exception was added (run merge-1).
+
+Spare cells after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh route runs other nets' wires over the spares' pins, because in a new layout no spare output is connected. In release 2.0 that shut in ``spare_27_nand2_0`` (run eco-7), and the layout tool's pin access command still found access to it. From release 3.0 the spare report and the hand-off spare list judge the access of every pin of every free spare on the routed layout. A pin of a standard cell lies on li1 and is reached through a via to met1. The pin is reachable when a via of the technology fits on its li1 shapes with its cut and its met1 pad clear of every held shape at the layers' spacing, and the pad has a way out, a via to met2 clear on met1 and met2 or a met1 wire of the least width clear for one track. The held shapes are the wires, patches and vias of other nets, the supply rails and straps, and the cells' obstructions and other pins. The spare's own cluster tie net is not held, because an ECO routes that net again when it takes a spare of the cluster. A spare with a pin that is not reachable is shut in. The report lists it, and the spare list marks it and does not offer it as free.
+
+``make spare-access-router`` holds the report to the router itself. It joins every free spare's outputs to its tie net on a scratch copy, holds every other net, routes, and requires the pins that the router cannot reach to be exactly the report's. ``make spare-shut-in-cases`` draws held metal of another net over two free spares of the final DEF and requires the report, the list and the router to name exactly those spares as well. On the 3.0 final layout three free spares are shut in (``spare_13_or2_0`` at X, ``spare_24_icg_0`` at GCLK and ``spare_43_nand2_0`` at Y), and the router finds the same three. On the rebuilt release 2.0 layout the report finds ``spare_27_nand2_0``, ``spare_27_xor2_0`` and ``spare_47_or2_0``, which the router finds too (``make spare-shut-in-2.0``, after ``make rebuild-2.1``).
+
+Metal-only ECO stages
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stages of release 2.1 stay on the main line for later fixes on release 3.0, with the base as a parameter: ``ECO_BASE_LAYOUT`` names the base layout folder, ``eco/base-3.0.txt`` is the fingerprint of the release 3.0 final DEF, and a fix gives its ``ECO_FIX``. The base check runs against that fingerprint in ``make signoff``, with its cases on the 3.0 final DEF. ``make eco-pass-over`` is the planted case of the edit stage's pass-over (review finding K5). On a copy of the final DEF it takes the nearest free ``nand2`` to two bits of the register unit's access data, draws held metal over that spare's input A, and runs the edit stage with the one-gate fix of ``tests/cases/eco_pass_over/``. The trial route must find no access to that pin, the stage must write the spare to ``eco_blocked.txt`` and take the next nearest ``nand2``. ``make eco-pass-over-cases`` runs the same with no metal drawn and requires the check to fail.
+
+Releases 2.0 and 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+The 2.1 configuration, its patches and the 2.0 fingerprint left the main line's build. ``make rebuild-2.1`` checks the release 2.1 commit 9cb6177 out into a work tree under ``build/rebuild-2.1/src`` and runs that commit's own ``make signoff`` and ``make handoff`` there, which sign off releases 2.0 and 2.1 and build the 2.1 hand-off views. Releases 1.0 to 1.3 follow from that tree's ``make rebuild-1.3``. The target fails unless both releases give SIGNOFF PASS and the 2.1 abstract exists. ``make lef-compare`` holds the 3.0 abstract to the rebuilt 2.1 one (the outline, every pin with its shapes and the obstructions round the keep-out).
+
+Verification of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model takes the channel count from the define ``OLT_CHANNELS``, 4 by default, and the testbench names the design by ``OLT_TOP``, ``euraquilo_olt`` by default. ``designs/euraquilo_olt3.json`` sets both for the three-channel top, and ``make bench-channels3`` runs the twelve runs on it through the sign-off command's design and bench checks. The runs are written for four channels. At three channels each channel mask keeps its low three bits, a role of channel 3 goes to the last channel or to channel 1 where that channel is quiet, and the phases that only channel 3 runs in ``test=overflow`` and ``test=one_node`` are left out. At four channels every run prints the same lines as before the change.
+
+The testbench simulator mishandles two forms when an array of channels is not a power of two in length. A bit written in place in a struct field of a queue entry did not compile, and a push onto a queue held in such an array replaced that channel's whole queue. The model therefore copies an entry, changes it and writes it back, and the arrays of queues are sized to a power of two.
+
+The configuration plants 19 faults, and each must make its run fail:
+
+- the eight faults of release 1.0, with ``cut_joins`` rebased, because its hunks held the removed ``commit_wait`` lines (M3)
+- ``wrong_channel``, ``crc_unmasked``, ``fix_removed``, ``read_late_only`` and ``gate_late``, as in release 2.0
+- ``mask_kept`` and ``control_cut``, rebased onto the key compare as in release 2.1
+- ``key_removed`` and ``key_short`` of release 2.1, and ``key_swapped``, which swaps key bits 24 and 25 in the compare so that 0x5A no longer loads the mask, each caught by ``test=trigger_mask``
+- ``commit_late``, which delays the payload commit by one cycle and fires the payload assertion in every run
+
+``make fault-patches``, in CI, applies every patch that the configuration plants with a dry run and no fuzz, and fails on a patch that does not apply or is missing. ``make fault-patches-cases`` shows it failing on a stale hunk, a patch that the tree already holds and a missing patch.
+
+A four-state start proves nothing for the payload pointers, because an unknown gate enable lets unknown edges through the gate's cell model. The four-state check's pointer case therefore starts every register of the design two-valued. It sets the fill pointers to 0x2A5 and the commit and read pointers to 0x15A, keeps the channel enables clear and holds ``rst_line_n`` low from time 0 with no edge. After 64 line clock edges every pointer must be zero. The case passes on release 3.0, and on the 2.0 RTL and on the present RTL without the reset terms no fill pointer leaves its start. The upstream gate's term alone is seen from some starts only, because a busy flag of a random start also opens that gate.
+
+The project's own checks run on the 3.0 database as on release 2.0, with the spare report's access judgement, the router's cross-check, the planted shut-in and pass-over cases and the base check against ``eco/base-3.0.txt`` added.

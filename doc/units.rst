@@ -381,7 +381,7 @@ From release 2.0 the unit's register banks are clocked through gates of their ow
    * - ``u_allocate_gate``
      - ``pack_word[15:0]`` and ``fill_pointer``
      - 26
-     - ``allocate``
+     - ``allocate | ~rst_n``
      - once per word
    * - ``u_pack_high_gate``
      - ``pack_word[31:16]``
@@ -391,7 +391,7 @@ From release 2.0 the unit's register banks are clocked through gates of their ow
    * - ``u_commit_gate``
      - ``commit_pointer``
      - 10
-     - ``commit``
+     - ``commit | ~rst_n``
      - once per word
    * - ``g_queue_end[n].u_gate`` (n = 0 to 7)
      - descriptor entry ``n``: ``queue_end`` and ``queue_half``
@@ -401,13 +401,17 @@ From release 2.0 the unit's register banks are clocked through gates of their ow
    * - ``u_fetch_gate``
      - ``read_pointer``, ``fetch_last``, ``fetch_half`` and ``fetch_tag``
      - 18
-     - ``fetch``
+     - ``fetch | ~rst_n``
      - once per word read
    * - ``u_held_gate``
      - ``held_last``, ``held_half`` and ``held_tag``
      - 8
      - ``fetch_valid``
      - once per word read
+
+From release 3.0 the gates of the three pointer banks also open while ``rst_n`` is asserted, as the register unit's and the scheduler's gated banks with a reset do, so that a simulation that starts in reset with no reset edge still clears the pointers (review finding M4). The extra edges load the reset value again.
+
+A word written at one edge is committed at the next, because the decoder delivers a pair or the burst's end in every cycle of an open burst. Up to release 2.1 a ``commit_wait`` flop held back a word that saw no next item, and no input ever set it (run route-6). Release 3.0 removes it, and the RTL asserts its old set condition instead, a write pending with no commit, at every ``clk_upstream`` edge out of reset. The testbench evaluates the assertion in every run on the RTL (review finding M2).
 
 A descriptor entry's tag (6 flops) loads when its burst starts, at another edge than the entry's end fields, so it stays on ``clk_upstream`` with its enable. ``ro_data`` and ``ro_tag`` (38 flops) stay on ``clk`` with their enable, because their load condition depends on the ``ro_ready`` input, not on registers alone, and they are the link's output registers beside ``ro_valid``. ``queue_fill``, ``queue_close`` and ``queue_head`` (4 flops each) and the burst state flops are too small to gate. The buffer wrapper's read data register stays as the wrapper has it.
 
@@ -462,7 +466,7 @@ On ``clk_reg`` the unit holds the request flop, the holding flops of direction, 
 
 A CONTROL write loads ``channel_enable``, ``sched_enable`` and, from release 1.1, ``trigger_mask`` at the edge that ends the access's decode cycle, the same edge at which the line acknowledge rises. The three fields are cleared or set by the line reset like the rest of the configuration (``channel_enable`` set, the others clear), and a CONTROL read returns the trigger mask from bit 16, the scheduler enables from bit 8 and the channel enables from bit 0, with zeros between. The four ``trigger_mask`` flops are the only flops that release 1.1 adds.
 
-From release 2.1 the ``trigger_mask`` flops load ``access_data[16 +: CHANNELS]`` only when ``access_data[31:24]`` equals ``MASK_KEY`` (8'h5A), and otherwise keep their value. ``channel_enable`` and ``sched_enable`` load at every CONTROL write as before. The enable of ``u_control_gate`` is unchanged, so a CONTROL write without the key still clocks the mask flops, which then load their own value. Bits [31:24] have no flops, and a CONTROL read returns zeros there. In the 2.1 layout the condition is built from spare cells, a multiplexer in front of each mask flop's D pin and an eight-bit compare, as the Specification gives under Release 2.1.
+From release 2.1 the ``trigger_mask`` flops load ``access_data[16 +: CHANNELS]`` only when ``access_data[31:24]`` equals ``MASK_KEY`` (8'h5A), and otherwise keep their value. ``channel_enable`` and ``sched_enable`` load at every CONTROL write as before. The enable of ``u_control_gate`` is unchanged, so a CONTROL write without the key still clocks the mask flops, which then load their own value. Bits [31:24] have no flops, and a CONTROL read returns zeros there. In the 2.1 layout the condition is built from spare cells, a multiplexer in front of each mask flop's D pin and an eight-bit compare, as the Specification gives under Release 2.1. From release 3.0 the compare stands in the RTL and is synthesized with the rest of the unit.
 
 From release 2.0 the unit's configuration, status and transfer registers are clocked through ``olt_clock_gate`` instances with ``scan_en`` as test enable, each gate on the clock of its bank's domain and enabled by the bank's load condition. Every flop loads at exactly the edges at which it loaded before, and the flops behind a gate are plain flops. A gate whose bank has a reset is also enabled while that domain's reset is low, for the reason given for the scheduler's node maps.
 
@@ -537,7 +541,7 @@ The other registers stay on their free clock. ``lock_count`` (7 flops) is below 
 olt_channel and euraquilo_olt
 -----------------------------
 
-``olt_channel`` wires one channel's units and its two clock gates, and passes the status pulses up. The bank gates of release 2.0 stand inside the units. From release 1.3 it also passes ``scan_en`` to ``olt_ranging`` and ``olt_payload`` for the clock gates of their SRAM wrappers. ``euraquilo_olt`` holds the reset synchronizers, ``olt_trigger``, ``olt_scheduler``, ``olt_regs`` and ``CHANNELS`` channels, ties ``scan_out`` low and gives ``scan_en`` to every clock gate's test enable. The test mode bypass reaches only the reset synchronizers.
+``olt_channel`` wires one channel's units and its two clock gates, and passes the status pulses up. From release 3.0 the upstream gate's enable also holds ``~rst_n``, so that the payload pointer gates behind it see clock edges in reset whatever ``channel_enable`` holds. The bank gates of release 2.0 stand inside the units. From release 1.3 it also passes ``scan_en`` to ``olt_ranging`` and ``olt_payload`` for the clock gates of their SRAM wrappers. ``euraquilo_olt`` holds the reset synchronizers, ``olt_trigger``, ``olt_scheduler``, ``olt_regs`` and ``CHANNELS`` channels, ties ``scan_out`` low and gives ``scan_en`` to every clock gate's test enable. The test mode bypass reaches only the reset synchronizers. ``euraquilo_olt3`` is the three-channel top of the derivatives: it holds one ``euraquilo_olt`` with ``CHANNELS = 3`` and the ports that that count gives.
 
 Upstream pipeline
 -----------------

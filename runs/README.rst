@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, written by the sign-off command's ``--record`` option: trial-3 for release 2.0 (the row ``euraquilo_olt``), eco-8 for release 2.1 (the row ``euraquilo_olt_mask_key``), and eco-2, eco-4 and eco-6 for the ECOs of releases 1.1, 1.2 and 1.3, whose configurations stand in the release 1.3 commit. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
+Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, written by the sign-off command's ``--record`` option: merge-2 for release 3.0 (the row ``euraquilo_olt``), and eco-8 for release 2.1 (the row ``euraquilo_olt_mask_key``) and eco-2, eco-4 and eco-6 for the ECOs of releases 1.1, 1.2 and 1.3, whose configurations stand in the release 2.1 and 1.3 commits. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -319,5 +319,32 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - 0
      - +0.067 (sign-off)
      - not run (changed nets only, 0 violations)
+     - 0
+     - 0.368
+   * - `synth-3 <synth-3.rst>`_
+     - 91c229e
+     - size trial at three, four and five channels on both kits: six macros do not fit the three-channel 45% outline, the smallest 5:4 outlines that hold them start at 34% at most
+     - -0.40 (estimate, four channels)
+     -
+     -
+     -
+     -
+     - 0.236 (three channels, with scan)
+   * - `merge-1 <merge-1.rst>`_
+     - 91c229e
+     - first layout of the merged RTL to GDS, slack, clocks and electrical items of sign-off, own floorplan, gating, skew, density and pin checks
+     - +0.205 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 4,382 global route
+     - 0
+     - 0.366
+   * - `rebuild-2.1 <rebuild-2.1.rst>`_
+     - 91c229e, building 9cb6177
+     - releases 2.0 and 2.1 rebuilt by the release 2.1 commit's own make signoff and make handoff: two SIGNOFF PASS, the 2.1 abstract equal to the 3.0 one, the shut-in spares of 2.0 found
+     - +1.099 (2.0 and 2.1, sign-off)
+     - 0
+     - +0.067 (2.1, sign-off)
+     - as release-2.1
      - 0
      - 0.368

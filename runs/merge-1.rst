@@ -47,7 +47,16 @@ Against the rebuilt release 2.0 layout (the same flow on the 2.0 RTL, in the wor
    * - south band, routed
      - 52.9%
      - 52.8%
+   * - global route overflow, last report
+     - 1,128 tracks on 748 gcell edges, 0 edges short
+     - 4,382 tracks on 2,782 gcell edges, 478 edges short
+   * - congested gcells in the route's congestion report
+     - 577
+     - 1,856
+   * - detailed route violations
+     - 0
+     - 0
 
-Every item run passed. Setup lost 0.89 ns on a path that release 3.0 does not change. The ranging unit's filter sum of channel 3 runs through 11.15 ns of adder logic, and its launch clock comes through the reference gate and one more leaf buffer (4.34 ns at the flop) while the capture clock comes through the channel's ranging gate (3.81 ns one period later), so 0.52 ns of skew stands against it. The merged RTL moves the netlist and with it the placement and the clock tree, and in release 2.0 the same path was not the worst. The slack is met with the 0.37 ns uncertainty and 5% OCV on top, so the flow is kept as released, and no exception or setting was added for it. Hold at ff is 0.016 ns wider than on release 2.0.
+Every item run passed. Setup lost 0.89 ns on a path that release 3.0 does not change. The ranging unit's filter sum of channel 3 runs through 11.15 ns of adder logic, and its launch clock comes through the reference gate and one more leaf buffer (4.34 ns at the flop) while the capture clock comes through the channel's ranging gate (3.81 ns one period later), so 0.52 ns of skew stands against it. The merged RTL moves the netlist and with it the placement and the clock tree, and in release 2.0 the same path was not the worst. The slack is met with the 0.37 ns uncertainty and 5% OCV on top, so the flow is kept as released, and no exception or setting was added for it. Hold at ff is 0.016 ns wider than on release 2.0. The global route left more overflow than on release 2.0, mostly between the node-state SRAM column and the north payload SRAM (398 of the 1,856 congested gcells, against 3 on release 2.0) and in the south band under the middle node-state SRAMs. The route's repair passes brought it down to 83 and the detailed route ended with no violation, as on release 2.0, so the released flow was kept here too.
 
 Not run here: the other sign-off items, which waited for the testbench and fault changes of release 3.0.
