@@ -1449,3 +1449,5 @@ The configuration plants 19 faults, and each must make its run fail:
 A four-state start proves nothing for the payload pointers, because an unknown gate enable lets unknown edges through the gate's cell model. The four-state check's pointer case therefore starts every register of the design two-valued. It sets the fill pointers to 0x2A5 and the commit and read pointers to 0x15A, keeps the channel enables clear and holds ``rst_line_n`` low from time 0 with no edge. After 64 line clock edges every pointer must be zero. The case passes on release 3.0, and on the 2.0 RTL and on the present RTL without the reset terms no fill pointer leaves its start. The upstream gate's term alone is seen from some starts only, because a busy flag of a random start also opens that gate.
 
 The project's own checks run on the 3.0 database as on release 2.0, with the spare report's access judgement, the router's cross-check, the planted shut-in and pass-over cases and the base check against ``eco/base-3.0.txt`` added.
+
+Run merge-2 signed off release 3.0 from a clean checkout and recorded its figures: ``SIGNOFF PASS euraquilo_olt`` with 30 items passed, setup +0.205 ns at ss, hold +0.086 ns at ff, 105.86 mW on the workload (release 2.1: 105.69 mW), a static drop of 0.47% on ``VDD``, 100% of lines and branches covered, 29 of 30 and 20 of 20 mutants caught and 19 of 19 faults. The survivor 17 is the one of releases 1.2 to 2.1, argued in run eco-4. The IHP reference passed lock, design, bench and size, and the hand-off views were built and read back. ``make signoff`` now runs only the block and its IHP reference, and ``make rebuild-2.1`` and ``make lef-compare`` run once in a release run, beside it.

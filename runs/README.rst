@@ -348,3 +348,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - as release-2.1
      - 0
      - 0.368
+   * - `merge-2 <merge-2.rst>`_
+     - 3f16414
+     - SIGNOFF PASS of release 3.0 (30 passed), recorded, clean checkout; IHP reference, hand-off views; one bad-input case of the clock measurement defeated by the new chains, mended; power 105.86 mW
+     - +0.205 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 4,382 global route
+     - 0
+     - 0.366
