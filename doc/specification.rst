@@ -1451,3 +1451,5 @@ A four-state start proves nothing for the payload pointers, because an unknown g
 The project's own checks run on the 3.0 database as on release 2.0, with the spare report's access judgement, the router's cross-check, the planted shut-in and pass-over cases and the base check against ``eco/base-3.0.txt`` added.
 
 Run merge-2 signed off release 3.0 from a clean checkout and recorded its figures: ``SIGNOFF PASS euraquilo_olt`` with 30 items passed, setup +0.205 ns at ss, hold +0.086 ns at ff, 105.86 mW on the workload (release 2.1: 105.69 mW), a static drop of 0.47% on ``VDD``, 100% of lines and branches covered, 29 of 30 and 20 of 20 mutants caught and 19 of 19 faults. The survivor 17 is the one of releases 1.2 to 2.1, argued in run eco-4. The IHP reference passed lock, design, bench and size, and the hand-off views were built and read back. ``make signoff`` now runs only the block and its IHP reference, and ``make rebuild-2.1`` and ``make lef-compare`` run once in a release run, beside it.
+
+Release 3.0 is commit c525c2f. Its release run (run release-3.0), ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean checkout of that commit, gave ``SIGNOFF PASS euraquilo_olt`` with 31 items passed under the release bars, the final DEF and every figure equal to those of run merge-2, with every project check passing and the IHP reference passing lock, design, bench and size. In the same checkout ``make rebuild-2.1`` signed off releases 2.0 and 2.1 again from their commit, and ``make lef-compare`` found the 3.0 abstract equal to the rebuilt 2.1 one: the outline, 735 pins, 1,127 pin shapes and 16 obstructions.

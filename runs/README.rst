@@ -357,3 +357,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - 4,382 global route
      - 0
      - 0.366
+   * - `release-3.0 <release-3.0.rst>`_
+     - c525c2f
+     - SIGNOFF PASS of release 3.0 (31 passed) under the release bars, clean checkout, final DEF equal to merge-2's; IHP reference, every own check, hand-off views; releases 2.0 and 2.1 rebuilt and signed off from 9cb6177, the 3.0 abstract equal to the rebuilt 2.1 one; CI passed; power 105.863 mW
+     - +0.205 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - as merge-1
+     - 0
+     - 0.366

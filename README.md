@@ -2,15 +2,15 @@
 
 euraquilo-olt is the four-channel line terminal of a timing passive optical network. Each channel sends one 32-bit line word per cycle to its PHY, carrying a trigger command, slot grants and a CRC, and receives 80 oversampled samples per cycle of the nodes' 8b10b bursts, which it aligns, decodes, time-stamps against their grants and hands to a readout link. A shared scheduler grants slots round-robin, and a request/acknowledge register port reaches configuration, status and per-node state. The block runs at 80.16 MHz on sky130_fd_sc_hd with eight SRAM macros. The same RTL also synthesizes on IHP SG13G2 as a reference netlist.
 
-![Routed layout of release 3.0, run merge-2](runs/merge-2.png)
+![Routed layout of release 3.0, runs merge-2 and release-3.0](runs/merge-2.png)
 
-Routed layout of release 3.0 (run merge-2, the picture that the flow's finish stage draws): payload SRAMs of channels 1 to 3 in the east column, node-state SRAMs round the shared logic over the PLL keep-out (south-west), the four channel slices in the south band, and 57 spare clusters spread over the rows.
+Routed layout of release 3.0 (runs merge-2 and release-3.0, whose final DEF and picture are the same; the picture that the flow's finish stage draws): payload SRAMs of channels 1 to 3 in the east column, node-state SRAMs round the shared logic over the PLL keep-out (south-west), the four channel slices in the south band, and 57 spare clusters spread over the rows.
 
 ## Status
 
 Release 3.0 is the base revision for the derivatives of this block. It merges release 2.1, whose trigger mask write key lived only as a patch on the 2.0 tree, into the RTL, testbench and model, takes out the payload unit's `commit_wait` logic that no input reaches under an RTL assertion of its old set condition, and gives the payload pointer gates and each channel's upstream gate the reset term that the other gated banks have. It is laid out again by the released flow at four channels on the outline, pins and floorplan of release 2.0, with 57 fresh spare clusters, and is a drop-in replacement for release 2.1: the same function at every port and register, and the same abstract. The Specification describes it under Release 3.0, and the three-channel size under Derivatives.
 
-`make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit 3f16414, with an empty HOME, gave `SIGNOFF PASS euraquilo_olt: 30 passed` and recorded its figures (run merge-2). Its IHP reference passed lock, design, bench and size, the hand-off views were built and read back, and every project check passed but one bad-input case of the clock measurement, which the 3.0 scan chains had defeated and which was mended after it (run merge-2). `make rebuild-2.1` signed off releases 2.0 and 2.1 again from their commit, and `make lef-compare` found the 3.0 abstract equal to the rebuilt 2.1 one (run rebuild-2.1). The release run of 3.0 from a clean checkout, with `--release`, is recorded under run release-3.0 once it has run.
+The release run of 3.0, `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of the release commit c525c2f with an empty HOME, gave `SIGNOFF PASS euraquilo_olt: 31 passed` under the release bars, its figures equal to those recorded by run merge-2 (the record item, 20 of 20), its IHP reference passing lock, design, bench and size, every project check passing, and the hand-off views built from the 3.0 database and read back (run release-3.0). In the same clone `make rebuild-2.1` signed off releases 2.0 and 2.1 again from their commit, `make lef-compare` found the 3.0 abstract equal to the rebuilt 2.1 one, and CI passed on another clean clone of c525c2f (run release-3.0). The first sign-off of 3.0, run merge-2 at commit 3f16414, had failed one bad-input case of the clock measurement, which the 3.0 scan chains had defeated; it was mended before the release commit.
 
 Closed in release 3.0:
 
@@ -18,7 +18,7 @@ Closed in release 3.0:
 - The project's own rows `payload_pointer_reset` (the pointer case of the four-state check, which fails on the 2.0 RTL) and `spare_pass_over_case` (`make eco-pass-over` and its case). `signoff/pending` is empty.
 - Design review K5 and K10 of release 2.1: the spare report and the hand-off spare list find and mark spares whose pins the routed metal shuts in, checked against the router, and CI applies every planted fault patch with a dry run and no fuzz.
 - Mutant survivor 24 of releases 1.3 to 2.1 (`commit_wait`), whose logic is gone, and survivor 14, which the sign-off command now proves equivalent.
-- Releases 2.0 and 2.1 rebuilt and signed off from their commit (`make rebuild-2.1`, run rebuild-2.1), and the 3.0 abstract equal to the rebuilt 2.1 one (`make lef-compare`: outline, 735 pins, 1,127 pin shapes, 16 obstructions).
+- Releases 2.0 and 2.1 rebuilt and signed off from their commit (`make rebuild-2.1`, runs rebuild-2.1 and release-3.0), and the 3.0 abstract equal to the rebuilt 2.1 one (`make lef-compare`: outline, 735 pins, 1,127 pin shapes, 16 obstructions).
 
 Open:
 
@@ -34,31 +34,31 @@ Open:
 
 ## Targets and results
 
-Release 3.0 figures are from its recorded sign-off (run merge-2, commit 3f16414) and its first layout (run merge-1, the same final DEF); release 2.1 figures from its release run (commit 9cb6177, run release-2.1), which run rebuild-2.1 repeated. Records are in the [runs table](runs/README.rst).
+Release 3.0 figures are from its release run (run release-3.0, commit c525c2f), whose final DEF and figures equal those of its recorded sign-off (run merge-2, commit 3f16414) and its first layout (run merge-1); release 2.1 figures from its release run (commit 9cb6177, run release-2.1), which run rebuild-2.1 repeated. Records are in the [runs table](runs/README.rst).
 
 | target | specification | release 3.0 | release 2.1 | runs |
 |---|---|---|---|---|
-| line clock, setup | 80.16 MHz at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.205 ns worst slack in every mode and corner (channel 3 `reference_quarter[0]` to `filter_sum[29]`) | +1.099 ns | merge-2; release-2.1 |
-| hold | at ss and ff, 0.05 ns uncertainty | +0.086 ns worst (ff_n40C_1v95, channel 3 `pack_word[31]` to the scan input of `pack_word[14]`) | +0.067 ns (`trig_cmd[2]`) | merge-2; release-2.1 |
-| clock gates | timed at ss and ff, test enable from scan_en | 4 upstream, 192 bank and 12 SRAM port gates; bank enables +1.939 ns setup, +0.244 ns hold at worst; hold into the SRAMs at least +0.206 ns at ff | the same gates; +1.897 ns, +0.363 ns; +0.224 ns | merge-1; release-2.1 |
-| port register skew | within 300 ps of the mean on clk_line | 0.273 ns worst at ss, 0.088 ns at ff | 0.231 ns at ss, 0.054 ns at ff | merge-2; release-2.1 |
-| size | about 34,000 cells planned, 45,400 allowed | 23,314 (sky130 synthesis, synth_cells) | 23,322 (patched RTL) | merge-2; release-2.1 |
-| starting utilization | 45%, within 1 point | 44.10% with the spares, 43.18% without | the 2.0 base: 44.15% | merge-1; release-2.0 |
-| outline | fixed at freeze, 3,359,700 um2 at most | 2,048.38 x 1,640.16 um (3,359,671 um2), as in 2.1 | the same | merge-2; release-2.1 |
-| abstract | a drop-in replacement for 2.1 | equal to the rebuilt 2.1 abstract: outline, 735 pins, 1,127 pin shapes, 16 obstructions | equal to 2.0's | rebuild-2.1; release-2.1 |
-| spare cells | every logic cell within 150 um of a cluster | 57 fresh clusters, 684 cells, 6,633 um2; every logic cell within 144.6 um of a cluster; 3 spares shut in and marked | 12 spares used by the 2.1 fix; 145.2 um | merge-2; release-2.1 |
-| south band density | at most 60% after repair | 52.8% routed | 52.9% | merge-1; release-2.1 |
-| routing | met1 to met4, clean | 0 router violations, 0 DRC, 0 antenna, LVS clean; no diode | the same | merge-2; release-2.1 |
-| static IR drop | at most 3% per rail, SRAMs at 5 mA | 0.47% VDD, 0.44% VSS (estimate) | 0.46% VDD (estimate) | merge-2; release-2.1 |
-| power on the workload | 110 mW at most | 105.86 mW (estimate), 72 mW of it the SRAM allowance | 105.69 mW (estimate) | merge-2; release-2.1 |
-| payload bits per cycle | at least 16 per channel | 16.000 | 16.000 | merge-2; release-2.1 |
-| trigger latency | 5 cycles, fixed, masked or not | 5 | 5 | merge-2; release-2.1 |
-| lock cycle | at most 8 | 4 | 4 | merge-2; release-2.1 |
-| upstream latency | 16 cycles, fixed | 16 | 16 | merge-2; release-2.1 |
-| coverage | 90% of lines and branches | 100% and 100% | 99.76% and 99.66% | merge-2; release-2.1 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30 (survivor 17), 20 of 20 | 28 of 30, 20 of 20 | merge-2; release-2.1 |
-| planted faults | each caught | 19 of 19 (the 15 of 2.0 rebased where needed, the key removed, shortened and swapped, and a late commit that fires the payload assertion) | 21 of 21 | merge-2; release-2.1 |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode, spare list | built from the 3.0 database and the 3.0 IHP netlist and read back; spare list with 624 free and 3 shut-in spares | built from the 2.1 database | merge-2; release-2.1 |
+| line clock, setup | 80.16 MHz at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.205 ns worst slack in every mode and corner (channel 3 `reference_quarter[0]` to `filter_sum[29]`) | +1.099 ns | release-3.0; release-2.1 |
+| hold | at ss and ff, 0.05 ns uncertainty | +0.086 ns worst (ff_n40C_1v95, channel 3 `pack_word[31]` to the scan input of `pack_word[14]`) | +0.067 ns (`trig_cmd[2]`) | release-3.0; release-2.1 |
+| clock gates | timed at ss and ff, test enable from scan_en | 4 upstream, 192 bank and 12 SRAM port gates; bank enables +1.939 ns setup, +0.244 ns hold at worst; hold into the SRAMs at least +0.206 ns at ff | the same gates; +1.897 ns, +0.363 ns; +0.224 ns | release-3.0; release-2.1 |
+| port register skew | within 300 ps of the mean on clk_line | 0.273 ns worst at ss, 0.088 ns at ff | 0.231 ns at ss, 0.054 ns at ff | release-3.0; release-2.1 |
+| size | about 34,000 cells planned, 45,400 allowed | 23,314 (sky130 synthesis, synth_cells) | 23,322 (patched RTL) | release-3.0; release-2.1 |
+| starting utilization | 45%, within 1 point | 44.10% with the spares, 43.18% without | the 2.0 base: 44.15% | release-3.0, merge-1; release-2.0 |
+| outline | fixed at freeze, 3,359,700 um2 at most | 2,048.38 x 1,640.16 um (3,359,671 um2), as in 2.1 | the same | release-3.0; release-2.1 |
+| abstract | a drop-in replacement for 2.1 | equal to the rebuilt 2.1 abstract: outline, 735 pins, 1,127 pin shapes, 16 obstructions | equal to 2.0's | release-3.0; release-2.1 |
+| spare cells | every logic cell within 150 um of a cluster | 57 fresh clusters, 684 cells, 6,633 um2; every logic cell within 144.6 um of a cluster; 3 spares shut in and marked | 12 spares used by the 2.1 fix; 145.2 um | release-3.0; release-2.1 |
+| south band density | at most 60% after repair | 52.8% routed | 52.9% | release-3.0; release-2.1 |
+| routing | met1 to met4, clean | 0 router violations, 0 DRC, 0 antenna, LVS clean; no diode | the same | release-3.0; release-2.1 |
+| static IR drop | at most 3% per rail, SRAMs at 5 mA | 0.47% VDD, 0.44% VSS (estimate) | 0.46% VDD (estimate) | release-3.0; release-2.1 |
+| power on the workload | 110 mW at most | 105.86 mW (estimate), 72 mW of it the SRAM allowance | 105.69 mW (estimate) | release-3.0; release-2.1 |
+| payload bits per cycle | at least 16 per channel | 16.000 | 16.000 | release-3.0; release-2.1 |
+| trigger latency | 5 cycles, fixed, masked or not | 5 | 5 | release-3.0; release-2.1 |
+| lock cycle | at most 8 | 4 | 4 | release-3.0; release-2.1 |
+| upstream latency | 16 cycles, fixed | 16 | 16 | release-3.0; release-2.1 |
+| coverage | 90% of lines and branches | 100% and 100% | 99.76% and 99.66% | release-3.0; release-2.1 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30 (survivor 17), 20 of 20 | 28 of 30, 20 of 20 | release-3.0; release-2.1 |
+| planted faults | each caught | 19 of 19 (the 15 of 2.0 rebased where needed, the key removed, shortened and swapped, and a late commit that fires the payload assertion) | 21 of 21 | release-3.0; release-2.1 |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode, spare list | built from the 3.0 database and the 3.0 IHP netlist and read back; spare list with 624 free and 3 shut-in spares | built from the 2.1 database | release-3.0; release-2.1 |
 
 Three-channel derivative (run synth-3, `make size-channels`; the Specification gives the arithmetic under Derivatives):
 
@@ -81,7 +81,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the block and lock, design and bench on its IHP reference, synthesis on both kits, the layout flow through global placement with the spare clusters placed and the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan, scan and spare target checks, the four-state reset check with its pointer case and the scan shift check, each check also on its bad inputs, the dry run of every planted fault patch with its cases, and the testbench at three channels. It passed (16 steps) in 904 seconds on a clean clone of commit 225c2fc with an empty HOME, beside a sign-off run.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the block and lock, design and bench on its IHP reference, synthesis on both kits, the layout flow through global placement with the spare clusters placed and the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan, scan and spare target checks, the four-state reset check with its pointer case and the scan shift check, each check also on its bad inputs, the dry run of every planted fault patch with its cases, and the testbench at three channels. It passed (16 steps) in 410 seconds on a clean clone of the release commit c525c2f with an empty HOME, beside the release run (run release-3.0).
 
 `make signoff` rebuilds release 3.0 from a clean checkout to GDS, runs the project's own checks on its database (four-state reset with the pointer case, scan shift, floorplan and scan targets with the spares, the spare report with its shut-in spares, their planted cases and the router's cross-check, netlist comparison on both kits, port register skew, pin table, the size trial at three, four and five channels, routed region densities, the clock gating report, the enable corner sweep and its netlist replay, the base check against `eco/base-3.0.txt` with its cases, and the ECO edit stage's pass-over case), then the sign-off command on the block and lock, design, bench and size on its IHP reference, and last the hand-off views with their read-back and the worst paths of the sign-off run. A release run adds `SIGNOFF_RUN_FLAGS=--release`. Each sign-off run uses 15 cores (`SIGNOFF_JOBS`) and the flow's tools 4 threads (`TOOL_THREADS`).
 
