@@ -40,6 +40,7 @@ help:
 	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks"
 	@echo "make rebuild-2.1    releases 2.0 and 2.1 rebuilt and signed off from the release 2.1 commit, in build/rebuild-2.1"
 	@echo "make lef-compare    outline, pins and keep-out of the hand-off LEF against the rebuilt 2.1 one"
+	@echo "make check-reset-x-2.0  the four-state pointer case on the release 2.0 RTL, which must fail"
 
 # Function checks on the RTL
 function-main:

@@ -661,7 +661,7 @@ Release 3.0 merges release 2.1 into the RTL, removes the unreachable ``commit_wa
      - low
      - The fill and commit pointer gates are clocked through the channel's upstream gate, whose enable has no reset term, so in a start held in reset with no edge they see edges only once the register unit has reset the channel enable through its own gate. A four-state start lets unknown enables pass unknown edges, so a case that starts at X passes with or without the term.
      - The upstream gate also gets the reset term. The four-state check's pointer case starts two-valued with nonzero pointers, the channel enables clear and the line reset held low from time 0.
-     - the pointer case in ``make check-reset-x-rtl``, which passes on release 3.0 and fails on the 2.0 RTL and on the present RTL without the reset terms (``tests/cases/reset_x/pointers/``, in ``make check-reset-x-cases``). The upstream gate's term alone is seen from 4 of 8 starts, because a busy flag of the start also opens that gate.
+     - the pointer case in ``make check-reset-x-rtl``, which passes on release 3.0 and fails on the present RTL without the reset terms (``tests/cases/reset_x/pointers/``, in ``make check-reset-x-cases``) and on the 2.0 RTL (``make check-reset-x-2.0``, which writes the case from the release 2.0 commit's ``rtl/``; run release-3.0). The upstream gate's term alone is seen from 4 of 8 starts, because a busy flag of the start also opens that gate.
    * - M5
      - medium
      - The 2.0 route ran met1 over ``spare_27_nand2_0``'s output (run eco-7), the layout tool's pin access command still found access there, and the spare list judged use by connections alone. Release 3.0 is routed afresh by the same flow, so its spare list would offer shut-in spares as free.

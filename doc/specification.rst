@@ -1446,7 +1446,7 @@ The configuration plants 19 faults, and each must make its run fail:
 
 ``make fault-patches``, in CI, applies every patch that the configuration plants with a dry run and no fuzz, and fails on a patch that does not apply or is missing. ``make fault-patches-cases`` shows it failing on a stale hunk, a patch that the tree already holds and a missing patch.
 
-A four-state start proves nothing for the payload pointers, because an unknown gate enable lets unknown edges through the gate's cell model. The four-state check's pointer case therefore starts every register of the design two-valued. It sets the fill pointers to 0x2A5 and the commit and read pointers to 0x15A, keeps the channel enables clear and holds ``rst_line_n`` low from time 0 with no edge. After 64 line clock edges every pointer must be zero. The case passes on release 3.0, and on the 2.0 RTL and on the present RTL without the reset terms no fill pointer leaves its start. The upstream gate's term alone is seen from some starts only, because a busy flag of a random start also opens that gate.
+A four-state start proves nothing for the payload pointers, because an unknown gate enable lets unknown edges through the gate's cell model. The four-state check's pointer case therefore starts every register of the design two-valued. It sets the fill pointers to 0x2A5 and the commit and read pointers to 0x15A, keeps the channel enables clear and holds ``rst_line_n`` low from time 0 with no edge. After 64 line clock edges every pointer must be zero. The case passes on release 3.0, and on the 2.0 RTL (``make check-reset-x-2.0``) and on the present RTL without the reset terms (``make check-reset-x-cases``) no fill pointer leaves its start. The upstream gate's term alone is seen from some starts only, because a busy flag of a random start also opens that gate.
 
 The project's own checks run on the 3.0 database as on release 2.0, with the spare report's access judgement, the router's cross-check, the planted shut-in and pass-over cases and the base check against ``eco/base-3.0.txt`` added.
 

@@ -53,6 +53,22 @@ check-reset-x-cases:
 	  test $$status -eq 1 || { echo "reset_x: pointer case $$name gave exit $$status, not a failed check"; exit 1; }; \
 	done
 
+# The pointer case on the release 2.0 RTL, which lacks the pointer reset terms, must fail.
+# The case patch is written here by git from the release 2.0 commit's rtl/ against the present one,
+# so the target needs the repository's history; a patch that cannot be written or applied fails it.
+RESET_X_RELEASE_2_0 ?= 368eee9
+RESET_X_RELEASE_2_0_PATCH := $(CHECKS_BUILD)/reset_x/release_2.0_rtl.patch
+check-reset-x-2.0:
+	@mkdir -p $(CHECKS_BUILD)/reset_x
+	@git diff --no-color --no-ext-diff -R $(RESET_X_RELEASE_2_0) -- rtl > $(RESET_X_RELEASE_2_0_PATCH)
+	@test -s $(RESET_X_RELEASE_2_0_PATCH) || { echo "reset_x: rtl/ equals that of $(RESET_X_RELEASE_2_0), no 2.0 case"; exit 1; }
+	@echo "reset_x: pointer case on the RTL of commit $(RESET_X_RELEASE_2_0), $$(grep -c '^diff --git' $(RESET_X_RELEASE_2_0_PATCH)) files differ"
+	@$(RESET_X_POINTERS) --folder $(CHECKS_BUILD)/reset_x/pointers_release_2.0 --simulate '$(CHECK_SIM_TWO_STATE)' \
+	  --case $(RESET_X_RELEASE_2_0_PATCH) | grep -E '^reset_x: (case:|FAIL|cannot|ok)|^check:'; \
+	status=$${PIPESTATUS[0]}; \
+	test $$status -eq 1 || { echo "reset_x: the 2.0 RTL gave exit $$status, not a failed check"; exit 1; }; \
+	echo "reset_x: release 2.0 case PASS, the pointer case fails on the 2.0 RTL"
+
 # Scan shift check on the scan-stitched netlist of the layout
 # An ECO's layout has no stitch stage, and its final netlist stands in.
 SCAN_STAGE ?= 5_scan_stitch
@@ -153,6 +169,6 @@ pin-table-cases: pin-table-check
 	  head -4 $(CHECKS_BUILD)/pin_table/case.diff; \
 	done
 
-.PHONY: check-reset-x check-reset-x-rtl check-reset-x-sky130 check-reset-x-cases check-reset-x-layout \
+.PHONY: check-reset-x check-reset-x-rtl check-reset-x-sky130 check-reset-x-cases check-reset-x-2.0 check-reset-x-layout \
   check-scan-shift check-scan-shift-cases check-scan-ports check-scan-ports-cases check-cases \
   pin-table pin-table-check pin-table-cases

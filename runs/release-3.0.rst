@@ -233,6 +233,23 @@ Size of three channels
 
 From ``make size-channels`` in this run, equal to run synth-3: three channels synthesize to 17,294 sky130 cells with the macros and 5,382 flops, and to 21,850 IHP cells. Six macros do not pack on the 45% outline with the spares (1,776.98 x 1,422.56 um, 353 um short). The smallest 5:4 outlines on which they pack, with a south-west keep-out of a tenth of the area: 1,844.60 x 1,476.96 um by the stacking bound (start 33.99% with the spares), 1,961.90 x 1,569.44 um by the floorplan check's least sizes (23.62%), and 2,007.90 x 1,607.52 um by the four-channel floorplan's rules (20.94%). The Specification gives these figures under Derivatives.
 
+After the release run
+---------------------
+
+``make check-reset-x-2.0``, added after the release commit, writes a case patch with git from the release 2.0 commit's ``rtl/`` against the present one and runs the four-state check's pointer case on that RTL, which must fail. Run once in the main checkout:
+
+.. code-block:: text
+
+   reset_x: pointer case on the RTL of commit 368eee9, 4 files differ
+   reset_x: FAIL g_channel[0] fill_pointer 2a5, commit_pointer 000, read_pointer 000
+   reset_x: FAIL g_channel[1] fill_pointer 2a5, commit_pointer 15a, read_pointer 15a
+   reset_x: FAIL g_channel[2] fill_pointer 2a5, commit_pointer 15a, read_pointer 15a
+   reset_x: FAIL g_channel[3] fill_pointer 2a5, commit_pointer 15a, read_pointer 15a
+   check: FAIL
+   reset_x: release 2.0 case PASS, the pointer case fails on the 2.0 RTL
+
+On the 2.0 RTL no fill pointer leaves its start; channel 0's commit and read pointers reach zero from this start, because a busy flag of the two-valued start opens its upstream gate. With the present commit in place of 368eee9 the patch is empty and the target fails, as it must.
+
 Picture
 -------
 

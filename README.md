@@ -85,14 +85,14 @@ It runs the sign-off command's function checks (lock, design, bench, coverage, m
 
 `make signoff` rebuilds release 3.0 from a clean checkout to GDS, runs the project's own checks on its database (four-state reset with the pointer case, scan shift, floorplan and scan targets with the spares, the spare report with its shut-in spares, their planted cases and the router's cross-check, netlist comparison on both kits, port register skew, pin table, the size trial at three, four and five channels, routed region densities, the clock gating report, the enable corner sweep and its netlist replay, the base check against `eco/base-3.0.txt` with its cases, and the ECO edit stage's pass-over case), then the sign-off command on the block and lock, design, bench and size on its IHP reference, and last the hand-off views with their read-back and the worst paths of the sign-off run. A release run adds `SIGNOFF_RUN_FLAGS=--release`. Each sign-off run uses 15 cores (`SIGNOFF_JOBS`) and the flow's tools 4 threads (`TOOL_THREADS`).
 
-`make rebuild-2.1` checks the release 2.1 commit 9cb6177 out into a work tree under `build/rebuild-2.1/` and runs that commit's own `make signoff` and `make handoff` there, which sign off releases 2.0 and 2.1 (releases 1.0 to 1.3 follow from that tree's `make rebuild-1.3`). `make lef-compare` holds the 3.0 abstract against the rebuilt 2.1 one, and `make spare-shut-in-2.0` finds the shut-in spares of the rebuilt 2.0 layout. Other targets: `make handoff`, `make bench-channels3`, `make fault-patches`, `make size-channels`, `make spare-report`, `make eco-pass-over`, `make gating-check`, `make power-split` and `make power-banks` (the power of a sign-off run by kind, unit and register bank, `POWER_RUN`), `make enable-corner`, `make synth`, `make layout-place`, `make layout-final`, `make function`.
+`make rebuild-2.1` checks the release 2.1 commit 9cb6177 out into a work tree under `build/rebuild-2.1/` and runs that commit's own `make signoff` and `make handoff` there, which sign off releases 2.0 and 2.1 (releases 1.0 to 1.3 follow from that tree's `make rebuild-1.3`). `make lef-compare` holds the 3.0 abstract against the rebuilt 2.1 one, and `make spare-shut-in-2.0` finds the shut-in spares of the rebuilt 2.0 layout. Other targets: `make check-reset-x-2.0` (the pointer case on the release 2.0 RTL, which must fail; it needs the history up to commit 368eee9), `make handoff`, `make bench-channels3`, `make fault-patches`, `make size-channels`, `make spare-report`, `make eco-pass-over`, `make gating-check`, `make power-split` and `make power-banks` (the power of a sign-off run by kind, unit and register bank, `POWER_RUN`), `make enable-corner`, `make synth`, `make layout-place`, `make layout-final`, `make function`.
 
 Required tools:
 
 - `signoff`, the machine's sign-off command, which judges every result.
 - The synthesis, layout, simulation and equivalence tools listed in the [tools notes](tools/README.rst), which also says which tool runs each step. Everything that names them stands in `tools/`.
 - OpenROAD, Verilator and KLayout, with the sky130A and ihp-sg13g2 kits under `$PDK_ROOT`.
-- git, for `make rebuild-2.1`, which needs the history up to commit 9cb6177.
+- git, for `make rebuild-2.1` and `make check-reset-x-2.0`, which need the history up to commits 9cb6177 and 368eee9.
 
 ## Documents
 
