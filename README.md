@@ -10,7 +10,7 @@ Routed layout of release 3.0 (runs merge-2 and release-3.0, whose final DEF and 
 
 Release 3.0 is the base revision for the derivatives of this block. It merges release 2.1, whose trigger mask write key lived only as a patch on the 2.0 tree, into the RTL, testbench and model, takes out the payload unit's `commit_wait` logic that no input reaches under an RTL assertion of its old set condition, and gives the payload pointer gates and each channel's upstream gate the reset term that the other gated banks have. It is laid out again by the released flow at four channels on the outline, pins and floorplan of release 2.0, with 57 fresh spare clusters, and is a drop-in replacement for release 2.1: the same function at every port and register, and the same abstract. The Specification describes it under Release 3.0, and the three-channel size under Derivatives.
 
-The release run of 3.0, `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of the release commit c525c2f with an empty HOME, gave `SIGNOFF PASS euraquilo_olt: 31 passed` under the release bars, its figures equal to those recorded by run merge-2 (the record item, 20 of 20), its IHP reference passing lock, design, bench and size, every project check passing, and the hand-off views built from the 3.0 database and read back (run release-3.0). In the same clone `make rebuild-2.1` signed off releases 2.0 and 2.1 again from their commit, `make lef-compare` found the 3.0 abstract equal to the rebuilt 2.1 one, and CI passed on another clean clone of c525c2f (run release-3.0). The first sign-off of 3.0, run merge-2 at commit 3f16414, had failed one bad-input case of the clock measurement, which the 3.0 scan chains had defeated; it was mended before the release commit.
+The release run of 3.0, `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of the release commit c525c2f with an empty HOME, gave `SIGNOFF PASS euraquilo_olt: 31 passed` under the release bars, its figures equal to those recorded by run merge-2 (the record item, 20 of 20), its IHP reference passing lock, design, bench and size, every project check passing, and the hand-off views built from the 3.0 database and read back (run release-3.0). In the same clone `make rebuild-2.1` signed off releases 2.0 and 2.1 again from their commit, `make lef-compare` found the 3.0 abstract equal to the rebuilt 2.1 one, and CI passed on another clean clone of c525c2f (run release-3.0). The first sign-off of 3.0, run merge-2 at commit 3f16414, had failed one bad-input case of the clock measurement, which the 3.0 scan chains had defeated; it was mended before the release commit. The commits after c525c2f add the release record and `make check-reset-x-2.0`, which runs the pointer case on the 2.0 RTL and sees it fail, and change nothing that `make signoff` or `make ci` runs.
 
 Closed in release 3.0:
 
