@@ -20,7 +20,7 @@ The IHP reference run is limited to lock, design, bench and size (``--only``), w
 
 An earlier start of the same two runs, on a machine that was then shut down, ended before it finished and gave no figures; both were started again from a fresh clone.
 
-CI, ``.ci/run`` on another clean clone of c525c2f with an empty HOME and no locked limits beside it, passed its 16 steps in 410 seconds, beside the two runs above.
+CI, ``.ci/run`` on another clean clone of c525c2f with an empty HOME and no locked limits beside it, passed its 16 steps in 410 seconds, beside the two runs above. After the record and ``make check-reset-x-2.0`` were committed, CI passed its 16 steps again on a clean clone of commit 9345d6b, in 395 seconds.
 
 Sign-off of 3.0
 ---------------
