@@ -16,7 +16,7 @@ The two ran side by side in the same clone, with ``TOOL_THREADS=4`` (the default
    SIGNOFF PARTIAL euraquilo_olt_ihp (not signed off): 4 passed; not run: coverage, mutants, ...
    handoff: build/handoff/MANIFEST.txt names 13 views, commit c525c2f, run release-3.0
 
-The IHP reference run is limited to lock, design, bench and size (``--only``), which all passed with 29,148 cells. The record item held the run's figures against the row of run merge-2 in ``runs/signoff.csv`` and passed (20 of 20 figures). The flow's final DEF is byte for byte that of runs merge-1 and merge-2 (sha256 7b9a5117...), and so is the layout picture that the finish stage draws (``merge-2.png``), so every layout figure below equals that of run merge-2.
+The IHP reference run is limited to lock, design, bench and size (``--only``), which all passed with 29,148 cells. The record item held the run's figures against the row of run merge-2 in ``runs/signoff.csv`` and passed (20 of 20 figures). The flow's final DEF is byte for byte that of runs merge-1 and merge-2 (sha256 7b9a5117...), and so is the layout picture that the finish stage draws (``release-3.0.png``, equal to ``merge-2.png``), so every layout figure below equals that of run merge-2.
 
 An earlier start of the same two runs, on a machine that was then shut down, ended before it finished and gave no figures; both were started again from a fresh clone.
 
@@ -253,7 +253,7 @@ On the 2.0 RTL no fill pointer leaves its start; channel 0's commit and read poi
 Picture
 -------
 
-The release run's finish stage drew a picture byte for byte equal to ``merge-2.png``, the picture of the same final DEF:
+The picture that the release run's finish stage drew, byte for byte equal to ``merge-2.png``, the picture of the same final DEF:
 
-.. image:: merge-2.png
-   :alt: Routed layout of release 3.0, runs merge-2 and release-3.0
+.. image:: release-3.0.png
+   :alt: Routed layout of release 3.0, run release-3.0
