@@ -112,7 +112,7 @@ The line reset is released through a two-stage synchronizer. If ``rst_line_n`` r
 Resets
 ------
 
-``rst_line_n`` resets the whole line domain: framers, aligners, ranging units, buffers, the scheduler, and every configuration and status register. While it is low, ``phy_tx_word`` is the idle pattern (all zeros), ``ro_valid`` is low, ``ro_ready`` is ignored and register requests are held without an acknowledge. A request made during a line reset is carried out, and acknowledged, after the line reset ends. An access that the line domain finished just before the reset may still be acknowledged: ``reg_ack`` can rise at one of the first two ``clk_reg`` edges after ``rst_line_n`` falls, because the acknowledge crosses through a two-stage synchronizer, and it is low again by the fourth. A register write acknowledged so is undone by the reset, while a node state write has already landed in the RAM, which the reset leaves alone. If the reset takes away an acknowledge before the register side has seen it, the held request is carried out again after the reset, which repeats a write harmlessly. Node state RAM contents are not reset. Everything in the buffers is lost.
+``rst_line_n`` resets the whole line domain: framers, aligners, ranging units, buffers, the scheduler, and every configuration and status register. While it is low, ``phy_tx_word`` is the idle pattern (all zeros), ``ro_valid`` is low, ``ro_ready`` is ignored and register requests are held without an acknowledge. A request made during a line reset is carried out, and acknowledged, after the line reset ends. An access that the line domain finished just before the reset may still be acknowledged: ``reg_ack`` can rise at one of the first two ``clk_reg`` edges after ``rst_line_n`` falls, because the acknowledge crosses through a two-stage synchronizer, and it is low again by the fourth. A register write acknowledged so is undone by the reset, while a node state write has already landed in the RAM, which the reset leaves alone. If the reset takes away an acknowledge before the register side has seen it, the held request is carried out again after the reset, which repeats a write harmlessly. Node state RAM contents are not reset. A line reset during a node state update can leave some of the update's words written and the rest unchanged. Everything in the buffers is lost.
 
 ``rst_reg_n`` resets only the register port's ``clk_reg`` flops. While it is low, ``reg_ack`` is low and ``reg_req`` is ignored. The line domain keeps running. A transfer in flight when ``rst_reg_n`` falls is never acknowledged. It is either completed by the line domain (a write takes effect) or dropped, and a register holds the old or the new value, never a mix. The request is loaded into a ``clk_reg`` flop at its load edge and crosses into the line domain through a two-stage synchronizer on ``clk_line``. The load edge is the first ``clk_reg`` edge that samples ``reg_req`` high, if that edge comes three or more ``clk_reg`` edges after the one at which ``reg_ack`` fell and the request is not the first after ``rst_reg_n`` rises. The transfer is then dropped if ``rst_reg_n`` falls 2 ns or more before the first ``clk_line`` edge after the load edge, and completed if it falls after the second, and between those two points either outcome can stand. The 2 ns allow for the time the request flop takes to clear. A request raised sooner after ``reg_ack`` fell, or the first after ``rst_reg_n`` rises, is loaded once the port has seen the line side idle, at an edge that you cannot see at the ports (within the bounds on ``reg_ack`` under Register port, Handshake). Such a transfer is dropped if ``rst_reg_n`` falls 2 ns or more before the first ``clk_line`` edge after the first ``clk_reg`` edge that samples its request, and either outcome can stand after that. The block loads address, direction and write data into ``clk_reg`` flops without reset at the edge that takes each request, and the line domain captures them from there. Such an access, a node state write waiting for an open update included, therefore completes with its own address and data even when you change them as the reset begins. After ``rst_reg_n`` rises, a request raised in the first ``clk_reg`` cycle is accepted once the line side has finished any access that was open, and completes normally. The old access never acknowledges the new request.
 
@@ -163,7 +163,7 @@ Grants and slots
 
 Grants for a channel are sent only while that channel's scheduler enable is set and at least one node is registered for it (or a ranging request is pending). The scheduler picks the next node round-robin: the lowest registered node number above the node of the last data grant on that channel, wrapping from 63 to 0. After reset the search starts at node 0. A pending ranging request takes the next grant instead, as a ranging grant, and does not move the round-robin position. The scheduler chooses each grant's node ahead of its slot, so one grant chosen before a change of the scheduler enable, the node map or the ranging request may still be sent as chosen.
 
-A grant is sent in the first word, at or after the end of the previous grant's slot (the previous grant's line time plus its slot length), that lies in words 1 to 30 and finds fewer than 17 grants outstanding on the channel. The outstanding grants are counted when that word is built, at edge ``g + 3``, so a burst detected at ``g`` already counts. While the record has a place, the first grant after the scheduler enable is set goes out within 40 cycles, and with slots of 32 cycles or more consecutive grants follow each other by exactly the slot length unless a grant would fall on word 0 or 31, in which case it moves to the next word 1. When the record has no place, the grant waits as described under Time stamp and node state.
+A grant is sent in the first word, at or after the end of the previous grant's slot (the previous grant's line time plus its slot length), that lies in words 1 to 30 and finds fewer than 17 grants outstanding on the channel. The outstanding grants are counted when that word is built, at edge ``g + 3``, so a burst detected at ``g`` already counts. While the record has a place, the first grant after the scheduler enable is set goes out within 40 cycles. The same bound holds from the write that gives a channel with its scheduler enabled its first registered node, or a ranging request, once the channel's last slot has ended. With slots of 32 cycles or more, consecutive grants follow each other by exactly the slot length unless a grant would fall on word 0 or 31, in which case it moves to the next word 1. When the record has no place, the grant waits as described under Time stamp and node state.
 
 The grant's line time ``g`` is the line time of the trigger in its word. The node's burst is expected with its delimiter at line time ``E = g + RTT``, where RTT is the equalized round trip from the RTT register, read when the grant is sent.
 
@@ -197,7 +197,7 @@ A burst is sent as:
 Burst detection and lock
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-After reset, and after its channel is enabled again, the aligner waits for one cycle of all-zero samples. It then takes the first cycle that holds a 1 sample as preamble cycle 1 and counts the cycles that follow as 2, 3 and so on. A cycle of all-zero samples always ends the burst as the aligner sees it.
+After reset, and after its channel is enabled again, the aligner waits for one cycle of all-zero samples. It then takes the first cycle that holds a 1 sample as preamble cycle 1 and counts the cycles that follow as 2, 3 and so on. A cycle of all-zero samples always ends the burst as the aligner sees it. Whatever ends a burst's decoding (its end pair, a failed lock or a missed delimiter), the aligner takes the next preamble cycle 1 only after a cycle of all-zero samples.
 
 The aligner counts, for each cycle, the transitions at each of four positions ``q``. A transition at sample ``s`` is a sample that differs from the one before it (for ``s = 0``, from sample 79 of the previous cycle), and its position is ``q = s mod 4``. From preamble cycle 2 on it adds these counts per position. Preamble cycle ``k`` is the lock cycle if it is the first of cycles 3 to 8 after which the largest sum reaches LOCK_COUNT. The sampling phase is then ``p = (q + 2) mod 4`` for the position ``q`` with the largest sum, the lowest ``q`` on a tie. If no cycle up to 8 reaches LOCK_COUNT, or a zero cycle comes first, the burst fails to lock: LOCK_FAILS counts it and the aligner waits for the next burst.
 
@@ -206,7 +206,7 @@ With a clean preamble every full cycle holds 20 transitions, so the default LOCK
 Delimiter, payload and end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Bit ``b`` of a cycle is sample ``4b + p``. From the lock cycle on, the aligner forms a 40-bit window from the previous cycle's 20 bits (window bits 0 to 19) and the current cycle's 20 bits (window bits 20 to 39). The delimiter is found in the cycle that holds its last bit, at the window position ``j`` (1 to 20) where window bits ``j`` to ``j + 19`` match it. The first window searched is the one whose previous half is the lock cycle. If no delimiter is found up to the window of preamble cycle 16, or a zero cycle comes first, DELIM_MISSES counts the burst and the aligner waits for the next burst.
+Bit ``b`` of a cycle is sample ``4b + p``. From the lock cycle on, the aligner forms a 40-bit window from the previous cycle's 20 bits (window bits 0 to 19) and the current cycle's 20 bits (window bits 20 to 39). The delimiter is found in the cycle that holds its last bit, at the window position ``j`` (1 to 20) where window bits ``j`` to ``j + 19`` match it. The first window searched is the one whose previous half is the lock cycle. If no delimiter ends in a cycle up to preamble cycle 16, or a zero cycle comes first, DELIM_MISSES counts the burst and the aligner waits for the next burst.
 
 Each later cycle yields one symbol pair, window bits ``j`` to ``j + 9`` and ``j + 10`` to ``j + 19``. The pair whose first symbol is K29.7 ends the burst, as does a zero cycle. Every other symbol is payload. An invalid code, or a code that is valid only for the other running disparity, counts in CODE_ERRORS. An invalid code is delivered as byte 0x00. Running disparity follows each symbol's own disparity (positive after more ones, negative after more zeros, unchanged when balanced), whether or not the symbol was valid. Control symbols are delivered as their byte value (K28.5 as 0xBC) and counted as code errors, K29.7 included when it stands second in a pair. If the end pair's last bits fall in a cycle of all-zero samples, that zero cycle ends the burst at the same point.
 
@@ -215,7 +215,7 @@ Time stamp and node state
 
 The ranging unit stamps each delimiter in quarter UI (samples). A delimiter found in the cycle sampled at line time ``t`` at position ``j`` with phase ``p`` has the arrival time ``A = 80 * (t - 1) + 4 * j + p``, which is the sampling instant of its first bit. The arrival error against the grant is ``e = A - 80 * E``, where the cycle difference ``t - 1 - E`` is taken modulo 2^12 as a signed 12-bit number and ``e`` is a signed 32-bit number. Errors of 2,048 cycles or more therefore alias, which no equalized round trip of up to 1,023 cycles comes near.
 
-Each channel keeps a record of up to 17 outstanding grants (node, kind and ``E``). A grant whose ``E + 16`` lies before the current line time is dropped and counted in MISSED_GRANTS. When the aligner detects a burst (preamble cycle 1), the oldest outstanding grant is taken for it. If there is none, UNSOLICITED counts the burst, and the burst is neither stamped nor delivered. The record runs while the channel is disabled, so grants whose bursts are ignored then are dropped in the same way.
+Each channel keeps a record of up to 17 outstanding grants (node, kind and ``E``). A grant whose ``E + 16`` lies before the current line time is dropped and counted in MISSED_GRANTS. When the aligner detects a burst (preamble cycle 1), the oldest outstanding grant is taken for it. A grant sent at line time ``g`` can be taken by a burst whose first cycle is sampled at ``g + 2`` or later. If there is none, UNSOLICITED counts the burst, and the burst is neither stamped nor delivered. The record runs while the channel is disabled, so grants whose bursts are ignored then are dropped in the same way.
 
 A grant whose burst never comes therefore affects no other burst, as long as the next granted burst is detected after that grant's ``E + 16``. With slots of 32 cycles or more, RTT unchanged and preambles of up to 12 cycles, a burst whose arrival error ``e`` is -238 or more (just under 3 cycles early) is detected after ``E + 16`` of the grant before it. Lowering RTT while grants are outstanding can bring a grant's ``E`` closer to the one before than the slot length, and a burst can then take the wrong grant, so write RTT only with no grant outstanding (for example with the scheduler enables clear).
 
@@ -242,7 +242,7 @@ The grant's node state is read when the burst is detected, and written back with
      - SLOT
      - unchanged
 
-DRIFT is in sixteenths of a quarter UI per burst. Arithmetic is 32-bit two's complement and ``>>>`` is an arithmetic shift. A ranging grant writes OFFSET = ``e``, DRIFT = 0 and COUNT = 1. A burst that fails to lock or misses its delimiter writes nothing.
+DRIFT is in sixteenths of a quarter UI per burst. Arithmetic is 32-bit two's complement and ``>>>`` is an arithmetic shift. A ranging grant writes OFFSET = ``e``, PHASE = ``{16'd1, 9'b0, j[4:0], p[1:0]}`` and DRIFT = 0. A burst that fails to lock or misses its delimiter writes nothing.
 
 Readout link
 ~~~~~~~~~~~~
@@ -251,12 +251,12 @@ Each channel stores the payload of each burst in a 512-word buffer and sends it 
 
 A word transfers at a rising edge where ``ro_valid`` and ``ro_ready`` are both high. While ``ro_valid`` is low, ``ro_data``, ``ro_tag``, ``ro_last`` and ``ro_half`` carry no meaning. Once ``ro_valid`` is high, it stays high and ``ro_data``, ``ro_tag``, ``ro_last`` and ``ro_half`` stay stable until the word transfers. A word is offered once the next word of its burst has been decoded or the burst has ended.
 
-With the buffer empty and ``ro_ready`` high, the first word of a burst whose delimiter ends in the cycle sampled at edge ``c`` is seen with ``ro_valid`` high at edge ``c + 16``. This upstream latency is the same for every burst, channel and kit. The buffer holds up to 512 words and up to 8 bursts, and the link's read stage holds up to two more words. A word takes its place in the buffer when its first pair arrives and frees it when the read stage fetches it, and a place freed at an edge serves pairs from the next cycle on. A burst takes one of the 8 burst places from its first pair until its last word is fetched. With ``ro_ready`` held low, a channel therefore cuts a burst once 512 to 514 of its words are held, depending on how many the read stage has taken. The PHY cannot be stalled, and the scheduler grants without regard to buffer space, so the buffer fills only while the readout holds ``ro_ready`` low. When the buffer is full, the rest of the arriving burst is dropped, the burst ends at its last stored word, which carries ``ro_last`` (and ``ro_half`` if that word holds one pair), and OVERFLOWS counts it. A burst whose first word finds the buffer full, or that finds 8 bursts already held, is dropped whole and also counted. Stored words are never overwritten, and two bursts are never joined. Because words are stored whole, a cut burst ends on a word of two pairs, with ``ro_half`` low. The cut can lose only the burst's last, lone pair.
+With the buffer empty and ``ro_ready`` high, the first word of a burst whose delimiter ends in the cycle sampled at edge ``c`` is seen with ``ro_valid`` high at edge ``c + 16``. This upstream latency is the same for every burst, channel and kit. The buffer holds up to 512 words and up to 8 bursts, and the link's read stage holds up to two more words. The link offers at most one word every two cycles, so after a stall a backlog drains only while fewer words arrive. A word takes its place in the buffer when its first pair arrives and frees it when the read stage fetches it, and a place freed at an edge serves pairs from the next cycle on. A burst takes one of the 8 burst places from its first pair until its last word is fetched. With ``ro_ready`` held low, a channel therefore cuts a burst once 512 to 514 of its words are held, depending on how many the read stage has taken. The PHY cannot be stalled, and the scheduler grants without regard to buffer space, so the buffer fills only while the readout holds ``ro_ready`` low. When the buffer is full, the rest of the arriving burst is dropped, the burst ends at its last stored word, which carries ``ro_last`` (and ``ro_half`` if that word holds one pair), and OVERFLOWS counts it. A burst whose first word finds the buffer full, or that finds 8 bursts already held, is dropped whole and also counted. Stored words are never overwritten, and two bursts are never joined. Because words are stored whole, a cut burst ends on a word of two pairs, with ``ro_half`` low. The cut can lose only the burst's last, lone pair.
 
 Channel enable
 ~~~~~~~~~~~~~~
 
-Clearing a channel's enable takes effect at the next burst boundary: a burst that the aligner has already detected is delivered whole, and no later burst is detected. Its upstream clock then stops. When the enable is set again, the aligner restarts by waiting for a cycle of zeros, so a burst already under way is ignored. From release 1.2 this holds however the writes are timed, so you can change a channel's enable at any time. The enable that a CONTROL write loads at edge ``X`` (see Downstream, Trigger mask changes) applies to the cycle of samples taken at ``X``. After the channel is enabled again, a burst whose first cycle is sampled at ``X`` or later is detected, once the aligner has seen a cycle of zeros since the burst before it, and a burst whose first cycle was sampled before ``X`` is ignored. The readout link, the ranging unit's grant record and the downstream path keep running while a channel is disabled.
+Clearing a channel's enable takes effect at the next burst boundary: a burst that the aligner has already detected is delivered whole, and no later burst is detected. Its upstream clock then stops. When the enable is set again, the aligner restarts by waiting for a cycle of zeros, so a burst already under way is ignored. From release 1.2 this holds however the writes are timed, so you can change a channel's enable at any time. The enable that a CONTROL write loads at edge ``X`` (see Downstream, Trigger mask changes) applies to the cycle of samples taken at ``X``. When it sets the enable after a disable has taken effect, the aligner counts zero cycles from the one sampled at ``X + 1``, so a burst whose first cycle is sampled at ``X + 2`` or later is detected once such a zero cycle has come since the burst before it, and a burst whose first cycle was sampled at ``X + 1`` or before is ignored. The readout link, the ranging unit's grant record and the downstream path keep running while a channel is disabled.
 
 Releases 1.0 and 1.1 break the rule on re-enable in one case (design review E9). If the enable was set during a burst, so that the aligner still waits for its cycle of zeros, and a write that clears the enable takes effect exactly at the edge that samples the first zero cycle after a burst, the aligner keeps that zero cycle while its clock is stopped. When the enable is set again during a later burst, that burst is detected, and it is delivered whole or counted in DELIM_MISSES or LOCK_FAILS. On releases 1.0 and 1.1, change a channel's enable only while no burst arrives on it to avoid this. Clear the channel's scheduler enable, wait for the RTT plus the longest slot length in line cycles, change the channel enable, then set the scheduler enable again. Release 1.2 needs no such sequence.
 
@@ -307,7 +307,7 @@ Addresses are word addresses. ``ch`` is a channel number below C.
      - RANGE
      - RW
      - 0
-     - [5:0] node, [10:8] channel, [16] pending (read only); a write requests one ranging grant and replaces any pending request
+     - [5:0] node, [10:8] channel (a value of C or more is never granted and stays pending until the next RANGE write), [16] pending (read only); a write requests one ranging grant and replaces any pending request
    * - 0x005
      - STATUS_CLEAR
      - WO
@@ -367,7 +367,7 @@ Addresses are word addresses. ``ch`` is a channel number below C.
      - node state
      - RW
      - not reset
-     - OFFSET, PHASE, DRIFT, SLOT (words 0 to 3)
+     - OFFSET, PHASE, DRIFT, SLOT (words 0 to 3). SLOT[7:0] is the slot length, and bits 31 to 8 are stored and not used.
 
 Counters are 12 bits wide in bits 11 to 0 and stop at 0xFFF. A count and its clear meeting in one cycle leave the counter at 0. Bits outside a register's fields ignore writes and read as 0, and you should write them as 0.
 
