@@ -29,6 +29,7 @@ module euraquilo_olt #(
 );
 
   logic                    line_reset_n;
+  logic                    node_ram_reset_n;
   logic                    reg_reset_n;
 
   logic [16*CHANNELS-1:0]  fan_cmd;
@@ -77,17 +78,19 @@ module euraquilo_olt #(
 
   // Reset synchronizers
   olt_reset_sync u_line_reset (
-    .clk       (clk_line),
-    .rst_n_in  (rst_line_n),
-    .test_mode (test_mode),
-    .rst_n_out (line_reset_n)
+    .clk            (clk_line),
+    .rst_n_in       (rst_line_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (line_reset_n),
+    .rst_n_edge_out (node_ram_reset_n)
   );
 
   olt_reset_sync u_reg_reset (
-    .clk       (clk_reg),
-    .rst_n_in  (rst_reg_n),
-    .test_mode (test_mode),
-    .rst_n_out (reg_reset_n)
+    .clk            (clk_reg),
+    .rst_n_in       (rst_reg_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (reg_reset_n),
+    .rst_n_edge_out ()
   );
 
   // Trigger input and fan-out
@@ -108,6 +111,7 @@ module euraquilo_olt #(
   ) u_scheduler (
     .clk           (clk_line),
     .rst_n         (line_reset_n),
+    .rst_ram_n     (node_ram_reset_n),
     .scan_en       (scan_en),
     .sched_enable  (sched_enable),
     .map_write     (map_write),
@@ -138,6 +142,7 @@ module euraquilo_olt #(
     .rst_reg_n      (reg_reset_n),
     .clk_line       (clk_line),
     .rst_line_n     (line_reset_n),
+    .rst_ram_n      (node_ram_reset_n),
     .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
@@ -181,6 +186,7 @@ module euraquilo_olt #(
     olt_channel u_channel (
       .clk            (clk_line),
       .rst_n          (line_reset_n),
+      .rst_ram_n      (node_ram_reset_n),
       .scan_en        (scan_en),
       .channel_enable (channel_enable[ch]),
       .rtt            (rtt),

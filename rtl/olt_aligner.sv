@@ -6,6 +6,8 @@ module olt_aligner (
   input  logic        enable,
   input  logic [79:0] samples,
   input  logic [6:0]  lock_count,
+  input  logic        tag_valid,
+  input  logic [5:0]  tag_node,
   output logic        busy,
   output logic        detect,
   output logic        lock_valid,
@@ -15,6 +17,8 @@ module olt_aligner (
   output logic        delim_miss,
   output logic [4:0]  delim_position,
   output logic [1:0]  delim_phase,
+  output logic        delim_tag_valid,
+  output logic [5:0]  delim_tag_node,
   output logic        pair_valid,
   output logic        pair_first,
   output logic [19:0] pair,
@@ -88,15 +92,21 @@ module olt_aligner (
   logic        held_in_burst;
   logic        held_last;
   logic        held_lock;
+  logic        held_tag_valid;
+  logic [5:0]  held_tag_node;
   logic [19:0] current_bits;
   logic        current_in_burst;
   logic        current_last;
   logic        current_lock;
+  logic        current_tag_valid;
+  logic [5:0]  current_tag_node;
   logic [19:0] window_high;
   logic [19:0] window_low;
   logic        window_in_burst;
   logic        window_last;
   logic        window_lock;
+  logic        window_tag_valid;
+  logic [5:0]  window_tag_node;
   logic [39:0] window;
   logic [19:0] pair_select;
   logic [20:1] delimiter_match;
@@ -271,27 +281,43 @@ module olt_aligner (
     window_low <= window_high;
   end
 
+  // Carry the grant of each burst with its bits
+  // The ranging unit shows the grant taken at a detection one edge after it, in step with the
+  // burst's first cycle in the decided stage. A later detection then cannot replace the grant
+  // of a burst that is still in the pipeline.
+  always_ff @(posedge clk) begin
+    held_tag_node <= tag_node;
+    current_tag_node <= held_tag_node;
+    window_tag_node <= current_tag_node;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_in_burst <= 1'b0;
       held_last <= 1'b0;
       held_lock <= 1'b0;
+      held_tag_valid <= 1'b0;
       current_in_burst <= 1'b0;
       current_last <= 1'b0;
       current_lock <= 1'b0;
+      current_tag_valid <= 1'b0;
       window_in_burst <= 1'b0;
       window_last <= 1'b0;
       window_lock <= 1'b0;
+      window_tag_valid <= 1'b0;
     end else begin
       held_in_burst <= decided_in_burst;
       held_last <= decided_last;
       held_lock <= lock_ok;
+      held_tag_valid <= tag_valid;
       current_in_burst <= held_in_burst;
       current_last <= held_last;
       current_lock <= held_lock;
+      current_tag_valid <= held_tag_valid;
       window_in_burst <= current_in_burst;
       window_last <= current_last;
       window_lock <= current_lock;
+      window_tag_valid <= current_tag_valid;
     end
   end
 
@@ -327,6 +353,8 @@ module olt_aligner (
       delim_miss <= 1'b0;
       delim_position <= 5'd0;
       delim_phase <= 2'd0;
+      delim_tag_valid <= 1'b0;
+      delim_tag_node <= 6'd0;
       pair_valid <= 1'b0;
       pair_first <= 1'b0;
       burst_end <= 1'b0;
@@ -348,6 +376,8 @@ module olt_aligner (
       if (found) begin
         delim_position <= match_position;
         delim_phase <= phase;
+        delim_tag_valid <= window_tag_valid;
+        delim_tag_node <= window_tag_node;
       end
       pair_valid <= delivering && window_in_burst;
       pair_first <= delivering && window_in_burst && delim_found;

@@ -3,6 +3,7 @@
 module olt_channel (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_ram_n,
   input  logic        scan_en,
   input  logic        channel_enable,
   input  logic [9:0]  rtt,
@@ -73,6 +74,8 @@ module olt_channel (
   logic [15:0] push_time;
   logic        tag_valid;
   logic [5:0]  tag_node;
+  logic        delim_tag_valid;
+  logic [5:0]  delim_tag_node;
 
   // Gate the upstream path
   // The gate also opens while rst_n is asserted, so that the payload pointer gates behind it see
@@ -101,6 +104,8 @@ module olt_channel (
     .enable         (channel_enable),
     .samples        (phy_rx_samples),
     .lock_count     (lock_count),
+    .tag_valid      (tag_valid),
+    .tag_node       (tag_node),
     .busy           (aligner_busy),
     .detect         (detect),
     .lock_valid     (lock_valid),
@@ -110,6 +115,8 @@ module olt_channel (
     .delim_miss     (delim_miss),
     .delim_position (delim_position),
     .delim_phase    (delim_phase),
+    .delim_tag_valid (delim_tag_valid),
+    .delim_tag_node  (delim_tag_node),
     .pair_valid     (pair_valid),
     .pair_first     (pair_first),
     .pair           (pair),
@@ -142,6 +149,7 @@ module olt_channel (
     .clk            (clk),
     .clk_arith      (clk_arith),
     .rst_n          (rst_n),
+    .rst_ram_n      (rst_ram_n),
     .scan_en        (scan_en),
     .arith_enable   (arith_enable),
     .rtt            (rtt),
@@ -181,8 +189,8 @@ module olt_channel (
     .in_first     (decoded_first),
     .in_data      (decoded_data),
     .in_end       (decoded_end),
-    .tag_valid    (tag_valid),
-    .tag_node     (tag_node),
+    .tag_valid    (delim_tag_valid),
+    .tag_node     (delim_tag_node),
     .overflow     (overflow),
     .ro_data      (ro_data),
     .ro_tag       (ro_tag),

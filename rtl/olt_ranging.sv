@@ -4,6 +4,7 @@ module olt_ranging (
   input  logic        clk,
   input  logic        clk_arith,
   input  logic        rst_n,
+  input  logic        rst_ram_n,
   input  logic        scan_en,
   output logic        arith_enable,
   input  logic [9:0]  rtt,
@@ -245,8 +246,13 @@ module olt_ranging (
   assign write_start = own_outcome && delim_found && update_open && !writing;
   assign close_update = write_step[3] || (!writing && ((own_outcome && !delim_found) || (detect_age == AGE_LIMIT)));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Step the update on the RAM's own reset
+  // These flops drive the RAM's select, write and address, and the arithmetic clock, so they
+  // take the reset that asserts at an edge. For its two edges of delay a started write-back
+  // goes on with results that are already held, and nothing new starts, because detections
+  // and outcomes are in reset.
+  always_ff @(posedge clk or negedge rst_ram_n) begin
+    if (!rst_ram_n) begin
       update_open <= 1'b0;
       read_step <= 6'd0;
       write_step <= 4'd0;

@@ -7,6 +7,7 @@ module olt_regs #(
   input  logic                    rst_reg_n,
   input  logic                    clk_line,
   input  logic                    rst_line_n,
+  input  logic                    rst_ram_n,
   input  logic                    scan_en,
   input  logic                    reg_req,
   input  logic                    reg_write,
@@ -49,6 +50,8 @@ module olt_regs #(
   localparam logic [31:0] IDENTITY = 32'h4F4C_5400 + 32'(CHANNELS);
   // A CONTROL write loads the trigger mask only with this key in bits [31:24]
   localparam logic [7:0]  MASK_KEY = 8'h5A;
+  // Line cycles after a line reset before the line side starts an access
+  localparam logic [4:0]  RESET_WAIT = 5'd31;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -59,6 +62,7 @@ module olt_regs #(
   } access_state_t;
 
   logic          request;
+  logic          line_request;
   logic          request_load;
   logic          held_write;
   logic [11:0]   held_address;
@@ -69,6 +73,7 @@ module olt_regs #(
   logic          request_sync;
   logic          line_ack;
   logic          withdrawn;
+  logic [4:0]    start_wait;
   access_state_t state;
   logic          access_start;
   logic          access_done;
@@ -115,6 +120,18 @@ module olt_regs #(
       request <= 1'b0;
     end else begin
       request <= request_load | (reg_req & request);
+    end
+  end
+
+  // Withdraw the request from the line side once acknowledged
+  // Only this side knows that the acknowledge has been taken. A line reset clears the line
+  // side's record of the access, so a request still shown after reg_ack would be carried out
+  // a second time.
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      line_request <= 1'b0;
+    end else begin
+      line_request <= request_load | (reg_req & line_request & ~acknowledge_sync);
     end
   end
 
@@ -187,25 +204,39 @@ module olt_regs #(
   ) u_request_sync (
     .clk   (clk_line),
     .rst_n (rst_line_n),
-    .d     (request),
+    .d     (line_request),
     .q     (request_sync)
   );
 
+  // Hold off accesses after a line reset
+  // An acknowledge that was crossing when the reset fell can still reach reg_ack up to three
+  // clk_reg edges later, and the register side withdraws that request only then. The wait
+  // covers those edges for a clk_reg of 10 MHz or more, and the request synchronizer, so an
+  // access that was acknowledged never starts again.
+  always_ff @(posedge clk_line or negedge rst_line_n) begin
+    if (!rst_line_n) begin
+      start_wait <= RESET_WAIT;
+    end else if (start_wait != 5'd0) begin
+      start_wait <= start_wait - 5'd1;
+    end
+  end
+
   // Start a new access once the last acknowledge has dropped
-  assign access_start = (state == IDLE) & ~line_ack & request_sync;
+  assign access_start = (state == IDLE) & ~line_ack & request_sync & (start_wait == 5'd0);
 
   // Capture address, direction and write data
   // The held flops change only when a request is loaded, and that needs the synchronized
   // acknowledge low, so they are stable whenever the synchronized request starts an access.
+  // Address and direction drive the node state RAM, so they take the reset that asserts at an edge.
   olt_clock_gate u_access_gate (
     .clk         (clk_line),
-    .enable      (access_start | ~rst_line_n),
+    .enable      (access_start | ~rst_ram_n),
     .test_enable (scan_en),
     .gclk        (access_clk)
   );
 
-  always_ff @(posedge access_clk or negedge rst_line_n) begin
-    if (!rst_line_n) begin
+  always_ff @(posedge access_clk or negedge rst_ram_n) begin
+    if (!rst_ram_n) begin
       access_write <= 1'b0;
       access_address <= '0;
     end else begin
@@ -293,8 +324,10 @@ module olt_regs #(
   end
 
   // Request the node state port
-  always_ff @(posedge clk_line or negedge rst_line_n) begin
-    if (!rst_line_n) begin
+  // The request drives the RAM's select, so it takes the reset that asserts at an edge. An
+  // access granted in the two edges before that reset lands, as the line reset allows.
+  always_ff @(posedge clk_line or negedge rst_ram_n) begin
+    if (!rst_ram_n) begin
       node_req <= '0;
     end else if ((state == DECODE) & node_access) begin
       node_req <= CHANNELS'(1) << node_channel;

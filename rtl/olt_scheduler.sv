@@ -5,6 +5,7 @@ module olt_scheduler #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    rst_ram_n,
   input  logic                    scan_en,
   input  logic [CHANNELS-1:0]     sched_enable,
   input  logic                    map_write,
@@ -72,6 +73,9 @@ module olt_scheduler #(
   logic [CHANNELS-1:0]     channel_busy;
 
   logic                    range_valid;
+  logic                    range_chosen;
+  logic [CHANNELS-1:0]     range_target_select;
+  logic                    range_sent;
   logic [2:0]              range_target_channel;
   logic [5:0]              range_target_node;
   logic                    range_clk;
@@ -130,15 +134,30 @@ module olt_scheduler #(
     end
   end
 
-  // Hold one ranging request
-  // A new request replaces the pending one, also in the cycle that picks it.
+  // Hold one ranging request until its grant is sent
+  // A new request replaces the pending one, also in the cycle that picks it, and a grant
+  // chosen for the old one no longer clears it. A chosen grant that the mailbox drops while
+  // the scheduler enable is clear leaves the request pending, and it is chosen again.
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      range_target_select[channel] = 32'(range_target_channel) == channel;
+    end
+  end
+
+  assign range_sent = range_chosen && (|(grant_taken & grant_kind & range_target_select));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       range_valid <= 1'b0;
+      range_chosen <= 1'b0;
     end else if (range_request) begin
       range_valid <= 1'b1;
-    end else if (serve_go && range_hit) begin
+      range_chosen <= 1'b0;
+    end else if (range_sent) begin
       range_valid <= 1'b0;
+      range_chosen <= 1'b0;
+    end else if (serve_go && range_hit) begin
+      range_chosen <= 1'b1;
     end
   end
 
@@ -264,19 +283,25 @@ module olt_scheduler #(
     assign picked = pick_valid && (32'(pick_channel) == channel);
     assign slot_word = slot_rdata[32*channel +: 8];
 
+    // Request the node state port
+    // The request drives the RAM's select, so it takes the reset that asserts at an edge.
+    always_ff @(posedge clk or negedge rst_ram_n) begin
+      if (!rst_ram_n) begin
+        slot_req[channel] <= 1'b0;
+      end else if (picked) begin
+        slot_req[channel] <= 1'b1;
+      end else if (slot_gnt[channel]) begin
+        slot_req[channel] <= 1'b0;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_req[channel] <= 1'b0;
         read_wait[channel] <= 1'b0;
         data_wait[channel] <= 1'b0;
         mailbox_valid[channel] <= 1'b0;
         round_robin_start[channel] <= 6'd0;
       end else begin
-        if (picked) begin
-          slot_req[channel] <= 1'b1;
-        end else if (slot_gnt[channel]) begin
-          slot_req[channel] <= 1'b0;
-        end
         read_wait[channel] <= slot_req[channel] && slot_gnt[channel];
         data_wait[channel] <= read_wait[channel];
         // Drop the mailbox while the channel is disabled, so no grant goes out

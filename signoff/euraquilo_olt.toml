@@ -1,4 +1,4 @@
-# euraquilo-olt release 3.0 on sky130_fd_sc_hd: sign-off configuration
+# euraquilo-olt release 3.1 on sky130_fd_sc_hd: sign-off configuration
 include = ["signoff/euraquilo_olt.limits.toml", "signoff/euraquilo_olt.power.toml"]
 design = "designs/euraquilo_olt.json"
 patience = 3
@@ -42,7 +42,7 @@ workload = "test=workload"
 # Register port crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.line_ack"]
+from = ["u_regs.line_request", "u_regs.line_ack"]
 reason = "the request flop crosses into clk_line and the line acknowledge back into clk_reg, each through a two-stage synchronizer"
 
 [[crossing]]
@@ -163,3 +163,20 @@ fails = "bench:run/test=trigger_mask"
 [[fault]]
 patch = "tests/cases/bench_faults/commit_late.patch"
 fails = "bench:run/test=workload"
+
+# Faults of the register port after a line reset, the ranging request and the burst tag
+[[fault]]
+patch = "tests/cases/bench_faults/ack_kept.patch"
+fails = "bench:run/test=reg_line_reset"
+
+[[fault]]
+patch = "tests/cases/bench_faults/wait_removed.patch"
+fails = "bench:run/test=reg_line_reset"
+
+[[fault]]
+patch = "tests/cases/bench_faults/range_cleared_at_pick.patch"
+fails = "bench:run/test=range_enable"
+
+[[fault]]
+patch = "tests/cases/bench_faults/tag_at_start.patch"
+fails = "bench:run/test=burst_tag"
