@@ -13,10 +13,11 @@ file mkdir $build_dir
 set_thread_count $thread_count
 
 # Read the libraries of the given corners, with the SRAM views copied for the flow
-# The SRAM Liberty puts a 0.04 ns transition limit on address and mask pins that no
-# cell meets, which stops slew repair. The copy drops that limit, so those pins are held
-# to the design's limit in the constraints. The SRAMs have a typical view only, which
-# serves every corner.
+# The SRAM Liberty puts a 0.04 ns transition limit, the top of its tables, on address and
+# mask pins. No cell drives a pin that fast, so slew repair would stop there. The copy gives
+# those pins the view's default_max_transition (0.5 ns) instead, which the timer would
+# otherwise apply to outputs only. The SRAMs have a typical view only, which serves every
+# corner.
 proc read_libraries {{corners slow}} {
     global cell_libs kit_dir macro_lib_names build_dir dont_use_cells
     define_corners {*}$corners
@@ -27,7 +28,16 @@ proc read_libraries {{corners slow}} {
         set source [open $kit_dir/sky130_sram_macros/lib/$name]
         set text [read $source]
         close $source
-        regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text "" text
+
+        # Raise the address and mask pin limits to the view's default
+        if {![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text -> default_limit]} {
+            error "no default_max_transition in $name"
+        }
+        set raised [regsub -all {(\n\s*max_transition\s*:\s*)0\.04(\s*;)} $text "\\1$default_limit\\2" text]
+        if {$raised == 0} {
+            error "no 0.04 ns transition limit in $name"
+        }
+        puts "$name: $raised pin limits of 0.04 ns raised to $default_limit ns"
         set target [open $copy.part w]
         puts -nonewline $target $text
         close $target
@@ -75,6 +85,12 @@ proc read_constraints {} {
     read_sdc $project_dir/constraints/func.sdc
     unset_case_analysis [get_ports $scan_enable_port]
     unset_case_analysis [get_ports test_mode]
+
+    # Time no path from test_mode itself
+    # It is held in every constrained mode, at 0 in the functional one and at 1 in shift, so its
+    # own paths into the reset trees and gate enables are false, and repair would chase them.
+    # The bypass from the reset pins stays timed.
+    set_false_path -from [get_ports test_mode]
 
     # Wire values for estimates
     source $platform_dir/setRC.tcl

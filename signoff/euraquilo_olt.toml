@@ -19,14 +19,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The flow's run-time copies of the SRAM LEFs carry antenna gate areas on their inputs
+# The flow's run-time copies of the SRAM views
+# The LEFs carry antenna gate areas on their inputs. The Liberty views hold the address and
+# mask pins to the views' own default_max_transition of 0.5 ns in place of 0.04 ns, the top
+# of their tables, which no sky130_fd_sc_hd cell drives into the pin at ss.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$layout/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "$layout/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$layout/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "$layout/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 
 # Scan flops, chains and their ports are stitched at layout
 [[inserted]]
@@ -71,17 +76,6 @@ from = ["rst_reg_n"]
 to = ["u_reg_reset.u_sync.first_stage", "u_reg_reset.u_sync.second_stage"]
 modes = ["func"]
 reason = "the register reset asserts asynchronously and is released through its two-stage synchronizer"
-
-# SRAM pins whose typical-only view sets a limit that no cell meets
-[[timing.macro_pin]]
-name = [
-  "g_channel*.u_channel.u_ranging.u_node_ram.u_macro/addr0*",
-  "g_channel*.u_channel.u_ranging.u_node_ram.u_macro/wmask0*",
-  "g_channel*.u_channel.u_payload.u_buffer.u_macro/addr0*",
-  "g_channel*.u_channel.u_payload.u_buffer.u_macro/addr1*",
-  "g_channel*.u_channel.u_payload.u_buffer.u_macro/wmask0*",
-]
-reason = "the SRAM views set a 0.04 ns transition limit on address and mask pins, below what any sky130_fd_sc_hd cell can drive into the pin alone at ss, so these pins are held to the constraints' transition limit instead"
 
 # Faults that the testbench's checks of the review cases must catch
 [[fault]]
