@@ -41,6 +41,7 @@ help:
 	@echo "make rebuild-2.1    releases 2.0 and 2.1 rebuilt and signed off from the release 2.1 commit, in build/rebuild-2.1"
 	@echo "make lef-compare    outline, pins and keep-out of the hand-off LEF against the rebuilt 2.1 one"
 	@echo "make check-reset-x-2.0  the four-state pointer case on the release 2.0 RTL, which must fail"
+	@echo "make check-reset-ram    the line reset reaches the node state RAM only at clock edges, on both kits' netlists"
 
 # Function checks on the RTL
 function-main:
@@ -83,7 +84,7 @@ early: early-main early-reference
 # Checks of every landing
 CI_STEPS := \
   function-main function-reference \
-  synth layout-global equiv-placed early \
+  synth check-reset-ram check-reset-ram-cases layout-global equiv-placed early \
   layout-check layout-check-cases \
   spare-report spare-report-cases \
   check-reset-x check-scan-shift check-cases \
@@ -102,7 +103,7 @@ ci:
 # The own checks run first, then the sign-off command, then the hand-off and what reads the
 # sign-off run. A release run adds SIGNOFF_RUN_FLAGS=--release.
 SIGNOFF_CHECKS := \
-  check-reset-x check-reset-x-layout check-scan-shift check-cases \
+  check-reset-x check-reset-x-layout check-scan-shift check-cases check-reset-ram check-reset-ram-cases \
   layout-check layout-check-cases \
   spare-report-final spare-report-cases spare-shut-in-cases spare-access-router \
   compare-netlists compare-netlists-cases measure-clocks measure-clocks-cases pin-table-check pin-table-cases \

@@ -172,3 +172,52 @@ pin-table-cases: pin-table-check
 .PHONY: check-reset-x check-reset-x-rtl check-reset-x-sky130 check-reset-x-cases check-reset-x-2.0 check-reset-x-layout \
   check-scan-shift check-scan-shift-cases check-scan-ports check-scan-ports-cases check-cases \
   pin-table pin-table-check pin-table-cases
+
+# Line reset into the node state RAM
+# The check times the reset's assertion from rst_line_n through every asynchronous clear of a
+# synthesized netlist, and fails on each node state macro pin or port clock gate enable that it
+# reaches. It exits with 1 on a reached pin and with 2 when it cannot run.
+RESET_RAM_KITS := sky130 ihp
+RESET_RAM_BUILD := $(CHECKS_BUILD)/reset_ram
+RESET_RAM_CASES := $(wildcard tests/cases/reset_ram/*.patch)
+reset_ram = RESET_RAM_NETLIST=$(1) RESET_RAM_LIBERTY='$(SYNTH_LIBERTY_$(2))' RESET_RAM_TOP=$(SYNTH_TOP) \
+  $(LAYOUT_RUN) scripts/check_reset_ram.tcl > $(3) 2>&1; \
+  status=$$?; grep -E '^(reset_ram:|FAIL |note:|check:)' $(3)
+
+$(addprefix check-reset-ram-,$(RESET_RAM_KITS)): check-reset-ram-%: $(SYNTH_BUILD)/%/$(SYNTH_TOP).v scripts/check_reset_ram.tcl
+	@mkdir -p $(RESET_RAM_BUILD)
+	@echo "reset_ram: $* synthesized netlist"
+	@$(call reset_ram,$<,$*,$(RESET_RAM_BUILD)/$*.log); \
+	  test $$status -eq 0 && grep -q '^check: PASS' $(RESET_RAM_BUILD)/$*.log
+
+# Check every kit, also after a failed one
+check-reset-ram:
+	@failed=0; \
+	for kit in $(RESET_RAM_KITS); do \
+	  $(MAKE) --no-print-directory check-reset-ram-$$kit || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Show the check failing on each bad input
+# Each case patches a copy of the RTL, which is synthesized for sky130 by the same rules in a
+# folder of its own. A patch must apply exactly, and only exit 1, a failed check, counts.
+check-reset-ram-cases: scripts/check_reset_ram.tcl
+	@test -n "$(RESET_RAM_CASES)" || { echo "reset_ram: no cases in tests/cases/reset_ram"; exit 1; }
+	@for case in $(RESET_RAM_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  folder=$(RESET_RAM_BUILD)/case_$$name; \
+	  echo "reset_ram: case $$name"; \
+	  rm -rf $$folder/rtl; \
+	  mkdir -p $$folder; \
+	  cp -r rtl $$folder/; \
+	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $$folder < $$case > $$folder/patch.log \
+	    || { cat $$folder/patch.log; echo "reset_ram: case $$name does not apply"; exit 1; }; \
+	  sed -i "s#^rtl/#$$folder/rtl/#" $$folder/rtl/common.f $$folder/rtl/kit/*.f; \
+	  $(MAKE) --no-print-directory SYNTH_RTL_ROOT=$$folder/rtl SYNTH_BUILD=$$folder/synth $$folder/synth/sky130/check.txt \
+	    || { echo "reset_ram: case $$name did not synthesize"; exit 1; }; \
+	  $(call reset_ram,$$folder/synth/sky130/$(SYNTH_TOP).v,sky130,$$folder/check.log); \
+	  test $$status -eq 1 && grep -q '^check: FAIL' $$folder/check.log \
+	    || { echo "reset_ram: case $$name gave exit $$status, not a failed check"; exit 1; }; \
+	done
+
+.PHONY: check-reset-ram $(addprefix check-reset-ram-,$(RESET_RAM_KITS)) check-reset-ram-cases
