@@ -161,16 +161,16 @@ fails = "bench:run/test=workload"
 # Faults of the register port after a line reset, the ranging request and the burst tag
 [[fault]]
 patch = "tests/cases/bench_faults/ack_kept.patch"
-fails = "bench:run/test=reg_line_reset"
+fails = "bench:run/test=line_reset"
 
 [[fault]]
 patch = "tests/cases/bench_faults/wait_removed.patch"
-fails = "bench:run/test=reg_line_reset"
+fails = "bench:run/test=line_reset"
 
 [[fault]]
 patch = "tests/cases/bench_faults/range_cleared_at_pick.patch"
-fails = "bench:run/test=range_enable"
+fails = "bench:run/test=ranging"
 
 [[fault]]
 patch = "tests/cases/bench_faults/tag_at_start.patch"
-fails = "bench:run/test=burst_tag"
+fails = "bench:run/test=errors"

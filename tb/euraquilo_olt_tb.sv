@@ -156,6 +156,7 @@ module euraquilo_olt_tb;
   int stimulus_errors;
   real line_period;
   int watchdog_cycles;
+  localparam int RUN_CYCLES = 30000;
 
   // line time
   int edge_count;
@@ -173,6 +174,9 @@ module euraquilo_olt_tb;
   bit line_pulse;
   bit ack_seen_high;
   bit reg_reset_acted;
+  int line_fall_reg_edge;
+  int ack_rise_edge;
+  int request_low_edges;
 
   // trigger and line words
   logic [15:0] trigger_history [TRIGGER_HISTORY];
@@ -306,6 +310,16 @@ module euraquilo_olt_tb;
   int range_transition_node;
   int range_transition_channel;
 
+  // earlier ranging request whose grant was chosen before a RANGE write replaced it
+  bit range_previous;
+  int range_previous_node;
+  int range_previous_channel;
+
+  // grants as sent
+  int last_grant_node [CHANNELS];
+  bit last_grant_ranging [CHANNELS];
+  int ranging_grants [CHANNELS][NODES];
+
   // readout checker
   readout_burst expected_bursts [CHANNEL_PLACES][$];
   int word_index [CHANNELS];
@@ -337,6 +351,7 @@ module euraquilo_olt_tb;
   bit master_start;
   bit master_write;
   bit master_at_once;
+  int master_hold;
   logic [11:0] master_address;
   logic [31:0] master_data;
   logic [31:0] master_read;
@@ -418,6 +433,10 @@ module euraquilo_olt_tb;
     line_pulse = 1'b0;
     ack_seen_high = 1'b0;
     reg_reset_acted = 1'b0;
+    line_fall_reg_edge = 0;
+    ack_rise_edge = 0;
+    request_low_edges = 0;
+    master_hold = 0;
     lag_samples = 0;
     words_checked = 0;
     for (int lag = 0; lag <= 10; lag++) lag_mismatches[lag] = 0;
@@ -495,18 +514,11 @@ module euraquilo_olt_tb;
       cut_words[ch] = 0;
       cut_size[ch] = 0;
       dropped_bursts[ch] = 0;
+      last_grant_node[ch] = -1;
+      last_grant_ranging[ch] = 1'b0;
       for (int node = 0; node < NODES; node++) begin
-        node_mode[ch][node] = NODE_SILENT;
-        node_error[ch][node] = 0;
-        node_step_low[ch][node] = 0;
-        node_step_high[ch][node] = 0;
-        node_spread[ch][node] = 0;
-        node_preamble[ch][node] = 12;
-        node_pairs[ch][node] = 14;
-        node_jitter[ch][node] = 0;
-        node_skew[ch][node] = 0;
-        node_fault[ch][node] = FAULT_NONE;
-        node_zero_end[ch][node] = 1'b0;
+        ranging_grants[ch][node] = 0;
+        default_play(ch, node);
         node_grants[ch][node] = 0;
         node_open[ch][node] = 1'b0;
         node_detect_time[ch][node] = LONG_AGO;
@@ -536,6 +548,21 @@ module euraquilo_olt_tb;
     model_restart();
   endfunction
 
+  // Play a node as a fresh run does, silent and with the usual burst shape
+  function automatic void default_play(int ch, int node);
+    node_mode[ch][node] = NODE_SILENT;
+    node_error[ch][node] = 0;
+    node_step_low[ch][node] = 0;
+    node_step_high[ch][node] = 0;
+    node_spread[ch][node] = 0;
+    node_preamble[ch][node] = 12;
+    node_pairs[ch][node] = 14;
+    node_jitter[ch][node] = 0;
+    node_skew[ch][node] = 0;
+    node_fault[ch][node] = FAULT_NONE;
+    node_zero_end[ch][node] = 1'b0;
+  endfunction
+
   // Return the model to the state that a line reset leaves; node state survives.
   function automatic void model_restart();
     config_event_t kept[$];
@@ -561,6 +588,9 @@ module euraquilo_olt_tb;
     range_served = 1'b0;
     range_transition_node = 0;
     range_transition_channel = 0;
+    range_previous = 1'b0;
+    range_previous_node = 0;
+    range_previous_channel = 0;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       model_map[ch] = '0;
       for (int index = 0; index < 8; index++) status_count[ch][index] = 0;
@@ -647,7 +677,10 @@ module euraquilo_olt_tb;
 
   always @(negedge clk_reg) register_cycle();
 
-  always @(negedge rst_line_n) line_reset_fall = $realtime;
+  always @(negedge rst_line_n) begin
+    line_reset_fall = $realtime;
+    line_fall_reg_edge = reg_edge;
+  end
 
   // Pulse rst_line_n from 1 ns to 3 ns after a falling clk_line edge, so that no rising edge meets it.
   always @(negedge clk_line) begin
@@ -670,6 +703,8 @@ module euraquilo_olt_tb;
   always @(posedge clk_reg) begin
     reg_edge++;
     reg_rise_time = $realtime;
+    if (reg_req === 1'b1) request_low_edges = 0;
+    else request_low_edges++;
     if (!rst_reg_n) begin
       wait_state = WAIT_IDLE;
     end else if (wait_state == WAIT_IDLE && reg_req === 1'b1) begin
@@ -705,12 +740,23 @@ module euraquilo_olt_tb;
 
   always @(negedge reg_ack) ack_fall_edge = reg_edge;
 
-  // Close the mask window of a CONTROL write where reg_ack rises; the line edges before it may have loaded it.
+  // Close the mask window of a CONTROL write where reg_ack rises; the line edges before it may have loaded it. A
+  // write acknowledged by a line reset's first two clk_reg edges is undone, and so is its mask.
   always @(posedge reg_ack) begin
     ack_rises++;
-    if (control_open && masks != null) masks.acknowledge(edge_count);
+    ack_rise_edge = reg_edge;
+    if (control_open && masks != null) begin
+      if (acknowledge_stale()) void'(masks.cancel());
+      else masks.acknowledge(edge_count);
+    end
     control_open = 1'b0;
   end
+
+  // Say whether reg_ack rose at one of the first two clk_reg edges after a line reset fell on the request taken
+  // before it. Only an access that the line side finished before the reset is acknowledged there.
+  function automatic bit acknowledge_stale();
+    return line_reset_fall > take_time && ack_rise_edge > line_fall_reg_edge && ack_rise_edge <= line_fall_reg_edge + 2;
+  endfunction
 
   // line cycle: observe outputs, drive inputs, step the model
 
@@ -958,6 +1004,8 @@ module euraquilo_olt_tb;
     int expected_slot;
     bit allowed;
     bit node_ok;
+    bit coming_ok;
+    bit previous_ok;
     int candidate;
     if (control === 16'h0000) begin
       check_idle(ch, tau);
@@ -971,8 +1019,11 @@ module euraquilo_olt_tb;
     node = int'(control[13:8]);
     slot = int'(control[7:0]);
     last_grant_time[ch] = tau;
+    last_grant_node[ch] = node;
+    last_grant_ranging[ch] = ranging;
     grants_seen[ch]++;
     node_grants[ch][node]++;
+    if (ranging) ranging_grants[ch][node]++;
 
     // spacing and record
     if (grant_previous[ch] && grant_deadline[ch] < 0 && transition_open[ch] == 0 &&
@@ -995,13 +1046,17 @@ module euraquilo_olt_tb;
     if (!allowed) fail($sformatf("channel %0d grant while its scheduler is disabled", ch));
 
     // node
+    // The grant chosen for a request that a later RANGE write replaced may still go out, and leaves the later
+    // request pending.
     if (ranging) begin
-      node_ok = (range_pending && range_channel == ch && range_node == node) ||
-                (range_transition && range_transition_channel == ch && range_transition_node == node);
-      if (!node_ok) fail($sformatf("channel %0d ranging grant for node %0d with no such request", ch, node));
-      if (range_pending && range_channel == ch) range_pending = 1'b0;
-      else if (range_transition && range_transition_channel == ch) range_served = 1'b1;
-      range_grants_left[ch] = 0;
+      node_ok = range_pending && range_channel == ch && range_node == node;
+      coming_ok = range_transition && range_transition_channel == ch && range_transition_node == node;
+      previous_ok = range_previous && range_previous_channel == ch && range_previous_node == node;
+      if (!node_ok && !coming_ok && !previous_ok)
+        fail($sformatf("channel %0d ranging grant for node %0d with no such request", ch, node));
+      if (node_ok) range_pending = 1'b0;
+      else if (coming_ok) range_served = 1'b1;
+      if (node_ok || coming_ok) range_grants_left[ch] = 0;
     end else begin
       candidate = next_data_node(model_map[ch], round_robin[ch]);
       node_ok = candidate == node;
@@ -1017,6 +1072,7 @@ module euraquilo_olt_tb;
           fail($sformatf("channel %0d pending ranging request not taken by the next grant", ch));
       end
     end
+    if (range_previous && range_previous_channel == ch) range_previous = 1'b0;
     mailbox_left[ch] = 0;
     grant_deadline[ch] = -1;
 
@@ -1626,6 +1682,22 @@ module euraquilo_olt_tb;
     endcase
   endfunction
 
+  // Forget a configuration write that a line reset undid after the line side had acknowledged it.
+  function automatic void register_undone(logic [11:0] address);
+    int kind;
+    int ch;
+    int index;
+    kind = register_kind(address, ch, index);
+    if (kind == KIND_NODE) return;
+    if (kind == KIND_CHANNEL && index != NODE_MAP_LO && index != NODE_MAP_HI) return;
+    if (!(kind inside {KIND_CONTROL, KIND_RTT, KIND_LOCK_COUNT, KIND_RANGE, KIND_STATUS_CLEAR, KIND_CHANNEL})) return;
+    for (int entry = config_events.size() - 1; entry >= 0; entry--) begin
+      if (config_events[entry].apply_time != NEVER) continue;
+      config_events.delete(entry);
+      break;
+    end
+  endfunction
+
   function automatic void apply_config(int tau);
     config_event_t entry;
     while (config_events.size() > 0 && config_events[0].apply_time <= tau) begin
@@ -1697,6 +1769,12 @@ module euraquilo_olt_tb;
       end
       KIND_RANGE: begin
         range_transition = 1'b0;
+        range_previous = 1'b0;
+        if (range_pending && !range_served && range_channel < CHANNELS && model_sched_enable[range_channel]) begin
+          range_previous = 1'b1;
+          range_previous_node = range_node;
+          range_previous_channel = range_channel;
+        end
         range_node = int'(entry.data[5:0]);
         range_channel = int'(entry.data[10:8]);
         if (range_served) begin
@@ -1712,6 +1790,9 @@ module euraquilo_olt_tb;
             range_pending = 1'b1;
             range_grants_left[range_channel] = 2;
           end
+        end else begin
+          // A channel above the build's is never granted, and its request stays pending.
+          range_pending = 1'b1;
         end
       end
       KIND_STATUS_CLEAR: begin
@@ -1891,8 +1972,11 @@ module euraquilo_olt_tb;
     if (access_state == 0 && rst_reg_n && reg_reset_acted && reg_ack !== 1'b0) fail("reg_ack without a request");
     if (!rst_line_n && reg_edges_in_line_reset >= 3 && reg_ack === 1'b1 && !ack_seen_high)
       fail($sformatf("reg_ack rose %0d clk_reg edges into a line reset", reg_edges_in_line_reset));
-    if (!rst_line_n && reg_edges_in_line_reset >= 4 && reg_ack !== 1'b0)
-      fail($sformatf("reg_ack still high %0d clk_reg edges into a line reset", reg_edges_in_line_reset));
+    if (!rst_line_n && reg_edges_in_line_reset >= 4 && request_low_edges >= 2 && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack still high %0d clk_reg edges into a line reset, %0d after reg_req fell",
+                     reg_edges_in_line_reset, request_low_edges));
+    if (ack_seen_high && rst_reg_n && reg_ack !== 1'b1 && reg_req === 1'b1 && access_state == 1)
+      fail("reg_ack fell while reg_req was still high");
     ack_seen_high = reg_ack === 1'b1;
     check_wait_bound();
   endfunction
@@ -2069,7 +2153,11 @@ module euraquilo_olt_tb;
       ack_realtime = $realtime;
       master_read = reg_rdata;
       access_cycles = waited;
-      if (master_write) register_acknowledged(master_address, master_data, ack_time);
+      if (master_write && acknowledge_stale()) register_undone(master_address);
+      else if (master_write) register_acknowledged(master_address, master_data, ack_time);
+
+      // keep the request up as long as the run asks
+      repeat (master_hold) @(negedge clk_reg);
       reg_req = 1'b0;
       access_state = 2;
       waited = 0;
@@ -2299,7 +2387,8 @@ module euraquilo_olt_tb;
 
   // final checks of every run
 
-  task automatic end_run();
+  // Settle the node state checks and hold every expected burst to a word read
+  task automatic settle_run();
     wait_reads();
     for (int ch = 0; ch < CHANNELS; ch++) begin
       if (expected_bursts[ch].size() > 0 && !overflow_mode[ch])
@@ -2309,6 +2398,10 @@ module euraquilo_olt_tb;
         dropped_bursts[ch]++;
       end
     end
+  endtask
+
+  task automatic end_run();
+    settle_run();
     $display("line cycles %0d, words checked %0d, node updates %0d, node reads %0d", now, words_checked,
              updates_checked, reads_checked);
     $display("jittered bursts %0d, skewed preambles %0d, arrival errors matched to the stimulus %0d", jittered_bursts,
@@ -2319,6 +2412,33 @@ module euraquilo_olt_tb;
     $display("register accesses timed %0d, longest wait %0d clk_reg cycles", waits_checked, wait_worst);
     $display("FIGURE cycles %0d", edge_count);
     finish_run();
+  endtask
+
+  // Close a run's own phases as its end would, then give the phases that follow the state of a fresh start.
+  // The line reset clears the configuration, the scheduler and the model, and the bench's own settings go back
+  // to their defaults. Each phase group gets the watchdog budget of a whole run.
+  task automatic hand_over(string label);
+    $display("%s: own phases done, draining traffic and settling checks", label);
+    drain();
+    settle_run();
+
+    // reset the line side
+    assert_line_reset();
+    wait_line(12);
+    release_line_reset();
+
+    // restore the bench settings
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      ready_mode[ch] = READY_HIGH;
+      overflow_mode[ch] = 1'b0;
+      irregular_from[ch].delete();
+      irregular_to[ch].delete();
+      for (int node = 0; node < NODES; node++) default_play(ch, node);
+    end
+    watchdog_cycles = edge_count + RUN_CYCLES;
+    wait_line(6);
+    check_config();
+    $display("%s: line reset done at cycle %0d, configuration at reset values", label, edge_count);
   endtask
 
   // runs
@@ -2509,6 +2629,8 @@ module euraquilo_olt_tb;
     if (cut_before == 0 || cut_after == 0) stimulus_error("the line reset steps do not straddle the handshake");
     check_config();
     check_node(LAST, 41);
+    hand_over("line_reset");
+    register_port_across_line_reset();
     end_run();
   endtask
 
@@ -3188,6 +3310,8 @@ module euraquilo_olt_tb;
     check_all_status();
     expect_register(REG_STATUS_CLEAR, '0, "STATUS_CLEAR");
     for (int ch = 0; ch < CHANNELS; ch++) check_nodes(ch, nodes[ch]);
+    hand_over("errors");
+    burst_tags();
     end_run();
   endtask
 
@@ -3876,6 +4000,8 @@ module euraquilo_olt_tb;
     check_nodes(spare, 64'h30_0000);
     check_config();
     lose_outcomes();
+    hand_over("ranging");
+    ranging_with_scheduler_enable();
     end_run();
   endtask
 
@@ -4386,6 +4512,571 @@ module euraquilo_olt_tb;
     end_run();
   endtask
 
+  // register port across a line reset
+
+  // Give the delay from now to the first instant at or after the given one that lies 0.2 ns or more from every
+  // rising clock edge, so that no reset edge shares a time step with a clock edge.
+  function automatic real clear_delay(real delay);
+    real moment;
+    real last;
+    real line_phase;
+    real reg_phase;
+    moment = $realtime + delay;
+    last = line_edge_time[(line_edges - 1) % LINE_EDGES_KEPT];
+    repeat (16) begin
+      line_phase = moment - last - line_period * $floor((moment - last) / line_period);
+      reg_phase = moment - reg_rise_time - REG_PERIOD * $floor((moment - reg_rise_time) / REG_PERIOD);
+      if (line_phase >= 0.2 && line_period - line_phase >= 0.2 && reg_phase >= 0.2 && REG_PERIOD - reg_phase >= 0.2)
+        break;
+      moment += 0.4;
+    end
+    return moment - $realtime;
+  endfunction
+
+  // Pulse rst_line_n low from now for about the given time and follow it in the model. A reset that rises before
+  // clk_line edge e ends at line time 0 on edge e + 2, and a pulse that meets no edge resets the line side too.
+  task automatic pulse_line_reset(real length);
+    rst_line_n = 1'b0;
+    if (line_active) begin
+      line_active = 1'b0;
+      reset_cycles = 0;
+      line_reset_started();
+    end
+    #(clear_delay(length));
+    rst_line_n = 1'b1;
+    line_reset_rise = $realtime;
+    line_zero = edge_after($realtime) + 2;
+    line_active = 1'b1;
+    model_restart();
+  endtask
+
+  task automatic wait_line_time(int line_time);
+    while (!(line_active && now >= line_time)) @(negedge clk_line);
+  endtask
+
+  // Write a register, keep reg_req high for the given clk_reg edges after reg_ack is seen, and pulse rst_line_n
+  // from the given delay after reg_ack is seen, before the next clk_reg edge.
+  task automatic write_before_line_reset(logic [11:0] address, logic [31:0] value, int hold, real delay, real length);
+    logic [31:0] unused;
+    master_hold = hold;
+    fork
+      register_access(1'b1, address, value, unused);
+      begin
+        do @(negedge clk_reg); while (reg_ack !== 1'b1);
+        #(clear_delay(delay));
+        pulse_line_reset(length);
+      end
+    join
+    master_hold = 0;
+    wait_line_time(1);
+  endtask
+
+  // Case A of the acknowledge window: one register written and acknowledged just before a line reset.
+  task automatic acknowledged_before_reset(string name, logic [11:0] address, logic [31:0] value, logic [31:0] reset_value,
+                                           int hold, real delay, real length);
+    write_before_line_reset(address, value, hold, delay, length);
+    expect_register(address, reset_value, $sformatf("%s written with %h, acknowledged before a %0.1f ns line reset, reg_req held %0d clk_reg edges after reg_ack",
+                                                    name, value, length, hold));
+  endtask
+
+  // Pulse rst_line_n while a LOCK_COUNT write's acknowledge crosses to the register side, the given time after
+  // the clk_reg edge that takes the request. Return the clk_reg edge of the reset that reg_ack rose at, 0 when
+  // reg_ack rose before the pulse.
+  task automatic write_cut_by_pulse(real offset, real length, output int ack_edge);
+    logic [31:0] unused;
+    bit pulsed;
+    pulsed = 1'b0;
+    fork
+      register_access(1'b1, REG_LOCK_COUNT, 32'h0000_0056, unused);
+      begin
+        @(posedge reg_req);
+        @(posedge clk_reg);
+        #(clear_delay(offset));
+        if (reg_ack === 1'b0) begin
+          pulsed = 1'b1;
+          pulse_line_reset(length);
+        end
+      end
+    join
+    ack_edge = pulsed ? ack_rise_edge - line_fall_reg_edge : 0;
+    wait_line_time(1);
+  endtask
+
+  // Read LOCK_COUNT with other data on reg_wdata and pulse rst_line_n at a phase of clk_line after the given clk_reg
+  // edge of the request. Return the read data and the clk_reg edge of the reset that reg_ack rose at, 0 when the
+  // pulse came too late.
+  task automatic read_cut_by_pulse(int request_edge, real phase, real length, output logic [31:0] data,
+                                   output int ack_edge);
+    bit pulsed;
+    pulsed = 1'b0;
+    fork
+      register_access(1'b0, REG_LOCK_COUNT, 32'hDEE2_8C00, data);
+      begin
+        @(posedge reg_req);
+        repeat (request_edge) @(posedge clk_reg);
+        @(posedge clk_line);
+        #(clear_delay(phase));
+        if (reg_ack === 1'b0) begin
+          pulsed = 1'b1;
+          pulse_line_reset(length);
+        end
+      end
+    join
+    ack_edge = pulsed ? ack_rise_edge - line_fall_reg_edge : 0;
+    wait_line_time(1);
+  endtask
+
+  // Write CONTROL and find the edge X that loaded it from the switch of channel 0's trigger mask.
+  task automatic write_control_seen(logic [31:0] data, output int x_edge);
+    logic [31:0] unused;
+    int raised_edge;
+    raised_edge = edge_count;
+    x_edge = -1;
+    fork
+      register_access(1'b1, REG_CONTROL, data, unused);
+      while (x_edge < 0) begin
+        @(negedge clk_line);
+        #0.1;
+        foreach (masks.writes[index])
+          if (masks.writes[index].first >= raised_edge && masks.writes[index].switched[0])
+            x_edge = masks.writes[index].switch_edge[0] + 1;
+        if (x_edge < 0 && edge_count > raised_edge + 200) begin
+          fail("no trigger mask switch after a CONTROL write");
+          finish_run();
+        end
+      end
+    join
+    if (trigger_history[(x_edge - 2 - line_zero) % TRIGGER_HISTORY] == '0)
+      stimulus_error("zero trigger command before the mask switch, so X is not seen");
+  endtask
+
+  // Register accesses whose acknowledge meets a line reset, phases of test=line_reset
+  task automatic register_port_across_line_reset();
+    real lengths [5];
+    real short_lengths [4];
+    real read_lengths [8];
+    logic [31:0] data;
+    int ack_edge;
+    int grants;
+    int x_edge;
+    int hits;
+    int early;
+    int late;
+    int kept;
+    int repeated;
+    int cut;
+    lengths = '{25.0, 60.0, 150.0, 275.0, 400.0};
+
+    // case A, each register written and acknowledged before the reset, reg_req held 11 clk_reg edges
+    $display("reg_line_reset: case A, writes acknowledged before a line reset, reg_req held 11 clk_reg edges");
+    foreach (lengths[index]) begin
+      $display("reg_line_reset: LOCK_COUNT, line reset of %0.1f ns", lengths[index]);
+      acknowledged_before_reset("LOCK_COUNT", REG_LOCK_COUNT, 32'h0000_0049, LOCK_COUNT_RESET, 11, 2.0 + 3.0 * index,
+                                lengths[index]);
+    end
+    for (int index = 0; index < 2; index++) begin
+      $display("reg_line_reset: RTT and NODE_MAP_LO, line reset of %0.1f ns", lengths[4 * index]);
+      acknowledged_before_reset("RTT", REG_RTT, 32'h0000_01A5, RTT_RESET, 11, 4.0 + 5.0 * index, lengths[4 * index]);
+      acknowledged_before_reset("channel 0 NODE_MAP_LO", channel_address(0, NODE_MAP_LO), 32'h0000_0420, '0, 11,
+                                9.0 - 5.0 * index, lengths[4 * index]);
+    end
+    set_map(0, '0);
+
+    // the master lowers reg_req one clk_reg edge after reg_ack
+    $display("reg_line_reset: case A, reg_req lowered one clk_reg edge after reg_ack, line reset of 10 ns");
+    acknowledged_before_reset("LOCK_COUNT", REG_LOCK_COUNT, 32'h0000_0049, LOCK_COUNT_RESET, 1, 3.0, 10.0);
+    acknowledged_before_reset("RTT", REG_RTT, 32'h0000_01A5, RTT_RESET, 1, 8.0, 10.0);
+    acknowledged_before_reset("channel 0 NODE_MAP_LO", channel_address(0, NODE_MAP_LO), 32'h0000_0420, '0, 1, 13.0,
+                              10.0);
+    set_map(0, '0);
+
+    // A repeated RANGE write would ask for a ranging grant, which an empty map and scheduler 0 on would send.
+    configure_node(0, 61, 64, NODE_SILENT);
+    for (int index = 0; index < 2; index++) begin
+      $display("reg_line_reset: case A, RANGE for node 61 acknowledged before a %0.1f ns line reset",
+               lengths[4 * index]);
+      acknowledged_before_reset("RANGE", REG_RANGE, 32'h0000_003D, '0, 11, 5.0 + 6.0 * index, lengths[4 * index]);
+      grants = grants_seen[0];
+      set_control('1, 4'b0001);
+      wait_line(160);
+      if (grants_seen[0] != grants)
+        fail($sformatf("%0d grants on channel 0 after a line reset undid the RANGE write for node 61",
+                       grants_seen[0] - grants));
+      set_control('1, '0);
+      wait_line(40);
+    end
+
+    // Case B: pulses shorter than two clk_reg periods stepped across the acknowledge's crossing
+    $display("reg_line_reset: case B, line reset pulses while a LOCK_COUNT write's acknowledge crosses");
+    short_lengths = '{4.0, 18.0, 40.0, 75.0};
+    hits = 0;
+    early = 0;
+    late = 0;
+    for (int step = 0; step < 13; step++) begin
+      foreach (short_lengths[index]) begin
+        write_cut_by_pulse(45.0 + 10.0 * step + 2.5 * index, short_lengths[index], ack_edge);
+        if (ack_edge == 0) begin
+          early++;
+          expect_register(REG_LOCK_COUNT, 32'h0000_0056, "LOCK_COUNT written before a line reset pulse");
+        end else if (ack_edge <= 2) begin
+          hits++;
+          expect_register(REG_LOCK_COUNT, LOCK_COUNT_RESET,
+                          $sformatf("LOCK_COUNT written with 56, acknowledged at clk_reg edge %0d of a %0.1f ns line reset",
+                                    ack_edge, short_lengths[index]));
+        end else begin
+          late++;
+          expect_register(REG_LOCK_COUNT, 32'h0000_0056,
+                          $sformatf("LOCK_COUNT written with 56, acknowledged %0d clk_reg edges after a %0.1f ns line reset fell",
+                                    ack_edge, short_lengths[index]));
+        end
+      end
+      $display("reg_line_reset: case B, pulses from %0.1f ns after the request's clk_reg edge, %0d in the window so far",
+               45.0 + 10.0 * step, hits);
+    end
+    $display("reg_line_reset: case B, %0d acknowledged in the pulse's first two clk_reg edges, %0d after, %0d before the pulse",
+             hits, late, early);
+    if (hits == 0) stimulus_error("no line reset pulse met the acknowledge window of a write");
+
+    // Case C: reads cut by pulses from 0.5 ns to 25 ns, two to five clk_reg edges after the request
+    $display("reg_line_reset: case C, LOCK_COUNT reads cut by line reset pulses, 0xDEE28C00 on reg_wdata");
+    read_lengths = '{0.5, 1.0, 2.0, 4.0, 7.0, 11.0, 16.0, 25.0};
+    cut = 0;
+    kept = 0;
+    repeated = 0;
+    late = 0;
+    for (int request_edge = 2; request_edge <= 5; request_edge++) begin
+      foreach (read_lengths[index]) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          write_register(REG_LOCK_COUNT, 32'h0000_0058);
+          read_cut_by_pulse(request_edge, 0.3 + phase * line_period / 4.0, read_lengths[index], data, ack_edge);
+          if (ack_edge == 0) late++;
+          else cut++;
+          if (data === 32'h0000_0058) kept++;
+          else if (data === LOCK_COUNT_RESET) repeated++;
+          else
+            fail($sformatf("LOCK_COUNT read cut by a %0.1f ns line reset %0d clk_reg edges after the request gave %h, expected 00000058 or 00000028",
+                           read_lengths[index], request_edge, data));
+
+          // Only the access finished before the reset is acknowledged in its first two clk_reg edges.
+          if (ack_edge >= 1 && ack_edge <= 2 && data === LOCK_COUNT_RESET)
+            fail($sformatf("LOCK_COUNT read acknowledged at clk_reg edge %0d of a line reset gave the reset value",
+                           ack_edge));
+          if (ack_edge > 2 && data === 32'h0000_0058)
+            fail($sformatf("LOCK_COUNT read acknowledged %0d clk_reg edges after a line reset fell gave the value from before it",
+                           ack_edge));
+        end
+      end
+      $display("reg_line_reset: case C, pulses after clk_reg edge %0d done, %0d reads cut, %0d kept the old value, %0d read again",
+               request_edge, cut, kept, repeated);
+    end
+    $display("reg_line_reset: case C, %0d reads cut, %0d acknowledged before the pulse", cut, late);
+    if (cut == 0) stimulus_error("no line reset pulse cut a read");
+
+    // an access raised in the first clk_reg cycle after the line reset ends
+    $display("reg_line_reset: CONTROL write raised in the first clk_reg cycle after a line reset");
+    assert_line_reset();
+    wait_line(12);
+    fork
+      release_line_reset();
+      begin
+        wait (rst_line_n === 1'b1);
+        write_control_seen({MASK_KEY, 8'h01, 8'h00, 8'h0F}, x_edge);
+      end
+    join
+    $display("reg_line_reset: the write took effect at line time %0d and was acknowledged at line time %0d",
+             x_edge - line_zero, ack_time);
+    if (x_edge - line_zero < 31)
+      fail($sformatf("CONTROL write raised after a line reset took effect at line time %0d, before line time 31",
+                     x_edge - line_zero));
+    wait_line(40);
+    check_config();
+    set_mask('0);
+    wait_line(40);
+    check_config();
+  endtask
+
+  // scheduler enable and ranging requests
+
+  // Wait for the next grant to a node and give its line time.
+  task automatic wait_grant(int ch, int node, output int grant_time);
+    int count;
+    int waited;
+    count = node_grants[ch][node];
+    waited = 0;
+    while (node_grants[ch][node] == count) begin
+      @(negedge clk_line);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("channel %0d: no grant to node %0d", ch, node));
+        finish_run();
+      end
+    end
+    grant_time = last_grant_time[ch];
+  endtask
+
+  // Read RANGE and hold its pending bit to the ranging grants that the node had by the request and by the
+  // acknowledge. The grant is counted when its word is seen, before any access raised later samples RANGE.
+  task automatic check_range(int ch, int node, int served, string label, output bit pending);
+    logic [31:0] data;
+    int seen;
+    seen = ranging_grants[ch][node];
+    read_register(REG_RANGE, data);
+    pending = data[16] === 1'b1;
+    if ({data[31:17], data[15:0]} !== {15'b0, 5'b0, 3'(ch), 2'b0, 6'(node)} || $isunknown(data[16]))
+      fail($sformatf("RANGE %s read %h, expected %h", label, data, {15'b0, data[16], 5'b0, 3'(ch), 2'b0, 6'(node)}));
+    else if (pending && seen > served)
+      fail($sformatf("RANGE %s read %h, pending after the ranging grant for node %0d was sent", label, data, node));
+    else if (!pending && ranging_grants[ch][node] == served)
+      fail($sformatf("RANGE %s read %h, pending clear before the ranging grant for node %0d was sent", label, data, node));
+  endtask
+
+  // Poll RANGE until a read after the node's ranging grant shows pending clear.
+  task automatic poll_range(int ch, int node, int served, string label);
+    bit pending;
+    int set_reads;
+    int reads;
+    set_reads = 0;
+    reads = 0;
+    do begin
+      check_range(ch, node, served, label, pending);
+      if (pending) set_reads++;
+      reads++;
+      if (reads > 200) begin
+        fail($sformatf("RANGE %s never shows pending clear", label));
+        finish_run();
+      end
+    end while (pending || ranging_grants[ch][node] == served);
+    $display("range_enable: %s, %0d reads with pending set, ranging grant at line time %0d", label, set_reads,
+             last_grant_time[ch]);
+    if (set_reads == 0) stimulus_error($sformatf("RANGE %s: no read before the ranging grant", label));
+  endtask
+
+  // A ranging grant chosen before scheduler 0's enable is cleared, then requests sent normally and replaced,
+  // phases of test=ranging
+  task automatic ranging_with_scheduler_enable();
+    int grant_time;
+    int range_time;
+    int grants;
+    int served;
+    bit pending;
+    configure_node(0, 5, 178, NODE_ANSWER);
+    play_node(0, 5, 12, 14, 20, 0);
+    configure_node(0, 40, 180, NODE_ANSWER);
+    play_node(0, 40, 12, 14, -30, 0);
+    configure_node(0, 61, 64, NODE_ANSWER);
+    play_node(0, 61, 12, 14, 45, 0);
+    configure_node(0, 62, 48, NODE_ANSWER);
+    play_node(0, 62, 11, 14, -15, 0);
+    set_map(0, (64'd1 << 5) | (64'd1 << 40));
+    $display("range_enable: nodes 5 and 40 on channel 0, scheduler 0 enabled");
+    write_register(REG_CONTROL, 32'h5A00_010F);
+    wait_grant(0, 5, grant_time);
+    $display("range_enable: data grant to node 5 at line time %0d", grant_time);
+    wait_grant(0, 40, grant_time);
+    $display("range_enable: data grant to node 40 at line time %0d", grant_time);
+
+    // request ranging once the next grant is chosen
+    served = ranging_grants[0][61];
+    write_register(REG_RANGE, 32'h0000_003D);
+    $display("range_enable: RANGE for node 61 written from line time %0d to %0d", request_time, ack_time);
+    grants = grants_seen[0];
+    while (grants_seen[0] == grants) @(negedge clk_line);
+    range_time = last_grant_time[0];
+    $display("range_enable: %0s grant to node %0d at line time %0d", last_grant_ranging[0] ? "ranging" : "data",
+             last_grant_node[0], range_time);
+    if (last_grant_ranging[0] || last_grant_node[0] != 5)
+      stimulus_error("the grant after the RANGE write was not the data grant to node 5 chosen before it");
+
+    // clear scheduler 0's enable once the ranging grant is chosen
+    while (now < range_time + 50) @(negedge clk_line);
+    write_register(REG_CONTROL, 32'h5A00_000F);
+    $display("range_enable: scheduler 0 disabled from line time %0d to %0d, the ranging grant due at %0d", request_time,
+             ack_time, next_grant_word(range_time + 178));
+    while (now < range_time + 470) @(negedge clk_line);
+    check_range(0, 61, served, "with scheduler 0 disabled", pending);
+    $display("range_enable: RANGE read at line time %0d, pending %0d, %0d ranging grants to node 61", ack_time, pending,
+             ranging_grants[0][61] - served);
+
+    // the request still pending takes the first grant after the enable
+    grants = grants_seen[0];
+    write_register(REG_CONTROL, 32'h5A00_010F);
+    while (grants_seen[0] == grants) @(negedge clk_line);
+    $display("range_enable: scheduler 0 enabled again, first grant a %0s grant to node %0d at line time %0d",
+             last_grant_ranging[0] ? "ranging" : "data", last_grant_node[0], last_grant_time[0]);
+    if (ranging_grants[0][61] == served)
+      fail($sformatf("first grant after scheduler 0's enable was set again is a %0s grant to node %0d, with the ranging request for node 61 pending",
+                     last_grant_ranging[0] ? "ranging" : "data", last_grant_node[0]));
+    check_range(0, 61, served, "after the enable", pending);
+    wait_line(200);
+
+    // a request sent normally, pending until its grant
+    $display("range_enable: RANGE for node 62 with the scheduler running");
+    served = ranging_grants[0][62];
+    write_register(REG_RANGE, 32'h0000_003E);
+    poll_range(0, 62, served, "for node 62");
+
+    // Replace a request after its grant was chosen. The chosen grant may go out, and the new request stays pending
+    // until its own grant.
+    $display("range_enable: RANGE for node 61 replaced by node 62 once its grant is chosen");
+    wait_grant(0, 5, grant_time);
+    while (now < grant_time + 10) @(negedge clk_line);
+    served = ranging_grants[0][61];
+    write_register(REG_RANGE, 32'h0000_003D);
+    grants = grants_seen[0];
+    while (grants_seen[0] == grants) @(negedge clk_line);
+    range_time = last_grant_time[0];
+    if (last_grant_ranging[0])
+      stimulus_error("the grant after the RANGE write for node 61 was a ranging grant, chosen after the write");
+    while (now < range_time + 15) @(negedge clk_line);
+    grants = ranging_grants[0][61];
+    served = ranging_grants[0][62];
+    write_register(REG_RANGE, 32'h0000_003E);
+    poll_range(0, 62, served, "for node 62 replacing node 61");
+    $display("range_enable: the chosen grant for node 61 %0s", ranging_grants[0][61] > grants ? "went out" : "was dropped");
+
+    drain();
+    check_all_status();
+    check_nodes(0, (64'd1 << 5) | (64'd1 << 40) | (64'd3 << 61));
+    check_config();
+  endtask
+
+  // burst tags
+
+  // Place a burst whose first cycle is sampled at the given edge, its bits aligned to the cycles. Return the edge
+  // after its last cycle.
+  function automatic int place_aligned(int ch, int node, int first_edge, int preamble, code_queue_t codes,
+                                       bit with_delimiter);
+    bit_queue_t bits;
+    int_queue_t runs;
+    bits = burst_bits(20 * preamble, codes, with_delimiter);
+    runs = burst_runs(bits, 0, random);
+    place_runs(ch, node, 80 * first_edge, runs, -1, 0, 1'b0);
+    return first_edge + (runs[$] + 79) / 80;
+  endfunction
+
+  function automatic code_queue_t ended_payload(int pairs);
+    code_queue_t codes;
+    bit positive;
+    codes = payload_codes(pairs, FAULT_NONE, positive);
+    append_end(codes, positive);
+    return codes;
+  endfunction
+
+  // Pairs of 0x11 bytes and no end pair
+  function automatic code_queue_t repeated_payload(int pairs);
+    code_queue_t codes;
+    bit positive;
+    positive = 1'b0;
+    for (int index = 0; index < 2 * pairs; index++) begin
+      codes.push_back(encode_symbol(8'h11, 1'b0, positive));
+      positive = disparity_after(codes[$], positive);
+    end
+    return codes;
+  endfunction
+
+  // Wait until the given line time, then check that the given number of bursts went out since the count given.
+  task automatic expect_delivered(int ch, int delivered, int count, int deadline, string label);
+    while (now < deadline) @(negedge clk_line);
+    if (bursts_delivered[ch] - delivered != count) begin
+      fail($sformatf("channel %0d %s: %0d bursts delivered, expected %0d", ch, label, bursts_delivered[ch] - delivered,
+                     count));
+      expected_bursts[ch].delete();
+      word_index[ch] = 0;
+      burst_bits_seen[ch] = 0;
+    end
+  endtask
+
+  // Short bursts followed closely by the next burst, which may find a grant or none, phases of test=errors
+  task automatic burst_tags();
+    code_queue_t none;
+    int grant_time;
+    int next_grant;
+    int first_edge;
+    int next_edge;
+    int end_edge;
+    int delivered;
+    int delay;
+    int pairs;
+    int zeros;
+    write_register(REG_RTT, 100);
+    configure_node(0, 10, 40, NODE_SILENT);
+    configure_node(0, 37, 40, NODE_SILENT);
+    set_map(0, (64'd1 << 10) | (64'd1 << 37));
+    set_control('1, 4'b0001);
+
+    // case A, node 10's burst at E of its grant, node 37's after the given zero cycles
+    $display("burst_tag: case A, nodes 10 and 37 in 40-cycle slots, RTT 100");
+    for (int short_pairs = 1; short_pairs <= 5; short_pairs++) begin
+      for (int gap = 4; gap >= 1; gap--) begin
+        wait_grant(0, 10, grant_time);
+        first_edge = line_zero + grant_time + model_rtt - 8;
+        next_edge = place_aligned(0, 10, first_edge, 8, ended_payload(short_pairs), 1'b1) + gap;
+        end_edge = place_aligned(0, 37, next_edge, 8, ended_payload(10), 1'b1);
+        delivered = bursts_delivered[0];
+        expect_delivered(0, delivered, 2, end_edge - line_zero + UPSTREAM_LATENCY + 8,
+                         $sformatf("node 10's burst of %0d pairs, %0d zero cycles before node 37's", short_pairs, gap));
+        $display("burst_tag: node 10, %0d pairs from line time %0d, node 37 after %0d zero cycles, %0d bursts read",
+                 short_pairs, first_edge - line_zero, gap, bursts_delivered[0] - delivered);
+      end
+    end
+
+    // case A with no grant for the next burst
+    $display("burst_tag: case A, node 10 alone in 128-cycle slots, the next burst finds no grant");
+    drain();
+    write_node(0, 10, SLOT, 32'd128);
+    set_map(0, 64'd1 << 10);
+    set_control('1, 4'b0001);
+    for (int short_pairs = 1; short_pairs <= 5; short_pairs++) begin
+      for (int gap = 4; gap >= 1; gap--) begin
+        wait_grant(0, 10, grant_time);
+        first_edge = line_zero + grant_time + model_rtt - 8;
+        next_edge = place_aligned(0, 10, first_edge, 8, ended_payload(short_pairs), 1'b1) + gap;
+        end_edge = place_aligned(0, 0, next_edge, 8, ended_payload(8), 1'b1);
+        delivered = bursts_delivered[0];
+        expect_delivered(0, delivered, 1, end_edge - line_zero + UPSTREAM_LATENCY + 4,
+                         $sformatf("node 10's burst of %0d pairs, %0d zero cycles before a burst with no grant",
+                                   short_pairs, gap));
+        $display("burst_tag: node 10, %0d pairs from line time %0d, unsolicited burst after %0d zero cycles, %0d bursts read",
+                 short_pairs, first_edge - line_zero, gap, bursts_delivered[0] - delivered);
+      end
+    end
+
+    // Case B: an unsolicited burst cut by zeros, then ones without a delimiter that take the next grant
+    $display("burst_tag: case B, node 20 with SLOT 255 and RTT 100");
+    drain();
+    configure_node(0, 20, 255, NODE_SILENT);
+    set_map(0, 64'd1 << 20);
+    set_control('1, 4'b0001);
+    wait_grant(0, 20, grant_time);
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index <= 10; index++) begin
+        // Round 0 sends the fewest pairs that keep the burst's detection before the grant's line time, and round 1
+        // sends more.
+        delay = 2 + index;
+        zeros = 1 + (index + round) % 3;
+        pairs = round == 0 ? 3 : 3 + (3 * index) % 8;
+        if (delay - zeros - pairs > 3) pairs = delay - zeros - 3;
+        next_grant = next_grant_word(grant_time + 255);
+        next_edge = line_zero + next_grant + TRIGGER_LATENCY + delay;
+        first_edge = next_edge - zeros - pairs - 9;
+        void'(place_aligned(0, 0, first_edge, 8, repeated_payload(pairs), 1'b1));
+        end_edge = place_aligned(0, 20, next_edge, 10, none, 1'b0);
+        delivered = bursts_delivered[0];
+        wait_grant(0, 20, grant_time);
+        if (grant_time != next_grant)
+          stimulus_error($sformatf("grant to node 20 at line time %0d, planned at %0d", grant_time, next_grant));
+        expect_delivered(0, delivered, 0, end_edge - line_zero + UPSTREAM_LATENCY + 4,
+                         $sformatf("unsolicited burst of %0d pairs, %0d zero cycles, ones %0d cycles after the grant",
+                                   pairs, zeros, delay));
+        $display("burst_tag: unsolicited burst of %0d pairs from line time %0d, %0d zero cycles, ones %0d cycles after the grant at %0d",
+                 pairs, first_edge - line_zero, zeros, delay, grant_time);
+      end
+    end
+    drain();
+    check_all_status();
+    check_nodes(0, (64'd1 << 10) | (64'd1 << 37) | (64'd1 << 20));
+  endtask
+
   // main
 
   initial begin
@@ -4396,7 +5087,7 @@ module euraquilo_olt_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random = new(seed * 32'h9E37_79B9 + 32'h7F4A_7C15);
-    watchdog_cycles = test_name == "saturation" ? 40000 : 30000;
+    watchdog_cycles = test_name == "saturation" ? 40000 : RUN_CYCLES;
     $display("run %s, seed %0d, line period %0.3f ns", test_name, seed, line_period);
     if (CHANNELS < 3 || CHANNELS > 4) begin
       fail($sformatf("the runs are written for three or four channels, not %0d", CHANNELS));
