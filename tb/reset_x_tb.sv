@@ -11,7 +11,10 @@ module reset_x_tb;
   localparam int LINE_RESET_EDGES = 16;
   localparam int REG_RESET_EDGES = 6;
   localparam int LINE_RUN_EDGES = 256;
-  localparam int FIRST_CHECKED_EDGE = 2;
+  // The node state port's reset asserts at the second clk_line edge in reset, so its flops,
+  // and a scan chain that ends on one, are known from the third.
+  localparam int LINE_FIRST_CHECKED_EDGE = 3;
+  localparam int REG_FIRST_CHECKED_EDGE = 2;
   localparam int LINE_OUTPUTS = 5;
   localparam int REG_OUTPUTS = 2;
   localparam int NEVER = -1000000;
@@ -159,7 +162,7 @@ module reset_x_tb;
   end
 
   // Check the line clock outputs
-  // Edges count from the first one after reset assertion. From the second on, every
+  // Edges count from the first one after reset assertion. From the checked edge on, every
   // reset flop has been cleared and outputs must be known, in reset and after it.
   always @(line_sample) begin
     automatic logic [127:0] unknown [LINE_OUTPUTS];
@@ -169,7 +172,7 @@ module reset_x_tb;
     unknown[2] = unknown_bits(line_sample.ro_last);
     unknown[3] = unknown_bits(line_sample.ro_half);
     unknown[4] = unknown_bits(line_sample.scan_out[6:0]);
-    if (edge_number >= FIRST_CHECKED_EDGE && !check_done) begin
+    if (edge_number >= LINE_FIRST_CHECKED_EDGE && !check_done) begin
       line_checked++;
       foreach (unknown[index]) begin
         if (unknown[index] != '0) begin
@@ -192,7 +195,7 @@ module reset_x_tb;
     automatic int edge_number = ++reg_edge;
     unknown[0] = unknown_bits(reg_sample.reg_ack);
     unknown[1] = unknown_bits(reg_sample.scan_out[7]);
-    if (edge_number >= FIRST_CHECKED_EDGE && !check_done) begin
+    if (edge_number >= REG_FIRST_CHECKED_EDGE && !check_done) begin
       reg_checked++;
       foreach (unknown[index]) begin
         if (unknown[index] != '0) begin
@@ -238,10 +241,10 @@ module reset_x_tb;
     check_done = 1'b1;
 
     $display("reset_x: checked clk_line edges %0d to %0d (%0d to %0d after release), %0d samples",
-             FIRST_CHECKED_EDGE, line_edge, FIRST_CHECKED_EDGE - line_release,
+             LINE_FIRST_CHECKED_EDGE, line_edge, LINE_FIRST_CHECKED_EDGE - line_release,
              line_edge - line_release, line_checked);
     $display("reset_x: checked clk_reg edges %0d to %0d (%0d to %0d after release), %0d samples",
-             FIRST_CHECKED_EDGE, reg_edge, FIRST_CHECKED_EDGE - reg_release,
+             REG_FIRST_CHECKED_EDGE, reg_edge, REG_FIRST_CHECKED_EDGE - reg_release,
              reg_edge - reg_release, reg_checked);
     foreach (line_names[index]) begin
       report(line_names[index], "clk_line", line_unknown[index], line_last_unknown[index], line_release,
