@@ -34,7 +34,7 @@ help:
 	@echo "make layout-final   clock tree, routing, finish: final DEF, netlist, SPEF and GDS"
 	@echo "make gating-check   clock gating report of the final layout"
 	@echo "make eco-pass-over  the ECO edit stage passing over a spare that held metal shuts in, on a copy of the final DEF"
-	@echo "make handoff        release 3.0 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, spares, manifest"
+	@echo "make handoff        release 3.1 views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, spares, manifest"
 	@echo "make power-split    where the power of a sign-off run goes (POWER_RUN)"
 	@echo "make power-banks    flop and clock power by unit and register bank of a sign-off run, and the gated estimate"
 	@echo "make signoff        every result from a clean build, then the sign-off command and the own checks"
@@ -99,7 +99,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of release 3.0 and its IHP reference, and the project's own checks
+# Sign-off of release 3.1 and its IHP reference, and the project's own checks
 # The own checks run first, then the sign-off command, then the hand-off and what reads the
 # sign-off run. A release run adds SIGNOFF_RUN_FLAGS=--release.
 SIGNOFF_CHECKS := \

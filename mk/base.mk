@@ -2,7 +2,7 @@
 
 # The base is the routed release that later metal-only fixes start from. Its committed
 # fingerprint is eco/base-RELEASE.txt.
-ECO_BASE_RELEASE ?= 3.0
+ECO_BASE_RELEASE ?= 3.1
 ECO_BASE_LAYOUT ?= build/layout
 ECO_BASE_FINGERPRINT ?= eco/base-$(ECO_BASE_RELEASE).txt
 BASE_DEF ?= $(ECO_BASE_LAYOUT)/final.def

@@ -1,4 +1,4 @@
-# Releases by metal-only ECO on the release 3.0 base
+# Releases by metal-only ECO on the release 3.1 base
 # Each release names its patches, applied in the order given to a copy of rtl/, tb/ and
 # model/ under build/eco/RELEASE/src. The release's layout starts from the routed base in
 # ECO_BASE_LAYOUT, whose cells, places and fill stay as released, and the edit stage first
@@ -11,7 +11,7 @@ ECO_COPIED := rtl tb model
 
 # Release of make handoff, or the main layout's when no ECO release is named
 ECO_LATEST :=
-MAIN_RELEASE := 3.0
+MAIN_RELEASE := 3.1
 
 # Hash the released sources and the patches of one release
 # The hash file is rewritten only when a content or a name changes, so the copy is made

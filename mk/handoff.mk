@@ -16,7 +16,7 @@ HANDOFF_MANIFEST := $(HANDOFF_BUILD)/MANIFEST.txt
 PYTHON_EXE ?= python3
 
 # Release and run that the manifest names, such as the record of the layout's run
-HANDOFF_RELEASE ?= 3.0
+HANDOFF_RELEASE ?= 3.1
 HANDOFF_RUN ?= unrecorded
 
 # Extraction of each corner, as the final report writes it

@@ -43,8 +43,8 @@ rebuild-2.1: $(REBUILD_2_1)/passed-$(RELEASE_2_1_COMMIT)
 
 .PHONY: rebuild-2.1
 
-# Abstract of release 3.0 against that of release 2.1
-# Outline, pins and the keep-out obstruction must be those of 2.1, so that 3.0 drops in.
+# Abstract of release 3.1 against that of release 2.1
+# Outline, pins and the keep-out obstruction must be those of 2.1, so that 3.1 drops in.
 LEF_COMPARE := python3 scripts/compare_lef.py
 LEF_COMPARE_CASES := $(wildcard tests/cases/lef_compare/*.sed)
 
@@ -52,7 +52,7 @@ LEF_COMPARE_CASES := $(wildcard tests/cases/lef_compare/*.sed)
 lef-compare: $(REBUILD_2_1)/passed-$(RELEASE_2_1_COMMIT) $(HANDOFF_NAME).lef
 	@$(LEF_COMPARE) --old $(REBUILD_2_1_LEF) --new $(HANDOFF_NAME).lef
 
-# Show the comparison failing on each bad input, an edit of the 3.0 abstract
+# Show the comparison failing on each bad input, an edit of the 3.1 abstract
 lef-compare-cases: $(HANDOFF_NAME).lef
 	@test -n "$(LEF_COMPARE_CASES)" || { echo "lef_compare: no cases in tests/cases/lef_compare"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)/lef_compare
