@@ -173,6 +173,8 @@ module euraquilo_olt_tb;
   int reg_edges_in_line_reset;
   bit line_pulse;
   bit ack_seen_high;
+  bit request_sampled;
+  int access_state_sampled;
   bit reg_reset_acted;
   int line_fall_reg_edge;
   int ack_rise_edge;
@@ -432,6 +434,8 @@ module euraquilo_olt_tb;
     reg_edges_in_line_reset = 0;
     line_pulse = 1'b0;
     ack_seen_high = 1'b0;
+    request_sampled = 1'b0;
+    access_state_sampled = 0;
     reg_reset_acted = 1'b0;
     line_fall_reg_edge = 0;
     ack_rise_edge = 0;
@@ -727,6 +731,12 @@ module euraquilo_olt_tb;
   end
 
   always @(negedge rst_line_n) if (wait_state == WAIT_OPEN) wait_exempt = 1'b1;
+
+  // keep the request as each clk_reg edge samples it
+  always @(posedge clk_reg) begin
+    request_sampled = reg_req === 1'b1;
+    access_state_sampled = access_state;
+  end
 
   always @(posedge rst_reg_n) reg_reset_released = 1'b1;
 
@@ -1975,7 +1985,10 @@ module euraquilo_olt_tb;
     if (!rst_line_n && reg_edges_in_line_reset >= 4 && request_low_edges >= 2 && reg_ack !== 1'b0)
       fail($sformatf("reg_ack still high %0d clk_reg edges into a line reset, %0d after reg_req fell",
                      reg_edges_in_line_reset, request_low_edges));
-    if (ack_seen_high && rst_reg_n && reg_ack !== 1'b1 && reg_req === 1'b1 && access_state == 1)
+
+    // Judge the request as the rising edge that dropped reg_ack sampled it. A new access can raise reg_req at this
+    // falling edge before or after this check runs, as the simulator orders the processes.
+    if (ack_seen_high && rst_reg_n && reg_ack !== 1'b1 && request_sampled && access_state_sampled == 1)
       fail("reg_ack fell while reg_req was still high");
     ack_seen_high = reg_ack === 1'b1;
     check_wait_bound();
