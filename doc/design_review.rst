@@ -87,8 +87,8 @@ The plan changed after the first synthesis and the first placements: the channel
    * - N3
      - high
      - At ss no cell drives a bare SRAM address pin within 40 ps (buf_16: 45.8 ps), because the SRAMs have only a typical view with that limit.
-     - The pins are listed as macro pins whose limit no cell meets, and are held to the constraints' 1.5 ns transition limit, which they meet (worst 0.94 ns at ss in route-1).
-     - electrical check of run route-2
+     - Up to release 3.0 the pins are listed as macro pins whose limit no cell meets, and held to the constraints' 1.5 ns transition limit (worst 0.94 ns at ss in route-1). From release 3.1 they are held to the views' own default of 0.5 ns (P5).
+     - electrical check of run route-2, and from release 3.1 the electrical check with the flow's copies of the views
    * - N4
      - medium
      - By the plan's text, the strip and hub must hold the ranging units, register unit and scheduler, 152,000 um2 in about 123,000 um2 placeable.
@@ -692,3 +692,63 @@ Release 3.0 merges release 2.1 into the RTL, removes the unreachable ``commit_wa
      - ``make -n rebuild-2.1`` and ``make -n lef-compare`` started the real rebuild, because the recipe called make by its variable.
      - The rebuild's make is named through a variable of its own.
      - ``make -n`` of every target
+
+Release 3.1
+-----------
+
+Release 3.1 mends four faults of release 3.0 against the Interface and one sign-off limit that was weaker than its reason, in the RTL and the constraints, and lays the block out again by the flow. P1 to P5 were found by working concrete cases through the release 3.0 RTL, views and sign-off configuration. P6 to P8 were found while the mends were laid out and checked. The Specification carries each fix under Release 3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - A LOCK_COUNT write of 0x49 is acknowledged at ``clk_reg`` edge ``N``, the master holds ``reg_req`` to ``N + 11``, and ``rst_line_n`` falls between ``N`` and ``N + 1`` for 25 to 400 ns. The line side still sees the request flop high, so after the reset it carries the write out again and LOCK_COUNT reads 0x49, not 0x28. A write acknowledged at the first or second edge of a short reset comes back the same way, and a read cut by a short reset can return the write data bus while ``access_data`` changes 3 to 12 ns before the edge that captures it.
+     - ``line_request`` crosses in place of the request flop and drops at the edge at which ``reg_ack`` rises, and ``reg_ack`` stays high until ``reg_req`` falls. After a line reset the line side starts no access for 31 line cycles, so an acknowledge still crossing when the reset fell withdraws its request first. The wait covers three ``clk_reg`` edges at 10 MHz or more, which the integration notes require.
+     - the register phases of ``test=line_reset`` with the three cases; the planted faults ``ack_kept`` and ``wait_removed``
+   * - P2
+     - high
+     - On channel 0, with nodes 5 and 40 registered, a RANGE write for node 61 is picked into the mailbox behind the grant of line time 728, and CONTROL clears scheduler 0's enable before the ranging grant is sent at 906. The mailbox is dropped, RANGE reads pending 0, and the first grant after the enable goes to node 40. No ranging grant for node 61 is ever sent.
+     - The request clears when the target channel's framer takes a ranging grant chosen for it. A newer RANGE write clears the chosen mark, so the grant of an older request clears nothing, and a dropped grant leaves the request pending for the next choice.
+     - the scheduler enable phases of ``test=ranging``; the planted fault ``range_cleared_at_pick``
+   * - P3
+     - medium
+     - A burst of node 10 with one payload pair and its end pair, then 4 zero cycles and the burst of node 37. Node 37's detection replaces the ranging unit's tag before node 10's first pair reaches the payload unit, so node 10's word goes out with ``ro_tag`` 37, and a burst without a grant is delivered under the grant of a later detection.
+     - The aligner carries each detection's tag beside the burst's bits through its delay stages and loads it with the delimiter, as it loads the position and phase, and the payload unit takes that tag at pair 1.
+     - the burst tag phases of ``test=errors``; the planted fault ``tag_at_start``
+   * - P4
+     - high
+     - ``rst_line_n`` falls within the node state macro's setup and hold window (0.103 and -0.056 ns) of a ``clk_line`` edge at which a ranging write-back or a register node write is under way. The step, request and address flops clear at once, and csb0, web0, addr0 and din0 follow them each by its own path, so the macro can register a write at an address that is part old and part new, into another node's word, SLOT included. The port gate's enable can drop close to the edge too.
+     - The flops that drive the node state RAMs take ``rst_n_edge_out`` of the line reset synchronizer, a copy that asserts and releases at ``clk_line`` edges, two edges after the line reset. A write-back that has started goes on for those two edges with results already held, and nothing new starts.
+     - ``make check-reset-ram`` on both kits' netlists (release 3.0 fails with 172 of 228 sky130 pins reached) and ``make check-reset-ram-cases``
+   * - P5
+     - medium
+     - The SRAM address and mask pins were held to the constraints' 1.5 ns, with 0.94 ns seen at a node state addr0 (run route-1), while the views are characterized up to 0.04 ns and give 0.5 ns as their default limit. Setup and hold into the macros were read far beyond the tables.
+     - The flow's copies of the views give those pins the views' default_max_transition of 0.5 ns in place of 0.04 ns, repair meets it, and sign-off reads the copies as the macros' views. The SDC cannot hold a pin to its own limit.
+     - the sign-off electrical check at every corner
+   * - P6
+     - medium
+     - The flow releases ``test_mode`` from case analysis, so its paths through the reset trees into the gate enables were timed from its input delay. They are false in both modes. The rebuild of release 3.0 read -2.52 ns on them at detailed route, and on the 3.1 netlist repair chased them and left the register read mux at -0.13 ns (trial lay1).
+     - The flow sets a false path from ``test_mode``. The bypass from the reset pins stays timed.
+     - trial lay2 (+1.138 ns setup in the flow's final report) and the sign-off run
+   * - P7
+     - low
+     - A reset that asserts within a flop's setup and hold window of the edge that reports a burst's delimiter can start the write-back and capture the delimiter's position from the aligner's reset value, so the update's first words can be written with a wrong phase or offset of the same node.
+     - None. Only the node under update can be written, never another node's word, and the window is that of one edge per update. The Interface states the outcome under Resets.
+     - no test, since a zero-delay simulation cannot place a reset within a setup window
+   * - P8
+     - low
+     - The reset's assertion still reaches the payload buffers' address and select pins between edges.
+     - None. A line reset loses the buffers' contents, as the Interface gives under Resets, and every word is written before it is read again.
+     - notes of ``make check-reset-ram``
+   * - P9
+     - low
+     - The four-state check samples outputs from the second clock edge in reset. On the scan-stitched netlist chain 2 ends on channel 3's ``write_step[2]``, whose reset now asserts at the second ``clk_line`` edge, so ``scan_out[2]`` is unknown at that one edge.
+     - The check samples the line clock's outputs from the third edge in reset, and the register clock's from the second as before.
+     - ``make check-reset-x-layout``, and the planted cases of ``make check-reset-x-cases``, which still fail

@@ -57,7 +57,7 @@ From release 1.1, CONTROL holds TRIGGER_MASK in bits [16+C-1:16], beside the cha
 
 - A write of ones above the scheduler enables, such as 0xFFFFFFFF to enable everything, was harmless on release 1.0. On release 1.1 it masks the triggers of every channel whose bit it sets.
 - A CONTROL write writes all three fields, so a write of the enables with zeros in the mask field unmasks every channel. Read CONTROL, change the field you mean and write the word back, and let only one program at a time do this.
-- The line reset clears the mask, so write it again after every line reset. The triggers sampled in the first two line times after the reset are sent unmasked in any case, as the Interface gives under Downstream, Trigger mask changes.
+- The line reset clears the mask, so write it again after every line reset. The triggers sampled at line times 0 to 30 after the reset are sent unmasked in any case, as the Interface gives under Downstream, Trigger mask changes.
 
 Releases 1.0 and 1.1 have one known defect in the channel enable (design review E9), which release 1.2 fixes. A channel disabled at one particular edge at the end of a burst, and enabled again during a later burst, can detect that burst, which the Interface says is ignored. On these two releases, use the sequence that the Interface gives under Upstream, Channel enable: change a channel's enable only while its scheduler enable is clear and its last granted slot has passed.
 
@@ -198,7 +198,11 @@ Sign-off allowed 0.37 ns of setup and 0.05 ns of hold uncertainty on both clocks
 Resets
 ------
 
-Both resets are active low. Each is asserted asynchronously and released through a two-flop synchronizer on its own clock (``u_line_reset`` on ``clk_line``, ``u_reg_reset`` on ``clk_reg``), so you can drive them without regard to the clocks. The logic leaves reset two edges after the first edge of its clock that samples the release, so keep the clock running through the release. You may assert either reset alone. What each does on its own, and when the block accepts the first transfer after it, is specified in the Interface under Resets. The line time that frames count from starts when the line reset ends.
+Both resets are active low. Each is asserted asynchronously and released through a two-flop synchronizer on its own clock (``u_line_reset`` on ``clk_line``, ``u_reg_reset`` on ``clk_reg``), so you can drive them without regard to the clocks. The logic leaves reset two edges after the first edge of its clock that samples the release, so keep the clock running through the release. You may assert either reset alone, for any length. What each does on its own, and when the block accepts the first transfer after it, is specified in the Interface under Resets. The line time that frames count from starts when the line reset ends.
+
+The logic that drives the node state RAMs takes a second copy of the line reset, which asserts at the second ``clk_line`` edge after ``rst_line_n`` falls and releases two edges after the rest of the line domain. The RAMs keep their contents through a line reset, and this keeps their inputs from changing between clock edges as the reset asserts.
+
+After a line reset the line side waits 31 line cycles before it starts a register access, so that an acknowledge still crossing when the reset fell reaches ``reg_ack`` first and that access is not carried out again. The wait covers three ``clk_reg`` periods when ``clk_reg`` runs at 10 MHz or more, so run it no slower than that.
 
 The block bounds the wire from each reset pin to its synchronizer at one line period (12.475 ns), with clock latency ignored and no hold check. The timing models show that bound as a setup check of the reset pin against its own clock.
 
@@ -218,7 +222,7 @@ A Liberty model cannot carry a timing exception, so the block's exceptions are n
    * - block timed with
      - your constraints must set
    * - the Liberty models
-     - a clock on ``clk_line`` and on ``clk_reg`` at no more than the block's frequencies, ``scan_en`` and ``test_mode`` held at 0, and for a reset that comes from another clock or a pad, a maximum delay of 12.475 ns to its pin with clock latency ignored and no hold check
+     - a clock on ``clk_line`` at no more than 80.16 MHz and on ``clk_reg`` between 10 and 25 MHz, ``scan_en`` and ``test_mode`` held at 0, and for a reset that comes from another clock or a pad, a maximum delay of 12.475 ns to its pin with clock latency ignored and no hold check
    * - the netlist and the SPEF
      - the same, and the block's crossing exceptions, limited to the block's crossing flops as in the example below
 

@@ -112,7 +112,7 @@ The line reset is released through a two-stage synchronizer. If ``rst_line_n`` r
 Resets
 ------
 
-``rst_line_n`` resets the whole line domain: framers, aligners, ranging units, buffers, the scheduler, and every configuration and status register. While it is low, ``phy_tx_word`` is the idle pattern (all zeros), ``ro_valid`` is low, ``ro_ready`` is ignored and register requests are held without an acknowledge. A request made during a line reset is carried out, and acknowledged, after the line reset ends. An access that the line domain finished just before the reset may still be acknowledged: ``reg_ack`` can rise at one of the first two ``clk_reg`` edges after ``rst_line_n`` falls, because the acknowledge crosses through a two-stage synchronizer, and it is low again by the fourth. A register write acknowledged so is undone by the reset, while a node state write has already landed in the RAM, which the reset leaves alone. If the reset takes away an acknowledge before the register side has seen it, the held request is carried out again after the reset, which repeats a write harmlessly. Node state RAM contents are not reset. A line reset during a node state update can leave some of the update's words written and the rest unchanged. Everything in the buffers is lost.
+``rst_line_n`` resets the whole line domain: framers, aligners, ranging units, buffers, the scheduler, and every configuration and status register. While it is low, ``phy_tx_word`` is the idle pattern (all zeros), ``ro_valid`` is low, ``ro_ready`` is ignored and register requests are held without an acknowledge. A request made during a line reset is carried out, and acknowledged, after the line reset ends. An access that the line domain finished just before the reset may still be acknowledged: ``reg_ack`` can rise at one of the first two ``clk_reg`` edges after ``rst_line_n`` falls, because the acknowledge crosses through a two-stage synchronizer, and it then stays high until you lower ``reg_req``. A register write acknowledged so is undone by the reset, while a node state write has already landed in the RAM, which the reset leaves alone. An access whose ``reg_ack`` has risen is never carried out again, however long the reset and however long you hold ``reg_req`` afterwards. If the reset takes away an acknowledge before the register side has seen it, the held request is carried out again after the reset, which repeats a write harmlessly. After a line reset the line side starts no register access before line time 31, so that an acknowledge still crossing when the reset fell reaches ``reg_ack`` first, and read data are never replaced while the register side takes them. Node state RAM contents are not reset. The logic that drives the RAM takes the line reset at the second ``clk_line`` edge after ``rst_line_n`` falls, so the RAM's inputs change only at clock edges, and a node state write that is under way (an update's write-back, or a register node state write that has the port) can still land at one of those two edges. A line reset during a node state update can leave some of the update's words written and the rest unchanged, and one that falls within a flop's setup and hold time of the edge at which the burst's delimiter is reported can write that node's words from values already in reset. Another node's words are never written. Everything in the buffers is lost.
 
 ``rst_reg_n`` resets only the register port's ``clk_reg`` flops. While it is low, ``reg_ack`` is low and ``reg_req`` is ignored. The line domain keeps running. A transfer in flight when ``rst_reg_n`` falls is never acknowledged. It is either completed by the line domain (a write takes effect) or dropped, and a register holds the old or the new value, never a mix. The request is loaded into a ``clk_reg`` flop at its load edge and crosses into the line domain through a two-stage synchronizer on ``clk_line``. The load edge is the first ``clk_reg`` edge that samples ``reg_req`` high, if that edge comes three or more ``clk_reg`` edges after the one at which ``reg_ack`` fell and the request is not the first after ``rst_reg_n`` rises. The transfer is then dropped if ``rst_reg_n`` falls 2 ns or more before the first ``clk_line`` edge after the load edge, and completed if it falls after the second, and between those two points either outcome can stand. The 2 ns allow for the time the request flop takes to clear. A request raised sooner after ``reg_ack`` fell, or the first after ``rst_reg_n`` rises, is loaded once the port has seen the line side idle, at an edge that you cannot see at the ports (within the bounds on ``reg_ack`` under Register port, Handshake). Such a transfer is dropped if ``rst_reg_n`` falls 2 ns or more before the first ``clk_line`` edge after the first ``clk_reg`` edge that samples its request, and either outcome can stand after that. The block loads address, direction and write data into ``clk_reg`` flops without reset at the edge that takes each request, and the line domain captures them from there. Such an access, a node state write waiting for an open update included, therefore completes with its own address and data even when you change them as the reset begins. After ``rst_reg_n`` rises, a request raised in the first ``clk_reg`` cycle is accepted once the line side has finished any access that was open, and completes normally. The old access never acknowledges the new request.
 
@@ -161,7 +161,7 @@ The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection an
 Grants and slots
 ~~~~~~~~~~~~~~~~
 
-Grants for a channel are sent only while that channel's scheduler enable is set and at least one node is registered for it (or a ranging request is pending). The scheduler picks the next node round-robin: the lowest registered node number above the node of the last data grant on that channel, wrapping from 63 to 0. After reset the search starts at node 0. A pending ranging request takes the next grant instead, as a ranging grant, and does not move the round-robin position. The scheduler chooses each grant's node ahead of its slot, so one grant chosen before a change of the scheduler enable, the node map or the ranging request may still be sent as chosen.
+Grants for a channel are sent only while that channel's scheduler enable is set and at least one node is registered for it (or a ranging request is pending). The scheduler picks the next node round-robin: the lowest registered node number above the node of the last data grant on that channel, wrapping from 63 to 0. After reset the search starts at node 0. A pending ranging request takes the next grant instead, as a ranging grant, and does not move the round-robin position. The scheduler chooses each grant's node ahead of its slot, so one grant chosen before a change of the scheduler enable, the node map or the ranging request may still be sent as chosen. A ranging request stays pending until its ranging grant is sent. If the scheduler enable is cleared after that grant was chosen, the grant is either sent as chosen or dropped, and a dropped one leaves the request pending, so that it takes the first grant after the enable is set again.
 
 A grant is sent in the first word, at or after the end of the previous grant's slot (the previous grant's line time plus its slot length), that lies in words 1 to 30 and finds fewer than 17 grants outstanding on the channel. The outstanding grants are counted when that word is built, at edge ``g + 3``, so a burst detected at ``g`` already counts. While the record has a place, the first grant after the scheduler enable is set goes out within 40 cycles. The same bound holds from the write that gives a channel with its scheduler enabled its first registered node, or a ranging request, once the channel's last slot has ended. With slots of 32 cycles or more, consecutive grants follow each other by exactly the slot length unless a grant would fall on word 0 or 31, in which case it moves to the next word 1. When the record has no place, the grant waits as described under Time stamp and node state.
 
@@ -174,7 +174,7 @@ A CONTROL write takes effect at one ``clk_line`` edge, called ``X`` here, at whi
 
 At the ports, ``X`` lies after the first ``clk_reg`` edge that samples ``reg_req`` high for the write and before the ``clk_reg`` edge at which ``reg_ack`` is first seen high. Inside that window you cannot tell from the ports which trigger is the first to be masked or unmasked. You can only rely on each channel whose bit the write changes switching once, between two whole words. Words whose triggers were sampled more than one ``clk_line`` cycle before the window follow the old mask, because the trigger sampled at ``X - 1`` may be the last one ahead of the window. Words whose triggers were sampled after the window follow the new mask.
 
-The line reset clears the mask. The triggers sampled at line times 0 and 1 are therefore sent unmasked on every channel, even when the CONTROL write that masks them again, with the key from release 2.1, was raised during the reset, because such a write takes effect at line time 3 at the earliest. Until that write is acknowledged, you cannot count on any channel being masked. If a tree must receive no trigger across a line reset, hold ``trig_cmd`` at 16'h0000 from the reset until that write is acknowledged.
+The line reset clears the mask. The triggers sampled up to line time 30 are therefore sent unmasked on every channel, even when the CONTROL write that masks them again, with the key from release 2.1, was raised during the reset, because the line side starts no register access before line time 31 (see Resets) and such a write takes effect at line time 32 at the earliest. Until that write is acknowledged, you cannot count on any channel being masked. If a tree must receive no trigger across a line reset, hold ``trig_cmd`` at 16'h0000 from the reset until that write is acknowledged.
 
 Upstream
 --------
@@ -215,7 +215,7 @@ Time stamp and node state
 
 The ranging unit stamps each delimiter in quarter UI (samples). A delimiter found in the cycle sampled at line time ``t`` at position ``j`` with phase ``p`` has the arrival time ``A = 80 * (t - 1) + 4 * j + p``, which is the sampling instant of its first bit. The arrival error against the grant is ``e = A - 80 * E``, where the cycle difference ``t - 1 - E`` is taken modulo 2^12 as a signed 12-bit number and ``e`` is a signed 32-bit number. Errors of 2,048 cycles or more therefore alias, which no equalized round trip of up to 1,023 cycles comes near.
 
-Each channel keeps a record of up to 17 outstanding grants (node, kind and ``E``). A grant whose ``E + 16`` lies before the current line time is dropped and counted in MISSED_GRANTS. When the aligner detects a burst (preamble cycle 1), the oldest outstanding grant is taken for it. A grant sent at line time ``g`` can be taken by a burst whose first cycle is sampled at ``g + 2`` or later. If there is none, UNSOLICITED counts the burst, and the burst is neither stamped nor delivered. The record runs while the channel is disabled, so grants whose bursts are ignored then are dropped in the same way.
+Each channel keeps a record of up to 17 outstanding grants (node, kind and ``E``). A grant whose ``E + 16`` lies before the current line time is dropped and counted in MISSED_GRANTS. When the aligner detects a burst (preamble cycle 1), the oldest outstanding grant is taken for it. A grant sent at line time ``g`` can be taken by a burst whose first cycle is sampled at ``g + 2`` or later. If there is none, UNSOLICITED counts the burst, and the burst is neither stamped nor delivered, whatever bursts are detected after it. The record runs while the channel is disabled, so grants whose bursts are ignored then are dropped in the same way.
 
 A grant whose burst never comes therefore affects no other burst, as long as the next granted burst is detected after that grant's ``E + 16``. With slots of 32 cycles or more, RTT unchanged and preambles of up to 12 cycles, a burst whose arrival error ``e`` is -238 or more (just under 3 cycles early) is detected after ``E + 16`` of the grant before it. Lowering RTT while grants are outstanding can bring a grant's ``E`` closer to the one before than the slot length, and a burst can then take the wrong grant, so write RTT only with no grant outstanding (for example with the scheduler enables clear).
 
@@ -247,7 +247,7 @@ DRIFT is in sixteenths of a quarter UI per burst. Arithmetic is 32-bit two's com
 Readout link
 ~~~~~~~~~~~~
 
-Each channel stores the payload of each burst in a 512-word buffer and sends it on its readout link in arrival order. A burst whose end pair comes right after its delimiter has no payload and sends no word. Bytes are packed in arrival order from ``ro_data[7:0]`` up to ``ro_data[31:24]``. ``ro_tag`` holds the node of the grant taken for the burst, and ``ro_last`` marks its last word. A burst with an odd number of symbol pairs ends with a word that holds one pair in ``ro_data[15:0]``, and its upper half is zero. That word has ``ro_half`` high with ``ro_last``. On every other word ``ro_half`` is low, so a word of two pairs whose bytes are zero is never mistaken for a half word.
+Each channel stores the payload of each burst in a 512-word buffer and sends it on its readout link in arrival order. A burst whose end pair comes right after its delimiter has no payload and sends no word. Bytes are packed in arrival order from ``ro_data[7:0]`` up to ``ro_data[31:24]``. ``ro_tag`` holds the node of the grant taken at the burst's own detection, even when a later burst is detected before its first word is delivered, and ``ro_last`` marks its last word. A burst with an odd number of symbol pairs ends with a word that holds one pair in ``ro_data[15:0]``, and its upper half is zero. That word has ``ro_half`` high with ``ro_last``. On every other word ``ro_half`` is low, so a word of two pairs whose bytes are zero is never mistaken for a half word.
 
 A word transfers at a rising edge where ``ro_valid`` and ``ro_ready`` are both high. While ``ro_valid`` is low, ``ro_data``, ``ro_tag``, ``ro_last`` and ``ro_half`` carry no meaning. Once ``ro_valid`` is high, it stays high and ``ro_data``, ``ro_tag``, ``ro_last`` and ``ro_half`` stay stable until the word transfers. A word is offered once the next word of its burst has been decoded or the burst has ended.
 
@@ -307,7 +307,7 @@ Addresses are word addresses. ``ch`` is a channel number below C.
      - RANGE
      - RW
      - 0
-     - [5:0] node, [10:8] channel (a value of C or more is never granted and stays pending until the next RANGE write), [16] pending (read only); a write requests one ranging grant and replaces any pending request
+     - [5:0] node, [10:8] channel (a value of C or more is never granted and stays pending until the next RANGE write), [16] pending (read only), set by a write and clear once the ranging grant for it is sent; a write requests one ranging grant and replaces any pending request
    * - 0x005
      - STATUS_CLEAR
      - WO

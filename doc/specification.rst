@@ -569,10 +569,12 @@ Corners
 
 The SRAM macros have a single typical Liberty view (25 C, 1.8 V), which is used at both corners. Every slack on a path into or out of a macro is therefore an estimate. On that view the read data appear 0.34 to 0.53 ns after the falling edge, so the half-cycle path to the wrapper register has about 12.475 / 2 - 0.53 - 0.37 = 5.34 ns for wire and setup. This is an estimate, and the slow corner will take more. From release 1.3 a clock gate delays the macro's clock but not the register's, which shortens this path by the gate's delay (see Release 1.3, Timing of release 1.3).
 
+The views hold the address and mask pins to 0.04 ns of transition, the top of their tables and below what any sky130_fd_sc_hd cell drives into the pin at ss. From release 3.1 those pins are held to 0.5 ns, the views' own default_max_transition, so that setup and hold into the macros are read no further beyond the tables than the views allow elsewhere. A buffer next to the pin meets it. The flow and sign-off read copies of the views that carry that limit, because the SDC can set a transition limit only on the design, ports and clocks. Every other pin is held to the constraints' 1.5 ns.
+
 Crossings
 ~~~~~~~~~
 
-The only paths between ``clk_reg`` and ``clk_line`` belong to the register port. The request flop, not the ``reg_req`` pin, crosses into the line domain through a synchronizer, and the acknowledge crosses back through another. Address, direction and write data are loaded into ``clk_reg`` holding flops with the request and sampled in the line domain only once the synchronized request qualifies them, so they cross from those flops and never from the pins. Read data travel the other way to the ``clk_reg`` capture register, held stable and qualified by the synchronized acknowledge. The constraints list these paths as crossings, and every timing exception in them carries its written reason. No blanket false path is set between the clocks.
+The only paths between ``clk_reg`` and ``clk_line`` belong to the register port. The request flop ``line_request``, not the ``reg_req`` pin, crosses into the line domain through a synchronizer, and the acknowledge crosses back through another. Address, direction and write data are loaded into ``clk_reg`` holding flops with the request and sampled in the line domain only once the synchronized request qualifies them, so they cross from those flops and never from the pins. Read data travel the other way to the ``clk_reg`` capture register, held stable and qualified by the synchronized acknowledge. The constraints list these paths as crossings, and every timing exception in them carries its written reason. No blanket false path is set between the clocks.
 
 Verification
 ------------
@@ -1453,3 +1455,50 @@ The project's own checks run on the 3.0 database as on release 2.0, with the spa
 Run merge-2 signed off release 3.0 from a clean checkout and recorded its figures: ``SIGNOFF PASS euraquilo_olt`` with 30 items passed, setup +0.205 ns at ss, hold +0.086 ns at ff, 105.86 mW on the workload (release 2.1: 105.69 mW), a static drop of 0.47% on ``VDD``, 100% of lines and branches covered, 29 of 30 and 20 of 20 mutants caught and 19 of 19 faults. The survivor 17 is the one of releases 1.2 to 2.1, argued in run eco-4. The IHP reference passed lock, design, bench and size, and the hand-off views were built and read back. ``make signoff`` now runs only the block and its IHP reference, and ``make rebuild-2.1`` and ``make lef-compare`` run once in a release run, beside it.
 
 Release 3.0 is commit c525c2f. Its release run (run release-3.0), ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean checkout of that commit, gave ``SIGNOFF PASS euraquilo_olt`` with 31 items passed under the release bars, the final DEF and every figure equal to those of run merge-2, with every project check passing and the IHP reference passing lock, design, bench and size. In the same checkout ``make rebuild-2.1`` signed off releases 2.0 and 2.1 again from their commit, and ``make lef-compare`` found the 3.0 abstract equal to the rebuilt 2.1 one: the outline, 735 pins, 1,127 pin shapes and 16 obstructions.
+
+Release 3.1
+-----------
+
+Release 3.0 breaks the Interface in four places, and one sign-off limit was weaker than its reason (design review P1 to P5). Release 3.1 mends them in the RTL, the flow's views and the constraints, and is laid out again by the flow on the outline, pins, floorplan, power grid, scan plan and spare plan of release 3.0. Its function at the ports is that of release 3.0 except where the Interface describes the mends, and it keeps the abstract of releases 2.1 and 3.0. The locked limits stand as they are.
+
+Mends
+~~~~~
+
+- Register port after a line reset (P1). The register side presents ``line_request`` to the line domain and drops it at the edge at which ``reg_ack`` rises, and ``reg_ack`` stays high until ``reg_req`` falls. After a line reset the line side starts no access for 31 line cycles. An acknowledge that was crossing when the reset fell reaches ``reg_ack`` within three ``clk_reg`` edges, 300 ns at 10 MHz, and the line side samples ``line_request`` no earlier than 25 ns (the synchronizer's release) plus 30 line cycles, 399 ns, after the reset falls. An acknowledged access therefore never starts again, and read data are never replaced while the register side takes them. The integration notes ask for ``clk_reg`` at 10 MHz or more for this.
+- Ranging request (P2). The request stays pending until the target channel's framer takes a ranging grant chosen for it. A newer RANGE write clears the chosen mark, so that the grant of an older request, which may still go out as chosen, clears nothing. A grant dropped with the mailbox while the scheduler enable is clear leaves the request pending.
+- Burst tag (P3). The aligner carries each detection's tag beside the burst's bits and loads it with the delimiter, and the payload unit takes that tag at pair 1. Units, olt_aligner, gives the stages.
+- Node state RAM at the line reset's assertion (P4). The flops that drive a node state RAM's select, write enable, address, data and port gate take ``rst_n_edge_out`` of the line reset synchronizer, which asserts and releases at ``clk_line`` edges, two edges after the line reset. For those two edges a write-back that has started goes on with results already held in its registers, and no access starts, because detections, outcomes and the other clients' requests are in reset. A reset that falls within a flop's setup and hold window of the edge that reports a delimiter can still write the node under update from values in reset (P7), and the payload buffers' pins still see the assertion between edges, since the reset loses their contents (P8).
+
+The SRAM address and mask pins are held to 0.5 ns of transition (P5), as Timing, Corners derives.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The flow releases ``test_mode`` and ``scan_en`` from case analysis so that repair sees the shift paths and the reset bypass. From release 3.1 it also sets a false path from ``test_mode`` itself, which is held in every constrained mode, because repair otherwise chases its paths into the gate enables (P6). With the mends and that change, trial lay2 gave +1.138 ns of setup at ss and +0.096 ns of hold at ff in the flow's final report, against +0.109 ns of setup without the false path (trial lay1).
+
+Verification of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command allows twelve testbench runs, so each mend's test runs as phases at the end of an existing run, after a hand-over that closes the run's own phases as its end would (traffic drained, node state checks settled, every expected burst read) and then resets the line side and the testbench's own settings to those of a fresh start. Each phase group gets the watchdog budget of a whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - phases added
+     - checked
+   * - ``test=line_reset``
+     - LOCK_COUNT, RTT, NODE_MAP_LO and RANGE written and acknowledged just before a line reset of 10 to 400 ns, with ``reg_req`` held one or 11 ``clk_reg`` edges after ``reg_ack``; LOCK_COUNT writes under 52 reset pulses shorter than two ``clk_reg`` periods stepped across the acknowledge's crossing; 128 LOCK_COUNT reads with 0xDEE2_8C00 on ``reg_wdata``, cut two to five ``clk_reg`` edges after the request by pulses of 0.5 to 25 ns at four ``clk_line`` phases; a CONTROL write raised in the first ``clk_reg`` cycle after a reset
+     - that an access acknowledged before or in the first two ``clk_reg`` edges of the reset is undone and never carried out again (reset values read back, no ranging grant sent), that ``reg_ack`` stays high while ``reg_req`` is held, that a read returns 0x58 when acknowledged in those two edges and 0x28 when carried out again, and that the CONTROL write takes effect at line time 31 or later
+   * - ``test=ranging``
+     - on channel 0 with nodes 5 and 40, a RANGE write for node 61 chosen behind a data grant, and scheduler 0's enable cleared before its ranging grant is due; a request sent normally; a request replaced after its grant was chosen
+     - that RANGE reads pending 1 until the node's ranging grant is seen on the line and 0 after, and that the first grant after the enable is set again is that ranging grant unless it went out before
+   * - ``test=errors``
+     - node 10's burst of 1 to 5 pairs followed after 1 to 4 zero cycles by node 37's, in 40-cycle slots and with node 10 alone in 128-cycle slots; node 20 at SLOT 255 and RTT 100 with an unsolicited burst of 0x11 pairs followed after the next grant by ones without a delimiter
+     - that every word of node 10's burst carries tag 10 and is delivered whether the next burst finds a grant or not, and that nothing of the unsolicited burst goes out
+
+The three runs fail on the release 3.0 RTL with these phases, each on its bug, and the other nine runs pass there. The configuration plants four more faults, each undoing one mend, and each must fail its run: ``ack_kept`` (the register side presents an acknowledged request until ``reg_req`` falls) and ``wait_removed`` (no wait after a line reset) in ``test=line_reset``, ``range_cleared_at_pick`` in ``test=ranging`` and ``tag_at_start`` (the payload unit takes the last detection's tag) in ``test=errors``. The fault patches ``age_limit`` and ``cut_drop`` are rebased onto the new context.
+
+A zero-delay simulation cannot place a reset within a setup window, so the node state RAM mend has a timing check instead. ``make check-reset-ram`` reads each kit's synthesized netlist with the functional constraints in the layout tool's timer, times the assertion of ``rst_line_n`` through every asynchronous clear and preset, and fails on each input pin of a node state macro or enable of its port clock gate that it reaches without a clock-to-output arc. Release 3.0 fails it on both kits (172 of 228 examined sky130 pins reached, among them csb0, web0, addr0, din0 and the gate enables), and release 3.1 passes. ``make check-reset-ram-cases`` synthesizes the RTL with the node state control flops put back on the asynchronously asserted reset and requires the check to fail. Both run in CI and in ``make signoff``. The check judges the synthesized netlists only, and it prints the payload buffer pins that the reset still reaches as notes (design review P8).
+
+The four-state check samples the line clock's outputs from the third edge in reset, because the node state port's reset asserts at the second and chain 2 of the final netlist ends on one of its flops (P9). The planted case of the clock measurement that ties a trigger register's clock to a spare tie net now picks a register whose scan input a flop drives, through buffers or not, since the new scan order put ``input_cmd[0]`` at a chain's head.

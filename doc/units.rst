@@ -1,7 +1,7 @@
 Units
 =====
 
-The block is one flat level, ``euraquilo_olt``, built from the units below. This page gives each unit's ports and the cycle at which each result leaves it, so that the fixed latencies in the interface add up. "After edge ``x``" means loaded into a register at edge ``x``. Every unit resets asynchronously on the synchronized reset of its clock domain and is pipelined for the 12.475 ns line clock at the slow corner.
+The block is one flat level, ``euraquilo_olt``, built from the units below. This page gives each unit's ports and the cycle at which each result leaves it, so that the fixed latencies in the interface add up. "After edge ``x``" means loaded into a register at edge ``x``. Every unit resets asynchronously on the synchronized reset of its clock domain and is pipelined for the 12.475 ns line clock at the slow corner. The flops that drive a node state RAM's inputs take a second copy of the line reset, ``rst_ram_n``, which ``u_line_reset`` asserts and releases at ``clk_line`` edges, two edges after the first copy, so that the reset's assertion changes the RAM's inputs only at an edge.
 
 Hierarchy
 ---------
@@ -69,7 +69,10 @@ Wrappers
    module olt_clock_gate  (input clk, input enable, input test_enable, output gclk);
    module olt_sync #(parameter int WIDTH = 1, parameter logic RESET_VALUE = 1'b0)
                           (input clk, input rst_n, input [WIDTH-1:0] d, output [WIDTH-1:0] q);
-   module olt_reset_sync  (input clk, input rst_n_in, input test_mode, output rst_n_out);
+   module olt_reset_sync  (input clk, input rst_n_in, input test_mode, output rst_n_out,
+                           output rst_n_edge_out);
+
+``olt_reset_sync`` asserts ``rst_n_out`` at once and releases it two edges after it samples the release. ``rst_n_edge_out`` is ``rst_n_out`` passed through a second two-stage synchronizer without reset, so it asserts and releases two edges later, always at an edge. The line reset's copy is ``rst_ram_n`` of the units, and the register reset's copy is unused. In ``test_mode`` both outputs follow ``rst_n_in``.
 
 A read sampled at edge ``a`` gives ``rdata`` from the wrapper's register after edge ``a + 1``, held until the next read's data. On sky130 the macro's data arrive after the falling edge, so that register has half a cycle.
 
@@ -154,6 +157,7 @@ olt_scheduler
    module olt_scheduler #(parameter int CHANNELS = 4) (
      input  logic                    clk,
      input  logic                    rst_n,
+     input  logic                    rst_ram_n,
      input  logic                    scan_en,
      input  logic [CHANNELS-1:0]     sched_enable,
      input  logic                    map_write,
@@ -176,6 +180,8 @@ olt_scheduler
      input  logic [32*CHANNELS-1:0]  slot_rdata);
 
 The scheduler holds each channel's 64-bit node map, written 32 bits at a time by the register unit, and a round-robin position per channel. It serves one channel per cycle in turn. For a channel whose mailbox is empty and whose scheduler enable is set, it picks the node (a pending ranging request for that channel first), reads the node's SLOT word through the node RAM port, and fills the mailbox. The search over 64 nodes is split over as many cycles as timing needs, because the mailbox has a whole slot to refill.
+
+``range_valid`` holds the ranging request, and ``range_chosen`` marks that a ranging grant has been chosen for it. The request clears when the target channel's framer takes a ranging grant while ``range_chosen`` is set. A RANGE write sets the request and clears ``range_chosen``, so a grant chosen for an older request clears nothing. A ranging grant that the mailbox drops while the scheduler enable is clear leaves the request pending, and the channel picks it again when it is next served with the enable set. ``slot_req`` drives the node state RAM's select and resets on ``rst_ram_n``.
 
 From release 2.0 three kinds of register bank in the scheduler are clocked through their own ``olt_clock_gate``, with ``scan_en`` as test enable. Each gate is enabled by the bank's load condition, so every flop loads at exactly the edges at which it loaded before, and the flops behind it are plain flops.
 
@@ -205,7 +211,7 @@ From release 2.0 three kinds of register bank in the scheduler are clocked throu
 
 A gate whose bank has a reset is also enabled while ``rst_n`` is low. The reset is still asynchronous, and the extra edges only load the reset value again, which a simulation that starts with the reset already low needs because it sees no reset edge.
 
-The other registers stay on ``clk``. The pick register (``pick_channel``, ``pick_kind``, ``pick_group`` and ``pick_slice``, 14 flops) loads on ``serve_go``, which is the served channel's 64-bit map selected and reduced, too long a cone for a gate's enable. ``grant_node`` with ``grant_kind`` (7 flops a channel) and ``round_robin_start`` (6 flops a channel) are below the eight flops of a gated bank. ``serve_channel``, ``range_valid``, ``pick_valid`` and the mailbox flags are single bits or load at almost every edge.
+The other registers stay on ``clk``. The pick register (``pick_channel``, ``pick_kind``, ``pick_group`` and ``pick_slice``, 14 flops) loads on ``serve_go``, which is the served channel's 64-bit map selected and reduced, too long a cone for a gate's enable. ``grant_node`` with ``grant_kind`` (7 flops a channel) and ``round_robin_start`` (6 flops a channel) are below the eight flops of a gated bank. ``serve_channel``, ``range_valid``, ``range_chosen``, ``pick_valid`` and the mailbox flags are single bits or load at almost every edge.
 
 olt_aligner
 -----------
@@ -218,6 +224,8 @@ olt_aligner
      input  logic        enable,
      input  logic [79:0] samples,
      input  logic [6:0]  lock_count,
+     input  logic        tag_valid,
+     input  logic [5:0]  tag_node,
      output logic        busy,
      output logic        detect,
      output logic        lock_valid,
@@ -227,6 +235,8 @@ olt_aligner
      output logic        delim_miss,
      output logic [4:0]  delim_position,
      output logic [1:0]  delim_phase,
+     output logic        delim_tag_valid,
+     output logic [5:0]  delim_tag_node,
      output logic        pair_valid,
      output logic        pair_first,
      output logic [19:0] pair,
@@ -236,11 +246,13 @@ olt_aligner
 
 For a burst whose first cycle is sampled at edge ``x``, ``detect`` pulses after edge ``x + 1``. ``lock_valid`` pulses once per burst with ``lock_ok`` and ``lock_cycle`` (the lock cycle, or 0 on a failure), after edge ``x' + 2`` where ``x'`` is the edge that sampled the lock cycle, preamble cycle 8 or the zero cycle that ended the vote. ``delim_miss`` pulses 6 edges after the edge that sampled the last cycle searched. For a delimiter whose last bit is in the cycle sampled at edge ``c``, ``delim_found`` pulses after edge ``c + 6`` with ``delim_position`` (``j``, 1 to 20) and ``delim_phase`` (``p``). ``delim_miss`` pulses once for a burst that locked but missed its delimiter. Symbol pair ``n`` (``n`` = 1 for the cycle after the delimiter) is on ``pair`` with ``pair_valid`` after edge ``c + 6 + n``, ``pair_first`` marking pair 1. ``pair[19:10]`` is the first symbol and ``pair[9:0]`` the second, each as ``abcdeifghj`` with ``a`` in the top bit. ``burst_end`` pulses, without ``pair_valid``, after edge ``z + 6`` when the zero cycle sampled at edge ``z`` ends a burst whose pairs were flowing. ``delim_position`` and ``delim_phase`` are valid only with ``delim_found``.
 
+``tag_valid`` and ``tag_node`` come from the ranging unit, which loads them with the grant taken at a detection after edge ``x + 2``, in step with the burst's first cycle in the aligner's decided stage. The aligner carries them through its held, current and window stages beside the burst's bits, and loads them into ``delim_tag_valid`` and ``delim_tag_node`` with ``delim_position`` when the burst's delimiter is found. They hold until the next delimiter, so the payload unit reads them at pair 1 of the same burst, whatever burst is detected in between.
+
 The vote works on the incoming samples and the delimiter search on a delayed copy, so the lock decision for cycle ``k`` is ready before cycle ``k + 1`` reaches the search. The depth of the vote is fixed by the lock bound of eight preamble cycles, and its long paths (transition counts, sums, the four-way comparison) are cut by restructuring, not by more stages.
 
 The flop ``enable_seen`` holds ``enable`` as sampled at the last edge. While waiting, the aligner counts a cycle of zeros only if ``enable`` and ``enable_seen`` are both high, because after a clock restart the input register still holds a cycle sampled before the stop. In releases 1.0 and 1.1 a waiting aligner is not busy, so its clock stops as soon as ``enable`` falls, and the last edge still samples ``enable`` high. If that edge loaded a zero cycle, the clock stops with ``enable_seen`` at 1 and the zero cycle held, and after a re-enable the aligner counts the held cycle and detects a burst already under way (design review E9). From release 1.2 ``busy`` also includes ``enable_seen``. The clock therefore runs one more edge after ``enable`` falls, which loads ``enable_seen`` with 0 and a fresh cycle into the input register, and stops at the next edge. A held cycle is then never counted after a re-enable. The extra edge changes no output, because a waiting aligner stays waiting while ``enable`` is low, and during a burst ``busy`` holds the clock anyway.
 
-The aligner has no clock gate of its own. Its only bank of eight or more flops with a load condition is ``vote_margin`` (four margins of 9 bits), which holds only in preamble cycle 1 of each burst and loads at all other edges that the aligner receives, so a gate would save almost nothing. ``delim_position`` with ``delim_phase`` (7 flops) and ``phase`` (2 flops) are too small to gate.
+The aligner has no clock gate of its own. Its only bank of eight or more flops with a load condition is ``vote_margin`` (four margins of 9 bits), which holds only in preamble cycle 1 of each burst and loads at all other edges that the aligner receives, so a gate would save almost nothing. ``delim_position`` with ``delim_phase`` (7 flops), the delimiter's tag (7 flops) and ``phase`` (2 flops) are too small to gate, and the tag stages load at every edge.
 
 olt_decoder
 -----------
@@ -272,6 +284,7 @@ olt_ranging
      input  logic        clk,
      input  logic        clk_arith,
      input  logic        rst_n,
+     input  logic        rst_ram_n,
      input  logic        scan_en,
      output logic        arith_enable,
      input  logic [9:0]  rtt,
@@ -299,7 +312,7 @@ olt_ranging
      output logic        reg_gnt,
      output logic [31:0] ram_rdata);
 
-``clk`` is the free ``clk_line``. The ranging unit keeps the line time counter (0 at line time 0), the 17-entry grant record (an entry leaves at its burst's detection or when it expires) (``E = push_time + rtt``, of which the low 12 bits are enough), and the node state RAM with its port arbiter. A client raises its request with its address and holds it until its grant. The grant is given in the cycle whose closing edge samples the access, and read data is on ``ram_rdata`` in the cycle after the next edge (a grant in the cycle closing at edge ``a`` gives data to be sampled at edge ``a + 2``). ``reg_gnt`` stays low while the addressed node has an open update. ``burst_fail`` is the OR of the aligner's failed lock and missed delimiter. A ``delim_found`` pulse seen in the cycle closing at edge ``c + 7`` belongs to the cycle sampled at edge ``c``, so the unit stamps it with line time ``t(c)`` = its counter minus 6. ``tag_valid`` and ``tag_node`` give the grant taken at the last detection and hold until the next, so the payload unit latches them at pair 1. ``scan_en`` is the test enable of the unit's own clock gates and, from release 1.3, of the node RAM wrapper's gate.
+``clk`` is the free ``clk_line``. The ranging unit keeps the line time counter (0 at line time 0), the 17-entry grant record (an entry leaves at its burst's detection or when it expires) (``E = push_time + rtt``, of which the low 12 bits are enough), and the node state RAM with its port arbiter. A client raises its request with its address and holds it until its grant. The grant is given in the cycle whose closing edge samples the access, and read data is on ``ram_rdata`` in the cycle after the next edge (a grant in the cycle closing at edge ``a`` gives data to be sampled at edge ``a + 2``). ``reg_gnt`` stays low while the addressed node has an open update. ``burst_fail`` is the OR of the aligner's failed lock and missed delimiter. A ``delim_found`` pulse seen in the cycle closing at edge ``c + 7`` belongs to the cycle sampled at edge ``c``, so the unit stamps it with line time ``t(c)`` = its counter minus 6. ``tag_valid`` and ``tag_node`` give the grant taken at the last detection and hold until the next, and the aligner carries them with the burst. The update steps ``read_step`` and ``write_step`` and ``update_open``, which drive the RAM's select, write enable and address and the arithmetic clock's gate, reset on ``rst_ram_n``. For the two edges by which that reset follows ``rst_n``, a write-back that has started goes on with results that its registers already hold, and no update or access starts, because detections, outcomes and the other clients' requests are in reset. ``scan_en`` is the test enable of the unit's own clock gates and, from release 1.3, of the node RAM wrapper's gate.
 
 From release 2.0 the unit's register banks on ``clk_line`` are clocked through gates of their own, each enabled by the bank's load condition, so their flops are plain flops that load at every edge they receive. Every bank loads at exactly the edges at which it loaded in release 1.3. A grant is pushed at most once per 32 cycles, because slots are at least 32 cycles long, and each burst opens at most one update.
 
@@ -364,7 +377,7 @@ olt_payload
      output logic        ro_valid,
      input  logic        ro_ready);
 
-The write side (``clk_upstream``) packs two pairs into a word and writes the buffer. The read side and the link (``clk``) present words as the interface describes. When the decoded pair that completes a burst's first word arrives after edge ``z`` and the link is idle with ``ro_ready`` high, that word is in the ``ro_data`` output register after edge ``z + 5``. A burst without a grant (``tag_valid`` low at pair 1) is dropped. Each burst's entry in the descriptor queue holds its tag, the address of its last word and whether that word was closed on a lone pair, which becomes ``ro_half``.
+The write side (``clk_upstream``) packs two pairs into a word and writes the buffer. The read side and the link (``clk``) present words as the interface describes. When the decoded pair that completes a burst's first word arrives after edge ``z`` and the link is idle with ``ro_ready`` high, that word is in the ``ro_data`` output register after edge ``z + 5``. ``tag_valid`` and ``tag_node`` are the aligner's ``delim_tag_valid`` and ``delim_tag_node``, the grant taken at the burst's own detection. A burst without a grant (``tag_valid`` low at pair 1) is dropped. Each burst's entry in the descriptor queue holds its tag, the address of its last word and whether that word was closed on a lone pair, which becomes ``ro_half``.
 
 From release 1.3 both ports of the buffer RAM are clocked from ``clk``. The write side's registers stay on ``clk_upstream``, and each write still happens at the edge where it happened in release 1.2. The write enable is ``write_pending``, which is part of ``busy``, so the upstream clock runs at the edge that performs the write.
 
@@ -425,6 +438,7 @@ olt_regs
      input  logic                    rst_reg_n,
      input  logic                    clk_line,
      input  logic                    rst_line_n,
+     input  logic                    rst_ram_n,
      input  logic                    scan_en,
      input  logic                    reg_req,
      input  logic                    reg_write,
@@ -462,7 +476,7 @@ olt_regs
      input  logic [CHANNELS-1:0]     missed_grant,
      input  logic [CHANNELS-1:0]     unsolicited);
 
-On ``clk_reg`` the unit holds the request flop, the holding flops of direction, address and write data (45 flops without reset), the acknowledge synchronizer, the read data capture register and ``reg_ack``. The request flop is cleared by ``rst_reg_n`` and by a low ``reg_req``, and it is set from ``reg_req`` only while it, ``reg_ack`` and the synchronized acknowledge are all low. The holding flops load at that same edge, so they change only while the line side is idle. The acknowledge synchronizer resets to 1, so after a register reset no request is taken until the line side has shown its acknowledge low. The request flop, not the pin, crosses into the line domain. The line side starts an access when the synchronized request is high, its sequencer is idle and its acknowledge is low, and it then captures direction, address and write data from the holding flops. If the synchronized request falls during an access, which a register reset causes, the access is marked withdrawn. It still completes, but it raises no acknowledge, and the next access starts only after it, so an old access never acknowledges a new request. Because ``rst_reg_n`` is released through a synchronizer, the request flop stays low for at least one ``clk_reg`` cycle after any reset pulse, long enough for the line side to see it fall. Configuration, status counters and the access sequencer live in the line domain. Status inputs are one-cycle pulses from the channels, ``code_errors`` a count of 0 to 2.
+On ``clk_reg`` the unit holds the request flop, the holding flops of direction, address and write data (45 flops without reset), the acknowledge synchronizer, the read data capture register and ``reg_ack``. The request flop is cleared by ``rst_reg_n`` and by a low ``reg_req``, and it is set from ``reg_req`` only while it, ``reg_ack`` and the synchronized acknowledge are all low. The holding flops load at that same edge, so they change only while the line side is idle. The acknowledge synchronizer resets to 1, so after a register reset no request is taken until the line side has shown its acknowledge low. ``line_request``, not the pin, crosses into the line domain. It is set with the request flop and cleared with it, and also at the edge that sees the synchronized acknowledge, the edge at which ``reg_ack`` rises, so the line side never sees an acknowledged request again, while ``reg_ack`` stays high until ``reg_req`` falls. After a line reset, ``start_wait`` holds the line side's sequencer idle for 31 line cycles, so that an acknowledge still crossing when the reset fell reaches ``reg_ack`` and withdraws its request before the line side could start that access again. The line side starts an access when the synchronized request is high, its sequencer is idle and its acknowledge is low, and it then captures direction, address and write data from the holding flops. If the synchronized request falls during an access, which a register reset causes, the access is marked withdrawn. It still completes, but it raises no acknowledge, and the next access starts only after it, so an old access never acknowledges a new request. Because ``rst_reg_n`` is released through a synchronizer, the request flop stays low for at least one ``clk_reg`` cycle after any reset pulse, long enough for the line side to see it fall. Configuration, status counters and the access sequencer live in the line domain. Status inputs are one-cycle pulses from the channels, ``code_errors`` a count of 0 to 2.
 
 A CONTROL write loads ``channel_enable``, ``sched_enable`` and, from release 1.1, ``trigger_mask`` at the edge that ends the access's decode cycle, the same edge at which the line acknowledge rises. The three fields are cleared or set by the line reset like the rest of the configuration (``channel_enable`` set, the others clear), and a CONTROL read returns the trigger mask from bit 16, the scheduler enables from bit 8 and the channel enables from bit 0, with zeros between. The four ``trigger_mask`` flops are the only flops that release 1.1 adds.
 
@@ -495,7 +509,7 @@ From release 2.0 the unit's configuration, status and transfer registers are clo
      - ``clk_line``
      - ``access_write``, ``access_address``
      - 13
-     - ``access_start``, or ``rst_line_n`` low
+     - ``access_start``, or ``rst_ram_n`` low
      - one edge per access
    * - ``u_data_gate``
      - ``clk_line``
@@ -536,12 +550,12 @@ From release 2.0 the unit's configuration, status and transfer registers are clo
 
 The qualified crossings keep their structure. ``access_write``, ``access_address`` and ``access_data`` load the holding flops only under ``access_start``, which follows from the synchronized request, and ``reg_rdata`` loads ``access_data`` only under ``read_capture``, which follows from the synchronized acknowledge. The qualifier now sits in the gate's enable instead of a load multiplexer. The synchronizers ``u_request_sync`` and ``u_acknowledge_sync`` are not gated.
 
-The other registers stay on their free clock. ``lock_count`` (7 flops) is below the eight flops of a gated bank, and so is each channel's ``lock_failed``. The request flop, ``reg_ack``, the sequencer state, ``withdrawn``, ``line_ack`` and ``node_req`` are a few flops each.
+The other registers stay on their free clock. ``lock_count`` (7 flops) is below the eight flops of a gated bank, and so is each channel's ``lock_failed``. The request flop, ``line_request``, ``reg_ack``, the sequencer state, ``start_wait``, ``withdrawn``, ``line_ack`` and ``node_req`` are a few flops each. ``node_req``, ``access_write`` and ``access_address`` drive the node state RAMs and reset on ``rst_ram_n``, and ``u_access_gate`` opens while that reset is asserted.
 
 olt_channel and euraquilo_olt
 -----------------------------
 
-``olt_channel`` wires one channel's units and its two clock gates, and passes the status pulses up. From release 3.0 the upstream gate's enable also holds ``~rst_n``, so that the payload pointer gates behind it see clock edges in reset whatever ``channel_enable`` holds. The bank gates of release 2.0 stand inside the units. From release 1.3 it also passes ``scan_en`` to ``olt_ranging`` and ``olt_payload`` for the clock gates of their SRAM wrappers. ``euraquilo_olt`` holds the reset synchronizers, ``olt_trigger``, ``olt_scheduler``, ``olt_regs`` and ``CHANNELS`` channels, ties ``scan_out`` low and gives ``scan_en`` to every clock gate's test enable. The test mode bypass reaches only the reset synchronizers. ``euraquilo_olt3`` is the three-channel top of the derivatives: it holds one ``euraquilo_olt`` with ``CHANNELS = 3`` and the ports that that count gives.
+``olt_channel`` wires one channel's units and its two clock gates, and passes the status pulses up. From release 3.0 the upstream gate's enable also holds ``~rst_n``, so that the payload pointer gates behind it see clock edges in reset whatever ``channel_enable`` holds. The bank gates of release 2.0 stand inside the units. From release 1.3 it also passes ``scan_en`` to ``olt_ranging`` and ``olt_payload`` for the clock gates of their SRAM wrappers. ``olt_channel`` passes ``rst_ram_n`` to the ranging unit and takes the payload unit's tag from the aligner's delimiter tag. ``euraquilo_olt`` holds the reset synchronizers, ``olt_trigger``, ``olt_scheduler``, ``olt_regs`` and ``CHANNELS`` channels, ties ``scan_out`` low and gives ``scan_en`` to every clock gate's test enable. The test mode bypass reaches only the reset synchronizers. ``euraquilo_olt3`` is the three-channel top of the derivatives: it holds one ``euraquilo_olt`` with ``CHANNELS = 3`` and the ports that that count gives.
 
 Upstream pipeline
 -----------------
