@@ -752,3 +752,8 @@ Release 3.1 mends four faults of release 3.0 against the Interface and one sign-
      - The four-state check samples outputs from the second clock edge in reset. On the scan-stitched netlist chain 2 ends on channel 3's ``write_step[2]``, whose reset now asserts at the second ``clk_line`` edge, so ``scan_out[2]`` is unknown at that one edge.
      - The check samples the line clock's outputs from the third edge in reset, and the register clock's from the second as before.
      - ``make check-reset-x-layout``, and the planted cases of ``make check-reset-x-cases``, which still fail
+   * - P10
+     - low
+     - Release 3.1 adds about 120 flops, and the seven line chains then hold up to 1,021 flops, one over their 1,020-flop limit, so the floorplan check fails.
+     - The line chains are lengthened to 1,030 flops, as the plan asks, rather than any logic being cut. The scan ports stay as they are.
+     - ``make layout-check`` in CI and in ``make signoff``

@@ -119,7 +119,7 @@ The sky130 macros drive read data after the falling edge of their clock. Every w
 Test and clock gating
 ---------------------
 
-The block is full scan. Every flip-flop of the logic becomes a scan flip-flop, and the flops are stitched by placement into 8 chains of at most 1,020 flops each. Seven chains hold the ``clk_line`` flops and one holds the ``clk_reg`` flops, so no chain crosses a clock domain. The chain length was 1,000 until the grant record grew to 17 entries after RTL freeze, and the line chains were lengthened rather than the record cut. No chain ends on a synchronizer's first stage, so that no output pin is driven from a flop that can go metastable. The SRAM macros are outside the chains, and their wrapper registers are scanned like any other flop. From release 2.0 the spare flops also stand outside the chains (see Release 2.0, Spare cells).
+The block is full scan. Every flip-flop of the logic becomes a scan flip-flop, and the flops are stitched by placement into 8 chains of at most 1,030 flops each. Seven chains hold the ``clk_line`` flops and one holds the ``clk_reg`` flops, so no chain crosses a clock domain. The chain length was 1,000 until the grant record grew to 17 entries after RTL freeze, and 1,020 until release 3.1 gave the aligners their tag stages. Each time the line chains were lengthened rather than the logic cut. No chain ends on a synchronizer's first stage, so that no output pin is driven from a flop that can go metastable. The SRAM macros are outside the chains, and their wrapper registers are scanned like any other flop. From release 2.0 the spare flops also stand outside the chains (see Release 2.0, Spare cells).
 
 Every clock gate of the logic is an instance of ``olt_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``), and its test enable is ``scan_en``, so every gated flop shifts. Release 2.0 has 208 gates in three groups:
 
@@ -674,7 +674,7 @@ The ECO is a scripted stage of the flow, run by make on the routed 1.0 database,
 
 1. Add the four mask flops as scan flops with the line reset, and the changed gates of the ``fan_cmd`` input cones and of the CONTROL read-back, and place them with every unchanged cell locked.
 2. Connect the new flops to the ungated ``clk_line`` leaf that clocks ``channel_enable`` and ``sched_enable``. The stage checks this and stops if a new flop lands on a leaf behind a channel's clock gate, because there the flop would miss the one-cycle write strobe while that channel's clock is stopped (review finding E2).
-3. Stitch the new flops into the line scan chain that passes nearest, so that every chain stays at 1,020 flops or fewer.
+3. Stitch the new flops into the line scan chain that passes nearest, so that every chain stays at 1,030 flops or fewer.
 4. Repair slew, capacitance, setup and hold on the new and changed nets by buffering, on global routes and before detailed routing, with every released cell and net held. The new nets run from the register unit over the keep-out to the fan-out registers placed toward each channel, channel 3's in the east of the south band, which is too far for an unbuffered net (review finding E1).
 5. Route incrementally, repair antennas, fill and extract. Hold is checked again on the extracted layout by the final report and by sign-off.
 6. Write the final report, DEF, netlist, SPEF for each corner and GDS.

@@ -616,4 +616,4 @@ Downstream pipeline
 Register budget
 ---------------
 
-Scan stitches at most 1,020 flops a chain and puts seven chains on ``clk_line``, so the line domain can hold at most 7,140 flops. The synthesis run synth-2 measured 1,506 flops a channel and 1,083 in the shared units, of which 83 are the ``clk_reg`` flops of the eighth chain, so the line domain holds 7,024. Per-channel status counters live in ``olt_regs``. Release 1.1 adds the four line flops of the trigger mask, which the line chains hold within the same 1,020-flop limit. Release 1.2 adds no flop. Release 1.3 adds eight line flops, the ``write_late`` and ``select_late`` flags of each channel, and the longest chain of the 1.3 layout holds 1,008 flops (scan shift check). Release 2.0 adds no flop. Its synthesis gives 7,119 flops (run trial-2), and the flops behind the bank gates become plain scan flops in the same chains. The 57 spare flops stand outside the chains and take no place in them. Release 2.1 adds no flop and takes no spare flop, so its chains are those of release 2.0.
+Scan stitches at most 1,030 flops a chain (1,020 up to release 3.0) and puts seven chains on ``clk_line``, so the line domain can hold at most 7,210 flops. The synthesis run synth-2 measured 1,506 flops a channel and 1,083 in the shared units, of which 83 are the ``clk_reg`` flops of the eighth chain, so the line domain holds 7,024. Per-channel status counters live in ``olt_regs``. Release 1.1 adds the four line flops of the trigger mask, which the line chains hold within the same 1,020-flop limit. Release 1.2 adds no flop. Release 1.3 adds eight line flops, the ``write_late`` and ``select_late`` flags of each channel, and the longest chain of the 1.3 layout holds 1,008 flops (scan shift check). Release 2.0 adds no flop. Its synthesis gives 7,119 flops (run trial-2), and the flops behind the bank gates become plain scan flops in the same chains. The 57 spare flops stand outside the chains and take no place in them. Release 2.1 adds no flop and takes no spare flop, so its chains are those of release 2.0. Release 3.1 adds 119 line flops (the aligners' tag stages, 28 a channel, the register unit's wait counter, the second reset synchronizer and ``range_chosen``) and ``line_request`` on ``clk_reg``, so the line chains hold 7,144 flops, 1,021 in the longest.

@@ -82,9 +82,10 @@ set supply_pin_length 4.0
 
 # Scan
 # Seven line chains and one register chain. The line chains were lengthened from 1,000 to
-# 1,020 flops when the grant record grew to 17 entries, which keeps the scan ports as they are.
+# 1,020 flops when the grant record grew to 17 entries, and to 1,030 when the aligners took
+# their tag stages, which keeps the scan ports as they are.
 set scan_chain_count 8
-set scan_chain_limit 1020
+set scan_chain_limit 1030
 set register_chain 7
 set line_clock_port clk_line
 set register_clock_port clk_reg
