@@ -4975,6 +4975,12 @@ module euraquilo_olt_tb;
     return codes;
   endfunction
 
+  // Random pairs and no end pair, so that the next zero cycle ends the burst
+  function automatic code_queue_t unended_payload(int pairs);
+    bit positive;
+    return payload_codes(pairs, FAULT_NONE, positive);
+  endfunction
+
   // Pairs of 0x11 bytes and no end pair
   function automatic code_queue_t repeated_payload(int pairs);
     code_queue_t codes;
@@ -5033,6 +5039,23 @@ module euraquilo_olt_tb;
       end
     end
 
+    // end node 10's burst with a zero cycle, node 37's burst right after it
+    // With one pair, node 37's first cycle comes three cycles after node 10's delimiter, and its grant stands in the
+    // aligner's last tag stage when node 10's pair reaches the payload unit. Only a tag loaded with the delimiter
+    // then stays node 10's.
+    for (int short_pairs = 1; short_pairs <= 2; short_pairs++) begin
+      wait_grant(0, 10, grant_time);
+      first_edge = line_zero + grant_time + model_rtt - 8;
+      next_edge = place_aligned(0, 10, first_edge, 8, unended_payload(short_pairs), 1'b1) + 1;
+      end_edge = place_aligned(0, 37, next_edge, 8, ended_payload(10), 1'b1);
+      delivered = bursts_delivered[0];
+      expect_delivered(0, delivered, 2, end_edge - line_zero + UPSTREAM_LATENCY + 8,
+                       $sformatf("node 10's burst of %0d pairs and no end pair, 1 zero cycle before node 37's",
+                                 short_pairs));
+      $display("burst_tag: node 10, %0d pairs and no end pair from line time %0d, node 37 after 1 zero cycle, %0d bursts read",
+               short_pairs, first_edge - line_zero, bursts_delivered[0] - delivered);
+    end
+
     // case A with no grant for the next burst
     $display("burst_tag: case A, node 10 alone in 128-cycle slots, the next burst finds no grant");
     drain();
@@ -5052,6 +5075,20 @@ module euraquilo_olt_tb;
         $display("burst_tag: node 10, %0d pairs from line time %0d, unsolicited burst after %0d zero cycles, %0d bursts read",
                  short_pairs, first_edge - line_zero, gap, bursts_delivered[0] - delivered);
       end
+    end
+
+    // end node 10's burst with a zero cycle, a burst with no grant right after it
+    for (int short_pairs = 1; short_pairs <= 2; short_pairs++) begin
+      wait_grant(0, 10, grant_time);
+      first_edge = line_zero + grant_time + model_rtt - 8;
+      next_edge = place_aligned(0, 10, first_edge, 8, unended_payload(short_pairs), 1'b1) + 1;
+      end_edge = place_aligned(0, 0, next_edge, 8, ended_payload(8), 1'b1);
+      delivered = bursts_delivered[0];
+      expect_delivered(0, delivered, 1, end_edge - line_zero + UPSTREAM_LATENCY + 4,
+                       $sformatf("node 10's burst of %0d pairs and no end pair, 1 zero cycle before a burst with no grant",
+                                 short_pairs));
+      $display("burst_tag: node 10, %0d pairs and no end pair from line time %0d, unsolicited burst after 1 zero cycle, %0d bursts read",
+               short_pairs, first_edge - line_zero, bursts_delivered[0] - delivered);
     end
 
     // Case B: an unsolicited burst cut by zeros, then ones without a delimiter that take the next grant
