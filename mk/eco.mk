@@ -272,7 +272,10 @@ PASS_OVER_BUILD ?= build/eco_pass_over
 PASS_OVER_CASE := tests/cases/eco_pass_over
 PASS_OVER_SOURCE := $(ECO_BASE_LAYOUT)/final.def
 PASS_OVER_GATE := probe
-PASS_OVER_PIN := A
+# Input B lies at the nand2's edge away from its cluster neighbour in the 3.1 layout. Metal over
+# input A there also covers the SCE pin of the clock gate beside it, which shares the tie net,
+# and the tie net then cannot be routed again (design review N3).
+PASS_OVER_PIN := B
 PASS_OVER_DRAW ?= 1
 
 # Run the edit stage on one copy, as $(call pass_over_edit,COPY), with its output in COPY/edit.out

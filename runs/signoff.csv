@@ -1,22 +1,22 @@
 name,figure,value
-euraquilo_olt,bench_cycles,5535
+euraquilo_olt,bench_cycles,5564
 euraquilo_olt,bench_lock_cycles,4
 euraquilo_olt,bench_payload_bits_per_cycle,16
 euraquilo_olt,bench_trigger_latency_cycles,5
 euraquilo_olt,bench_upstream_latency_cycles,16
-euraquilo_olt,cell_area_um2,365567
+euraquilo_olt,cell_area_um2,376945
 euraquilo_olt,core_area_um2,3.27936e+06
 euraquilo_olt,die_area_um2,3.35967e+06
-euraquilo_olt,excepted_endpoints,330
+euraquilo_olt,excepted_endpoints,332
 euraquilo_olt,exceptions,16
-euraquilo_olt,hold_slack_ns,0.086036
+euraquilo_olt,hold_slack_ns,0.093756
 euraquilo_olt,max_delays_ns,62.475
 euraquilo_olt,period_ns,12.475
-euraquilo_olt,power_mw,105.863
-euraquilo_olt,setup_slack_ns,0.20505
-euraquilo_olt,synth_cells,23314
-euraquilo_olt,timed_endpoints,33554
-euraquilo_olt,wire_length_um,2.24239e+06
+euraquilo_olt,power_mw,107.614
+euraquilo_olt,setup_slack_ns,1.13926
+euraquilo_olt,synth_cells,23413
+euraquilo_olt,timed_endpoints,34086
+euraquilo_olt,wire_length_um,2.27792e+06
 euraquilo_olt_enable_fix,bench_cycles,5535
 euraquilo_olt_enable_fix,bench_lock_cycles,4
 euraquilo_olt_enable_fix,bench_payload_bits_per_cycle,16
