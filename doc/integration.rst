@@ -6,7 +6,7 @@ euraquilo-olt is delivered as one hard block on sky130_fd_sc_hd, with an IHP SG1
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff/`` from the routed block, after the layout flow and synthesis have run where their inputs changed. In release 3.0 the routed block is the final layout of the full flow, as in release 2.0. In release 2.1 it was the final layout of the metal-only ECO on the 2.0 layout, and in releases 1.1 to 1.3 an ECO database, as the release sections below describe. ``make rebuild-2.1`` builds the views of release 2.1 again from its own commit, in a work tree under ``build/rebuild-2.1/src``, where ``make handoff-release-2.0`` builds those of release 2.0 and ``make rebuild-1.3`` those of releases 1.0 to 1.3. No view is committed to the repository.
+``make handoff`` builds every view into ``build/handoff/`` from the routed block, after the layout flow and synthesis have run where their inputs changed. In releases 3.0 and 3.1 the routed block is the final layout of the full flow, as in release 2.0. In release 2.1 it was the final layout of the metal-only ECO on the 2.0 layout, and in releases 1.1 to 1.3 an ECO database, as the release sections below describe. ``make rebuild-2.1`` builds the views of release 2.1 again from its own commit, in a work tree under ``build/rebuild-2.1/src``, where ``make handoff-release-2.0`` builds those of release 2.0 and ``make rebuild-1.3`` those of releases 1.0 to 1.3. No view is committed to the repository.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +104,18 @@ Release 3.0
 Release 3.0 is a drop-in replacement for release 2.1, with the same function and the same abstract. Its ports, pin shapes and positions, outline and keep-out are those of release 2.1, which ``make lef-compare`` checks on the abstract, and everything seen at the ports and registers is as in release 2.1, the mask key included. Your floorplan, connections, chip constraints and register software need no change from release 2.1.
 
 Inside, the block was built again from synthesis. The RTL holds the key of release 2.1 in place of its spare cells, and the payload unit lost one flop per channel that no input reached. Every view comes from the final layout of that flow, and the IHP netlist from the same RTL. ``MANIFEST.txt`` names the build they come from. The timing models have the ports and arcs of release 2.1, with the values of the 3.0 layout. The chains are stitched again, so generate scan patterns on the 3.0 final netlist with the chain order that its scan stage reports. The 57 spare clusters are new, every spare is free, and the spare list marks the three that the routing shut in (see Spare cells).
+
+Release 3.1
+-----------
+
+Release 3.1 keeps the ports, pin shapes and positions, outline and keep-out of releases 2.1 and 3.0, so your floorplan and connections need no change. It mends four behaviours that the Interface now states, and you should check your register software and your clocks against them:
+
+- After a line reset, an access whose ``reg_ack`` has risen is never carried out again, and ``reg_ack`` stays high until you lower ``reg_req``. The line side starts no register access before line time 31, so a write raised during or just after a line reset takes effect later than in release 3.0, and the triggers sampled up to line time 30 go out unmasked.
+- Run ``clk_reg`` at 10 MHz or more (see Resets).
+- RANGE reads pending until the ranging grant is sent, and a ranging request whose grant was dropped with the scheduler enable stays pending. Software that polls pending to know that a node was ranged now sees the grant sent.
+- ``ro_tag`` always names the grant of the burst's own detection, and a burst that took no grant delivers nothing, also when a burst outside the format is followed closely by the next.
+
+The node state RAMs' driving logic takes the line reset at a clock edge, two edges after ``rst_line_n`` falls. The block was built again from synthesis and laid out by the flow, so every view, the timing models and the netlists come from the 3.1 layout, which ``MANIFEST.txt`` names. The chains are stitched again, so generate scan patterns on the 3.1 final netlist with the chain order that its scan stage reports. The 57 spare clusters are new, every spare is free, and the spare list marks the five that the routing shut in (see Spare cells).
 
 Pins
 ----
@@ -296,23 +308,23 @@ Release 1.2 adds no flop, and its chains and their order are those of release 1.
 
 Release 1.3 adds eight flops, the late flags of the SRAM clock gates, and its ECO stitches each into the line chain that passes nearest. Chain 0 takes one, chain 3 four and chain 5 three, so these chains hold 1,008, 1,007 and 1,005 flops. The twelve SRAM clock gates take ``scan_en`` as their test enable, so every gate is open while ``scan_en`` is high, and each used SRAM port is clocked at every shift edge as on release 1.2. In a capture cycle the gates' enables decide which SRAM ports are clocked. Generate the patterns of release 1.3 on its own final netlist, with the chain order that its ECO stage reports.
 
-Release 2.1 adds no flop and stitches nothing, so its chains and their order are those of release 2.0. Its spare cells change the logic in front of the four trigger mask flops, which decides what those flops capture in a capture cycle, so generate the patterns of release 2.1 on its own final netlist. Release 3.0 is stitched again from its own placement, with four flops fewer than release 2.0, so generate its patterns on its own final netlist with the chain order that its scan stage reports.
+Release 2.1 adds no flop and stitches nothing, so its chains and their order are those of release 2.0. Its spare cells change the logic in front of the four trigger mask flops, which decides what those flops capture in a capture cycle, so generate the patterns of release 2.1 on its own final netlist. Release 3.0 is stitched again from its own placement, with four flops fewer than release 2.0, and release 3.1 again with 120 flops more than release 3.0, so generate each one's patterns on its own final netlist with the chain order that its scan stage reports.
 
 Spare cells
 -----------
 
 From release 2.0 the block holds 57 clusters of spare cells for a fix that changes only the metal layers. Every logic cell has a cluster within 150 um, and each cluster holds two-input gates, inverters, a multiplexer, an XOR, a strong buffer, a scan flop with reset and a clock gate, as the Specification lists under Release 2.0, Spare cells. The cells are named ``spare_<cluster>_<kind>_<n>``, such as ``spare_12_nand2_0``. Every input of a cluster is tied to ``spare_<cluster>_low``, the ``LO`` net of its tie cell ``spare_<cluster>_tie_0``, and every output is open.
 
-Release 2.1 was the first fix made in this way, on the 2.0 layout. Release 3.0 is laid out again, so its 57 clusters are new and none of its spares is used.
+Release 2.1 was the first fix made in this way, on the 2.0 layout. Releases 3.0 and 3.1 are laid out again, so their 57 clusters are new and none of their spares is used.
 
-A spare is free while every input is on its own cluster's tie net and every output is open, and any other spare is used. A free spare can still be shut in, because a fresh route runs other nets' wires over the spares' pins, and a pin that the held metal covers cannot be reached by a later fix in metal. The hand-off spare list gives each spare's use (free, used or tie) and marks each shut-in spare with its covered pins, so that it is not offered as free. On the 3.0 final layout three spares are shut in, ``spare_13_or2_0`` at X, ``spare_24_icg_0`` at GCLK and ``spare_43_nand2_0`` at Y, all at an output.
+A spare is free while every input is on its own cluster's tie net and every output is open, and any other spare is used. A free spare can still be shut in, because a fresh route runs other nets' wires over the spares' pins, and a pin that the held metal covers cannot be reached by a later fix in metal. The hand-off spare list gives each spare's use (free, used or tie) and marks each shut-in spare with its covered pins, so that it is not offered as free. On the 3.1 final layout five spares are shut in, ``spare_16_nor2_0``, ``spare_25_inv_0``, ``spare_40_inv_1`` and ``spare_48_nand2_0`` at Y and ``spare_16_xor2_0`` at X, all at an output.
 
-``make spare-report SPARE_DEF=`` with a routed DEF lists the clusters, the free and shut-in spares of each kind, the used spares with the nets on their pins and the nearest logic cell that each joins, and the largest distance from a logic cell to the nearest free spare of each kind, which is the reach of the next fix. On the 3.0 final layout every logic cell has a cluster within 144.6 um, and every kind a free spare within 149.2 um, except or2 at 164.6 um (27 logic cells beyond 150 um) and nand2 at 276.4 um (227 logic cells beyond 150 um, round channel 0's node-state SRAM), because the or2 of cluster 13 and the nand2 of cluster 43 are shut in (run merge-2). A fix there can make a nand2 from an and2 and an inverter of a nearer cluster.
+``make spare-report SPARE_DEF=`` with a routed DEF lists the clusters, the free and shut-in spares of each kind, the used spares with the nets on their pins and the nearest logic cell that each joins, and the largest distance from a logic cell to the nearest free spare of each kind, which is the reach of the next fix. On the 3.1 final layout every logic cell has a cluster within 145.8 um, and every kind a free spare within 150.8 um, except nand2 at 169.4 um (23 logic cells beyond 150 um), xor2 at 204.3 um (458) and nor2 at 207.7 um (470), because the nor2 and xor2 of cluster 16, the nand2 of cluster 48 and two inverters are shut in (run mend-1). A fix there can make a nand2 or a nor2 from an and2 or an or2 and an inverter of a nearer cluster.
 
-A later metal-only fix on release 3.0 runs through the ECO stages, which the Specification describes under Release 2.1, Metal-only ECO, and Release 3.0, Metal-only ECO stages:
+A later metal-only fix on release 3.1 runs through the ECO stages, which the Specification describes under Release 2.1, Metal-only ECO, and Release 3.0, Metal-only ECO stages:
 
-1. Write the fix as ``eco/NAME/fix.tcl``, beside the RTL and testbench patches. It lists each gate with its spare kind and the net on each pin, as ``reg:REGISTER/PIN`` for a net of the released logic or ``new:NAME`` for a net that the fix adds, then the register pins that move onto new nets and any gate to be taken beside another. Give the release, its number and its ordered patches in ``mk/eco.mk``, with the 3.0 layout folder as its base.
-2. The edit stage compares the base with ``eco/base-3.0.txt``, takes the nearest free spare of each kind, connects it, times the fix on placement estimates and routes on trial. It passes over a spare whose pin the held metal shuts in and takes the next.
+1. Write the fix as ``eco/NAME/fix.tcl``, beside the RTL and testbench patches. It lists each gate with its spare kind and the net on each pin, as ``reg:REGISTER/PIN`` for a net of the released logic or ``new:NAME`` for a net that the fix adds, then the register pins that move onto new nets and any gate to be taken beside another. Give the release, its number and its ordered patches in ``mk/eco.mk``, with the 3.1 layout folder as its base.
+2. The edit stage compares the base with ``eco/base-3.1.txt``, takes the nearest free spare of each kind, connects it, times the fix on placement estimates and routes on trial. It passes over a spare whose pin the held metal shuts in and takes the next.
 3. The edited netlist must be proven equal to the patched RTL before the route stage runs.
 4. The route stage holds every other net as it is, routes only the changed nets, cures antennas with metal alone and splices the new wiring into the released DEF.
 5. The finish stage writes the views without new fill, checks antennas with no diode allowed and runs the base check again on the final DEF.

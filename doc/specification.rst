@@ -1474,7 +1474,9 @@ The SRAM address and mask pins are held to 0.5 ns of transition (P5), as Timing,
 Implementation
 ~~~~~~~~~~~~~~
 
-The flow releases ``test_mode`` and ``scan_en`` from case analysis so that repair sees the shift paths and the reset bypass. From release 3.1 it also sets a false path from ``test_mode`` itself, which is held in every constrained mode, because repair otherwise chases its paths into the gate enables (P6). With the mends and that change, trial lay2 gave +1.138 ns of setup at ss and +0.096 ns of hold at ff in the flow's final report, against +0.109 ns of setup without the false path (trial lay1).
+The flow releases ``test_mode`` and ``scan_en`` from case analysis so that repair sees the shift paths and the reset bypass. From release 3.1 it also sets a false path from ``test_mode`` itself, which is held in every constrained mode, because repair otherwise chases its paths into the gate enables (P6). With the mends and that change, run lay2 gave +1.138 ns of setup at ss and +0.096 ns of hold at ff in the flow's final report, against +0.109 ns of setup without the false path (run lay1). No other flow script or setting changed, except that the line scan chains take up to 1,030 flops (see Test and clock gating), because release 3.1 adds 120 flops. The outline, keep-out, pin table and pin shapes, macro places, power grid, scan plan and spare plan are those of release 3.0. The spare stage covers the rows again with 57 fresh clusters, and the start utilization is 44.63% with the spares. Synthesis gives 23,413 cells and 7,235 flip-flops on sky130, and 29,364 cells on IHP SG13G2.
+
+The ECO stages take the 3.1 layout as their base, with the fingerprint ``eco/base-3.1.txt`` written from the final DEF of run mend-1. The pass-over case draws its metal over input B of the nearest free nand2, because on the 3.1 layout metal over input A also shuts in the SCE pin of the clock gate beside it, which shares the cluster's tie net (design review N3).
 
 Verification of release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1502,3 +1504,8 @@ The three runs fail on the release 3.0 RTL with these phases, each on its bug, a
 A zero-delay simulation cannot place a reset within a setup window, so the node state RAM mend has a timing check instead. ``make check-reset-ram`` reads each kit's synthesized netlist with the functional constraints in the layout tool's timer, times the assertion of ``rst_line_n`` through every asynchronous clear and preset, and fails on each input pin of a node state macro or enable of its port clock gate that it reaches without a clock-to-output arc. Release 3.0 fails it on both kits (172 of 228 examined sky130 pins reached, among them csb0, web0, addr0, din0 and the gate enables), and release 3.1 passes. ``make check-reset-ram-cases`` synthesizes the RTL with the node state control flops put back on the asynchronously asserted reset and requires the check to fail. Both run in CI and in ``make signoff``. The check judges the synthesized netlists only, and it prints the payload buffer pins that the reset still reaches as notes (design review P8).
 
 The four-state check samples the line clock's outputs from the third edge in reset, because the node state port's reset asserts at the second and chain 2 of the final netlist ends on one of its flops (P9). The planted case of the clock measurement that ties a trigger register's clock to a spare tie net now picks a register whose scan input a flop drives, through buffers or not, since the new scan order put ``input_cmd[0]`` at a chain's head.
+
+Sign-off of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run mend-1 signed off release 3.1 from a clean checkout and recorded its figures: ``SIGNOFF PASS euraquilo_olt`` with 30 items passed, setup +1.139 ns at ss (``u_regs.rtt[1]`` into channel 3's grant record), hold +0.094 ns at ff (``reg_wdata[28]``), port register skew 0.225 ns at ss in the project's measurement, 107.61 mW on the workload, a static drop of 0.48% on ``VDD``, 100% of lines and branches covered, 27 of 30 and 20 of 20 mutants caught and 23 of 23 faults. The IHP reference passed lock, design, bench and size. The survivors were 17 (argued in run eco-4), 23 (argued in run mend-1, since no port shows it) and 27, which a new case of ``test=errors`` now catches. Six project checks failed in that run for causes outside the design, and each was mended before the release run (run mend-1).

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, written by the sign-off command's ``--record`` option: merge-2 for release 3.0 (the row ``euraquilo_olt``), and eco-8 for release 2.1 (the row ``euraquilo_olt_mask_key``) and eco-2, eco-4 and eco-6 for the ECOs of releases 1.1, 1.2 and 1.3, whose configurations stand in the release 2.1 and 1.3 commits. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
+Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, written by the sign-off command's ``--record`` option: mend-1 for release 3.1 (the row ``euraquilo_olt``), and eco-8 for release 2.1 (the row ``euraquilo_olt_mask_key``) and eco-2, eco-4 and eco-6 for the ECOs of releases 1.1, 1.2 and 1.3, whose configurations stand in the release 2.1 and 1.3 commits. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -366,3 +366,30 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - as merge-1
      - 0
      - 0.366
+   * - `lay1 <lay1.rst>`_
+     - 443b991
+     - GDS, flow's final report; functional timing on global routes
+     - +0.109 (flow); -0.13 (functional, global routes); -1.63 on false paths from ``test_mode`` in the flow
+     - not recorded
+     - +0.071
+     - not recorded
+     - not recorded
+     - not recorded
+   * - `lay2 <lay2.rst>`_
+     - e1fca3b
+     - GDS; sign-off timing group and every check from design to LVS but the RTL function checks, scratch tree
+     - +1.139 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - not recorded
+     - 0
+     - 0.377
+   * - `mend-1 <mend-1.rst>`_
+     - aefba27
+     - SIGNOFF PASS of release 3.1 (30 passed), recorded; six project checks failed and were mended (chain limit, bench race, no 3.1 base yet, pass-over case)
+     - +1.139 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - as lay2
+     - 0
+     - 0.377
