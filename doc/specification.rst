@@ -1496,8 +1496,8 @@ The sign-off command allows twelve testbench runs, so each mend's test runs as p
      - on channel 0 with nodes 5 and 40, a RANGE write for node 61 chosen behind a data grant, and scheduler 0's enable cleared before its ranging grant is due; a request sent normally; a request replaced after its grant was chosen
      - that RANGE reads pending 1 until the node's ranging grant is seen on the line and 0 after, and that the first grant after the enable is set again is that ranging grant unless it went out before
    * - ``test=errors``
-     - node 10's burst of 1 to 5 pairs followed after 1 to 4 zero cycles by node 37's, in 40-cycle slots and with node 10 alone in 128-cycle slots; node 20 at SLOT 255 and RTT 100 with an unsolicited burst of 0x11 pairs followed after the next grant by ones without a delimiter
-     - that every word of node 10's burst carries tag 10 and is delivered whether the next burst finds a grant or not, and that nothing of the unsolicited burst goes out
+     - node 10's burst of 1 to 5 pairs followed after 1 to 4 zero cycles by node 37's, in 40-cycle slots and with node 10 alone in 128-cycle slots; on every channel, node 10's burst of one or two pairs ended by a single zero cycle without an end pair, with the next burst right after it, taking node 37's grant or none; node 20 at SLOT 255 and RTT 100 with an unsolicited burst of 0x11 pairs followed after the next grant by ones without a delimiter
+     - that every word of node 10's burst carries tag 10 and is delivered whether the next burst finds a grant or not, and that nothing of the unsolicited burst goes out. Where the next burst is detected before node 10's delimiter is reported, node 10's update may or may not be written, since one of two such bursts writes no node state
 
 The three runs fail on the release 3.0 RTL with these phases, each on its bug, and the other nine runs pass there. The configuration plants four more faults, each undoing one mend, and each must fail its run: ``ack_kept`` (the register side presents an acknowledged request until ``reg_req`` falls) and ``wait_removed`` (no wait after a line reset) in ``test=line_reset``, ``range_cleared_at_pick`` in ``test=ranging`` and ``tag_at_start`` (the payload unit takes the last detection's tag) in ``test=errors``. The fault patches ``age_limit`` and ``cut_drop`` are rebased onto the new context.
 

@@ -393,3 +393,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - as lay2
      - 0
      - 0.377
+   * - `mend-2 <mend-2.rst>`_
+     - ab52931
+     - SIGNOFF PASS of release 3.1 (31 passed) under the release bars, record 20 of 20, final DEF equal to mend-1's, every own check; mutant survivor 27 not caught on channel 1, so made again as the release run; CI passed (18 steps, 587 s)
+     - +1.139 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - as lay2
+     - 0
+     - 0.377

@@ -1448,14 +1448,23 @@ module euraquilo_olt_tb;
       burst_collided[ch] = tau - update_delimiter[ch] <= WRITE_BACK_CYCLES;
       if (burst_collided[ch]) begin
         collisions[ch]++;
-        for (int word = OFFSET; word <= DRIFT; word++) begin
-          histories[ch][update_node[ch]].add_either(word, update_time[ch], update_before[ch][word],
-                                                    update_before_known[ch][word], update_after[ch][word]);
-          node_known[ch][update_node[ch]][word] = 1'b0;
-        end
+        unsettle_last_update(ch);
       end
     end else begin
       status_add(ch, UNSOLICITED, 1);
+
+      // Allow the last update to go unwritten
+      // A detection inside its write-back closes that update even when the burst finds no grant and writes nothing.
+      if (tau - update_delimiter[ch] <= WRITE_BACK_CYCLES) unsettle_last_update(ch);
+    end
+  endfunction
+
+  // Let the last update's words read either before or after it
+  function automatic void unsettle_last_update(int ch);
+    for (int word = OFFSET; word <= DRIFT; word++) begin
+      histories[ch][update_node[ch]].add_either(word, update_time[ch], update_before[ch][word],
+                                                update_before_known[ch][word], update_after[ch][word]);
+      node_known[ch][update_node[ch]][word] = 1'b0;
     end
   endfunction
 
@@ -5005,6 +5014,34 @@ module euraquilo_olt_tb;
     end
   endtask
 
+  // Send node 10 bursts of one and two pairs and no end pair, each ended by one zero cycle and followed at once by
+  // a burst of the next node. Node 0 has no grant, so that only node 10's burst goes out.
+  // With one pair, the next burst's first cycle comes three cycles after node 10's delimiter, and its tag stands in
+  // the aligner's last tag stage when node 10's pair reaches the payload unit. Only a tag loaded with the delimiter
+  // then stays node 10's.
+  task automatic unended_bursts(int ch, int next_node);
+    int grant_time;
+    int first_edge;
+    int next_edge;
+    int end_edge;
+    int delivered;
+    string next_burst;
+    next_burst = next_node == 0 ? "a burst with no grant" : $sformatf("node %0d's burst", next_node);
+    for (int short_pairs = 1; short_pairs <= 2; short_pairs++) begin
+      wait_grant(ch, 10, grant_time);
+      first_edge = line_zero + grant_time + model_rtt - 8;
+      next_edge = place_aligned(ch, 10, first_edge, 8, unended_payload(short_pairs), 1'b1) + 1;
+      end_edge = place_aligned(ch, next_node, next_edge, 8, ended_payload(next_node == 0 ? 8 : 10), 1'b1);
+      delivered = bursts_delivered[ch];
+      expect_delivered(ch, delivered, next_node == 0 ? 1 : 2,
+                       end_edge - line_zero + UPSTREAM_LATENCY + (next_node == 0 ? 4 : 8),
+                       $sformatf("node 10's burst of %0d pairs and no end pair, 1 zero cycle before %s", short_pairs,
+                                 next_burst));
+      $display("burst_tag: channel %0d, node 10, %0d pairs and no end pair from line time %0d, %s after 1 zero cycle, %0d bursts read",
+               ch, short_pairs, first_edge - line_zero, next_burst, bursts_delivered[ch] - delivered);
+    end
+  endtask
+
   // Short bursts followed closely by the next burst, which may find a grant or none, phases of test=errors
   task automatic burst_tags();
     code_queue_t none;
@@ -5040,21 +5077,7 @@ module euraquilo_olt_tb;
     end
 
     // end node 10's burst with a zero cycle, node 37's burst right after it
-    // With one pair, node 37's first cycle comes three cycles after node 10's delimiter, and its grant stands in the
-    // aligner's last tag stage when node 10's pair reaches the payload unit. Only a tag loaded with the delimiter
-    // then stays node 10's.
-    for (int short_pairs = 1; short_pairs <= 2; short_pairs++) begin
-      wait_grant(0, 10, grant_time);
-      first_edge = line_zero + grant_time + model_rtt - 8;
-      next_edge = place_aligned(0, 10, first_edge, 8, unended_payload(short_pairs), 1'b1) + 1;
-      end_edge = place_aligned(0, 37, next_edge, 8, ended_payload(10), 1'b1);
-      delivered = bursts_delivered[0];
-      expect_delivered(0, delivered, 2, end_edge - line_zero + UPSTREAM_LATENCY + 8,
-                       $sformatf("node 10's burst of %0d pairs and no end pair, 1 zero cycle before node 37's",
-                                 short_pairs));
-      $display("burst_tag: node 10, %0d pairs and no end pair from line time %0d, node 37 after 1 zero cycle, %0d bursts read",
-               short_pairs, first_edge - line_zero, bursts_delivered[0] - delivered);
-    end
+    unended_bursts(0, 37);
 
     // case A with no grant for the next burst
     $display("burst_tag: case A, node 10 alone in 128-cycle slots, the next burst finds no grant");
@@ -5078,18 +5101,7 @@ module euraquilo_olt_tb;
     end
 
     // end node 10's burst with a zero cycle, a burst with no grant right after it
-    for (int short_pairs = 1; short_pairs <= 2; short_pairs++) begin
-      wait_grant(0, 10, grant_time);
-      first_edge = line_zero + grant_time + model_rtt - 8;
-      next_edge = place_aligned(0, 10, first_edge, 8, unended_payload(short_pairs), 1'b1) + 1;
-      end_edge = place_aligned(0, 0, next_edge, 8, ended_payload(8), 1'b1);
-      delivered = bursts_delivered[0];
-      expect_delivered(0, delivered, 1, end_edge - line_zero + UPSTREAM_LATENCY + 4,
-                       $sformatf("node 10's burst of %0d pairs and no end pair, 1 zero cycle before a burst with no grant",
-                                 short_pairs));
-      $display("burst_tag: node 10, %0d pairs and no end pair from line time %0d, unsolicited burst after 1 zero cycle, %0d bursts read",
-               short_pairs, first_edge - line_zero, bursts_delivered[0] - delivered);
-    end
+    unended_bursts(0, 0);
 
     // Case B: an unsolicited burst cut by zeros, then ones without a delimiter that take the next grant
     $display("burst_tag: case B, node 20 with SLOT 255 and RTT 100");
@@ -5125,6 +5137,27 @@ module euraquilo_olt_tb;
     drain();
     check_all_status();
     check_nodes(0, (64'd1 << 10) | (64'd1 << 37) | (64'd1 << 20));
+
+    // repeat the unended bursts on the other channels
+    // Each channel has its own aligner and payload unit, so a tag fault in one channel shows only in its own bursts.
+    for (int ch = 1; ch < CHANNELS; ch++) begin
+      $display("burst_tag: channel %0d, nodes 10 and 37 in 40-cycle slots", ch);
+      configure_node(ch, 10, 40, NODE_SILENT);
+      configure_node(ch, 37, 40, NODE_SILENT);
+      set_map(ch, (64'd1 << 10) | (64'd1 << 37));
+      set_control('1, CHANNELS'(1) << ch);
+      unended_bursts(ch, 37);
+
+      $display("burst_tag: channel %0d, node 10 alone in 128-cycle slots", ch);
+      drain();
+      write_node(ch, 10, SLOT, 32'd128);
+      set_map(ch, 64'd1 << 10);
+      set_control('1, CHANNELS'(1) << ch);
+      unended_bursts(ch, 0);
+      drain();
+      check_status(ch);
+      check_nodes(ch, (64'd1 << 10) | (64'd1 << 37));
+    end
   endtask
 
   // main

@@ -18,13 +18,13 @@ Release 3.1 mends four faults of release 3.0 against the Interface and one sign-
 
 The Interface, Units, integration notes and Specification (under Release 3.1) say what the block does now, and the design review lists each fault with its failing case and the test that covers it (P1 to P10). Release 3.0 (commit c525c2f) stays signed off as it was.
 
-Run mend-1, `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit aefba27, gave `SIGNOFF PASS euraquilo_olt: 30 passed`, its IHP reference passing lock, design, bench and size, and recorded its figures in `runs/signoff.csv`. Six project checks of that run failed for causes outside the design (scan chain limit, a race in the bench's acknowledge check, the ECO base fingerprint and its pass-over case), and each was mended after it. The release run of 3.1 has not run yet, so release 3.1 is signed off by the sign-off command but not yet released.
+Run mend-1, `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit aefba27, gave `SIGNOFF PASS euraquilo_olt: 30 passed`, its IHP reference passing lock, design, bench and size, and recorded its figures in `runs/signoff.csv`. Six project checks of that run failed for causes outside the design (scan chain limit, a race in the bench's acknowledge check, the ECO base fingerprint and its pass-over case), and each was mended after it. Run mend-2, the same under the release bars from a clean checkout of commit ab52931, gave `SIGNOFF PASS euraquilo_olt: 31 passed` with the record item holding all 20 figures, every project check passing, the IHP reference passing and the final DEF equal to mend-1's, and CI passed on that commit (18 steps, 587 s). Its mutant survivor 27 stood on channel 1, whose aligner the new test case did not reach, so the case now runs on every channel and the release run is made again from the commit that holds it.
 
 Closed in release 3.1:
 
 - Design review P1 to P6, P9 and P10, each with its test, check or run.
 - The project's own rows `setup_margin_3_0` and `port_skew_3_0` left `signoff/pending`: setup at ss is +1.139 ns and the port register skew 0.225 ns of 0.300 ns (run mend-1).
-- Mutant survivor 27 of the 3.1 draw, which a new case of `test=errors` catches.
+- Mutant survivor 27 of the 3.1 draw (channel 1's delimiter tag valid loaded at every edge), which a case of `test=errors` now run on every channel catches (scratch copies with the mutation on channel 1 and on channel 3).
 
 Open, each item a row of the project's own in `signoff/pending` with its figure and cause (the sign-off command fails nothing, so no row names a check of it):
 
