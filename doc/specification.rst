@@ -1509,3 +1509,5 @@ Sign-off of release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Run mend-1 signed off release 3.1 from a clean checkout and recorded its figures: ``SIGNOFF PASS euraquilo_olt`` with 30 items passed, setup +1.139 ns at ss (``u_regs.rtt[1]`` into channel 3's grant record), hold +0.094 ns at ff (``reg_wdata[28]``), port register skew 0.225 ns at ss in the project's measurement, 107.61 mW on the workload, a static drop of 0.48% on ``VDD``, 100% of lines and branches covered, 27 of 30 and 20 of 20 mutants caught and 23 of 23 faults. The IHP reference passed lock, design, bench and size. The survivors were 17 (argued in run eco-4), 23 (argued in run mend-1, since no port shows it) and 27, which a new case of ``test=errors`` now catches. Six project checks failed in that run for causes outside the design, and each was mended before the release run (run mend-1).
+
+Release 3.1 is commit 70c7c66. Its release run (run release-3.1), ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean checkout of that commit, gave ``SIGNOFF PASS euraquilo_olt`` with 31 items passed under the release bars, the final DEF and every figure equal to those of run mend-1, 28 of 30 and 20 of 20 mutants caught, every project check passing and the IHP reference passing lock, design, bench and size. Run mend-2 before it, from commit ab52931, had passed the same way but left survivor 27 on channel 1, which the case of ``test=errors`` reached only on channel 0.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, written by the sign-off command's ``--record`` option: mend-1 for release 3.1 (the row ``euraquilo_olt``), and eco-8 for release 2.1 (the row ``euraquilo_olt_mask_key``) and eco-2, eco-4 and eco-6 for the ECOs of releases 1.1, 1.2 and 1.3, whose configurations stand in the release 2.1 and 1.3 commits. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
+Each run that decided something has a record here. runs/signoff.csv holds the main figures of the last recorded sign-off runs, written by the sign-off command's ``--record`` option: mend-1 for release 3.1 (the row ``euraquilo_olt``, which runs mend-2 and release-3.1 held), and eco-8 for release 2.1 (the row ``euraquilo_olt_mask_key``) and eco-2, eco-4 and eco-6 for the ECOs of releases 1.1, 1.2 and 1.3, whose configurations stand in the release 2.1 and 1.3 commits. Figures are at ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, unless the record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +396,15 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
    * - `mend-2 <mend-2.rst>`_
      - ab52931
      - SIGNOFF PASS of release 3.1 (31 passed) under the release bars, record 20 of 20, final DEF equal to mend-1's, every own check; mutant survivor 27 not caught on channel 1, so made again as the release run; CI passed (18 steps, 587 s)
+     - +1.139 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - as lay2
+     - 0
+     - 0.377
+   * - `release-3.1 <release-3.1.rst>`_
+     - 70c7c66
+     - SIGNOFF PASS of release 3.1 (31 passed) under the release bars, clean checkout, record 20 of 20, final DEF equal to mend-1's; IHP reference, every own check, hand-off views; mutants 28 of 30; CI passed (18 steps, 647 s)
      - +1.139 (sign-off)
      - 0
      - +0.094 (sign-off)

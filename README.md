@@ -2,9 +2,9 @@
 
 euraquilo-olt is the four-channel line terminal of a timing passive optical network. Each channel sends one 32-bit line word per cycle to its PHY, carrying a trigger command, slot grants and a CRC, and receives 80 oversampled samples per cycle of the nodes' 8b10b bursts, which it aligns, decodes, time-stamps against their grants and hands to a readout link. A shared scheduler grants slots round-robin, and a request/acknowledge register port reaches configuration, status and per-node state. The block runs at 80.16 MHz on sky130_fd_sc_hd with eight SRAM macros. The same RTL also synthesizes on IHP SG13G2 as a reference netlist.
 
-![Routed layout of release 3.1, run mend-1](runs/mend-1.png)
+![Routed layout of release 3.1, run release-3.1](runs/mend-1.png)
 
-Routed layout of release 3.1 (run mend-1 at commit aefba27, the picture that the flow's finish stage draws): payload SRAMs of channels 1 to 3 in the east column, node-state SRAMs round the shared logic over the PLL keep-out (south-west), the four channel slices in the south band, and 57 spare clusters spread over the rows.
+Routed layout of release 3.1 (the picture that the flow's finish stage draws in run mend-1 at commit aefba27, byte for byte that of the release run release-3.1 at commit 70c7c66): payload SRAMs of channels 1 to 3 in the east column, node-state SRAMs round the shared logic over the PLL keep-out (south-west), the four channel slices in the south band, and 57 spare clusters spread over the rows.
 
 ## Status
 
@@ -18,7 +18,7 @@ Release 3.1 mends four faults of release 3.0 against the Interface and one sign-
 
 The Interface, Units, integration notes and Specification (under Release 3.1) say what the block does now, and the design review lists each fault with its failing case and the test that covers it (P1 to P10). Release 3.0 (commit c525c2f) stays signed off as it was.
 
-Run mend-1, `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit aefba27, gave `SIGNOFF PASS euraquilo_olt: 30 passed`, its IHP reference passing lock, design, bench and size, and recorded its figures in `runs/signoff.csv`. Six project checks of that run failed for causes outside the design (scan chain limit, a race in the bench's acknowledge check, the ECO base fingerprint and its pass-over case), and each was mended after it. Run mend-2, the same under the release bars from a clean checkout of commit ab52931, gave `SIGNOFF PASS euraquilo_olt: 31 passed` with the record item holding all 20 figures, every project check passing, the IHP reference passing and the final DEF equal to mend-1's, and CI passed on that commit (18 steps, 587 s). Its mutant survivor 27 stood on channel 1, whose aligner the new test case did not reach, so the case now runs on every channel and the release run is made again from the commit that holds it.
+Release 3.1 is commit 70c7c66. Its release run, `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of that commit with an empty HOME, gave `SIGNOFF PASS euraquilo_olt: 31 passed` under the release bars, the record item holding all 20 figures of its recorded sign-off (run mend-1 at commit aefba27), the final DEF equal to that run's, its IHP reference passing lock, design, bench and size, every project check passing, and the hand-off views built from the 3.1 database and read back (run release-3.1). CI passed on another clean clone of 70c7c66 (18 steps, 647 s). Between mend-1 and the release, six project checks that had failed in mend-1 for causes outside the design were mended, and a test case was extended to every channel after run mend-2 left mutant survivor 27 on channel 1 (runs mend-1 and mend-2). The commits after 70c7c66 add the release record only.
 
 Closed in release 3.1:
 
@@ -42,35 +42,35 @@ Open, each item a row of the project's own in `signoff/pending` with its figure 
 
 ## Targets and results
 
-Release 3.1 figures are from run mend-1 (commit aefba27), release 3.0 figures from its release run (run release-3.0, commit c525c2f). Records are in the [runs table](runs/README.rst).
+Release 3.1 figures are from its release run (run release-3.1, commit 70c7c66), whose final DEF and figures equal those of its recorded sign-off (run mend-1, commit aefba27); release 3.0 figures from its release run (run release-3.0, commit c525c2f). Records are in the [runs table](runs/README.rst).
 
 | target | specification | release 3.1 | release 3.0 | runs (commits) |
 |---|---|---|---|---|
-| line clock, setup | 80.16 MHz at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +1.139 ns worst slack in every mode and corner (`u_regs.rtt[1]` to channel 3 `record_expected[93]`) | +0.205 ns | mend-1 (aefba27); release-3.0 (c525c2f) |
-| hold | at ss and ff, 0.05 ns uncertainty | +0.094 ns worst (ff_n40C_1v95, `reg_wdata[28]` to `u_regs.held_data[28]`) | +0.086 ns | mend-1 (aefba27); release-3.0 (c525c2f) |
-| SRAM address and mask pins | at most 0.5 ns of transition, the views' default | met at every corner (sign-off electrical check on the flow's copies of the views) | held to 1.5 ns | mend-1 (aefba27); release-3.0 (c525c2f) |
-| line reset into the node state RAMs | only at clock edges | no pin reached on either kit's netlist (`make check-reset-ram`) | 172 of 228 sky130 pins reached | mend-1 (aefba27) |
-| clock gates | timed at ss and ff, test enable from scan_en | 4 upstream, 192 bank and 12 SRAM port gates; bank enables +2.194 ns setup, +0.314 ns hold at worst; hold into the SRAMs at least +0.146 ns at ff | the same gates; +1.939 ns, +0.244 ns; +0.206 ns | mend-1 (aefba27); release-3.0 (c525c2f) |
-| port register skew | within 300 ps of the mean on clk_line | 0.225 ns worst at ss, 0.074 ns at ff | 0.273 ns at ss, 0.088 ns at ff | mend-1 (aefba27); release-3.0 (c525c2f) |
-| size | about 34,000 cells planned, 45,400 allowed | 23,413 (sky130 synthesis, synth_cells) | 23,314 | mend-1 (aefba27); release-3.0 (c525c2f) |
-| starting utilization | 45%, within 1 point | 44.63% with the spares | 44.10% | mend-1 (aefba27); release-3.0 (c525c2f) |
-| outline | fixed at freeze, 3,359,700 um2 at most | 2,048.38 x 1,640.16 um (3,359,671 um2), as in 3.0 | the same | mend-1 (aefba27); release-3.0 (c525c2f) |
-| scan chains | 8 chains, no chain across a domain | 7 line chains of up to 1,021 flops (limit 1,030) and one of 84 on clk_reg | up to 1,004 of 1,020, and 83 on clk_reg (rebuilt in run lay1) | mend-1 (aefba27); release-3.0 (c525c2f) |
-| spare cells | every logic cell within 150 um of a cluster | 57 fresh clusters, 684 cells, 6,633 um2; every logic cell within 145.8 um of a cluster; 5 spares shut in and marked | 144.6 um; 3 shut in | mend-1 (aefba27); release-3.0 (c525c2f) |
-| south band density | at most 60% after repair | 54.9% routed | 52.8% | mend-1 (aefba27); release-3.0 (c525c2f) |
-| routing | met1 to met4, clean | 0 router violations, 0 DRC, 0 antenna, LVS clean; no diode | the same | mend-1 (aefba27); release-3.0 (c525c2f) |
-| static IR drop | at most 3% per rail, SRAMs at 5 mA | 0.48% VDD, 0.46% VSS (estimate) | 0.47% VDD (estimate) | mend-1 (aefba27); release-3.0 (c525c2f) |
-| power on the workload | 110 mW at most | 107.61 mW (estimate), 72 mW of it the SRAM allowance | 105.86 mW (estimate) | mend-1 (aefba27); release-3.0 (c525c2f) |
-| payload bits per cycle | at least 16 per channel | 16.000 | 16.000 | mend-1 (aefba27); release-3.0 (c525c2f) |
-| trigger latency | 5 cycles, fixed, masked or not | 5 | 5 | mend-1 (aefba27); release-3.0 (c525c2f) |
-| lock cycle | at most 8 | 4 | 4 | mend-1 (aefba27); release-3.0 (c525c2f) |
-| upstream latency | 16 cycles, fixed | 16 | 16 | mend-1 (aefba27); release-3.0 (c525c2f) |
-| coverage | 90% of lines and branches | 100% and 100% (859 lines, 304 branches) | 100% and 100% | mend-1 (aefba27); release-3.0 (c525c2f) |
-| mutants | 85% of 30, 70% of 20 control | 27 of 30 (survivors 17, 23, 27), 20 of 20 | 29 of 30, 20 of 20 | mend-1 (aefba27); release-3.0 (c525c2f) |
-| planted faults | each caught | 23 of 23 (the 19 of 3.0, two rebased, and four that undo the 3.1 mends) | 19 of 19 | mend-1 (aefba27); release-3.0 (c525c2f) |
-| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode, spare list | built from the 3.1 database and the 3.1 IHP netlist and read back; spare list with 620 free and 5 shut-in spares | built from the 3.0 database | mend-1 (aefba27); release-3.0 (c525c2f) |
+| line clock, setup | 80.16 MHz at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +1.139 ns worst slack in every mode and corner (`u_regs.rtt[1]` to channel 3 `record_expected[93]`) | +0.205 ns | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| hold | at ss and ff, 0.05 ns uncertainty | +0.094 ns worst (ff_n40C_1v95, `reg_wdata[28]` to `u_regs.held_data[28]`) | +0.086 ns | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| SRAM address and mask pins | at most 0.5 ns of transition, the views' default | met at every corner (sign-off electrical check on the flow's copies of the views) | held to 1.5 ns | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| line reset into the node state RAMs | only at clock edges | no pin reached on either kit's netlist (`make check-reset-ram`) | 172 of 228 sky130 pins reached | release-3.1 (70c7c66), mend-1 (aefba27) |
+| clock gates | timed at ss and ff, test enable from scan_en | 4 upstream, 192 bank and 12 SRAM port gates; bank enables +2.194 ns setup, +0.314 ns hold at worst; hold into the SRAMs at least +0.146 ns at ff | the same gates; +1.939 ns, +0.244 ns; +0.206 ns | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| port register skew | within 300 ps of the mean on clk_line | 0.225 ns worst at ss, 0.074 ns at ff | 0.273 ns at ss, 0.088 ns at ff | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| size | about 34,000 cells planned, 45,400 allowed | 23,413 (sky130 synthesis, synth_cells) | 23,314 | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| starting utilization | 45%, within 1 point | 44.63% with the spares | 44.10% | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| outline | fixed at freeze, 3,359,700 um2 at most | 2,048.38 x 1,640.16 um (3,359,671 um2), as in 3.0 | the same | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| scan chains | 8 chains, no chain across a domain | 7 line chains of up to 1,021 flops (limit 1,030) and one of 84 on clk_reg | up to 1,004 of 1,020, and 83 on clk_reg (rebuilt in run lay1) | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| spare cells | every logic cell within 150 um of a cluster | 57 fresh clusters, 684 cells, 6,633 um2; every logic cell within 145.8 um of a cluster; 5 spares shut in and marked | 144.6 um; 3 shut in | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| south band density | at most 60% after repair | 54.9% routed | 52.8% | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| routing | met1 to met4, clean | 0 router violations, 0 DRC, 0 antenna, LVS clean; no diode | the same | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| static IR drop | at most 3% per rail, SRAMs at 5 mA | 0.48% VDD, 0.46% VSS (estimate) | 0.47% VDD (estimate) | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| power on the workload | 110 mW at most | 107.61 mW (estimate), 72 mW of it the SRAM allowance | 105.86 mW (estimate) | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| payload bits per cycle | at least 16 per channel | 16.000 | 16.000 | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| trigger latency | 5 cycles, fixed, masked or not | 5 | 5 | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| lock cycle | at most 8 | 4 | 4 | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| upstream latency | 16 cycles, fixed | 16 | 16 | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| coverage | 90% of lines and branches | 100% and 100% (859 lines, 304 branches) | 100% and 100% | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30 (survivors 17 and 23), 20 of 20 | 29 of 30, 20 of 20 | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| planted faults | each caught | 23 of 23 (the 19 of 3.0, two rebased, and four that undo the 3.1 mends) | 19 of 19 | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode, spare list | built from the 3.1 database and the 3.1 IHP netlist and read back; spare list with 620 free and 5 shut-in spares | built from the 3.0 database | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
 
-Three-channel derivative (`make size-channels` in run mend-1 at commit aefba27; the bench row from `make bench-channels3` on the 3.1 testbench; the Specification gives the arithmetic under Derivatives):
+Three-channel derivative (`make size-channels` in run mend-1 at commit aefba27, repeated by run release-3.1 at 70c7c66; the bench row from `make bench-channels3`, which CI ran at 70c7c66; the Specification gives the arithmetic under Derivatives):
 
 | figure | three channels |
 |---|---|
@@ -91,7 +91,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the block and lock, design and bench on its IHP reference, synthesis on both kits, the check that the line reset reaches the node state RAMs only at clock edges on both kits' netlists with its bad input, the layout flow through global placement with the spare clusters placed and the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan, scan and spare target checks, the four-state reset check with its pointer case and the scan shift check, each check also on its bad inputs, the dry run of every planted fault patch with its cases, and the testbench at three channels. It has 18 steps. It passed 16 steps in 410 seconds on a clean clone of release 3.0's commit c525c2f with an empty HOME (run release-3.0), and has not run yet on release 3.1.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the block and lock, design and bench on its IHP reference, synthesis on both kits, the check that the line reset reaches the node state RAMs only at clock edges on both kits' netlists with its bad input, the layout flow through global placement with the spare clusters placed and the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan, scan and spare target checks, the four-state reset check with its pointer case and the scan shift check, each check also on its bad inputs, the dry run of every planted fault patch with its cases, and the testbench at three channels. It passed all 18 steps in 647 seconds on a clean clone of the release commit 70c7c66 with an empty HOME, beside the release run (run release-3.1).
 
 `make signoff` rebuilds release 3.1 from a clean checkout to GDS, runs the project's own checks on its database (four-state reset with the pointer case, the line reset into the node state RAMs on both kits with its bad input, scan shift, floorplan and scan targets with the spares, the spare report with its shut-in spares, their planted cases and the router's cross-check, netlist comparison on both kits, port register skew, pin table, the size trial at three, four and five channels, routed region densities, the clock gating report, the enable corner sweep and its netlist replay, the base check against `eco/base-3.1.txt` with its cases, and the ECO edit stage's pass-over case), then the sign-off command on the block and lock, design, bench and size on its IHP reference, and last the hand-off views with their read-back and the worst paths of the sign-off run. A release run adds `SIGNOFF_RUN_FLAGS=--release`. Each sign-off run uses 15 cores (`SIGNOFF_JOBS`) and the flow's tools 4 threads (`TOOL_THREADS`).
 
