@@ -411,3 +411,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - as lay2
      - 0
      - 0.377
+   * - `resetram-1 <resetram-1.rst>`_
+     - c525c2f and 443b991
+     - synthesis; the line reset check on both kits' netlists: release 3.0 fails (172 of 228 sky130 pins reached), 3.1 passes
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run

@@ -39,6 +39,9 @@ Open, each item a row of the project's own in `signoff/pending` with its figure 
 - The pointer case shows the upstream gate's term alone from some random starts only (4 of 8). (`pointer_case_upstream_term`)
 - At three channels the testbench leaves out the phases that only channel 3 runs in `test=overflow` and `test=one_node`, and it supports three and four channels only. (`bench_channels3_phases`)
 - The size trial reads the spare cover steps from `flow/3_spares.tcl` by two comment markers. (`size_trial_markers`)
+- The 3.1 abstract was compared with a rebuild of the 3.0 abstract, which it equals, but not with the rebuilt 2.1 abstract, because `make rebuild-2.1` was not run for this release. (`lef_compare_2_1`)
+- The register phases of `test=line_reset` leave gaps: the check on a falling `reg_ack` fires only where the bench holds `reg_req`, the write after a line reset is held to line time 31 or later and not to an exact edge, 35 of the 128 cut reads miss their window, and the bench stops after 12 errors. (`bench_register_phases`)
+- Where an unsolicited burst is detected before a short burst's delimiter is reported, the model accepts the short burst's node state update as written or not, since the Interface does not say which of the two bursts loses its update. (`model_short_burst_update`)
 
 ## Targets and results
 
@@ -49,12 +52,13 @@ Release 3.1 figures are from its release run (run release-3.1, commit 70c7c66), 
 | line clock, setup | 80.16 MHz at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +1.139 ns worst slack in every mode and corner (`u_regs.rtt[1]` to channel 3 `record_expected[93]`) | +0.205 ns | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
 | hold | at ss and ff, 0.05 ns uncertainty | +0.094 ns worst (ff_n40C_1v95, `reg_wdata[28]` to `u_regs.held_data[28]`) | +0.086 ns | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
 | SRAM address and mask pins | at most 0.5 ns of transition, the views' default | met at every corner (sign-off electrical check on the flow's copies of the views) | held to 1.5 ns | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
-| line reset into the node state RAMs | only at clock edges | no pin reached on either kit's netlist (`make check-reset-ram`) | 172 of 228 sky130 pins reached | release-3.1 (70c7c66), mend-1 (aefba27) |
+| line reset into the node state RAMs | only at clock edges | no pin reached on either kit's netlist (`make check-reset-ram`) | 172 of 228 sky130 pins reached, 176 of 616 IHP | release-3.1 (70c7c66), mend-1 (aefba27); resetram-1 (c525c2f) |
 | clock gates | timed at ss and ff, test enable from scan_en | 4 upstream, 192 bank and 12 SRAM port gates; bank enables +2.194 ns setup, +0.314 ns hold at worst; hold into the SRAMs at least +0.146 ns at ff | the same gates; +1.939 ns, +0.244 ns; +0.206 ns | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
 | port register skew | within 300 ps of the mean on clk_line | 0.225 ns worst at ss, 0.074 ns at ff | 0.273 ns at ss, 0.088 ns at ff | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
 | size | about 34,000 cells planned, 45,400 allowed | 23,413 (sky130 synthesis, synth_cells) | 23,314 | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
 | starting utilization | 45%, within 1 point | 44.63% with the spares | 44.10% | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
 | outline | fixed at freeze, 3,359,700 um2 at most | 2,048.38 x 1,640.16 um (3,359,671 um2), as in 3.0 | the same | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| abstract | a drop-in replacement for 3.0 and 2.1 | equal to the abstract of release 3.0 rebuilt by its own flow: outline, 735 pins, 1,127 pin shapes, 16 obstructions; not compared with a rebuilt 2.1 abstract (`make lef-compare` not run) | equal to the rebuilt 2.1 abstract | mend-2 (ab52931, same layout as release-3.1); release-3.0 (c525c2f) |
 | scan chains | 8 chains, no chain across a domain | 7 line chains of up to 1,021 flops (limit 1,030) and one of 84 on clk_reg | up to 1,004 of 1,020, and 83 on clk_reg (rebuilt in run lay1) | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
 | spare cells | every logic cell within 150 um of a cluster | 57 fresh clusters, 684 cells, 6,633 um2; every logic cell within 145.8 um of a cluster; 5 spares shut in and marked | 144.6 um; 3 shut in | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
 | south band density | at most 60% after repair | 54.9% routed | 52.8% | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
