@@ -251,7 +251,7 @@ Each channel stores the payload of each burst in a 512-word buffer and sends it 
 
 A word transfers at a rising edge where ``ro_valid`` and ``ro_ready`` are both high. While ``ro_valid`` is low, ``ro_data``, ``ro_tag``, ``ro_last`` and ``ro_half`` carry no meaning. Once ``ro_valid`` is high, it stays high and ``ro_data``, ``ro_tag``, ``ro_last`` and ``ro_half`` stay stable until the word transfers. A word is offered once the next word of its burst has been decoded or the burst has ended.
 
-With the buffer empty and ``ro_ready`` high, the first word of a burst whose delimiter ends in the cycle sampled at edge ``c`` is seen with ``ro_valid`` high at edge ``c + 16``. This upstream latency is the same for every burst, channel and kit. The buffer holds up to 512 words and up to 8 bursts, and the link's read stage holds up to two more words. The link offers at most one word every two cycles, so after a stall a backlog drains only while fewer words arrive. A word takes its place in the buffer when its first pair arrives and frees it when the read stage fetches it, and a place freed at an edge serves pairs from the next cycle on. A burst takes one of the 8 burst places from its first pair until its last word is fetched. With ``ro_ready`` held low, a channel therefore cuts a burst once 512 to 514 of its words are held, depending on how many the read stage has taken. The PHY cannot be stalled, and the scheduler grants without regard to buffer space, so the buffer fills only while the readout holds ``ro_ready`` low. When the buffer is full, the rest of the arriving burst is dropped, the burst ends at its last stored word, which carries ``ro_last`` (and ``ro_half`` if that word holds one pair), and OVERFLOWS counts it. A burst whose first word finds the buffer full, or that finds 8 bursts already held, is dropped whole and also counted. Stored words are never overwritten, and two bursts are never joined. Because words are stored whole, a cut burst ends on a word of two pairs, with ``ro_half`` low. The cut can lose only the burst's last, lone pair.
+With the buffer empty and ``ro_ready`` high, the first word of a burst whose delimiter ends in the cycle sampled at edge ``c`` is seen with ``ro_valid`` high at edge ``c + 16``. This upstream latency is the same for every burst, channel and kit. The buffer holds up to 512 words and up to 8 bursts, and the link's read stage holds up to two more words. While a backlog drains with ``ro_ready`` high, the link sends one word every two cycles on average, and two words can come at consecutive edges, so after a stall a backlog drains only while fewer words arrive. A word takes its place in the buffer when its first pair arrives and frees it when the read stage fetches it, and a place freed at an edge serves pairs from the next cycle on. A burst takes one of the 8 burst places from its first pair until its last word is fetched. With ``ro_ready`` held low, a channel therefore cuts a burst once 512 to 514 of its words are held, depending on how many the read stage has taken. The PHY cannot be stalled, and the scheduler grants without regard to buffer space, so the buffer fills only while the readout holds ``ro_ready`` low. When the buffer is full, the rest of the arriving burst is dropped, the burst ends at its last stored word, which carries ``ro_last`` (and ``ro_half`` if that word holds one pair), and OVERFLOWS counts it. A burst whose first word finds the buffer full, or that finds 8 bursts already held, is dropped whole and also counted. Stored words are never overwritten, and two bursts are never joined. Because words are stored whole, a cut burst ends on a word of two pairs, with ``ro_half`` low. The cut can lose only the burst's last, lone pair.
 
 Channel enable
 ~~~~~~~~~~~~~~

@@ -381,7 +381,7 @@ The write side (``clk_upstream``) packs two pairs into a word and writes the buf
 
 From release 1.3 both ports of the buffer RAM are clocked from ``clk``. The write side's registers stay on ``clk_upstream``, and each write still happens at the edge where it happened in release 1.2. The write enable is ``write_pending``, which is part of ``busy``, so the upstream clock runs at the edge that performs the write.
 
-From release 2.0 the unit's register banks are clocked through gates of their own, each enabled by the bank's load condition, with ``scan_en`` as test enable. The write side's gates take ``clk_upstream`` and the read side's take ``clk``. Every bank loads at exactly the edges at which it loaded in release 1.3, and the pointers keep their asynchronous reset. During a burst a word is allocated, completed and committed once every two cycles, and the read side fetches at most one word every two cycles on sustained traffic, so these banks load at up to half the edges. A descriptor entry closes once per burst that uses it.
+From release 2.0 the unit's register banks are clocked through gates of their own, each enabled by the bank's load condition, with ``scan_en`` as test enable. The write side's gates take ``clk_upstream`` and the read side's take ``clk``. Every bank loads at exactly the edges at which it loaded in release 1.3, and the pointers keep their asynchronous reset. During a burst a word is allocated, completed and committed once every two cycles, and on sustained traffic the read side fetches one word every two cycles on average and can fetch at two consecutive edges, so these banks load at up to half the edges on average. A descriptor entry closes once per burst that uses it.
 
 .. list-table::
    :header-rows: 1
