@@ -420,3 +420,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - not run
      - not run
      - not run
+   * - `readout-doc-1 <readout-doc-1.rst>`_
+     - dffa757
+     - documents only (Interface and Units, readout rate); CI passed (18 steps, 1,075 s); no layout or sign-off run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

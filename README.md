@@ -18,7 +18,7 @@ Release 3.1 mends four faults of release 3.0 against the Interface and one sign-
 
 The Interface, Units, integration notes and Specification (under Release 3.1) say what the block does now, and the design review lists each fault with its failing case and the test that covers it (P1 to P10). Release 3.0 (commit c525c2f) stays signed off as it was.
 
-Release 3.1 is commit 70c7c66. Its release run, `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of that commit with an empty HOME, gave `SIGNOFF PASS euraquilo_olt: 31 passed` under the release bars, the record item holding all 20 figures of its recorded sign-off (run mend-1 at commit aefba27), the final DEF equal to that run's, its IHP reference passing lock, design, bench and size, every project check passing, and the hand-off views built from the 3.1 database and read back (run release-3.1). CI passed on another clean clone of 70c7c66 (18 steps, 647 s). Between mend-1 and the release, six project checks that had failed in mend-1 for causes outside the design were mended, and a test case was extended to every channel after run mend-2 left mutant survivor 27 on channel 1 (runs mend-1 and mend-2). The commits after 70c7c66 add the release record only.
+Release 3.1 is commit 70c7c66. Its release run, `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of that commit with an empty HOME, gave `SIGNOFF PASS euraquilo_olt: 31 passed` under the release bars, the record item holding all 20 figures of its recorded sign-off (run mend-1 at commit aefba27), the final DEF equal to that run's, its IHP reference passing lock, design, bench and size, every project check passing, and the hand-off views built from the 3.1 database and read back (run release-3.1). CI passed on another clean clone of 70c7c66 (18 steps, 647 s). Between mend-1 and the release, six project checks that had failed in mend-1 for causes outside the design were mended, and a test case was extended to every channel after run mend-2 left mutant survivor 27 on channel 1 (runs mend-1 and mend-2). The commits after 70c7c66 change records and documents only (runs release-3.1, resetram-1 and readout-doc-1); CI passed on dffa757 (18 steps, 1,075 s, run readout-doc-1).
 
 Closed in release 3.1:
 
@@ -42,6 +42,7 @@ Open, each item a row of the project's own in `signoff/pending` with its figure 
 - The 3.1 abstract was compared with a rebuild of the 3.0 abstract, which it equals, but not with the rebuilt 2.1 abstract, because `make rebuild-2.1` was not run for this release. (`lef_compare_2_1`)
 - The register phases of `test=line_reset` leave gaps: the check on a falling `reg_ack` fires only where the bench holds `reg_req`, the write after a line reset is held to line time 31 or later and not to an exact edge, 35 of the 128 cut reads miss their window, and the bench stops after 12 errors. (`bench_register_phases`)
 - Where an unsolicited burst is detected before a short burst's delimiter is reported, the model accepts the short burst's node state update as written or not, since the Interface does not say which of the two bursts loses its update. (`model_short_burst_update`)
+- The comment above the payload unit's fetch rule names two holding places where the rule counts three; the code and the documents are right (run readout-doc-1). (`payload_fetch_comment`)
 
 ## Targets and results
 
