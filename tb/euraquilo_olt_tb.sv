@@ -37,6 +37,12 @@ module euraquilo_olt_tb;
   localparam int FAULT_LATE_DELIMITER = 7;
   localparam int FAULT_ALL_CODES = 8;
   localparam int FAULT_BAD_DELIMITER = 9;
+  localparam int FAULT_VOTE = 10;
+
+  // preambles whose leading position changes in the lock cycle
+  localparam int VOTE_NODE = 40;
+  localparam int VOTE_CASES = 19;
+  localparam int VOTE_LOCK_COUNT = 24;
 
   // register wait tracking
   localparam int WAIT_IDLE = 0;
@@ -259,6 +265,7 @@ module euraquilo_olt_tb;
   int jittered_bursts;
   int skewed_bursts;
   int intended_checked;
+  int votes_checked;
 
   // channel model
   aligner_model aligners [CHANNELS];
@@ -453,6 +460,7 @@ module euraquilo_olt_tb;
     jittered_bursts = 0;
     skewed_bursts = 0;
     intended_checked = 0;
+    votes_checked = 0;
     access_state = 0;
     access_cycles = 0;
     reg_edge = 0;
@@ -1244,6 +1252,10 @@ module euraquilo_olt_tb;
     error_value = node_error[ch][node] + random.between(-node_spread[ch][node], node_spread[ch][node]);
     node_error[ch][node] += random.between(node_step_low[ch][node], node_step_high[ch][node]);
     fault = node_fault[ch][node];
+    if (fault == FAULT_VOTE) begin
+      place_vote_burst(ch, node, expected);
+      return;
+    end
     preamble_bits = 20 * node_preamble[ch][node];
     pairs = node_pairs[ch][node] < 0 ? random.between(1, -node_pairs[ch][node]) : node_pairs[ch][node];
 
@@ -1498,6 +1510,7 @@ module euraquilo_olt_tb;
     decoder_positive[ch] = 1'b0;
     burst_readout[ch] = null;
     check_intended_error(ch, tau, position, phase);
+    check_vote_plan(ch, phase);
     if (!burst_granted[ch]) return;
 
     // update node state, effective from detection
@@ -3406,7 +3419,192 @@ module euraquilo_olt_tb;
       write_register(REG_STATUS_CLEAR, 32'hF);
     end
     for (int ch = 0; ch < CHANNELS; ch++) check_nodes(ch, vote_nodes[ch]);
+    hand_over("short_preamble");
+    lead_changes();
     end_run();
+  endtask
+
+  // Give a vote case's sums before the lock cycle and its counts in the lock cycle, and return the winning position.
+  // Cases 0 to 11 take each ordered pair of positions, the second overtaking the first. Cases 12 to 17 let the lower
+  // position of each pair draw level with the higher one, and case 18 lets 2 overtake 1 while 3 is ahead of 1.
+  function automatic int vote_case(int index, output int sums [4], output int lock_counts [4]);
+    int first;
+    int second;
+    int rest;
+    int pair;
+    if (index == 18) begin
+      sums = '{8, 15, 13, 18};
+      lock_counts = '{1, 1, 13, 4};
+      return 2;
+    end
+
+    // pick the pair
+    if (index < 12) begin
+      first = index / 3;
+      second = index % 3 < first ? index % 3 : index % 3 + 1;
+    end else begin
+      pair = 12;
+      for (int lower = 0; lower < 4; lower++) begin
+        for (int higher = lower + 1; higher < 4; higher++) begin
+          if (pair == index) begin
+            first = higher;
+            second = lower;
+          end
+          pair++;
+        end
+      end
+    end
+
+    // lead with the first, then let the second pass it or draw level
+    sums[first] = 18;
+    sums[second] = 15;
+    lock_counts[first] = index < 12 ? 4 : 6;
+    lock_counts[second] = index < 12 ? 11 : 9;
+
+    // keep the other two well behind
+    rest = 10;
+    for (int q = 0; q < 4; q++) begin
+      if (q == first || q == second) continue;
+      sums[q] = rest;
+      lock_counts[q] = 1;
+      rest -= 2;
+    end
+    return second;
+  endfunction
+
+  // Spread each case's lock cycle over 3 to 8, in another order on each channel
+  function automatic int vote_lock_cycle(int ch, int index);
+    return 3 + (index + ch) % 6;
+  endfunction
+
+  // Build a cycle of samples with the given number of transitions at each position, spread over the cycle.
+  function automatic logic [79:0] vote_cycle(logic level, int counts [4]);
+    logic [79:0] samples;
+    logic [79:0] flips;
+    flips = '0;
+    for (int q = 0; q < 4; q++)
+      for (int index = 0; index < counts[q]; index++) flips[4 * ((20 * index + 10) / counts[q]) + q] = 1'b1;
+    for (int sample = 0; sample < 80; sample++) begin
+      if (flips[sample]) level = !level;
+      samples[sample] = level;
+    end
+    return samples;
+  endfunction
+
+  // Answer a vote node's grant with its case, the delimiter at E
+  // The burst keeps the format's lengths, but cycles 2 to k carry the case's transitions, far beyond the jitter
+  // bound. The rest has its transitions at the winning position q. Only the samples at phase p carry the payload
+  // sent, and the other three phases carry other pairs, so that a wrong phase delivers wrong data.
+  function automatic void place_vote_burst(int ch, int node, int expected);
+    int index;
+    int winner;
+    int phase;
+    int lock_cycle;
+    int start;
+    int bit_index;
+    int sums [4];
+    int lock_counts [4];
+    int cycle_counts [4];
+    bit_queue_t bits;
+    bit_queue_t other_bits;
+    logic [79:0] cycles [$];
+    logic [79:0] samples;
+    int_queue_t runs;
+    logic level;
+    index = node - VOTE_NODE;
+    winner = vote_case(index, sums, lock_counts);
+    phase = (winner + 2) % 4;
+    lock_cycle = vote_lock_cycle(ch, index);
+    bits = burst_bits(160, ended_payload(8), 1'b1);
+    other_bits = burst_bits(160, ended_payload(8), 1'b1);
+
+    // lay out the bits from sample q of the first cycle
+    for (int cycle = 0; 80 * cycle < 4 * bits.size() + winner; cycle++) begin
+      for (int sample = 0; sample < 80; sample++) begin
+        bit_index = (80 * cycle + sample - winner) >>> 2;
+        if (bit_index < 0 || bit_index >= bits.size()) samples[sample] = 1'b0;
+        else samples[sample] = sample % 4 == phase ? bits[bit_index] : other_bits[bit_index];
+      end
+      cycles.push_back(samples);
+    end
+
+    // replace cycles 2 to k by the case's transitions
+    for (int cycle = 2; cycle <= lock_cycle; cycle++) begin
+      for (int q = 0; q < 4; q++) begin
+        if (cycle == lock_cycle) cycle_counts[q] = lock_counts[q];
+        else cycle_counts[q] = sums[q] / (lock_cycle - 2) + int'(cycle - 2 < sums[q] % (lock_cycle - 2));
+      end
+      cycles[cycle - 1] = vote_cycle(cycles[cycle - 2][79], cycle_counts);
+    end
+
+    // turn the samples into runs of ones
+    level = 1'b0;
+    foreach (cycles[cycle]) begin
+      for (int sample = 0; sample < 80; sample++) begin
+        if (cycles[cycle][sample] != level) begin
+          runs.push_back(80 * cycle + sample);
+          level = !level;
+        end
+      end
+    end
+
+    start = 80 * (line_zero + expected - 8);
+    if (start + runs[0] < burst_end_sample[ch] + 320)
+      stimulus_error($sformatf("channel %0d vote burst of node %0d overlaps the guard of the last burst", ch, node));
+    else place_runs(ch, node, start, runs, expected, 0, 1'b0);
+  endfunction
+
+  // Hold the model's lock cycle and phase on a vote node's burst to its case
+  function automatic void check_vote_plan(int ch, int phase);
+    int index;
+    int winner;
+    int sums [4];
+    int lock_counts [4];
+    if (!burst_granted[ch] || node_fault[ch][burst_node[ch]] != FAULT_VOTE) return;
+    index = burst_node[ch] - VOTE_NODE;
+    winner = vote_case(index, sums, lock_counts);
+    if (lock_last[ch] != vote_lock_cycle(ch, index) || phase != (winner + 2) % 4)
+      stimulus_error($sformatf("channel %0d vote case %0d: model locks at cycle %0d with phase %0d, planned %0d and %0d",
+                               ch, index, lock_last[ch], phase, vote_lock_cycle(ch, index), (winner + 2) % 4));
+    votes_checked++;
+  endfunction
+
+  // Preambles whose leading position changes in the lock cycle, phases of test=short_preamble
+  task automatic lead_changes();
+    logic [63:0] nodes;
+    int grants [CHANNELS][VOTE_CASES];
+    bit answered;
+    nodes = '0;
+    for (int index = 0; index < VOTE_CASES; index++) nodes[VOTE_NODE + index] = 1'b1;
+    write_register(REG_RTT, 64);
+    write_register(REG_LOCK_COUNT, VOTE_LOCK_COUNT);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      for (int index = 0; index < VOTE_CASES; index++) begin
+        configure_node(ch, VOTE_NODE + index, 32, NODE_ANSWER);
+        node_fault[ch][VOTE_NODE + index] = FAULT_VOTE;
+        grants[ch][index] = node_grants[ch][VOTE_NODE + index];
+      end
+      set_map(ch, nodes);
+    end
+    $display("lead_change: %0d vote cases on every channel at LOCK_COUNT %0d, nodes %0d to %0d", VOTE_CASES,
+             VOTE_LOCK_COUNT, VOTE_NODE, VOTE_NODE + VOTE_CASES - 1);
+    set_control('1, '1);
+
+    // answer one grant of every node
+    do begin
+      wait_line(16);
+      answered = 1'b1;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        for (int index = 0; index < VOTE_CASES; index++)
+          if (node_grants[ch][VOTE_NODE + index] == grants[ch][index]) answered = 1'b0;
+    end while (!answered);
+    drain();
+    check_all_status();
+    for (int ch = 0; ch < CHANNELS; ch++) check_nodes(ch, nodes);
+    $display("lead_change: %0d bursts locked at their planned cycle and phase in the model", votes_checked);
+    if (votes_checked < CHANNELS * VOTE_CASES)
+      stimulus_error($sformatf("%0d vote bursts found their delimiter in the model, expected at least %0d", votes_checked,
+                               CHANNELS * VOTE_CASES));
   endtask
 
   // One node back-to-back at the longest round trip, every update read back.
