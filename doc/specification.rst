@@ -609,8 +609,8 @@ The reference model predicts every line word, readout word, node state update an
      - code and disparity errors, failed locks, missed delimiters, unsolicited bursts and missed grants, a silent node in a chain of 32-cycle slots, and node state writes inside updates whose bursts lose their light or their delimiter
      - each outcome and its counter, the tags and node state of the bursts after a silent node
    * - ``test=short_preamble``
-     - bursts with the shortest preamble
-     - lock and delimiter found on every burst
+     - bursts with the shortest preamble, skewed and tied preambles, and after a hand-over, preambles on every channel whose leading position changes in the lock cycle (each position overtaking each other one, and each lower position drawing level with a higher one) at LOCK_COUNT 24 and lock cycles 3 to 8
+     - lock and delimiter found on every burst, and where the lead changes in the lock cycle, the phase and delimiter position in node state and the payload, which only the samples at the voted phase carry
    * - ``test=ranging``
      - ranging requests beside data grants, on an empty map and replaced while pending, then on each channel in turn a burst that misses its delimiter, followed after one to three zero cycles by a two-cycle burst and a node state write inside the second burst's update
      - each ranging grant and the RANGE read-back, and that the node state write lands and is acknowledged once the update has closed, at the latest by its age limit
@@ -628,7 +628,7 @@ The enable steps of ``test=disable`` depend on the edge ``X`` at which each CONT
 
 In ``test=ranging``, two zero cycles between the bursts make the aligner report the first burst's missed delimiter and the second burst's failed lock at the same edge (Units, olt_aligner). The ranging unit takes both as one outcome, so the second burst's update gets none and closes by age, 31 cycles after its detection. In run mut21 the write was acknowledged 46 line cycles after that detection, against 18 or 19 with one or three zero cycles. The write inside that update is held to 20 ``clk_reg`` cycles counted from the later of its first sampling edge and the age limit, in place of the bound that the Interface gives for bursts that keep the format.
 
-In every run, each register access outside a line reset is held to the acknowledge bound of the Interface (Register port, Handshake). Eight deliberate RTL faults, for the cases that the second review and the later reviews of the plan worked through, are planted in a copy of the project at sign-off, and each must make its run fail. Release 2.0 adds the faults of later releases (see Verification of release 2.0). The testbench cannot tell a design that drops a node write cut by a register reset from one that completes it, because the Interface allows both outcomes for that one transfer.
+In every run, each register access outside a line reset is held to the acknowledge bound of the Interface (Register port, Handshake). Eight deliberate RTL faults, for the cases that the second review and the later reviews of the plan worked through, are planted in a copy of the project at sign-off, and each must make its run fail. Release 2.0 adds the faults of later releases (see Verification of release 2.0). The fault ``vote_count_reused`` makes the vote compare positions 1 and 2 by their sums up to the cycle before, so that it misses a change of lead in the lock cycle, and ``test=short_preamble`` must fail with it at four channels in sign-off and at three channels in ``make bench-channels3``, which CI runs. The testbench cannot tell a design that drops a node write cut by a register reset from one that completes it, because the Interface allows both outcomes for that one transfer.
 
 The workload run prints these figures:
 
@@ -1434,7 +1434,7 @@ The 2.1 configuration, its patches and the 2.0 fingerprint left the main line's 
 Verification of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model takes the channel count from the define ``OLT_CHANNELS``, 4 by default, and the testbench names the design by ``OLT_TOP``, ``euraquilo_olt`` by default. ``designs/euraquilo_olt3.json`` sets both for the three-channel top, and ``make bench-channels3`` runs the twelve runs on it through the sign-off command's design and bench checks. The runs are written for four channels. At three channels each channel mask keeps its low three bits, a role of channel 3 goes to the last channel or to channel 1 where that channel is quiet, and the phases that only channel 3 runs in ``test=overflow`` and ``test=one_node`` are left out. At four channels every run prints the same lines as before the change.
+The model takes the channel count from the define ``OLT_CHANNELS``, 4 by default, and the testbench names the design by ``OLT_TOP``, ``euraquilo_olt`` by default. ``designs/euraquilo_olt3.json`` sets both for the three-channel top, and ``make bench-channels3`` runs the twelve runs on it through the sign-off command's design and bench checks, and plants the vote fault that Verification names. The runs are written for four channels. At three channels each channel mask keeps its low three bits, a role of channel 3 goes to the last channel or to channel 1 where that channel is quiet, and the phases that only channel 3 runs in ``test=overflow`` and ``test=one_node`` are left out. At four channels every run prints the same lines as before the change.
 
 The testbench simulator mishandles two forms when an array of channels is not a power of two in length. A bit written in place in a struct field of a queue entry did not compile, and a push onto a queue held in such an array replaced that channel's whole queue. The model therefore copies an entry, changes it and writes it back, and the arrays of queues are sized to a power of two.
 

@@ -4,11 +4,12 @@
 # Every patch that the configuration plants under [[fault]] must apply to the tree without fuzz, so that
 # a fault that no longer applies is seen before a sign-off run.
 FAULT_CONFIG := signoff/euraquilo_olt.toml
+CHANNELS3_CONFIG := signoff/euraquilo_olt3.toml
 FAULT_PATCHES := python3 scripts/check_fault_patches.py
 FAULT_PATCH_CASES := $(wildcard tests/cases/fault_patches/*.toml)
 
 fault-patches:
-	@$(FAULT_PATCHES) $(FAULT_CONFIG)
+	@$(FAULT_PATCHES) $(FAULT_CONFIG) $(CHANNELS3_CONFIG)
 
 # Show the dry run failing on each bad configuration
 # Only exit 1, a failed check, counts. Exit 0 would pass a bad input, and 2 means the check could not run.
@@ -22,12 +23,12 @@ fault-patches-cases:
 	done
 
 # Bench at three channels
-# The derivative's design file builds the bench with OLT_CHANNELS=3 against the three-channel top.
-CHANNELS3_CONFIG := signoff/euraquilo_olt3.toml
+# The derivative's design file builds the bench with OLT_CHANNELS=3 against the three-channel top, and its
+# planted fault must fail a run there too.
 CHANNELS3_OUT ?= build/signoff/channels3
 BENCH_JOBS ?=
 
 bench-channels3:
-	$(SIGNOFF) run $(CHANNELS3_CONFIG) --only design,bench $(if $(BENCH_JOBS),-j $(BENCH_JOBS)) --out $(CHANNELS3_OUT)
+	$(SIGNOFF) run $(CHANNELS3_CONFIG) --only design,bench,faults $(if $(BENCH_JOBS),-j $(BENCH_JOBS)) --out $(CHANNELS3_OUT)
 
 .PHONY: fault-patches fault-patches-cases bench-channels3

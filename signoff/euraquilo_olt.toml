@@ -174,3 +174,8 @@ fails = "bench:run/test=ranging"
 [[fault]]
 patch = "tests/cases/bench_faults/tag_at_start.patch"
 fails = "bench:run/test=errors"
+
+# Fault of the phase vote, a comparison that misses a change of lead in the lock cycle
+[[fault]]
+patch = "tests/cases/bench_faults/vote_count_reused.patch"
+fails = "bench:run/test=short_preamble"
