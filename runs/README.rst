@@ -429,3 +429,12 @@ Each run that decided something has a record here. runs/signoff.csv holds the ma
      - not run
      - not run
      - not run
+   * - `vote-test-1 <vote-test-1.rst>`_
+     - b668e26
+     - testbench and configurations only: preambles whose lead changes in the lock cycle, fault vote_count_reused planted at four and three channels; SIGNOFF PASS (31 passed), faults 24 of 24, record 20 of 20, final DEF equal to mend-1's; CI passed (18 steps, 2,086 s beside the sign-off run)
+     - +1.139 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - as lay2
+     - 0
+     - 0.377

@@ -18,7 +18,11 @@ Release 3.1 mends four faults of release 3.0 against the Interface and one sign-
 
 The Interface, Units, integration notes and Specification (under Release 3.1) say what the block does now, and the design review lists each fault with its failing case and the test that covers it (P1 to P10). Release 3.0 (commit c525c2f) stays signed off as it was.
 
-Release 3.1 is commit 70c7c66. Its release run, `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of that commit with an empty HOME, gave `SIGNOFF PASS euraquilo_olt: 31 passed` under the release bars, the record item holding all 20 figures of its recorded sign-off (run mend-1 at commit aefba27), the final DEF equal to that run's, its IHP reference passing lock, design, bench and size, every project check passing, and the hand-off views built from the 3.1 database and read back (run release-3.1). CI passed on another clean clone of 70c7c66 (18 steps, 647 s). Between mend-1 and the release, six project checks that had failed in mend-1 for causes outside the design were mended, and a test case was extended to every channel after run mend-2 left mutant survivor 27 on channel 1 (runs mend-1 and mend-2). The commits after 70c7c66 change records and documents only (runs release-3.1, resetram-1 and readout-doc-1); CI passed on dffa757 (18 steps, 1,075 s, run readout-doc-1).
+Release 3.1 is commit 70c7c66. Its release run, `make signoff SIGNOFF_RUN_FLAGS=--release` from a clean checkout of that commit with an empty HOME, gave `SIGNOFF PASS euraquilo_olt: 31 passed` under the release bars, the record item holding all 20 figures of its recorded sign-off (run mend-1 at commit aefba27), the final DEF equal to that run's, its IHP reference passing lock, design, bench and size, every project check passing, and the hand-off views built from the 3.1 database and read back (run release-3.1). CI passed on another clean clone of 70c7c66 (18 steps, 647 s). Between mend-1 and the release, six project checks that had failed in mend-1 for causes outside the design were mended, and a test case was extended to every channel after run mend-2 left mutant survivor 27 on channel 1 (runs mend-1 and mend-2). The commits after 70c7c66 change no RTL, constraint or flow file. Up to 6dec4d7 they change records and documents only (runs release-3.1, resetram-1 and readout-doc-1). Commits 3cb5c52 and b668e26 add the testbench phases below and plant their fault. On b668e26, `make signoff` from a clean checkout gave `SIGNOFF PASS euraquilo_olt: 31 passed`, 24 of 24 faults, the record item holding all 20 figures and the final DEF equal to run mend-1's, and CI passed (18 steps, 2,086 s beside the sign-off run) (run vote-test-1).
+
+Added after release 3.1:
+
+- `test=short_preamble` ends with preambles on every channel whose leading position changes in the lock cycle. A vote comparison that orders two positions by their sums up to the cycle before had passed every run, and the planted fault `vote_count_reused` (positions 1 and 2) now fails that run at four channels in sign-off and at three channels in CI. The same fault in each of the other five comparisons fails it too (run vote-test-1).
 
 Closed in release 3.1:
 
@@ -43,6 +47,7 @@ Open, each item a row of the project's own in `signoff/pending` with its figure 
 - The register phases of `test=line_reset` leave gaps: the check on a falling `reg_ack` fires only where the bench holds `reg_req`, the write after a line reset is held to line time 31 or later and not to an exact edge, 35 of the 128 cut reads miss their window, and the bench stops after 12 errors. (`bench_register_phases`)
 - Where an unsolicited burst is detected before a short burst's delimiter is reported, the model accepts the short burst's node state update as written or not, since the Interface does not say which of the two bursts loses its update. (`model_short_burst_update`)
 - The comment above the payload unit's fetch rule names two holding places where the rule counts three; the code and the documents are right (run readout-doc-1). (`payload_fetch_comment`)
+- The lead-change phases of `test=short_preamble` run at LOCK_COUNT 24 only, and on a wrong phase the bench stops at the first case's data errors before the PHASE read-back. The same fault in the other five vote comparisons was shown to fail in scratch copies and is not planted, and at four channels `vote_count_reused` runs in `make signoff`, not in CI (run vote-test-1). (`vote_lead_change_checks`)
 
 ## Targets and results
 
@@ -72,7 +77,7 @@ Release 3.1 figures are from its release run (run release-3.1, commit 70c7c66), 
 | upstream latency | 16 cycles, fixed | 16 | 16 | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
 | coverage | 90% of lines and branches | 100% and 100% (859 lines, 304 branches) | 100% and 100% | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30 (survivors 17 and 23), 20 of 20 | 29 of 30, 20 of 20 | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
-| planted faults | each caught | 23 of 23 (the 19 of 3.0, two rebased, and four that undo the 3.1 mends) | 19 of 19 | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
+| planted faults | each caught | 23 of 23 (the 19 of 3.0, two rebased, and four that undo the 3.1 mends); 24 of 24 with `vote_count_reused` after the release | 19 of 19 | release-3.1 (70c7c66), mend-1 (aefba27), vote-test-1 (b668e26); release-3.0 (c525c2f) |
 | hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode, spare list | built from the 3.1 database and the 3.1 IHP netlist and read back; spare list with 620 free and 5 shut-in spares | built from the 3.0 database | release-3.1 (70c7c66), mend-1 (aefba27); release-3.0 (c525c2f) |
 
 Three-channel derivative (`make size-channels` in run mend-1 at commit aefba27, repeated by run release-3.1 at 70c7c66; the bench row from `make bench-channels3`, which CI ran at 70c7c66; the Specification gives the arithmetic under Derivatives):
@@ -86,7 +91,7 @@ Three-channel derivative (`make size-channels` in run mend-1 at commit aefba27, 
 | smallest 5:4 outline for the stacking bound | 1,844.60 x 1,476.96 um (2.724 mm2), start 34.38% |
 | smallest for the floorplan check's least sizes | 1,961.90 x 1,569.44 um (3.079 mm2), start 23.89% |
 | smallest for the four-channel floorplan's rules | 2,007.90 x 1,607.52 um (3.228 mm2), start 21.18% |
-| testbench at three channels | all twelve runs pass (`make bench-channels3`) |
+| testbench at three channels | all twelve runs pass, and `vote_count_reused` fails `test=short_preamble` (`make bench-channels3`, CI at b668e26, run vote-test-1) |
 
 The derivative's outline, and with it its die area goal, is to be decided from these figures before its limits are written.
 
@@ -96,7 +101,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the block and lock, design and bench on its IHP reference, synthesis on both kits, the check that the line reset reaches the node state RAMs only at clock edges on both kits' netlists with its bad input, the layout flow through global placement with the spare clusters placed and the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan, scan and spare target checks, the four-state reset check with its pointer case and the scan shift check, each check also on its bad inputs, the dry run of every planted fault patch with its cases, and the testbench at three channels. It passed all 18 steps in 647 seconds on a clean clone of the release commit 70c7c66 with an empty HOME, beside the release run (run release-3.1).
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the block and lock, design and bench on its IHP reference, synthesis on both kits, the check that the line reset reaches the node state RAMs only at clock edges on both kits' netlists with its bad input, the layout flow through global placement with the spare clusters placed and the scan chains stitched, an equivalence proof of that netlist against the RTL, the sign-off command's early checks on the placed design and on the IHP netlist, the floorplan, scan and spare target checks, the four-state reset check with its pointer case and the scan shift check, each check also on its bad inputs, the dry run of every planted fault patch with its cases, and the testbench at three channels with its planted fault. It passed all 18 steps in 647 seconds on a clean clone of the release commit 70c7c66 with an empty HOME, beside the release run (run release-3.1), and in 2,086 seconds on b668e26 beside a sign-off run (run vote-test-1).
 
 `make signoff` rebuilds release 3.1 from a clean checkout to GDS, runs the project's own checks on its database (four-state reset with the pointer case, the line reset into the node state RAMs on both kits with its bad input, scan shift, floorplan and scan targets with the spares, the spare report with its shut-in spares, their planted cases and the router's cross-check, netlist comparison on both kits, port register skew, pin table, the size trial at three, four and five channels, routed region densities, the clock gating report, the enable corner sweep and its netlist replay, the base check against `eco/base-3.1.txt` with its cases, and the ECO edit stage's pass-over case), then the sign-off command on the block and lock, design, bench and size on its IHP reference, and last the hand-off views with their read-back and the worst paths of the sign-off run. A release run adds `SIGNOFF_RUN_FLAGS=--release`. Each sign-off run uses 15 cores (`SIGNOFF_JOBS`) and the flow's tools 4 threads (`TOOL_THREADS`).
 
