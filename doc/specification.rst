@@ -160,7 +160,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a 5:4 rectangle with a square keep-out for the line PLL in its south-west corner, a tenth of the outline's area. Utilization is the standard-cell area of the scan-inserted netlist before placement, divided by the placeable area. The placeable area is the core less the keep-out and less every macro grown by its 20 um halo. The starting utilization is 45%. The plan estimates the outline area ``A`` as
+The outline is a 5:4 rectangle with a square keep-out for the line PLL in its south-west corner, a tenth of the outline's area. Utilization is the standard-cell area of the scan-inserted netlist before placement, divided by the placeable area. The placeable area is the core less the keep-out and less every macro grown by its 20 um halo. The starting utilization is 45%. The outline area ``A`` is estimated as
 
 .. code-block:: text
 
@@ -195,7 +195,7 @@ Signals route on met1 to met4 only, and the SRAMs block all four layers, so ever
 
 The ranging units therefore stand with the register unit and scheduler in the logic over the keep-out, and the four node-state SRAMs are arranged round that logic. Each SRAM's data pins (din0, dout0, wmask0) lie on one long edge and its port 0 address and controls on a short edge, and the placement script reads these sides from the macro's LEF. The payload SRAMs of channels 1 to 3 stand in a column along the east edge, which has no pins. The south band holds each channel's aligner, decoder and whole framer, because the framer reads its own output register back. A corridor east of the keep-out joins the band to the shared logic.
 
-The plan's rows, with two payload SRAMs side by side above the band, did not fit at the measured outline (1,426 um needed, 1,422 um free east of the keep-out). Made to fit, their trial global route overflowed by 67,344, because row 1 cut the band off from the rest of the die (run place-2). The arrangement below overflowed by 2,788, against the capacity left after the layer adjustments, and a trial detailed route of the placed design ended without violations.
+A first arrangement in rows, with two payload SRAMs side by side above the band, did not fit at the measured outline (1,426 um needed, 1,422 um free east of the keep-out). Made to fit, their trial global route overflowed by 67,344, because row 1 cut the band off from the rest of the die (run place-2). The arrangement below overflowed by 2,788, against the capacity left after the layer adjustments, and a trial detailed route of the placed design ended without violations.
 
 Positions below are those of run place-2, at the formula's outline. The measured sizing of run route-1 widened the die by 22 um and raised it by 19 um, and the arrangement kept its form.
 
@@ -278,7 +278,7 @@ Static IR drop is at most 3% of the 1.8 V supply (54 mV) on each rail, supply an
 Size
 ----
 
-``CHANNELS`` is the sizing parameter. It is 4 by plan, and 3 to 5 are allowed (six to ten SRAMs). The plan sets it after the first synthesis to the count whose cell total comes nearest to 34,000, provided that count meets the outline targets. The scan chains do not bound it, because chains are added or lengthened rather than a width or depth cut.
+``CHANNELS`` is the sizing parameter. It is 4, and 3 to 5 are allowed (six to ten SRAMs). It is set after the first synthesis to the count whose cell total comes nearest to 34,000, provided that count meets the outline targets. The scan chains do not bound it, because chains are added or lengthened rather than a width or depth cut.
 
 The table gives the planned cells and those of the sky130 synthesis recorded in runs/ as ``synth-1`` (slow corner, registers kept, 4 channels). Wrapper rows include the read data registers and the logic that synthesis moved into them across module borders.
 
@@ -381,14 +381,14 @@ The trial synthesis ``synth-2`` measured both counts on the present RTL, with th
      - 6,094 um
      - -135 um
 
-The stacking bound follows from the macros' orientation and heights. Macros keep N, FN, S or FS orientation, because a turned SRAM's met3 and met4 pins and ring would run against each layer's routing direction, and its met4 ring would lie parallel to the met5 straps. East of the keep-out a column of macros stands on the south band, taken here at the plan's 180 um (the floorplan's band is 195 um), and over the keep-out a column stands on the keep-out. With 40 um between neighbours, a column of space ``S`` holds ``floor((S + 40) / (h + 40))`` macros of height ``h``, counted with the lower node-state macro (397.5 um). At five channels the 1,632 um above the band hold three macros, and the 1,174 um over the keep-out hold two. The macros therefore stand in three rows, two across the core (2,270.56 um each) and one east of the keep-out (1,633.29 um), 6,174 um in all. A row of ``n`` macros flush with both core edges needs their widths and ``n - 1`` channels, so the five payload macros (683.1 um wide) and five node-state macros (479.78 um) need 5,814 um plus seven channels, 6,094 um. The lowest row must also leave the corridor that joins the band to the logic over the keep-out, 214.57 um wide in the four-channel floorplan. That leaves the five-channel outline 135 um short, before any pin channel, so no arrangement of ten macros fits it. At four channels the same count leaves 462 um spare, and the arrangement under Floorplan placed and routed. ``make size-channels`` repeats the syntheses at three, four and five channels and this count on the present RTL, and Derivatives gives its figures.
+The stacking bound follows from the macros' orientation and heights. Macros keep N, FN, S or FS orientation, because a turned SRAM's met3 and met4 pins and ring would run against each layer's routing direction, and its met4 ring would lie parallel to the met5 straps. East of the keep-out a column of macros stands on the south band, taken here at the sizing estimate of 180 um (the floorplan's band is 195 um), and over the keep-out a column stands on the keep-out. With 40 um between neighbours, a column of space ``S`` holds ``floor((S + 40) / (h + 40))`` macros of height ``h``, counted with the lower node-state macro (397.5 um). At five channels the 1,632 um above the band hold three macros, and the 1,174 um over the keep-out hold two. The macros therefore stand in three rows, two across the core (2,270.56 um each) and one east of the keep-out (1,633.29 um), 6,174 um in all. A row of ``n`` macros flush with both core edges needs their widths and ``n - 1`` channels, so the five payload macros (683.1 um wide) and five node-state macros (479.78 um) need 5,814 um plus seven channels, 6,094 um. The lowest row must also leave the corridor that joins the band to the logic over the keep-out, 214.57 um wide in the four-channel floorplan. That leaves the five-channel outline 135 um short, before any pin channel, so no arrangement of ten macros fits it. At four channels the same count leaves 462 um spare, and the arrangement under Floorplan placed and routed. ``make size-channels`` repeats the syntheses at three, four and five channels and this count on the present RTL, and Derivatives gives its figures.
 
-After RTL freeze the readout's half-word flag, the register port's holding flops and the 17-entry grant record were added. Run route-6 measured 23,277 logic cells and 7,099 registers after layout, of which 7,016 are line flops in the seven line chains (1,002 or 1,003 each) and 83 register clock flops in the eighth. On the frozen outline the start utilization of releases 1.0 to 1.3 is 46.00% (333,880 um2 of scan-inserted cells in 725,867 um2 of placeable area). That is at the edge of the one-point tolerance, so about 20 um2 of cells remained before a further RTL change would have had to be weighed against the outline, which is a locked limit, with the block owner. Release 2.0 brings the start to 44.15% with its spare cells, as Release 2.0 derives under Start utilization.
+After RTL freeze the readout's half-word flag, the register port's holding flops and the 17-entry grant record were added. Run route-6 measured 23,277 logic cells and 7,099 registers after layout, of which 7,016 are line flops in the seven line chains (1,002 or 1,003 each) and 83 register clock flops in the eighth. On the frozen outline the start utilization of releases 1.0 to 1.3 is 46.00% (333,880 um2 of scan-inserted cells in 725,867 um2 of placeable area). That is at the edge of the one-point tolerance, so about 20 um2 of cells remained before a further RTL change would have taken the start past the tolerance on the fixed outline. Release 2.0 brings the start to 44.15% with its spare cells, as Release 2.0 derives under Start utilization.
 
 Derivatives
 -----------
 
-A derivative is this block built from the same RTL at another ``CHANNELS`` value, which Size allows from 3 to 5. The first is a three-channel derivative with six SRAMs, three payload macros (512x32) and three node-state macros (256x32), on an outline of its own. This section gives the figures from which you decide that outline, and with it the derivative's die area goal, before its limits are written. No outline is assumed here, and none of the outlines below is laid out.
+A derivative is this block built from the same RTL at another ``CHANNELS`` value, which Size allows from 3 to 5. The first is a three-channel derivative with six SRAMs, three payload macros (512x32) and three node-state macros (256x32), on an outline of its own. This section gives the figures that bound that outline, and with it the derivative's die area goal. No outline is assumed here, and none of the outlines below is laid out.
 
 ``make size-channels`` synthesizes the present RTL on sky130 at three, four and five channels and on IHP SG13G2 at three and four, with the settings of the block (registers kept, technology LEF, slow corner). For each sky130 netlist it measures the scan-inserted cell area as the floorplan stage does, solves the outline at 45% start utilization as under Outline, applies the stacking bound of Size, and then tries the further arrangements and searches for the smallest outlines that this section describes. The figures below are those of run synth-3.
 
@@ -432,7 +432,7 @@ Solved from the cells alone, as for four and five channels, the 45% outline is 1
 
 These arrangements were also tried on the 45% outline, and none fits:
 
-- A third row east of the keep-out needs 3 x 397.5 + 2 x 40 = 1,272.5 um above the band, which leaves a band of 122.9 um. The band holds the same logic in every channel, and at the four-channel plan's 180 um on the frozen outline each channel's slice is 364.43 um wide. Three slices here are 419.40 um wide, so the same band area per channel needs 180 x 364.43 / 419.40 = 156.4 um, and the floorplan check asks for at least 150 um.
+- A third row east of the keep-out needs 3 x 397.5 + 2 x 40 = 1,272.5 um above the band, which leaves a band of 122.9 um. The band holds the same logic in every channel, and at the four-channel sizing estimate of 180 um on the frozen outline each channel's slice is 364.43 um wide. Three slices here are 419.40 um wide, so the same band area per channel needs 180 x 364.43 / 419.40 = 156.4 um, and the floorplan check asks for at least 150 um.
 - A third row over the keep-out needs the same 1,272.5 um, where 905.4 um are free.
 - Rows by the four-channel floorplan's rules (below) have room for two rows only, the lower one east of the corridor, and the best split leaves its fullest row 516 um short. With the floorplan check's least sizes it is 454 um short.
 - Turned macros gain nothing. Macros keep N, FN, S or FS orientation (Size), and a flipped macro has the footprint of an upright one.
@@ -505,7 +505,7 @@ On the smallest outline for the stacking bound the core has 1,476.96 - 21.76 - 1
 
 On the smallest outline for the four-channel floorplan's rules the rows hold, from the north edge down, the three node-state macros across the core (426 um of room), two payload macros across the core (540 um) and one payload macro east of the corridor (491 um). The core's 1,585.76 um of height take the 180 um band and the lowest halo of 20 um, the three rows of 416.54, 416.54 and 397.5 um, two row channels of 60 um, the top halo of 20 um, and 15.18 um are lost to the routing grid or left above the band. The second row's bottom lies at 695.16 um, over the 690.90 um that the strip needs (568.14 + 2.76 + 100 + 20). On the smallest outline for the least sizes one row of a payload and a node-state macro spans the core and two rows of the same pair stand east of the corridor. Each of those needs 683.1 + 479.78 + 40 = 1,202.88 um and has 1,203.20 um, from 727.66 um (554.90 + 152.76 + 20) to 1,930.86 um.
 
-At 5:4 the six macros, not the cells, set the outline, because a third macro row needs the same height at three channels as at four. An outline that holds them starts at 34% at most by the generous bound, and at 21 to 24% by the floorplan's own rules. The 45% start of the four-channel block cannot be kept. You choose the derivative's outline, and with it its die area goal, from these figures before its limits are written.
+At 5:4 the six macros, not the cells, set the outline, because a third macro row needs the same height at three channels as at four. An outline that holds them starts at 34% at most by the generous bound, and at 21 to 24% by the floorplan's own rules. The 45% start of the four-channel block cannot be kept. You choose the derivative's outline, and with it its die area goal, from these figures.
 
 Timing
 ------
@@ -610,7 +610,7 @@ The reference model predicts every line word, readout word, node state update an
      - each outcome and its counter, the tags and node state of the bursts after a silent node
    * - ``test=short_preamble``
      - bursts with the shortest preamble, skewed and tied preambles, and after a hand-over, preambles on every channel whose leading position changes in the lock cycle (each position overtaking each other one, and each lower position drawing level with a higher one) at LOCK_COUNT 24 and lock cycles 3 to 8
-     - lock and delimiter found on every burst, and where the lead changes in the lock cycle, the phase and delimiter position in node state and the payload, which only the samples at the voted phase carry
+     - lock and delimiter found on every burst, and where the leading position changes in the lock cycle, the phase and delimiter position in node state and the payload, which only the samples at the voted phase carry
    * - ``test=ranging``
      - ranging requests beside data grants, on an empty map and replaced while pending, then on each channel in turn a burst that misses its delimiter, followed after one to three zero cycles by a two-cycle burst and a node state write inside the second burst's update
      - each ranging grant and the RANGE read-back, and that the node state write lands and is acknowledged once the update has closed, at the latest by its age limit
@@ -628,7 +628,7 @@ The enable steps of ``test=disable`` depend on the edge ``X`` at which each CONT
 
 In ``test=ranging``, two zero cycles between the bursts make the aligner report the first burst's missed delimiter and the second burst's failed lock at the same edge (Units, olt_aligner). The ranging unit takes both as one outcome, so the second burst's update gets none and closes by age, 31 cycles after its detection. In run mut21 the write was acknowledged 46 line cycles after that detection, against 18 or 19 with one or three zero cycles. The write inside that update is held to 20 ``clk_reg`` cycles counted from the later of its first sampling edge and the age limit, in place of the bound that the Interface gives for bursts that keep the format.
 
-In every run, each register access outside a line reset is held to the acknowledge bound of the Interface (Register port, Handshake). Eight deliberate RTL faults, for the cases that the second review and the later reviews of the plan worked through, are planted in a copy of the project at sign-off, and each must make its run fail. Release 2.0 adds the faults of later releases (see Verification of release 2.0). The fault ``vote_count_reused`` makes the vote compare positions 1 and 2 by their sums up to the cycle before, so that it misses a change of lead in the lock cycle, and ``test=short_preamble`` must fail with it at four channels in sign-off and at three channels in ``make bench-channels3``, which CI runs. The testbench cannot tell a design that drops a node write cut by a register reset from one that completes it, because the Interface allows both outcomes for that one transfer.
+In every run, each register access outside a line reset is held to the acknowledge bound of the Interface (Register port, Handshake). Eight deliberate RTL faults, for the cases of the second and later design reviews, are planted in a copy of the project at sign-off, and each must make its run fail. Release 2.0 adds the faults of later releases (see Verification of release 2.0). The fault ``vote_count_reused`` makes the vote compare positions 1 and 2 by their sums up to the cycle before, so that it misses a change of the leading position in the lock cycle, and ``test=short_preamble`` must fail with it at four channels in sign-off and at three channels in ``make bench-channels3``, which CI runs. The testbench cannot tell a design that drops a node write cut by a register reset from one that completes it, because the Interface allows both outcomes for that one transfer.
 
 The workload run prints these figures:
 
@@ -1228,7 +1228,7 @@ Metal-only ECO
 2. Edit. The stage reads the 2.0 final DEF and takes each gate of the fix, in list order, from the nearest free spare of its kind. A spare is free while every input is on its cluster's tie net and its output drives nothing, which is the spare report's test of use. The distance is measured from the mean of the registers that the gate names and the spares already taken that it connects to, and a gate listed beside another (the buffer beside the key match) is measured from that gate's spare alone. The stage connects the spare's inputs, taken off the tie net, and its output, moves the four mask D pins onto the multiplexer outputs, checks that every changed net has one driver and that no cell is unplaced, and frees the changed nets' wiring. It then times the design on placement estimates and stops on a slew or load limit broken at a pin of a changed net, on a negative slack at the mask flops, or on a negative slack worse than that of the base on the same estimate.
 3. Trial route. The edit stage routes the changed nets on trial, as the route stage does. In release 2.0 no spare output was connected, so the router ran other nets' wires over the spares, and a spare's pin can be left without an access point in the held metal (review finding K5). Such a spare is written to ``eco_blocked.txt`` and passed over, and the edit runs again, at most 8 rounds. The trial route is the test of access, because the layout tool's own pin access command found access for every pin where the detailed route found none (run eco-7).
 4. Proof. The equivalence checker proves the edited netlist equal to the patched RTL, and the route stage runs only after that proof.
-5. Route. In a scratch session read from the edited DEF, every routed net but the changed ones is held as special wiring of its own shapes, which the router only routes around. On a routed database the router would otherwise move neighbours and clock trunks. Global and detailed routing then run on the changed nets alone, antennas are cured by metal bridges only (review finding K6), and the stage fails on any violation or any added cell. ``scripts/splice_nets.py`` then puts the changed nets' statements into the edited DEF, checks that their connections are unchanged and that every other net reads exactly as in the 2.0 final DEF, and adds any via that the new wiring uses.
+5. Route. In a separate router database read from the edited DEF, every routed net but the changed ones is held as special wiring of its own shapes, which the router only routes around. On a routed database the router would otherwise move neighbours and clock trunks. Global and detailed routing then run on the changed nets alone, antennas are cured by metal bridges only (review finding K6), and the stage fails on any violation or any added cell. ``scripts/splice_nets.py`` then puts the changed nets' statements into the edited DEF, checks that their connections are unchanged and that every other net reads exactly as in the 2.0 final DEF, and adds any via that the new wiring uses.
 6. Finish. The stage reads the spliced DEF, checks the placement and supplies, checks antennas on the routed wires and fails on any violation, carries the areas that the base's floorplan recorded over from the base database, and writes the final netlist, the final DEF (the spliced file itself), the merged GDS and the database. No fill is added, because the base's fill stays in place. The base check then runs again on the final DEF, which must show the cells, places, fill and supply wiring of release 2.0.
 
 The released report stage then extracts and times the final layout, and a picture shows the changed region with the spares taken and their new wires.
@@ -1395,7 +1395,7 @@ Run eco-8 signed off the 2.1 configuration: ``SIGNOFF PASS euraquilo_olt_mask_ke
 Release 3.0
 -----------
 
-Release 2.1 (commit 9cb6177) is signed off and handed off, and its function lives only as a patch on the 2.0 tree. The next products start from this block, first a three-channel derivative, and a derivative must start from one RTL tree that holds every released function. Release 3.0 is that tree. It merges release 2.1 into the RTL, takes out the logic that no input reaches, gives the payload pointer gates the reset term that the other gated banks have, and is laid out again at four channels on the outline, pins and floorplan of release 2.0. It is a drop-in replacement for release 2.1, with the same function and the same abstract. The locked limits of release 2.0 stand as they are. The three-channel figures are under Derivatives, and no derivative is laid out in this release.
+Release 2.1 (commit 9cb6177) is signed off and handed off, and its function lives only as a patch on the 2.0 tree. A derivative of this block, the three-channel one first, is built from one RTL tree that holds every released function. Release 3.0 is that tree. It merges release 2.1 into the RTL, takes out the logic that no input reaches, gives the payload pointer gates the reset term that the other gated banks have, and is laid out again at four channels on the outline, pins and floorplan of release 2.0. It is a drop-in replacement for release 2.1, with the same function and the same abstract. The locked limits of release 2.0 stand as they are. The three-channel figures are under Derivatives, and no derivative is laid out in this release.
 
 Merged RTL
 ~~~~~~~~~~

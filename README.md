@@ -22,7 +22,7 @@ Release 3.1 is commit 70c7c66. Its release run, `make signoff SIGNOFF_RUN_FLAGS=
 
 Added after release 3.1:
 
-- `test=short_preamble` ends with preambles on every channel whose leading position changes in the lock cycle. A vote comparison that orders two positions by their sums up to the cycle before had passed every run, and the planted fault `vote_count_reused` (positions 1 and 2) now fails that run at four channels in sign-off and at three channels in CI. The same fault in each of the other five comparisons fails it too (run vote-test-1).
+- `test=short_preamble` ends with preambles on every channel whose leading position changes in the lock cycle, so a vote comparison that orders two positions by their sums up to the cycle before fails it. The planted fault `vote_count_reused` (positions 1 and 2) fails that run at four channels in sign-off and at three channels in CI, and the same fault in each of the other five comparisons fails it too (run vote-test-1).
 
 Closed in release 3.1:
 
@@ -47,7 +47,7 @@ Open, each item a row of the project's own in `signoff/pending` with its figure 
 - The register phases of `test=line_reset` leave gaps: the check on a falling `reg_ack` fires only where the bench holds `reg_req`, the write after a line reset is held to line time 31 or later and not to an exact edge, 35 of the 128 cut reads miss their window, and the bench stops after 12 errors. (`bench_register_phases`)
 - Where an unsolicited burst is detected before a short burst's delimiter is reported, the model accepts the short burst's node state update as written or not, since the Interface does not say which of the two bursts loses its update. (`model_short_burst_update`)
 - The comment above the payload unit's fetch rule names two holding places where the rule counts three; the code and the documents are right (run readout-doc-1). (`payload_fetch_comment`)
-- The lead-change phases of `test=short_preamble` run at LOCK_COUNT 24 only, and on a wrong phase the bench stops at the first case's data errors before the PHASE read-back. The same fault in the other five vote comparisons was shown to fail in scratch copies and is not planted, and at four channels `vote_count_reused` runs in `make signoff`, not in CI (run vote-test-1). (`vote_lead_change_checks`)
+- The overtaking phases of `test=short_preamble` run at LOCK_COUNT 24 only, and on a wrong phase the bench stops at the first case's data errors before the PHASE read-back. The same fault in the other five vote comparisons was shown to fail in scratch copies and is not planted, and at four channels `vote_count_reused` runs in `make signoff`, not in CI (run vote-test-1). (`vote_overtake_checks`)
 
 ## Targets and results
 
@@ -93,7 +93,7 @@ Three-channel derivative (`make size-channels` in run mend-1 at commit aefba27, 
 | smallest for the four-channel floorplan's rules | 2,007.90 x 1,607.52 um (3.228 mm2), start 21.18% |
 | testbench at three channels | all twelve runs pass, and `vote_count_reused` fails `test=short_preamble` (`make bench-channels3`, CI at b668e26, run vote-test-1) |
 
-The derivative's outline, and with it its die area goal, is to be decided from these figures before its limits are written.
+The derivative has no outline of its own, and these figures bound it and its die area goal.
 
 ## Building and testing
 
